@@ -1,0 +1,79 @@
+# Synthesis, equivalence and the early sign-off check
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+SYNTH_EMPTY :=
+SYNTH_COMMA := ,
+SYNTH_SPACE := $(SYNTH_EMPTY) $(SYNTH_EMPTY)
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_SOURCES = $(shell grep -v -e '^[[:space:]]*$$' -e '^[[:space:]]*\#' -e '^[[:space:]]*//' rtl/files.f 2>/dev/null)
+SYNTH_INPUTS = tools/synth.tcl constraints/func.sdc rtl/files.f $(SYNTH_SOURCES)
+SYNTH_LANES := 2 4 8
+SYNTH_KIT := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_LIBRARIES := $(foreach vt,LVT RVT,\
+	$(SYNTH_KIT)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(SYNTH_KIT)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(SYNTH_KIT)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(SYNTH_KIT)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(SYNTH_KIT)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+	$(SYNTH_KIT)/fakeram_256x128.lib $(SYNTH_KIT)/fakeram7_256x256.lib $(SYNTH_KIT)/fakeram7_256x32.lib
+
+.PHONY: synth synth-lanes eqcheck early-synth
+
+# Netlist at SS for the functional clock, then its timing in shift
+synth: $(SYNTH_DIR)/wadmal_pse.v
+
+$(SYNTH_DIR)/wadmal_pse.v: $(SYNTH_INPUTS) constraints/shift.sdc
+	@test -n "$(SYNTH_SOURCES)" || { echo "synth: rtl/files.f lists no sources"; exit 1; }
+	rm -f $@
+	mkdir -p $(SYNTH_DIR)/shift
+	set -o pipefail; start=$$(date +%s); \
+	gatesyn tools/synth.tcl out=$(SYNTH_DIR) 2>&1 | tee $(SYNTH_DIR)/synth.log; \
+	echo "synth: $$(( $$(date +%s) - start )) s" | tee -a $(SYNTH_DIR)/synth.log
+	set -o pipefail; gatesyn tools/synth.tcl out=$(SYNTH_DIR)/shift time=$@ sdc=constraints/shift.sdc 2>&1 \
+		| tee $(SYNTH_DIR)/shift/timing.log
+	@grep -h -e 'FLOW-040' -e 'PROOF-001' $(SYNTH_DIR)/synth.log
+	@echo "synth: worst slack func $$(cat $(SYNTH_DIR)/results.txt | grep 'worst slack'), shift $$(cat $(SYNTH_DIR)/shift/slack.txt)"
+
+# Trial synthesis at each LANES value, with the units kept apart for their counts
+synth-lanes: $(foreach lanes,$(SYNTH_LANES),$(SYNTH_DIR)/lanes$(lanes)/units.tsv)
+	@for lanes in $(SYNTH_LANES); do \
+		echo "LANES=$$lanes"; cat $(SYNTH_DIR)/lanes$$lanes/units.tsv; grep -h FLOW-040 $(SYNTH_DIR)/lanes$$lanes/synth.log; \
+	done
+
+$(SYNTH_DIR)/lanes%/units.tsv: $(SYNTH_INPUTS)
+	@test -n "$(SYNTH_SOURCES)" || { echo "synth-lanes: rtl/files.f lists no sources"; exit 1; }
+	rm -f $@
+	mkdir -p $(@D)
+	set -o pipefail; start=$$(date +%s); \
+	gatesyn tools/synth.tcl out=$(@D) lanes=$* units=1 2>&1 | tee $(@D)/synth.log; \
+	echo "synth-lanes: LANES=$* took $$(( $$(date +%s) - start )) s" | tee -a $(@D)/synth.log
+
+# Proof of a netlist against the RTL. Give EQ_NETLIST, EQ_NAME and EQ_SCAN=1 for a netlist with scan chains.
+EQ_NETLIST ?= $(SYNTH_DIR)/wadmal_pse.v
+EQ_HINTS ?= $(SYNTH_DIR)/hints
+EQ_NAME ?= synth
+EQ_SCAN ?= 0
+EQ_DIR = $(abspath $(realpath $(BUILD)))/eqcheck/$(EQ_NAME)
+EQ_LIBRARIES = $(subst $(SYNTH_SPACE),$(SYNTH_COMMA) ,$(strip $(foreach library,$(SYNTH_LIBRARIES),'$(library)')))
+
+eqcheck: $(EQ_NETLIST)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in $(EQ_DIR)/out
+	gatesyn ref --top wadmal_pse $(addprefix --lib ,$(SYNTH_LIBRARIES)) \
+		$(if $(filter 1,$(EQ_SCAN)),--remove-port scan_out) \
+		-o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.found $(SYNTH_SOURCES)
+	$(if $(filter 1,$(EQ_SCAN)),\
+		$(PYTHON) tools/eqcheck/remove_ports.py --top wadmal_pse --port scan_out $(EQ_NETLIST) $(EQ_DIR)/in/net.v,\
+		cp $(EQ_NETLIST) $(EQ_DIR)/in/net.v)
+	cp -r $(EQ_HINTS) $(EQ_DIR)/in/hints
+	sed -e "s|@LIBRARIES@|$(EQ_LIBRARIES)|" \
+		-e "s|@CONSTANTS@|$(if $(filter 1,$(EQ_SCAN)),scan_en: 0)|" tools/eqcheck/job.yaml > $(EQ_DIR)/job.yaml
+	@echo "eqcheck: proving $(EQ_NETLIST) against the RTL in $(EQ_DIR)"
+	cd $(EQ_DIR) && eqcheck --config job.yaml > out/verdict.txt 2>&1; status=$$?; \
+		tail -n 1 out/verdict.txt; echo "eqcheck: exit $$status"; exit $$status
+
+# Constraints and taps of the synthesized netlist, in every mode and corner
+early-synth: $(SYNTH_DIR)/wadmal_pse.v
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_DIR)/wadmal_pse.v

@@ -1,0 +1,123 @@
+# Wadmal-PSE synthesis
+
+# Read the words of the command line
+array set option {out build/synth lanes {} units 0 time {} sdc constraints/func.sdc files rtl/files.f}
+foreach word $argv {
+    if {![regexp {^(\w+)=(.*)$} $word -> key value] || ![info exists option($key)]} {
+        error "synth.tcl: unknown word '$word'"
+    }
+    set option($key) $value
+}
+set out $option(out)
+file mkdir $out
+puts "synth.tcl: [array get option]"
+
+# Use all threads that the team allows a run
+set_thread_count 8
+
+# Read the SS libraries: LVT logic first for the units, RVT for the instantiated clock gate and the port driver, SRAMs last
+set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libraries {}
+foreach vt {LVT RVT} {
+    lappend libraries $kit/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    lappend libraries $kit/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    lappend libraries $kit/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    lappend libraries $kit/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    lappend libraries $kit/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend libraries $kit/fakeram_256x128.lib $kit/fakeram7_256x256.lib $kit/fakeram7_256x32.lib
+read_liberty $libraries
+
+# Bar the platform's cells and the RVT flavour
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_R}
+
+# Bar the flops without a scan twin, so every flop maps to DFFHQN and can become SDFH later
+set_dont_use {DFFHQx4* DFFLQx4*}
+
+# Free the LVT clock gate for inferred gating only
+set_dont_use -unless_named ICGx1_ASAP7_75t_L
+
+# Time a given netlist under other constraints, then stop
+if {$option(time) ne ""} {
+    read_rtl -top wadmal_pse $option(time)
+    link_design -as_written wadmal_pse
+    read_sdc -read_dir /opt/signoff $option(sdc)
+    report_worst_slack -max -as_given > $out/slack.txt
+    report_checks -path_count 10 -as_given > $out/paths.txt
+    report_checks -path_count 400 -format end -as_given > $out/ends.txt
+    puts "synth.tcl: timed $option(time) under $option(sdc) into $out"
+    exit 0
+}
+
+# Keep registers as the RTL names them, so that the sign-off's RTL comparison pairs them
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Turn pipeline-register enables into clock gates
+set_clock_gating -cells ICGx1_ASAP7_75t_L
+
+# Read the sources in the order of the file list
+set sources {}
+set list [open $option(files)]
+foreach line [split [read $list] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string match #* $line] || [string match //* $line]} continue
+    lappend sources $line
+}
+close $list
+if {$option(lanes) ne ""} {
+    read_rtl -top wadmal_pse -parameter LANES=$option(lanes) $sources
+} else {
+    read_rtl -top wadmal_pse $sources
+}
+
+# Keep each unit apart for the cell count
+set units {
+    point_input_port result_output_port apb_regs config_sync status_sync engine_control
+    brick_loader neighbor_search normal_pipeline label_refine component_walk
+    sram_256x128 sram_256x256 sram_256x32
+}
+if {$option(units)} {
+    set modules [lmap source $sources { file rootname [file tail $source] }]
+    set kept {}
+    foreach unit $units {
+        if {$unit in $modules} { lappend kept $unit }
+    }
+    set_keep_hierarchy $kept
+}
+
+# Build for the functional clock at SS
+read_sdc -read_dir /opt/signoff $option(sdc)
+synthesize -stages $out/stages
+
+# Write the netlist and what the equivalence check needs
+write_netlist $out/wadmal_pse.v
+write_hints $out/hints
+write_register_record $out/registers.tsv
+
+# Report
+report_results > $out/results.txt
+report_self_check > $out/self_check.txt
+report_cell_usage > $out/cells.txt
+report_estimate -path_count 4 > $out/estimate.txt
+report_checks -path_count 10 > $out/paths.txt
+report_checks -path_count 400 -format end > $out/ends.txt
+
+# Count cells by unit instance and by threshold flavour
+array set count {}
+array set flavour {}
+foreach cell [get_cells -hierarchical *] {
+    set name [get_full_name $cell]
+    set unit [expr {[string first / $name] > 0 ? [lindex [split $name /] 0] : "top"}]
+    incr count($unit)
+    regexp {_ASAP7_75t_(\w+)$} [get_property $cell ref_name] -> vt
+    if {[info exists vt]} { incr flavour($vt) }
+    unset -nocomplain vt
+}
+set counts [open $out/units.tsv w]
+puts $counts "unit\tcells"
+foreach unit [lsort [array names count]] { puts $counts "$unit\t$count($unit)" }
+foreach vt [lsort [array names flavour]] { puts $counts "vt_$vt\t$flavour($vt)" }
+close $counts
+puts "synth.tcl: netlist and reports in $out"
