@@ -1,0 +1,30 @@
+# Wadmal-PSE
+
+SHELL := /bin/bash
+PYTHON ?= python3
+BUILD ?= build
+SIGNOFF_CONFIG := signoff/wadmal_pse.toml
+
+.PHONY: all ci signoff-function signoff-early signoff clean help
+
+all: ci
+
+# Fragments by area
+-include mk/model.mk
+-include mk/bench.mk
+-include $(wildcard tb/unit/*.mk)
+-include $(wildcard tools/*.mk)
+
+# Function checks of the sign-off (lock, design, bench)
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+help:
+	@echo "make ci          everything that CI runs"
+	@echo "make signoff     rebuild every result from a clean checkout and run the whole sign-off"
+
+# Continuous integration, in order
+CI_STEPS ?= model-test cases-check signoff-function
+
+ci:
+	scripts/ci_steps.sh $(CI_STEPS)

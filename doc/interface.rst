@@ -1,0 +1,302 @@
+Wadmal-PSE interface
+====================
+
+This document gives what you see at the ports of ``wadmal_pse`` and in its registers,
+fully enough to build a testbench from. The function behind the ports is in the
+specification (doc/specification.rst).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     -
+     - west
+     - main clock, 0.938 ns
+   * - ``rst_n``
+     - in
+     - asynchronous
+     - west
+     - reset of the ``clk`` domain, active low
+   * - ``pclk``
+     - in
+     -
+     - west
+     - APB clock, 10 ns
+   * - ``presetn``
+     - in
+     - asynchronous
+     - west
+     - reset of the ``pclk`` domain, active low
+   * - ``s_axis_tdata[63:0]``
+     - in
+     - ``clk``
+     - west
+     - two points per beat
+   * - ``s_axis_tvalid``, ``s_axis_tlast``
+     - in
+     - ``clk``
+     - west
+     - AXI4-Stream point input
+   * - ``s_axis_tready``
+     - out
+     - ``clk``
+     - west
+     -
+   * - ``m_axis_tdata[31:0]``
+     - out
+     - ``clk``
+     - east
+     - one result per beat
+   * - ``m_axis_tvalid``, ``m_axis_tlast``
+     - out
+     - ``clk``
+     - east
+     - AXI4-Stream results
+   * - ``m_axis_tready``
+     - in
+     - ``clk``
+     - east
+     -
+   * - ``apb_paddr[11:0]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata[31:0]``
+     - in
+     - ``pclk``
+     - west
+     - APB requester side
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - ``pclk``
+     - west
+     - APB completer side
+   * - ``scan_en``, ``test_mode``
+     - in
+     - static in each mode
+     - south
+     - 0 in ``func``, 1 in ``shift``
+   * - ``scan_in[16:0]``
+     - in
+     - ``clk`` (0 to 15), ``pclk`` (16)
+     - south
+     - scan chain inputs
+   * - ``scan_out[16:0]``
+     - out
+     - ``clk`` (0 to 15), ``pclk`` (16)
+     - south
+     - scan chain outputs, 0 in ``func``
+
+Timing budgets
+--------------
+
+Budgets count from the mean clock arrival at the block's registers. Every input is
+driven by ``BUFx2_ASAP7_75t_R``. Outputs see 10 fF, except 4 fF on the result outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Input delay (func)
+     - Output delay (func)
+     - Reason
+   * - ``s_axis_*``
+     - 470 ps
+     - 470 ps
+     - the point source is across the die
+   * - ``m_axis_*``
+     - 375 ps
+     - 375 ps
+     - the patch packer abuts the block
+   * - ``apb_*``
+     - 4.5 ns
+     - 4.5 ns
+     -
+   * - ``scan_*``
+     - 30% of the period
+     - 30% of the period
+     -
+   * - every port in ``shift``
+     - 3 ns
+     - 3 ns
+     -
+
+Point input
+-----------
+
+The point input is an AXI4-Stream slave. A beat is accepted on a rising ``clk`` edge at
+which ``s_axis_tvalid`` and ``s_axis_tready`` are both 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``s_axis_tdata``
+     - Content
+   * - 9:0, 19:10, 29:20
+     - x, y and z of the first point (index 2k in beat k)
+   * - 31:30
+     - ignored
+   * - 41:32, 51:42, 61:52
+     - x, y and z of the second point (index 2k+1)
+   * - 63:62
+     - ignored
+
+A brick is 512 beats with ``s_axis_tlast`` on beat 511 only, and its points are in
+Morton order with x in the lowest bit of each group of three (see the specification).
+For example, a brick may send (1, 0, 0) and then (0, 0, 1), whose codes are 1 and 4.
+
+``s_axis_tready`` is 0 while a configuration copy is pending, while the hash grid is
+cleared (256 cycles after ``rst_n`` ends and after each dropped brick), while ``rst_n`` is
+asserted (from the assertion on), and while the loader is busy with an earlier brick.
+The source may insert gaps between beats at any point. A brick whose framing or order
+is wrong is dropped as the specification describes, and the matching error bit is set
+in ``STATUS``.
+
+Results
+-------
+
+The result output is an AXI4-Stream master. ``m_axis_tvalid`` stays 1 and
+``m_axis_tdata`` and ``m_axis_tlast`` stay stable until the beat is accepted.
+``m_axis_tready`` may be held low for any time, including across idle periods. There is
+one beat for each point of a completed brick, in the order of the component walk, and
+``m_axis_tlast`` is 1 on the 1,024th beat of the brick.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``m_axis_tdata``
+     - Content
+   * - 9:0
+     - point index
+   * - 12:10
+     - plane, 0 to 5 for +x, +y, +z, −x, −y, −z
+   * - 22:13
+     - component number, from 0 in seed order within the brick
+   * - 23
+     - 1 on the first beat of a component (its seed point)
+   * - 31:24
+     - 0
+
+Registers
+---------
+
+The registers are on APB in the ``pclk`` domain. Every access phase ends with
+``apb_pready`` at 1 in the cycle it completes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Register
+     - Access
+     - Reset value
+     - Content
+   * - 0x000
+     - ``ID``
+     - read
+     - 0x5053_0100
+     - block identifier 0x5053 in 31:16, version 1.0 in 15:0
+   * - 0x004
+     - ``CTRL``
+     - read, write
+     - 0x0000_600A
+     - passes in 3:0 (0 runs one pass), weight in 15:8 (0x60 is 3.0), other bits read 0
+   * - 0x008
+     - ``STATUS``
+     - read, write 1 to clear
+     - 0x0000_0000
+     - busy in 0 (read only), framing error in 8, order error in 9 (sticky)
+   * - 0x00C
+     - ``BRICKS``
+     - read
+     - 0
+     - bricks completed, wrapping at 2^32
+   * - 0x010
+     - ``BRICK_CYCLES``
+     - read
+     - 0
+     - ``clk`` cycles from the acceptance of the last completed brick's first beat to the
+       acceptance of its last result beat
+   * - 0x014
+     - ``VIEW``
+     - read, write
+     - 0x2008_0200
+     - viewpoint x in 9:0, y in 19:10, z in 29:20 (512 each after reset), other bits read 0
+
+Writes to ``ID``, ``BRICKS`` and ``BRICK_CYCLES`` are ignored and complete without error.
+An access to any other offset, or to an offset whose two low bits are not 0, completes
+at once with ``apb_pslverr`` at 1, and a read returns 0. ``apb_pslverr`` is 0 in every
+other completed access.
+
+``STATUS``, ``BRICKS`` and ``BRICK_CYCLES`` show the last status copied from the ``clk``
+domain. A copy follows every change of the engine's status within a few ``pclk`` cycles,
+so ``busy`` rises a few cycles after a brick's first beat is accepted and falls a few
+cycles after its last result beat, or after it is dropped.
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests can meet on one register or
+resource.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A write of ``CTRL`` or ``VIEW`` and a brick's first beat
+     - The write waits (``apb_pready`` 0) until the ``clk`` domain has taken the new
+       values, and ``s_axis_tready`` is 0 while the copy is pending. A brick whose first
+       beat is accepted after the write has completed uses the new values. A brick
+       whose first beat was accepted before the write began uses the old values. For a
+       first beat accepted while the write waits, either is possible.
+   * - A write of ``CTRL`` or ``VIEW`` during a brick
+     - The brick in progress keeps the values it latched at its first beat. The next
+       brick uses the new values.
+   * - Writes of ``CTRL`` and then ``VIEW``, back to back, and a brick offered at once
+     - Each write completes only after its copy has been taken, so the brick uses both
+       new values.
+   * - A write of ``CTRL`` or ``VIEW`` while ``rst_n`` is asserted
+     - The write completes at once. The values are copied to the ``clk`` domain when it
+       leaves reset.
+   * - A write of 1 to a ``STATUS`` error bit and a new error event in the same ``pclk`` cycle
+     - The bit stays set.
+   * - A write of 1 to a ``STATUS`` error bit with no new event
+     - The bit clears and stays clear until the next error event. A later clean brick
+       does not set it again.
+   * - Output backpressure
+     - While ``m_axis_tready`` is 0 the walk stops and the beat is held. Once the walk's
+       small buffer is full, the brick's processing stalls. The input stays closed to
+       the next brick until the walk has finished.
+   * - A framing or order error
+     - The brick is dropped, one error bit is set (order takes precedence on one beat),
+       no result is sent and ``BRICKS`` does not change. If the failing beat had no
+       ``s_axis_tlast``, beats are accepted and discarded up to and including the next
+       beat with ``s_axis_tlast``. The hash grid is then cleared before the next brick.
+   * - ``rst_n`` asserted
+     - From the assertion on, ``s_axis_tready`` and ``m_axis_tvalid`` are 0. The brick in
+       progress and any result beats not yet accepted are lost. APB stays usable.
+   * - ``rst_n`` released
+     - For 256 cycles (the hash grid clear) and until the configuration copy has
+       arrived, ``s_axis_tready`` stays 0. The first beat after that is the first beat of
+       a brick. The status copy then sets ``BRICKS`` and ``BRICK_CYCLES`` to 0 and ``busy`` to 0.
+   * - ``presetn`` asserted
+     - From the assertion on, ``apb_pready`` is 0. The registers take their reset values.
+       A brick in progress in the ``clk`` domain continues and completes normally, and
+       its results are sent.
+   * - ``presetn`` released
+     - The first access phase after the release completes normally. The reset values
+       of ``CTRL`` and ``VIEW`` are copied to the ``clk`` domain, and no first beat of a new
+       brick is accepted until they have arrived. The status is copied again, so
+       ``BRICKS`` and ``BRICK_CYCLES`` show the engine's counts within a few cycles.
+
+Resets
+------
+
+Each reset must be held low for at least 40 ns with both clocks running. The two may
+be asserted and released in any order and at any time relative to each other.

@@ -1,0 +1,492 @@
+Wadmal-PSE specification
+========================
+
+Wadmal-PSE is the patch segmentation engine of a video point-cloud encoder. It takes
+one brick of 1,024 points of a 10-bit geometry frame, estimates a surface normal for
+every point, labels each point with one of six projection planes, smooths the labels
+over the point's neighbors and splits the brick into connected components of equal
+label. The results leave as one beat per point for the patch packer. The encoder
+carries four engines.
+
+The block is one flat ASAP7 hard macro named ``wadmal_pse``. It runs at 1,066 MHz
+(period 0.938 ns) on ``clk``, which is shared with the LPDDR5X-8533 controller so that
+the loader needs no clock crossing, and it is configured over APB on its own 100 MHz
+clock ``pclk``. It holds about 47,000 standard cells at four distance lanes and nine
+single-port SRAM macros. The ports, register map and the outcome of every collision
+of requests are given in the interface specification (doc/interface.rst). This
+document gives the function, the arithmetic, the clocking and the floorplan.
+
+Processing a brick
+------------------
+
+A brick passes through five phases in order. The loader cannot take the next brick
+until the component walk has finished, because the walk uses the point store as its
+queue. The budget below is for a brick of surface samples (300 to 420 occupied cells)
+at four lanes and ten passes. The sustained interval between the first beats of two
+bricks must stay at or below 72,000 cycles, which is 15.2 Mpoints/s per engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Unit
+     - Work per brick
+     - Budget (cycles)
+   * - Load
+     - ``brick_loader``
+     - 512 beats, one hash insert (a bucket read and a write) for each run of points
+     - 900
+   * - Search and normals
+     - ``neighbor_search``, ``normal_pipeline``
+     - 27 probes per occupied cell, shared by the cell's queries, then 10 to 12
+       point-store words per query. The normal pipeline takes one point per 17.5
+       cycles and bounds the phase.
+     - 20,000
+   * - Refinement
+     - ``label_refine``
+     - passes x 1,024 points x 3.125 cycles. The hash grid is cleared meanwhile.
+     - 32,000
+   * - Component walk
+     - ``component_walk``
+     - about 4.5 cycles per point while the results stream out
+     - 5,000
+   * - Margin
+     -
+     - stalls, pipeline fill, probing past a full bucket
+     - 14,100
+
+A brick with far more occupied cells than a surface is legal and slower. Its bound is
+given under `Hash grid`_.
+
+Points and Morton order
+-----------------------
+
+A point is three unsigned 10-bit coordinates. An input beat carries two points, and
+beat k of a brick (k = 0 to 511) carries points 2k and 2k+1. The point index (0 to
+1,023) is the order of arrival.
+
+The points of a brick arrive in Morton order. The Morton code interleaves the
+coordinates with x in the lowest bit of each group of three, so bit 3i of the code is
+x[i], bit 3i+1 is y[i] and bit 3i+2 is z[i]. For example (1, 0, 0) has code 1 and
+(0, 0, 1) has code 4, so a source that sends (1, 0, 0) before (0, 0, 1) keeps the
+order. Equal codes (duplicate points) are legal. The point source of the encoder must
+use this convention, because a brick whose codes decrease is dropped.
+
+A brick is dropped when one of its points has a code below its predecessor's (an
+order error) or when ``s_axis_tlast`` is not on exactly its 512th beat (a framing
+error). One error event is reported for each dropped brick. If one beat breaks both
+rules, the order error is reported. A dropped brick gives no results and does not
+count as completed. If the failing beat carried ``s_axis_tlast``, the next beat starts
+a new brick. Otherwise the loader accepts and discards beats up to and including the
+next beat with ``s_axis_tlast``. After every dropped brick the hash grid is cleared
+before a new brick is accepted, so no later brick sees the dropped brick's cells.
+
+Memories
+--------
+
+All nine macros are single-port fakeram macros of the kit behind the project's
+wrappers ``sram_256x128``, ``sram_256x256`` and ``sram_256x32``. None has a write
+mask, so every write carries a whole word. A wrapper registers the request and the
+read data, so data read in cycle t is available to the logic in cycle t+3. While
+``test_mode`` is 1 every macro enable is held low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Content
+     - Written by, read by
+   * - ``u_point_store``
+     - fakeram_256x128
+     - point 4w+i in bits 32i+29 to 32i of word w (x in the low 10 bits, then y, z).
+       During the walk, the queue, four 10-bit indices per word.
+     - loader writes, search reads, then the walk reads and writes
+   * - ``u_hash_grid``
+     - fakeram_256x128
+     - bucket b in word b, four 32-bit slots
+     - loader reads and writes, search reads
+   * - ``u_neighbors0``, ``u_neighbors1``
+     - fakeram7_256x256
+     - point p in macro p[9], word p[8:1], half p[0]. A half holds 12 indices of 10
+       bits (bits 10j+9 to 10j) and the count in bits 123 to 120.
+     - search writes, refinement and walk read
+   * - ``u_normals``
+     - fakeram_256x128
+     - point 4w+i in bits 32i+29 to 32i of word w, as three signed 10-bit fractions
+       (x in the low bits)
+     - normal pipeline writes, refinement reads
+   * - ``u_labels0`` to ``u_labels3``
+     - fakeram7_256x32
+     - four equal copies. Bank A is words 0 to 127 and bank B words 128 to 255. Point
+       p is in word p[9:3] of its bank, bits 3p[2:0]+2 to 3p[2:0].
+     - the normal pipeline and refinement write all four at once, refinement and
+       walk read one label from each copy per cycle
+
+Hash grid
+---------
+
+The hash grid indexes the occupied cells of the brick. A cell is a 2 x 2 x 2 block of
+voxels with the key (x >> 1, y >> 1, z >> 1), nine bits per axis. Because a cell is an
+aligned block of eight Morton codes, its points arrive one after another.
+
+A slot holds a valid bit (31), an 18-bit tag (30 to 13), the start index of its points
+(12 to 3) and their count minus one (2 to 0). The loader cuts the points of a cell
+into runs of at most eight, and each run takes one slot. A cell of more than eight
+points can only arise from duplicate points, and no brick needs more than 1,024 slots,
+so an insert never fails.
+
+With kx, ky and kz the key's components, the bucket and the tag are
+
+.. code-block:: none
+
+   bucket = kx[7:0] ^ {ky[4:0], ky[7:5]} ^ {kz[1:0], kz[7:2]} ^ {kx[8], ky[8], kz[8], 5'b0}
+   tag    = {kz ^ kx, ky}
+
+An insert reads buckets from the home bucket upward (wrapping at 255) and writes the
+run into the lowest free slot of the first bucket that has one. The loader records the
+longest displacement D of any insert of the brick. A lookup reads buckets from the
+home bucket until one has a free slot or D + 1 buckets have been read, and every valid
+slot whose tag matches yields its range. Linear probing without deletion guarantees
+that this finds every slot of the cell. A lane drops a candidate whose own cell
+differs from the probed cell, so a tag collision costs cycles and never changes a
+result. The hash and tag functions therefore affect only the cycle count.
+
+The grid is cleared with 256 word writes after ``rst_n`` ends, after every dropped
+brick (with ``s_axis_tready`` low) and during each refinement phase, when the grid is
+otherwise idle.
+
+A lookup reads at most D + 1 buckets, and D is below 256. A brick with c occupied cells
+therefore spends at most 27 x (D + 1) bucket reads per cell on probes, and a brick of
+1,024 single-point cells is bounded by about 27 x 256 x 1,024 reads in the worst case.
+Runs of the bench record the actual figure for the full-table case (see runs/).
+
+Neighbor search
+---------------
+
+For each query point p, in index order, the candidates are the points of the brick
+that lie in the 27 cells around p's cell, p itself excluded. A duplicate of p is a
+candidate at distance zero. Probes of cells with a key component outside 0 to 511 are
+skipped, so coordinates never wrap. A candidate lies within three voxels of p on each
+axis, so a lane forms a 3-bit signed offset o per axis and the squared distance
+d2 = ox² + oy² + oz² in five bits. The list keeps the 12 candidates with the smallest
+(d2, index) in that order. A neighborhood can hold fewer than 12 points, and a point
+alone in its 27 cells has none.
+
+The probes are made once per occupied cell and reused by every query of that cell.
+``LANES`` distance lanes compare candidates in parallel (default 4, one 4-point word per
+cycle). Two lanes check half a word per cycle. Eight lanes check each word against two
+query points of the same cell and keep two sorted lists.
+
+Normal estimation
+-----------------
+
+All arithmetic is exact integer arithmetic and is given here bit for bit. The
+reference model (model/normal.py) computes the same values.
+
+Covariance
+~~~~~~~~~~
+
+With n neighbors and their offsets o_k from the query point,
+
+.. code-block:: none
+
+   S1 = Σ o_k                      three sums, each within ±36
+   S2 = Σ o_k o_kᵀ                 six distinct entries
+   C  = n·S2 − S1·S1ᵀ              n² times the covariance about the centroid, |C_ij| ≤ 1,296
+   t  = Cxx + Cyy + Czz
+   A  = (t + 1)·I − C
+
+Every eigenvalue of A is at least 1, so its dominant eigenvector is the smallest
+eigenvector of C and never vanishes. The entries of A fit 18-bit signed mantissas
+without shifting.
+
+Squarings in block floating point
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A is squared five times, which gives A³². Each squaring forms the six distinct entries
+of the symmetric product P = A·A exactly (each a sum of three 18 x 18 products) and
+then renormalizes all six by one shift.
+
+.. code-block:: none
+
+   m = max |P_ij|
+   s = max(0, bitlen(m) − 16)
+   A_ij = rne(P_ij, s)
+
+Here bitlen(v) is the number of bits of v (bitlen(0) = 0) and rne(v, s) divides by 2^s
+with rounding to nearest, ties to even: q = v >> s (an arithmetic shift), the
+remainder is r = v − q·2^s, and q is incremented when r > 2^(s−1), or when r = 2^(s−1)
+and q is odd. After the shift every |A_ij| is at most 2^16, so it fits 18 bits even
+after rounding up. The common exponent is not kept, because the normal is normalized
+at the end.
+
+Normalization
+~~~~~~~~~~~~~
+
+The column j with the largest diagonal entry of the final A is taken (ties go to the
+lower index), v = (A_0j, A_1j, A_2j).
+
+.. code-block:: none
+
+   a  = max |v_i|
+   u_i = v_i · 2^(17 − bitlen(a))          2^16 ≤ max |u_i| < 2^17
+   N  = u_0² + u_1² + u_2²                  2^32 ≤ N < 3·2^34
+   e  = bitlen(N) − 1, less one more if that is odd    (32 or 34)
+   F  = N >> (e − 14)                       2^14 ≤ F < 2^16
+   y0 = TABLE[F >> 10]
+   q  = (y0 · y0) >> 16
+   r  = (F · q) >> 14
+   w  = 3·2^16 − r
+   y1 = (y0 · w) >> 17
+   n_i = sat511(rne(u_i · y1, 16 + e/2 − 9))
+
+TABLE holds 48 seeds of the reciprocal square root for indices 16 to 63,
+TABLE[i] = (isqrt(floor(2^39 / (2i + 1))) + 1) >> 1, and y1 is one Newton step from the
+seed. The result n is the unit normal in signed 10-bit fractions (one sign bit, nine
+fraction bits). A component of exactly 1.0 would round to 512, so sat511 clamps every
+component to −511 to 511.
+
+A point with no neighbor or a single neighbor has C = 0. Its normal comes out as
+(511, 0, 0) before orientation, with no special case.
+
+Orientation and initial label
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The normal is negated if it points toward the viewpoint held in the ``VIEW`` register,
+that is when n · (VIEW − p) > 0. Outer and inner faces of an object therefore get
+opposite planes. The brick's own centroid is not used as the reference, because it lies
+on the surface of a flat or gently curved brick and would leave the sign to rounding
+noise.
+
+Planes are numbered as in the usual V-PCC convention, 0 to 5 for +x, +y, +z, −x, −y,
+−z. The component of n along plane k is comp_k = (nx, ny, nz, −nx, −ny, −nz)[k]. The
+initial label is the plane with the largest component, ties going to the lower plane
+number.
+
+Refinement
+----------
+
+Refinement runs ``CTRL.passes`` passes (1 to 15, a value of 0 runs one pass). Every
+pass reads the labels of the previous pass from one bank and writes the new labels to
+the other, so the order of points within a pass does not matter. Pass 1 reads bank A,
+where the normal pipeline wrote the initial labels.
+
+For a point with n neighbors, of which c_k hold plane k, the score of plane k is
+
+.. code-block:: none
+
+   S_k = n·comp_k + 16·W·c_k
+
+where W is ``CTRL.weight`` read as an unsigned value with five fraction bits. This is
+512 times n·(normal component) + W·c_k in real units, so it is exact. The point takes
+the plane with the largest score, ties going to the lower plane number. A point with no
+neighbors keeps its label. After the last pass the final labels are in bank A if the
+number of passes run is even and in bank B if it is odd.
+
+Component walk
+--------------
+
+The walk numbers components from 0 in seed order. It takes the lowest-index point not
+yet visited as the seed, marks it visited and queues it. It then repeatedly takes the
+point at the head of the queue, sends its result beat, and marks and queues each of
+its neighbors, in list order, that is not yet visited and shares its final label. A
+point is marked when it is queued, so it is queued once. When the queue is empty the
+next seed starts the next component. The result beats therefore leave in exactly this
+order. The neighbor relation is not symmetric, so a component is the set reached from
+its seed.
+
+Latency of the normal pipeline
+------------------------------
+
+The normal latency runs from the cycle in which ``normal_pipeline`` accepts the last
+neighbor of a point to the cycle in which the write of that point's normal word is
+presented to ``u_normals``. It must be at most 64 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Covariance
+     - 4
+   * - Shift and conversion
+     - 2
+   * - Five squarings of 7 cycles
+     - 35
+   * - Column norm and reciprocal square root
+     - 12
+   * - Scaling, rounding and orientation
+     - 4
+   * - Write
+     - 1
+   * - Waiting for a loop slot
+     - 6
+   * - Total
+     - 64
+
+Each squaring computes its six products with six 18 x 18 multipliers of two pipeline
+stages over three issue cycles. The squaring loop holds two points and interleaves
+their products, so the multipliers serve one point every 17.5 cycles. The pipeline
+accepts a point's last neighbor only when a loop slot is reserved for it and otherwise
+stalls the search, so the bound holds at any search rate and any ``LANES``. An
+assertion in the RTL checks it for every point.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period in func
+     - Period in shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - ``clk``
+     - 0.938 ns
+     - 10 ns
+     - 28 ps
+     - 8 ps
+   * - ``pclk``
+     - ``pclk``
+     - 10 ns
+     - 10 ns
+     - 300 ps
+     - 8 ps
+
+The two clocks are asynchronous in both modes. Timing is closed at SS (0.63 V,
+100 C) with 5% on-chip variation on cells and nets, and hold is also closed at FF.
+The SRAM views are typical only and carry a 10% derate. The modes are ``func``
+(``scan_en`` and ``test_mode`` at 0) and ``shift`` (both at 1, both clocks at 100 MHz).
+
+The ``clk`` domain has a free-running branch ahead of the root clock gate. It carries
+the reset synchronizers, the wake logic, the ``clk`` halves of both handshakes and every
+``clk`` register on a port path (input capture, ``s_axis_tready``, the result outputs and
+the ``m_axis_tready`` capture). These port registers are balanced as one group, so their
+clock arrivals stay within the port-skew window of the sign-off. The root gate opens
+for a valid input beat, a brick in progress, a pending configuration or status copy, a
+hash-grid clear, a waiting result beat or an asserted ``rst_n``, and it never closes while
+a result beat waits. Below it each unit has a phase gate, and every pipeline register
+is gated by the valid bit of the operation it carries. Operand registers of the
+multipliers and lanes hold still when unused, as described in Variable Word Width
+Computation for Low Power, section II.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a two-flop
+synchronizer in their own domain. Functional flops use the synchronized reset
+synchronously, because no ASAP7 scan flop has an asynchronous reset. Only the reset
+synchronizers are non-scan, and ``test_mode`` bypasses them. Every handshake between the
+domains is cleared on both sides by either reset, through a second synchronizer of the
+other domain's reset. ``s_axis_tready``, ``m_axis_tvalid`` and ``apb_pready`` are forced low
+from the moment their domain's reset asserts, so no transfer completes on an edge at
+which its reset is asserted. While the synchronized ``rst_n`` is asserted it holds every
+clock gate of the ``clk`` domain open, so the synchronous reset reaches every flop.
+``presetn`` does not open the ``clk`` gates, because gated registers of a running brick
+rely on their gates to hold their values.
+
+Each reset must be held for at least 40 ns with both clocks running. That covers two
+synchronizer edges, the clock gate's latch and one clearing edge in the slower clock
+(four ``pclk`` periods), and the same in ``clk`` for the second synchronizer of each
+handshake.
+
+``rst_n`` alone clears the whole ``clk`` domain. A brick in progress is lost, no further
+result beat is sent and ``s_axis_tready`` and ``m_axis_tvalid`` go low at once. The ``pclk``
+halves of both handshakes are cleared, and ``CTRL``, ``VIEW`` and ``STATUS`` keep their
+values. When ``rst_n`` ends, the hash grid is cleared and the configuration and the status
+are copied again, so ``BRICKS`` and ``BRICK_CYCLES`` then read 0 and the next brick uses the
+values in ``CTRL`` and ``VIEW``.
+
+``presetn`` alone clears the ``pclk`` registers to their reset values and holds
+``apb_pready`` low. It also clears the ``clk`` halves of both handshakes, which run on the
+free-running branch, and nothing else in the ``clk`` domain. A brick in progress completes
+normally with the configuration it latched. When ``presetn`` ends, the configuration (now
+the reset values) and the status are copied again, and no brick's first beat is accepted
+until that configuration copy has arrived.
+
+Configuration and status copies
+-------------------------------
+
+The configuration (passes, weight and viewpoint) is written in the ``pclk`` domain and
+copied to the ``clk`` domain by a request and acknowledge handshake on every write of
+``CTRL`` or ``VIEW`` and once after either reset ends. While a copy is pending,
+``s_axis_tready`` is low. A write of ``CTRL`` or ``VIEW`` completes on APB only after the
+``clk`` side has taken the copy, so a brick whose first beat is accepted after the write
+has completed uses the new values. The engine latches its working copy in the cycle in
+which a brick's first beat is accepted.
+
+The status (busy, bricks completed, cycles of the last brick, and the error events
+since the last copy) is copied back the same way whenever it changes and once after
+either reset ends. The sticky error bits live only in the ``pclk`` ``STATUS`` register.
+
+Scan and clock gating
+---------------------
+
+All flops but the reset synchronizers are replaced by scan flops after the floorplan
+and stitched by location after the first global placement. There are 16 chains on
+``clk`` (``scan_in[15:0]`` to ``scan_out[15:0]``), balanced within one flop, and one chain on
+``pclk`` (``scan_in[16]`` to ``scan_out[16]``). The scan ports stand in the RTL, where each
+``scan_out`` is tied low. In the netlist ``scan_out`` is gated by ``scan_en``, so it is quiet
+in ``func``. No chain ends on a synchronizer's first stage. ASAP7's scan flop has only an
+inverted output, so a chain inverts at every stage.
+
+Clock gates are the kit's ICG cells behind the ``clock_gate`` wrapper, with their test
+enable on ``scan_en``. Synthesis infers the gates of the pipeline registers from their
+enables.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.25 times as wide as it is tall, sized for 54%
+utilization at the start of placement (scan netlist and macros over the core area).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um²)
+   * - Three fakeram_256x128 (16.72 x 84 um)
+     - 4,213
+   * - Two fakeram7_256x256 (33.25 x 84 um)
+     - 5,586
+   * - Four fakeram7_256x32 (8.36 x 42 um)
+     - 1,404
+   * - Standard cells of the scan netlist (estimate)
+     - 6,000
+   * - Total
+     - 17,203
+
+At 54% the core is 17,203 / 0.54 = 31,857 um², which at 1.25:1 is about 200 um by
+160 um. The 84 um macros fit in one row along the north edge, in data-flow order from
+west to east: point store, hash grid, both neighbor lists, normals, and the four label
+copies in two columns of two. Their pins lie on their west edges in M4. Neighboring
+macros are mirrored in pairs so that their pin edges face a shared channel at least
+14 um wide, which holds their port registers and hold buffers. The macro row uses about
+133 um of width plus the channels. The logic fills the band below the row. The loader
+and search sit at the west end, the normal pipeline in the middle under the neighbor
+lists, and refinement and the walk at the east end beside the output pins. The APB
+registers sit by their west pins.
+
+Point input, APB, clocks and resets are on the west edge, results on the east edge
+and test pins on the south edge. Signals route on M2 to M7. The power grid uses the
+cell rails on M1 and M2, straps on M5 and M6 at a pitch set by the drop budget, and a
+mesh on M8 and M9 whose M9 straps carry the ``VDD`` and ``VSS`` pins. Each macro reaches
+the grid from its M4 pins. The static drop must stay within 2% per rail with 1.2 mW for
+each 256x32, 2.5 mW for each 256x128 and 4 mW for each 256x256 macro.
+
+Each fakeram input needs 50 ps of hold, about 63 ps with derate and uncertainty.
+Either the SRAM clock pins are clocked about 60 ps ahead of their port registers, or
+the channels hold the hold buffers (about five per input). The choice is made from the
+first placed timing and recorded in runs/.
+
+Power and threshold voltage
+---------------------------
+
+LVT is the main flavour. SLVT is used only where repair needs it, at most 25% of
+cells. With no brick queued and the APB clock running, the standard-cell power must be
+at most 15% of that of the sustained workload. With the root gate closed, what remains
+is the free-running branch (about 150 flops), the ``pclk`` domain and leakage.
