@@ -1,0 +1,73 @@
+// SRAM wrapper, 256 words of 256 bits
+
+module sram_256x256 (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  input  logic ce,
+  input  logic we,
+  input  logic [7:0] addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata
+);
+
+  logic request_ce;
+  logic request_we;
+  logic [7:0] request_addr;
+  logic [255:0] request_wdata;
+  logic macro_ce;
+  logic macro_read;
+  logic [255:0] macro_rdata;
+
+  // Register the request
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_ce <= 1'b0;
+      request_we <= 1'b0;
+    end else begin
+      request_ce <= ce;
+      request_we <= ce & we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce) begin
+      request_addr <= addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce && we) begin
+      request_wdata <= wdata;
+    end
+  end
+
+  // Hold the macro off in test mode
+  assign macro_ce = request_ce & ~test_mode;
+
+  fakeram7_256x256 u_macro (
+    .rd_out  (macro_rdata),
+    .addr_in (request_addr),
+    .we_in   (request_we),
+    .wd_in   (request_wdata),
+    .clk     (clk),
+    .ce_in   (macro_ce)
+  );
+
+  // Mark the cycle in which the macro drives read data
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      macro_read <= 1'b0;
+    end else begin
+      macro_read <= macro_ce & ~request_we;
+    end
+  end
+
+  // Capture read data, which is unknown in every other cycle
+  always_ff @(posedge clk) begin
+    if (macro_read) begin
+      rdata <= macro_rdata;
+    end
+  end
+
+endmodule

@@ -1,0 +1,23 @@
+// Two-flop synchronizer
+
+module synchronizer (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+
+  logic stage;
+
+  // Sample the foreign level twice
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage <= 1'b0;
+      q <= 1'b0;
+    end else begin
+      stage <= d;
+      q <= stage;
+    end
+  end
+
+endmodule

@@ -1,0 +1,1 @@
+tb/cells/ICGx1_ASAP7_75t_R.sv
