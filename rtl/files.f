@@ -4,6 +4,22 @@ rtl/clock_gate.sv
 rtl/sram_256x128.sv
 rtl/sram_256x256.sv
 rtl/sram_256x32.sv
+rtl/multiplier_18x18.sv
+rtl/renormalizer.sv
+rtl/matrix_square_loop.sv
+rtl/covariance_accumulator.sv
+rtl/rsqrt_seed_table.sv
+rtl/rsqrt_unit.sv
+rtl/normal_orient.sv
+rtl/normal_pipeline.sv
+rtl/label_vote.sv
+rtl/plane_score.sv
+rtl/plane_select.sv
+rtl/label_refine.sv
+rtl/visited_map.sv
+rtl/walk_queue.sv
+rtl/walk_slots.sv
+rtl/component_walk.sv
 rtl/config_sync.sv
 rtl/status_sync.sv
 rtl/apb_regs.sv
