@@ -98,6 +98,7 @@ module component_walk (
     logic            queue_empty;
 
     logic            finish;
+    logic [23:0]     beat;
 
     assign all_sent = beats[10];
 
@@ -246,10 +247,12 @@ module component_walk (
 
     always_ff @(posedge clk) begin
         if (start_point) begin
-            res_data <= {8'd0, fetch_first, component, beat_label, fetch_point};
+            beat <= {fetch_first, component, beat_label, fetch_point};
             res_last <= beats == 11'd1023;
         end
     end
+
+    assign res_data = {8'd0, beat};
 
     always_ff @(posedge clk) begin
         if (!rst_n || start) begin
