@@ -173,13 +173,13 @@ module component_walk (
     assign nb1_we = 1'b0;
     assign nb1_wdata = '0;
 
-    // Issue three slots of four neighbor labels
+    // Issue one slot of four neighbor labels for each four neighbors, none for a point without
     always_ff @(posedge clk) begin
         if (!rst_n || start) begin
             issue_slot <= 2'd0;
-        end else if (start_point) begin
+        end else if (start_point && neighbor_count > 4'd4) begin
             issue_slot <= 2'd1;
-        end else if (issue_slot == 2'd1) begin
+        end else if (issue_slot == 2'd1 && neighbor_count > 4'd8) begin
             issue_slot <= 2'd2;
         end else begin
             issue_slot <= 2'd0;
@@ -192,7 +192,7 @@ module component_walk (
         end
     end
 
-    assign issuing = start_point || issue_slot != 2'd0;
+    assign issuing = (start_point && neighbor_count != 4'd0) || issue_slot != 2'd0;
     assign slot = issue_slot;
     assign select = start_point ? {fetch_point[9], fetch_point[0]} : issue_select;
     assign list_word = select[1] ? nb1_rdata : nb0_rdata;
