@@ -118,6 +118,7 @@ module control_tb;
     // Hold an offered beat until it is taken; drop it while the source is in reset
     if (!rst_n) begin
       s_axis_tvalid <= 1'b0;
+      source_first_next <= 1'b1;
     end else if (s_axis_tvalid && !accepted) begin
       s_axis_tvalid <= 1'b1;
     end else if (source_queue.size() > 0 && $urandom_range(99) >= source_gap_percent) begin
@@ -207,15 +208,19 @@ module control_tb;
   // Monitors
   // ---------------------------------------------------------------------
 
-  // Check the forced-low outputs from the assertion of each reset
+  // Check the forced-low outputs from the assertion of each reset, after power-up
   always @(negedge rst_n) begin
-    #0.001;
-    check(s_axis_tready === 1'b0 && m_axis_tvalid === 1'b0, "s_axis_tready or m_axis_tvalid high right after rst_n asserted");
+    if ($realtime > 0.0) begin
+      #0.001;
+      check(s_axis_tready === 1'b0 && m_axis_tvalid === 1'b0, "s_axis_tready or m_axis_tvalid high right after rst_n asserted");
+    end
   end
 
   always @(negedge presetn) begin
-    #0.001;
-    check(apb_pready === 1'b0, "apb_pready high right after presetn asserted");
+    if ($realtime > 0.0) begin
+      #0.001;
+      check(apb_pready === 1'b0, "apb_pready high right after presetn asserted");
+    end
   end
 
   // Judge nothing before the first edge, when a reset held from time 0 has not yet acted
@@ -423,14 +428,17 @@ module control_tb;
           $sformatf("%s: loader took %0d beats, port accepted %0d", what, dut.u_brick_loader.consumed, accepted_beats));
   endtask
 
-  // Reset the source and the sink with the clk domain
+  // Reset the source and the sink with the clk domain, away from any clk edge so that
+  // the bench's own bookkeeping does not race the edge
   task automatic assert_core_reset(input real length_ns);
-    #($urandom_range(1000) / 1000.0);
+    @(posedge clk);
+    #(0.05 + $urandom_range(800) / 1000.0);
     rst_n = 1'b0;
     source_queue.delete();
-    source_first_next = 1'b1;
     result_index = 0;
-    #(length_ns);
+    #(length_ns - 0.05);
+    @(posedge clk);
+    #(0.05 + $urandom_range(800) / 1000.0);
     rst_n = 1'b1;
   endtask
 
@@ -1008,6 +1016,7 @@ module brick_loader (
       hg_we <= 1'b0;
       hg_addr <= 8'd0;
       lfsr <= 16'hACE1;
+      consumed <= 0;
     end else begin
       lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
       brick_loaded <= 1'b0;
