@@ -11,7 +11,7 @@ module covariance_accumulator (
   output logic               partial,
   output logic               matrix_valid,
   output logic               matrix_slot,
-  output logic signed [17:0] matrix [6]
+  output logic signed [12:0] matrix [6]
 );
 
   // Sums and matrices are ordered xx, yy, zz, xy, xz, yz
@@ -143,12 +143,12 @@ module covariance_accumulator (
 
   // Shift by the trace plus one: A = (t+1)I - C
   always_comb begin
-    matrix[0] = 18'(variance[1]) + 18'(variance[2]) + 18'sd1;
-    matrix[1] = 18'(variance[0]) + 18'(variance[2]) + 18'sd1;
-    matrix[2] = 18'(variance[0]) + 18'(variance[1]) + 18'sd1;
-    matrix[3] = -18'(covariance[0]);
-    matrix[4] = -18'(covariance[1]);
-    matrix[5] = -18'(covariance[2]);
+    matrix[0] = 13'(variance[1]) + 13'(variance[2]) + 13'sd1;
+    matrix[1] = 13'(variance[0]) + 13'(variance[2]) + 13'sd1;
+    matrix[2] = 13'(variance[0]) + 13'(variance[1]) + 13'sd1;
+    matrix[3] = -13'(covariance[0]);
+    matrix[4] = -13'(covariance[1]);
+    matrix[5] = -13'(covariance[2]);
   end
 
 endmodule

@@ -10,7 +10,7 @@ module matrix_square_loop #(
   output logic               reserve_slot,
   input  logic               start_valid,
   input  logic               start_slot,
-  input  logic signed [17:0] start_matrix [6],
+  input  logic signed [12:0] start_matrix [6],
   output logic               exit_valid,
   output logic               exit_slot,
   output logic signed [17:0] exit_matrix [6]
@@ -27,12 +27,14 @@ module matrix_square_loop #(
   logic [2:0] phase_next;
   logic [5:0] free_count [2];
   logic [5:0] free_next [2];
+  logic [5:0] free_later [2];
+  logic taken [2];
   logic [2:0] wait_next [2];
   logic usable_next [2];
   logic slot_next;
   logic [2:0] reserve_wait;
 
-  logic signed [17:0] slot_matrix [2][6];
+  logic signed [12:0] slot_matrix [2][6];
   logic slot_loaded [2];
 
   logic op_valid;
@@ -56,6 +58,7 @@ module matrix_square_loop #(
 
   logic continue_issue;
   logic exit_now;
+  logic loaded_next [2];
   logic entry_now [2];
   logic entry_issue;
   logic entry_slot;
@@ -63,7 +66,12 @@ module matrix_square_loop #(
   logic second_issue;
   logic third_issue;
   logic operand_load;
-  logic signed [17:0] source_matrix [6];
+  logic row_continue [3];
+  logic row_second [3];
+  logic row_entry [3][2];
+  logic matrix_entry [2][2];
+  logic signed [17:0] source_matrix [2][6];
+  logic signed [17:0] early_row [3];
   logic signed [17:0] row_next [3];
 
   logic signed [17:0] row1_q [3];
@@ -71,12 +79,12 @@ module matrix_square_loop #(
   logic signed [17:0] square_operand [3];
   logic signed [17:0] cross_operand_a [3];
   logic signed [17:0] cross_operand_b [3];
-  logic signed [17:0] multiplier_a [6];
-  logic signed [17:0] multiplier_b [6];
   /* verilator lint_off UNUSEDSIGNAL */
   // Products never exceed 34 bits, so the top bits are not read
-  logic signed [37:0] product [6];
+  logic signed [37:0] square [3];
+  logic signed [37:0] cross_product [3];
   /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [34:0] product [6];
   logic signed [34:0] accumulator [6];
   logic signed [17:0] renormalized [6];
 
@@ -96,6 +104,15 @@ module matrix_square_loop #(
     return 3'((3 * int'(slot) + SquaringCycles - 1) % SquaringCycles);
   endfunction
 
+  // Matrix entries of row 0 (a00, a01, a02)
+  function automatic int row_zero(input int index);
+    case (index)
+      0: return 0;
+      1: return 3;
+      default: return 4;
+    endcase
+  endfunction
+
   // Reserve a slot one cycle ahead of the last beat
   always_comb begin
     if (ring_phase == LastPhase) begin
@@ -103,16 +120,22 @@ module matrix_square_loop #(
     end else begin
       phase_next = ring_phase + 3'd1;
     end
+    // A slot taken now is busy for the next LoopCycles, so the take only
+    // masks it, which keeps the last beat off the longer paths
     for (int slot = 0; slot < 2; slot++) begin
-      if (reserve_take && reserve_slot == slot[0]) begin
-        free_next[slot] = 6'(FRONT_CYCLES + LoopCycles - 1) + 6'(reserve_wait);
-      end else if (free_count[slot] != 6'd0) begin
-        free_next[slot] = free_count[slot] - 6'd1;
+      taken[slot] = reserve_take && reserve_slot == slot[0];
+      if (free_count[slot] != 6'd0) begin
+        free_later[slot] = free_count[slot] - 6'd1;
       end else begin
-        free_next[slot] = 6'd0;
+        free_later[slot] = 6'd0;
+      end
+      if (taken[slot]) begin
+        free_next[slot] = 6'(FRONT_CYCLES + LoopCycles - 1) + 6'(reserve_wait);
+      end else begin
+        free_next[slot] = free_later[slot];
       end
       wait_next[slot] = slot_wait(slot[0], phase_next);
-      usable_next[slot] = free_next[slot] <= 6'(FRONT_CYCLES) + 6'(wait_next[slot]);
+      usable_next[slot] = !taken[slot] && free_later[slot] <= 6'(FRONT_CYCLES) + 6'(wait_next[slot]);
     end
     if (usable_next[0] && usable_next[1]) begin
       slot_next = wait_next[1] < wait_next[0];
@@ -148,59 +171,103 @@ module matrix_square_loop #(
     end
   end
 
+  // Decide the issues one cycle ahead, so that the selects leave registers,
+  // and copy them for each row entry and each kept row to share the fanout
+  always_comb begin
+    exit_now = round_valid && round_count == LastRound;
+    entry_issue = entry_now[0] | entry_now[1];
+    entry_slot = entry_now[1];
+    first_issue = continue_issue | entry_issue;
+    operand_load = first_issue | second_issue | third_issue;
+    for (int slot = 0; slot < 2; slot++) begin
+      if (start_valid && start_slot == slot[0]) begin
+        loaded_next[slot] = 1'b1;
+      end else begin
+        loaded_next[slot] = slot_loaded[slot] && !entry_now[slot];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_loaded[0] <= 1'b0;
       slot_loaded[1] <= 1'b0;
+      entry_now[0] <= 1'b0;
+      entry_now[1] <= 1'b0;
+      continue_issue <= 1'b0;
+      second_issue <= 1'b0;
+      third_issue <= 1'b0;
+      for (int index = 0; index < 3; index++) begin
+        row_continue[index] <= 1'b0;
+        row_second[index] <= 1'b0;
+        row_entry[index] <= '{1'b0, 1'b0};
+      end
+      matrix_entry[0] <= '{1'b0, 1'b0};
+      matrix_entry[1] <= '{1'b0, 1'b0};
     end else begin
       for (int slot = 0; slot < 2; slot++) begin
-        if (start_valid && start_slot == slot[0]) begin
-          slot_loaded[slot] <= 1'b1;
-        end else if (entry_now[slot]) begin
-          slot_loaded[slot] <= 1'b0;
+        slot_loaded[slot] <= loaded_next[slot];
+        entry_now[slot] <= loaded_next[slot] && phase_next == entry_phase(slot[0]);
+        for (int index = 0; index < 3; index++) begin
+          row_entry[index][slot] <= loaded_next[slot] && phase_next == entry_phase(slot[0]);
         end
+        matrix_entry[0][slot] <= loaded_next[slot] && phase_next == entry_phase(slot[0]);
+        matrix_entry[1][slot] <= loaded_next[slot] && phase_next == entry_phase(slot[0]);
+      end
+      continue_issue <= sum_valid && sum_round != LastRound;
+      second_issue <= first_issue;
+      third_issue <= second_issue;
+      for (int index = 0; index < 3; index++) begin
+        row_continue[index] <= sum_valid && sum_round != LastRound;
+        row_second[index] <= first_issue;
       end
     end
   end
 
   // Choose the row that the multipliers take next
   always_comb begin
-    continue_issue = round_valid && round_count != LastRound;
-    exit_now = round_valid && round_count == LastRound;
-    for (int slot = 0; slot < 2; slot++) begin
-      entry_now[slot] = slot_loaded[slot] && ring_phase == entry_phase(slot[0]);
-    end
-    entry_issue = entry_now[0] | entry_now[1];
-    entry_slot = entry_now[1];
-    first_issue = continue_issue | entry_issue;
-    second_issue = op_valid && op_group == 2'd0;
-    third_issue = op_valid && op_group == 2'd1;
-    operand_load = first_issue | second_issue | third_issue;
-    if (entry_issue) begin
-      source_matrix = slot_matrix[entry_slot];
-    end else begin
-      source_matrix = renormalized;
-    end
-    if (first_issue) begin
-      row_next[0] = source_matrix[0];
-      row_next[1] = source_matrix[3];
-      row_next[2] = source_matrix[4];
-    end else if (second_issue) begin
-      row_next = row1_q;
-    end else begin
-      row_next = row2_q;
+    for (int index = 0; index < 3; index++) begin
+      if (row_entry[index][0]) begin
+        early_row[index] = 18'(slot_matrix[0][row_zero(index)]);
+      end else if (row_entry[index][1]) begin
+        early_row[index] = 18'(slot_matrix[1][row_zero(index)]);
+      end else if (row_second[index]) begin
+        early_row[index] = row1_q[index];
+      end else begin
+        early_row[index] = row2_q[index];
+      end
+      // Select the renormalized row last, since it arrives late in the cycle
+      if (row_continue[index]) begin
+        row_next[index] = renormalized[row_zero(index)];
+      end else begin
+        row_next[index] = early_row[index];
+      end
     end
   end
 
   // Keep the other two rows for the second and third issue
+  always_comb begin
+    for (int row = 0; row < 2; row++) begin
+      for (int index = 0; index < 6; index++) begin
+        if (matrix_entry[row][0]) begin
+          source_matrix[row][index] = 18'(slot_matrix[0][index]);
+        end else if (matrix_entry[row][1]) begin
+          source_matrix[row][index] = 18'(slot_matrix[1][index]);
+        end else begin
+          source_matrix[row][index] = renormalized[index];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (first_issue) begin
-      row1_q[0] <= source_matrix[3];
-      row1_q[1] <= source_matrix[1];
-      row1_q[2] <= source_matrix[5];
-      row2_q[0] <= source_matrix[4];
-      row2_q[1] <= source_matrix[5];
-      row2_q[2] <= source_matrix[2];
+      row1_q[0] <= source_matrix[0][3];
+      row1_q[1] <= source_matrix[0][1];
+      row1_q[2] <= source_matrix[0][5];
+      row2_q[0] <= source_matrix[1][4];
+      row2_q[1] <= source_matrix[1][5];
+      row2_q[2] <= source_matrix[1][2];
     end
   end
 
@@ -270,25 +337,35 @@ module matrix_square_loop #(
   end
 
   // Six multipliers, one for each distinct entry of A*A
-  always_comb begin
-    for (int index = 0; index < 3; index++) begin
-      multiplier_a[index] = square_operand[index];
-      multiplier_b[index] = square_operand[index];
-      multiplier_a[index + 3] = cross_operand_a[index];
-      multiplier_b[index + 3] = cross_operand_b[index];
-    end
+  for (genvar index = 0; index < 3; index++) begin : g_square
+    multiplier_18x18 u_square (
+      .clk           (clk),
+      .stage1_enable (op_valid),
+      .stage2_enable (mh_valid),
+      .operand_a     (square_operand[index]),
+      .operand_b     (square_operand[index]),
+      .stage2_addend (38'sd0),
+      .result        (square[index])
+    );
   end
 
-  for (genvar index = 0; index < 6; index++) begin : g_multiplier
+  for (genvar index = 0; index < 3; index++) begin : g_multiplier
     multiplier_18x18 u_multiplier (
       .clk           (clk),
       .stage1_enable (op_valid),
       .stage2_enable (mh_valid),
-      .operand_a     (multiplier_a[index]),
-      .operand_b     (multiplier_b[index]),
+      .operand_a     (cross_operand_a[index]),
+      .operand_b     (cross_operand_b[index]),
       .stage2_addend (38'sd0),
-      .result        (product[index])
+      .result        (cross_product[index])
     );
+  end
+
+  always_comb begin
+    for (int index = 0; index < 3; index++) begin
+      product[index] = square[index][34:0];
+      product[index + 3] = cross_product[index][34:0];
+    end
   end
 
   // Sum the three products of each entry
@@ -296,9 +373,9 @@ module matrix_square_loop #(
     if (pr_valid) begin
       for (int index = 0; index < 6; index++) begin
         if (pr_group == 2'd0) begin
-          accumulator[index] <= product[index][34:0];
+          accumulator[index] <= product[index];
         end else begin
-          accumulator[index] <= accumulator[index] + product[index][34:0];
+          accumulator[index] <= accumulator[index] + product[index];
         end
       end
     end

@@ -12,33 +12,33 @@ module multiplier_18x18 #(
   output logic signed [37:0] result
 );
 
-  logic signed [27:0] low_product;
-  logic signed [26:0] high_product;
-  logic signed [27:0] low_q;
-  logic signed [26:0] high_q;
-  logic signed [37:0] low_wide;
-  logic signed [37:0] high_wide;
+  logic signed [24:0] low_product;
+  logic signed [24:0] middle_product;
+  logic signed [23:0] high_product;
+  logic signed [24:0] low_q;
+  logic signed [24:0] middle_q;
+  logic signed [23:0] high_q;
   logic signed [37:0] product;
   logic signed [37:0] sum;
 
-  // Stage 1: two half products of the split operand b
+  // Stage 1: three partial products of b in 6-bit slices
   always_comb begin
-    low_product = operand_a * $signed({1'b0, operand_b[8:0]});
-    high_product = operand_a * $signed(operand_b[17:9]);
+    low_product = operand_a * $signed({1'b0, operand_b[5:0]});
+    middle_product = operand_a * $signed({1'b0, operand_b[11:6]});
+    high_product = operand_a * $signed(operand_b[17:12]);
   end
 
   always_ff @(posedge clk) begin
     if (stage1_enable) begin
       low_q <= low_product;
+      middle_q <= middle_product;
       high_q <= high_product;
     end
   end
 
-  // Stage 2: join the halves and add the addend
+  // Stage 2: join the slices and add the addend
   always_comb begin
-    low_wide = 38'(low_q);
-    high_wide = 38'(high_q);
-    product = (high_wide <<< 9) + low_wide;
+    product = (38'(high_q) <<< 12) + (38'(middle_q) <<< 6) + 38'(low_q);
     if (SUBTRACT) begin
       sum = stage2_addend - product;
     end else begin

@@ -25,12 +25,16 @@ module normal_orient (
   logic [2:0] plane_flipped [3];
   logic [2:0] label_kept_next;
   logic [2:0] label_flipped_next;
-  logic signed [19:0] projection_next [3];
-  logic signed [19:0] projection [3];
+  logic signed [15:0] projection_low_next [3];
+  logic signed [13:0] projection_high_next [3];
+  logic signed [15:0] projection_low [3];
+  logic signed [13:0] projection_high [3];
   logic signed [9:0] normal_second [3];
-  logic [2:0] label_kept;
-  logic [2:0] label_flipped;
+  logic signed [9:0] normal_third [3];
+  logic [2:0] label_kept [2:1];
+  logic [2:0] label_flipped [2:1];
   logic signed [21:0] dot;
+  logic flip_next;
   logic flip;
 
   // Round to nearest even at bit 23 or 24 and clamp to 511
@@ -93,10 +97,12 @@ module normal_orient (
     end
   end
 
-  // Stage 13: projections on the view direction and both candidate labels
+  // Stage 13: projections on the view direction, in two slices of the
+  // offset, and both candidate labels
   always_comb begin
     for (int axis = 0; axis < 3; axis++) begin
-      projection_next[axis] = 20'(normal[axis]) * 20'(view_offset[axis]);
+      projection_low_next[axis] = normal[axis] * $signed({1'b0, view_offset[axis][5:0]});
+      projection_high_next[axis] = normal[axis] * $signed(view_offset[axis][10:6]);
       if (normal[axis] < 10'sd0) begin
         magnitude[axis] = 9'(-normal[axis]);
         plane_kept[axis] = 3'(axis + 3);
@@ -117,35 +123,47 @@ module normal_orient (
 
   always_ff @(posedge clk) begin
     if (valid[1]) begin
-      projection <= projection_next;
+      projection_low <= projection_low_next;
+      projection_high <= projection_high_next;
       normal_second <= normal;
-      label_kept <= label_kept_next;
-      label_flipped <= label_flipped_next;
+      label_kept[1] <= label_kept_next;
+      label_flipped[1] <= label_flipped_next;
       point[2] <= point[1];
     end
   end
 
-  // Stage 14: negate the normal when it points toward the viewpoint
+  // Stage 14: the sign of n . (VIEW - p)
   always_comb begin
-    dot = 22'(projection[0]) + 22'(projection[1]) + 22'(projection[2]);
-    flip = dot > 22'sd0;
+    dot = 22'sd0;
+    for (int axis = 0; axis < 3; axis++) begin
+      dot = dot + (22'(projection_high[axis]) <<< 6) + 22'(projection_low[axis]);
+    end
+    flip_next = dot > 22'sd0;
   end
 
   always_ff @(posedge clk) begin
     if (valid[2]) begin
-      for (int axis = 0; axis < 3; axis++) begin
-        if (flip) begin
-          out_normal[axis] <= -normal_second[axis];
-        end else begin
-          out_normal[axis] <= normal_second[axis];
-        end
-      end
-      if (flip) begin
-        out_label <= label_flipped;
-      end else begin
-        out_label <= label_kept;
-      end
+      flip <= flip_next;
+      normal_third <= normal_second;
+      label_kept[2] <= label_kept[1];
+      label_flipped[2] <= label_flipped[1];
       point[3] <= point[2];
+    end
+  end
+
+  // Stage 15: negate the normal when it points toward the viewpoint
+  always_comb begin
+    for (int axis = 0; axis < 3; axis++) begin
+      if (flip) begin
+        out_normal[axis] = -normal_third[axis];
+      end else begin
+        out_normal[axis] = normal_third[axis];
+      end
+    end
+    if (flip) begin
+      out_label = label_flipped[2];
+    end else begin
+      out_label = label_kept[2];
     end
   end
 

@@ -44,7 +44,7 @@ module normal_pipeline (
 
   logic matrix_valid;
   logic matrix_slot;
-  logic signed [17:0] start_matrix [6];
+  logic signed [12:0] start_matrix [6];
   logic exit_valid;
   logic exit_slot;
   logic signed [17:0] exit_matrix [6];

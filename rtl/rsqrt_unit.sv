@@ -23,15 +23,14 @@ module rsqrt_unit (
   logic signed [17:0] column_q [3];
   logic [4:0] column_shift;
   logic signed [17:0] unit_held [2][3];
+  logic signed [17:0] unit_next [3];
   logic signed [17:0] square_operand [3];
   /* verilator lint_off UNUSEDSIGNAL */
-  // The square of a component fits 34 bits, the others keep only their range
+  // Each product keeps only the bits of its range
   logic signed [37:0] square [3];
   logic signed [37:0] refine_term;
   logic signed [37:0] seed_scaled;
   logic signed [37:0] scaled_full [3];
-  /* verilator lint_on UNUSEDSIGNAL */
-  /* verilator lint_off UNUSEDSIGNAL */
   // Only bits 35:18 of N reach the fraction
   logic [35:0] norm_sum;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -101,19 +100,22 @@ module rsqrt_unit (
   end
 
   // Stage 1: scale the column so that its largest entry has 17 bits
+  always_comb begin
+    for (int axis = 0; axis < 3; axis++) begin
+      unit_next[axis] = column_q[axis] <<< column_shift;
+    end
+  end
+
+  // Keep the scaled column in its slot until stage 10
   always_ff @(posedge clk) begin
     if (valid[1]) begin
-      for (int axis = 0; axis < 3; axis++) begin
-        unit_held[slot[1]][axis] <= column_q[axis] <<< column_shift;
-      end
+      unit_held[slot[1]] <= unit_next;
+      square_operand <= unit_next;
       slot[2] <= slot[1];
     end
   end
 
   // Stages 2 and 3: squares of the scaled column
-  always_comb begin
-    square_operand = unit_held[slot[2]];
-  end
 
   for (genvar axis = 0; axis < 3; axis++) begin : g_square
     multiplier_18x18 u_square (
@@ -138,7 +140,7 @@ module rsqrt_unit (
 
   // Stage 4: squared norm N
   always_comb begin
-    norm_sum = 36'(square[0][33:0]) + 36'(square[1][33:0]) + 36'(square[2][33:0]);
+    norm_sum = 36'(square[0][34:0]) + 36'(square[1][34:0]) + 36'(square[2][34:0]);
   end
 
   always_ff @(posedge clk) begin
@@ -188,7 +190,7 @@ module rsqrt_unit (
   );
 
   always_comb begin
-    correction = 18'(refine_term[37:14]);
+    correction = 18'($signed(refine_term[26:14]));
   end
 
   // Stages 8 and 9: y1 = y0 + (y0 * correction >> 17)
