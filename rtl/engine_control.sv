@@ -78,6 +78,7 @@ module engine_control (
   logic        results_finished;
   logic        brick_complete;
   logic        count_enable;
+  logic        brick_start;
   logic [31:0] cycle_count;
   logic        engine_active;
   logic        wake;
@@ -206,7 +207,7 @@ module engine_control (
       passes <= 4'd10;
       weight <= 8'h60;
       view <= {10'd512, 10'd512, 10'd512};
-    end else if (phase == PHASE_IDLE && first_beat_accepted) begin
+    end else if (brick_start) begin
       passes <= config_passes;
       weight <= config_weight;
       view <= config_view;
@@ -218,23 +219,28 @@ module engine_control (
 
   // Count cycles from the first beat to the last result beat
   assign count_enable = busy & ~results_finished & ~last_result_accepted;
+  assign brick_start = (phase == PHASE_IDLE) & first_beat_accepted;
+
+  split_counter u_cycle_counter (
+    .clk       (clk_root),
+    .rst_n     (rst_n),
+    .restart   (brick_start),
+    .increment (count_enable),
+    .count     (cycle_count)
+  );
+
+  split_counter u_brick_counter (
+    .clk       (clk_root),
+    .rst_n     (rst_n),
+    .restart   (1'b0),
+    .increment (brick_complete),
+    .count     (bricks)
+  );
 
   always_ff @(posedge clk_root) begin
     if (!rst_n) begin
-      cycle_count <= 32'd0;
-    end else if (phase == PHASE_IDLE && first_beat_accepted) begin
-      cycle_count <= 32'd1;
-    end else if (count_enable) begin
-      cycle_count <= cycle_count + 32'd1;
-    end
-  end
-
-  always_ff @(posedge clk_root) begin
-    if (!rst_n) begin
-      bricks <= 32'd0;
       brick_cycles <= 32'd0;
     end else if (brick_complete) begin
-      bricks <= bricks + 32'd1;
       brick_cycles <= cycle_count;
     end
   end
@@ -261,5 +267,19 @@ module engine_control (
   assign normal_enable = ~rst_n | (phase == PHASE_SEARCH);
   assign refine_enable = ~rst_n | ((phase == PHASE_REFINE) & ~refine_finished);
   assign walk_enable = ~rst_n | ((phase == PHASE_WALK) & ~walk_finished);
+
+  // Check that every unit reports only in its own phase
+  a_first_in_idle: assert property (@(posedge clk_root) disable iff (!rst_n)
+    first_beat_accepted |-> phase == PHASE_IDLE);
+  a_loaded_in_load: assert property (@(posedge clk_root) disable iff (!rst_n)
+    brick_loaded |-> phase == PHASE_LOAD);
+  a_error_in_load: assert property (@(posedge clk_root) disable iff (!rst_n)
+    error_event |-> phase == PHASE_LOAD);
+  a_search_done_in_search: assert property (@(posedge clk_root) disable iff (!rst_n)
+    search_done |-> phase == PHASE_SEARCH);
+  a_refine_done_in_refine: assert property (@(posedge clk_root) disable iff (!rst_n)
+    refine_done |-> phase == PHASE_REFINE);
+  a_walk_done_in_walk: assert property (@(posedge clk_root) disable iff (!rst_n)
+    walk_done |-> phase == PHASE_WALK);
 
 endmodule

@@ -25,5 +25,6 @@ rtl/status_sync.sv
 rtl/apb_regs.sv
 rtl/point_input_port.sv
 rtl/result_output_port.sv
+rtl/split_counter.sv
 rtl/engine_control.sv
 rtl/wadmal_pse.sv

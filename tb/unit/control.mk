@@ -18,6 +18,7 @@ UNIT_CONTROL_RTL := \
 	rtl/apb_regs.sv \
 	rtl/point_input_port.sv \
 	rtl/result_output_port.sv \
+	rtl/split_counter.sv \
 	rtl/engine_control.sv \
 	rtl/wadmal_pse.sv
 

@@ -210,14 +210,14 @@ module control_tb;
 
   // Check the forced-low outputs from the assertion of each reset, after power-up
   always @(negedge rst_n) begin
-    if ($realtime > 0.0) begin
+    if ($realtime > 0.01) begin
       #0.001;
       check(s_axis_tready === 1'b0 && m_axis_tvalid === 1'b0, "s_axis_tready or m_axis_tvalid high right after rst_n asserted");
     end
   end
 
   always @(negedge presetn) begin
-    if ($realtime > 0.0) begin
+    if ($realtime > 0.01) begin
       #0.001;
       check(apb_pready === 1'b0, "apb_pready high right after presetn asserted");
     end
@@ -881,6 +881,10 @@ module control_tb;
   // ---------------------------------------------------------------------
 
   initial begin
+    // Give both resets a falling edge, so the synchronizers clear before the first clock edge
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    #0.001;
     rst_n = 1'b0;
     presetn = 1'b0;
     s_axis_tdata = 64'd0;
