@@ -1,0 +1,218 @@
+# Scan chains by location
+
+set block [ord::get_db_block]
+set clk_chains 16
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# Follow a pin back through buffers, inverters and clock gates to the port or cell that drives it
+proc driver_of { iterm } {
+  while { 1 } {
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      return {}
+    }
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "INPUT" } {
+        return [list port [$bterm getName]]
+      }
+    }
+    set output [$net getFirstOutput]
+    if { $output == "NULL" } {
+      return {}
+    }
+    set inst [$output getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match ICG* $master] } {
+      set iterm [$inst findITerm CLK]
+    } elseif { [regexp {^(BUF|HB|INV)} $master] } {
+      set iterm [$inst findITerm A]
+    } else {
+      return [list inst $inst]
+    }
+  }
+}
+
+# Sort the scan flops by the clock port that drives them
+set domains {clk {} pclk {}}
+set domain_of {}
+foreach inst [$block getInsts] {
+  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    continue
+  }
+  lassign [driver_of [$inst findITerm CLK]] kind source
+  if { $kind != "port" || ![dict exists $domains $source] } {
+    utl::error FLW 9020 "[$inst getName]: clock not traced to clk or pclk"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend domains $source [list $inst $x $y]
+  dict set domain_of $inst $source
+}
+
+# Mark the first stages of synchronizers, whose data comes straight from a flop of the other clock
+set first_stages {}
+dict for {inst domain} $domain_of {
+  lassign [driver_of [$inst findITerm D]] kind source
+  if { $kind == "inst" && [dict exists $domain_of $source]
+       && [dict get $domain_of $source] != $domain } {
+    dict set first_stages $inst 1
+  }
+}
+
+# Order a strip of flops up its west half and down its east half, so both ends lie at the bottom
+# A synchronizer's first stage never ends a chain: the last other flop takes its place.
+proc strip_order { flops first_stages } {
+  set by_x [lsort -integer -index 1 $flops]
+  set half [expr { [llength $by_x] / 2 }]
+  set up [lsort -integer -index 2 [lrange $by_x 0 [expr { $half - 1 }]]]
+  set down [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
+  set chain [concat $up $down]
+  for { set i [expr { [llength $chain] - 1 }] } { $i >= 0 } { incr i -1 } {
+    if { ![dict exists $first_stages [lindex $chain $i 0]] } {
+      return [concat [lreplace $chain $i $i] [list [lindex $chain $i]]]
+    }
+  }
+  utl::error FLW 9021 "A chain of synchronizer first stages only"
+}
+
+# Replace the driver of an output port by a new net, and sweep the cells that fed only it
+proc free_output { bterm } {
+  set block [ord::get_db_block]
+  set old_net [$bterm getNet]
+  $bterm disconnect
+  set nets [list $old_net]
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if { $net == "NULL" || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      } else {
+        lappend drivers [$iterm getInst]
+      }
+    }
+    if { $loads > 0 } {
+      continue
+    }
+    foreach inst $drivers {
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend nets [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+  }
+  set net [odb::dbNet_create $block [$bterm getName]]
+  $bterm connect $net
+  return $net
+}
+
+# Thread one chain from its scan input through every flop to a gate on its scan output
+# The gate holds scan_out low while scan_en is low. SDFH has only QN, so data inverts at each flop.
+proc stitch { chain index scan_enable } {
+  set block [ord::get_db_block]
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set net [$scan_in getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $scan_in connect $net
+  }
+  foreach record $chain {
+    set flop [lindex $record 0]
+    [$flop findITerm SI] connect $net
+    set net [[$flop findITerm QN] getNet]
+    if { $net == "NULL" } {
+      set net [odb::dbNet_create $block "[$flop getName]_scan"]
+      [$flop findITerm QN] connect $net
+    }
+  }
+  set flavour [regsub {.*_ASAP7_75t_} [[$flop getMaster] getName] {}]
+  set gate [odb::dbInst_create $block \
+    [[ord::get_db] findMaster AND2x2_ASAP7_75t_$flavour] "scan_out_gate_$index"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect [free_output [$block findBTerm "scan_out\[$index\]"]]
+  $gate setLocation {*}[$flop getLocation]
+  $gate setPlacementStatus PLACED
+  puts "Scan chains: chain $index has [llength $chain] flops"
+}
+
+# Cut the clk flops into strips of equal count from west to east, one chain each
+set flops [lsort -integer -index 1 [dict get $domains clk]]
+set count [llength $flops]
+set start 0
+for { set index 0 } { $index < $clk_chains } { incr index } {
+  set length [expr { $count / $clk_chains + ($index < $count % $clk_chains ? 1 : 0) }]
+  set strip [lrange $flops $start [expr { $start + $length - 1 }]]
+  stitch [strip_order $strip $first_stages] $index $scan_enable
+  incr start $length
+}
+
+# Put every pclk flop on the last chain
+stitch [strip_order [dict get $domains pclk] $first_stages] $clk_chains $scan_enable
+puts "Scan chains: [dict size $first_stages] synchronizer first stages kept off the chain ends"
+
+# Buffer one level of a high-fanout net: cluster the loads by place, one buffer for each cluster
+# The buffers are dont_touch, so the timing-driven placer, which removes buffers, keeps the tree.
+proc buffer_level { net loads master fanout level } {
+  set block [ord::get_db_block]
+  set groups [expr { ([llength $loads] + $fanout - 1) / $fanout }]
+  set columns [expr { int(ceil(sqrt($groups))) }]
+  set column_size [expr { ([llength $loads] + $columns - 1) / $columns }]
+  set by_x [lsort -integer -index 1 $loads]
+  set inputs {}
+  for { set c 0 } { $c < [llength $by_x] } { incr c $column_size } {
+    set column [lsort -integer -index 2 [lrange $by_x $c [expr { $c + $column_size - 1 }]]]
+    for { set g 0 } { $g < [llength $column] } { incr g $fanout } {
+      set cluster [lrange $column $g [expr { $g + $fanout - 1 }]]
+      set name "[$net getName]_tree_${level}_[llength $inputs]"
+      set buffer [odb::dbInst_create $block $master $name]
+      set branch [odb::dbNet_create $block $name]
+      set x 0
+      set y 0
+      foreach load $cluster {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $branch
+        set x [expr { $x + [lindex $load 1] }]
+        set y [expr { $y + [lindex $load 2] }]
+      }
+      set x [expr { $x / [llength $cluster] }]
+      set y [expr { $y / [llength $cluster] }]
+      [$buffer findITerm Y] connect $branch
+      [$buffer findITerm A] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      $buffer setDoNotTouch 1
+      lappend inputs [list [$buffer findITerm A] $x $y]
+    }
+  }
+  return $inputs
+}
+
+# Give scan_en a buffer tree over all its loads
+set flavour [regsub {.*_ASAP7_75t_} [[[lindex [dict get $domains clk] 0 0] getMaster] getName] {}]
+set buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_$flavour]
+set loads {}
+foreach iterm [$scan_enable getITerms] {
+  if { [$iterm isInputSignal] } {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $iterm $x $y]
+  }
+}
+set fanout 24
+set level 0
+puts "Scan enable: [llength $loads] loads"
+while { [llength $loads] > $fanout } {
+  set loads [buffer_level $scan_enable $loads $buffer $fanout $level]
+  puts "Scan enable: level $level has [llength $loads] buffers"
+  incr level
+}
+
+# Connect the supplies of the new cells
+global_connect
