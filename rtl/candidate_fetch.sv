@@ -1,0 +1,430 @@
+// Candidate fetch
+
+module candidate_fetch #(
+  parameter int WIDTH = 4,
+  parameter int QUERIES = 1
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         start,
+
+  input  logic         cell_valid,
+  output logic         cell_accept,
+  input  logic [26:0]  cell_key,
+  input  logic [9:0]   cell_first,
+  input  logic [9:0]   cell_last,
+  input  logic [4:0]   cell_ranges,
+  input  logic [7:0]   range_low [27],
+  input  logic [7:0]   range_high [27],
+
+  input  logic         walk_request,
+  input  logic [7:0]   walk_addr,
+  output logic         walk_grant,
+  output logic         walk_return,
+
+  input  logic         list_room,
+  output logic [1:0]   reserve_count,
+
+  input  logic         group_merged,
+  input  logic         merge_parity,
+  output logic [9:0]   merge_index [QUERIES],
+  output logic [29:0]  merge_coord [QUERIES],
+
+  output logic         lane_valid,
+  output logic         lane_last,
+  output logic         lane_parity,
+  output logic         lane_half,
+  output logic [7:0]   lane_word,
+  output logic [26:0]  lane_cell,
+  output logic [9:0]   lane_index [QUERIES],
+  output logic [29:0]  lane_coord [QUERIES],
+  output logic [QUERIES-1:0] lane_active,
+
+  output logic         ps_ce,
+  output logic         ps_we,
+  output logic [7:0]   ps_addr,
+  output logic [127:0] ps_wdata,
+  input  logic [127:0] ps_rdata
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    CELL,
+    PREPARE,
+    ISSUE,
+    FINISHED
+  } state_t;
+
+  state_t      state;
+
+  // Cell being scanned: word ranges ascending by first word
+  logic [26:0] scan_key;
+  logic [9:0]  scan_last;
+  logic [4:0]  scan_ranges;
+  logic [7:0]  scan_low [27];
+  logic [7:0]  scan_high [27];
+
+  // Queries of the group
+  logic [9:0]  query;
+  logic        slot;
+
+  // Last query word read
+  logic [29:0] query_word [4];
+  logic [7:0]  query_word_addr;
+  logic        query_word_valid;
+  logic [7:0]  query_read_addr;
+  logic        query_pending;
+
+  // Group contexts, one being issued while the one before drains
+  logic [26:0] context_key [2];
+  logic [9:0]  context_index [2][QUERIES];
+  logic [29:0] context_coord [2][QUERIES];
+  logic [QUERIES-1:0] context_active [2];
+  logic [1:0]  context_busy;
+  logic        fill_context;
+  logic        drain_context;
+
+  // Range walk: current range and the next one that reaches further
+  logic [7:0]  word;
+  logic [7:0]  word_high;
+  logic        next_found;
+  logic [4:0]  next_range;
+  logic [7:0]  next_low;
+  logic [7:0]  next_high;
+  logic        second_half;
+  logic        second_last;
+
+  // Token pipeline to the returning read
+  logic [4:1]  token_valid;
+  logic [4:1]  token_walk;
+  logic [4:1]  token_query;
+  logic        token_last [4:1];
+  logic        token_parity [4:1];
+  logic        token_half [4:1];
+  logic [7:0]  token_word [4:1];
+
+  // Read request register
+  logic        request_ce;
+  logic [7:0]  request_addr;
+
+  logic        hold;
+  logic        grant_walk;
+  logic        want_query;
+  logic [7:0]  want_query_addr;
+  logic        grant_query;
+  logic        grant_fetch;
+  logic        emit_second;
+  logic [9:0]  prepare_query;
+  logic        prepare_active;
+  logic        prepare_cached;
+  logic        prepare_slot;
+  logic        prepare_done;
+  logic [10:0] next_query;
+  logic        prefetch;
+  logic [4:0]  search_from;
+  logic [7:0]  search_high;
+  logic [26:0] search_hits;
+  logic        search_found;
+  logic [4:0]  search_range;
+  logic        last_in_range;
+  logic        last_word;
+  logic        group_end;
+  logic        cell_end;
+  logic [1:0]  active_count;
+  logic [7:0]  resume_word;
+
+  // Two lanes take each word in two halves, so rdata must hold for a second cycle
+  assign hold = (WIDTH == 2) && second_half;
+  assign emit_second = hold;
+
+  // Prepare the queries of a group
+  assign prepare_query = query + 10'(slot);
+  assign prepare_active = !slot || (prepare_query <= scan_last);
+  assign prepare_cached = query_word_valid && (query_word_addr == prepare_query[9:2]);
+  assign prepare_slot = (state == PREPARE) && !context_busy[fill_context] && (!prepare_active || prepare_cached);
+  assign prepare_done = prepare_slot && (slot == 1'(QUERIES - 1));
+
+  // Read the word of the next group's first query ahead of time
+  assign next_query = {1'b0, query} + 11'(QUERIES);
+  assign prefetch = (state == ISSUE) && !next_query[10] && !(query_word_valid && (query_word_addr == next_query[9:2]));
+
+  always_comb begin
+    want_query = 1'b0;
+    want_query_addr = next_query[9:2];
+    if (!query_pending) begin
+      if ((state == PREPARE) && !context_busy[fill_context] && prepare_active && !prepare_cached) begin
+        want_query = 1'b1;
+        want_query_addr = prepare_query[9:2];
+      end else if (prefetch) begin
+        want_query = 1'b1;
+      end
+    end
+  end
+
+  // Arbitrate the point store: walker, query word, candidate words
+  assign grant_walk = !hold && walk_request;
+  assign grant_query = !hold && !walk_request && want_query;
+  assign grant_fetch = !hold && !walk_request && !want_query && (state == ISSUE) && (!last_word || list_room);
+  assign walk_grant = grant_walk;
+
+  // Find the first later range that reaches past the words already fetched
+  assign search_from = (state == ISSUE) ? next_range : 5'd0;
+  assign search_high = (state == ISSUE) ? next_high : scan_high[0];
+
+  always_comb begin
+    for (int e = 0; e < 27; e++) begin
+      search_hits[e] = (5'(e) > search_from) && (5'(e) < scan_ranges) && (scan_high[e] > search_high);
+    end
+    search_found = |search_hits;
+    search_range = 5'd0;
+    for (int e = 26; e >= 0; e--) begin
+      if (search_hits[e]) begin
+        search_range = 5'(e);
+      end
+    end
+  end
+
+  assign last_in_range = word == word_high;
+  assign last_word = last_in_range && !next_found;
+  assign resume_word = (next_low > word_high) ? next_low : word_high + 8'd1;
+  assign group_end = (WIDTH == 2) ? (emit_second && second_last) : (grant_fetch && last_word);
+  assign cell_end = next_query > {1'b0, scan_last};
+  assign cell_accept = (state == CELL) && cell_valid;
+
+  // Reserve output room for the active queries of the group
+  always_comb begin
+    active_count = 2'd0;
+    for (int q = 0; q < QUERIES; q++) begin
+      if (context_active[fill_context][q]) begin
+        active_count = active_count + 2'd1;
+      end
+    end
+    reserve_count = (grant_fetch && last_word) ? active_count : 2'd0;
+  end
+
+  // Group state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else if (start) begin
+      state <= CELL;
+    end else begin
+      case (state)
+        IDLE: begin
+          state <= IDLE;
+        end
+        CELL: begin
+          if (cell_valid) begin
+            state <= PREPARE;
+          end
+        end
+        PREPARE: begin
+          if (prepare_done) begin
+            state <= ISSUE;
+          end
+        end
+        ISSUE: begin
+          if (group_end) begin
+            if (cell_end) begin
+              state <= (scan_last == 10'd1023) ? FINISHED : CELL;
+            end else begin
+              state <= PREPARE;
+            end
+          end
+        end
+        default: begin
+          state <= state;
+        end
+      endcase
+    end
+  end
+
+  // Copy the finished cell
+  always_ff @(posedge clk) begin
+    if (cell_accept) begin
+      scan_key <= cell_key;
+      scan_last <= cell_last;
+      scan_ranges <= cell_ranges;
+      scan_low <= range_low;
+      scan_high <= range_high;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cell_accept) begin
+      query <= cell_first;
+    end else if ((state == ISSUE) && group_end) begin
+      query <= next_query[9:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start || (state != PREPARE)) begin
+      slot <= 1'b0;
+    end else if (prepare_slot && !prepare_done) begin
+      slot <= !slot;
+    end
+  end
+
+  // Query word cache
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      query_word_valid <= 1'b0;
+      query_pending <= 1'b0;
+    end else begin
+      if (grant_query) begin
+        query_pending <= 1'b1;
+      end
+      if (token_query[4]) begin
+        query_pending <= 1'b0;
+        query_word_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_query) begin
+      query_read_addr <= want_query_addr;
+    end
+    if (token_query[4]) begin
+      for (int i = 0; i < 4; i++) begin
+        query_word[i] <= ps_rdata[32*i +: 30];
+      end
+      query_word_addr <= query_read_addr;
+    end
+  end
+
+  // Group contexts
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      context_busy <= '0;
+      fill_context <= 1'b0;
+      drain_context <= 1'b0;
+    end else begin
+      if (prepare_done) begin
+        context_busy[fill_context] <= 1'b1;
+      end
+      if ((state == ISSUE) && group_end) begin
+        fill_context <= !fill_context;
+      end
+      if (group_merged) begin
+        context_busy[drain_context] <= 1'b0;
+        drain_context <= !drain_context;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prepare_slot) begin
+      context_index[fill_context][slot] <= prepare_query;
+      context_coord[fill_context][slot] <= query_word[prepare_query[1:0]];
+      context_active[fill_context][slot] <= prepare_active;
+    end
+    if (prepare_done) begin
+      context_key[fill_context] <= scan_key;
+    end
+  end
+
+  // Range walk
+  always_ff @(posedge clk) begin
+    if (prepare_done) begin
+      word <= scan_low[0];
+      word_high <= scan_high[0];
+    end else if (grant_fetch && last_in_range) begin
+      word <= resume_word;
+      word_high <= next_high;
+    end else if (grant_fetch) begin
+      word <= word + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prepare_done || (grant_fetch && last_in_range)) begin
+      next_found <= search_found;
+      next_range <= search_range;
+      next_low <= scan_low[search_range];
+      next_high <= scan_high[search_range];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      second_half <= 1'b0;
+      second_last <= 1'b0;
+    end else if (WIDTH == 2) begin
+      if (grant_fetch) begin
+        second_half <= 1'b1;
+        second_last <= last_word;
+      end else if (emit_second) begin
+        second_half <= 1'b0;
+      end
+    end
+  end
+
+  // Token pipeline
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      token_valid <= '0;
+      token_walk <= '0;
+      token_query <= '0;
+      request_ce <= 1'b0;
+    end else begin
+      token_valid <= {token_valid[3:1], grant_fetch || emit_second};
+      token_walk <= {token_walk[3:1], grant_walk};
+      token_query <= {token_query[3:1], grant_query};
+      request_ce <= grant_walk || grant_query || grant_fetch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_walk) begin
+      request_addr <= walk_addr;
+    end else if (grant_query) begin
+      request_addr <= want_query_addr;
+    end else if (grant_fetch) begin
+      request_addr <= word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_fetch || emit_second) begin
+      token_last[1] <= emit_second ? second_last : ((WIDTH != 2) && last_word);
+      token_parity[1] <= fill_context;
+      token_half[1] <= emit_second;
+      token_word[1] <= emit_second ? token_word[1] : word;
+    end
+    for (int s = 2; s <= 4; s++) begin
+      if (token_valid[s-1]) begin
+        token_last[s] <= token_last[s-1];
+        token_parity[s] <= token_parity[s-1];
+        token_half[s] <= token_half[s-1];
+        token_word[s] <= token_word[s-1];
+      end
+    end
+  end
+
+  assign ps_ce = request_ce;
+  assign ps_we = 1'b0;
+  assign ps_addr = request_addr & {8{request_ce}};
+  assign ps_wdata = '0;
+
+  // Returning read
+  assign walk_return = token_walk[4];
+  assign lane_valid = token_valid[4];
+  assign lane_last = token_last[4];
+  assign lane_parity = token_parity[4];
+  assign lane_half = token_half[4];
+  assign lane_word = token_word[4];
+  assign lane_cell = context_key[token_parity[4]];
+
+  always_comb begin
+    for (int q = 0; q < QUERIES; q++) begin
+      lane_index[q] = context_index[token_parity[4]][q];
+      lane_coord[q] = context_coord[token_parity[4]][q];
+      lane_active[q] = context_active[token_parity[4]][q];
+      merge_index[q] = context_index[merge_parity][q];
+      merge_coord[q] = context_coord[merge_parity][q];
+    end
+  end
+
+endmodule

@@ -1,0 +1,498 @@
+// Cell walk and 27-cell probe
+
+module probe_sequencer (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         start,
+  input  logic [7:0]   max_displacement,
+
+  output logic         walk_request,
+  output logic [7:0]   walk_addr,
+  input  logic         walk_grant,
+  input  logic         walk_return,
+  input  logic [127:0] ps_rdata,
+
+  output logic         cell_valid,
+  input  logic         cell_accept,
+  output logic [26:0]  cell_key,
+  output logic [9:0]   cell_first,
+  output logic [9:0]   cell_last,
+  output logic [4:0]   cell_ranges,
+  output logic [7:0]   range_low [27],
+  output logic [7:0]   range_high [27],
+
+  output logic         hg_ce,
+  output logic         hg_we,
+  output logic [7:0]   hg_addr,
+  output logic [127:0] hg_wdata,
+  input  logic [127:0] hg_rdata
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    FIRST,
+    PROBE,
+    PUBLISH,
+    FINISHED
+  } state_t;
+
+  state_t      state;
+
+  // Cell being probed
+  logic [26:0] current_key;
+  logic [9:0]  current_first;
+
+  // Walker
+  logic [26:0] word_key [4];
+  logic [7:0]  word_addr;
+  logic        word_valid;
+  logic [9:0]  walk_position;
+  logic        walk_pending;
+  logic        walk_done;
+  logic [9:0]  walk_end;
+  logic [26:0] next_key;
+  logic [9:0]  next_first;
+  logic        has_next;
+
+  // Probe issue and read tracking
+  logic        issuing;
+  logic        burst;
+  logic        burst_issued;
+  logic [4:0]  issue_probe;
+  logic [7:0]  issue_step;
+  logic [7:0]  head_step;
+  logic [4:1]  read_stage;
+  logic [4:0]  read_probe [4:1];
+  logic        request_ce;
+  logic [7:0]  request_addr;
+
+  // Returned bucket, reduced, accumulated
+  logic        match_valid;
+  logic        match_done;
+  logic [3:0]  match_slot;
+  logic [7:0]  match_low [4];
+  logic [7:0]  match_high [4];
+  logic        reduce_valid;
+  logic        reduce_done;
+  logic        reduce_any;
+  logic [7:0]  reduce_low;
+  logic [7:0]  reduce_high;
+  logic        total_any;
+  logic [7:0]  total_low;
+  logic [7:0]  total_high;
+
+  // Word ranges of the probed cells, ascending by first word
+  logic [7:0]  list_low [27];
+  logic [7:0]  list_high [27];
+  logic [4:0]  list_count;
+  logic [26:0] list_before;
+  logic        insert;
+
+  logic        walking;
+  logic [7:0]  walk_word;
+  logic        word_here;
+  logic [3:0]  differs;
+  logic        any_differs;
+  logic [1:0]  differ_slot;
+  logic        examine;
+  logic [26:0] issue_cell;
+  logic        issue_inside;
+  logic [7:0]  issue_bucket;
+  // Issue needs the bucket and the return needs the tag of the same hash
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [17:0] issue_tag;
+  logic        return_inside;
+  logic [7:0]  return_bucket;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        issue;
+  logic        skip;
+  logic        returning;
+  logic [4:0]  return_probe;
+  logic [26:0] return_cell;
+  logic [17:0] return_tag;
+  logic [3:0]  slot_hit;
+  logic        bucket_has_free;
+  logic        return_done;
+  logic        restart;
+  logic [7:0]  slot_low [4];
+  logic [7:0]  slot_high [4];
+  logic [9:0]  slot_end [4];
+  logic        merge_any;
+  logic [7:0]  merge_low;
+  logic [7:0]  merge_high;
+  logic        stages_busy;
+  logic        probe_done;
+  logic        begin_cell;
+  logic        probe_finished;
+  logic [26:0] start_key;
+  logic [9:0]  start_first;
+  logic        reduce_any_next;
+  logic [7:0]  reduce_low_next;
+  logic [7:0]  reduce_high_next;
+
+  // Walker: find where the current cell ends and the next one starts
+  assign walking = (state == FIRST) || ((state == PROBE) && !walk_done);
+  assign walk_word = walk_position[9:2];
+  assign word_here = word_valid && (word_addr == walk_word);
+  assign walk_request = walking && !word_here && !walk_pending;
+  assign walk_addr = walk_word;
+  assign examine = (state == PROBE) && !walk_done && word_here;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      differs[i] = (2'(i) >= walk_position[1:0]) && (word_key[i] != current_key);
+    end
+    any_differs = |differs;
+    differ_slot = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if (differs[i]) begin
+        differ_slot = 2'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_return) begin
+      for (int i = 0; i < 4; i++) begin
+        word_key[i] <= {ps_rdata[32*i+21 +: 9], ps_rdata[32*i+11 +: 9], ps_rdata[32*i+1 +: 9]};
+      end
+      word_addr <= walk_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      word_valid <= 1'b0;
+      walk_pending <= 1'b0;
+    end else begin
+      if (walk_grant) begin
+        walk_pending <= 1'b1;
+      end
+      if (walk_return) begin
+        walk_pending <= 1'b0;
+        word_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      walk_position <= '0;
+      walk_done <= 1'b0;
+      has_next <= 1'b0;
+    end else if (begin_cell) begin
+      walk_position <= start_first + 10'd1;
+      walk_done <= start_first == 10'd1023;
+      has_next <= 1'b0;
+    end else if (examine) begin
+      if (any_differs) begin
+        walk_done <= 1'b1;
+        has_next <= 1'b1;
+      end else if (walk_word == 8'd255) begin
+        walk_done <= 1'b1;
+      end else begin
+        walk_position <= {walk_word + 8'd1, 2'b00};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (begin_cell) begin
+      walk_end <= 10'd1023;
+    end else if (examine && any_differs) begin
+      walk_end <= {walk_word, differ_slot} - 10'd1;
+      next_first <= {walk_word, differ_slot};
+      next_key <= word_key[differ_slot];
+    end
+  end
+
+  // Sequence the cells; the scanner copies a finished cell when it is free
+  assign probe_done = !issuing && !stages_busy;
+  assign probe_finished = (state == PROBE) && walk_done && probe_done;
+  assign begin_cell = ((state == FIRST) && word_here) || ((state == PUBLISH) && cell_accept && has_next);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else if (start) begin
+      state <= FIRST;
+    end else begin
+      case (state)
+        IDLE: begin
+          state <= IDLE;
+        end
+        FIRST: begin
+          if (word_here) begin
+            state <= PROBE;
+          end
+        end
+        PROBE: begin
+          if (probe_finished) begin
+            state <= PUBLISH;
+          end
+        end
+        PUBLISH: begin
+          if (cell_accept) begin
+            state <= has_next ? PROBE : FINISHED;
+          end
+        end
+        default: begin
+          state <= state;
+        end
+      endcase
+    end
+  end
+
+  assign start_key = (state == FIRST) ? word_key[0] : next_key;
+  assign start_first = (state == FIRST) ? 10'd0 : next_first;
+
+  always_ff @(posedge clk) begin
+    if (begin_cell) begin
+      current_key <= start_key;
+      current_first <= start_first;
+    end
+  end
+
+  // Probe issue, one bucket read a cycle; probes outside the brick are skipped
+  neighbor_cell u_issue_cell (
+    .key      (current_key),
+    .probe    (issue_probe),
+    .neighbor (issue_cell),
+    .in_brick   (issue_inside)
+  );
+
+  cell_hash u_issue_hash (
+    .key_x  (issue_cell[8:0]),
+    .key_y  (issue_cell[17:9]),
+    .key_z  (issue_cell[26:18]),
+    .bucket (issue_bucket),
+    .tag    (issue_tag)
+  );
+
+  assign issue = issuing && issue_inside && !restart && !burst_issued;
+  assign skip = issuing && !issue_inside && !restart && !burst;
+
+  // A probe that passes a full bucket squashes the reads behind it and reads its
+  // remaining buckets back to back; its end squashes the reads past the end
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      issuing <= 1'b0;
+      burst <= 1'b0;
+      burst_issued <= 1'b0;
+      issue_probe <= '0;
+      issue_step <= '0;
+    end else if (begin_cell) begin
+      issuing <= 1'b1;
+      burst <= 1'b0;
+      burst_issued <= 1'b0;
+      issue_probe <= '0;
+      issue_step <= '0;
+    end else if (restart && burst) begin
+      issuing <= return_probe != 5'd26;
+      burst <= 1'b0;
+      burst_issued <= 1'b0;
+      issue_probe <= return_probe + 5'd1;
+      issue_step <= '0;
+    end else if (restart) begin
+      issuing <= 1'b1;
+      burst <= 1'b1;
+      burst_issued <= 1'b0;
+      issue_probe <= return_probe;
+      issue_step <= head_step + 8'd1;
+    end else if (issue && burst) begin
+      issue_step <= issue_step + 8'd1;
+      burst_issued <= issue_step == max_displacement;
+    end else if (issue || skip) begin
+      issue_step <= '0;
+      issue_probe <= issue_probe + 5'd1;
+      if (issue_probe == 5'd26) begin
+        issuing <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      read_stage <= '0;
+      request_ce <= 1'b0;
+    end else begin
+      read_stage[1] <= issue;
+      read_stage[2] <= read_stage[1] && !restart;
+      read_stage[3] <= read_stage[2] && !restart;
+      read_stage[4] <= read_stage[3] && !restart;
+      request_ce <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_probe[2] <= read_probe[1];
+    read_probe[3] <= read_probe[2];
+    read_probe[4] <= read_probe[3];
+    if (issue) begin
+      read_probe[1] <= issue_probe;
+      request_addr <= issue_bucket + issue_step;
+    end
+  end
+
+  assign hg_ce = request_ce;
+  assign hg_we = 1'b0;
+  assign hg_addr = request_addr & {8{request_ce}};
+  assign hg_wdata = '0;
+
+  // Returned bucket: match tags, stop at a free slot or after D+1 buckets
+  assign returning = read_stage[4];
+  assign return_probe = read_probe[4];
+
+  neighbor_cell u_return_cell (
+    .key      (current_key),
+    .probe    (return_probe),
+    .neighbor (return_cell),
+    .in_brick   (return_inside)
+  );
+
+  cell_hash u_return_hash (
+    .key_x  (return_cell[8:0]),
+    .key_y  (return_cell[17:9]),
+    .key_z  (return_cell[26:18]),
+    .bucket (return_bucket),
+    .tag    (return_tag)
+  );
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      slot_hit[s] = hg_rdata[32*s+31] && (hg_rdata[32*s+13 +: 18] == return_tag);
+      slot_end[s] = hg_rdata[32*s+3 +: 10] + 10'(hg_rdata[32*s +: 3]);
+      slot_low[s] = hg_rdata[32*s+5 +: 8];
+      slot_high[s] = slot_end[s][9:2];
+    end
+  end
+
+  assign bucket_has_free = !(hg_rdata[31] && hg_rdata[63] && hg_rdata[95] && hg_rdata[127]);
+  assign return_done = bucket_has_free || (head_step == max_displacement);
+  assign restart = returning && (burst ? return_done : !return_done);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start || begin_cell) begin
+      head_step <= '0;
+    end else if (returning) begin
+      head_step <= return_done ? 8'd0 : head_step + 8'd1;
+    end
+  end
+
+  // Register the slot ranges of the bucket
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      match_valid <= 1'b0;
+      reduce_valid <= 1'b0;
+    end else begin
+      match_valid <= returning;
+      reduce_valid <= match_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (returning) begin
+      match_done <= return_done;
+      match_slot <= slot_hit;
+      match_low <= slot_low;
+      match_high <= slot_high;
+    end
+  end
+
+  // Reduce the matching slots to one word range
+  always_comb begin
+    reduce_any_next = |match_slot;
+    reduce_low_next = 8'd255;
+    reduce_high_next = 8'd0;
+    for (int s = 0; s < 4; s++) begin
+      if (match_slot[s] && (match_low[s] < reduce_low_next)) begin
+        reduce_low_next = match_low[s];
+      end
+      if (match_slot[s] && (match_high[s] > reduce_high_next)) begin
+        reduce_high_next = match_high[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (match_valid) begin
+      reduce_done <= match_done;
+      reduce_any <= reduce_any_next;
+      reduce_low <= reduce_low_next;
+      reduce_high <= reduce_high_next;
+    end
+  end
+
+  // Accumulate over the buckets of one probe
+  always_comb begin
+    merge_any = total_any || reduce_any;
+    merge_low = reduce_low;
+    merge_high = reduce_high;
+    if (total_any && (!reduce_any || (total_low < reduce_low))) begin
+      merge_low = total_low;
+    end
+    if (total_any && (!reduce_any || (total_high > reduce_high))) begin
+      merge_high = total_high;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start || begin_cell) begin
+      total_any <= 1'b0;
+    end else if (reduce_valid) begin
+      total_any <= !reduce_done && merge_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reduce_valid) begin
+      total_low <= merge_low;
+      total_high <= merge_high;
+    end
+  end
+
+  assign stages_busy = |read_stage || match_valid || reduce_valid;
+
+  // Insert each probed range in order of its first word
+  assign insert = reduce_valid && reduce_done && merge_any;
+
+  always_comb begin
+    for (int e = 0; e < 27; e++) begin
+      list_before[e] = (5'(e) < list_count) && (list_low[e] <= merge_low);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start || begin_cell) begin
+      list_count <= '0;
+    end else if (insert) begin
+      list_count <= list_count + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (insert) begin
+      for (int e = 0; e < 27; e++) begin
+        if (!list_before[e]) begin
+          if ((e == 0) || list_before[(e + 26) % 27]) begin
+            list_low[e] <= merge_low;
+            list_high[e] <= merge_high;
+          end else begin
+            list_low[e] <= list_low[(e + 26) % 27];
+            list_high[e] <= list_high[(e + 26) % 27];
+          end
+        end
+      end
+    end
+  end
+
+  // Finished cell for the scanner
+  assign cell_valid = state == PUBLISH;
+  assign cell_key = current_key;
+  assign cell_first = current_first;
+  assign cell_last = walk_end;
+  assign cell_ranges = list_count;
+  assign range_low = list_low;
+  assign range_high = list_high;
+
+endmodule
