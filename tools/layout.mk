@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.v \
   -o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.sdc
 
-.PHONY: floorplan place place-def layout-checks floorplan-check layout-picture
+.PHONY: floorplan place place-def layout-checks floorplan-check layout-timing layout-picture
 
 floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
 place: $(LAYOUT_RESULTS)/3_3_place_gp.odb
@@ -54,6 +54,20 @@ $(LAYOUT_RESULTS)/%.def: $(LAYOUT_RESULTS)/%.odb
 layout-checks: $(LAYOUT_RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=$(abspath tools/layout_checks.tcl) RUN_LOG_NAME_STEM=layout_checks \
 	  LAYOUT_CHECK_DB=3_3_place_gp.odb
+
+# Placed timing: setup at SS and hold at FF in both modes, with the congestion of one global route
+LAYOUT_TIMING = $(LAYOUT_WORK)/timing
+layout-timing: $(LAYOUT_RESULTS)/3_3_place_gp.odb
+	mkdir -p $(LAYOUT_TIMING)
+	for mode in func shift; do for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath tools/layout_timing.tcl) RUN_LOG_NAME_STEM=timing_$${mode}_$$corner \
+	    LAYOUT_CHECK_DB=3_3_place_gp.odb LAYOUT_CORNER=$$corner \
+	    LAYOUT_TIMING_SDC=$(abspath constraints)/$$mode.sdc \
+	    LAYOUT_TIMING_OUT=$(abspath $(LAYOUT_TIMING))/$${mode}_$$corner \
+	    LAYOUT_ROUTE=$$([ $$mode$$corner = funcslow ] && echo 1 || echo 0) || exit 1; \
+	done; done
+	grep -h -e '^Timing:' -e '^worst slack' -e '^tns' -e 'GRT-0096\|Total overflow\|overflow' \
+	  $(LAYOUT_WORK)/logs/asap7/wadmal_pse/base/timing_*.log
 
 # Hold the placed layout and the settings to the floorplan and scan targets
 floorplan-check: $(LAYOUT_RESULTS)/3_3_place_gp.def $(LAYOUT_RESULTS)/2_floorplan.def
