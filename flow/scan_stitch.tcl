@@ -32,46 +32,74 @@ proc driver_of { iterm } {
   }
 }
 
-# Sort the scan flops by the clock port that drives them
+# Sort the flops by the clock port that drives them, the reset synchronizers too
 set domains {clk {} pclk {}}
 set domain_of {}
 foreach inst [$block getInsts] {
-  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+  set master [[$inst getMaster] getName]
+  if { ![regexp {^(SDFH|DFFASRHQN)} $master] } {
     continue
   }
   lassign [driver_of [$inst findITerm CLK]] kind source
   if { $kind != "port" || ![dict exists $domains $source] } {
     utl::error FLW 9020 "[$inst getName]: clock not traced to clk or pclk"
   }
-  lassign [$inst getLocation] x y
-  dict lappend domains $source [list $inst $x $y]
   dict set domain_of $inst $source
-}
-
-# Mark the first stages of synchronizers, whose data comes straight from a flop of the other clock
-set first_stages {}
-dict for {inst domain} $domain_of {
-  lassign [driver_of [$inst findITerm D]] kind source
-  if { $kind == "inst" && [dict exists $domain_of $source]
-       && [dict get $domain_of $source] != $domain } {
-    dict set first_stages $inst 1
+  if { [string match SDFH* $master] } {
+    lassign [$inst getLocation] x y
+    dict lappend domains $source [list $inst $x $y]
   }
 }
 
+# Tell whether a flop takes data from the other clock within three cells of its D pin
+# This marks every synchronizer's first stage, and the handshake's data registers with them.
+proc crosses { flop domain_of } {
+  set domain [dict get $domain_of $flop]
+  set pins [list [$flop findITerm D]]
+  for { set level 0 } { $level < 3 } { incr level } {
+    set next {}
+    foreach pin $pins {
+      set net [$pin getNet]
+      if { $net == "NULL" } {
+        continue
+      }
+      set output [$net getFirstOutput]
+      if { $output == "NULL" || [[[$output getInst] getMaster] isBlock] } {
+        continue
+      }
+      set inst [$output getInst]
+      if { [dict exists $domain_of $inst] } {
+        if { [dict get $domain_of $inst] != $domain } {
+          return 1
+        }
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend next $iterm
+        }
+      }
+    }
+    set pins $next
+  }
+  return 0
+}
+
 # Order a strip of flops up its west half and down its east half, so both ends lie at the bottom
-# A synchronizer's first stage never ends a chain: the last other flop takes its place.
-proc strip_order { flops first_stages } {
+# No chain ends on a flop that crosses from the other clock: the last other flop takes its place.
+proc strip_order { flops domain_of } {
   set by_x [lsort -integer -index 1 $flops]
   set half [expr { [llength $by_x] / 2 }]
   set up [lsort -integer -index 2 [lrange $by_x 0 [expr { $half - 1 }]]]
   set down [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
   set chain [concat $up $down]
   for { set i [expr { [llength $chain] - 1 }] } { $i >= 0 } { incr i -1 } {
-    if { ![dict exists $first_stages [lindex $chain $i 0]] } {
+    if { ![crosses [lindex $chain $i 0] $domain_of] } {
       return [concat [lreplace $chain $i $i] [list [lindex $chain $i]]]
     }
+    puts "Scan chains: [[lindex $chain $i 0] getName] crosses clocks, kept off the chain end"
   }
-  utl::error FLW 9021 "A chain of synchronizer first stages only"
+  utl::error FLW 9021 "A chain of flops that all cross clocks"
 }
 
 # Replace the driver of an output port by a new net, and sweep the cells that fed only it
@@ -150,13 +178,12 @@ set start 0
 for { set index 0 } { $index < $clk_chains } { incr index } {
   set length [expr { $count / $clk_chains + ($index < $count % $clk_chains ? 1 : 0) }]
   set strip [lrange $flops $start [expr { $start + $length - 1 }]]
-  stitch [strip_order $strip $first_stages] $index $scan_enable
+  stitch [strip_order $strip $domain_of] $index $scan_enable
   incr start $length
 }
 
 # Put every pclk flop on the last chain
-stitch [strip_order [dict get $domains pclk] $first_stages] $clk_chains $scan_enable
-puts "Scan chains: [dict size $first_stages] synchronizer first stages kept off the chain ends"
+stitch [strip_order [dict get $domains pclk] $domain_of] $clk_chains $scan_enable
 
 # Buffer one level of a high-fanout net: cluster the loads by place, one buffer for each cluster
 # The buffers are dont_touch, so the timing-driven placer, which removes buffers, keeps the tree.

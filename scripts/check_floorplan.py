@@ -328,6 +328,24 @@ class Netlist:
                     found.append((inst, pin))
         return found
 
+    def crosses(self, flop, domain):
+        """Whether a flop takes data from the other clock within three cells of its D pin."""
+        pins = [(flop, "D")]
+        for _ in range(3):
+            inputs = []
+            for inst, pin in pins:
+                found = self.driver(self.net_of.get((inst, pin)))
+                if found is None or found[0] == "PIN" or self.lef.kind.get(self.master(found[0])) == "BLOCK":
+                    continue
+                if found[0] in domain:
+                    if domain[found[0]] != domain[flop]:
+                        return True
+                    continue
+                inputs += [(found[0], p) for p, d in self.lef.pins[self.master(found[0])].items()
+                           if d == "INPUT"]
+            pins = inputs
+        return False
+
     def source(self, inst, pin):
         """Follow an input back through buffers, inverters and clock gates."""
         while True:
@@ -350,7 +368,8 @@ def check_chains(check, placed, lef):
     netlist = Netlist(placed, lef)
     flops = [name for name, (master, _) in placed.components.items() if master.startswith("SDFH")]
     domain = {}
-    for flop in flops:
+    for flop in [name for name, (master, _) in placed.components.items()
+                 if re.match(r"(SDFH|DFFASRHQN)", master)]:
         found = netlist.source(flop, "CLK")
         domain[flop] = found[1] if found and found[0] == "PIN" else None
     check.result(all(domain.values()), "%d scan flops, each clocked from clk or pclk" % len(flops))
@@ -379,10 +398,8 @@ def check_chains(check, placed, lef):
             problems.append("gate not on scan_en")
         if not chain or any(domain.get(flop) != expected for flop in chain):
             problems.append("flops of another clock")
-        if chain:
-            data = netlist.source(chain[-1], "D")
-            if data and domain.get(data[0]) not in (None, expected):
-                problems.append("ends on a synchronizer's first stage")
+        if chain and netlist.crosses(chain[-1], domain):
+            problems.append("ends on a flop that takes data from the other clock")
         check.result(not problems, "chain %d: %d flops on %s, scan_out gated by scan_en%s"
                      % (index, len(chain), expected, (": " + ", ".join(problems)) if problems else ""))
         lengths[index] = len(chain)
