@@ -245,9 +245,10 @@ module engine_control (
     end
   end
 
-  // Open the input to a new brick only when idle and the grid is clean
+  // Open the input to a new brick only when idle and the grid is clean. Beats of a
+  // dropped brick stop only while the loader clears, because it may discard them first.
   assign accept_first = (phase == PHASE_IDLE) & ~clear_wait & ~clear_busy;
-  assign hold_input = clear_wait | clear_busy;
+  assign hold_input = clear_busy;
 
   // Wake the root clock on the free-running clock
   assign engine_active = (phase != PHASE_IDLE) | clear_wait;

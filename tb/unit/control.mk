@@ -29,6 +29,10 @@ UNIT_CONTROL_SOURCES := $(UNIT_CONTROL_RTL) $(UNIT_CONTROL_MODELS) tb/unit/contr
 # the ports with nonblocking assignments from its tasks and waits for random times.
 UNIT_CONTROL_BENCH_WAIVERS := -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-DECLFILENAME -Wno-INITIALDLY -Wno-ZERODLY
 
+# Keep the bench's long initial block in one C++ function: split in parts, Verilator 5.046
+# loses the join state of a fork that the parts share and the C++ does not compile.
+UNIT_CONTROL_BENCH_OPTIONS := --output-split-cfuncs 0
+
 .PHONY: unit-control unit-control-lint unit-control-run unit-control-sim
 
 unit-control: unit-control-lint unit-control-run
@@ -43,7 +47,7 @@ unit-control-lint:
 $(UNIT_CONTROL_DIR)/verilator/Vcontrol_tb: $(UNIT_CONTROL_SOURCES) tb/unit/control.mk
 	@mkdir -p $(UNIT_CONTROL_DIR)
 	@echo "unit-control: building the bench"
-	$(VERILATOR) --binary --timing --timescale 1ns/1ps -j 4 --top-module control_tb $(UNIT_CONTROL_BENCH_WAIVERS) \
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -j 4 --top-module control_tb $(UNIT_CONTROL_BENCH_WAIVERS) $(UNIT_CONTROL_BENCH_OPTIONS) \
 		--x-assign unique --x-initial unique -Mdir $(UNIT_CONTROL_DIR)/verilator $(UNIT_CONTROL_SOURCES) \
 		> $(UNIT_CONTROL_DIR)/build.log 2>&1 || { cat $(UNIT_CONTROL_DIR)/build.log; exit 1; }
 

@@ -130,35 +130,36 @@ module control_tb;
     end
   end
 
-  // Build beat k of a brick; bit 63 marks an order error for the loader stub
-  function automatic logic [64:0] make_beat(input int index, input bit last, input bit order_error);
-    return {last, order_error, 31'd0, 32'(index)};
+  // Build beat k of a brick. For the loader stand-in, bit 63 marks an order error and
+  // bit 62 delays the hash grid clear of a dropped brick until its discarded beats end.
+  function automatic logic [64:0] make_beat(input int index, input bit last, input bit order_error, input bit late_clear);
+    return {last, order_error, late_clear, 30'd0, 32'(index)};
   endfunction
 
   task automatic queue_good_brick();
     for (int beat = 0; beat < BRICK_BEATS; beat++) begin
-      source_queue.push_back(make_beat(beat, beat == BRICK_BEATS - 1, 1'b0));
+      source_queue.push_back(make_beat(beat, beat == BRICK_BEATS - 1, 1'b0, 1'b0));
     end
   endtask
 
   // Order error on one beat, then the rest of the brick
-  task automatic queue_order_error_brick(input int error_beat);
+  task automatic queue_order_error_brick(input int error_beat, input bit late_clear);
     for (int beat = 0; beat < BRICK_BEATS; beat++) begin
-      source_queue.push_back(make_beat(beat, beat == BRICK_BEATS - 1, beat == error_beat));
+      source_queue.push_back(make_beat(beat, beat == BRICK_BEATS - 1, beat == error_beat, late_clear));
     end
   endtask
 
   // tlast on an early beat
   task automatic queue_early_last_brick(input int last_beat);
     for (int beat = 0; beat <= last_beat; beat++) begin
-      source_queue.push_back(make_beat(beat, beat == last_beat, 1'b0));
+      source_queue.push_back(make_beat(beat, beat == last_beat, 1'b0, 1'b0));
     end
   endtask
 
   // No tlast on beat 511, the brick ends some beats later
-  task automatic queue_missing_last_brick(input int extra_beats);
+  task automatic queue_missing_last_brick(input int extra_beats, input bit late_clear);
     for (int beat = 0; beat < BRICK_BEATS + extra_beats; beat++) begin
-      source_queue.push_back(make_beat(beat, beat == BRICK_BEATS + extra_beats - 1, 1'b0));
+      source_queue.push_back(make_beat(beat, beat == BRICK_BEATS + extra_beats - 1, 1'b0, late_clear));
     end
   endtask
 
@@ -607,7 +608,7 @@ module control_tb;
 
     // Order error in mid-brick: the rest is discarded
     start_results = received_results;
-    queue_order_error_brick(100);
+    queue_order_error_brick(100, 1'b0);
     wait_source_empty("order error brick");
     wait_quiet("order error brick");
     expect_register(ADDRESS_STATUS, 32'h0000_0200, "STATUS after an order error");
@@ -627,16 +628,29 @@ module control_tb;
     apb_write(ADDRESS_STATUS, 32'h0000_0200);
     expect_register(ADDRESS_STATUS, 32'h0000_0000, "STATUS after clearing bit 9");
 
-    // Missing tlast, then a good brick directly behind it
-    queue_missing_last_brick(7);
+    // Order error in mid-brick with the clear after the discarded beats
+    queue_order_error_brick(300, 1'b1);
+    wait_source_empty("order error brick, late clear");
+    wait_quiet("order error brick, late clear");
+    expect_register(ADDRESS_STATUS, 32'h0000_0200, "STATUS after an order error with a late clear");
+    check_loader_consumed("order error brick, late clear");
+    apb_write(ADDRESS_STATUS, 32'h0000_0200);
+
+    // Missing tlast, then a good brick directly behind it, with either clear order
+    queue_missing_last_brick(9, 1'b1);
+    run_good_brick("brick after a missing tlast and a late clear", 6, 30'h1234_5678);
+    wait_quiet("missing tlast, late clear");
+    expect_register(ADDRESS_STATUS, 32'h0000_0100, "STATUS after a missing tlast with a late clear");
+    apb_write(ADDRESS_STATUS, 32'h0000_0100);
+    queue_missing_last_brick(7, 1'b0);
     run_good_brick("brick after a missing tlast", 6, 30'h1234_5678);
     wait_quiet("missing tlast");
     expect_register(ADDRESS_STATUS, 32'h0000_0100, "STATUS after a missing tlast");
     apb_write(ADDRESS_STATUS, 32'h0000_0100);
 
     // Order error on a tlast beat, and on the first beat
-    queue_order_error_brick(BRICK_BEATS - 1);
-    queue_order_error_brick(0);
+    queue_order_error_brick(BRICK_BEATS - 1, 1'b0);
+    queue_order_error_brick(0, 1'b0);
     run_good_brick("brick after two order errors", 6, 30'h1234_5678);
     wait_quiet("order errors");
     expect_register(ADDRESS_STATUS, 32'h0000_0200, "STATUS after two order errors");
@@ -659,7 +673,7 @@ module control_tb;
     attempts = 0;
     while (set_wins_seen == 0 && attempts < 8) begin
       attempts++;
-      source_queue.push_back(make_beat(0, 1'b1, 1'b1));
+      source_queue.push_back(make_beat(0, 1'b1, 1'b1, 1'b0));
       do begin
         @(posedge pclk);
       end while (!(dut.u_status_sync.request === 1'b1 && dut.u_status_sync.u_request_sync.stage === 1'b0 && dut.copy_order === 1'b1));
@@ -982,6 +996,7 @@ module brick_loader (
 );
 
   logic        discard;
+  logic        clear_after_discard;
   logic [9:0]  beat_index;
   logic [9:0]  index;
   logic [8:0]  clear_count;
@@ -1004,6 +1019,7 @@ module brick_loader (
   always @(posedge clk) begin
     if (!rst_n) begin
       discard <= 1'b0;
+      clear_after_discard <= 1'b0;
       beat_index <= 10'd0;
       clear_busy <= 1'b0;
       clear_count <= 9'd0;
@@ -1061,14 +1077,23 @@ module brick_loader (
           if (in_last) begin
             discard <= 1'b0;
             expect_first <= 1'b1;
+            if (clear_after_discard) begin
+              clear_after_discard <= 1'b0;
+              clear_busy <= 1'b1;
+              clear_count <= 9'd0;
+            end
           end
         end else if (order_bad || framing_bad) begin
           order_error_event <= order_bad;
           framing_error_event <= !order_bad;
           discard <= !in_last;
           expect_first <= in_last;
-          clear_busy <= 1'b1;
-          clear_count <= 9'd0;
+          if (in_data[62] && !in_last) begin
+            clear_after_discard <= 1'b1;
+          end else begin
+            clear_busy <= 1'b1;
+            clear_count <= 9'd0;
+          end
         end else begin
           expect_first <= in_last;
           beat_index <= index + 10'd1;
