@@ -4,7 +4,18 @@ rtl/clock_gate.sv
 rtl/sram_256x128.sv
 rtl/sram_256x256.sv
 rtl/sram_256x32.sv
+rtl/cell_hash.sv
+rtl/hash_inserter.sv
+rtl/brick_loader.sv
+rtl/neighbor_cell.sv
+rtl/probe_sequencer.sv
+rtl/candidate_fetch.sv
+rtl/distance_lane.sv
+rtl/neighbor_list.sv
+rtl/list_writer.sv
+rtl/neighbor_search.sv
 rtl/multiplier_18x18.sv
+rtl/squarer_18.sv
 rtl/renormalizer.sv
 rtl/matrix_square_loop.sv
 rtl/covariance_accumulator.sv

@@ -42,7 +42,7 @@ unit-control-lint:
 	@mkdir -p $(UNIT_CONTROL_DIR)
 	@echo "unit-control: lint of wadmal_pse"
 	$(VERILATOR) --lint-only -Wall --top-module wadmal_pse -f rtl/files.f $(UNIT_CONTROL_MODELS) \
-		2>&1 | tee $(UNIT_CONTROL_DIR)/lint.log; test $${PIPESTATUS[0]} -eq 0
+		> $(UNIT_CONTROL_DIR)/lint.log 2>&1; status=$$?; cat $(UNIT_CONTROL_DIR)/lint.log; exit $$status
 
 $(UNIT_CONTROL_DIR)/verilator/Vcontrol_tb: $(UNIT_CONTROL_SOURCES) tb/unit/control.mk
 	@mkdir -p $(UNIT_CONTROL_DIR)
