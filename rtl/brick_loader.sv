@@ -101,8 +101,8 @@ module brick_loader (
   // Accept beats while loading, one brick end at a time
   assign in_ready = (state == LOAD) && !(beat_valid && beat_last) && (discard || room_for_beat);
   assign accept = in_valid && in_ready;
-  assign expect_first = (state != LOAD) || (!discard && !started);
-  assign live = beat_valid && !discard;
+  assign expect_first = !discard && ((state != LOAD) || !started);
+  assign live = beat_valid && !discard && (state == LOAD);
 
   // Morton codes, x lowest
   function automatic logic [29:0] morton(input logic [29:0] point);
@@ -197,7 +197,7 @@ module brick_loader (
         LOAD: begin
           if (complete) begin
             state <= DRAIN;
-          end else if (beat_valid && beat_last && (discard || drop)) begin
+          end else if (drop) begin
             state <= CLEAR;
           end
         end
@@ -213,8 +213,8 @@ module brick_loader (
     end
   end
 
-  // Start a clear on request and after every dropped brick
-  assign inserter_clear = clear_start || ((state == LOAD) && beat_valid && beat_last && (discard || drop));
+  // Clear on request and at once after a dropped brick; the discard follows the clear
+  assign inserter_clear = clear_start || drop;
 
   // Beat register
   always_ff @(posedge clk) begin
@@ -237,23 +237,28 @@ module brick_loader (
   always_ff @(posedge clk) begin
     if (!rst_n || (state != LOAD) || clear_start) begin
       beat_index <= '0;
-      discard <= 1'b0;
       started <= 1'b0;
       run_valid <= 1'b0;
     end else begin
       if (accept && !discard) begin
         started <= 1'b1;
       end
-      if (drop) begin
-        discard <= 1'b1;
-      end
-      if (discard && beat_valid && beat_last) begin
-        discard <= 1'b0;
-      end
       if (live) begin
         beat_index <= beat_index + 9'd1;
         run_valid <= 1'b1;
       end
+    end
+  end
+
+  // Discard up to the next tlast, also through the clear; a beat taken in the
+  // cycle of the drop is discarded during the clear
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_start) begin
+      discard <= 1'b0;
+    end else if (drop) begin
+      discard <= !beat_last;
+    end else if (discard && beat_valid && beat_last) begin
+      discard <= 1'b0;
     end
   end
 

@@ -5,8 +5,9 @@ module loader_search_tb;
   parameter int LANES = 4;
 
   localparam int MAX_BEATS = 16384;
-  localparam int MAX_LISTS = 8192;
-  localparam longint TIMEOUT = 2000000;
+  localparam int MAX_LISTS = 16384;
+  localparam int MAX_GRIDS = 16 * 257;
+  localparam longint TIMEOUT = 10000000;
 
   logic         clk;
   logic         rst_n;
@@ -67,21 +68,25 @@ module loader_search_tb;
 
   // Stimulus and expectations
   logic [67:0]  beats [MAX_BEATS];
-  logic [231:0] lists [MAX_LISTS];
+  logic [263:0] lists [MAX_LISTS];
+  logic [127:0] grids [MAX_GRIDS];
   logic [31:0]  check [4];
   string        beats_file;
   string        lists_file;
+  string        grids_file;
   string        check_file;
   int           beat_count;
   int           beat_next;
   int           seed;
   int           errors;
+  int           stream_errors = 0;
   int           bricks;
   int           framing_events;
   int           order_events;
-  longint       cycle;
+  longint       cycle = 0;
   longint       load_begin;
   longint       search_begin;
+  longint       phase_begin;
   longint       load_cycles [$];
   longint       search_cycles [$];
 
@@ -323,23 +328,30 @@ module loader_search_tb;
     end
   end
 
+  function automatic void stream_error(input string message);
+    stream_errors++;
+    if (stream_errors <= 20) begin
+      $display("MISMATCH brick %0d: %s", bricks, message);
+    end
+  endfunction
+
   function automatic void check_beat(input int point, input int index);
-    logic [231:0] expected;
+    logic [263:0] expected;
     int count;
     logic [8:0] offset;
     expected = lists[bricks * 1024 + point];
     count = int'(expected[231:228]);
     offset = expected[9*(11-index) +: 9];
-    if (list_point != 10'(point)) begin
-      report_error($sformatf("stream point %0d, expected %0d", list_point, point));
+    if ((list_point != 10'(point)) || (list_coord != expected[261:232])) begin
+      stream_error($sformatf("stream point %0d at %08x, expected %0d at %08x", list_point, list_coord, point, expected[261:232]));
     end
     if (count == 0) begin
       if (!list_empty || !list_last) begin
-        report_error($sformatf("point %0d: empty list not flagged", point));
+        stream_error($sformatf("point %0d: empty list not flagged", point));
       end
     end else begin
       if (list_empty || (list_last != (index == count - 1)) || (list_offset != offset)) begin
-        report_error($sformatf("point %0d beat %0d: offset %03x last %0d empty %0d, expected %03x of %0d", point, index, list_offset, list_last, list_empty, offset, count));
+        stream_error($sformatf("point %0d beat %0d: offset %03x last %0d empty %0d, expected %03x of %0d", point, index, list_offset, list_last, list_empty, offset, count));
       end
     end
   endfunction
@@ -355,7 +367,7 @@ module loader_search_tb;
   task automatic compare_lists();
     logic [255:0] word;
     logic [127:0] half;
-    logic [231:0] expected;
+    logic [263:0] expected;
     int count;
     for (int p = 0; p < 1024; p++) begin
       word = p[9] ? u_neighbors1.memory[p[8:1]] : u_neighbors0.memory[p[8:1]];
@@ -376,6 +388,18 @@ module loader_search_tb;
     end
   endtask
 
+  // Compare the loaded hash grid and D with the model's
+  task automatic compare_grid();
+    for (int b = 0; b < 256; b++) begin
+      if (u_hash_grid.memory[b] !== grids[bricks * 257 + b]) begin
+        report_error($sformatf("bucket %0d: %032x, expected %032x", b, u_hash_grid.memory[b], grids[bricks * 257 + b]));
+      end
+    end
+    if (max_displacement !== 8'(grids[bricks * 257 + 256])) begin
+      report_error($sformatf("D %0d, expected %0d", max_displacement, grids[bricks * 257 + 256]));
+    end
+  endtask
+
   // Engine stand-in: clear, load, search, clear again
   initial begin
     if (!$value$plusargs("beats=%s", beats_file)) begin
@@ -383,6 +407,9 @@ module loader_search_tb;
     end
     if (!$value$plusargs("lists=%s", lists_file)) begin
       $fatal(1, "no +lists file");
+    end
+    if (!$value$plusargs("grids=%s", grids_file)) begin
+      $fatal(1, "no +grids file");
     end
     if (!$value$plusargs("check=%s", check_file)) begin
       $fatal(1, "no +check file");
@@ -393,6 +420,7 @@ module loader_search_tb;
     void'($urandom(seed));
     $readmemh(beats_file, beats);
     $readmemh(lists_file, lists);
+    $readmemh(grids_file, grids);
     $readmemh(check_file, check);
     beat_count = int'(check[0]);
     if ((beat_count <= 0) || (beat_count > MAX_BEATS) || $isunknown(check[1])) begin
@@ -401,7 +429,6 @@ module loader_search_tb;
     $display("case %s: %0d beats, %0d bricks, LANES %0d", beats_file, beat_count, check[1], LANES);
     errors = 0;
     bricks = 0;
-    cycle = 0;
     rst_n = 1'b0;
     clear_start = 1'b0;
     search_start = 1'b0;
@@ -416,6 +443,7 @@ module loader_search_tb;
     while (1) begin
       // Load; a dropped brick restarts the count at the next first beat
       load_begin = cycle;
+      phase_begin = cycle;
       while (!brick_loaded) begin
         if (in_valid && in_ready && expect_first) begin
           load_begin = cycle;
@@ -424,7 +452,7 @@ module loader_search_tb;
         if ((bricks == int'(check[1])) && (beat_next >= beat_count) && !clear_busy) begin
           break;
         end
-        if (cycle > TIMEOUT) begin
+        if (cycle - phase_begin > TIMEOUT) begin
           $fatal(1, "time-out loading brick %0d", bricks);
         end
       end
@@ -432,6 +460,7 @@ module loader_search_tb;
         break;
       end
       load_cycles.push_back(cycle - load_begin);
+      compare_grid();
 
       // Search
       @(negedge clk);
@@ -441,7 +470,7 @@ module loader_search_tb;
       search_start = 1'b0;
       while (!search_done) begin
         @(negedge clk);
-        if (cycle > TIMEOUT) begin
+        if (cycle - search_begin > TIMEOUT) begin
           $fatal(1, "time-out searching brick %0d", bricks);
         end
       end
@@ -479,10 +508,13 @@ module loader_search_tb;
     for (int b = 0; b < bricks; b++) begin
       $display("CYCLES LANES %0d brick %0d load %0d search %0d", LANES, b, load_cycles[b], search_cycles[b]);
     end
+    errors = errors + stream_errors;
     if (errors != 0) begin
-      $error("FAIL %s: %0d mismatches", beats_file, errors);
+      $error("%s: %0d mismatches", beats_file, errors);
+      $display("BENCH FAIL");
     end else begin
-      $display("PASS %s: %0d bricks, %0d framing and %0d order events", beats_file, bricks, framing_events, order_events);
+      $display("%s: %0d bricks, %0d framing and %0d order events", beats_file, bricks, framing_events, order_events);
+      $display("BENCH PASS");
     end
     $finish;
   end
