@@ -83,7 +83,7 @@ module loader_search_tb;
   int           bricks;
   int           framing_events;
   int           order_events;
-  longint       cycle = 0;
+  longint       cycle;
   longint       load_begin;
   longint       search_begin;
   longint       phase_begin;
@@ -96,7 +96,11 @@ module loader_search_tb;
   end
 
   always_ff @(posedge clk) begin
-    cycle <= cycle + 1;
+    if (!rst_n) begin
+      cycle <= 0;
+    end else begin
+      cycle <= cycle + 1;
+    end
   end
 
   brick_loader u_loader (
