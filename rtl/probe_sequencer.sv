@@ -55,37 +55,32 @@ module probe_sequencer (
   logic        has_next;
 
   // Probe issue and read tracking
-  logic        issuing;
-  logic        burst;
-  logic        burst_issued;
-  logic [4:0]  issue_probe;
-  logic [7:0]  issue_step;
-  logic [7:0]  head_step;
+  logic        sweeping;
+  logic [4:0]  sweep_probe;
+  logic        follow_valid;
+  logic [4:0]  follow_probe;
+  logic [7:0]  follow_step;
   logic [4:1]  read_stage;
   logic [4:0]  read_probe [4:1];
+  logic [7:0]  read_step [4:1];
   logic        request_ce;
   logic [7:0]  request_addr;
 
-  // Returned bucket, reduced, accumulated
+  // Returned bucket and its matching slots reduced to one word range
   logic        match_valid;
-  logic        match_done;
   logic [3:0]  match_slot;
   logic [7:0]  match_low [4];
   logic [7:0]  match_high [4];
   logic        reduce_valid;
-  logic        reduce_done;
-  logic        reduce_any;
   logic [7:0]  reduce_low;
   logic [7:0]  reduce_high;
-  logic        total_any;
-  logic [7:0]  total_low;
-  logic [7:0]  total_high;
 
   // Word ranges of the probed cells, ascending by first word
   logic [7:0]  list_low [27];
   logic [7:0]  list_high [27];
   logic [4:0]  list_count;
   logic [26:0] list_before;
+  logic        list_full;
   logic        insert;
 
   logic        walking;
@@ -95,6 +90,8 @@ module probe_sequencer (
   logic        any_differs;
   logic [1:0]  differ_slot;
   logic        examine;
+  logic [4:0]  issue_probe;
+  logic [7:0]  issue_step;
   logic [26:0] issue_cell;
   logic        issue_inside;
   logic [7:0]  issue_bucket;
@@ -105,28 +102,23 @@ module probe_sequencer (
   logic [7:0]  return_bucket;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        issue;
-  logic        skip;
   logic        returning;
   logic [4:0]  return_probe;
+  logic [7:0]  return_step;
   logic [26:0] return_cell;
   logic [17:0] return_tag;
   logic [3:0]  slot_hit;
   logic        bucket_has_free;
-  logic        return_done;
-  logic        restart;
+  logic        follow;
   logic [7:0]  slot_low [4];
   logic [7:0]  slot_high [4];
   logic [9:0]  slot_end [4];
-  logic        merge_any;
-  logic [7:0]  merge_low;
-  logic [7:0]  merge_high;
   logic        stages_busy;
   logic        probe_done;
   logic        begin_cell;
   logic        probe_finished;
   logic [26:0] start_key;
   logic [9:0]  start_first;
-  logic        reduce_any_next;
   logic [7:0]  reduce_low_next;
   logic [7:0]  reduce_high_next;
 
@@ -207,7 +199,6 @@ module probe_sequencer (
   end
 
   // Sequence the cells; the scanner copies a finished cell when it is free
-  assign probe_done = !issuing && !stages_busy;
   assign probe_finished = (state == PROBE) && walk_done && probe_done;
   assign begin_cell = ((state == FIRST) && word_here) || ((state == PUBLISH) && cell_accept && has_next);
 
@@ -253,12 +244,16 @@ module probe_sequencer (
     end
   end
 
-  // Probe issue, one bucket read a cycle; probes outside the brick are skipped
+  // Probe issue, one bucket read a cycle: the next bucket of a probe that met a
+  // full one goes first, then the sweep over the 27 cells, skipping those outside
+  assign issue_probe = follow_valid ? follow_probe : sweep_probe;
+  assign issue_step = follow_valid ? follow_step : 8'd0;
+
   neighbor_cell u_issue_cell (
     .key      (current_key),
     .probe    (issue_probe),
     .neighbor (issue_cell),
-    .in_brick   (issue_inside)
+    .in_brick (issue_inside)
   );
 
   cell_hash u_issue_hash (
@@ -269,45 +264,35 @@ module probe_sequencer (
     .tag    (issue_tag)
   );
 
-  assign issue = issuing && issue_inside && !restart && !burst_issued;
-  assign skip = issuing && !issue_inside && !restart && !burst;
+  assign issue = follow_valid || (sweeping && issue_inside);
 
-  // A probe that passes a full bucket squashes the reads behind it and reads its
-  // remaining buckets back to back; its end squashes the reads past the end
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      issuing <= 1'b0;
-      burst <= 1'b0;
-      burst_issued <= 1'b0;
-      issue_probe <= '0;
-      issue_step <= '0;
+      sweeping <= 1'b0;
+      sweep_probe <= '0;
     end else if (begin_cell) begin
-      issuing <= 1'b1;
-      burst <= 1'b0;
-      burst_issued <= 1'b0;
-      issue_probe <= '0;
-      issue_step <= '0;
-    end else if (restart && burst) begin
-      issuing <= return_probe != 5'd26;
-      burst <= 1'b0;
-      burst_issued <= 1'b0;
-      issue_probe <= return_probe + 5'd1;
-      issue_step <= '0;
-    end else if (restart) begin
-      issuing <= 1'b1;
-      burst <= 1'b1;
-      burst_issued <= 1'b0;
-      issue_probe <= return_probe;
-      issue_step <= head_step + 8'd1;
-    end else if (issue && burst) begin
-      issue_step <= issue_step + 8'd1;
-      burst_issued <= issue_step == max_displacement;
-    end else if (issue || skip) begin
-      issue_step <= '0;
-      issue_probe <= issue_probe + 5'd1;
-      if (issue_probe == 5'd26) begin
-        issuing <= 1'b0;
+      sweeping <= 1'b1;
+      sweep_probe <= '0;
+    end else if (!follow_valid && sweeping) begin
+      sweep_probe <= sweep_probe + 5'd1;
+      if (sweep_probe == 5'd26) begin
+        sweeping <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      follow_valid <= 1'b0;
+    end else begin
+      follow_valid <= follow;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (follow) begin
+      follow_probe <= return_probe;
+      follow_step <= return_step + 8'd1;
     end
   end
 
@@ -316,20 +301,21 @@ module probe_sequencer (
       read_stage <= '0;
       request_ce <= 1'b0;
     end else begin
-      read_stage[1] <= issue;
-      read_stage[2] <= read_stage[1] && !restart;
-      read_stage[3] <= read_stage[2] && !restart;
-      read_stage[4] <= read_stage[3] && !restart;
+      read_stage <= {read_stage[3:1], issue};
       request_ce <= issue;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_probe[2] <= read_probe[1];
-    read_probe[3] <= read_probe[2];
-    read_probe[4] <= read_probe[3];
+    for (int s = 2; s <= 4; s++) begin
+      if (read_stage[s-1]) begin
+        read_probe[s] <= read_probe[s-1];
+        read_step[s] <= read_step[s-1];
+      end
+    end
     if (issue) begin
       read_probe[1] <= issue_probe;
+      read_step[1] <= issue_step;
       request_addr <= issue_bucket + issue_step;
     end
   end
@@ -339,15 +325,16 @@ module probe_sequencer (
   assign hg_addr = request_addr & {8{request_ce}};
   assign hg_wdata = '0;
 
-  // Returned bucket: match tags, stop at a free slot or after D+1 buckets
+  // Returned bucket: match tags, and read on past a full bucket up to D+1 buckets
   assign returning = read_stage[4];
   assign return_probe = read_probe[4];
+  assign return_step = read_step[4];
 
   neighbor_cell u_return_cell (
     .key      (current_key),
     .probe    (return_probe),
     .neighbor (return_cell),
-    .in_brick   (return_inside)
+    .in_brick (return_inside)
   );
 
   cell_hash u_return_hash (
@@ -368,16 +355,7 @@ module probe_sequencer (
   end
 
   assign bucket_has_free = !(hg_rdata[31] && hg_rdata[63] && hg_rdata[95] && hg_rdata[127]);
-  assign return_done = bucket_has_free || (head_step == max_displacement);
-  assign restart = returning && (burst ? return_done : !return_done);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || start || begin_cell) begin
-      head_step <= '0;
-    end else if (returning) begin
-      head_step <= return_done ? 8'd0 : head_step + 8'd1;
-    end
-  end
+  assign follow = returning && !bucket_has_free && (return_step != max_displacement);
 
   // Register the slot ranges of the bucket
   always_ff @(posedge clk) begin
@@ -385,23 +363,21 @@ module probe_sequencer (
       match_valid <= 1'b0;
       reduce_valid <= 1'b0;
     end else begin
-      match_valid <= returning;
+      match_valid <= returning && (|slot_hit);
       reduce_valid <= match_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (returning) begin
-      match_done <= return_done;
       match_slot <= slot_hit;
       match_low <= slot_low;
       match_high <= slot_high;
     end
   end
 
-  // Reduce the matching slots to one word range
+  // Reduce the matching slots of the bucket to one word range
   always_comb begin
-    reduce_any_next = |match_slot;
     reduce_low_next = 8'd255;
     reduce_high_next = 8'd0;
     for (int s = 0; s < 4; s++) begin
@@ -416,70 +392,54 @@ module probe_sequencer (
 
   always_ff @(posedge clk) begin
     if (match_valid) begin
-      reduce_done <= match_done;
-      reduce_any <= reduce_any_next;
       reduce_low <= reduce_low_next;
       reduce_high <= reduce_high_next;
     end
   end
 
-  // Accumulate over the buckets of one probe
-  always_comb begin
-    merge_any = total_any || reduce_any;
-    merge_low = reduce_low;
-    merge_high = reduce_high;
-    if (total_any && (!reduce_any || (total_low < reduce_low))) begin
-      merge_low = total_low;
-    end
-    if (total_any && (!reduce_any || (total_high > reduce_high))) begin
-      merge_high = total_high;
-    end
-  end
+  assign stages_busy = |read_stage || follow_valid || match_valid || reduce_valid;
+  assign probe_done = !sweeping && !stages_busy;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || start || begin_cell) begin
-      total_any <= 1'b0;
-    end else if (reduce_valid) begin
-      total_any <= !reduce_done && merge_any;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reduce_valid) begin
-      total_low <= merge_low;
-      total_high <= merge_high;
-    end
-  end
-
-  assign stages_busy = |read_stage || match_valid || reduce_valid;
-
-  // Insert each probed range in order of its first word
-  assign insert = reduce_valid && reduce_done && merge_any;
+  // Insert each range in order of its first word. A full list widens the range
+  // before it instead, which only adds words for the lanes to reject.
+  assign insert = reduce_valid;
+  assign list_full = list_count == 5'd27;
 
   always_comb begin
     for (int e = 0; e < 27; e++) begin
-      list_before[e] = (5'(e) < list_count) && (list_low[e] <= merge_low);
+      list_before[e] = (5'(e) < list_count) && (list_low[e] <= reduce_low);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || start || begin_cell) begin
       list_count <= '0;
-    end else if (insert) begin
+    end else if (insert && !list_full) begin
       list_count <= list_count + 5'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (insert) begin
+    if (insert && !list_full) begin
       for (int e = 0; e < 27; e++) begin
         if (!list_before[e]) begin
           if ((e == 0) || list_before[(e + 26) % 27]) begin
-            list_low[e] <= merge_low;
-            list_high[e] <= merge_high;
+            list_low[e] <= reduce_low;
+            list_high[e] <= reduce_high;
           end else begin
             list_low[e] <= list_low[(e + 26) % 27];
             list_high[e] <= list_high[(e + 26) % 27];
+          end
+        end
+      end
+    end else if (insert) begin
+      for (int e = 0; e < 27; e++) begin
+        if (list_before[e] ? ((e == 26) || !list_before[(e + 1) % 27]) : (e == 0)) begin
+          if (!list_before[e]) begin
+            list_low[e] <= reduce_low;
+          end
+          if (reduce_high > list_high[e]) begin
+            list_high[e] <= reduce_high;
           end
         end
       end
