@@ -42,11 +42,12 @@ $(UNIT_SEARCH_DIR)/expect/%/check.hex: $(UNIT_SEARCH_CASE_DIR)/%/beats.hex tb/un
 
 $(UNIT_SEARCH_DIR)/lanes%/obj/V$(UNIT_SEARCH_TOP): $(UNIT_SEARCH_FILES) tb/unit/loader_search.mk
 	@mkdir -p $(UNIT_SEARCH_DIR)/lanes$*
-	verilator --binary --timing --assert --timescale 1ns/1ps -j $(UNIT_SEARCH_JOBS) \
+	verilator --binary --timing --assert --timescale 1ns/1ps -j $(UNIT_SEARCH_JOBS) --x-assign unique --x-initial unique \
 	  --top-module $(UNIT_SEARCH_TOP) -GLANES=$* --Mdir $(@D) $(UNIT_SEARCH_FILES) \
 	  > $(UNIT_SEARCH_DIR)/lanes$*/build.log 2>&1 || { tail -40 $(UNIT_SEARCH_DIR)/lanes$*/build.log; exit 1; }
 
-# Every case at every lane count; a run passes with exit 0, BENCH PASS last and no mismatch
+# Every case at every lane count from a random start state; a run passes with exit 0,
+# BENCH PASS last and no mismatch
 unit-search-run: $(UNIT_SEARCH_BINARIES) $(UNIT_SEARCH_EXPECT)
 	@mkdir -p $(UNIT_SEARCH_DIR)/logs
 	@passed=0; failed=0; \
@@ -57,7 +58,7 @@ unit-search-run: $(UNIT_SEARCH_BINARIES) $(UNIT_SEARCH_EXPECT)
 	      echo "unit-search $$case, LANES $$lanes"; \
 	      $(UNIT_SEARCH_DIR)/lanes$$lanes/obj/V$(UNIT_SEARCH_TOP) +beats=$(UNIT_SEARCH_CASE_DIR)/$$case/beats.hex \
 	        +lists=$$expect/lists.hex +grids=$$expect/grids.hex +check=$$expect/check.hex \
-	        +seed=$(UNIT_SEARCH_SEED) > $$log 2>&1; status=$$?; \
+	        +seed=$(UNIT_SEARCH_SEED) +verilator+rand+reset+2 +verilator+seed+$(UNIT_SEARCH_SEED) > $$log 2>&1; status=$$?; \
 	      grep -E '^(CYCLES|MISMATCH)' $$log | head -12; \
 	      if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] \
 	         && ! grep -qE 'MISMATCH|%Error|Assertion failed' $$log; then \

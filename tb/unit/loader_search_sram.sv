@@ -4,6 +4,7 @@ module loader_search_sram #(
   parameter int WIDTH = 128
 ) (
   input  logic             clk,
+  input  logic             rst_n,
   input  logic             ce,
   input  logic             we,
   input  logic [7:0]       addr,
@@ -34,10 +35,10 @@ module loader_search_sram #(
 
   // Requests of idle units are zero, so every field is known when enabled
   always_ff @(posedge clk) begin
-    if (ce) begin
+    if (rst_n && ce) begin
       assert (!$isunknown({we, addr})) else $error("%m: unknown request");
     end
-    if (ce && we) begin
+    if (rst_n && ce && we) begin
       assert (!$isunknown(wdata)) else $error("%m: unknown write data at %0d", addr);
     end
   end

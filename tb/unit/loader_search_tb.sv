@@ -169,6 +169,7 @@ module loader_search_tb;
   // Macros see the OR of the requests, as in the top
   loader_search_sram #(.WIDTH(128)) u_point_store (
     .clk   (clk),
+    .rst_n (rst_n),
     .ce    (loader_ps_ce | search_ps_ce),
     .we    (loader_ps_we | search_ps_we),
     .addr  (loader_ps_addr | search_ps_addr),
@@ -178,6 +179,7 @@ module loader_search_tb;
 
   loader_search_sram #(.WIDTH(128)) u_hash_grid (
     .clk   (clk),
+    .rst_n (rst_n),
     .ce    (loader_hg_ce | search_hg_ce),
     .we    (loader_hg_we | search_hg_we),
     .addr  (loader_hg_addr | search_hg_addr),
@@ -187,6 +189,7 @@ module loader_search_tb;
 
   loader_search_sram #(.WIDTH(256)) u_neighbors0 (
     .clk   (clk),
+    .rst_n (rst_n),
     .ce    (nb0_ce),
     .we    (nb0_we),
     .addr  (nb0_addr),
@@ -196,6 +199,7 @@ module loader_search_tb;
 
   loader_search_sram #(.WIDTH(256)) u_neighbors1 (
     .clk   (clk),
+    .rst_n (rst_n),
     .ce    (nb1_ce),
     .we    (nb1_we),
     .addr  (nb1_addr),
