@@ -139,7 +139,7 @@ module candidate_fetch #(
 
   // Prepare the queries of a group
   assign prepare_query = query + 10'(slot);
-  assign prepare_active = !slot || (prepare_query <= scan_last);
+  assign prepare_active = !slot || (({1'b0, query} + 11'd1) <= {1'b0, scan_last});
   assign prepare_cached = query_word_valid && (query_word_addr == prepare_query[9:2]);
   assign prepare_slot = (state == PREPARE) && !context_busy[fill_context] && (!prepare_active || prepare_cached);
   assign prepare_done = prepare_slot && (slot == 1'(QUERIES - 1));
