@@ -42,19 +42,27 @@ module list_writer #(
   logic [9:0]   slot_index [SLOTS];
   logic [29:0]  slot_coord [SLOTS];
   logic [3:0]   slot_count [SLOTS];
-  logic [9:0]   slot_neighbor [SLOTS][12];
   logic [8:0]   slot_offset [SLOTS][12];
 
   logic [3:0]   beat;
-  logic         head_written;
   logic [2:0]   reserved;
+
+  // Neighbor word halves, written the cycle after the odd point's list arrives
   logic [123:0] even_half;
+  logic [123:0] word_low;
+  logic [123:0] word_high;
+  logic         word_write;
+  logic [8:0]   word_addr;
 
   logic         pop;
   logic [1:0]   occupied;
   logic [1:0]   base;
-  logic [123:0] head_half;
-  logic         neighbor_write;
+  logic [123:0] result_half [QUERIES];
+  logic         store_even [QUERIES];
+  logic         write_odd [QUERIES];
+  logic         any_odd;
+  logic [123:0] low_mask;
+  logic [123:0] high_mask;
 
   assign list_room = 3'(reserved) + 3'(QUERIES) <= 3'(SLOTS);
 
@@ -109,7 +117,6 @@ module list_writer #(
         slot_index[i] <= slot_index[(i + 1) % SLOTS];
         slot_coord[i] <= slot_coord[(i + 1) % SLOTS];
         slot_count[i] <= slot_count[(i + 1) % SLOTS];
-        slot_neighbor[i] <= slot_neighbor[(i + 1) % SLOTS];
         slot_offset[i] <= slot_offset[(i + 1) % SLOTS];
       end
       for (int q = 0; q < QUERIES; q++) begin
@@ -118,7 +125,6 @@ module list_writer #(
           slot_coord[i] <= result_coord[q];
           slot_count[i] <= result_count[q];
           for (int j = 0; j < 12; j++) begin
-            slot_neighbor[i][j] <= result_entry[q][j][18:9];
             slot_offset[i][j] <= result_entry[q][j][8:0];
           end
         end
@@ -135,40 +141,84 @@ module list_writer #(
     end
   end
 
-  // Neighbor words: an even point waits for its odd partner
+  // Neighbor words: an even point's half waits for its odd partner. Eight lanes can
+  // finish an odd point and the next even one together, so the word takes the old
+  // even half while the new one is stored.
   always_comb begin
-    head_half = {slot_count[0], 120'd0};
-    for (int j = 0; j < 12; j++) begin
-      if (4'(j) < slot_count[0]) begin
-        head_half[10*j +: 10] = slot_neighbor[0][j];
+    for (int q = 0; q < QUERIES; q++) begin
+      result_half[q] = {result_count[q], 120'd0};
+      for (int j = 0; j < 12; j++) begin
+        result_half[q][10*j +: 10] = result_entry[q][j][18:9];
+      end
+      store_even[q] = result_valid[q] && !result_index[q][0];
+      write_odd[q] = result_valid[q] && result_index[q][0];
+    end
+    any_odd = 1'b0;
+    for (int q = 0; q < QUERIES; q++) begin
+      any_odd = any_odd || write_odd[q];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUERIES; q++) begin
+      if (store_even[q]) begin
+        even_half <= result_half[q];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || start || pop) begin
-      head_written <= 1'b0;
-    end else if (slot_valid[0]) begin
-      head_written <= 1'b1;
+    for (int q = 0; q < QUERIES; q++) begin
+      if (write_odd[q]) begin
+        word_high <= result_half[q];
+        word_addr <= result_index[q][9:1];
+      end
+    end
+  end
+
+  // With one query a group, the even half stays still until the word is written
+  if (QUERIES == 1) begin : g_single
+    assign word_low = even_half;
+  end else begin : g_pair
+    always_ff @(posedge clk) begin
+      if (write_odd[0]) begin
+        word_low <= even_half;
+      end else if (write_odd[1]) begin
+        word_low <= store_even[0] ? result_half[0] : even_half;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (slot_valid[0] && !head_written && !slot_index[0][0]) begin
-      even_half <= head_half;
+    if (!rst_n || start) begin
+      word_write <= 1'b0;
+    end else begin
+      word_write <= any_odd;
     end
   end
 
-  assign neighbor_write = slot_valid[0] && !head_written && slot_index[0][0];
+  // Write indices past the count as zero
+  always_comb begin
+    low_mask = {4'b1111, 120'd0};
+    high_mask = {4'b1111, 120'd0};
+    for (int j = 0; j < 12; j++) begin
+      if (4'(j) < word_low[123:120]) begin
+        low_mask[10*j +: 10] = '1;
+      end
+      if (4'(j) < word_high[123:120]) begin
+        high_mask[10*j +: 10] = '1;
+      end
+    end
+  end
 
-  assign nb0_ce = neighbor_write && !slot_index[0][9];
+  assign nb0_ce = word_write && !word_addr[8];
   assign nb0_we = nb0_ce;
-  assign nb0_addr = slot_index[0][8:1] & {8{nb0_ce}};
-  assign nb0_wdata = {4'd0, head_half, 4'd0, even_half} & {256{nb0_ce}};
-  assign nb1_ce = neighbor_write && slot_index[0][9];
+  assign nb0_addr = word_addr[7:0] & {8{nb0_ce}};
+  assign nb0_wdata = {4'd0, word_high & high_mask, 4'd0, word_low & low_mask} & {256{nb0_ce}};
+  assign nb1_ce = word_write && word_addr[8];
   assign nb1_we = nb1_ce;
-  assign nb1_addr = slot_index[0][8:1] & {8{nb1_ce}};
-  assign nb1_wdata = {4'd0, head_half, 4'd0, even_half} & {256{nb1_ce}};
+  assign nb1_addr = word_addr[7:0] & {8{nb1_ce}};
+  assign nb1_wdata = {4'd0, word_high & high_mask, 4'd0, word_low & low_mask} & {256{nb1_ce}};
 
   // Finish after the last point leaves
   always_ff @(posedge clk) begin
