@@ -400,8 +400,8 @@ module probe_sequencer (
   assign stages_busy = |read_stage || follow_valid || match_valid || reduce_valid;
   assign probe_done = !sweeping && !stages_busy;
 
-  // Insert each range in order of its first word. A full list widens the range
-  // before it instead, which only adds words for the lanes to reject.
+  // Insert each range in order of its first word. A full list widens its first
+  // range to cover the new one instead, which only adds words for the lanes to reject.
   assign insert = reduce_valid;
   assign list_full = list_count == 5'd27;
 
@@ -433,15 +433,11 @@ module probe_sequencer (
         end
       end
     end else if (insert) begin
-      for (int e = 0; e < 27; e++) begin
-        if (list_before[e] ? ((e == 26) || !list_before[(e + 1) % 27]) : (e == 0)) begin
-          if (!list_before[e]) begin
-            list_low[e] <= reduce_low;
-          end
-          if (reduce_high > list_high[e]) begin
-            list_high[e] <= reduce_high;
-          end
-        end
+      if (reduce_low < list_low[0]) begin
+        list_low[0] <= reduce_low;
+      end
+      if (reduce_high > list_high[0]) begin
+        list_high[0] <= reduce_high;
       end
     end
   end
