@@ -239,9 +239,12 @@ module loader_search_tb;
   assign in_data = beats[beat_next][63:0];
   assign in_last = beats[beat_next][64];
 
-  // Normal pipeline stand-in: two loop slots, each busy 35 cycles after a last beat
+  // Normal pipeline stand-in: two loop slots, each busy 35 cycles after a last beat,
+  // and random stalls; +loop=0 takes away the slots and +stall=N sets the stall percent
   int slot_busy [2];
   int stall;
+  int stall_percent;
+  int loop_model;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -249,7 +252,7 @@ module loader_search_tb;
       slot_busy[1] <= 0;
       stall <= 0;
     end else begin
-      stall <= $urandom % 16;
+      stall <= (($urandom % 100) < stall_percent) ? 0 : 1;
       for (int s = 0; s < 2; s++) begin
         if (slot_busy[s] > 0) begin
           slot_busy[s] <= slot_busy[s] - 1;
@@ -265,7 +268,7 @@ module loader_search_tb;
     end
   end
 
-  assign list_ready = (stall != 0) && (!list_last || (slot_busy[0] == 0) || (slot_busy[1] == 0));
+  assign list_ready = (stall != 0) && (!list_last || (loop_model == 0) || (slot_busy[0] == 0) || (slot_busy[1] == 0));
 
   // Error events
   always_ff @(posedge clk) begin
@@ -424,6 +427,12 @@ module loader_search_tb;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
+    end
+    if (!$value$plusargs("stall=%d", stall_percent)) begin
+      stall_percent = 6;
+    end
+    if (!$value$plusargs("loop=%d", loop_model)) begin
+      loop_model = 1;
     end
     void'($urandom(seed));
     $readmemh(beats_file, beats);
