@@ -29,18 +29,17 @@ module point_input_port (
 );
 
   logic        ready;
-  logic        skid_valid;
-  logic [63:0] skid_data;
-  logic        skid_last;
+  logic [1:0]  slot_valid;
+  logic [63:0] slot_data [2];
+  logic [1:0]  slot_last;
+  logic        write_slot;
+  logic        read_slot;
   logic        first_next;
   logic        accept;
   logic        consume;
-  logic        output_free;
-  logic        load_from_skid;
-  logic        load_from_port;
-  logic        load_skid;
-  logic        in_valid_next;
-  logic        skid_valid_next;
+  logic [1:0]  slot_valid_next;
+  logic        empty_next;
+  logic        full_next;
   logic        first_next_next;
   logic        first_flag_next;
   logic        first_allowed_next;
@@ -51,60 +50,62 @@ module point_input_port (
   assign accept = s_axis_tvalid & s_axis_tready;
 
   // Count a beat as taken only on an edge that reaches the loader
+  assign in_valid = slot_valid[read_slot];
+  assign in_data = slot_data[read_slot];
+  assign in_last = slot_last[read_slot];
   assign consume = in_valid & in_ready & loader_ticks;
-  assign output_free = ~in_valid | consume;
 
-  // Move beats through the output and skid registers
+  // Track the two slots; s_axis_tvalid and in_ready reach only these few bits
   always_comb begin
-    load_from_skid = skid_valid & output_free;
-    load_from_port = ~skid_valid & output_free & accept;
-    load_skid = accept & ~output_free;
-    in_valid_next = (in_valid & ~consume) | skid_valid | accept;
-    skid_valid_next = (skid_valid & ~output_free) | load_skid;
+    slot_valid_next = slot_valid;
+    if (consume) begin
+      slot_valid_next[read_slot] = 1'b0;
+    end
+    if (accept) begin
+      slot_valid_next[write_slot] = 1'b1;
+    end
+    empty_next = slot_valid_next == 2'b00;
+    full_next = slot_valid_next == 2'b11;
     first_next_next = accept ? s_axis_tlast : first_next;
     first_flag_next = (first_beat_accepted & ~engine_ticks) | (accept & first_next);
   end
 
   // Admit a first beat only into an empty buffer of an idle engine
   always_comb begin
-    first_allowed_next = accept_first & loader_expect_first & ~in_valid_next & ~skid_valid_next & ~first_flag_next;
-    ready_next = ~skid_valid_next & ~hold_input & (~first_next_next | first_allowed_next);
+    first_allowed_next = accept_first & loader_expect_first & empty_next & ~first_flag_next;
+    ready_next = ~full_next & ~hold_input & (~first_next_next | first_allowed_next);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready <= 1'b0;
-      in_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      slot_valid <= 2'b00;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
       first_next <= 1'b1;
       first_beat_accepted <= 1'b0;
     end else begin
       ready <= ready_next;
-      in_valid <= in_valid_next;
-      skid_valid <= skid_valid_next;
+      slot_valid <= slot_valid_next;
+      write_slot <= write_slot ^ accept;
+      read_slot <= read_slot ^ consume;
       first_next <= first_next_next;
       first_beat_accepted <= first_flag_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_from_skid) begin
-      in_data <= skid_data;
-      in_last <= skid_last;
-    end else if (load_from_port) begin
-      in_data <= s_axis_tdata;
-      in_last <= s_axis_tlast;
+  // Load any offered beat into the free slot at the write pointer; only an accepted beat
+  // marks it valid, so the late s_axis_tvalid passes one gate to the slot enables
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    always_ff @(posedge clk) begin
+      if (s_axis_tvalid && !slot_valid[slot] && write_slot == 1'(slot)) begin
+        slot_data[slot] <= s_axis_tdata;
+        slot_last[slot] <= s_axis_tlast;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_skid) begin
-      skid_data <= s_axis_tdata;
-      skid_last <= s_axis_tlast;
-    end
-  end
-
-  assign active = s_axis_tvalid | in_valid | skid_valid;
+  assign active = s_axis_tvalid | (slot_valid != 2'b00);
 
   // Check that the loader agrees that an admitted first beat starts a brick
   a_loader_expects_first: assert property (@(posedge clk) disable iff (!rst_n)
