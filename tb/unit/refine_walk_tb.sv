@@ -2,7 +2,7 @@
 
 module refine_walk_tb;
 
-    localparam int MAX_BRICKS = 8;
+    localparam int MAX_BRICKS = 32;
     localparam int MAX_BEATS = MAX_BRICKS * 1024;
     localparam int PHASE_LIMIT = 200000;
 
