@@ -2,7 +2,8 @@
 
 module candidate_fetch #(
   parameter int WIDTH = 4,
-  parameter int QUERIES = 1
+  parameter int QUERIES = 1,
+  parameter int UNIT_BITS = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -14,8 +15,8 @@ module candidate_fetch #(
   input  logic [9:0]   cell_first,
   input  logic [9:0]   cell_last,
   input  logic [4:0]   cell_ranges,
-  input  logic [7:0]   range_low [27],
-  input  logic [7:0]   range_high [27],
+  input  logic [UNIT_BITS-1:0] range_low [27],
+  input  logic [UNIT_BITS-1:0] range_high [27],
 
   input  logic         walk_request,
   input  logic [7:0]   walk_addr,
@@ -57,12 +58,12 @@ module candidate_fetch #(
 
   state_t      state;
 
-  // Cell being scanned: word ranges ascending by first word
+  // Cell being scanned: ranges ascending by start
   logic [26:0] scan_key;
   logic [9:0]  scan_last;
   logic [4:0]  scan_ranges;
-  logic [7:0]  scan_low [27];
-  logic [7:0]  scan_high [27];
+  logic [UNIT_BITS-1:0] scan_low [27];
+  logic [UNIT_BITS-1:0] scan_high [27];
 
   // Queries of the group
   logic [9:0]  query;
@@ -84,15 +85,18 @@ module candidate_fetch #(
   logic        fill_context;
   logic        drain_context;
 
-  // Range walk: current range and the next one that reaches further
-  logic [7:0]  word;
-  logic [7:0]  word_high;
+  // Range walk in words, or half words for two lanes: current range and the next
+  // one that reaches further
+  logic [UNIT_BITS-1:0] unit;
+  logic [UNIT_BITS-1:0] unit_high;
   logic        next_found;
   logic [4:0]  next_range;
-  logic [7:0]  next_low;
-  logic [7:0]  next_high;
-  logic        second_half;
-  logic        second_last;
+  logic [UNIT_BITS-1:0] next_low;
+  logic [UNIT_BITS-1:0] next_high;
+
+  // Word of the fetch in the last cycle, which a second half can use again
+  logic        held_valid;
+  logic [7:0]  held_word;
 
   // Token pipeline to the returning read
   logic [4:1]  token_valid;
@@ -107,13 +111,15 @@ module candidate_fetch #(
   logic        request_ce;
   logic [7:0]  request_addr;
 
-  logic        hold;
+  logic [7:0]  unit_word;
+  logic        unit_half;
+  logic        reuse;
   logic        grant_walk;
   logic        want_query;
   logic [7:0]  want_query_addr;
   logic        grant_query;
   logic        grant_fetch;
-  logic        emit_second;
+  logic        token;
   logic [9:0]  prepare_query;
   logic        prepare_active;
   logic        prepare_cached;
@@ -122,20 +128,22 @@ module candidate_fetch #(
   logic [10:0] next_query;
   logic        prefetch;
   logic [4:0]  search_from;
-  logic [7:0]  search_high;
+  logic [UNIT_BITS-1:0] search_high;
   logic [26:0] search_hits;
   logic        search_found;
   logic [4:0]  search_range;
   logic        last_in_range;
-  logic        last_word;
+  logic        last_unit;
   logic        group_end;
   logic        cell_end;
   logic [1:0]  active_count;
-  logic [7:0]  resume_word;
+  logic [UNIT_BITS-1:0] resume_unit;
 
-  // Two lanes take each word in two halves, so rdata must hold for a second cycle
-  assign hold = (WIDTH == 2) && second_half;
-  assign emit_second = hold;
+  // Two lanes take a word in halves; the second half follows at once and uses the
+  // word still on rdata, so no other read may go out in that cycle
+  assign unit_word = unit[UNIT_BITS-1 -: 8];
+  assign unit_half = (WIDTH == 2) && unit[0];
+  assign reuse = (WIDTH == 2) && (state == ISSUE) && held_valid && (held_word == unit_word) && (!last_unit || list_room);
 
   // Prepare the queries of a group
   assign prepare_query = query + 10'(slot);
@@ -162,9 +170,10 @@ module candidate_fetch #(
   end
 
   // Arbitrate the point store: walker, query word, candidate words
-  assign grant_walk = !hold && walk_request;
-  assign grant_query = !hold && !walk_request && want_query;
-  assign grant_fetch = !hold && !walk_request && !want_query && (state == ISSUE) && (!last_word || list_room);
+  assign grant_walk = !reuse && walk_request;
+  assign grant_query = !reuse && !walk_request && want_query;
+  assign grant_fetch = !reuse && !walk_request && !want_query && (state == ISSUE) && (!last_unit || list_room);
+  assign token = grant_fetch || reuse;
   assign walk_grant = grant_walk;
 
   // Find the first later range that reaches past the words already fetched
@@ -184,10 +193,10 @@ module candidate_fetch #(
     end
   end
 
-  assign last_in_range = word == word_high;
-  assign last_word = last_in_range && !next_found;
-  assign resume_word = (next_low > word_high) ? next_low : word_high + 8'd1;
-  assign group_end = (WIDTH == 2) ? (emit_second && second_last) : (grant_fetch && last_word);
+  assign last_in_range = unit == unit_high;
+  assign last_unit = last_in_range && !next_found;
+  assign resume_unit = (next_low > unit_high) ? next_low : unit_high + 1'b1;
+  assign group_end = token && last_unit;
   assign cell_end = next_query > {1'b0, scan_last};
   assign cell_accept = (state == CELL) && cell_valid;
 
@@ -199,7 +208,7 @@ module candidate_fetch #(
         active_count = active_count + 2'd1;
       end
     end
-    reserve_count = (grant_fetch && last_word) ? active_count : 2'd0;
+    reserve_count = (token && last_unit) ? active_count : 2'd0;
   end
 
   // Group state
@@ -328,18 +337,18 @@ module candidate_fetch #(
   // Range walk
   always_ff @(posedge clk) begin
     if (prepare_done) begin
-      word <= scan_low[0];
-      word_high <= scan_high[0];
-    end else if (grant_fetch && last_in_range) begin
-      word <= resume_word;
-      word_high <= next_high;
-    end else if (grant_fetch) begin
-      word <= word + 8'd1;
+      unit <= scan_low[0];
+      unit_high <= scan_high[0];
+    end else if (token && last_in_range) begin
+      unit <= resume_unit;
+      unit_high <= next_high;
+    end else if (token) begin
+      unit <= unit + 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (prepare_done || (grant_fetch && last_in_range)) begin
+    if (prepare_done || (token && last_in_range)) begin
       next_found <= search_found;
       next_range <= search_range;
       next_low <= scan_low[search_range];
@@ -349,15 +358,15 @@ module candidate_fetch #(
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      second_half <= 1'b0;
-      second_last <= 1'b0;
-    end else if (WIDTH == 2) begin
-      if (grant_fetch) begin
-        second_half <= 1'b1;
-        second_last <= last_word;
-      end else if (emit_second) begin
-        second_half <= 1'b0;
-      end
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= grant_fetch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_fetch) begin
+      held_word <= unit_word;
     end
   end
 
@@ -369,7 +378,7 @@ module candidate_fetch #(
       token_query <= '0;
       request_ce <= 1'b0;
     end else begin
-      token_valid <= {token_valid[3:1], grant_fetch || emit_second};
+      token_valid <= {token_valid[3:1], token};
       token_walk <= {token_walk[3:1], grant_walk};
       token_query <= {token_query[3:1], grant_query};
       request_ce <= grant_walk || grant_query || grant_fetch;
@@ -382,16 +391,16 @@ module candidate_fetch #(
     end else if (grant_query) begin
       request_addr <= want_query_addr;
     end else if (grant_fetch) begin
-      request_addr <= word;
+      request_addr <= unit_word;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (grant_fetch || emit_second) begin
-      token_last[1] <= emit_second ? second_last : ((WIDTH != 2) && last_word);
+    if (token) begin
+      token_last[1] <= last_unit;
       token_parity[1] <= fill_context;
-      token_half[1] <= emit_second;
-      token_word[1] <= emit_second ? token_word[1] : word;
+      token_half[1] <= unit_half;
+      token_word[1] <= unit_word;
     end
     for (int s = 2; s <= 4; s++) begin
       if (token_valid[s-1]) begin

@@ -52,6 +52,9 @@ module neighbor_search #(
   localparam int QUERIES = (LANES == 8) ? 2 : 1;
   localparam int WIDTH = (LANES == 2) ? 2 : 4;
 
+  // Ranges count words, or half words with two lanes so that unused halves are skipped
+  localparam int UNIT_BITS = (LANES == 2) ? 9 : 8;
+
   logic         walk_request;
   logic [7:0]   walk_addr;
   logic         walk_grant;
@@ -62,8 +65,8 @@ module neighbor_search #(
   logic [9:0]   cell_first;
   logic [9:0]   cell_last;
   logic [4:0]   cell_ranges;
-  logic [7:0]   range_low [27];
-  logic [7:0]   range_high [27];
+  logic [UNIT_BITS-1:0] range_low [27];
+  logic [UNIT_BITS-1:0] range_high [27];
   logic         list_room;
   logic [1:0]   reserve_count;
   logic         group_merged;
@@ -91,7 +94,9 @@ module neighbor_search #(
   logic [18:0]  result_entry [QUERIES][12];
   logic [3:0]   result_count [QUERIES];
 
-  probe_sequencer u_probe (
+  probe_sequencer #(
+    .UNIT_BITS (UNIT_BITS)
+  ) u_probe (
     .clk              (clk),
     .rst_n            (rst_n),
     .start            (start),
@@ -117,8 +122,9 @@ module neighbor_search #(
   );
 
   candidate_fetch #(
-    .WIDTH   (WIDTH),
-    .QUERIES (QUERIES)
+    .WIDTH     (WIDTH),
+    .QUERIES   (QUERIES),
+    .UNIT_BITS (UNIT_BITS)
   ) u_fetch (
     .clk           (clk),
     .rst_n         (rst_n),

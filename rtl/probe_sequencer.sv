@@ -1,6 +1,8 @@
 // Cell walk and 27-cell probe
 
-module probe_sequencer (
+module probe_sequencer #(
+  parameter int UNIT_BITS = 8
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         start,
@@ -18,8 +20,8 @@ module probe_sequencer (
   output logic [9:0]   cell_first,
   output logic [9:0]   cell_last,
   output logic [4:0]   cell_ranges,
-  output logic [7:0]   range_low [27],
-  output logic [7:0]   range_high [27],
+  output logic [UNIT_BITS-1:0] range_low [27],
+  output logic [UNIT_BITS-1:0] range_high [27],
 
   output logic         hg_ce,
   output logic         hg_we,
@@ -66,18 +68,18 @@ module probe_sequencer (
   logic        request_ce;
   logic [7:0]  request_addr;
 
-  // Returned bucket and its matching slots reduced to one word range
+  // Returned bucket and its matching slots reduced to one range
   logic        match_valid;
   logic [3:0]  match_slot;
-  logic [7:0]  match_low [4];
-  logic [7:0]  match_high [4];
+  logic [UNIT_BITS-1:0] match_low [4];
+  logic [UNIT_BITS-1:0] match_high [4];
   logic        reduce_valid;
-  logic [7:0]  reduce_low;
-  logic [7:0]  reduce_high;
+  logic [UNIT_BITS-1:0] reduce_low;
+  logic [UNIT_BITS-1:0] reduce_high;
 
-  // Word ranges of the probed cells, ascending by first word
-  logic [7:0]  list_low [27];
-  logic [7:0]  list_high [27];
+  // Ranges of the probed cells in words, or half words for two lanes, ascending
+  logic [UNIT_BITS-1:0] list_low [27];
+  logic [UNIT_BITS-1:0] list_high [27];
   logic [4:0]  list_count;
   logic [26:0] list_before;
   logic        list_full;
@@ -110,8 +112,8 @@ module probe_sequencer (
   logic [3:0]  slot_hit;
   logic        bucket_has_free;
   logic        follow;
-  logic [7:0]  slot_low [4];
-  logic [7:0]  slot_high [4];
+  logic [UNIT_BITS-1:0] slot_low [4];
+  logic [UNIT_BITS-1:0] slot_high [4];
   logic [9:0]  slot_end [4];
   logic        stages_busy;
   logic        probe_done;
@@ -119,8 +121,8 @@ module probe_sequencer (
   logic        probe_finished;
   logic [26:0] start_key;
   logic [9:0]  start_first;
-  logic [7:0]  reduce_low_next;
-  logic [7:0]  reduce_high_next;
+  logic [UNIT_BITS-1:0] reduce_low_next;
+  logic [UNIT_BITS-1:0] reduce_high_next;
 
   // Walker: find where the current cell ends and the next one starts
   assign walking = (state == FIRST) || ((state == PROBE) && !walk_done);
@@ -349,8 +351,8 @@ module probe_sequencer (
     for (int s = 0; s < 4; s++) begin
       slot_hit[s] = hg_rdata[32*s+31] && (hg_rdata[32*s+13 +: 18] == return_tag);
       slot_end[s] = hg_rdata[32*s+3 +: 10] + 10'(hg_rdata[32*s +: 3]);
-      slot_low[s] = hg_rdata[32*s+5 +: 8];
-      slot_high[s] = slot_end[s][9:2];
+      slot_low[s] = hg_rdata[32*s+13-UNIT_BITS +: UNIT_BITS];
+      slot_high[s] = slot_end[s][9 -: UNIT_BITS];
     end
   end
 
@@ -376,10 +378,10 @@ module probe_sequencer (
     end
   end
 
-  // Reduce the matching slots of the bucket to one word range
+  // Reduce the matching slots of the bucket to one range
   always_comb begin
-    reduce_low_next = 8'd255;
-    reduce_high_next = 8'd0;
+    reduce_low_next = '1;
+    reduce_high_next = '0;
     for (int s = 0; s < 4; s++) begin
       if (match_slot[s] && (match_low[s] < reduce_low_next)) begin
         reduce_low_next = match_low[s];
@@ -400,7 +402,7 @@ module probe_sequencer (
   assign stages_busy = |read_stage || follow_valid || match_valid || reduce_valid;
   assign probe_done = !sweeping && !stages_busy;
 
-  // Insert each range in order of its first word. A full list widens its first
+  // Insert each range in order of its start. A full list widens its first
   // range to cover the new one instead, which only adds words for the lanes to reject.
   assign insert = reduce_valid;
   assign list_full = list_count == 5'd27;

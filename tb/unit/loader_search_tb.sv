@@ -311,7 +311,7 @@ module loader_search_tb;
       fetches <= 0;
     end else begin
       scan_state[int'(u_search.u_fetch.state)] <= scan_state[int'(u_search.u_fetch.state)] + 1;
-      if ((u_search.u_fetch.state == 3) && u_search.u_fetch.last_word && !u_search.u_fetch.list_room) begin
+      if ((u_search.u_fetch.state == 3) && u_search.u_fetch.last_unit && !u_search.u_fetch.list_room) begin
         room_stalls <= room_stalls + 1;
       end
       if (u_search.u_fetch.grant_fetch) begin
