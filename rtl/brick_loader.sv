@@ -213,7 +213,7 @@ module brick_loader (
     end
   end
 
-  // Clear on request and at once after a dropped brick; the discard follows the clear
+  // Clear on request and at once after a dropped brick, before the discard
   assign inserter_clear = clear_start || drop;
 
   // Beat register
@@ -250,8 +250,8 @@ module brick_loader (
     end
   end
 
-  // Discard up to the next tlast, also through the clear; a beat taken in the
-  // cycle of the drop is discarded during the clear
+  // Discard up to the next tlast, also through the clear. A beat taken in the
+  // cycle of the drop is discarded during the clear.
   always_ff @(posedge clk) begin
     if (!rst_n || clear_start) begin
       discard <= 1'b0;

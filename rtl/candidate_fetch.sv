@@ -58,7 +58,7 @@ module candidate_fetch #(
 
   state_t      state;
 
-  // Cell being scanned: ranges ascending by start
+  // Cell being scanned, its ranges ascending by start
   logic [26:0] scan_key;
   logic [9:0]  scan_last;
   logic [4:0]  scan_ranges;
@@ -85,8 +85,7 @@ module candidate_fetch #(
   logic        fill_context;
   logic        drain_context;
 
-  // Range walk in words, or half words for two lanes: current range and the next
-  // one that reaches further
+  // Current range and the next one reaching further, in words or half words
   logic [UNIT_BITS-1:0] unit;
   logic [UNIT_BITS-1:0] unit_high;
   logic        next_found;
@@ -139,8 +138,8 @@ module candidate_fetch #(
   logic [1:0]  active_count;
   logic [UNIT_BITS-1:0] resume_unit;
 
-  // Two lanes take a word in halves; the second half follows at once and uses the
-  // word still on rdata, so no other read may go out in that cycle
+  // Two lanes take a word in halves. The second half follows at once and uses the
+  // word still on rdata, so no other read may go out in that cycle.
   assign unit_word = unit[UNIT_BITS-1 -: 8];
   assign unit_half = (WIDTH == 2) && unit[0];
   assign reuse = (WIDTH == 2) && (state == ISSUE) && held_valid && (held_word == unit_word) && (!last_unit || list_room);

@@ -51,7 +51,7 @@ module distance_lane (
   assign offset_z = candidate[22:20] - query_low[8:6];
   assign distance = 5'(square(offset_x)) + 5'(square(offset_y)) + 5'(square(offset_z));
 
-  // Entry: squared distance 23:19, index 18:9, offset {z, y, x} 8:0; a miss sorts last
+  // Pack squared distance 23:19, index 18:9 and offset {z, y, x} 8:0, a miss sorting last
   always_comb begin
     result = {distance, candidate_index, offset_z, offset_y, offset_x};
     if (!hit) begin

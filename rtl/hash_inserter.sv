@@ -22,7 +22,7 @@ module hash_inserter (
   input  logic [127:0] hg_rdata
 );
 
-  // Run queue entry: bucket 38:31, tag 30:13, start 12:3, count-1 2:0
+  // Run queue (bucket 38:31, tag 30:13, start 12:3, count-1 2:0)
   logic [38:0] queue [8];
   logic [3:0]  write_ptr;
   logic [3:0]  head_ptr;
@@ -31,7 +31,7 @@ module hash_inserter (
   logic [7:0]  head_displacement;
   logic [7:0]  displacement_max;
 
-  // Read tracking: stage n is valid n cycles after the issue, data returns at stage 4
+  // Read tracking, stage n valid n cycles after the issue and data back at stage 4
   logic [4:1]  read_stage;
 
   // Slots written in the last three cycles, not yet visible to a returning read
@@ -196,7 +196,7 @@ module hash_inserter (
     end
   end
 
-  // Request register: clear writes, then bucket writes, then reads
+  // Load the request register with clear writes, then bucket writes, then reads
   always_ff @(posedge clk) begin
     if (!rst_n || clear_start) begin
       request_ce <= 1'b0;

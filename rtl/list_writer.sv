@@ -37,7 +37,7 @@ module list_writer #(
 
   localparam int SLOTS = QUERIES + 1;
 
-  // Finished lists waiting for the normal pipeline; slot 0 is streamed
+  // Finished lists waiting for the normal pipeline, streamed from slot 0
   logic [SLOTS-1:0] slot_valid;
   logic [9:0]   slot_index [SLOTS];
   logic [29:0]  slot_coord [SLOTS];

@@ -96,8 +96,8 @@ module neighbor_list #(
     end
   end
 
-  // Merge: list entry i moves down by the batch entries below it, batch entry m
-  // lands after the list entries at or below it
+  // Merge the batch. List entry i moves down by the batch entries below it, and
+  // batch entry m lands after the list entries at or below it.
   always_comb begin
     for (int j = 0; j < 12; j++) begin
       merged[j] = '0;
@@ -137,7 +137,7 @@ module neighbor_list #(
   assign count_sum = {1'b0, list_count} + {2'b00, sorted_count};
   assign merged_count = (count_sum > 5'd12) ? 4'd12 : count_sum[3:0];
 
-  // List update; a finished list leaves through the result and the list empties
+  // Update the list. A finished list leaves through the result and the list empties.
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       for (int i = 0; i < 12; i++) begin

@@ -200,7 +200,7 @@ module probe_sequencer #(
     end
   end
 
-  // Sequence the cells; the scanner copies a finished cell when it is free
+  // Sequence the cells. The scanner copies a finished cell when it is free.
   assign probe_finished = (state == PROBE) && walk_done && probe_done;
   assign begin_cell = ((state == FIRST) && word_here) || ((state == PUBLISH) && cell_accept && has_next);
 
@@ -246,8 +246,8 @@ module probe_sequencer #(
     end
   end
 
-  // Probe issue, one bucket read a cycle: the next bucket of a probe that met a
-  // full one goes first, then the sweep over the 27 cells, skipping those outside
+  // Issue one bucket read a cycle. The next bucket of a probe that met a full one
+  // goes first, then the sweep over the 27 cells, which skips cells outside the brick.
   assign issue_probe = follow_valid ? follow_probe : sweep_probe;
   assign issue_step = follow_valid ? follow_step : 8'd0;
 
@@ -327,7 +327,7 @@ module probe_sequencer #(
   assign hg_addr = request_addr & {8{request_ce}};
   assign hg_wdata = '0;
 
-  // Returned bucket: match tags, and read on past a full bucket up to D+1 buckets
+  // Match tags, and read on past a full bucket up to D+1 buckets
   assign returning = read_stage[4];
   assign return_probe = read_probe[4];
   assign return_step = read_step[4];
