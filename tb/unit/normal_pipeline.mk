@@ -9,10 +9,11 @@ UNIT_NORMAL_FILES := $(UNIT_NORMAL_RTL) tb/unit/normal_pipeline_tb.sv
 UNIT_NORMAL_BINARY := $(UNIT_NORMAL_DIR)/obj/V$(UNIT_NORMAL_TOP)
 UNIT_NORMAL_JOBS ?= 4
 
-# Runs: full input rate, then random gaps in list_valid
-UNIT_NORMAL_RUNS := full gaps
+# Runs: full input rate, random gaps in list_valid, and a reset in mid-traffic
+UNIT_NORMAL_RUNS := full gaps reset
 UNIT_NORMAL_ARGS_full :=
 UNIT_NORMAL_ARGS_gaps := +gaps +seed=7
+UNIT_NORMAL_ARGS_reset := +gaps +seed=11 +reset_at=1500
 
 .PHONY: unit-normal unit-normal-lint unit-normal-table
 
@@ -32,13 +33,23 @@ $(UNIT_NORMAL_BINARY): $(UNIT_NORMAL_DIR)/files.f
 	  -f $(UNIT_NORMAL_DIR)/files.f > $(UNIT_NORMAL_DIR)/build.log 2>&1 \
 	  || { tail -40 $(UNIT_NORMAL_DIR)/build.log; exit 1; }
 
-# Each run passes only when its last line is BENCH PASS
+# Each run passes when it exits cleanly, its last line but the simulator's
+# own report lines is BENCH PASS and no failure was printed before it
 unit-normal: unit-normal-table unit-normal-lint $(UNIT_NORMAL_BINARY)
 	@for run in $(UNIT_NORMAL_RUNS); do \
-	  case $$run in full) args="$(UNIT_NORMAL_ARGS_full)";; gaps) args="$(UNIT_NORMAL_ARGS_gaps)";; esac; \
+	  case $$run in \
+	    full) args="$(UNIT_NORMAL_ARGS_full)";; \
+	    gaps) args="$(UNIT_NORMAL_ARGS_gaps)";; \
+	    reset) args="$(UNIT_NORMAL_ARGS_reset)";; \
+	  esac; \
+	  log=$(UNIT_NORMAL_DIR)/$$run.log; \
 	  echo "unit-normal $$run: $$args"; \
-	  $(UNIT_NORMAL_BINARY) $$args > $(UNIT_NORMAL_DIR)/$$run.log 2>&1; \
-	  grep -E '^(ERROR|FIGURE|BENCH|normal_pipeline_tb)|Assertion|%Error' $(UNIT_NORMAL_DIR)/$$run.log | head -30; \
-	  test "$$(tail -n 1 $(UNIT_NORMAL_DIR)/$$run.log)" = "BENCH PASS" \
-	    || { echo "unit-normal $$run failed, see $(UNIT_NORMAL_DIR)/$$run.log"; exit 1; }; \
+	  $(UNIT_NORMAL_BINARY) $$args > $$log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(ERROR|FIGURE|BENCH|normal_pipeline_tb)|Assert|%Error' $$log | head -30; \
+	  if [ $$status -ne 0 ] || [ "$$(grep -v '^- ' $$log | tail -n 1)" != "BENCH PASS" ] \
+	     || grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
+	    echo "unit-normal $$run: FAIL (log $$log)"; exit 1; \
+	  fi; \
+	  echo "unit-normal $$run: PASS"; \
 	done

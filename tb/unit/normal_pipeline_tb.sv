@@ -45,6 +45,8 @@ module normal_pipeline_tb;
   longint cycle;
   longint last_progress;
   int errors;
+  int resets;
+  longint reset_at;
   int latency_max;
   int latency_min;
   logic expect_word_valid;
@@ -114,6 +116,7 @@ module normal_pipeline_tb;
   // Load the case and check that its two files agree
   initial begin
     int seed;
+    string mode;
     if (!$value$plusargs("cases=%s", case_dir)) begin
       case_dir = "tests/cases/normal_unit";
     end
@@ -125,35 +128,46 @@ module normal_pipeline_tb;
       seed = 1;
     end
     random_state = 32'h9e37_79b9 ^ seed;
+    if (!$value$plusargs("reset_at=%d", reset_at)) begin
+      reset_at = -1;
+    end
     beat_count = count_lines({case_dir, "/lists.hex"});
     list_count = count_lines({case_dir, "/normals.hex"});
-    $display("normal_pipeline_tb: %s, %0d beats, %0d lists, %s", case_dir, beat_count, list_count,
-             gaps ? "random gaps" : "full rate");
+    if (gaps) begin
+      mode = "random gaps";
+    end else begin
+      mode = "full rate";
+    end
+    $display("normal_pipeline_tb: %s, %0d beats, %0d lists, %s", case_dir, beat_count, list_count, mode);
     if (beat_count <= 0 || list_count <= 0 || beat_count > MaxBeats || list_count > MaxLists) begin
       $display("ERROR: cannot read the case files in %s", case_dir);
       $display("BENCH FAIL");
       $finish;
-    end
-    $readmemh({case_dir, "/lists.hex"}, beats, 0, beat_count - 1);
-    $readmemh({case_dir, "/normals.hex"}, normals, 0, list_count - 1);
-    begin
-      int lists;
-      lists = 0;
-      for (int index = 0; index < beat_count; index++) begin
-        if (beats[index][50]) begin
-          if (lists < MaxLists) begin
-            list_points[lists] = beats[index][48:39];
-          end
-          lists++;
-        end
-      end
-      if (lists != list_count) begin
-        $display("ERROR: %0d lists in lists.hex but %0d normals in normals.hex", lists, list_count);
-        $display("BENCH FAIL");
-        $finish;
-      end
+    end else begin
+      $readmemh({case_dir, "/lists.hex"}, beats, 0, beat_count - 1);
+      $readmemh({case_dir, "/normals.hex"}, normals, 0, list_count - 1);
+      check_lists();
     end
   end
+
+  // Every list ends with one last beat and has one expected normal
+  task automatic check_lists();
+    int lists;
+    lists = 0;
+    for (int index = 0; index < beat_count; index++) begin
+      if (beats[index][50]) begin
+        if (lists < MaxLists) begin
+          list_points[lists] = beats[index][48:39];
+        end
+        lists++;
+      end
+    end
+    if (lists != list_count) begin
+      $display("ERROR: %0d lists in lists.hex but %0d normals in normals.hex", lists, list_count);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
 
   // Clock and reset
   initial begin
@@ -164,11 +178,23 @@ module normal_pipeline_tb;
     end
   end
 
+  // Reset at the start and, with +reset_at=N, once more in cycle N, after
+  // which the case starts again from its first list
   initial begin
     rst_n = 1'b0;
     repeat (4) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
+    if (reset_at >= 0) begin
+      wait (cycle >= reset_at);
+      @(negedge clk);
+      $display("normal_pipeline_tb: reset in cycle %0d with %0d lists taken and %0d written",
+               cycle, accepted_lists, written_lists);
+      rst_n = 1'b0;
+      repeat (3) @(negedge clk);
+      rst_n = 1'b1;
+      resets++;
+    end
   end
 
   // Check the outputs, then drive the next beat, once each clock edge
@@ -183,6 +209,10 @@ module normal_pipeline_tb;
       list_coord <= 30'd0;
       expect_word_valid = 1'b0;
       partial = 1'b0;
+      accepted_lists = 0;
+      written_lists = 0;
+      last_progress = cycle;
+      idle_left = 0;
     end else begin
       check_idle();
       check_write();
@@ -303,6 +333,9 @@ module normal_pipeline_tb;
     if (!idle) begin
       fail("not idle after the last write");
     end
+    if (reset_at >= 0 && resets == 0) begin
+      fail("the run ended before the reset of +reset_at");
+    end
     $display("normal_pipeline_tb: %0d of %0d normals written in %0d cycles, latency %0d to %0d cycles",
              written_lists, list_count, cycle, latency_min, latency_max);
     $display("FIGURE normal_latency_max %0d", latency_max);
@@ -324,6 +357,7 @@ module normal_pipeline_tb;
     accepted_lists = 0;
     written_lists = 0;
     idle_left = 0;
+    resets = 0;
   end
 
 endmodule
