@@ -150,8 +150,9 @@ def normal_stages(offsets, point_xyz, view_xyz):
 
     # scale, round and saturate
     out_shift = 16 + exponent // 2 - 9
-    n = [sat511(rne(x * y1, out_shift)) for x in u]
-    stages["unoriented"] = n[:]
+    rounded = [rne(x * y1, out_shift) for x in u]
+    n = [sat511(x) for x in rounded]
+    stages.update(rounded=rounded, unoriented=n[:])
 
     # orient away from the viewpoint
     d = [view_xyz[i] - point_xyz[i] for i in range(3)]

@@ -1,0 +1,113 @@
+"""Hashed grid of occupied cells."""
+
+BUCKETS = 256
+SLOTS = 4
+RUN_MAX = 8
+KEY_MAX = 511
+
+
+def cell_key(point):
+    x, y, z = point
+    return x >> 1, y >> 1, z >> 1
+
+
+def home_bucket(key):
+    kx, ky, kz = key
+    rotated_y = ((ky & 0x1F) << 3) | ((ky >> 5) & 0x7)
+    rotated_z = ((kz & 0x3) << 6) | ((kz >> 2) & 0x3F)
+    high = ((kx >> 8) & 1) << 7 | ((ky >> 8) & 1) << 6 | ((kz >> 8) & 1) << 5
+    return (kx & 0xFF) ^ rotated_y ^ rotated_z ^ high
+
+
+def tag_of(key):
+    kx, ky, kz = key
+    return ((kz ^ kx) & 0x1FF) << 9 | (ky & 0x1FF)
+
+
+def slot_word(tag, start, count):
+    return 1 << 31 | tag << 13 | start << 3 | (count - 1)
+
+
+def split_runs(points):
+    """Split a Morton-ordered brick into runs: (key, start, count), count <= 8."""
+    runs = []
+    for index, point in enumerate(points):
+        key = cell_key(point)
+        if runs and runs[-1][0] == key and runs[-1][2] < RUN_MAX:
+            key_, start, count = runs[-1]
+            runs[-1] = (key, start, count + 1)
+        else:
+            runs.append((key, index, 1))
+    return runs
+
+
+class HashGrid:
+    """The 256 x 4 slot table with linear probing, as the loader fills it.
+
+    slots[b][s] is the 32-bit slot word (0 = free). The table starts clear,
+    which is what the hardware guarantees for every brick it completes.
+    """
+
+    def __init__(self):
+        self.slots = [[0] * SLOTS for _ in range(BUCKETS)]
+        self.displacement = 0
+        self.insert_reads = 0
+
+    def insert(self, key, start, count):
+        home = home_bucket(key)
+        tag = tag_of(key)
+        for skipped in range(BUCKETS):
+            bucket = (home + skipped) % BUCKETS
+            self.insert_reads += 1
+            row = self.slots[bucket]
+            for s in range(SLOTS):
+                if row[s] == 0:
+                    row[s] = slot_word(tag, start, count)
+                    self.displacement = max(self.displacement, skipped)
+                    return skipped
+        raise AssertionError("hash grid full")
+
+    def lookup(self, key, displacement=None):
+        """Return (ranges, buckets_read) for one probed cell.
+
+        The lookup reads buckets from the home bucket until one has a free
+        slot or D + 1 buckets have been read. Ranges are (start, count) of
+        every valid slot whose tag matches, tag collisions included.
+        """
+        if displacement is None:
+            displacement = self.displacement
+        home = home_bucket(key)
+        tag = tag_of(key)
+        ranges = []
+        read = 0
+        for step in range(displacement + 1):
+            row = self.slots[(home + step) % BUCKETS]
+            read += 1
+            has_free = False
+            for word in row:
+                if word == 0:
+                    has_free = True
+                elif (word >> 13) & 0x3FFFF == tag:
+                    ranges.append(((word >> 3) & 0x3FF, (word & 7) + 1))
+            if has_free:
+                break
+        return ranges, read
+
+    def word(self, bucket):
+        """The 128-bit u_hash_grid word of one bucket (slot s in bits 32s+31..32s)."""
+        value = 0
+        for s, slot in enumerate(self.slots[bucket]):
+            value |= slot << (32 * s)
+        return value
+
+    @property
+    def used_slots(self):
+        return sum(1 for row in self.slots for word in row if word)
+
+
+def build_grid(points):
+    grid = HashGrid()
+    runs = split_runs(points)
+    for key, start, count in runs:
+        grid.insert(key, start, count)
+    return grid, runs
