@@ -1,0 +1,393 @@
+"""Reference model tests."""
+
+import math
+import random
+import sys
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+
+from model import gen_cases
+from model.engine import VIEW_RESET, process_brick, run
+from model.hash_grid import build_grid, cell_key
+from model.loader import Loader
+from model.morton import brick_beats, morton, pack_beat, sort_points, unpack_point
+from model.normal import (TABLE, initial_label, normal_for_list, normal_stages, rne,
+                          rsqrt_table, sat511)
+from model.refine import refine_pass
+from model.search import probe_keys, search
+
+VIEW = unpack_point(VIEW_RESET)
+
+# Normals agree with the float eigenvector within this angle when the five
+# squarings contract the second eigenvector by 1e-3 or more. Over 50,000
+# planar and 50,000 random lists the worst angles measured were 0.112 and
+# 0.138 degrees, which is the 9-bit fraction's own resolution.
+CONTRACTION_LIMIT = 1e-3
+ANGLE_TOLERANCE = 0.2
+
+
+# helpers
+def contraction(offsets):
+    """Float eigenvalues of C, the smallest one's vector and (mu2/mu1)^32 of A."""
+    points = np.array(offsets, dtype=float)
+    count = len(offsets)
+    s1 = points.sum(axis=0)
+    c = count * points.T @ points - np.outer(s1, s1)
+    values, vectors = np.linalg.eigh(c)
+    shift = values.sum() + 1
+    return ((shift - values[1]) / (shift - values[0])) ** 32, vectors[:, 0]
+
+
+def angle(normal, reference):
+    v = np.array(normal, dtype=float)
+    r = np.array(reference, dtype=float)
+    cosine = abs(v @ r) / np.linalg.norm(v) / np.linalg.norm(r)
+    return math.degrees(math.acos(min(1.0, cosine)))
+
+
+def planar_lists(count, seed):
+    rng = random.Random(seed)
+    cube = [(x, y, z) for x in range(-3, 4) for y in range(-3, 4) for z in range(-3, 4)]
+    lists = []
+    while len(lists) < count:
+        normal = tuple(rng.randint(-3, 3) for _ in range(3))
+        if normal == (0, 0, 0):
+            continue
+        plane = [o for o in cube if o != (0, 0, 0) and sum(a * b for a, b in zip(o, normal)) == 0]
+        size = rng.randint(3, 12)
+        if len(plane) >= size:
+            lists.append((rng.sample(plane, size), normal))
+    return lists
+
+
+def random_lists(count, seed, low=0):
+    rng = random.Random(seed)
+    return [[tuple(rng.randint(-3, 3) for _ in range(3)) for _ in range(rng.randint(low, 12))]
+            for _ in range(count)]
+
+
+@pytest.fixture(scope="module")
+def workload():
+    bricks = {
+        "plane": gen_cases.plane_brick(),
+        "cap": gen_cases.cap_brick(),
+        "box": gen_cases.box_brick(),
+        "wave": gen_cases.wave_brick(),
+    }
+    return {name: process_brick(points) for name, points in bricks.items()}
+
+
+# point coding
+@pytest.mark.parametrize("point, code", [
+    ((1, 0, 0), 1), ((0, 1, 0), 2), ((0, 0, 1), 4), ((2, 0, 0), 8),
+    ((3, 3, 3), 63), ((1023, 1023, 1023), (1 << 30) - 1), ((0, 0, 512), 1 << 29),
+])
+def test_morton_examples(point, code):
+    assert morton(*point) == code
+
+
+# arithmetic helpers
+@pytest.mark.parametrize("value, shift, expected", [
+    (13, 0, 13), (-13, 0, -13),
+    (5, 1, 2), (7, 1, 4), (6, 2, 2), (10, 2, 2), (14, 2, 4),
+    (9, 2, 2), (11, 2, 3), (3, 1, 2), (1, 1, 0),
+    (-5, 1, -2), (-3, 1, -2), (-7, 1, -4), (-1, 1, 0), (-9, 2, -2), (-11, 2, -3), (-10, 2, -2),
+    ((1 << 40) + (1 << 23), 24, (1 << 16)), ((1 << 40) + (3 << 23), 24, (1 << 16) + 2),
+])
+def test_rne_examples(value, shift, expected):
+    assert rne(value, shift) == expected
+
+
+def test_sat511():
+    assert [sat511(v) for v in (-600, -512, -511, 0, 511, 512, 900)] == [-511, -511, -511, 0, 511, 511, 511]
+
+
+def test_rsqrt_table():
+    table = rsqrt_table()
+    assert len(table) == 64 and table == TABLE
+    assert table[:16] == [0] * 16
+    assert table[16] == 64535 and table[63] == 32897
+    for i in range(16, 64):
+        exact = math.sqrt(2 ** 37 / (2 * i + 1))
+        assert abs(table[i] - exact) <= 0.5
+
+
+# normals
+def test_empty_and_single_lists():
+    far = (1023, 1023, 1023)
+    for offsets in ([], [(1, 0, 0)], [(-3, 2, 1)]):
+        assert normal_stages(offsets, (0, 0, 0), far)["unoriented"] == [511, 0, 0]
+        assert normal_for_list(offsets, (0, 0, 0), far) == (-511, 0, 0, 3)
+        assert normal_for_list(offsets, far, (0, 0, 0)) == (511, 0, 0, 0)
+
+
+def test_normals_of_planar_lists():
+    checked = 0
+    worst = 0.0
+    for offsets, normal in planar_lists(2000, 7):
+        ratio, _ = contraction(offsets)
+        if ratio > CONTRACTION_LIMIT:
+            continue
+        nx, ny, nz, _ = normal_for_list(offsets, (100, 200, 300), VIEW)
+        worst = max(worst, angle((nx, ny, nz), normal))
+        checked += 1
+    print(f"planar lists: {checked} checked, worst angle {worst:.3f} degrees")
+    assert checked > 1000
+    assert worst <= ANGLE_TOLERANCE
+
+
+def test_normals_of_random_lists():
+    checked = 0
+    worst = 0.0
+    for offsets in random_lists(3000, 8, low=3):
+        ratio, vector = contraction(offsets)
+        if ratio > CONTRACTION_LIMIT:
+            continue
+        nx, ny, nz, _ = normal_for_list(offsets, (700, 300, 100), VIEW)
+        worst = max(worst, angle((nx, ny, nz), vector))
+        checked += 1
+    print(f"random lists: {checked} checked, worst angle {worst:.3f} degrees")
+    assert checked > 1000
+    assert worst <= ANGLE_TOLERANCE
+
+
+def test_orientation_and_initial_label():
+    rng = random.Random(9)
+    for offsets in random_lists(1000, 10):
+        point = tuple(rng.randint(0, 1023) for _ in range(3))
+        view = tuple(rng.randint(0, 1023) for _ in range(3))
+        nx, ny, nz, label = normal_for_list(offsets, point, view)
+        assert max(abs(nx), abs(ny), abs(nz)) <= 511
+        assert nx * (view[0] - point[0]) + ny * (view[1] - point[1]) + nz * (view[2] - point[2]) <= 0
+        components = (nx, ny, nz, -nx, -ny, -nz)
+        assert components[label] == max(components)
+        assert components.index(max(components)) == label
+
+
+def test_initial_label_ties():
+    assert initial_label(0, 0, 0) == 0
+    assert initial_label(300, 300, 0) == 0
+    assert initial_label(-300, 0, -300) == 3
+    assert initial_label(0, -400, 400) == 2
+
+
+# hash grid and search
+def lookup_agrees(points, displacement=None):
+    """Check each occupied cell's bounded lookup against a full scan of the brick."""
+    grid, runs = build_grid(points)
+    keys = [cell_key(p) for p in points]
+    for key in set(keys):
+        for probe in probe_keys(key):
+            ranges, read = grid.lookup(probe, displacement)
+            assert read <= grid.displacement + 1
+            found = sorted(i for start, count in ranges for i in range(start, start + count) if keys[i] == probe)
+            assert found == [i for i, k in enumerate(keys) if k == probe], f"cell {probe}"
+    return grid
+
+
+def random_cells_brick(seed):
+    rng = random.Random(seed)
+    keys = set()
+    while len(keys) < 1024:
+        keys.add(tuple(rng.randint(0, 40) for _ in range(3)))
+    return sort_points([(2 * kx + rng.randint(0, 1), 2 * ky, 2 * kz + 1) for kx, ky, kz in keys])
+
+
+@pytest.mark.parametrize("name", ["lattice", "displaced", "random", "sparse", "duplicates", "extremes"])
+def test_bounded_lookup_matches_brute_force(name):
+    points = {
+        "lattice": gen_cases.lattice_brick,
+        "displaced": gen_cases.displaced_lattice_brick,
+        "random": lambda: random_cells_brick(12),
+        "sparse": gen_cases.sparse_brick,
+        "duplicates": gen_cases.duplicates_brick,
+        "extremes": gen_cases.extremes_brick,
+    }[name]()
+    grid = lookup_agrees(points)
+    print(f"{name}: D = {grid.displacement}, {grid.used_slots} slots")
+    if grid.displacement > 0:
+        with pytest.raises(AssertionError):
+            lookup_agrees(points, grid.displacement - 1)
+
+
+def test_runs_hold_at_most_eight_points():
+    points = gen_cases.duplicates_brick()
+    repeated, full_key = gen_cases.duplicate_choice()
+    _, runs = build_grid(points)
+    counts = {}
+    for key, start, count in runs:
+        assert 1 <= count <= 8
+        assert all(cell_key(points[i]) == key for i in range(start, start + count))
+        counts.setdefault(key, []).append(count)
+    assert counts[full_key] == [8, 1]
+    assert len(counts[cell_key(repeated)]) >= 2 and sum(counts[cell_key(repeated)]) >= 16
+    assert points.count(repeated) == 16
+
+
+def test_search_lists():
+    points = gen_cases.extremes_brick()
+    grid, _ = build_grid(points)
+    lists, _ = search(points, grid)
+    for p, neighbors in enumerate(lists):
+        assert p not in neighbors and len(neighbors) <= 12
+        ranked = [(sum((points[m][i] - points[p][i]) ** 2 for i in range(3)), m) for m in neighbors]
+        assert ranked == sorted(ranked)
+        for m in neighbors:
+            assert all(abs(points[m][i] - points[p][i]) <= 3 for i in range(3))
+
+
+# refinement
+def test_refine_pass_rules():
+    lists = [[1, 2], [0], [], [0, 1, 2]]
+    labels = [2, 0, 1, 5]
+    normals = [(0, 0, 511), (511, 0, 0), (0, 511, 0), (100, 100, 0)]
+    # keep the normal's plane at weight 0, and label 1 without neighbors
+    assert refine_pass(labels, normals, lists, 0) == [2, 0, 1, 0]
+    # let one vote outweigh a full component at weight 255
+    assert refine_pass(labels, normals, lists, 255)[0] == 0
+    assert refine_pass(labels, normals, lists, 255)[3] == 0
+
+
+# component walk
+def walk_holds(labels, lists, emitted):
+    assert sorted(q for q, _, _, _ in emitted) == list(range(len(labels)))
+    seeds = []
+    seen = set()
+    for position, (q, label, component, first) in enumerate(emitted):
+        assert label == labels[q]
+        if first:
+            assert component == len(seeds)
+            seeds.append(q)
+        else:
+            assert component == len(seeds) - 1
+            assert label == labels[seeds[-1]]
+            assert any(q in lists[m] for m in seen if labels[m] == label)
+        seen.add(q)
+    assert seeds == sorted(seeds)
+    for position, (q, _, component, _) in enumerate(emitted):
+        assert q >= seeds[component]
+
+
+def test_walk_properties(workload):
+    for brick in workload.values():
+        walk_holds(brick.final_labels, brick.lists, brick.emitted)
+
+
+def test_walk_of_sparse_brick():
+    brick = process_brick(gen_cases.sparse_brick())
+    walk_holds(brick.final_labels, brick.lists, brick.emitted)
+    assert sorted(len(neighbors) for neighbors in brick.lists)[:3] == [0, 1, 1]
+
+
+# review cases
+def faces_keep_one_sign(brick, reference):
+    """Every normal has the sign of its reference direction, and no two final labels are opposite."""
+    for p, normal in enumerate(brick.normals):
+        direction = reference(brick.points[p])
+        assert sum(a * b for a, b in zip(normal, direction)) < 0, f"point {p}"
+    labels = set(brick.final_labels)
+    assert not any(k in labels and k + 3 in labels for k in range(3))
+
+
+def test_plane_and_cap_get_one_sign(workload):
+    a, b = gen_cases.PLANE_SLOPE
+    # the view lies above the plane, so every normal points down
+    faces_keep_one_sign(workload["plane"], lambda p: (-a, -b, 1))
+    centre = gen_cases.CAP_CENTRE
+    faces_keep_one_sign(workload["cap"], lambda p: tuple(p[i] - centre[i] for i in range(3)))
+
+
+def test_box_faces_do_not_wrap(workload):
+    brick = workload["box"]
+    corner = gen_cases.BOX_CORNER
+    interior = 0
+    rounded_up = 0
+    for p, neighbors in enumerate(brick.lists):
+        point = brick.points[p]
+        for axis in range(3):
+            on_face = point[axis] == corner[axis] and all(brick.points[m][axis] == corner[axis] for m in neighbors)
+            if not on_face or len(neighbors) < 3:
+                continue
+            offsets = [tuple(brick.points[m][i] - point[i] for i in range(3)) for m in neighbors]
+            rounded_up += max(abs(v) for v in normal_stages(offsets, point, VIEW)["rounded"]) == 512
+            expected = [0, 0, 0]
+            expected[axis] = 511 if VIEW[axis] < corner[axis] else -511
+            assert list(brick.normals[p]) == expected, f"point {p}"
+            interior += 1
+    print(f"box: {interior} face points, {rounded_up} rounded to 512 before saturation")
+    assert interior > 100 and rounded_up == interior
+
+
+# port level
+def test_loader_discards_without_checks():
+    loader = Loader()
+    good = gen_cases.plane_brick()
+    beats = brick_beats(good, last_beat=None) + gen_cases.junk_beats(5) + brick_beats(good)
+    events = [e for e in (loader.feed(t, d) for t, d in beats) if e]
+    assert [kind for kind, _ in events] == ["framing", "brick"]
+    assert events[0][1] == 511
+
+
+def test_order_error_wins_over_framing():
+    loader = Loader()
+    points = gen_cases.swap_within_beat(gen_cases.cap_brick(), 100)
+    events = [e for e in (loader.feed(t, d) for t, d in brick_beats(points, last_beat=100)) if e]
+    assert events == [("order", 100)]
+    assert loader.expect_first
+
+
+def test_error_cases():
+    expected = {"framing": (2, 0, 1), "order": (0, 2, 1), "resend": (2, 0, 2)}
+    for name, (framing, order, bricks) in expected.items():
+        beats, ctrl, view = gen_cases.CASES[name]()
+        result = run(beats, ctrl, view)
+        assert (result.framing_errors, result.order_errors, len(result.bricks)) == (framing, order, bricks)
+
+
+def test_resent_brick_matches_clean_brick():
+    beats, ctrl, view = gen_cases.CASES["resend"]()
+    result = run(beats, ctrl, view)
+    clean = process_brick(gen_cases.plane_brick(), ctrl, view).beats
+    assert result.results == clean + clean
+
+
+def test_result_beats():
+    beats = process_brick(gen_cases.plane_brick()).beats
+    assert len(beats) == 1024
+    assert [t for t, _ in beats] == [0] * 1023 + [1]
+    assert all(data >> 24 == 0 for _, data in beats)
+    assert pack_beat((1, 2, 3), (4, 5, 6)) == 1 | 2 << 10 | 3 << 20 | (4 | 5 << 10 | 6 << 20) << 32
+
+
+def test_normal_unit_file_decodes():
+    folder = gen_cases.CASES_DIR / "normal_unit"
+    lines = (folder / "lists.hex").read_text().split()
+    normals = (folder / "normals.hex").read_text().split()
+    meta = [int(v, 16) for v in (folder / "meta.hex").read_text().split()]
+    assert meta[0] == len(lines) and meta[1] == len(normals) >= 2000
+    view = unpack_point(meta[3])
+    offsets = []
+    number = 0
+    for line in lines:
+        assert len(line) == 13
+        value = int(line, 16)
+        field = value & 0x1FF
+        if not value >> 49 & 1:
+            offsets.append(tuple(((field >> (3 * i)) & 7) - (8 if (field >> (3 * i)) & 4 else 0) for i in range(3)))
+        if value >> 50 & 1:
+            assert value >> 39 & 0x3FF == number & 0x3FF
+            nx, ny, nz, label = normal_for_list(offsets, unpack_point(value >> 9 & 0x3FFFFFFF), view)
+            word = label << 30 | (nz & 0x3FF) << 20 | (ny & 0x3FF) << 10 | nx & 0x3FF
+            assert len(normals[number]) == 9 and int(normals[number], 16) == word
+            offsets = []
+            number += 1
+    assert number == len(normals)
+
+
+def test_committed_cases_match_model(tmp_path):
+    gen_cases.generate(tmp_path)
+    assert gen_cases.compare(tmp_path, gen_cases.CASES_DIR) == []
