@@ -7,7 +7,8 @@ UNIT_REFINE_RTL := rtl/label_vote.sv rtl/plane_score.sv rtl/plane_select.sv rtl/
 UNIT_REFINE_FILES := $(UNIT_REFINE_RTL) tb/unit/refine_walk_tb.sv
 UNIT_REFINE_BINARY := $(UNIT_REFINE_DIR)/obj/V$(UNIT_REFINE_TOP)
 UNIT_REFINE_JOBS ?= 4
-UNIT_REFINE_CASES ?= workload full_table duplicates extremes sparse cfg_p0 cfg_p1 cfg_p15_w0 cfg_w255
+UNIT_REFINE_CASES ?= workload full_table duplicates extremes sparse cfg_p0 cfg_p1 cfg_p15_w0 cfg_w255 \
+  framing order resend view_corner
 
 # Runs: every case with the output always ready, then one case with random backpressure
 UNIT_REFINE_STALL_CASE ?= workload
