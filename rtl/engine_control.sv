@@ -269,18 +269,4 @@ module engine_control (
   assign refine_enable = ~rst_n | ((phase == PHASE_REFINE) & ~refine_finished);
   assign walk_enable = ~rst_n | ((phase == PHASE_WALK) & ~walk_finished);
 
-  // Check that every unit reports only in its own phase
-  a_first_in_idle: assert property (@(posedge clk_root) disable iff (!rst_n)
-    first_beat_accepted |-> phase == PHASE_IDLE);
-  a_loaded_in_load: assert property (@(posedge clk_root) disable iff (!rst_n)
-    brick_loaded |-> phase == PHASE_LOAD);
-  a_error_in_load: assert property (@(posedge clk_root) disable iff (!rst_n)
-    error_event |-> phase == PHASE_LOAD);
-  a_search_done_in_search: assert property (@(posedge clk_root) disable iff (!rst_n)
-    search_done |-> phase == PHASE_SEARCH);
-  a_refine_done_in_refine: assert property (@(posedge clk_root) disable iff (!rst_n)
-    refine_done |-> phase == PHASE_REFINE);
-  a_walk_done_in_walk: assert property (@(posedge clk_root) disable iff (!rst_n)
-    walk_done |-> phase == PHASE_WALK);
-
 endmodule

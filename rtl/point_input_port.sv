@@ -107,8 +107,4 @@ module point_input_port (
 
   assign active = s_axis_tvalid | (slot_valid != 2'b00);
 
-  // Check that the loader agrees that an admitted first beat starts a brick
-  a_loader_expects_first: assert property (@(posedge clk) disable iff (!rst_n)
-    (accept & first_next) |-> loader_expect_first);
-
 endmodule

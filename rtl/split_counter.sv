@@ -32,8 +32,4 @@ module split_counter (
 
   assign count = {high, low};
 
-  // Check that the registered carry always matches the low half
-  a_carry_ahead: assert property (@(posedge clk) disable iff (!rst_n)
-    low_full == (low == 16'hFFFF));
-
 endmodule

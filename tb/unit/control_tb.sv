@@ -261,6 +261,35 @@ module control_tb;
     end
   end
 
+  // Check that each unit reports only in its own phase, and that the loader expects
+  // every first beat that the port admits
+  always @(posedge dut.clk_root) begin
+    if (dut.core_reset_n === 1'b1 && clk_cycle > 2) begin
+      if (dut.first_beat_accepted) check(dut.u_engine_control.phase == 1, "first beat outside the idle phase");
+      if (dut.brick_loaded) check(dut.u_engine_control.phase == 2, "brick loaded outside the load phase");
+      if (dut.framing_error_event || dut.order_error_event) check(dut.u_engine_control.phase == 2, "error event outside the load phase");
+      if (dut.search_done) check(dut.u_engine_control.phase == 4, "search done outside the search phase");
+      if (dut.refine_done) check(dut.u_engine_control.phase == 5, "refinement done outside its phase");
+      if (dut.walk_done) check(dut.u_engine_control.phase == 6, "walk done outside its phase");
+    end
+  end
+
+  always @(posedge clk) begin
+    if (dut.core_reset_n === 1'b1 && s_axis_tvalid && s_axis_tready && dut.u_point_input_port.first_next) begin
+      check(dut.expect_first === 1'b1, "port admitted a first beat that the loader does not expect");
+    end
+  end
+
+  // Check that each counter's registered carry matches its low half
+  always @(posedge clk) begin
+    if (dut.core_reset_n === 1'b1 && clk_cycle > 2) begin
+      check(dut.u_engine_control.u_cycle_counter.low_full == (dut.u_engine_control.u_cycle_counter.low == 16'hFFFF),
+            "cycle counter carry out of step");
+      check(dut.u_engine_control.u_brick_counter.low_full == (dut.u_engine_control.u_brick_counter.low == 16'hFFFF),
+            "brick counter carry out of step");
+    end
+  end
+
   // Count root clock edges
   longint root_edges = 0;
 
