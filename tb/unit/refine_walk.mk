@@ -10,9 +10,11 @@ UNIT_REFINE_JOBS ?= 4
 UNIT_REFINE_CASES ?= workload full_table duplicates extremes sparse cfg_p0 cfg_p1 cfg_p15_w0 cfg_w255 \
   framing order resend view_corner
 
-# Runs: every case with the output always ready, then one case with random backpressure
+# Runs: every case with the output always ready, one case with random backpressure and one
+# with a reset in mid-refinement and in mid-walk
 UNIT_REFINE_STALL_CASE ?= workload
 UNIT_REFINE_STALL ?= 40
+UNIT_REFINE_RESET_ARGS ?= +reset_refine=5000 +reset_walk=1500 +stall=20
 UNIT_REFINE_SEED ?= 7
 UNIT_REFINE_SIM_CASES ?= cfg_p1 duplicates
 
@@ -48,16 +50,21 @@ $(UNIT_REFINE_BINARY): $(UNIT_REFINE_DIR)/files.f
 	  || { tail -40 $(UNIT_REFINE_DIR)/build.log; exit 1; }
 
 # Each run passes only with BENCH PASS, exit 0 and no mismatch or error in its log
-unit-refine-run: $(UNIT_REFINE_BINARY) $(UNIT_REFINE_IMAGES)
+unit-refine-run: $(UNIT_REFINE_BINARY) $(UNIT_REFINE_IMAGES) \
+  $(UNIT_REFINE_DIR)/images/$(UNIT_REFINE_STALL_CASE)/labels.hex
 	@mkdir -p $(UNIT_REFINE_DIR)/logs
 	@passed=0; failed=0; \
-	  for run in $(UNIT_REFINE_CASES) stall; do \
-	    if [ $$run = stall ]; then case=$(UNIT_REFINE_STALL_CASE); stall=$(UNIT_REFINE_STALL); else case=$$run; stall=0; fi; \
+	  for run in $(UNIT_REFINE_CASES) stall resets; do \
+	    case $$run in \
+	      stall) case=$(UNIT_REFINE_STALL_CASE); args="+stall=$(UNIT_REFINE_STALL)";; \
+	      resets) case=$(UNIT_REFINE_STALL_CASE); args="$(UNIT_REFINE_RESET_ARGS)";; \
+	      *) case=$$run; args="";; \
+	    esac; \
 	    log=$(UNIT_REFINE_DIR)/logs/$$run.log; \
-	    echo "unit-refine $$run: case $$case, backpressure $$stall%"; \
-	    $(UNIT_REFINE_BINARY) +case=tests/cases/$$case +images=$(UNIT_REFINE_DIR)/images/$$case +stall=$$stall \
+	    echo "unit-refine $$run: case $$case $$args"; \
+	    $(UNIT_REFINE_BINARY) +case=tests/cases/$$case +images=$(UNIT_REFINE_DIR)/images/$$case $$args \
 	      +verilator+seed+$(UNIT_REFINE_SEED) > $$log 2>&1; status=$$?; \
-	    grep -E '^(brick|FIGURE|MISMATCH)' $$log | head -12; \
+	    grep -E '^(reset|brick|FIGURE|MISMATCH)' $$log | head -12; \
 	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -qE 'MISMATCH|%Error|Assertion failed' $$log; then \
 	      passed=$$((passed + 1)); echo "unit-refine $$run: PASS"; \
 	    else \

@@ -80,6 +80,8 @@ module refine_walk_tb;
 
     // Results
     int          beat_count;
+    int          rewind_to;
+    logic        rewind;
     int          mismatches;
     int          errors;
 
@@ -346,7 +348,9 @@ module refine_walk_tb;
 
     // Compare every result beat with the case
     always @(posedge clk) begin
-        if (rst_n && res_valid && res_ready) begin
+        if (rewind) begin
+            beat_count <= rewind_to;
+        end else if (rst_n && res_valid && res_ready) begin
             if (beat_count >= int'(meta[1])) begin
                 $error("result beat %0d beyond the %0d expected", beat_count, meta[1]);
                 mismatches <= mismatches + 1;
@@ -361,6 +365,16 @@ module refine_walk_tb;
         end
     end
 
+    // Hold rst_n low for four cycles and rewind the beat count
+    task automatic reset_units(input int at, input string phase);
+        $display("reset %0d cycles into the %s", at, phase);
+        rst_n = 1'b0;
+        rewind = 1'b1;
+        repeat (4) @(negedge clk);
+        rewind = 1'b0;
+        rst_n = 1'b1;
+    endtask
+
     initial begin
         int refine_cycles;
         int walk_cycles;
@@ -368,6 +382,9 @@ module refine_walk_tb;
         int walk_total;
         int pass_count;
         int label_errors;
+        int reset_refine_at;
+        int reset_walk_at;
+        logic restart;
 
         rst_n = 1'b0;
         refine_start = 1'b0;
@@ -376,6 +393,8 @@ module refine_walk_tb;
         load_brick = 0;
         final_bank = 1'b0;
         beat_count = 0;
+        rewind = 1'b0;
+        rewind_to = 0;
         mismatches = 0;
         errors = 0;
         refine_total = 0;
@@ -389,6 +408,12 @@ module refine_walk_tb;
         end
         if (!$value$plusargs("stall=%d", stall_percent)) begin
             stall_percent = 0;
+        end
+        if (!$value$plusargs("reset_refine=%d", reset_refine_at)) begin
+            reset_refine_at = 0;
+        end
+        if (!$value$plusargs("reset_walk=%d", reset_walk_at)) begin
+            reset_walk_at = 0;
         end
 
         // Read the case and the model's memory images
@@ -414,59 +439,86 @@ module refine_walk_tb;
         rst_n = 1'b1;
 
         for (int brick = 0; brick < bricks; brick++) begin
-            // Preload the brick's lists, normals and initial labels
-            @(negedge clk);
-            load_brick = brick;
-            load_strobe = 1'b1;
-            @(negedge clk);
-            load_strobe = 1'b0;
-            repeat (3) @(negedge clk);
+            restart = 1'b1;
+            while (restart) begin
+                restart = 1'b0;
 
-            @(negedge clk);
-            refine_start = 1'b1;
-            @(negedge clk);
-            refine_start = 1'b0;
-            refine_cycles = 1;
-            while (refine_done !== 1'b1) begin
+                // Preload the brick's lists, normals and initial labels
                 @(negedge clk);
-                refine_cycles = refine_cycles + 1;
-                if (refine_cycles > PHASE_LIMIT) begin
-                    $fatal(1, "refinement: no done after %0d cycles", PHASE_LIMIT);
-                end
-            end
-            refine_total = refine_total + refine_cycles;
+                load_brick = brick;
+                load_strobe = 1'b1;
+                @(negedge clk);
+                load_strobe = 1'b0;
+                repeat (3) @(negedge clk);
 
-            // Compare the final bank of every copy with the model's labels once the last write is in
-            repeat (2) @(negedge clk);
-            final_bank = pass_count[0];
-            label_errors = 0;
-            for (int copy = 0; copy < 4; copy++) begin
-                for (int w = 0; w < 128; w++) begin
-                    if (labels_mem[copy][{final_bank, 7'(w)}] !== final_image[brick * 128 + w]) begin
-                        if (label_errors < 5) begin
-                            $display("MISMATCH label copy %0d word %0d: got %08x, expected %08x",
-                                     copy, w, labels_mem[copy][{final_bank, 7'(w)}], final_image[brick * 128 + w]);
-                        end
-                        label_errors = label_errors + 1;
+                @(negedge clk);
+                refine_start = 1'b1;
+                @(negedge clk);
+                refine_start = 1'b0;
+                refine_cycles = 1;
+
+                // Reset in mid-refinement once when asked, then run the brick again
+                if (brick == 0 && reset_refine_at > 0) begin
+                    repeat (reset_refine_at) @(negedge clk);
+                    rewind_to = brick * 1024;
+                    reset_units(reset_refine_at, "refinement");
+                    reset_refine_at = 0;
+                    restart = 1'b1;
+                    continue;
+                end
+
+                while (refine_done !== 1'b1) begin
+                    @(negedge clk);
+                    refine_cycles = refine_cycles + 1;
+                    if (refine_cycles > PHASE_LIMIT) begin
+                        $fatal(1, "refinement: no done after %0d cycles", PHASE_LIMIT);
                     end
                 end
-            end
-            errors = errors + label_errors;
-            @(negedge clk);
-            walk_start = 1'b1;
-            @(negedge clk);
-            walk_start = 1'b0;
-            walk_cycles = 1;
-            while (walk_done !== 1'b1) begin
-                @(negedge clk);
-                walk_cycles = walk_cycles + 1;
-                if (walk_cycles > PHASE_LIMIT) begin
-                    $fatal(1, "walk: no done after %0d cycles", PHASE_LIMIT);
+                refine_total = refine_total + refine_cycles;
+
+                // Compare the final bank of every copy with the model's labels once the last write is in
+                repeat (2) @(negedge clk);
+                final_bank = pass_count[0];
+                label_errors = 0;
+                for (int copy = 0; copy < 4; copy++) begin
+                    for (int w = 0; w < 128; w++) begin
+                        if (labels_mem[copy][{final_bank, 7'(w)}] !== final_image[brick * 128 + w]) begin
+                            if (label_errors < 5) begin
+                                $display("MISMATCH label copy %0d word %0d: got %08x, expected %08x",
+                                         copy, w, labels_mem[copy][{final_bank, 7'(w)}], final_image[brick * 128 + w]);
+                            end
+                            label_errors = label_errors + 1;
+                        end
+                    end
                 end
+                errors = errors + label_errors;
+                @(negedge clk);
+                walk_start = 1'b1;
+                @(negedge clk);
+                walk_start = 1'b0;
+                walk_cycles = 1;
+
+                // Reset in mid-walk once when asked, drop the beats sent so far and run the brick again
+                if (brick == 0 && reset_walk_at > 0) begin
+                    repeat (reset_walk_at) @(negedge clk);
+                    rewind_to = brick * 1024;
+                    reset_units(reset_walk_at, "walk");
+                    reset_walk_at = 0;
+                    restart = 1'b1;
+                    continue;
+                end
+
+                while (walk_done !== 1'b1) begin
+                    @(negedge clk);
+                    walk_cycles = walk_cycles + 1;
+                    if (walk_cycles > PHASE_LIMIT) begin
+                        $fatal(1, "walk: no done after %0d cycles", PHASE_LIMIT);
+                    end
+                end
+                walk_total = walk_total + walk_cycles;
+                $display("brick %0d: refinement %0d cycles (%0d passes), walk %0d cycles, %0d beats so far",
+                         brick, refine_cycles, pass_count, walk_cycles, beat_count);
             end
-            walk_total = walk_total + walk_cycles;
-            $display("brick %0d: refinement %0d cycles (%0d passes), walk %0d cycles, %0d beats so far",
-                     brick, refine_cycles, pass_count, walk_cycles, beat_count);
         end
 
         repeat (10) @(posedge clk);
