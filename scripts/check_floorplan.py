@@ -396,7 +396,9 @@ def check_chains(check, placed, lef):
             problems.append("no gate to scan_out")
         elif netlist.source(gate, "B") != ("PIN", "scan_en"):
             problems.append("gate not on scan_en")
-        if not chain or any(domain.get(flop) != expected for flop in chain):
+        if not chain:
+            problems.append("no flops")
+        elif any(domain.get(flop) != expected for flop in chain):
             problems.append("flops of another clock")
         if chain and netlist.crosses(chain[-1], domain):
             problems.append("ends on a flop that takes data from the other clock")
