@@ -74,12 +74,14 @@ floorplan-check: $(LAYOUT_RESULTS)/3_3_place_gp.def $(LAYOUT_RESULTS)/2_floorpla
 	$(PYTHON) scripts/check_floorplan.py $< --start $(LAYOUT_RESULTS)/2_floorplan.def --config flow/config.mk
 
 # Draw the placed layout with openroad, since laypnr draws no picture
+# Cells show only at 1600 pixels, so the picture is drawn there and shrunk.
 layout-picture: $(LAYOUT_PICTURE_DEF)
 	printf '%s\n' \
 	  'foreach lef $$::env(LAYOUT_LEFS) { read_lef $$lef }' \
 	  'read_def $$::env(LAYOUT_DEF)' \
-	  'save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+	  'save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
 	    $$::env(LAYOUT_PNG)' > $(LAYOUT_WORK)/picture.tcl
 	LAYOUT_LEFS="$$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')" \
-	LAYOUT_DEF=$(abspath $<) LAYOUT_PNG=$(abspath doc/layout.png) QT_QPA_PLATFORM=offscreen \
+	LAYOUT_DEF=$(abspath $<) LAYOUT_PNG=$(abspath $(LAYOUT_WORK))/layout_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit $(LAYOUT_WORK)/picture.tcl
+	magick $(LAYOUT_WORK)/layout_full.png -resize 800x -colors 32 doc/layout.png
