@@ -38,7 +38,32 @@ foreach inst $plain_flops {
   dict incr swapped $scan_name
 }
 
+# Put the test enable of every clock gate on scan_en, so that shift reaches the gated flops
+# Synthesis ties the test enable of the clock gates that it infers low; those ties are removed.
+set clock_gates {}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    lappend clock_gates $inst
+  }
+}
+set gates 0
+foreach inst $clock_gates {
+  set enable [$inst findITerm SE]
+  set old_net [$enable getNet]
+  if { $old_net == $scan_enable } {
+    continue
+  }
+  $enable disconnect
+  $enable connect $scan_enable
+  incr gates
+  if { $old_net != "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0 } {
+    odb::dbInst_destroy [[lindex [$old_net getITerms] 0] getInst]
+    odb::dbNet_destroy $old_net
+  }
+}
+
 dict for {master count} $swapped {
   puts "Scan swap: $count x $master"
 }
 puts "Scan swap: [llength $plain_flops] flops swapped, $synchronizer_count reset synchronizer flops kept"
+puts "Scan swap: $gates clock gates moved to scan_en"
