@@ -186,7 +186,6 @@ for { set index 0 } { $index < $clk_chains } { incr index } {
 stitch [strip_order [dict get $domains pclk] $domain_of] $clk_chains $scan_enable
 
 # Buffer one level of a high-fanout net: cluster the loads by place, one buffer for each cluster
-# The buffers are dont_touch, so the timing-driven placer, which removes buffers, keeps the tree.
 proc buffer_level { net loads master fanout level } {
   set block [ord::get_db_block]
   set groups [expr { ([llength $loads] + $fanout - 1) / $fanout }]
@@ -215,7 +214,6 @@ proc buffer_level { net loads master fanout level } {
       [$buffer findITerm A] connect $net
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      $buffer setDoNotTouch 1
       lappend inputs [list [$buffer findITerm A] $x $y]
     }
   }
@@ -235,10 +233,19 @@ foreach iterm [$scan_enable getITerms] {
 set fanout 24
 set level 0
 puts "Scan enable: [llength $loads] loads"
+set tree {}
 while { [llength $loads] > $fanout } {
   set loads [buffer_level $scan_enable $loads $buffer $fanout $level]
   puts "Scan enable: level $level has [llength $loads] buffers"
+  foreach load $loads {
+    lappend tree [[lindex $load 0] getInst]
+  }
   incr level
+}
+
+# Keep the tree through the timing-driven placement, which removes every buffer that is not dont_touch
+foreach inst $tree {
+  $inst setDoNotTouch 1
 }
 
 # Connect the supplies of the new cells
