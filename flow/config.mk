@@ -24,6 +24,9 @@ export CORE_MARGIN = 2.16
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/pins.tcl
+# Drop the synthesis buffers in place of the flow's timing repair on the unplaced netlist, which
+# turned most LVT cells to RVT; the timing-driven placement repairs with wires in view.
+export REMOVE_ABC_BUFFERS = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
