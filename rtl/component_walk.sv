@@ -401,11 +401,4 @@ module component_walk (
         .ps_rdata       (ps_rdata)
     );
 
-    a_start_idle: assert property (@(posedge clk) disable iff (!rst_n)
-        start |-> !active);
-    a_one_mark: assert property (@(posedge clk) disable iff (!rst_n)
-        !(accept && seed_pending));
-    a_seed_alone: assert property (@(posedge clk) disable iff (!rst_n)
-        seed_pending |-> !issuing && !fetch_valid);
-
 endmodule

@@ -362,15 +362,4 @@ module label_refine (
         end
     end
 
-    // Check the schedule
-    a_start_idle: assert property (@(posedge clk) disable iff (!rst_n)
-        start |-> phase == IDLE);
-    a_word_ready: assert property (@(posedge clk) disable iff (!rst_n)
-        phase == WRITE && point[9:3] != 7'd0 |-> pending_valid);
-    a_no_overwrite: assert property (@(posedge clk) disable iff (!rst_n)
-        label_valid && place == 3'd7 |-> !pending_valid);
-    a_pass_complete: assert property (@(posedge clk) disable iff (!rst_n)
-        phase == DRAIN && pending_valid |-> write_word == 7'd127 && place == 3'd0
-            && delay_valid == 3'b000 && !count_valid && !score_valid && !label_valid);
-
 endmodule

@@ -143,9 +143,4 @@ module walk_queue (
         end
     end
 
-    a_pop_available: assert property (@(posedge clk) disable iff (!rst_n)
-        pop |-> head_available);
-    a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-        push_valid |-> tail != 10'd1023);
-
 endmodule

@@ -108,9 +108,4 @@ module walk_slots #(
     assign room_for_point = used <= (PW + 1)'(DEPTH - 3);
     assign empty = used == '0;
 
-    a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-        issue_valid |-> used != (PW + 1)'(DEPTH));
-    a_take_ready: assert property (@(posedge clk) disable iff (!rst_n)
-        head_take |-> head_ready);
-
 endmodule

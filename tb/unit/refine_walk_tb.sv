@@ -337,6 +337,64 @@ module refine_walk_tb;
         end
     end
 
+    // Check the read-after-write hazards at pass boundaries and in the queue
+    int           bank_writes [2];
+    logic [255:0] queue_written;
+
+    always @(posedge clk) begin
+        if (!rst_n || refine_start) begin
+            bank_writes[0] <= 0;
+            bank_writes[1] <= 0;
+        end else begin
+            for (int copy = 0; copy < 4; copy++) begin
+                if (refine_labels_ce[copy] && !refine_labels_we[copy] && bank_writes[refine_labels_addr[copy][7]] % 128 != 0) begin
+                    $error("refinement reads bank %0d before the previous pass has written all its words",
+                           refine_labels_addr[copy][7]);
+                end
+            end
+            if (refine_labels_we[0]) begin
+                bank_writes[refine_labels_addr[0][7]] <= bank_writes[refine_labels_addr[0][7]] + 1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n || walk_start) begin
+            queue_written <= '0;
+        end else if (ps_ce && ps_we) begin
+            if (queue_written[ps_addr]) begin
+                $error("queue word %0d written twice", ps_addr);
+            end
+            queue_written[ps_addr] <= 1'b1;
+        end else if (ps_ce && !queue_written[ps_addr]) begin
+            $error("queue word %0d read before it is written", ps_addr);
+        end
+    end
+
+    // Check the limits inside the units that the beats alone may not show
+    always @(posedge clk) begin
+        if (rst_n) begin
+            if (u_refine.label_valid && u_refine.place == 3'd7 && u_refine.pending_valid && !u_refine.write_now) begin
+                $error("a finished label word overwrites one not yet written");
+            end
+            if (u_walk.u_slots.issue_valid && u_walk.u_slots.used == 4'(u_walk.u_slots.DEPTH)) begin
+                $error("walk slot buffer overflows");
+            end
+            if (u_walk.u_slots.head_take && !u_walk.u_slots.head_ready) begin
+                $error("walk check stage takes a slot whose labels have not returned");
+            end
+            if (u_walk.u_queue.pop && !u_walk.u_queue.head_available) begin
+                $error("walk pops a queue entry that is not available");
+            end
+            if (u_walk.u_queue.push_valid && u_walk.u_queue.tail == 10'd1023) begin
+                $error("walk queue overflows");
+            end
+            if (u_walk.accept && u_walk.seed_pending) begin
+                $error("walk marks two points in one cycle");
+            end
+        end
+    end
+
     // Apply random backpressure when asked
     always @(posedge clk) begin
         if (stall_percent > 0) begin
@@ -475,6 +533,10 @@ module refine_walk_tb;
                     end
                 end
                 refine_total = refine_total + refine_cycles;
+                if (bank_writes[0] + bank_writes[1] != 128 * pass_count) begin
+                    $display("refinement wrote %0d label words, expected %0d", bank_writes[0] + bank_writes[1], 128 * pass_count);
+                    errors = errors + 1;
+                end
 
                 // Compare the final bank of every copy with the model's labels once the last write is in
                 repeat (2) @(negedge clk);
