@@ -30,6 +30,7 @@ module normal_pipeline_tb;
 
   logic [50:0] beats [MaxBeats];
   logic [32:0] normals [MaxLists];
+  logic [31:0] meta [7];
   logic [9:0] list_points [MaxLists];
   longint accept_cycle [MaxLists];
   int beat_count;
@@ -120,9 +121,6 @@ module normal_pipeline_tb;
     if (!$value$plusargs("cases=%s", case_dir)) begin
       case_dir = "tests/cases/normal_unit";
     end
-    if (!$value$plusargs("view=%h", view)) begin
-      view = 30'h2008_0200;
-    end
     gaps = $test$plusargs("gaps") != 0;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -133,14 +131,25 @@ module normal_pipeline_tb;
     end
     beat_count = count_lines({case_dir, "/lists.hex"});
     list_count = count_lines({case_dir, "/normals.hex"});
+    if (count_lines({case_dir, "/meta.hex"}) == 7) begin
+      $readmemh({case_dir, "/meta.hex"}, meta);
+      view = meta[3][29:0];
+    end else begin
+      beat_count = -1;
+    end
     if (gaps) begin
       mode = "random gaps";
     end else begin
       mode = "full rate";
     end
-    $display("normal_pipeline_tb: %s, %0d beats, %0d lists, %s", case_dir, beat_count, list_count, mode);
+    $display("normal_pipeline_tb: %s, %0d beats, %0d lists, VIEW %h, %s", case_dir, beat_count, list_count,
+             view, mode);
     if (beat_count <= 0 || list_count <= 0 || beat_count > MaxBeats || list_count > MaxLists) begin
       $display("ERROR: cannot read the case files in %s", case_dir);
+      $display("BENCH FAIL");
+      $finish;
+    end else if (meta[0] != 32'(beat_count) || meta[1] != 32'(list_count)) begin
+      $display("ERROR: meta.hex gives %0d beats and %0d lists", meta[0], meta[1]);
       $display("BENCH FAIL");
       $finish;
     end else begin
