@@ -10,7 +10,7 @@ LAYOUT_PICTURE_DEF = $(LAYOUT_RESULTS)/3_3_place_gp.def
 
 # The flow runs laypnr in place of openroad, from the synthesis netlist, on at most 8 cores.
 # Its own synthesis step is skipped (make -o) because the netlist is copied in as 1_2_yosys.v.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(abspath $(LAYOUT_WORK)) \
   OPENROAD_EXE=$(shell command -v laypnr) \
@@ -37,11 +37,11 @@ $(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
 # Each stage of the flow saves its database under $(LAYOUT_RESULTS)
 $(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc $(LAYOUT_SOURCES)
 	rm -f $(LAYOUT_RESULTS)/1_synth.* $(LAYOUT_RESULTS)/2_* $(LAYOUT_RESULTS)/3_*
-	$(ORFS) floorplan
+	$(LAYOUT_FLOW) floorplan
 
 $(LAYOUT_RESULTS)/3_3_place_gp.odb: $(LAYOUT_RESULTS)/2_floorplan.odb
 	rm -f $(LAYOUT_RESULTS)/3_*
-	$(ORFS) 3_3_place_gp
+	$(LAYOUT_FLOW) 3_3_place_gp
 
 # Write the placed DEF for signoff's early check, and the DEF at the start of placement
 # laypnr reads its own database, openroad and signoff only the DEF.
@@ -52,7 +52,7 @@ $(LAYOUT_RESULTS)/%.def: $(LAYOUT_RESULTS)/%.odb
 # Fail on a constraint that matches nothing, an unconstrained endpoint, an illegal macro
 # or an unconnected supply
 layout-checks: $(LAYOUT_RESULTS)/3_3_place_gp.odb
-	$(ORFS) run RUN_SCRIPT=$(abspath tools/layout_checks.tcl) RUN_LOG_NAME_STEM=layout_checks \
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath tools/layout_checks.tcl) RUN_LOG_NAME_STEM=layout_checks \
 	  LAYOUT_CHECK_DB=3_3_place_gp.odb
 
 # Placed timing: setup at SS and hold at FF in both modes, with the congestion of one global route
@@ -60,7 +60,7 @@ LAYOUT_TIMING = $(LAYOUT_WORK)/timing
 layout-timing: $(LAYOUT_RESULTS)/3_3_place_gp.odb
 	mkdir -p $(LAYOUT_TIMING)
 	for mode in func shift; do for corner in slow fast; do \
-	  $(ORFS) run RUN_SCRIPT=$(abspath tools/layout_timing.tcl) RUN_LOG_NAME_STEM=timing_$${mode}_$$corner \
+	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath tools/layout_timing.tcl) RUN_LOG_NAME_STEM=timing_$${mode}_$$corner \
 	    LAYOUT_CHECK_DB=3_3_place_gp.odb LAYOUT_CORNER=$$corner \
 	    LAYOUT_TIMING_SDC=$(abspath constraints)/$$mode.sdc \
 	    LAYOUT_TIMING_OUT=$(abspath $(LAYOUT_TIMING))/$${mode}_$$corner \
@@ -81,7 +81,7 @@ layout-picture: $(LAYOUT_PICTURE_DEF)
 	  'read_def $$::env(LAYOUT_DEF)' \
 	  'save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
 	    $$::env(LAYOUT_PNG)' > $(LAYOUT_WORK)/picture.tcl
-	LAYOUT_LEFS="$$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')" \
+	LAYOUT_LEFS="$$($(LAYOUT_FLOW) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')" \
 	LAYOUT_DEF=$(abspath $<) LAYOUT_PNG=$(abspath $(LAYOUT_WORK))/layout_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit $(LAYOUT_WORK)/picture.tcl
 	magick $(LAYOUT_WORK)/layout_full.png -resize 800x -colors 32 doc/layout.png
