@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements and
+working concrete cases through it. A second set of cases came later from the same kind
+of reading. Each row below gives a case that failed on the plan, how severe it was, the
+fix that the specification now carries (or the reason for none), and the bench run,
+script or layout run that shows it. Bench runs are the ``+test=`` entries of the
+top-level testbench (tb/wadmal_pse_tb.sv), and the cases are the folders of tests/cases.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A brick of 1,024 distinct cells fills every slot, so a lookup that reads buckets
+       until one has a free slot never ends. Without clearing, the fourth brick finds
+       stale cells, and a start from all ones makes every slot valid.
+     - serious
+     - The loader records the longest displacement D and a lookup reads at most D + 1
+       buckets. The grid is cleared after reset and in every refinement phase. The
+       specification states the bound for such a brick.
+     - run ``table`` (case full_table), run ``workload`` (bricks back to back), gate-level
+       runs of the sign-off from all ones; the model checks the bounded lookup against
+       a full search on every case
+   * - R2
+     - At power-up the root gate stays closed through reset, so gated flops keep their
+       power-up state and a start from all ones sends a spurious result beat.
+     - serious
+     - The synchronized ``rst_n`` holds every ``clk`` gate open. Each reset's minimum length
+       is counted after the synchronizers.
+     - run ``resets`` (reset while idle), the four-state simulation (``make xcheck``),
+       gate-level runs from all ones
+   * - R3
+     - The loader waits with ``s_axis_tready`` at 1 and the root gate then freezes it, so
+       the first beat of the next brick is lost and a good brick is dropped. A waiting
+       result beat is repeated in the same way.
+     - serious
+     - Port registers sit on the free-running branch, and the root gate never closes
+       while a result beat waits.
+     - run ``errors`` (beats offered 0 to 47 cycles after the loader opens, across the
+       gate closing), run ``surface`` (a long output stall across an idle gap)
+   * - R4
+     - In idle the ``clk`` halves of the handshakes are stopped, so a ``CTRL`` write in idle
+       reaches the engine after the first beat, and a status copy in flight is lost.
+     - serious
+     - The handshakes' ``clk`` halves run on the free-running branch, a pending copy wakes
+       the clock and holds ``s_axis_tready`` low, and the configuration is sent again
+       after reset.
+     - run ``config`` (a ``CTRL`` write in idle with the brick offered at once, ``rst_n`` alone
+       after a ``CTRL`` write), run ``workload`` (status read after the last brick)
+   * - R5
+     - The wake flop and the loader's port registers under three gates differ by about
+       200 ps of clock arrival, four times the port-skew window.
+     - serious
+     - Every ``clk`` register on a port path is on the free-running branch as one
+       balanced group.
+     - the sign-off's clocks check on the routed layout (not yet run, see runs/)
+   * - R6
+     - On a tilted plane the brick centroid lies on the sheet, so the normal sign follows
+       rounding noise and a face splits into many components.
+     - serious
+     - Normals are oriented against the ``VIEW`` register.
+     - model tests on the plane and the sphere cap (one plane sign per face), run
+       ``workload``
+   * - R7
+     - On an axis-aligned face a normal component of 1.0 rounds to 512 and wraps to −1.0.
+     - serious
+     - Components are saturated to ±511 before orientation.
+     - model test on the box brick, run ``workload``
+   * - R8
+     - At eight lanes, or with probes shared within a cell, queries arrive faster than
+       the squaring loop takes them and the normal latency reaches 68 to 87 cycles.
+     - serious
+     - The normal pipeline accepts a last neighbor only when a loop slot is reserved.
+     - the assertion in normal_pipeline (every run), the unit bench of normal_pipeline
+       at its highest input rate (``make unit-normal``)
+   * - R9
+     - A cleared order-error bit comes back with the next clean brick's status copy.
+     - serious
+     - The sticky bits live only in the ``pclk`` ``STATUS`` register and are set by error
+       events, a set winning over a clear in the same cycle.
+     - run ``errors`` (error brick, write of 1, clean brick, read; a write of 1 at each
+       edge around the event's arrival)
+   * - R10
+     - Sixteen copies of one point form a cell of 16, which a 3-bit count cannot hold.
+     - serious
+     - A cell takes one slot for each run of eight points.
+     - run ``surface`` (case duplicates)
+   * - R11
+     - The cell below cell 0 wraps to 511 and gives a false neighbor at the far edge.
+     - serious
+     - Probes outside 0 to 511 are skipped.
+     - run ``surface`` (case extremes)
+   * - R12
+     - With 27 bucket reads per query the search and load phases cannot meet their
+       budget, and the ``LANES`` rule could pick a value that misses throughput.
+     - serious
+     - The probes are made once per occupied cell. ``LANES`` is chosen by cell count among
+       values that keep the interval within about 69,000 cycles.
+     - runs/lanes.rst (trial synthesis), run ``workload`` (``brick_cycles``)
+   * - R13
+     - The sign-off's size check allows 1.5 times ``cells``, so three times the planned
+       size would pass.
+     - minor
+     - No change. ``cells`` is a ceiling. The project's own cell count is reported in the
+       README for each synthesis.
+     - README (cell count of each synthesis)
+   * - R14
+     - Hold buffers at the 1,114 SRAM inputs are in no budget.
+     - minor
+     - Decided from the first placed timing, between clocking the SRAMs early and
+       buffering in the channels.
+     - the placed timing record in runs/
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A dropped brick leaves its cells in the hash grid. Sent again, each of its cells has
+       two slots and every neighbor counts twice. A dropped brick of 1,024 cells leaves no
+       free slot, and the next insert hangs.
+     - serious
+     - The grid and D are cleared after every dropped brick, with ``s_axis_tready`` low
+       until the clear ends.
+     - run ``errors`` (case resend)
+   * - S2
+     - ``presetn`` alone opens every ``clk`` gate of a running brick, so held pipeline and
+       operand registers take new values and the brick's results are wrong.
+     - serious
+     - Only the synchronized ``rst_n`` opens the ``clk`` gates.
+     - run ``resets`` (``presetn`` alone during a brick, whose results are checked)
+   * - S3
+     - ``apb_pready`` never waits, so a brick offered just after a ``CTRL`` write and a
+       ``VIEW`` write can latch the new ``CTRL`` with the old ``VIEW``.
+     - serious
+     - A ``CTRL`` or ``VIEW`` write completes only after the ``clk`` side has taken the copy,
+       or at once while the ``clk`` domain is in reset.
+     - run ``config`` (``CTRL`` and ``VIEW`` back to back, brick offered at once)
+   * - S4
+     - The Morton bit order is not defined, so a source with the other convention has
+       nearly every brick dropped.
+     - serious
+     - The specification fixes x in the lowest bit, with the example (1, 0, 0) before
+       (0, 0, 1). Whether the encoder's point source uses it has not been confirmed.
+     - run ``errors`` (rising sequences of single-bit points and swapped pairs), model test
+   * - S5
+     - After ``presetn`` alone, ``CTRL`` and ``VIEW`` read their defaults while the engine
+       keeps the old values. After ``rst_n`` alone in mid-brick, ``busy`` stays 1.
+     - serious
+     - After either reset ends, the configuration and the status are both sent again,
+       and no first beat is accepted until that configuration has arrived.
+     - run ``resets``
