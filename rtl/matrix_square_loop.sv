@@ -336,9 +336,12 @@ module matrix_square_loop #(
     end
   end
 
-  // Six multipliers, one for each distinct entry of A*A
+  // Six multipliers, one for each distinct entry of A*A; the diagonal
+  // entries are sums of squares, so their multipliers square
   for (genvar index = 0; index < 3; index++) begin : g_square
-    multiplier_18x18 u_square (
+    multiplier_18x18 #(
+      .SQUARE (1'b1)
+    ) u_square (
       .clk           (clk),
       .stage1_enable (op_valid),
       .stage2_enable (mh_valid),

@@ -59,7 +59,9 @@ module rsqrt_unit (
     return amount;
   endfunction
 
-  // Stage 0: pick the column of the largest diagonal entry
+  // Stage 0: pick the column of the largest diagonal entry. Its largest
+  // magnitude is that diagonal entry, since |P_ij| <= max(P_ii, P_jj) for the
+  // Gram matrix P = A*A and rounding keeps the order, so a = A_jj
   always_comb begin
     for (int axis = 0; axis < 3; axis++) begin
       diagonal[axis] = matrix[axis][16:0];
@@ -116,9 +118,10 @@ module rsqrt_unit (
   end
 
   // Stages 2 and 3: squares of the scaled column
-
   for (genvar axis = 0; axis < 3; axis++) begin : g_square
-    multiplier_18x18 u_square (
+    multiplier_18x18 #(
+      .SQUARE (1'b1)
+    ) u_square (
       .clk           (clk),
       .stage1_enable (valid[2]),
       .stage2_enable (valid[3]),
@@ -176,7 +179,9 @@ module rsqrt_unit (
     end
   end
 
-  // Stages 6 and 7: correction 2^16 - (F*q >> 14), as one floor of a difference
+  // Stages 6 and 7: correction c = 2^16 - r with r = (F*q) >> 14. The addend
+  // 2^30 + 2^14 - 1 makes (addend - F*q) >> 14 equal c, so no second subtraction
+  // is needed; c stays within 12 bits for every F
   multiplier_18x18 #(
     .SUBTRACT (1'b1)
   ) u_refine (
@@ -193,7 +198,8 @@ module rsqrt_unit (
     correction = 18'($signed(refine_term[26:14]));
   end
 
-  // Stages 8 and 9: y1 = y0 + (y0 * correction >> 17)
+  // Stages 8 and 9: y1 = (y0 * (3*2^16 - r)) >> 17 = y0 + ((y0 * c) >> 17),
+  // exactly, with y0 * 2^17 as the addend
   always_comb begin
     seed_addend = 38'($signed({1'b0, seed[9], 17'd0}));
   end
