@@ -79,9 +79,9 @@ module matrix_square_loop #(
   logic signed [17:0] square_operand [3];
   logic signed [17:0] cross_operand_a [3];
   logic signed [17:0] cross_operand_b [3];
+  logic [34:0] square [3];
   /* verilator lint_off UNUSEDSIGNAL */
   // Products never exceed 34 bits, so the top bits are not read
-  logic signed [37:0] square [3];
   logic signed [37:0] cross_product [3];
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [34:0] product [6];
@@ -337,17 +337,13 @@ module matrix_square_loop #(
   end
 
   // Six multipliers, one for each distinct entry of A*A; the diagonal
-  // entries are sums of squares, so their multipliers square
+  // entries are sums of squares and use squarers
   for (genvar index = 0; index < 3; index++) begin : g_square
-    multiplier_18x18 #(
-      .SQUARE (1'b1)
-    ) u_square (
+    squarer_18 u_square (
       .clk           (clk),
       .stage1_enable (op_valid),
       .stage2_enable (mh_valid),
-      .operand_a     (square_operand[index]),
-      .operand_b     (square_operand[index]),
-      .stage2_addend (38'sd0),
+      .operand       (square_operand[index]),
       .result        (square[index])
     );
   end
@@ -366,7 +362,7 @@ module matrix_square_loop #(
 
   always_comb begin
     for (int index = 0; index < 3; index++) begin
-      product[index] = square[index][34:0];
+      product[index] = $signed(square[index]);
       product[index + 3] = cross_product[index][34:0];
     end
   end

@@ -25,9 +25,9 @@ module rsqrt_unit (
   logic signed [17:0] unit_held [2][3];
   logic signed [17:0] unit_next [3];
   logic signed [17:0] square_operand [3];
+  logic [34:0] square [3];
   /* verilator lint_off UNUSEDSIGNAL */
   // Each product keeps only the bits of its range
-  logic signed [37:0] square [3];
   logic signed [37:0] refine_term;
   logic signed [37:0] seed_scaled;
   logic signed [37:0] scaled_full [3];
@@ -119,15 +119,11 @@ module rsqrt_unit (
 
   // Stages 2 and 3: squares of the scaled column
   for (genvar axis = 0; axis < 3; axis++) begin : g_square
-    multiplier_18x18 #(
-      .SQUARE (1'b1)
-    ) u_square (
+    squarer_18 u_square (
       .clk           (clk),
       .stage1_enable (valid[2]),
       .stage2_enable (valid[3]),
-      .operand_a     (square_operand[axis]),
-      .operand_b     (square_operand[axis]),
-      .stage2_addend (38'sd0),
+      .operand       (square_operand[axis]),
       .result        (square[axis])
     );
   end
@@ -143,7 +139,7 @@ module rsqrt_unit (
 
   // Stage 4: squared norm N
   always_comb begin
-    norm_sum = 36'(square[0][34:0]) + 36'(square[1][34:0]) + 36'(square[2][34:0]);
+    norm_sum = 36'(square[0]) + 36'(square[1]) + 36'(square[2]);
   end
 
   always_ff @(posedge clk) begin

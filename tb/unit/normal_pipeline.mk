@@ -2,7 +2,7 @@
 
 UNIT_NORMAL_DIR := $(BUILD)/unit_normal
 UNIT_NORMAL_TOP := normal_pipeline_tb
-UNIT_NORMAL_RTL := rtl/rsqrt_seed_table.sv rtl/multiplier_18x18.sv rtl/renormalizer.sv \
+UNIT_NORMAL_RTL := rtl/rsqrt_seed_table.sv rtl/multiplier_18x18.sv rtl/squarer_18.sv rtl/renormalizer.sv \
   rtl/covariance_accumulator.sv rtl/matrix_square_loop.sv rtl/rsqrt_unit.sv \
   rtl/normal_orient.sv rtl/normal_pipeline.sv
 UNIT_NORMAL_FILES := $(UNIT_NORMAL_RTL) tb/unit/normal_pipeline_tb.sv
