@@ -111,13 +111,13 @@ foreach cell [get_cells -hierarchical *] {
     set name [get_full_name $cell]
     set unit [expr {[string first / $name] > 0 ? [lindex [split $name /] 0] : "top"}]
     incr count($unit)
-    regexp {_ASAP7_75t_(\w+)$} [get_property $cell ref_name] -> vt
-    if {[info exists vt]} { incr flavour($vt) }
-    unset -nocomplain vt
+    if {[regexp {_ASAP7_75t_(\w+)$} [get_property $cell ref_name] -> threshold]} {
+        incr flavour($threshold)
+    }
 }
 set counts [open $out/units.tsv w]
 puts $counts "unit\tcells"
 foreach unit [lsort [array names count]] { puts $counts "$unit\t$count($unit)" }
-foreach vt [lsort [array names flavour]] { puts $counts "vt_$vt\t$flavour($vt)" }
+foreach threshold [lsort [array names flavour]] { puts $counts "vt_$threshold\t$flavour($threshold)" }
 close $counts
 puts "synth.tcl: netlist and reports in $out"
