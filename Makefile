@@ -19,12 +19,17 @@ all: ci
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
+# Constraints and taps of the placed layout, before routing
+EARLY_DEF ?= build/flow/results/asap7/wadmal_pse/base/3_3_place_gp.def
+signoff-early: $(EARLY_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(BUILD)/signoff/early -j 8
+
 help:
 	@echo "make ci          everything that CI runs"
 	@echo "make signoff     rebuild every result from a clean checkout and run the whole sign-off"
 
 # Continuous integration, in order
-CI_STEPS ?= model-test cases-check signoff-function
+CI_STEPS ?= model-test cases-check signoff-function synth place layout-checks floorplan-check signoff-early
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

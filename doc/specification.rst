@@ -308,29 +308,38 @@ presented to ``u_normals``. It must be at most 64 cycles.
 
    * - Step
      - Cycles
-   * - Covariance
-     - 4
-   * - Shift and conversion
-     - 2
+   * - Sums, products of the covariance, C and the shifted matrix A
+     - 3
+   * - Entry into the squaring loop
+     - 1
+   * - Waiting for the slot's phase of the loop
+     - 0 to 6
    * - Five squarings of 7 cycles
      - 35
-   * - Column norm and reciprocal square root
+   * - Column choice, norm and reciprocal square root
      - 12
-   * - Scaling, rounding and orientation
+   * - Rounding, saturation and orientation
      - 4
-   * - Write
+   * - Write presented to ``u_normals``
      - 1
-   * - Waiting for a loop slot
-     - 6
    * - Total
-     - 64
+     - 56 + wait, at most 62
 
-Each squaring computes its six products with six 18 x 18 multipliers of two pipeline
-stages over three issue cycles. The squaring loop holds two points and interleaves
-their products, so the multipliers serve one point every 17.5 cycles. The pipeline
-accepts a point's last neighbor only when a loop slot is reserved for it and otherwise
-stalls the search, so the bound holds at any search rate and any ``LANES``. An
-assertion in the RTL checks it for every point.
+The shifted matrix is formed directly from C (for example A_00 = C_11 + C_22 + 1), which
+saves the separate conversion step. Each squaring issues its six products over three
+cycles on a 7-cycle ring. The three diagonal entries are sums of squares, so they use
+three squarers, and the three off-diagonal entries use three 18 x 18 multipliers, each
+of two pipeline stages. The squaring loop holds two points in two slots, which issue in
+phases 0 to 2 and 3 to 5 of the ring, so the loop serves one point every 17.5 cycles on
+average. The pipeline accepts a point's last neighbor only when a slot can take it
+within six cycles and otherwise stalls the search, so the bound holds at any search
+rate and any ``LANES``. An assertion in the RTL checks it for every point. The unit
+bench of the normal pipeline measures the largest latency at its highest input rate
+(run ``full`` of ``make unit-normal``).
+
+Normals and initial labels are written with write-through word assembly. The word
+register collects the results of its word, every new result writes the whole word at
+once, and the slots of a new word start from zero.
 
 Clocks and modes
 ----------------
