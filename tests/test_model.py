@@ -251,24 +251,40 @@ def test_refine_pass_rules():
     assert refine_pass(labels, normals, lists, 255)[0] == 0
     assert refine_pass(labels, normals, lists, 255)[3] == 0
 
+    # find the weight at which one vote beats a full +z (16 * 32 > 511 > 16 * 31)
+    assert refine_pass([2, 3], [(0, 0, 511), (-511, 0, 0)], [[1], []], 31) == [2, 3]
+    assert refine_pass([2, 3], [(0, 0, 511), (-511, 0, 0)], [[1], []], 32) == [3, 3]
+
 
 # component walk
 def walk_holds(labels, lists, emitted):
+    """Check every point once, seeds in index order and breadth-first order.
+
+    A point is queued by the first earlier point of its component that lists
+    it, so (position of that parent, place in its list) must rise along the
+    output.
+    """
     assert sorted(q for q, _, _, _ in emitted) == list(range(len(labels)))
     seeds = []
-    seen = set()
+    order = []
+    previous = None
     for position, (q, label, component, first) in enumerate(emitted):
         assert label == labels[q]
         if first:
             assert component == len(seeds)
             seeds.append(q)
+            start = position
+            previous = None
         else:
             assert component == len(seeds) - 1
             assert label == labels[seeds[-1]]
-            assert any(q in lists[m] for m in seen if labels[m] == label)
-        seen.add(q)
+            parent = next(n for n in range(start, position) if q in lists[order[n]])
+            rank = (parent, lists[order[parent]].index(q))
+            assert previous is None or rank > previous, f"point {q} out of breadth-first order"
+            previous = rank
+        order.append(q)
     assert seeds == sorted(seeds)
-    for position, (q, _, component, _) in enumerate(emitted):
+    for q, _, component, _ in emitted:
         assert q >= seeds[component]
 
 
