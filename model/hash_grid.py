@@ -71,8 +71,9 @@ class HashGrid:
         """Return (ranges, buckets_read) for one probed cell.
 
         The lookup reads buckets from the home bucket until one has a free
-        slot or D + 1 buckets have been read. Ranges are (start, count) of
-        every valid slot whose tag matches, tag collisions included.
+        slot or D + 1 buckets have been read. The bucket with the free slot is
+        searched too. Ranges are (start, count) of every valid slot whose tag
+        matches, tag collisions included.
         """
         if displacement is None:
             displacement = self.displacement

@@ -13,6 +13,10 @@ class Loader:
     precedence over a framing error on the same beat. After a dropped brick
     whose failing beat had no tlast, beats are discarded unchecked up to and
     including the next beat with tlast.
+
+    The order rule holds within a brick only, so the first point of a brick
+    is never compared with the brick before it. A brick still open when the
+    stream ends produces no event.
     """
 
     def __init__(self):

@@ -31,8 +31,7 @@ def unpack_beat(data):
 
 
 def sort_points(points):
-    """Sort by Morton code, then by coordinates, so that equal codes keep a fixed order."""
-    return sorted(points, key=lambda p: (morton(*p), p))
+    return sorted(points, key=lambda p: morton(*p))
 
 
 def brick_beats(points, last_beat=511):

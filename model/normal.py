@@ -95,6 +95,11 @@ def normal_stages(offsets, point_xyz, view_xyz):
     `offsets` is the neighbor list as (ox, oy, oz) tuples in list order (the
     order does not change the result). The returned dictionary lets a
     testbench compare the RTL stage by stage.
+
+    Five squarings raise the shifted matrix to the 32nd power, which does not
+    separate two nearly equal small eigenvalues. On such lists (a near-line
+    of neighbors, for example) the normal can lie far from the float
+    eigenvector. That is the specified result, not an error.
     """
     assert len(offsets) <= 12
     for o in offsets:
