@@ -156,10 +156,14 @@ The grid is cleared with 256 word writes after ``rst_n`` ends, after every dropp
 brick (with ``s_axis_tready`` low) and during each refinement phase, when the grid is
 otherwise idle.
 
-A lookup reads at most D + 1 buckets, and D is below 256. A brick with c occupied cells
-therefore spends at most 27 x (D + 1) bucket reads per cell on probes, and a brick of
-1,024 single-point cells is bounded by about 27 x 256 x 1,024 reads in the worst case.
-Runs of the bench record the actual figure for the full-table case (see runs/).
+A lookup reads at most D + 1 buckets, and D is below 256, so a brick with c occupied
+cells spends at most 27 x (D + 1) x c bucket reads on probes, about 7.1 million for 1,024
+single-point cells in the worst case. That bound is reached only by scattered cells.
+Uniform random bricks of 1,024 single-point cells give D of 148 to 249 and 4 to 7
+million bucket reads (``python3 -m model.cycles`` on such bricks), so such a brick takes
+milliseconds instead of the surface brick's 72 microseconds. A brick on a lattice of one
+point per cell keeps D at 0 to 3, because the bucket function spreads an aligned block
+of cells evenly.
 
 Neighbor search
 ---------------
