@@ -160,7 +160,7 @@ A lookup reads at most D + 1 buckets, and D is below 256, so a brick with c occu
 cells spends at most 27 x (D + 1) x c bucket reads on probes, about 7.1 million for 1,024
 single-point cells in the worst case. That bound is reached only by scattered cells.
 Uniform random bricks of 1,024 single-point cells give D of 148 to 249 and 4 to 7
-million bucket reads (``python3 -m model.cycles`` on such bricks), so such a brick takes
+million bucket reads in the reference model's counts, so such a brick takes
 milliseconds instead of the surface brick's 72 microseconds. A brick on a lattice of one
 point per cell keeps D at 0 to 3, because the bucket function spreads an aligned block
 of cells evenly.
