@@ -31,8 +31,10 @@ module hash_inserter (
   logic [7:0]  head_displacement;
   logic [7:0]  displacement_max;
 
-  // Read tracking, stage n valid n cycles after the issue and data back at stage 4
+  // Read tracking, stage n valid n cycles after the issue and data back at stage 4.
+  // The bucket rides along so that the returning read needs no queue lookup.
   logic [4:1]  read_stage;
+  logic [7:0]  read_bucket [4:1];
 
   // Slots written in the last three cycles, not yet visible to a returning read
   logic [2:0]  recent_valid;
@@ -51,7 +53,6 @@ module hash_inserter (
   logic        clearing;
   logic [7:0]  clear_addr;
 
-  logic [38:0] head_entry;
   logic [7:0]  head_bucket;
   logic [30:0] head_value;
   logic        returning;
@@ -72,9 +73,8 @@ module hash_inserter (
   assign max_displacement = displacement_max;
   assign clear_busy = clearing;
 
-  assign head_entry = queue[head_ptr[2:0]];
-  assign head_bucket = head_entry[38:31];
-  assign head_value = head_entry[30:0];
+  assign head_bucket = read_bucket[4];
+  assign head_value = queue[head_ptr[2:0]][30:0];
   assign returning = read_stage[4];
 
   // Issue a read when the request register is not needed by a returning read
@@ -162,6 +162,17 @@ module hash_inserter (
       end else if (probe && (head_ptr[2:0] == 3'(i))) begin
         queue[i][38:31] <= queue[i][38:31] + 8'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 2; s <= 4; s++) begin
+      if (read_stage[s-1]) begin
+        read_bucket[s] <= read_bucket[s-1];
+      end
+    end
+    if (issue) begin
+      read_bucket[1] <= queue[issue_ptr[2:0]][38:31];
     end
   end
 

@@ -35,6 +35,7 @@ module probe_sequencer #(
     FIRST,
     PROBE,
     PUBLISH,
+    NEXT,
     FINISHED
   } state_t;
 
@@ -200,9 +201,10 @@ module probe_sequencer #(
     end
   end
 
-  // Sequence the cells. The scanner copies a finished cell when it is free.
+  // Sequence the cells. The scanner copies a finished cell when it is free, and the
+  // next cell begins a cycle later to keep the copy off the probe's start.
   assign probe_finished = (state == PROBE) && walk_done && probe_done;
-  assign begin_cell = ((state == FIRST) && word_here) || ((state == PUBLISH) && cell_accept && has_next);
+  assign begin_cell = ((state == FIRST) && word_here) || (state == NEXT);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -226,8 +228,11 @@ module probe_sequencer #(
         end
         PUBLISH: begin
           if (cell_accept) begin
-            state <= has_next ? PROBE : FINISHED;
+            state <= has_next ? NEXT : FINISHED;
           end
+        end
+        NEXT: begin
+          state <= PROBE;
         end
         default: begin
           state <= state;
