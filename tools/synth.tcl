@@ -12,18 +12,41 @@ set out $option(out)
 file mkdir $out
 puts "synth.tcl: [array get option]"
 
+# Group the worst endpoints by register bus, worst first, for the RTL authors
+proc write_groups {ends groups} {
+    set order {}
+    set source [open $ends]
+    foreach line [split [read $source] \n] {
+        if {![regexp {^Endpoint (\S+), slack (\S+), from (\S+)} $line -> end slack start]} continue
+        set key [regsub -all {\[\d+\]} [regsub {\$.*|/[A-Z]+$} $end ""] {[*]}]
+        set from [regsub -all {\[\d+\]} [regsub {\$.*|/[A-Z]+$} $start ""] {[*]}]
+        if {![info exists count($key)]} {
+            lappend order $key
+            set worst($key) $slack
+            set first($key) $from
+            set count($key) 0
+        }
+        incr count($key)
+    }
+    close $source
+    set target [open $groups w]
+    puts $target "slack\tendpoints\tgroup\tfrom"
+    foreach key $order { puts $target "$worst($key)\t$count($key)\t$key\t$first($key)" }
+    close $target
+}
+
 # Use all threads that the team allows a run
 set_thread_count 8
 
 # Read the SS libraries: LVT logic first for the units, RVT for the instantiated clock gate and the port driver, SRAMs last
 set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set libraries {}
-foreach vt {LVT RVT} {
-    lappend libraries $kit/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    lappend libraries $kit/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    lappend libraries $kit/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    lappend libraries $kit/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-    lappend libraries $kit/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+foreach threshold {LVT RVT} {
+    lappend libraries $kit/asap7sc7p5t_INVBUF_${threshold}_SS_nldm_220122.lib.gz
+    lappend libraries $kit/asap7sc7p5t_SIMPLE_${threshold}_SS_nldm_211120.lib.gz
+    lappend libraries $kit/asap7sc7p5t_AO_${threshold}_SS_nldm_211120.lib.gz
+    lappend libraries $kit/asap7sc7p5t_OA_${threshold}_SS_nldm_211120.lib.gz
+    lappend libraries $kit/asap7sc7p5t_SEQ_${threshold}_SS_nldm_220123.lib
 }
 lappend libraries $kit/fakeram_256x128.lib $kit/fakeram7_256x256.lib $kit/fakeram7_256x32.lib
 read_liberty $libraries
@@ -45,6 +68,7 @@ if {$option(time) ne ""} {
     report_worst_slack -max -as_given > $out/slack.txt
     report_checks -path_count 10 -as_given > $out/paths.txt
     report_checks -path_count 400 -format end -as_given > $out/ends.txt
+    write_groups $out/ends.txt $out/groups.tsv
     puts "synth.tcl: timed $option(time) under $option(sdc) into $out"
     exit 0
 }
@@ -103,6 +127,8 @@ report_cell_usage > $out/cells.txt
 report_estimate -path_count 4 > $out/estimate.txt
 report_checks -path_count 10 > $out/paths.txt
 report_checks -path_count 400 -format end > $out/ends.txt
+
+write_groups $out/ends.txt $out/groups.tsv
 
 # Count cells by unit instance and by threshold flavour
 array set count {}
