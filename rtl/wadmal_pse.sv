@@ -1,7 +1,7 @@
 // Wadmal-PSE patch segmentation engine
 
 module wadmal_pse #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
