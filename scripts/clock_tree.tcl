@@ -25,6 +25,9 @@ if { $::env(CLOCK_PARASITICS) == "extract" } {
   puts "Clock: parasitics extracted from the routing"
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  # Read the extraction back as SPEF, which is how the timer takes it
+  write_spef $::env(CLOCK_SPEF)
+  read_spef $::env(CLOCK_SPEF)
 } else {
   puts "Clock: parasitics estimated from the placement"
   estimate_parasitics -placement

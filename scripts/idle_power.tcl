@@ -27,6 +27,9 @@ if { $::env(POWER_PARASITICS) == "extract" } {
   puts "Power: parasitics extracted from the routing"
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  # Read the extraction back as SPEF, which is how the timer takes it
+  write_spef $::env(POWER_SPEF)
+  read_spef $::env(POWER_SPEF)
   set_propagated_clock [all_clocks]
 } else {
   puts "Power: parasitics estimated from the placement, ideal clocks"

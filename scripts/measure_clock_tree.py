@@ -106,7 +106,8 @@ def main():
         print("clock tree: arrivals at %s, log %s" % (corner, log_path), flush=True)
         environment = dict(os.environ, CLOCK_KIT=args.kit, CLOCK_CORNER=corner, CLOCK_MACROS=args.macros,
                            CLOCK_DEF=args.def_file, CLOCK_SDC=args.sdc,
-                           CLOCK_PARASITICS="extract" if routed else "estimate")
+                           CLOCK_PARASITICS="extract" if routed else "estimate",
+                           CLOCK_SPEF=os.path.join(args.work, "extracted_%s.spef" % corner.lower()))
         with open(log_path, "w") as log:
             status = subprocess.call(shlex.split(args.tool) + [os.path.join(HERE, "clock_tree.tcl")],
                                      stdout=log, stderr=subprocess.STDOUT, env=environment)

@@ -331,6 +331,7 @@ def main():
     environment = dict(os.environ, POWER_KIT=args.kit, POWER_CORNER=args.corner, POWER_MACROS=args.macros,
                        POWER_DEF=args.def_file, POWER_SDC=args.sdc, POWER_SCOPE="wadmal_pse",
                        POWER_PARASITICS="extract" if routed else "estimate",
+                       POWER_SPEF=os.path.join(args.work, "extracted.spef"),
                        POWER_LOAD_SAIF=os.path.join(args.work, "load_pins.saif"),
                        POWER_IDLE_SAIF=os.path.join(args.work, "idle_pins.saif"))
     log_path = os.path.join(args.work, "power.log")
