@@ -62,6 +62,18 @@ foreach clock [all_clocks] {
   }
 }
 
+# Count the register clock pins that no clock reaches
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+  if { [llength [get_property $pin clocks]] == 0 } {
+    incr unclocked
+    if { $unclocked <= 5 } {
+      puts "Unclocked: [get_full_name $pin]"
+    }
+  }
+}
+puts "Clock: unclocked registers $unclocked"
+
 # Name the registers on the data ports' paths
 # Clocks, resets and test ports are left out, since they carry no data of a clock.
 set skip {}

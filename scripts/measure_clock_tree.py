@@ -46,6 +46,7 @@ def read_report(path):
     clocks = {}
     sinks = {}
     port_registers = set()
+    unclocked = None
     ended = False
     with open(path) as handle:
         for line in handle:
@@ -60,6 +61,10 @@ def read_report(path):
                 if len(words) != 6 or not all(re.fullmatch(NUMBER, word) for word in words[4:6]):
                     raise MeasureError("%s: no arrival in: %s" % (path, line))
                 sinks[words[3]] = (words[1], words[2], (float(words[4]) + float(words[5])) / 2.0)
+            elif line.startswith("Clock: unclocked registers "):
+                unclocked = int(line.split()[-1])
+            elif line.startswith("Unclocked: "):
+                print("clock tree: no clock at %s" % line.split(None, 1)[1])
             elif line.startswith("Port register: "):
                 port_registers.add(line.split(None, 2)[2])
             elif line == "Clock: end":
@@ -68,6 +73,10 @@ def read_report(path):
         raise MeasureError("%s: the report did not end" % path)
     if not clocks:
         raise MeasureError("%s: no clocks" % path)
+    if unclocked is None:
+        raise MeasureError("%s: no count of unclocked registers" % path)
+    if unclocked > 0:
+        raise MeasureError("%d register clock pins without a clock" % unclocked)
     return clocks, sinks, port_registers
 
 
