@@ -117,10 +117,10 @@ def main():
                            CLOCK_DEF=args.def_file, CLOCK_SDC=args.sdc,
                            CLOCK_PARASITICS="extract" if routed else "estimate",
                            CLOCK_SPEF=os.path.join(args.work, "extracted_%s.spef" % corner.lower()))
-        with open(log_path, "w") as log:
-            status = subprocess.call(shlex.split(args.tool) + [os.path.join(HERE, "clock_tree.tcl")],
-                                     stdout=log, stderr=subprocess.STDOUT, env=environment)
         try:
+            with open(log_path, "w") as log:
+                status = subprocess.call(shlex.split(args.tool) + [os.path.join(HERE, "clock_tree.tcl")],
+                                         stdout=log, stderr=subprocess.STDOUT, env=environment)
             if status != 0:
                 raise MeasureError("the timing run at %s ended with status %d" % (corner, status))
             clocks, sinks, port_registers = read_report(log_path)

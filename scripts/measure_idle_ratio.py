@@ -292,7 +292,10 @@ def main():
         command += " " + args.activity.format(saif=saif, from_ps=int(round(windows[window + "_start_ns"] * 1000)))
         log_path = os.path.join(args.work, window + "_sim.log")
         print("idle ratio: simulating the %s window, log %s" % (window, log_path), flush=True)
-        processes[window] = run(command, log_path)
+        try:
+            processes[window] = run(command, log_path)
+        except OSError as error:
+            return fail("cannot start the simulator: %s" % error)
     statuses = {window: process.wait() for window, process in processes.items()}
 
     try:
@@ -337,9 +340,9 @@ def main():
     log_path = os.path.join(args.work, "power.log")
     print("idle ratio: power at %s, log %s" % (args.corner, log_path), flush=True)
     command = shlex.split(args.power_tool) + [os.path.join(HERE, "idle_power.tcl")]
-    with open(log_path, "w") as log:
-        status = subprocess.call(command, stdout=log, stderr=subprocess.STDOUT, env=environment)
     try:
+        with open(log_path, "w") as log:
+            status = subprocess.call(command, stdout=log, stderr=subprocess.STDOUT, env=environment)
         if status != 0:
             raise MeasureError("the power run ended with status %d" % status)
         power = parse_power(read_lines(log_path))
@@ -367,7 +370,7 @@ def main():
                      groups["Clock"] * 1e3, groups["Macro"] * 1e3, annotated))
         if totals["load"] <= 0:
             raise MeasureError("no standard-cell power in the load window")
-    except MeasureError as error:
+    except (OSError, MeasureError) as error:
         return fail(error)
 
     ratio = 100.0 * totals["idle"] / totals["load"]

@@ -277,10 +277,13 @@ def main():
                                     plusargs="+chains=%s +seed=%d" % (chain_file, args.seed))
     log_path = os.path.join(args.work, "shift.log")
     print("scan shift: simulating, log %s" % log_path, flush=True)
-    with open(log_path, "w") as log:
-        status = subprocess.call(shlex.split(command), stdout=log, stderr=subprocess.STDOUT)
-    with open(log_path) as log:
-        lines = log.read().splitlines()
+    try:
+        with open(log_path, "w") as log:
+            status = subprocess.call(shlex.split(command), stdout=log, stderr=subprocess.STDOUT)
+        with open(log_path) as log:
+            lines = log.read().splitlines()
+    except OSError as error:
+        return fail("cannot run the simulator: %s" % error)
     results = {}
     for line in lines:
         if line.startswith("scan_shift_tb:"):
