@@ -12,6 +12,7 @@ all: ci
 # Fragments by area
 -include mk/model.mk
 -include mk/bench.mk
+-include mk/measure.mk
 -include $(wildcard tb/unit/*.mk)
 -include $(wildcard tools/*.mk)
 
