@@ -7,7 +7,7 @@ export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 
 # Libraries: LVT first (flops and clock buffers), RVT for the clock gates and port drivers of the
-# netlist, SLVT for repair; both corners of the sign-off
+# netlist, SLVT for repair; both corners of the sign-off, and the typical one for clock slew
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
@@ -16,6 +16,7 @@ export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef
 export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan: floorplan.tcl turns these into the die and core areas
 export CORE_UTILIZATION = 54
@@ -45,3 +46,14 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Placement repair
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/resize.tcl
+
+# Clock tree: trunks of BUFx12, priced as M5; timing repair only once the constraints have seen the tree
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair.tcl
+export TREE_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
