@@ -95,6 +95,9 @@ set used [expr { $macro_width + [tcl::mathop::+ {*}$channels] }]
 lset channels end [expr { [lindex $channels end] + $core_right - $core_left - $used }]
 
 # Place the columns from west to east, each flush with the north edge
+# Stacked macros stand ten M4 tracks apart: where they abutted, wires to the pins beside the joint
+# broke the M4 spacing to the other macro in detailed routing.
+set stack_gap 0.48
 set x $core_left
 set channel 0
 foreach column $columns {
@@ -114,6 +117,7 @@ foreach column $columns {
     $inst setPlacementStatus FIRM
     puts [format "Macro row: %-24s %-17s %s at (%.3f, %.3f)" [$inst getName] [$master getName] \
       $orientation $x $y]
+    set y [expr { $y - $stack_gap }]
   }
   set x [expr { $x + [[$inst getMaster] getWidth] / double($dbu) }]
 }
