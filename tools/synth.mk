@@ -19,7 +19,7 @@ SYNTH_LIBRARIES := $(foreach vt,LVT RVT,\
 	$(SYNTH_KIT)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
 	$(SYNTH_KIT)/fakeram_256x128.lib $(SYNTH_KIT)/fakeram7_256x256.lib $(SYNTH_KIT)/fakeram7_256x32.lib
 
-.PHONY: synth synth-lanes eqcheck early-synth
+.PHONY: synth synth-lanes eqcheck eqcheck-place early-synth
 
 # Netlist at SS for the functional clock, then its timing in shift
 synth: $(SYNTH_DIR)/wadmal_pse.v
@@ -51,17 +51,20 @@ $(SYNTH_DIR)/lanes%/units.tsv: $(SYNTH_INPUTS)
 	echo "synth-lanes: LANES=$* took $$(( $$(date +%s) - start )) s" | tee -a $(@D)/synth.log
 
 # Proof of a netlist against the RTL. Give EQ_NETLIST, EQ_NAME and EQ_SCAN=1 for a netlist with scan chains.
+# The SLVT libraries are added for the cells that timing repair puts in.
 EQ_NETLIST ?= $(SYNTH_DIR)/wadmal_pse.v
 EQ_HINTS ?= $(SYNTH_DIR)/hints
 EQ_NAME ?= synth
 EQ_SCAN ?= 0
 EQ_DIR = $(abspath $(realpath $(BUILD)))/eqcheck/$(EQ_NAME)
-EQ_LIBRARIES = $(subst $(SYNTH_SPACE),$(SYNTH_COMMA) ,$(strip $(foreach library,$(SYNTH_LIBRARIES),'$(library)')))
+EQ_LIBRARY_FILES = $(SYNTH_LIBRARIES) $(foreach family,INVBUF_SLVT_SS_nldm_220122.lib.gz SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+	AO_SLVT_SS_nldm_211120.lib.gz OA_SLVT_SS_nldm_211120.lib.gz SEQ_SLVT_SS_nldm_220123.lib,$(SYNTH_KIT)/asap7sc7p5t_$(family))
+EQ_LIBRARIES = $(subst $(SYNTH_SPACE),$(SYNTH_COMMA) ,$(strip $(foreach library,$(EQ_LIBRARY_FILES),'$(library)')))
 
 eqcheck: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in $(EQ_DIR)/out
-	gatesyn ref --top wadmal_pse $(addprefix --lib ,$(SYNTH_LIBRARIES)) \
+	gatesyn ref --top wadmal_pse $(addprefix --lib ,$(EQ_LIBRARY_FILES)) \
 		$(if $(filter 1,$(EQ_SCAN)),--remove-port scan_out) \
 		-o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.found $(SYNTH_SOURCES)
 	$(if $(filter 1,$(EQ_SCAN)),\
@@ -73,6 +76,16 @@ eqcheck: $(EQ_NETLIST)
 	@echo "eqcheck: proving $(EQ_NETLIST) against the RTL in $(EQ_DIR)"
 	cd $(EQ_DIR) && eqcheck --config job.yaml > out/verdict.txt 2>&1; status=$$?; \
 		tail -n 1 out/verdict.txt; echo "eqcheck: exit $$status"; exit $$status
+
+# Proof of the netlist that global placement leaves, with the scan chains held off
+EQ_PLACED_DB ?= $(LAYOUT_RESULTS)/3_3_place_gp.odb
+EQ_PLACED_DIR = $(BUILD)/eqcheck/placed_netlist
+
+eqcheck-place: $(EQ_PLACED_DB)
+	mkdir -p $(EQ_PLACED_DIR)
+	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $<) $(abspath $(EQ_PLACED_DIR))/wadmal_pse.v > $(EQ_PLACED_DIR)/write.tcl
+	laypnr -exit $(EQ_PLACED_DIR)/write.tcl
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(EQ_PLACED_DIR)/wadmal_pse.v EQ_NAME=place EQ_SCAN=1
 
 # Constraints and taps of the synthesized netlist, in every mode and corner
 early-synth: $(SYNTH_DIR)/wadmal_pse.v
