@@ -34,7 +34,8 @@ $(SYNTH_DIR)/wadmal_pse.v: $(SYNTH_INPUTS) constraints/shift.sdc
 	set -o pipefail; gatesyn tools/synth.tcl out=$(SYNTH_DIR)/shift time=$@ sdc=constraints/shift.sdc 2>&1 \
 		| tee $(SYNTH_DIR)/shift/timing.log
 	@grep -h -e 'FLOW-040' -e 'PROOF-001' $(SYNTH_DIR)/synth.log
-	@echo "synth: worst slack func $$(cat $(SYNTH_DIR)/results.txt | grep 'worst slack'), shift $$(cat $(SYNTH_DIR)/shift/slack.txt)"
+	@echo "synth: worst slack by ideal clocks, func $$(awk '/worst slack/ {print $$3}' $(SYNTH_DIR)/results.txt) ps," \
+		"shift $$(awk '/worst slack/ {print $$3}' $(SYNTH_DIR)/shift/slack.txt) ps"
 
 # Trial synthesis at each LANES value, with the units kept apart for their counts
 synth-lanes: $(foreach lanes,$(SYNTH_LANES),$(SYNTH_DIR)/lanes$(lanes)/units.tsv)
