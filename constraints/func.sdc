@@ -88,11 +88,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Asynchronous resets
-# Bound rst_n to one clk period from the pin and drop its hold check: it is asserted asynchronously, released through its own two-flop synchronizers, and forces s_axis_tready and m_axis_tvalid low directly.
+# Bound rst_n to one clk period from the pin and drop its hold check. It is asserted asynchronously and released through its own two-flop synchronizers, whose asynchronous clear forces s_axis_tready and m_axis_tvalid low at once.
 set_max_delay 938 -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizers release rst_n, so its arrival has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]
-# Bound presetn the same way: it is asserted asynchronously, released through its own synchronizers, and forces apb_pready low directly.
+# Bound presetn the same way. Its synchronizers' asynchronous clear forces apb_pready low at once.
 set_max_delay 938 -ignore_clock_latency -from [get_ports presetn]
 # The synchronizers release presetn, so its arrival has no hold requirement.
 set_false_path -hold -from [get_ports presetn]
