@@ -51,16 +51,16 @@ the spread of synthesis itself.
 Interval and latency
 --------------------
 
-No run record held a brick interval, and the commit messages give none for a whole
-brick at any ``LANES`` value. The only cycle figure for a single phase is the search of a
-surface brick at two lanes, 21,400 cycles without a normal pipeline limit and 21,700 with
-the testbench's stand-in for it (commit b785549). The interval column is therefore open:
+When the trial was first recorded, no run record or commit message gave the interval of a
+whole brick. The workload run of the top-level testbench has since measured it at two and
+four lanes (commit dd4b0db, which also set the default to two lanes). Eight lanes have not
+been run, so their interval stays open.
 
 ==========  ===========  =========================  ===================
 LANES       Cells        Brick interval (cycles)    Normal latency
 ==========  ===========  =========================  ===================
-2           52,325       open                       at most 62
-4           53,119       open                       at most 62
+2           52,325       58,199                     at most 62
+4           53,119       55,039                     at most 62
 8           59,354       open                       at most 62
 ==========  ===========  =========================  ===================
 
@@ -71,17 +71,25 @@ when a squaring-loop slot is reserved and stalls the search otherwise.
 Choice
 ------
 
-All three values keep the latency within 64 cycles. By cells, two lanes come nearest
-50,000 (2,325 over), four lanes next (3,119 over) and eight lanes last. By the plan's rule
-``LANES`` = 2 is the choice if its interval is within about 69,000 cycles, and ``LANES`` =
-4 otherwise. The two differ by only 794 cells, so the interval decides in practice.
+All three values keep the latency within 64 cycles, and both measured intervals lie well
+within 69,000 cycles. Two lanes come nearest 50,000 cells (2,325 over), so the rule picks
+``LANES`` = 2. Two lanes give 18.8 Mpoints/s on the workload against the 15 Mpoints/s that
+the specification asks. Eight lanes would lose on cells whatever their interval.
 
-Until the workload run of the top-level testbench prints ``brick_cycles`` at two lanes,
-the choice is not final and the RTL's default of four lanes stands.
+The two values differ by only 794 cells, so the choice rests on a margin within the spread
+of synthesis settings. A repeat of the trial on commit 08f9fd1 kept the order:
+
+==========  ===========  ===========
+LANES       6933795      08f9fd1
+==========  ===========  ===========
+2           52,325       52,094
+4           53,119       53,378
+8           59,354       58,581
+==========  ===========  ===========
 
 Not checked
 -----------
 
-The interval was not measured or modelled here. The trial counts were not placed, so the
+The interval at eight lanes was not measured. The trial counts were not placed, so the
 cells that layout adds (buffers, hold buffers at the SRAM inputs, scan flops) are not in
 them.
