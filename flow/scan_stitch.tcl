@@ -141,8 +141,10 @@ proc free_output { bterm } {
   return $net
 }
 
-# Thread one chain from its scan input through every flop to a gate on its scan output
+# Thread one chain from its scan input through every flop to a gate and a buffer on its scan output
 # The gate holds scan_out low while scan_en is low. SDFH has only QN, so data inverts at each flop.
+# The buffer is the port's own, since the flow buffers no output that case analysis holds constant,
+# and it is dont_touch, since the timing-driven global placement removes buffers.
 proc stitch { chain index scan_enable } {
   set block [ord::get_db_block]
   set scan_in [$block findBTerm "scan_in\[$index\]"]
@@ -165,9 +167,17 @@ proc stitch { chain index scan_enable } {
     [[ord::get_db] findMaster AND2x2_ASAP7_75t_$flavour] "scan_out_gate_$index"]
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect $scan_enable
-  [$gate findITerm Y] connect [free_output [$block findBTerm "scan_out\[$index\]"]]
+  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm Y] connect $gated
   $gate setLocation {*}[$flop getLocation]
   $gate setPlacementStatus PLACED
+  set buffer [odb::dbInst_create $block \
+    [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavour] "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect [free_output [$block findBTerm "scan_out\[$index\]"]]
+  $buffer setLocation {*}[$flop getLocation]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   puts "Scan chains: chain $index has [llength $chain] flops"
 }
 
@@ -199,7 +209,7 @@ proc buffer_level { net loads master fanout level } {
       set cluster [lrange $column $g [expr { $g + $fanout - 1 }]]
       set name "[$net getName]_tree_${level}_[llength $inputs]"
       set buffer [odb::dbInst_create $block $master $name]
-      set branch [odb::dbNet_create $block $name]
+      set branch [odb::dbNet_create $block "${name}_branch"]
       set x 0
       set y 0
       foreach load $cluster {
