@@ -1,10 +1,14 @@
 include = "signoff/wadmal_pse.limits.toml"
 design = "design.json"
 
+# The layout under judgement; -D layout=FOLDER judges a copy
+[vars]
+layout = "build/flow/results/asap7/wadmal_pse/base"
+
 [files]
 synth = "build/synth/wadmal_pse.v"
-def = "build/flow/results/asap7/wadmal_pse/base/6_final.def"
-gds = "build/flow/results/asap7/wadmal_pse/base/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # Modes
 [[mode]]
