@@ -43,3 +43,39 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage", "u_core_reset_sync.released", "u_apb_core_reset_sync.stage", "u_apb_core_reset_sync.released"]
+reason = "rst_n is asserted asynchronously and released through a two-flop synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage", "u_apb_reset_sync.released", "u_core_apb_reset_sync.stage", "u_core_apb_reset_sync.released"]
+reason = "presetn is asserted asynchronously and released through a two-flop synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.request", "u_config_sync.acknowledge", "u_status_sync.request", "u_status_sync.acknowledge"]
+gated_by = ["u_core_reset_sync.released", "u_core_apb_reset_sync.released", "u_apb_reset_sync.released", "u_apb_core_reset_sync.released"]
+reason = "request and acknowledge of the configuration and status handshakes, each into a two-flop synchronizer that either reset clears"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.passes", "u_apb_regs.weight", "u_apb_regs.view"]
+to = ["u_config_sync.copy_passes", "u_config_sync.copy_weight", "u_config_sync.copy_view"]
+reason = "the configuration stays still while its request is raised, and the clk side loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_sync.copy_busy", "u_status_sync.copy_bricks", "u_status_sync.copy_brick_cycles", "u_status_sync.copy_framing", "u_status_sync.copy_order"]
+to = ["u_apb_regs.busy", "u_apb_regs.bricks", "u_apb_regs.brick_cycles", "u_apb_regs.framing_error", "u_apb_regs.order_error"]
+reason = "the status snapshot stays still while its request is raised, and the pclk side loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+reason = "the assertion reaches the functional flops through the synchronizers' asynchronous clear; they use the synchronized reset synchronously and stay in reset for many edges after it, with the port handshakes forced low, so a flop that samples the assertion one edge late is cleared on the next"
