@@ -30,7 +30,7 @@ help:
 	@echo "make signoff     rebuild every result from a clean checkout and run the whole sign-off"
 
 # Continuous integration, in order
-CI_STEPS ?= model-test cases-check signoff-function synth place layout-checks floorplan-check signoff-early
+CI_STEPS ?= model-test cases-check signoff-function synth place layout-checks floorplan-check eqcheck-place signoff-early
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
