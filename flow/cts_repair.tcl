@@ -4,9 +4,8 @@
 set ::clock_tree_built 1
 source $::env(TREE_SDC_FILE)
 
-# Free scan_en, so that the scan paths get hold repair too
-# Shift mode holds the test enable of every clock gate at 1, where the timer passes no clock, so only
-# this mode sees the hold of the chains.
+# Free scan_en, so that repair sees the paths of both modes
+# The gates on scan_en hold the scan outputs at 0 in functional mode, which leaves their paths untimed.
 unset_case_analysis [get_ports scan_en]
 
 # Repair setup at the slow corner and hold at the fast one, then legalize
