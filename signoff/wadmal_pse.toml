@@ -6,7 +6,7 @@ design = "design.json"
 layout = "build/flow/results/asap7/wadmal_pse/base"
 
 [files]
-synth = "build/synth/wadmal_pse.v"
+synth = "$layout/1_2_yosys.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
@@ -31,6 +31,12 @@ model = ["tb/macros/fakeram7_256x256.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.sv"]
+
+# Ports that the specification ignores
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[30]", "s_axis_tdata[31]", "s_axis_tdata[62]", "s_axis_tdata[63]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "bits 31:30 and 63:62 of an input beat are ignored, and no register holds bits 31:30 of an APB write"
 
 # Scan
 [[inserted]]
