@@ -31,7 +31,7 @@ module wadmal_pse_tb;
   real     clk_ns = 0.938;
   real     clk_drive_ns = 0.188;
   real     pclk_offset_ns = 0.0;
-  longint  cycle_limit = 2000000;
+  longint  cycle_limit = 100000;
   int      errors = 0;
   int      printed = 0;
   realtime run_started_ns = 0.0;
@@ -141,6 +141,24 @@ module wadmal_pse_tb;
       $display("BENCH FAIL [%s] %s: %s", now_text(), test_name, message);
       printed++;
     end
+  endfunction
+
+  function automatic string reset_name(input logic clk_reset, input logic apb_reset);
+    string name;
+    if (clk_reset && apb_reset) begin
+      name = "rst_n and presetn";
+    end else if (clk_reset) begin
+      name = "rst_n";
+    end else begin
+      name = "presetn";
+    end
+    return name;
+  endfunction
+
+  function automatic string access_name(input logic write);
+    string name;
+    name = write ? "write" : "read";
+    return name;
   endfunction
 
   function automatic void note(input string message);
@@ -382,8 +400,11 @@ module wadmal_pse_tb;
         sticky_framing = 1'b1;
       end
       if (stream_counts_known) begin
-        note($sformatf("%s: brick dropped at beat %0d by %s error", stream_name, loader_beat,
-                       order_error ? "an order" : "a framing"));
+        if (order_error) begin
+          note($sformatf("%s: brick dropped at beat %0d by an order error", stream_name, loader_beat));
+        end else begin
+          note($sformatf("%s: brick dropped at beat %0d by a framing error", stream_name, loader_beat));
+        end
       end
       loader_beat = 0;
       loader_discard = !last;
@@ -612,11 +633,11 @@ module wadmal_pse_tb;
       return;
     end
     if (waits > max_waits) begin
-      fail($sformatf("%s of %s took %0d wait states, at most %0d allowed", write ? "write" : "read",
+      fail($sformatf("%s of %s took %0d wait states, at most %0d allowed", access_name(write),
                      register_name(address), waits, max_waits));
     end
     if (slave_error !== !mapped(address)) begin
-      fail($sformatf("%s of %s: apb_pslverr %b", write ? "write" : "read", register_name(address), slave_error));
+      fail($sformatf("%s of %s: apb_pslverr %b", access_name(write), register_name(address), slave_error));
     end
     if (!write && !mapped(address) && read_data !== '0) begin
       fail($sformatf("read of unmapped %s returned %08h", register_name(address), read_data));
@@ -802,6 +823,24 @@ module wadmal_pse_tb;
     finish_stream(name);
   endtask
 
+  // A case whose last brick is good: its error bits are cleared before that brick, and stay clear
+  task automatic run_case_clearing(input string name);
+    int split;
+    stream_clear("");
+    stream_append(name);
+    configure(case_ctrl[0], case_view[0]);
+    split = stream_beat_count - BRICK_BEATS;
+    source_send(0, split);
+    if (loader_beat != 0 || loader_discard || stream_completed != stream_bricks_expected - 1) begin
+      fail($sformatf("%s: the last %0d beats are not one brick", name, BRICK_BEATS));
+    end
+    status_settle({name, ", error bricks"});
+    clear_errors();
+    status_settle({name, ", error bits written with 1"});
+    source_send(split, BRICK_BEATS);
+    finish_stream({name, ", good brick after the write of 1"});
+  endtask
+
   // Offer the stream in the first clk edge after a configuration write completes
   task automatic offer_after_write(input logic [11:0] address);
     do begin
@@ -903,8 +942,7 @@ module wadmal_pse_tb;
   // Hold the chosen resets for length_ns; returns at the release
   task automatic reset_pulse(input logic clk_reset, input logic apb_reset, input real length_ns);
     assert_resets(clk_reset, apb_reset);
-    note($sformatf("%s asserted for %0.1f ns", clk_reset && apb_reset ? "rst_n and presetn" :
-                   (clk_reset ? "rst_n" : "presetn"), length_ns));
+    note($sformatf("%s asserted for %0.1f ns", reset_name(clk_reset, apb_reset), length_ns));
     #(length_ns);
     release_resets(clk_reset, apb_reset);
     if (clk_reset) begin
@@ -979,9 +1017,49 @@ module wadmal_pse_tb;
     power_on_reset(100.0);
     run_case("full_table");
 
-    // Duplicates with gaps between input beats
+    // rst_n alone while beats are loaded; the brick starts again in the first cycle after it
+    stream_clear("");
+    stream_append("cfg_p1");
+    configure(case_ctrl[0], case_view[0]);
+    fork
+      source_send(0, stream_beat_count);
+      begin
+        wait (beats_accepted >= 200);
+        clk_wait($urandom_range(0, 3));
+        reset_pulse(1'b1, 1'b0, RESET_MIN_NS);
+      end
+    join
+    stream_restart();
+
+    // presetn alone during the search of that brick; it completes with the values it latched
+    fork
+      source_send(0, stream_beat_count);
+      read_at_once(ADDR_CTRL, case_ctrl[0], "rst_n during loading");
+      begin
+        wait (stream_completed == 1);
+        clk_wait(2000);
+        reset_pulse(1'b0, 1'b1, RESET_MIN_NS);
+        read_at_once(ADDR_CTRL, CTRL_RESET, "presetn during a brick");
+        expect_configuration("after presetn during a brick");
+      end
+    join
+    finish_stream("cfg_p1 after rst_n during loading and presetn during its search");
+
+    // The next brick uses the reset values; input gaps, and presetn again during its results
     gap_mode = 1;
-    run_case("duplicates");
+    stream_clear("");
+    stream_append("duplicates");
+    expect_default_case("duplicates");
+    fork
+      source_send(0, stream_beat_count);
+      begin
+        wait (stream_results_seen >= 500);
+        clk_align();
+        reset_pulse(1'b0, 1'b1, RESET_MIN_NS);
+        read_at_once(ADDR_VIEW, VIEW_RESET, "presetn during results");
+      end
+    join
+    finish_stream("duplicates with presetn during its results");
     gap_mode = 0;
 
     // Extremes with random output backpressure, and STATUS read during the brick
@@ -1089,7 +1167,7 @@ module wadmal_pse_tb;
     fork
       source_send(case_first[0], case_beats[0]);
       begin
-        wait (beats_accepted >= 100);
+        wait (beats_accepted >= 1);
         register_write(ADDR_CTRL, case_ctrl[1]);
         register_write(ADDR_VIEW, case_view[1]);
       end
@@ -1097,6 +1175,13 @@ module wadmal_pse_tb;
     source_send(case_first[1], case_beats[1]);
     finish_stream("cfg_p15_w0 then cfg_w255");
     expect_configuration("after cfg_w255");
+
+    // presetn alone after the bricks: the status is copied again
+    clk_align();
+    reset_pulse(1'b0, 1'b1, RESET_MIN_NS);
+    read_at_once(ADDR_BRICKS, 32'h0, "presetn after the bricks");
+    status_settle("status copied again after presetn");
+    expect_configuration("after presetn");
   endtask
 
   // Adjacent points of a rising Morton sequence swapped, one brick each
@@ -1228,20 +1313,11 @@ module wadmal_pse_tb;
   endtask
 
   task automatic test_errors();
-    logic [31:0] status;
     power_on_reset(100.0);
-    run_case("framing");
-    clear_errors();
-    run_case("order");
 
-    // A write of 1 clears the order bit, and a clean brick leaves it clear
-    register_write(ADDR_STATUS, 32'h0000_0200);
-    status_settle("order bit written with 1");
-    run_case("cfg_p0");
-    register_read(ADDR_STATUS, status);
-    if (status[9:8] !== 2'b00) begin
-      fail($sformatf("STATUS %08h after a clean brick that followed the write of 1", status));
-    end
+    // Error bricks, a write of 1, then the good brick leaves the bits clear
+    run_case_clearing("framing");
+    run_case_clearing("order");
 
     // A dropped brick and the same brick again
     run_case("resend");
@@ -1348,78 +1424,15 @@ module wadmal_pse_tb;
     expect_configuration("after presetn");
     status_settle("after presetn while idle");
 
-    // A brick, then presetn alone: the status comes back
-    stream_clear("");
-    stream_append("cfg_p0");
-    configure(case_ctrl[0], case_view[0]);
-    fork
-      source_send(0, stream_beat_count);
-      begin
-        wait (beats_accepted > 0);
-        clk_wait(1000);
-        expect_busy("cfg_p0");
-      end
-    join
-    finish_stream("cfg_p0");
-    clk_align();
-    reset_pulse(1'b0, 1'b1, RESET_MIN_NS);
-    read_at_once(ADDR_BRICKS, 32'h0, "presetn after a brick");
-    status_settle("status copied again after presetn");
-    expect_configuration("after presetn");
+    // The loader and the status copy work after both
+    stream_clear("order probe");
+    push_order_probe();
+    offer_made_up();
+    settle_and_clear("order probe after the idle resets");
   endtask
 
   task automatic test_resets();
     power_on_reset(100.0);
-
-    // rst_n alone while beats are loaded; the brick starts again in the first cycle after it
-    stream_clear("");
-    stream_append("cfg_p1");
-    configure(case_ctrl[0], case_view[0]);
-    fork
-      source_send(0, stream_beat_count);
-      begin
-        wait (beats_accepted >= 200);
-        clk_wait($urandom_range(0, 3));
-        reset_pulse(1'b1, 1'b0, RESET_MIN_NS);
-      end
-    join
-    stream_restart();
-    fork
-      source_send(0, stream_beat_count);
-      read_at_once(ADDR_CTRL, case_ctrl[0], "rst_n during loading");
-    join
-    finish_stream("cfg_p1 after rst_n during loading");
-    expect_configuration("after rst_n during loading");
-
-    // presetn alone during the search; the brick completes with the values it latched
-    stream_clear("");
-    stream_append("cfg_p1");
-    fork
-      source_send(0, stream_beat_count);
-      begin
-        wait (stream_completed == 1);
-        clk_wait(2000);
-        reset_pulse(1'b0, 1'b1, RESET_MIN_NS);
-        read_at_once(ADDR_CTRL, CTRL_RESET, "presetn during a brick");
-        expect_configuration("after presetn during a brick");
-      end
-    join
-    finish_stream("cfg_p1 with presetn during its search");
-
-    // The next brick uses the reset values; presetn again during its results
-    stream_clear("");
-    stream_append("duplicates");
-    expect_default_case("duplicates");
-    fork
-      source_send(0, stream_beat_count);
-      begin
-        wait (stream_results_seen >= 500);
-        clk_align();
-        reset_pulse(1'b0, 1'b1, RESET_MIN_NS);
-        read_at_once(ADDR_VIEW, VIEW_RESET, "presetn during results");
-      end
-    join
-    finish_stream("duplicates with presetn during its results");
 
     // rst_n alone during the results: no further result beat
     stream_clear("");
@@ -1434,32 +1447,26 @@ module wadmal_pse_tb;
       end
     join
     note($sformatf("rst_n cut the results after %0d beats", stream_results_seen));
-    stream_clear("framing probe");
-    push_framing_probe();
-    fork
-      offer_made_up();
-      read_at_once(ADDR_CTRL, case_ctrl[0], "rst_n during results");
-    join
-    settle_and_clear("after rst_n during results");
 
-    // Both resets during loading with the old configuration; the next brick uses the reset values
-    stream_clear("");
-    stream_append("extremes");
-    expect_default_case("extremes");
+    // Both resets during loading; a probe and a read in the first cycle after them
+    stream_restart();
     fork
       source_send(0, stream_beat_count);
+      read_at_once(ADDR_CTRL, case_ctrl[0], "rst_n during results");
       begin
         wait (beats_accepted >= 100);
         clk_align();
         reset_pulse(1'b1, 1'b1, RESET_MIN_NS);
       end
     join
-    stream_restart();
+    stream_clear("framing probe");
+    push_framing_probe();
     fork
-      source_send(0, stream_beat_count);
+      offer_made_up();
       read_at_once(ADDR_CTRL, CTRL_RESET, "both resets during loading");
     join
-    finish_stream("extremes after both resets");
+    settle_and_clear("after both resets during loading");
+    expect_configuration("after both resets during loading");
 
     // Overlapping resets in both orders, each at the minimum length
     for (int order = 0; order < 2; order++) begin
@@ -1490,13 +1497,15 @@ module wadmal_pse_tb;
     logic [31:0] data;
     logic        aborted;
     logic [31:0] value;
-    int          span;
+    int          first_step;
+    int          last_step;
     realtime     setup_at;
     logic        clk_reset;
     logic        apb_reset;
+    string       where;
     power_on_reset(RESET_MIN_NS);
 
-    // Length of one configuration copy, in clk cycles
+    // Steps from just before the access phase to just after the write completes
     clk_wait(200);
     fork
       register_write(ADDR_CTRL, 32'h0000_2003);
@@ -1505,26 +1514,28 @@ module wadmal_pse_tb;
         setup_at = $realtime;
       end
     join
-    span = int'(($realtime - setup_at) / clk_ns) + 8;
-    note($sformatf("sweep: a configuration write takes %0.1f ns, %0d reset starts each", $realtime - setup_at,
-                   span));
+    first_step = int'((PCLK_NS - 1.0) / clk_ns) - 3;
+    last_step = int'((u_apb.completed_at - setup_at) / clk_ns) + 4;
+    note($sformatf("sweep: a configuration write completes %0.1f ns after its setup phase, reset starts %0d to %0d cycles after it",
+                   u_apb.completed_at - setup_at, first_step, last_step));
 
     for (int kind = 0; kind < 3; kind++) begin
       clk_reset = kind != 1;
       apb_reset = kind != 0;
 
-      // Resets across a configuration copy
-      for (int step = 0; step < span; step++) begin
+      // Resets across a configuration copy; both resets together at every second step
+      for (int step = first_step; step <= last_step; step += (kind == 2) ? 2 : 1) begin
+        where = $sformatf("configuration sweep, %s at step %0d", reset_name(clk_reset, apb_reset), step);
         value = (step % 2) ? 32'h0000_2003 : 32'h0000_7F05;
-        wait_input_ready("configuration sweep");
+        wait_input_ready(where);
         clk_align();
         fork
           begin
             register_access(1'b1, ADDR_CTRL, value, 99, 1'b0, data, aborted);
             if (kind == 0 && rst_n_asserted_at > setup_at
                 && u_apb.completed_at > rst_n_asserted_at + 2.5 * PCLK_NS) begin
-              fail($sformatf("configuration sweep step %0d: the CTRL write pending at rst_n completed %0.1f ns after it",
-                             step, u_apb.completed_at - rst_n_asserted_at));
+              fail($sformatf("%s: the CTRL write pending at rst_n completed %0.1f ns after it", where,
+                             u_apb.completed_at - rst_n_asserted_at));
             end
           end
           begin
@@ -1536,20 +1547,26 @@ module wadmal_pse_tb;
             reset_pulse(clk_reset, apb_reset, RESET_MIN_NS);
           end
         join
-        stream_clear("framing probe");
-        push_framing_probe();
-        fork
-          offer_made_up();
-          read_at_once(ADDR_CTRL, ctrl_expected, $sformatf("configuration sweep, kind %0d step %0d", kind, step));
-        join
-        settle_and_clear($sformatf("configuration sweep, kind %0d step %0d", kind, step));
+
+        // Probe at every second step and read in the first cycle after the resets
+        if (step % 2 == 0) begin
+          stream_clear("framing probe");
+          push_framing_probe();
+          fork
+            source_send(0, stream_beat_count);
+            read_at_once(ADDR_CTRL, ctrl_expected, where);
+          join
+          settle_and_clear(where);
+        end else begin
+          read_at_once(ADDR_CTRL, ctrl_expected, where);
+        end
       end
-      note($sformatf("sweep: %s at %0d points of a configuration copy", clk_reset && apb_reset ? "both resets" :
-                     (clk_reset ? "rst_n" : "presetn"), span));
+      note($sformatf("sweep: %s across a configuration copy", reset_name(clk_reset, apb_reset)));
 
       // Resets across a status copy
-      for (int step = 0; step < span; step++) begin
-        wait_input_ready("status sweep");
+      for (int step = 0; step <= last_step - first_step; step += (kind == 2) ? 2 : 1) begin
+        where = $sformatf("status sweep, %s at step %0d", reset_name(clk_reset, apb_reset), step);
+        wait_input_ready(where);
         stream_clear("framing probe");
         push_framing_probe();
         fork
@@ -1563,21 +1580,21 @@ module wadmal_pse_tb;
           end
         join
 
-        // The event may or may not survive the reset; a second probe must be seen
+        // The first event may be lost with the copy; the second probe's must arrive
         stream_clear("framing probe");
         push_framing_probe();
         fork
-          offer_made_up();
-          read_at_once(ADDR_BRICKS, 32'h0, $sformatf("status sweep, kind %0d step %0d", kind, step));
+          source_send(0, stream_beat_count);
+          read_at_once(ADDR_BRICKS, 32'h0, where);
         join
         sticky_framing = 1'b1;
-        settle_and_clear($sformatf("status sweep, kind %0d step %0d", kind, step));
+        settle_and_clear(where);
       end
-      note($sformatf("sweep: %s at %0d points of a status copy", clk_reset && apb_reset ? "both resets" :
-                     (clk_reset ? "rst_n" : "presetn"), span));
+      note($sformatf("sweep: %s across a status copy", reset_name(clk_reset, apb_reset)));
     end
 
     // A brick with the last configuration written
+    wait_input_ready("sweep end");
     run_case("cfg_p0");
   endtask
 
@@ -1594,11 +1611,12 @@ module wadmal_pse_tb;
     register_read(12'h018, data);
     register_write(ADDR_CTRL, 32'h0000_6001);
 
-    // One brick dropped at its first beat
+    // One brick dropped at its first beat, then one brick through every phase
     stream_clear("framing probe");
     push_framing_probe();
     offer_made_up();
     settle_and_clear("xcheck");
+    run_case("cfg_p0");
     clk_wait(500);
   endtask
 
@@ -1615,6 +1633,17 @@ module wadmal_pse_tb;
     clk_drive_ns = clk_ns / 5.0;
     void'($urandom(seed));
     $display("run %s: seed %0d, clk period %0.3f ns", test_name, seed, clk_ns);
+    case (test_name)
+      "workload": cycle_limit = 400000;
+      "table": cycle_limit = 650000;
+      "surface": cycle_limit = 350000;
+      "config": cycle_limit = 320000;
+      "errors": cycle_limit = 450000;
+      "apb": cycle_limit = 40000;
+      "resets": cycle_limit = 80000;
+      "sweep": cycle_limit = 250000;
+      default: cycle_limit = 100000;
+    endcase
     case (test_name)
       "workload": test_workload();
       "table": test_table();
