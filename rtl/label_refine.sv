@@ -331,8 +331,10 @@ module label_refine (
     end
 
     always_ff @(posedge clk) begin
-        if (label_valid && place != 3'd7) begin
-            assembly[3 * place +: 3] <= label;
+        for (int entry = 0; entry < 7; entry++) begin
+            if (label_valid && place == 3'(entry)) begin
+                assembly[3 * entry +: 3] <= label;
+            end
         end
     end
 

@@ -189,13 +189,21 @@ module normal_pipeline (
     end else begin
       normal_word_next = 128'd0;
     end
-    normal_word_next[32 * result_point[1:0] +: 32] = {2'b00, result_normal[2], result_normal[1], result_normal[0]};
+    for (int entry = 0; entry < 4; entry++) begin
+      if (result_point[1:0] == 2'(entry)) begin
+        normal_word_next[32 * entry +: 32] = {2'b00, result_normal[2], result_normal[1], result_normal[0]};
+      end
+    end
     if (word_valid && word_address[7:1] == result_point[9:3]) begin
       label_word_next = label_word;
     end else begin
       label_word_next = 24'd0;
     end
-    label_word_next[3 * result_point[2:0] +: 3] = result_label;
+    for (int entry = 0; entry < 8; entry++) begin
+      if (result_point[2:0] == 3'(entry)) begin
+        label_word_next[3 * entry +: 3] = result_label;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
