@@ -131,6 +131,8 @@ module candidate_fetch #(
   logic [26:0] search_hits;
   logic        search_found;
   logic [4:0]  search_range;
+  logic [UNIT_BITS-1:0] found_low;
+  logic [UNIT_BITS-1:0] found_high;
   logic        last_in_range;
   logic        last_unit;
   logic        group_end;
@@ -189,6 +191,16 @@ module candidate_fetch #(
       if (search_hits[e]) begin
         search_range = 5'(e);
       end
+    end
+  end
+
+  // Select the found range by decoding its number, so no read passes the last range
+  always_comb begin
+    found_low = '0;
+    found_high = '0;
+    for (int e = 0; e < 27; e++) begin
+      found_low = found_low | (scan_low[e] & {UNIT_BITS{search_range == 5'(e)}});
+      found_high = found_high | (scan_high[e] & {UNIT_BITS{search_range == 5'(e)}});
     end
   end
 
@@ -350,8 +362,8 @@ module candidate_fetch #(
     if (prepare_done || (token && last_in_range)) begin
       next_found <= search_found;
       next_range <= search_range;
-      next_low <= scan_low[search_range];
-      next_high <= scan_high[search_range];
+      next_low <= found_low;
+      next_high <= found_high;
     end
   end
 

@@ -70,10 +70,19 @@ module list_writer #(
   assign list_valid = slot_valid[0];
   assign list_empty = slot_count[0] == 4'd0;
   assign list_last = list_empty || (beat == slot_count[0] - 4'd1);
-  assign list_offset = list_empty ? 9'd0 : slot_offset[0][beat];
   assign list_point = slot_index[0];
   assign list_coord = slot_coord[0];
   assign pop = list_valid && list_ready && list_last;
+
+  // Pick the offset of the beat by decoding its number, so no read passes the twelfth entry
+  always_comb begin
+    list_offset = 9'd0;
+    for (int entry = 0; entry < 12; entry++) begin
+      if (!list_empty && beat == 4'(entry)) begin
+        list_offset = slot_offset[0][entry];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || start || pop) begin
