@@ -31,6 +31,7 @@ module walk_slots #(
     logic [2:0]                 in_flight;
     logic                       returning;
     logic [3:0]                 same;
+    logic [3:0][9:0]            return_index;
 
     function automatic logic [PW-1:0] advance(input logic [PW-1:0] pointer);
         if (pointer == PW'(DEPTH - 1)) begin
@@ -50,10 +51,28 @@ module walk_slots #(
 
     assign returning = in_flight[2];
 
+    // Decode the pointers, which are wider than the slot count, so no read passes the last slot
+    always_comb begin
+        return_index = '0;
+        head_ready = 1'b0;
+        head_index = '0;
+        head_eligible = '0;
+        for (int entry = 0; entry < DEPTH; entry++) begin
+            if (return_pointer == PW'(entry)) begin
+                return_index = index[entry];
+            end
+            if (read_pointer == PW'(entry)) begin
+                head_ready = ready[entry];
+                head_index = index[entry];
+                head_eligible = eligible[entry];
+            end
+        end
+    end
+
     // Compare each returned label with the component label
     always_comb begin
         for (int lane = 0; lane < 4; lane++) begin
-            same[lane] = label_words[lane][3 * index[return_pointer][lane][2:0] +: 3] == component_label;
+            same[lane] = label_words[lane][3 * return_index[lane][2:0] +: 3] == component_label;
         end
     end
 
@@ -102,9 +121,6 @@ module walk_slots #(
         end
     end
 
-    assign head_ready = ready[read_pointer];
-    assign head_index = index[read_pointer];
-    assign head_eligible = eligible[read_pointer];
     assign room_for_point = used <= (PW + 1)'(DEPTH - 3);
     assign empty = used == '0;
 
