@@ -63,7 +63,8 @@ First review
      - serious
      - Every ``clk`` register on a port path is on the free-running branch as one
        balanced group.
-     - the sign-off's clocks check on the routed layout (not yet run, see runs/)
+     - the sign-off's clocks check on the routed layout: the port registers stand within
+       16.1 ps of the mean arrival against a 30 ps window (runs/layout-1.rst)
    * - R6
      - On a tilted plane the brick centroid lies on the sheet, so the normal sign follows
        rounding noise and a face splits into many components.
@@ -117,9 +118,10 @@ First review
    * - R14
      - Hold buffers at the 1,114 SRAM inputs are in no budget.
      - minor
-     - Decided from the first placed timing, between clocking the SRAMs early and
-       buffering in the channels.
-     - the placed timing record in runs/
+     - Decided from the first routed layout. The tree clocks each SRAM 16 to 29 ps ahead of
+       its input registers at FF, and hold repair needed one buffer at 36 of the 1,123 SRAM
+       inputs, so no channel space is set aside.
+     - runs/layout-1.rst, hold at FF in the sign-off's slack check
 
 Second review
 -------------

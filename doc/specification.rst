@@ -491,10 +491,21 @@ mesh on M8 and M9 whose M9 straps carry the ``VDD`` and ``VSS`` pins. Each macro
 the grid from its M4 pins. The static drop must stay within 2% per rail with 1.2 mW for
 each 256x32, 2.5 mW for each 256x128 and 4 mW for each 256x256 macro.
 
-Each fakeram input needs 50 ps of hold, about 63 ps with derate and uncertainty.
-Either the SRAM clock pins are clocked about 60 ps ahead of their port registers, or
-the channels hold the hold buffers (about five per input). The choice is made from the
-first placed timing and recorded in runs/.
+Each fakeram input needs 50 ps of hold, about 63 ps with derate and uncertainty. The plan
+allowed either clocking the SRAM clock pins about 60 ps ahead of their port registers or
+holding about five hold buffers per input in the channels. The first routed layout
+(runs/layout-1.rst) settled it. The clock tree already clocks each SRAM 16 to 29 ps ahead of
+its input registers at FF, and the input registers' own clock-to-output delay covers most
+of the hold requirement, so before any repair no SRAM input missed hold. Hold repair then
+put one buffer in front of 36 of the 1,123 SRAM input pins. The SRAMs therefore keep the
+tree's own timing, and the channels need no space for hold buffers.
+
+The outline as built is 221.6 um by 177.1 um (1.251:1), sized from the database at the
+start of placement: 8,920 um² of standard cells counted at their scan-flop size and
+11,204 um² of macros at 53.6% of the core. The cell area came out about 50% above the
+first estimate of 6,000 um², which is why the outline is larger than the 200 um by 160 um
+derived above. The two stacked label copies of each column stand 0.48 um apart, because
+abutting them broke the M4 spacing rule at their joint.
 
 Power and threshold voltage
 ---------------------------
