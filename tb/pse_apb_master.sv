@@ -27,6 +27,18 @@ module pse_apb_master (
   realtime     released_at = -1.0;
   realtime     completed_at = -1.0;
 
+  // Request and response of one transfer; the testbench sets request and waits for it to fall.
+  // start_now drives the setup phase at once instead of after the next edge.
+  logic        request = 1'b0;
+  logic        request_write = 1'b0;
+  logic [11:0] request_address = '0;
+  logic [31:0] request_data = '0;
+  logic        request_now = 1'b0;
+  logic [31:0] response_data = '0;
+  logic        response_error = 1'b0;
+  int          response_waits = 0;
+  logic        response_aborted = 1'b0;
+
   assign apb_paddr = paddr;
   assign apb_psel = psel;
   assign apb_penable = penable;
@@ -34,64 +46,65 @@ module pse_apb_master (
   assign apb_pwdata = pwdata;
   assign errors = error_count;
 
-  // One transfer; start_now drives the setup phase at once instead of after the next edge
-  task automatic access(input logic write, input logic [11:0] address, input logic [31:0] write_data,
-                        input logic start_now, output logic [31:0] read_data, output logic slave_error,
-                        output int waits, output logic aborted);
-    read_data = '0;
-    slave_error = 1'b0;
-    waits = 0;
-    aborted = 1'b0;
+  initial begin
+    forever begin
+      wait (request);
+      response_data = '0;
+      response_error = 1'b0;
+      response_waits = 0;
+      response_aborted = 1'b0;
 
-    // Setup phase, back to back when the previous transfer ended in this time step
-    if (!start_now && $realtime != released_at) begin
-      @(posedge pclk);
-      #(DRIVE_NS);
-    end
-    psel = 1'b1;
-    penable = 1'b0;
-    pwrite = write;
-    paddr = address;
-    pwdata = write ? write_data : $urandom;
-
-    // Access phase
-    @(posedge pclk);
-    if (!presetn) begin
-      aborted = 1'b1;
-    end else begin
-      #(DRIVE_NS);
-      penable = 1'b1;
-      forever begin
+      // Setup phase, back to back when the previous transfer ended in this time step
+      if (!request_now && $realtime != released_at) begin
         @(posedge pclk);
-        if (!presetn) begin
-          aborted = 1'b1;
-          break;
-        end
-        if (apb_pready) begin
-          completed_at = $realtime;
-          read_data = apb_prdata;
-          slave_error = apb_pslverr;
-          break;
-        end
-        waits++;
-        if (waits >= WAIT_LIMIT) begin
-          error_count++;
-          $display("BENCH FAIL [%0.1f ns] apb: no pready within %0d cycles, %s of offset 0x%03h",
-                   $realtime, WAIT_LIMIT, write ? "write" : "read", address);
-          aborted = 1'b1;
-          break;
+        #(DRIVE_NS);
+      end
+      psel = 1'b1;
+      penable = 1'b0;
+      pwrite = request_write;
+      paddr = request_address;
+      pwdata = request_write ? request_data : $urandom;
+
+      // Access phase
+      @(posedge pclk);
+      if (!presetn) begin
+        response_aborted = 1'b1;
+      end else begin
+        #(DRIVE_NS);
+        penable = 1'b1;
+        forever begin
+          @(posedge pclk);
+          if (!presetn) begin
+            response_aborted = 1'b1;
+            break;
+          end
+          if (apb_pready) begin
+            completed_at = $realtime;
+            response_data = apb_prdata;
+            response_error = apb_pslverr;
+            break;
+          end
+          response_waits++;
+          if (response_waits >= WAIT_LIMIT) begin
+            error_count++;
+            $display("BENCH FAIL [%0.1f ns] apb: no pready within %0d cycles, access to offset 0x%03h",
+                     $realtime, WAIT_LIMIT, request_address);
+            response_aborted = 1'b1;
+            break;
+          end
         end
       end
-    end
 
-    // Idle bus with noise on the address and data
-    #(DRIVE_NS);
-    psel = 1'b0;
-    penable = 1'b0;
-    pwrite = $urandom;
-    paddr = $urandom;
-    pwdata = $urandom;
-    released_at = $realtime;
-  endtask
+      // Idle bus with noise on the address and data
+      #(DRIVE_NS);
+      psel = 1'b0;
+      penable = 1'b0;
+      pwrite = $urandom;
+      paddr = $urandom;
+      pwdata = $urandom;
+      released_at = $realtime;
+      request = 1'b0;
+    end
+  end
 
 endmodule

@@ -313,53 +313,68 @@ module wadmal_pse_tb;
     stream_restart();
   endtask
 
-  // Append one case of tests/cases to the stream
-  task automatic stream_append(input string name);
+  // Append one case of tests/cases to the stream; one process serves every request
+  logic  append_request = 1'b0;
+  string append_name = "";
+
+  initial begin
+    string name;
     string folder;
     int    handle;
-    folder = {"tests/cases/", name, "/"};
-    foreach (meta[i]) begin
-      meta[i] = '0;
+    forever begin
+      wait (append_request);
+      name = append_name;
+      folder = {"tests/cases/", name, "/"};
+      foreach (meta[i]) begin
+        meta[i] = '0;
+      end
+      handle = $fopen({folder, "meta.hex"}, "r");
+      if (handle == 0) begin
+        fail($sformatf("case %s is missing (%smeta.hex)", name, folder));
+        finish_run();
+      end
+      $fclose(handle);
+      $readmemh({folder, "meta.hex"}, meta);
+      if (meta[0] == 0 || stream_beat_count + int'(meta[0]) > MAX_BEATS
+          || stream_result_count + int'(meta[1]) > MAX_RESULTS || case_count == 8) begin
+        fail($sformatf("case %s: meta.hex gives %0d beats and %0d results, beyond the bench's arrays",
+                       name, meta[0], meta[1]));
+        finish_run();
+      end
+      if (meta[1] != meta[6] * BRICK_RESULTS) begin
+        fail($sformatf("case %s: meta.hex gives %0d results for %0d bricks", name, meta[1], meta[6]));
+      end
+      case_first[case_count] = stream_beat_count;
+      case_beats[case_count] = meta[0];
+      case_ctrl[case_count] = meta[2] & CTRL_MASK;
+      case_view[case_count] = meta[3] & VIEW_MASK;
+      case_count++;
+      $readmemh({folder, "beats.hex"}, stream_beats, stream_beat_count, stream_beat_count + meta[0] - 1);
+      if (meta[1] > 0) begin
+        $readmemh({folder, "expect.hex"}, stream_results, stream_result_count,
+                  stream_result_count + meta[1] - 1);
+      end
+      stream_beat_count += meta[0];
+      stream_result_count += meta[1];
+      stream_framing_expected += meta[4];
+      stream_order_expected += meta[5];
+      stream_bricks_expected += meta[6];
+      stream_counts_known = 1'b1;
+      if (stream_name == "") begin
+        stream_name = name;
+      end else begin
+        stream_name = {stream_name, "+", name};
+      end
+      note($sformatf("case %s: %0d beats, %0d bricks to complete, %0d framing and %0d order errors, CTRL %08h VIEW %08h",
+                     name, meta[0], meta[6], meta[4], meta[5], meta[2], meta[3]));
+      append_request = 1'b0;
     end
-    handle = $fopen({folder, "meta.hex"}, "r");
-    if (handle == 0) begin
-      fail($sformatf("case %s is missing (%smeta.hex)", name, folder));
-      finish_run();
-    end
-    $fclose(handle);
-    $readmemh({folder, "meta.hex"}, meta);
-    if (meta[0] == 0 || stream_beat_count + int'(meta[0]) > MAX_BEATS
-        || stream_result_count + int'(meta[1]) > MAX_RESULTS || case_count == 8) begin
-      fail($sformatf("case %s: meta.hex gives %0d beats and %0d results, beyond the bench's arrays",
-                     name, meta[0], meta[1]));
-      finish_run();
-    end
-    if (meta[1] != meta[6] * BRICK_RESULTS) begin
-      fail($sformatf("case %s: meta.hex gives %0d results for %0d bricks", name, meta[1], meta[6]));
-    end
-    case_first[case_count] = stream_beat_count;
-    case_beats[case_count] = meta[0];
-    case_ctrl[case_count] = meta[2] & CTRL_MASK;
-    case_view[case_count] = meta[3] & VIEW_MASK;
-    case_count++;
-    $readmemh({folder, "beats.hex"}, stream_beats, stream_beat_count, stream_beat_count + meta[0] - 1);
-    if (meta[1] > 0) begin
-      $readmemh({folder, "expect.hex"}, stream_results, stream_result_count,
-                stream_result_count + meta[1] - 1);
-    end
-    stream_beat_count += meta[0];
-    stream_result_count += meta[1];
-    stream_framing_expected += meta[4];
-    stream_order_expected += meta[5];
-    stream_bricks_expected += meta[6];
-    stream_counts_known = 1'b1;
-    if (stream_name == "") begin
-      stream_name = name;
-    end else begin
-      stream_name = {stream_name, "+", name};
-    end
-    note($sformatf("case %s: %0d beats, %0d bricks to complete, %0d framing and %0d order errors, CTRL %08h VIEW %08h",
-                   name, meta[0], meta[6], meta[4], meta[5], meta[2], meta[3]));
+  end
+
+  task automatic stream_append(input string name);
+    append_name = name;
+    append_request = 1'b1;
+    wait (!append_request);
   endtask
 
   // Made-up beats, with no result expected of them
@@ -530,30 +545,43 @@ module wadmal_pse_tb;
     s_axis_tlast = $urandom;
   endtask
 
-  // Offer beats from the stream; the first one at once, the next after each acceptance
-  task automatic source_send(input int first, input int count);
+  // Offer beats from the stream; the first one at once, the next after each acceptance.
+  // One process serves every request, so the loop exists once in the compiled bench.
+  logic source_request = 1'b0;
+  int   source_first = 0;
+  int   source_count = 0;
+
+  initial begin
     int gap;
-    source_accepted = 0;
-    for (int i = first; i < first + count; i++) begin
-      if (source_abort) begin
-        return;
+    forever begin
+      wait (source_request);
+      source_accepted = 0;
+      for (int i = source_first; i < source_first + source_count && !source_abort; i++) begin
+        gap = (i == source_first) ? 0 : gap_length();
+        if (gap > 0) begin
+          source_idle();
+          repeat (gap) @(posedge clk);
+          #(clk_drive_ns);
+        end
+        source_present(stream_beats[i]);
+        do begin
+          @(posedge clk);
+        end while (!(s_axis_tvalid && s_axis_tready && rst_n) && !source_abort);
+        if (!source_abort) begin
+          source_accepted++;
+          #(clk_drive_ns);
+          source_idle();
+        end
       end
-      gap = (i == first) ? 0 : gap_length();
-      if (gap > 0) begin
-        source_idle();
-        clk_wait(gap);
-      end
-      source_present(stream_beats[i]);
-      do begin
-        @(posedge clk);
-      end while (!(s_axis_tvalid && s_axis_tready && rst_n) && !source_abort);
-      if (source_abort) begin
-        return;
-      end
-      source_accepted++;
-      #(clk_drive_ns);
-      source_idle();
+      source_request = 1'b0;
     end
+  end
+
+  task automatic source_send(input int first, input int count);
+    source_first = first;
+    source_count = count;
+    source_request = 1'b1;
+    wait (!source_request);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -622,67 +650,117 @@ module wadmal_pse_tb;
     endcase
   endfunction
 
-  // One access with the completion rules of the register map
+  // One access with the completion rules of the register map. A single process serves every
+  // access, which keeps the compiled bench small.
+  logic        register_request = 1'b0;
+  logic        register_is_write = 1'b0;
+  logic [11:0] register_address = '0;
+  logic [31:0] register_write_data = '0;
+  int          register_max_waits = 0;
+  logic        register_now = 1'b0;
+  logic [31:0] register_read_data = '0;
+  logic        register_aborted = 1'b0;
+  logic        register_check = 1'b0;
+  logic [31:0] register_expected = '0;
+  logic        register_abort_fails = 1'b0;
+  string       register_where = "";
+
+  initial begin
+    int waits;
+    forever begin
+      wait (register_request);
+      u_apb.request_write = register_is_write;
+      u_apb.request_address = register_address;
+      u_apb.request_data = register_write_data;
+      u_apb.request_now = register_now;
+      u_apb.request = 1'b1;
+      wait (!u_apb.request);
+      register_read_data = u_apb.response_data;
+      register_aborted = u_apb.response_aborted;
+      waits = u_apb.response_waits;
+      if (register_aborted && register_abort_fails) begin
+        fail($sformatf("%s: %s of %s was cut by presetn", register_where, access_name(register_is_write),
+                       register_name(register_address)));
+      end
+      if (!register_aborted && register_check && register_read_data !== register_expected) begin
+        fail($sformatf("%s: %s reads %08h, expected %08h", register_where, register_name(register_address),
+                       register_read_data, register_expected));
+      end
+      if (!register_aborted) begin
+        if (waits > register_max_waits) begin
+          fail($sformatf("%s of %s took %0d wait states, at most %0d allowed", access_name(register_is_write),
+                         register_name(register_address), waits, register_max_waits));
+        end
+        if (u_apb.response_error !== !mapped(register_address)) begin
+          fail($sformatf("%s of %s: apb_pslverr %b", access_name(register_is_write), register_name(register_address),
+                         u_apb.response_error));
+        end
+        if (!register_is_write && !mapped(register_address) && register_read_data !== '0) begin
+          fail($sformatf("read of unmapped %s returned %08h", register_name(register_address), register_read_data));
+        end
+
+        // A presetn asserted after the completing edge has reset the register again
+        if (register_is_write && mapped(register_address) && !(presetn_asserted_at > u_apb.completed_at)) begin
+          case (register_address)
+            ADDR_CTRL: ctrl_expected = register_write_data & CTRL_MASK;
+            ADDR_VIEW: view_expected = register_write_data & VIEW_MASK;
+            ADDR_STATUS: begin
+              if (register_write_data[8]) sticky_framing = 1'b0;
+              if (register_write_data[9]) sticky_order = 1'b0;
+            end
+            default: ;
+          endcase
+        end
+      end
+      register_request = 1'b0;
+    end
+  end
+
   task automatic register_access(input logic write, input logic [11:0] address, input logic [31:0] write_data,
                                  input int max_waits, input logic start_now, output logic [31:0] read_data,
                                  output logic aborted);
-    logic slave_error;
-    int   waits;
-    u_apb.access(write, address, write_data, start_now, read_data, slave_error, waits, aborted);
-    if (aborted) begin
-      return;
-    end
-    if (waits > max_waits) begin
-      fail($sformatf("%s of %s took %0d wait states, at most %0d allowed", access_name(write),
-                     register_name(address), waits, max_waits));
-    end
-    if (slave_error !== !mapped(address)) begin
-      fail($sformatf("%s of %s: apb_pslverr %b", access_name(write), register_name(address), slave_error));
-    end
-    if (!write && !mapped(address) && read_data !== '0) begin
-      fail($sformatf("read of unmapped %s returned %08h", register_name(address), read_data));
-    end
-    // A presetn asserted after the completing edge has reset the register again
-    if (write && mapped(address) && !(presetn_asserted_at > u_apb.completed_at)) begin
-      case (address)
-        ADDR_CTRL: ctrl_expected = write_data & CTRL_MASK;
-        ADDR_VIEW: view_expected = write_data & VIEW_MASK;
-        ADDR_STATUS: begin
-          if (write_data[8]) sticky_framing = 1'b0;
-          if (write_data[9]) sticky_order = 1'b0;
-        end
-        default: ;
-      endcase
-    end
+    register_is_write = write;
+    register_address = address;
+    register_write_data = write_data;
+    register_max_waits = max_waits;
+    register_now = start_now;
+    register_check = 1'b0;
+    register_abort_fails = 1'b0;
+    register_request = 1'b1;
+    wait (!register_request);
+    read_data = register_read_data;
+    aborted = register_aborted;
   endtask
 
-  function automatic int write_wait_limit(input logic [11:0] address);
-    return (address == ADDR_CTRL || address == ADDR_VIEW) ? 99 : 0;
-  endfunction
+  // An access that fails the run if presetn cuts it, and optionally checks the data read
+  task automatic register_checked(input logic write, input logic [11:0] address, input logic [31:0] write_data,
+                                  input int max_waits, input logic start_now, input logic check,
+                                  input logic [31:0] expected, input string where);
+    register_is_write = write;
+    register_address = address;
+    register_write_data = write_data;
+    register_max_waits = max_waits;
+    register_now = start_now;
+    register_check = check;
+    register_expected = expected;
+    register_where = where;
+    register_abort_fails = 1'b1;
+    register_request = 1'b1;
+    wait (!register_request);
+  endtask
 
   task automatic register_read(input logic [11:0] address, output logic [31:0] data);
-    logic aborted;
-    register_access(1'b0, address, '0, 0, 1'b0, data, aborted);
-    if (aborted) begin
-      fail($sformatf("read of %s was cut by presetn", register_name(address)));
-    end
+    register_checked(1'b0, address, '0, 0, 1'b0, 1'b0, '0, "read");
+    data = register_read_data;
   endtask
 
   task automatic register_write(input logic [11:0] address, input logic [31:0] data);
-    logic [31:0] unused;
-    logic        aborted;
-    register_access(1'b1, address, data, write_wait_limit(address), 1'b0, unused, aborted);
-    if (aborted) begin
-      fail($sformatf("write of %s was cut by presetn", register_name(address)));
-    end
+    register_checked(1'b1, address, data, (address == ADDR_CTRL || address == ADDR_VIEW) ? 99 : 0, 1'b0, 1'b0,
+                     '0, "write");
   endtask
 
   task automatic register_expect(input logic [11:0] address, input logic [31:0] expected, input string where);
-    logic [31:0] data;
-    register_read(address, data);
-    if (data !== expected) begin
-      fail($sformatf("%s: %s reads %08h, expected %08h", where, register_name(address), data, expected));
-    end
+    register_checked(1'b0, address, '0, 0, 1'b0, 1'b1, expected, where);
   endtask
 
   task automatic expect_configuration(input string where);
@@ -691,25 +769,39 @@ module wadmal_pse_tb;
   endtask
 
   // Wait for the status copy to show the clk domain's state, then check every status register
-  task automatic status_settle(input string where);
+  logic  settle_request = 1'b0;
+  string settle_where = "";
+
+  initial begin
     logic [31:0] status;
     logic [31:0] bricks;
     logic [31:0] brick_cycles;
     logic        matched;
-    matched = 1'b0;
-    for (int attempt = 0; attempt < 40 && !matched; attempt++) begin
-      register_read(ADDR_STATUS, status);
-      register_read(ADDR_BRICKS, bricks);
-      matched = bricks == bricks_done && status == {22'd0, sticky_order, sticky_framing, 8'd0};
+    forever begin
+      wait (settle_request);
+      matched = 1'b0;
+      for (int attempt = 0; attempt < 40 && !matched; attempt++) begin
+        register_read(ADDR_STATUS, status);
+        register_read(ADDR_BRICKS, bricks);
+        matched = bricks == bricks_done && status == {22'd0, sticky_order, sticky_framing, 8'd0};
+      end
+      register_read(ADDR_BRICK_CYCLES, brick_cycles);
+      if (!matched) begin
+        fail($sformatf("%s: STATUS %08h BRICKS %0d, expected STATUS %08h BRICKS %0d", settle_where, status, bricks,
+                       {22'd0, sticky_order, sticky_framing, 8'd0}, bricks_done));
+      end
+      if (brick_cycles != last_brick_cycles) begin
+        fail($sformatf("%s: BRICK_CYCLES %0d, the bench measured %0d", settle_where, brick_cycles,
+                       last_brick_cycles));
+      end
+      settle_request = 1'b0;
     end
-    register_read(ADDR_BRICK_CYCLES, brick_cycles);
-    if (!matched) begin
-      fail($sformatf("%s: STATUS %08h BRICKS %0d, expected STATUS %08h BRICKS %0d", where, status, bricks,
-                     {22'd0, sticky_order, sticky_framing, 8'd0}, bricks_done));
-    end
-    if (brick_cycles != last_brick_cycles) begin
-      fail($sformatf("%s: BRICK_CYCLES %0d, the bench measured %0d", where, brick_cycles, last_brick_cycles));
-    end
+  end
+
+  task automatic status_settle(input string where);
+    settle_where = where;
+    settle_request = 1'b1;
+    wait (!settle_request);
   endtask
 
   task automatic clear_errors();
@@ -807,11 +899,25 @@ module wadmal_pse_tb;
     end
   endtask
 
+  logic  finish_request = 1'b0;
+  string finish_where = "";
+
+  initial begin
+    forever begin
+      wait (finish_request);
+      wait_results();
+      check_stream_counts(finish_where);
+      status_settle(finish_where);
+      note($sformatf("%s: %0d results checked, %0d bricks since rst_n", finish_where, stream_results_seen,
+                     bricks_done));
+      finish_request = 1'b0;
+    end
+  end
+
   task automatic finish_stream(input string where);
-    wait_results();
-    check_stream_counts(where);
-    status_settle(where);
-    note($sformatf("%s: %0d results checked, %0d bricks since rst_n", where, stream_results_seen, bricks_done));
+    finish_where = where;
+    finish_request = 1'b1;
+    wait (!finish_request);
   endtask
 
   // Load, configure, offer and check one case
@@ -952,15 +1058,7 @@ module wadmal_pse_tb;
 
   // An APB read that starts in the first pclk cycle after a reset ends
   task automatic read_at_once(input logic [11:0] address, input logic [31:0] expected, input string where);
-    logic [31:0] data;
-    logic        aborted;
-    register_access(1'b0, address, '0, 4, 1'b1, data, aborted);
-    if (aborted) begin
-      fail($sformatf("%s: read of %s was cut", where, register_name(address)));
-    end else if (data !== expected) begin
-      fail($sformatf("%s: %s reads %08h in the first access after the reset, expected %08h", where,
-                     register_name(address), data, expected));
-    end
+    register_checked(1'b0, address, '0, 4, 1'b1, 1'b1, expected, {where, ", first access after the reset"});
   endtask
 
   // ---------------------------------------------------------------------------
@@ -972,7 +1070,6 @@ module wadmal_pse_tb;
     longint  worst;
     int      count;
     realtime idle_start;
-    power_on_reset(100.0);
     stream_clear("");
     stream_append("workload");
     repeats = meta[6] < 2 ? 3 : 1;
@@ -1014,7 +1111,6 @@ module wadmal_pse_tb;
   endtask
 
   task automatic test_table();
-    power_on_reset(100.0);
     run_case("full_table");
 
     // rst_n alone while beats are loaded; the brick starts again in the first cycle after it
@@ -1080,7 +1176,6 @@ module wadmal_pse_tb;
   endtask
 
   task automatic test_surface();
-    power_on_reset(100.0);
 
     // Noise in the ignored bits, long input gaps, and output stalls with one across an idle gap
     scramble_ignored = 1'b1;
@@ -1122,7 +1217,6 @@ module wadmal_pse_tb;
   task automatic test_config();
     logic [31:0] stale_ctrl;
     logic [31:0] stale_view;
-    power_on_reset(100.0);
 
     // A CTRL write while idle, and the brick offered as it completes
     stream_clear("");
@@ -1238,43 +1332,102 @@ module wadmal_pse_tb;
     settle_and_clear("missing tlast");
   endtask
 
-  // A write of 1 to the framing bit at each pclk edge around the error event's arrival
-  task automatic clear_sweep();
-    logic [31:0] status;
-    int          seen [18];
-    int          first_clear;
-    int          last_set;
-    for (int offset = 2; offset < 18; offset++) begin
-      stream_clear("clear sweep");
-      push_framing_probe();
-      fork
-        source_send(0, 1);
-        begin
-          wait (beats_accepted == 1);
-          repeat (offset - 2) @(posedge pclk);
-          register_write(ADDR_STATUS, 32'h0000_0100);
-        end
-      join
-      clk_wait(400);
-      register_read(ADDR_STATUS, status);
-      seen[offset] = status[8];
-      clear_errors();
-      wait_input_ready("clear sweep");
+  // Wait until pclk edge number `number` has passed
+  task automatic pclk_edge_wait(input longint number);
+    while (pcycle < number) begin
+      @(posedge pclk);
+      #0.5;
     end
-    first_clear = -1;
-    last_set = -1;
-    for (int offset = 2; offset < 18; offset++) begin
-      if (seen[offset] == 1) begin
-        last_set = offset;
-      end else if (first_clear < 0) begin
-        first_clear = offset;
+  endtask
+
+  // A framing probe offered at a fixed point after a pclk edge, and one STATUS access that
+  // completes `offset` pclk edges later; returns the framing bit read or left after the access
+  task automatic probe_with_access(input real delay_ns, input int offset, input logic write,
+                                   output logic framing_bit);
+    longint      base_edge;
+    logic [31:0] data;
+    logic        aborted;
+    wait_input_ready("set and clear");
+    clk_wait(100);
+    @(posedge pclk);
+    #0.5;
+    base_edge = pcycle + 4;
+    stream_clear("framing probe");
+    push_framing_probe();
+    fork
+      begin
+        pclk_edge_wait(base_edge);
+        #(delay_ns);
+        source_send(0, 1);
+      end
+      begin
+        pclk_edge_wait(base_edge + offset - 3);
+        register_access(write, ADDR_STATUS, 32'h0000_0100, 0, 1'b0, data, aborted);
+      end
+    join
+    framing_bit = data[8];
+
+    // Let the event arrive before clearing, so that no probe leaves the bit to the next
+    clk_wait(300);
+    register_read(ADDR_STATUS, data);
+    if (write) begin
+      framing_bit = data[8];
+    end else if (data[8] !== 1'b1) begin
+      fail($sformatf("set and clear: STATUS %08h after a framing probe", data));
+    end
+    clear_errors();
+    register_expect(ADDR_STATUS, 32'h0, "set and clear, bits written with 1");
+  endtask
+
+  // Writes of 1 to STATUS[8] around the pclk edge at which a framing event sets it. A read that
+  // completes at edge R first sees the bit; the bit was set at edge R-1 if prdata follows the
+  // register at once, or at R-2 if prdata is registered at the setup edge, and the ports cannot
+  // tell the two apart. A write at R-3 or R-2 is not after the set, so the bit must stay set; a
+  // write at R is after it, so the bit must clear; a write at R-1 is reported.
+  task automatic set_and_clear_check();
+    int   first_seen [2];
+    logic bit_value;
+    logic bit_written [4];
+    real  delay_ns;
+    logic done;
+    done = 1'b0;
+    for (int attempt = 0; attempt < 4 && !done; attempt++) begin
+      delay_ns = 1.5 + 2.5 * attempt;
+
+      // The first read that sees the bit, twice, to be sure the edge is repeatable
+      for (int repeat_count = 0; repeat_count < 2; repeat_count++) begin
+        first_seen[repeat_count] = -1;
+        for (int offset = 1; offset < 12 && first_seen[repeat_count] < 0; offset++) begin
+          probe_with_access(delay_ns, offset, 1'b0, bit_value);
+          if (bit_value) begin
+            first_seen[repeat_count] = offset;
+          end
+        end
+      end
+      if (first_seen[0] < 3 || first_seen[0] != first_seen[1]) begin
+        note($sformatf("set and clear: reads first saw the bit at edges %0d and %0d with the probe %0.1f ns after an edge, trying another point",
+                       first_seen[0], first_seen[1], delay_ns));
+        continue;
+      end
+
+      // Writes of 1 completing at edges R-3 to R
+      for (int k = 0; k < 4; k++) begin
+        probe_with_access(delay_ns, first_seen[0] - 3 + k, 1'b1, bit_written[k]);
+      end
+      note($sformatf("set and clear: reads first see STATUS[8] at pclk edge %0d; after a write of 1 at edges %0d to %0d the bit reads %b %b %b %b",
+                     first_seen[0], first_seen[0] - 3, first_seen[0], bit_written[0], bit_written[1],
+                     bit_written[2], bit_written[3]));
+      if (bit_written[3] !== 1'b0) begin
+        continue;
+      end
+      done = 1'b1;
+      if (bit_written[0] !== 1'b1 || bit_written[1] !== 1'b1) begin
+        fail($sformatf("a write of 1 to STATUS[8] at or before the pclk edge of a framing event left the bit clear (edges %0d and %0d read %b %b)",
+                       first_seen[0] - 3, first_seen[0] - 2, bit_written[0], bit_written[1]));
       end
     end
-    note($sformatf("clear sweep: the framing bit stays set for writes up to %0d pclk edges after the beat, clear from %0d",
-                   last_set, first_clear));
-    if (last_set < 0 || first_clear < 0 || last_set > first_clear) begin
-      fail($sformatf("clear sweep: STATUS[8] after a write of 1 at pclk edges 2 to 17 is not set-then-clear (last set %0d, first clear %0d)",
-                     last_set, first_clear));
+    if (!done) begin
+      fail("set and clear: the framing event never set STATUS[8] at a repeatable pclk edge");
     end
   endtask
 
@@ -1313,7 +1466,6 @@ module wadmal_pse_tb;
   endtask
 
   task automatic test_errors();
-    power_on_reset(100.0);
 
     // Error bricks, a write of 1, then the good brick leaves the bits clear
     run_case_clearing("framing");
@@ -1324,14 +1476,13 @@ module wadmal_pse_tb;
     clear_errors();
 
     morton_checks();
-    clear_sweep();
+    set_and_clear_check();
     gate_sweep();
   endtask
 
   task automatic test_apb();
     logic [31:0] data;
     logic [11:0] offsets [$];
-    power_on_reset(100.0);
 
     // Reset values, reads back to back
     register_expect(ADDR_ID, ID_VALUE, "reset value");
@@ -1432,7 +1583,6 @@ module wadmal_pse_tb;
   endtask
 
   task automatic test_resets();
-    power_on_reset(100.0);
 
     // rst_n alone during the results: no further result beat
     stream_clear("");
@@ -1503,7 +1653,6 @@ module wadmal_pse_tb;
     logic        clk_reset;
     logic        apb_reset;
     string       where;
-    power_on_reset(RESET_MIN_NS);
 
     // Steps from just before the access phase to just after the write completes
     clk_wait(200);
@@ -1600,7 +1749,6 @@ module wadmal_pse_tb;
 
   task automatic test_xcheck();
     logic [31:0] data;
-    power_on_reset(RESET_MIN_NS);
     clk_wait(1000);
     register_expect(ADDR_ID, ID_VALUE, "xcheck");
     register_expect(ADDR_CTRL, CTRL_RESET, "xcheck");
@@ -1644,6 +1792,7 @@ module wadmal_pse_tb;
       "sweep": cycle_limit = 250000;
       default: cycle_limit = 100000;
     endcase
+    power_on_reset((test_name == "sweep" || test_name == "xcheck") ? RESET_MIN_NS : 100.0);
     case (test_name)
       "workload": test_workload();
       "table": test_table();
