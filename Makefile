@@ -5,7 +5,7 @@ PYTHON ?= python3
 BUILD ?= build
 SIGNOFF_CONFIG := signoff/wadmal_pse.toml
 
-.PHONY: all ci signoff-function signoff-early signoff clean help
+.PHONY: all ci signoff-function signoff-early signoff signoff-full clean help
 
 all: ci
 
@@ -24,6 +24,15 @@ signoff-function:
 EARLY_DEF ?= build/flow/results/asap7/wadmal_pse/base/3_3_place_gp.def
 signoff-early: $(EARLY_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(BUILD)/signoff/early -j 8
+
+# Every result from a clean checkout: netlist, layout to GDS, hand-off views, the whole sign-off
+# and the project's own measurements. Figures of this run are recorded in runs/signoff.csv.
+signoff:
+	$(MAKE) --no-print-directory synth layout handoff
+	scripts/ci_steps.sh signoff-full measure xcheck
+
+signoff-full:
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record
 
 help:
 	@echo "make ci          everything that CI runs"
