@@ -35,7 +35,8 @@ from pathlib import Path
 from .engine import CTRL_RESET, VIEW_RESET, process_brick, run
 from .hash_grid import cell_key, home_bucket
 from .morton import brick_beats, morton, pack_beat, pack_point, sort_points
-from .normal import normal_for_list
+from . import normal
+from .normal import normal_for_list, rne, square as exact_square
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 POINTS = 1024
@@ -97,6 +98,77 @@ def wave_brick():
     voxels = [(x, y, 850 + round(3 * math.sin(2 * math.pi * x / 24) + 2 * math.cos(2 * math.pi * y / 20)))
               for x in range(480, 512) for y in range(560, 592)]
     return select(voxels, 104)
+
+
+# 45-degree face and near ties
+DIAGONAL_ORIGIN = (300, 400, 600)
+TIE_CLUSTERS = 16
+TIE_SPACING = 8
+
+
+def diagonal_voxels():
+    """A face of the plane y - x = 100, whose normal has equal x and y components."""
+    x0, y0, z0 = DIAGONAL_ORIGIN
+    return [(x, y0 + x - x0, z) for x in range(x0, x0 + 32) for z in range(z0, z0 + 32)]
+
+
+def near_tie(offsets, point, view):
+    """True when the two largest normal components differ by at most 1 in size."""
+    sizes = sorted((abs(v) for v in normal_for_list(offsets, point, view)[:3]), reverse=True)
+    return sizes[0] - sizes[1] <= 1
+
+
+def coarse_square(matrix):
+    """A squaring whose shift is 2 too large when bit 1 of the diagonal's bit length is clear."""
+    product = [[sum(matrix[i][m] * matrix[m][k] for m in range(3)) for k in range(3)] for i in range(3)]
+    width = max(product[i][i].bit_length() for i in range(3))
+    shift = (width | 2) - 16 if width > 16 else 0
+    return [[rne(product[i][k], shift) for k in range(3)] for i in range(3)], product, shift
+
+
+def shift_sensitive(offsets, point, view):
+    """True when the coarse squaring gives the list another label."""
+    label = normal_for_list(offsets, point, view)[3]
+    normal.square = coarse_square
+    try:
+        coarse_label = normal_for_list(offsets, point, view)[3]
+    finally:
+        normal.square = exact_square
+    return label != coarse_label
+
+
+def tie_clusters(view):
+    """Isolated clusters of 4 to 13 points in a 4 x 4 x 4 block of even origin.
+
+    Each cluster is drawn again until the normal of its first point lies
+    within one step of a tie and its label changes with the coarse squaring,
+    so the label depends on the exact shift of every squaring. The blocks are
+    8 apart, so no cluster sees another one.
+    """
+    view_xyz = (view & 0x3FF, (view >> 10) & 0x3FF, (view >> 20) & 0x3FF)
+    rng = random.Random(112)
+    x0, y0, z0 = DIAGONAL_ORIGIN
+    points = []
+    for n in range(TIE_CLUSTERS):
+        base = (x0 + 48 + TIE_SPACING * (n % 4), y0 + TIE_SPACING * (n // 4 % 4), z0 + TIE_SPACING * (n // 16))
+        while True:
+            size = rng.randint(4, 13)
+            block = [(rng.randint(0, 3), rng.randint(0, 3), rng.randint(0, 3)) for _ in range(size)]
+            if rng.random() < 0.5:
+                block = [(a, a if rng.random() < 0.8 else b, c) for a, b, c in block]
+            offsets = [tuple(q[i] - block[0][i] for i in range(3)) for q in block[1:]]
+            point = tuple(base[i] + block[0][i] for i in range(3))
+            if near_tie(offsets, point, view_xyz) and shift_sensitive(offsets, point, view_xyz):
+                break
+        points += [tuple(base[i] + q[i] for i in range(3)) for q in block]
+    return points
+
+
+def diagonal_brick(view):
+    """Near-tie clusters, and the 45-degree face for the rest of the brick."""
+    clusters = tie_clusters(view)
+    face = random.Random(113).sample(diagonal_voxels(), POINTS - len(clusters))
+    return sort_points(clusters + face)
 
 
 # full tables
@@ -271,6 +343,10 @@ def config_case(ctrl):
     return lambda: (brick_beats(box_brick()), ctrl, VIEW_RESET)
 
 
+def case_diagonal():
+    return brick_beats(diagonal_brick(VIEW_RESET)), CTRL_RESET, VIEW_RESET
+
+
 def case_view_corner():
     return brick_beats(cap_brick()), CTRL_RESET, 0x00000000
 
@@ -289,6 +365,7 @@ CASES = {
     "cfg_p15_w0": config_case(0x0000000F),
     "cfg_w255": config_case(0x0000FF0A),
     "view_corner": case_view_corner,
+    "diagonal": case_diagonal,
 }
 
 
