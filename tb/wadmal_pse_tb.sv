@@ -1212,6 +1212,9 @@ module wadmal_pse_tb;
     source_send(0, stream_beat_count);
     finish_stream("view_corner");
     sink_mode = 0;
+
+    // Labels decided by ties: the 45-degree face and the clusters near a tie
+    run_case("diagonal");
   endtask
 
   task automatic test_config();
