@@ -253,11 +253,13 @@ foreach center $m9_centers {
 # Join the layers; the cut pitches keep the V5 to V8 cuts at the spacing of the rule deck
 # Limit the stacks from M5 to M8 to three rows of cuts, so that their pads on M6 and M7 leave
 # the tracks over the macro row to the signals; full stacks under each M8 pair took a third of M6.
+# Limit the stacks from M6 to M9 to five columns, since a pad as wide as M9 breaks the deck's
+# largest M7 width (0.64 um, rule M7.W.2).
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows 3
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114 -max_columns 5
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Reach each macro from its M4 pins with four sets of M5 straps, kept off its pin edge
