@@ -50,3 +50,33 @@ column.
      - 0
      - 60,604 cells placed
      - layout-1.rst
+   * - layout-2
+     - RTL dd4b0db, flow b868df6
+     - merged GDS, grid rebuilt
+     - +22.6 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 1
+     - 0
+     - 60,632 cells placed; drop 0.53% / 0.54% (sign-off)
+     - layout-2.rst
+   * - signoff-1
+     - 7e30f48
+     - GDS and the whole sign-off: 27 checks pass, drc fails (M7.W.2)
+     - +23.7 (sign-off)
+     - 0
+     - +3.3 (sign-off)
+     - 1
+     - 0
+     - 50,813 cells synthesized, 61,293 placed
+     - signoff-1.rst
+   * - grid-fix
+     - b868df6
+     - GDS, sign-off limited to drc, routing, grid, power, ir, slack, macros: all pass
+     - +34.3 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - not read
+     - 0
+     - 61,293 placed (same netlist)
+     - signoff-1.rst
