@@ -18,7 +18,7 @@ all: ci
 
 # Function checks of the sign-off (lock, design, bench)
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 # Constraints and taps of the placed layout, before routing
 EARLY_DEF ?= build/flow/results/asap7/wadmal_pse/base/3_3_place_gp.def

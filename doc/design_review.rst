@@ -107,7 +107,8 @@ First review
      - serious
      - The probes are made once per occupied cell. ``LANES`` is chosen by cell count among
        values that keep the interval within about 69,000 cycles.
-     - runs/lanes.rst (trial synthesis), run ``workload`` (``brick_cycles``)
+     - runs/lanes.rst (trial synthesis: 52,325 cells at two lanes, the nearest to 50,000), run
+       ``workload`` (``brick_cycles`` 58,199 at two lanes, runs/signoff-1.rst)
    * - R13
      - The sign-off's size check allows 1.5 times ``cells``, so three times the planned
        size would pass.

@@ -16,6 +16,9 @@ single-port SRAM macros. The ports, register map and the outcome of every collis
 of requests are given in the interface specification (doc/interface.rst). This
 document gives the function, the arithmetic, the clocking and the floorplan.
 
+The RTL is frozen at commit 0ad70c2. After the freeze an RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
+
 Processing a brick
 ------------------
 
