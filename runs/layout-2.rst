@@ -137,8 +137,9 @@ Failed or not checked
 ---------------------
 
 * The sign-off's ``drc``, ``grid``, ``routing`` and ``lvs`` groups were not run on this
-  layout. The M7 width was checked only by reading the via definitions of the DEF (M7 pads of
-  at most 0.49 um).
+  layout. The M7 width was checked here only by reading the via definitions of the DEF (M7
+  pads of at most 0.49 um). The record of the first whole sign-off run reports ``drc``,
+  ``routing`` and ``grid`` passing with the grid of b868df6 on a later netlist.
 * The final report's drop (2.78% at the default activity) stays above 2%. Its worst cells
   are in the adder trees of the normal pipeline (x near 130 um, y near 11 um), which the
   default activity drives far beyond the workload.
