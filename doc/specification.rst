@@ -489,9 +489,12 @@ registers sit by their west pins.
 
 Point input, APB, clocks and resets are on the west edge, results on the east edge
 and test pins on the south edge. Signals route on M2 to M7. The power grid uses the
-cell rails on M1 and M2, straps on M5 and M6 at a pitch set by the drop budget, and a
-mesh on M8 and M9 whose M9 straps carry the ``VDD`` and ``VSS`` pins. Each macro reaches
-the grid from its M4 pins. The static drop must stay within 2% per rail with 1.2 mW for
+cell rails on M1 and M2, M5 strap pairs from both core edges and beside every macro pin
+edge, M6 straps over the logic band, M8 straps over the macro row, and M9 pairs at the core
+edges, over each macro column and over each channel. The M9 straps carry the ``VDD`` and
+``VSS`` pins. Each macro reaches the grid from its M4 pins. The widths and pitches are
+derived in flow/pdn.tcl from the workload's power, in which the SRAMs draw far more per
+area than the logic, and from the point loads of clock buffers and port registers. The static drop must stay within 2% per rail with 1.2 mW for
 each 256x32, 2.5 mW for each 256x128 and 4 mW for each 256x256 macro.
 
 Each fakeram input needs 50 ps of hold, about 63 ps with derate and uncertainty. The plan
