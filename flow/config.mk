@@ -18,7 +18,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Floorplan: floorplan.tcl turns these into the die and core areas
+# Floorplan: floorplan.tcl derives an outline from these and reports it, then builds the frozen one
+export FROZEN_DIE = 218.592 174.96
 export CORE_UTILIZATION = 54
 export CORE_ASPECT_RATIO = 0.8
 export CORE_MARGIN = 2.16

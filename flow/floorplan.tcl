@@ -31,11 +31,20 @@ set core_area [expr { ($cell_area + $macro_area) / $utilization }]
 set offset [expr { 2 * $margin * ($ratio - 1) }]
 set core_height [expr { (-$offset + sqrt($offset * $offset + 4 * $ratio * $core_area)) / (2 * $ratio) }]
 
-# Round the die to 8 rows in height and 8 sites in width
+# Round the derived die to 8 rows in height and 8 sites in width
 # The core top then lies on the M4 track grid (45 tracks of 0.048 um in 2.16 um), so the M4 pins
 # of macros flush with it are on track too. The margin is a whole number of such steps.
-set die_height [expr { round(($core_height + 2 * $margin) / 2.16) * 2.16 }]
-set die_width [expr { round($ratio * $die_height / 0.432) * 0.432 }]
+set derived_height [expr { round(($core_height + 2 * $margin) / 2.16) * 2.16 }]
+set derived_width [expr { round($ratio * $derived_height / 0.432) * 0.432 }]
+puts [format "Floorplan: this netlist derives a die of %.3f x %.3f um" $derived_width $derived_height]
+
+# Build the frozen outline whatever the netlist derives
+# Chip integration plans with this outline, so a netlist that derives another one is only reported.
+lassign $::env(FROZEN_DIE) die_width die_height
+if { abs($derived_width - $die_width) > 0.001 || abs($derived_height - $die_height) > 0.001 } {
+  puts [format "Floorplan: the derived die differs from the frozen %.3f x %.3f um, which is built" \
+    $die_width $die_height]
+}
 set core_width [expr { $die_width - 2 * $margin }]
 set core_height [expr { $die_height - 2 * $margin }]
 
