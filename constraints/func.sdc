@@ -96,5 +96,3 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 938 -ignore_clock_latency -from [get_ports presetn]
 # The synchronizers release presetn, so its arrival has no hold requirement.
 set_false_path -hold -from [get_ports presetn]
-# Cut presetn from apb_pready. The reset clears apb_pready at once through the test bypass cell and the output AND gate, a path with no clock, and its bound counts the 4.5 ns output delay against it. The longest set_max_delay that the limits allow is one clk period (0.938 ns), which leaves -3.56 ns for this path, so every allowed bound fails.
-set_false_path -from [get_ports presetn] -to [get_ports apb_pready]
