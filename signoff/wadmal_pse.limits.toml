@@ -89,3 +89,14 @@ load_ff = 10.0
 figure = "brick_mpoints_per_s"
 value = "1024.0 / (bench_brick_cycles * 0.938e-3)"
 min = 15.0
+
+# Outline frozen with the RTL: 218.592 um x 174.96 um, 1.25:1, sized for 54% utilization at the start of placement
+[[goal]]
+figure = "die_area_um2"
+max = 38245.0
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.24
+max = 1.26
