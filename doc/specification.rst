@@ -479,13 +479,14 @@ utilization at the start of placement (scan netlist and macros over the core are
 At 54% the core is 17,203 / 0.54 = 31,857 um², which at 1.25:1 is about 200 um by
 160 um. The 84 um macros fit in one row along the north edge, in data-flow order from
 west to east: point store, hash grid, both neighbor lists, normals, and the four label
-copies in two columns of two. Their pins lie on their west edges in M4. Neighboring
-macros are mirrored in pairs so that their pin edges face a shared channel at least
-14 um wide, which holds their port registers and hold buffers. The macro row uses about
-133 um of width plus the channels. The logic fills the band below the row. The loader
-and search sit at the west end, the normal pipeline in the middle under the neighbor
-lists, and refinement and the walk at the east end beside the output pins. The APB
-registers sit by their west pins.
+copies in two columns of two. The two stacked label copies of each column stand
+0.48 um apart, because abutting them broke the M4 spacing rule at their joint. Their pins
+lie on their west edges in M4. Neighboring macros are mirrored in pairs so that their
+pin edges face a shared channel at least 14 um wide, which holds their port registers
+and hold buffers. The macro row uses about 133 um of width plus the channels. The logic
+fills the band below the row. The loader and search sit at the west end, the normal
+pipeline in the middle under the neighbor lists, and refinement and the walk at the east
+end beside the output pins. The APB registers sit by their west pins.
 
 Point input, APB, clocks and resets are on the west edge, results on the east edge
 and test pins on the south edge. Signals route on M2 to M7. The power grid uses the
@@ -506,12 +507,23 @@ of the hold requirement, so before any repair no SRAM input missed hold. Hold re
 put one buffer in front of 36 of the 1,123 SRAM input pins. The SRAMs therefore keep the
 tree's own timing, and the channels need no space for hold buffers.
 
-The outline as built is 221.6 um by 177.1 um (1.251:1), sized from the database at the
-start of placement: 8,920 um² of standard cells counted at their scan-flop size and
-11,204 um² of macros at 53.6% of the core. The cell area came out about 50% above the
-first estimate of 6,000 um², which is why the outline is larger than the 200 um by 160 um
-derived above. The two stacked label copies of each column stand 0.48 um apart, because
-abutting them broke the M4 spacing rule at their joint.
+The derivation was first repeated on a placed database, from the scan netlist of an
+earlier synthesis. At the start of placement it held 8,920 um² of standard cells, counted
+at their scan-flop size, and 11,204 um² of macros. At 54% that gave an outline of
+221.6 um by 177.1 um (1.251:1), whose core they filled to 53.6% once it was rounded to
+whole rows and sites. The cell area came out about 50% above the estimate of
+6,000 um², which is why the outline is larger than the 200 um by 160 um derived above.
+
+The outline is now frozen at a die of 218.592 um by 174.96 um (38,244.9 um², aspect
+1.2494), with a core of 214.272 um by 170.64 um inside a margin of 2.16 um on every side.
+The margin is eight cell rows of 0.27 um, which is also 45 M4 tracks. The die is 81 such
+steps high and 506 steps of eight sites (0.432 um) wide, so the top edge of the core, and
+the M4 pins of the macros that stand flush with it, lie on the track grid. This is the
+outline that the derivation gave in sign-off run 1 (commit 7e30f48, runs/signoff.csv),
+whose netlist is that of the RTL freeze. Chip integration plans the engines with it, so
+flow/floorplan.tcl builds it whatever the netlist. The script still derives an outline
+from the cell area at 54% and 1.25:1 as above, and reports it together with the
+utilization that the frozen core gives the netlist.
 
 Power and threshold voltage
 ---------------------------
