@@ -171,3 +171,46 @@ Second review
      - After either reset ends, the configuration and the status are both sent again,
        and no first beat is accepted until that configuration has arrived.
      - run ``resets``
+
+Implementation
+--------------
+
+These rows are findings on the implementation itself (constraints, layout scripts, tests
+and documents) rather than on the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - The floorplan section of the specification gave an outline of 221.6 um by 177.1 um
+       and 8,920 um² of cells from an earlier netlist, while chip integration plans with
+       the frozen outline.
+     - minor
+     - The specification keeps that derivation as the record of how the outline was sized
+       and states the frozen outline (die 218.592 um by 174.96 um, core 214.272 um by
+       170.64 um). flow/floorplan.tcl builds it whatever the netlist and reports the
+       outline that the netlist would derive.
+     - the sign-off's goals on die area and aspect in the locked limits, runs/signoff-2.rst
+   * - X1
+     - The functional constraints cut every path from ``presetn`` to ``apb_pready``. The
+       path ran through the reset synchronizer's test bypass mux, which synthesis had built
+       as an OA222 with a redundant consensus term, and scan cannot detect that term's
+       stuck-at faults.
+     - minor
+     - Commit 3c9a60f selects the bypass with a kit AO22 cell (rtl/reset_synchronizer.sv),
+       which keeps only the two product terms. With ``test_mode`` held at 0 the timer then
+       finds no path from ``presetn`` to ``apb_pready``, and commit 9c74f8b removed the cut.
+       ``presetn`` keeps its bound of one ``clk`` period to its synchronizers.
+     - a timing run with a 938 ps bound in place of the cut, which found no path (commit
+       9c74f8b), and the path report in runs/signoff-2.rst
+   * - X4
+     - The README's open items do not follow the latest runs and findings.
+     - minor
+     - Open until the README is rewritten from sign-off run 2.
+     - README, runs/signoff-2.rst
