@@ -1,12 +1,12 @@
-# Run records: cells by kind
+# Run records: cells by kind and worst paths
 
 RECORDS_DIR = $(BUILD)/records
 RECORDS_VIEWS = $(RECORDS_DIR)/views
 RECORDS_STAGES = 2_floorplan 3_3_place_gp 3_place 4_cts 5_1_grt 6_final
 
-.PHONY: records records-cells
+.PHONY: records records-cells records-paths
 
-records: records-cells
+records: records-cells records-paths
 
 # Count the placed cells by kind from the netlist and the DEF of each stage
 # The DEFs are written from copies of the stage databases into the records folder.
@@ -17,3 +17,9 @@ records-cells:
 	$(PYTHON) scripts/report_cells.py --netlist $(LAYOUT_RESULTS)/1_2_yosys.v \
 	  --databases $(LAYOUT_RESULTS) --views $(RECORDS_VIEWS) --logs $(LAYOUT_LOGS) \
 	  --stages '$(RECORDS_STAGES)' --out $(RECORDS_DIR)/cells.txt
+
+# Worst setup path at SS and worst hold path at FF of each mode of a sign-off run
+RECORDS_SIGNOFF ?= $(BUILD)/signoff/wadmal_pse
+records-paths:
+	@mkdir -p $(RECORDS_DIR)
+	$(PYTHON) scripts/report_worst_paths.py $(RECORDS_SIGNOFF) --out $(RECORDS_DIR)/paths.txt
