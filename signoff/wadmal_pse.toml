@@ -80,8 +80,3 @@ scheme = "qualified"
 from = ["u_status_sync.copy_busy", "u_status_sync.copy_bricks", "u_status_sync.copy_brick_cycles", "u_status_sync.copy_framing", "u_status_sync.copy_order"]
 to = ["u_apb_regs.busy", "u_apb_regs.bricks", "u_apb_regs.brick_cycles", "u_apb_regs.framing_error", "u_apb_regs.order_error"]
 reason = "the status snapshot stays still while its request is raised, and the pclk side loads it only on the synchronized request"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-reason = "the assertion reaches the functional flops through the synchronizers' asynchronous clear; they use the synchronized reset synchronously and stay in reset for many edges after it, with the port handshakes forced low, so a flop that samples the assertion one edge late is cleared on the next"
