@@ -11,7 +11,7 @@ STEP_NAMES = {
     "2_floorplan": "floorplan",
     "3_3_place_gp": "global placement",
     "3_place": "placement repair",
-    "4_cts": "clock tree and repair",
+    "4_cts": "tree and post-tree repair",
     "5_1_grt": "global-route repair",
     "5_2_route": "detailed route",
     "5_route": "detailed route and fill",
@@ -42,7 +42,8 @@ NAME_KINDS = [
 # Kinds by master for the rest
 MASTER_KINDS = [
     (re.compile(r"^fakeram"), "macro"),
-    (re.compile(r"^(FILLER|DECAP)"), "fill"),
+    (re.compile(r"^FILLER"), "fill"),
+    (re.compile(r"^DECAP"), "decap"),
     (re.compile(r"^TAPCELL"), "tap"),
     (re.compile(r"^TIE(HI|LO)"), "tie"),
     (re.compile(r"^ICG"), "clock gate"),
@@ -52,7 +53,7 @@ MASTER_KINDS = [
 ]
 
 # Kinds and masters that the sign-off leaves out of its placed cells
-NOT_PLACED = {"fill", "tap", "endcap", "macro"}
+NOT_PLACED = {"fill", "decap", "tap", "endcap", "macro"}
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL|fakeram)")
 
 KIT_SUFFIX = re.compile(r"_ASAP7_75t_(L|R|SL)$")
@@ -87,21 +88,21 @@ STAGE_LOGS = {
     "6_final": ["5_2_route", "5_3_fillcell", "6_1_fill"],
 }
 
-# Added cells whose count must equal the step's own log line
+# Added cells whose count must equal the step's own log lines
 LOG_MATCHES = [
-    ("endcap", ["endcaps inserted"]),
-    ("tap", ["taps inserted"]),
-    ("port buffer", ["input buffers", "output buffers"]),
-    ("clock tree buffer", ["clock buffers"]),
-    ("hold buffer", ["hold buffers"]),
-    ("fill", ["fill cells"]),
+    (["endcap"], ["endcaps inserted"]),
+    (["tap"], ["taps inserted"]),
+    (["port buffer"], ["input buffers", "output buffers"]),
+    (["clock tree buffer"], ["clock buffers"]),
+    (["hold buffer"], ["hold buffers"]),
+    (["fill", "decap"], ["fill cells"]),
 ]
 
 
 # Rows of OpenROAD's cell type report in the final report, and the kinds that they count
 USAGE_ROWS = {
     "Macro": ["macro"],
-    "Fill cell": ["fill"],
+    "Fill cell": ["fill", "decap"],
     "Tap cell": ["tap", "endcap"],
     "Tie cell": ["tie"],
     "Clock buffer": ["clock tree buffer"],
@@ -120,6 +121,8 @@ def kind_of(name, master):
         if pattern.search(name):
             if kind == "repair buffer" and re.match(r"^(INV|CKINV)", master):
                 return "repair inverter"
+            if kind == "fill" and master.startswith("DECAP"):
+                return "decap"
             return kind
     for pattern, kind in MASTER_KINDS:
         if pattern.search(master):
@@ -292,11 +295,12 @@ def main():
             steps.append((stage, added, removed, resized, logs, placed_count(current)))
 
             # Hold what a step added to its own log lines
-            for kind, labels in LOG_MATCHES:
+            for kinds, labels in LOG_MATCHES:
+                count = sum(added[kind] for kind in kinds)
                 logged = sum(logs[label] for label in labels)
-                if (added[kind] or logged) and added[kind] != logged:
+                if (count or logged) and count != logged:
                     failures.append("%s: %d %s cells added, its log says %d" %
-                                    (STEP_NAMES.get(stage, stage), added[kind], kind, logged))
+                                    (STEP_NAMES.get(stage, stage), count, " and ".join(kinds), logged))
 
         # Step table
         say("Cells that each step added, removed and resized, from %s and the DEFs of %s" %
