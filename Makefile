@@ -13,6 +13,7 @@ all: ci
 -include mk/model.mk
 -include mk/bench.mk
 -include mk/measure.mk
+-include mk/records.mk
 -include $(wildcard tb/unit/*.mk)
 -include $(wildcard tools/*.mk)
 
@@ -25,11 +26,12 @@ EARLY_DEF ?= build/flow/results/asap7/wadmal_pse/base/3_3_place_gp.def
 signoff-early: $(EARLY_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(BUILD)/signoff/early -j 8
 
-# Every result from a clean checkout: netlist, layout to GDS, hand-off views, the whole sign-off
-# and the project's own measurements. Figures of this run are recorded in runs/signoff.csv.
+# Every result from a clean checkout: netlist, layout to GDS, hand-off views, the whole sign-off,
+# the project's own measurements and the run records (cells by kind, worst paths). Figures of
+# this run are recorded in runs/signoff.csv.
 signoff:
 	$(MAKE) --no-print-directory synth layout handoff
-	scripts/ci_steps.sh signoff-full measure xcheck
+	scripts/ci_steps.sh signoff-full measure xcheck records
 
 signoff-full:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record
