@@ -208,7 +208,21 @@ and documents) rather than on the plan.
        finds no path from ``presetn`` to ``apb_pready``, and commit 9c74f8b removed the cut.
        ``presetn`` keeps its bound of one ``clk`` period to its synchronizers.
      - a timing run with a 938 ps bound in place of the cut, which found no path (commit
-       9c74f8b), and the path report in runs/signoff-2.rst
+       9c74f8b), the crossings check after the change (7 of 7, commit bb0da98) and the
+       path report in runs/signoff-2.rst
+   * - X3
+     - The requirements ask for high-fanout registers to be replicated from placed
+       timing. The 104 replicated registers in the squaring loop (row and entry selects)
+       and the renormalizer (shift amounts) came from synthesis timing before the first
+       placement, and no record named them.
+     - minor
+     - No register was added or removed. The placed timing of the layout of commit
+       f2075c2 was read for high fanout. The worst path through any copy has a slack of
+       +127.2 ps at SS. The one high-fanout register near the worst slack that is not
+       replicated, the Newton result of the reciprocal square root (59 sinks), meets
+       setup with +39.0 ps.
+     - a timing run on the layout of commit f2075c2 with the sign-off's SS extraction, in
+       the functional mode at SS only, to be recorded with runs/signoff-2.rst
    * - X4
      - The README's open items do not follow the latest runs and findings.
      - minor
