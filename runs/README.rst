@@ -80,3 +80,13 @@ column.
      - 0
      - 61,293 placed (same netlist)
      - signoff-1.rst
+   * - signoff-2
+     - f2075c2
+     - GDS on the frozen outline and the whole sign-off: 27 checks pass, crossings fails (an entry that matches nothing)
+     - +30.5 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - not read
+     - 0
+     - 51,256 cells synthesized, 61,439 placed
+     - signoff-2.rst

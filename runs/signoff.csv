@@ -5,16 +5,17 @@ wadmal_pse,bench_idle_start_ns,218420
 wadmal_pse,bench_load_end_ns,163249
 wadmal_pse,bench_load_start_ns,108658
 wadmal_pse,brick_mpoints_per_s,18.7578
-wadmal_pse,cell_area_um2,9918.13
+wadmal_pse,cell_area_um2,9956.23
 wadmal_pse,core_area_um2,36563.4
 wadmal_pse,die_area_um2,38244.9
-wadmal_pse,excepted_endpoints,4483
-wadmal_pse,exceptions,19
-wadmal_pse,hold_slack_ns,0.003271
+wadmal_pse,die_aspect,1.24938
+wadmal_pse,excepted_endpoints,476
+wadmal_pse,exceptions,18
+wadmal_pse,hold_slack_ns,0.005144
 wadmal_pse,max_delays_ns,0.938
 wadmal_pse,period_ns,0.938
-wadmal_pse,power_mw,55.4263
-wadmal_pse,setup_slack_ns,0.023747
-wadmal_pse,synth_cells,50813
+wadmal_pse,power_mw,55.5704
+wadmal_pse,setup_slack_ns,0.030511
+wadmal_pse,synth_cells,51256
 wadmal_pse,timed_endpoints,54196
-wadmal_pse,wire_length_um,402189
+wadmal_pse,wire_length_um,396926
