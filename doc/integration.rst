@@ -9,11 +9,15 @@ function is in the specification (doc/specification.rst), and the behaviour at t
 and the registers is in the interface specification (doc/interface.rst).
 
 Every figure here names the run that made it. The runs are recorded in runs/, and the
-figures of the whole sign-off runs in runs/signoff.csv. The design is not signed off.
-Sign-off run 1 (commit 7e30f48) passed every check but drc, which failed on 45 M7 via pads
-of the power grid. Commit b868df6 fixed them, and a run limited to drc, routing, grid,
-power, ir, slack and macros passed on its layout (run grid-fix in runs/README.rst). A whole
-sign-off run on one commit is still to come.
+figures of the whole sign-off runs in runs/signoff.csv. The figures of the views come from
+hand-off run 1 (runs/handoff-1.rst), which read back the views that ``make handoff`` wrote
+from a layout of the flow inputs of commit 1da3ae0 and the RTL of commit 3c9a60f.
+
+The design is not signed off. Sign-off run 1 (commit 7e30f48) passed every check but drc.
+Sign-off run 2 (commit f2075c2) passed every check but crossings, which failed on an entry
+of the sign-off configuration that matched nothing once the reset bypass had become a kit
+cell. Commit bb0da98 removed the entry, and a crossings run on the same layout then passed.
+A whole sign-off run on one commit is still to come.
 
 Outline
 -------
@@ -33,81 +37,111 @@ The outline is frozen, so every netlist is built on the same die.
      - 2.16 um on every side
 
 Sign-off run 1 (commit 7e30f48) was built on this outline, and runs/signoff.csv gives its
-die and core areas. How the outline was sized is derived in the Floorplan section of the
-specification.
+die and core areas. The abstract of hand-off run 1 has the same outline, and both timing
+models give it as their area. How the outline was sized is derived in the Floorplan
+section of the specification.
 
 The nine macros stand in one row, 84 um tall, along the north edge of the core. The logic
-fills the band below them. The block uses M1 to M7 for signals and M8 and M9 for its power
-grid.
+fills the band below them. Signals route on M2 to M7 inside the block, and its power grid
+reaches up to M8 and M9.
 
 Pins
 ----
 
-Each interface has its own edge, which the layout flow holds fixed.
+Each interface has its own edge, which the layout flow holds fixed. The layers and counts
+are those of the abstract of hand-off run 1.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
      - Ports
-     - Count
+     - Pins
      - Edge
+     - Layer
    * - Point input, AXI4-Stream
      - ``s_axis_tdata[63:0]``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``
      - 67
      - west
+     - M4
    * - Configuration, APB
      - ``apb_paddr[11:0]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
        ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
      - 81
      - west
+     - M4
    * - Clocks and resets
      - ``clk``, ``rst_n``, ``pclk``, ``presetn``
      - 4
      - west
+     - M4
    * - Results, AXI4-Stream
      - ``m_axis_tdata[31:0]``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``
      - 35
      - east, below the macro row
+     - M4
    * - Test
      - ``scan_en``, ``test_mode``, ``scan_in[16:0]``, ``scan_out[16:0]``
      - 36
      - south
+     - M5
    * - Supplies
      - ``VDD``, ``VSS``
-     - 2
-     - M9 straps over the core
+     - 11 straps each
+     - over the core
+     - M9
 
-The flow asks for the west and east pins on M4 and the south pins on M5
-(``IO_PLACER_H`` and ``IO_PLACER_V`` in flow/config.mk). The layers and positions in a
-built abstract have not yet been measured.
+A signal pin is 0.084 um deep and 0.024 um wide, on one layer, and touches its edge. In
+hand-off run 1 the pins of the abstract, the DEF and the GDS (pin shapes and labels) agreed
+for all 225 pins.
 
 Only the edge of a pin is fixed. Its position along the edge is chosen by the pin placer
 after global placement, so take the positions from the abstract (``wadmal_pse.lef``) of
 the hand-off that you build with, and expect them to move when the layout is rebuilt.
-The four engines of one build share one abstract.
 
 Power pins and obstructions
 ---------------------------
 
 ``VDD`` and ``VSS`` are pins on the M9 straps of the block's grid. The straps run north to
-south in pairs of 1.6 um straps, 1.2 um apart, at both core edges, over each macro column
-and over each channel between columns. In layout run 2 (flow of commit b868df6) the
-centres of the pairs lay at these distances from the west edge of the core:
+south from y = 2.151 um to y = 172.809 um, in pairs of 1.6 um straps with a 1.2 um gap, at
+both core edges, over each macro column and over each channel between columns. In hand-off
+run 1 the ``VDD`` straps had their west edges at these distances from the west edge of the
+die:
 
 .. code-block:: none
 
-   2.7, 26.6, 43.3, 62.7, 90.3, 123.6, 151.3, 170.7, 183.2, 196.7, 210.8 um
+   5.44, 29.28, 45.92, 65.44, 92.96, 126.24, 153.92, 173.28, 185.92, 199.36, 213.44 um
 
-Add the 2.16 um margin for distances from the west edge of the die. Connect your M9 or
-bump grid to every pair.
+Each ``VSS`` strap lies 2.8 um west of its ``VDD`` strap. Connect your grid to every pair,
+and take the positions from the abstract of your build.
 
 The sign-off feeds the M9 pins along their whole length. If your grid feeds them from
 bumps, the drop along M9 between the bumps adds to the block's own drop, and the block does
 not budget it.
 
-The obstructions of the abstract have not yet been measured. Until they are, route
-nothing of the chip over the block.
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Obstruction in the abstract
+     - Free to the chip
+   * - M1 to M7
+     - the whole outline
+     - nothing
+   * - M8
+     - 16 straps of 1.6 um over the macro row (y = 88.72 um to 171.52 um) and 154 via pads
+       of 0.51 um x 0.496 um under the M9 straps in the logic band (y = 2.7 um to 86.0 um),
+       14.2% of the outline
+     - the rest of the logic band
+   * - M9
+     - the 22 pin straps, 15.7% of the outline
+     - the space between the pairs
+   * - LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP
+     - the whole outline
+     - nothing
+
+In hand-off run 1 the M8 and M9 obstructions matched the metal of the GDS on those layers
+exactly.
 
 Clocks
 ------
@@ -139,38 +173,62 @@ The point source and the patch packer must therefore run on the same ``clk`` as 
 ``pclk`` is asynchronous to ``clk`` in both modes, and every crossing between them lies
 inside the block.
 
-The block's own tree is built from its ``clk`` pin. Balance the chip's tree so that the
-registers of the point source and the patch packer see the ``clk`` edge when the
-engine's registers do. The figures of the block's tree are these:
+The block's own tree is built from its ``clk`` and ``pclk`` pins. The port budgets count
+from the mean arrival at the block's registers, so balance the chip's tree so that the
+registers of the point source and the patch packer see the ``clk`` edge when that mean
+arrival does. The timing models carry the block's tree as its minimum and maximum clock
+tree paths, which your tree builder can balance against. The figures below are those of
+hand-off run 1. The model's paths are read at 0 ps input slew. The mean arrivals and the
+flat latencies come from timing of the block's netlist and SPEF with 5% derates and an
+ideal slew at the clock pins.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
-     - Run
-   * - ``clk`` insertion delay at SS, latest register
-     - 362.7 ps
-     - sign-off run 1 (commit 7e30f48), ``make measure-clocks``
-   * - ``clk`` skew at SS
-     - 68.7 ps
-     - sign-off run 1, ``make measure-clocks``
-   * - Port registers from the mean ``clk`` arrival
-     - 16.5 ps (limit 30 ps)
-     - sign-off run 1, clocks check
-   * - Clock slew at the register pins, TT
-     - 24.2 ps (limit 60 ps)
-     - sign-off run 1
+     - SS
+     - FF
+   * - ``clk``, mean arrival at the registers
+     - 335.8 ps
+     - 195.3 ps
+   * - ``clk``, minimum and maximum clock tree path of the model, rising edge
+     - 276.7 ps, 363.4 ps
+     - 163.5 ps, 214.6 ps
+   * - ``clk``, minimum and maximum clock tree path of the model, falling edge
+     - 296.3 ps, 385.3 ps
+     - 168.5 ps, 222.6 ps
+   * - ``clk``, latency over all sinks, macros included, flat timing
+     - 263.0 ps to 381.8 ps
+     - 155.3 ps to 225.2 ps
+   * - ``pclk``, mean arrival at the registers
+     - 59.6 ps
+     - 36.1 ps
+   * - ``pclk``, minimum and maximum clock tree path of the model, rising edge
+     - 57.0 ps, 62.0 ps
+     - 34.4 ps, 37.6 ps
+   * - ``pclk``, latency over all sinks, flat timing
+     - 54.2 ps to 65.1 ps
+     - 32.7 ps to 39.5 ps
+   * - ``clk``, minimum period of the model
+     - 913.6 ps
+     - 517.7 ps
 
-The insertion delay at FF and the mean insertion delay at SS and FF have not yet been
-measured for a hand-off. The ``pclk`` insertion delay has not been measured either.
+The sign-off's clocks check of sign-off run 1 (commit 7e30f48) held the port registers
+within 16.5 ps of the mean ``clk`` arrival (limit 30 ps), with a clock slew of 24.2 ps at
+TT (limit 60 ps). ``make measure-clocks`` of the same run gave a ``clk`` insertion delay of
+at most 362.7 ps and a skew of 68.7 ps at SS.
+
+Time the chip with propagated clocks. With ideal clocks the timer takes the block's tree
+out of the models' clock-to-output arcs (236 ps in place of 600 ps for ``m_axis_tvalid`` at
+SS in hand-off run 1).
 
 Resets
 ------
 
 Both resets are active low. Each is asserted asynchronously and released through a
 two-flop synchronizer in each clock domain, so neither needs a timing relation to either
-clock. They may be asserted and released in any order and at any time relative to each other.
+clock. They may be asserted and released in any order and at any time relative to each
+other.
 
 .. list-table::
    :header-rows: 1
@@ -190,19 +248,46 @@ clock. They may be asserted and released in any order and at any time relative t
      - ``pclk``
      - 40 ns with both clocks running
      - Clears the APB registers to their reset values and the ``clk`` halves of the two
-       handshakes, and holds ``apb_pready`` low. A brick in progress completes normally with the configuration that it
-       latched, and its results are sent.
+       handshakes, and holds ``apb_pready`` low. A brick in progress completes normally
+       with the configuration that it latched, and its results are sent.
 
 The 40 ns cover two synchronizer edges, the clock gate's latch and one clearing edge in
 the slower clock (four ``pclk`` periods), and the same in ``clk`` for the second
 synchronizer of each handshake.
 
 No port accepts a transfer while the logic behind it is in reset. ``s_axis_tready`` and
-``m_axis_tvalid`` are low from the moment ``rst_n`` is asserted, and ``apb_pready`` from the
-moment ``presetn`` is asserted. After ``rst_n`` ends, ``s_axis_tready`` stays low for the
-256 cycles of the hash grid clear and until the configuration has been copied from the
-APB registers. After ``presetn`` ends, the reset values of ``CTRL`` and ``VIEW`` are
-copied to the engine, and no new brick is accepted until they have arrived.
+``m_axis_tvalid`` fall when ``rst_n`` is asserted, and ``apb_pready`` when ``presetn`` is
+asserted, through the synchronizers' asynchronous clear. After ``rst_n`` ends,
+``s_axis_tready`` stays low for the 256 cycles of the hash grid clear and until the
+configuration has been copied from the APB registers. After ``presetn`` ends, the reset
+values of ``CTRL`` and ``VIEW`` are copied to the engine, and no new brick is accepted until
+they have arrived.
+
+The fall of these outputs takes the times below. They were measured in hand-off run 1 with
+the timer told to follow the synchronizers' clear arcs, which neither the models nor the
+sign-off's timing do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - SS
+     - FF
+   * - ``rst_n`` to ``s_axis_tready``
+     - 536 ps
+     - 286 ps
+   * - ``rst_n`` to ``m_axis_tvalid``
+     - 506 ps
+     - 264 ps
+   * - ``presetn`` to ``apb_pready``
+     - 353 ps
+     - 170 ps
+
+These paths have no clock, so no check holds them to a cycle. A ``clk`` edge that comes
+less than 536 ps (SS) after the assertion of ``rst_n`` can still see ``s_axis_tready`` at 1.
+Measured against the port budgets, ``rst_n`` to ``s_axis_tready`` takes 68 ps more than the
+468 ps that the output delay leaves, and ``presetn`` to ``apb_pready`` cannot meet a bound
+of one ``clk`` period once the 4.5 ns output delay is counted.
 
 Port timing
 -----------
@@ -253,27 +338,109 @@ register.
 
 In sign-off every input is driven by ``BUFx2_ASAP7_75t_R``. The point source sits across
 the die, which is why its budget is the largest at ``clk``, and the patch packer abuts the
-block. Sign-off run 1 (commit 7e30f48) met every budget at SS and FF with a worst setup
-slack of +23.7 ps and a worst hold slack of +3.3 ps. The layout of commit b868df6 gave
-+34.3 ps and +7.5 ps in the limited run.
+block.
+
+The minimum input and output delays are 0 on every port. Your inputs must therefore not
+change before the clock edge reaches the block's registers, and your receivers must meet
+hold with the block's outputs changing at that edge at the earliest. The worst hold path of
+the block at FF is of this kind. It runs from ``scan_in[16]`` through the port buffer alone
+into the first flop of the ``pclk`` chain (+5.1 ps in sign-off run 2, commit f2075c2).
+Timed without a port driver in hand-off run 1, its hold at FF was −0.91 ps, so
+``scan_in[16]`` must be driven by a cell no faster than ``BUFx2_ASAP7_75t_R``.
 
 ``rst_n`` and ``presetn`` are bounded to one ``clk`` period (0.938 ns) from the pin to
 their synchronizers, and their hold checks are cut, because the synchronizers release them.
 Every path between ``clk`` and ``pclk`` is bounded to one ``clk`` period inside the block.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup slack
+     - Hold slack
+     - Run
+   * - worst of both modes and all corners
+     - +23.7 ps
+     - +3.3 ps
+     - sign-off run 1 (commit 7e30f48)
+   * - func, SS
+     - +26.66 ps
+     - +11.04 ps
+     - hand-off run 1, netlist and SPEF of the views
+   * - func, FF
+     - +240.62 ps
+     - +6.48 ps
+     - hand-off run 1
+   * - shift, SS
+     - +781.24 ps
+     - +26.86 ps
+     - hand-off run 1
+   * - shift, FF
+     - +861.03 ps
+     - +6.48 ps
+     - hand-off run 1
+
+The timer of hand-off run 1 passes no clock edge through a clock gate whose test enable is
+held at 1, so in shift it leaves 26,166 endpoints behind the gates untimed. The sign-off's
+slack check times those registers in shift too.
+
 Timing models
 -------------
 
-The hand-off holds a Liberty model for SS (``wadmal_pse_slow.lib``) and one for FF
-(``wadmal_pse_fast.lib``). Each is written from the routed layout with its own parasitics,
-with one corner's libraries loaded at a time, so the fast model keeps the fast
-clock-to-output delays. They are written from the functional constraints without their
-``set_driving_cell`` lines, because a model would otherwise count the sign-off's port
-driver into every arc. Give the real drivers in your own constraints.
+The hand-off holds a Liberty model for SS, 0.63 V and 100 C (``wadmal_pse_slow.lib``) and
+one for FF, 0.77 V and 0 C (``wadmal_pse_fast.lib``). Each is written from the routed
+layout with its own parasitics, in a session that loads only its own corner's libraries,
+so the fast model keeps the fast clock-to-output delays. They are written from the
+functional constraints without their ``set_driving_cell`` lines, because a model would
+otherwise count the sign-off's port driver into every arc. Give the real drivers in your
+own constraints. The models cover the functional mode only.
 
-The models cover the functional mode only. The arcs that they hold, and which of the
-crossings and the asynchronous reset paths they leave out, have not yet been measured.
-For the shift mode, time the netlist and its SPEF with constraints/shift.sdc.
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Arcs at both corners
+   * - 79 ``clk`` inputs: ``s_axis_tdata`` (60 bits), ``s_axis_tvalid``, ``s_axis_tlast``,
+       ``m_axis_tready``, ``scan_in[15:0]``
+     - setup and hold against ``clk``
+   * - 46 ``pclk`` inputs: ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_pwdata[29:0]``, ``scan_in[16]``
+     - setup and hold against ``pclk``
+   * - 35 ``clk`` outputs: ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``s_axis_tready``
+     - clock to output from ``clk``, early and late
+   * - 34 ``pclk`` outputs: ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - clock to output from ``pclk``
+   * - ``clk``, ``pclk``
+     - minimum and maximum clock tree path, minimum period, pulse width
+   * - ``rst_n``, ``presetn``
+     - setup against ``clk`` and against ``pclk`` (the one-period bound), no hold
+
+The models leave out these:
+
+* 25 ports have no arc. They are ``scan_en`` and ``test_mode`` (held at 0 in func), every
+  ``scan_out`` (held low by ``scan_en``), the ignored bits ``s_axis_tdata[31:30]`` and
+  ``[63:62]``, and ``apb_pwdata[31:30]``, which no register keeps.
+* The crossings between ``clk`` and ``pclk`` lie inside the block and have no arcs.
+* The asynchronous reset paths to the outputs have no arcs. Their times are under Resets.
+* The shift mode has no model. Time it with the netlist, the SPEF and
+  constraints/shift.sdc.
+* Path exceptions with ``-to`` or ``-through`` are left out by the model writer. None in
+  the functional constraints of these views touches a port arc.
+
+Note the following when you time the chip with the models:
+
+* The arcs hold delays without derates. Apply the chip's 5% to the macro's cell delays
+  (early 0.95, late 1.05). With that, the output arrivals through the models of hand-off
+  run 1 came within 3 ps (late) and 0.6 ps (early) of flat timing of the block, over 138
+  arrivals.
+* The output pins carry the block's own wire and pin load as their capacitance (up to
+  11.6 fF on ``m_axis_*``), and the delay tables start at that load.
+* With both models loaded in one session, a power report gives the macro's leakage for the
+  first corner read only.
+* The constraints in the hand-off take the reference of the port delays from the sign-off's
+  helper (``at_mean_arrival`` in /opt/signoff/sdc.tcl). Where your flow lacks it, give the
+  mean arrivals above in its place.
 
 Scan
 ----
@@ -368,6 +535,12 @@ Power and static drop
    * - Idle standard-cell power, as a share of the workload's
      - 8.25% (limit 15%)
      - sign-off run 1, ``make measure-idle`` (routed, extracted, TT)
+   * - Leakage at SS, whole block (SRAMs, standard cells)
+     - 1.89 mW (1.16 mW, 0.73 mW)
+     - hand-off run 1, SS model
+   * - Leakage at FF, whole block (SRAMs, standard cells)
+     - 1.21 mW (1.16 mW, 0.05 mW)
+     - hand-off run 1, FF model
    * - Static drop ``VDD`` / ``VSS``
      - 0.66% / 0.69% (limit 2%)
      - grid-fix run (commit b868df6)
@@ -375,8 +548,8 @@ Power and static drop
      - 0.58% / 0.51%
      - sign-off run 1 (commit 7e30f48)
 
-Idle means no brick queued with the APB clock running, and the root clock gate then stops
-the whole ``clk`` domain but its free-running branch. The idle power of the block in mW has
+Idle means no brick queued with the APB clock running. The root clock gate then stops the
+whole ``clk`` domain but its free-running branch. The idle power of the block in mW has
 not yet been recorded.
 
 The drop is taken at the sign-off's power corner (TT, 0.7 V). Each macro draws its Liberty
@@ -417,14 +590,31 @@ estimates:
   10% derate at SS and FF, among them the hold at the SRAM inputs (+11.5 ps at FF in layout
   run 1),
 * the macros' 47.0 mW of the workload's power, and with them the block's 55.4 mW,
-* the static drop, whose largest loads are the macros.
+* the static drop, whose largest loads are the macros,
+* the SRAMs' 1.16 mW of leakage in both models, the same at SS and FF because it comes from
+  the typical view.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed layout into build/handoff. It needs a routed
-layout, so run ``make synth layout handoff`` from a clean checkout, or ``make signoff``,
-which also runs the whole sign-off. The SS and FF models are written in separate sessions.
+The views are not committed. Build them from the commit that you integrate:
+
+.. code-block:: none
+
+   make synth layout     # netlist and routed layout in build/flow
+   make handoff          # views in build/handoff
+   make handoff-check    # read-back in build/handoff_check
+   make eqcheck-route    # routed netlist against the RTL
+
+``make handoff`` needs a routed layout and fails if any of its files is older than the
+database. It writes the SS and FF views in separate sessions. ``make handoff-check`` reads
+the views back as the chip would: the abstract and both models around an empty top, the
+GDS against the abstract and the DEF, and the constraints with the netlist and the SPEF in
+both modes at both corners, with the models' output arrivals compared against flat timing.
+``make eqcheck-route`` proves the routed netlist equal to the RTL with ``scan_en`` held at
+0, the scan outputs taken off and the SRAMs compared at their pins. It found them
+equivalent in hand-off run 1. ``make signoff`` runs the first two steps together with the
+whole sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -436,9 +626,9 @@ which also runs the whole sign-off. The SS and FF models are written in separate
    * - ``wadmal_pse.lef``
      - abstract with pins and obstructions
    * - ``wadmal_pse_slow.lib``, ``wadmal_pse_fast.lib``
-     - timing models at SS and FF
+     - timing models at SS and FF, with the outline as area and the leakage of the corner
    * - ``wadmal_pse.v``
-     - routed netlist
+     - routed netlist without taps, fillers and decaps
    * - ``wadmal_pse.def``
      - routed layout
    * - ``wadmal_pse.spef``
@@ -447,5 +637,7 @@ which also runs the whole sign-off. The SS and FF models are written in separate
      - functional constraints without the port drivers, as the models were written
    * - ``func.sdc``, ``shift.sdc``
      - the block's constraints of both modes
-
-The views are not committed. Build them from the commit that you integrate.
+   * - ``manifest.txt``
+     - commit, local changes, dates of the layout files and a hash of every view
+   * - ``work/``
+     - logs and intermediate files of the two sessions
