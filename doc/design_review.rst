@@ -196,7 +196,8 @@ and documents) rather than on the plan.
        and states the frozen outline (die 218.592 um by 174.96 um, core 214.272 um by
        170.64 um). flow/floorplan.tcl builds it whatever the netlist and reports the
        outline that the netlist would derive.
-     - the sign-off's goals on die area and aspect in the locked limits, runs/signoff-2.rst
+     - the sign-off's goals on die area and aspect in the locked limits, which passed in
+       sign-off run 2 (runs/signoff-2.rst, die 218.592 um by 174.96 um)
    * - X1
      - The functional constraints cut every path from ``presetn`` to ``apb_pready``. The
        path ran through the reset synchronizer's test bypass mux, which synthesis had built
@@ -207,9 +208,9 @@ and documents) rather than on the plan.
        which keeps only the two product terms. With ``test_mode`` held at 0 the timer then
        finds no path from ``presetn`` to ``apb_pready``, and commit 9c74f8b removed the cut.
        ``presetn`` keeps its bound of one ``clk`` period to its synchronizers.
-     - a timing run with a 938 ps bound in place of the cut, which found no path (commit
-       9c74f8b), the crossings check after the change (7 of 7, commit bb0da98) and the
-       path report in runs/signoff-2.rst
+     - runs/signoff-2.rst (a probe with a 938 ps bound in place of the cut found no path,
+       and the constraint checks passed without the cut), the crossings check after commit
+       bb0da98 (7 of 7)
    * - X3
      - The requirements ask for high-fanout registers to be replicated from placed
        timing. The 104 replicated registers in the squaring loop (row and entry selects)
@@ -221,8 +222,9 @@ and documents) rather than on the plan.
        +127.2 ps at SS. The one high-fanout register near the worst slack that is not
        replicated, the Newton result of the reciprocal square root (59 sinks), meets
        setup with +39.0 ps.
-     - a timing run on the layout of commit f2075c2 with the sign-off's SS extraction, in
-       the functional mode at SS only, to be recorded with runs/signoff-2.rst
+     - a timing run on the layout of sign-off run 2 with the sign-off's SS extraction, in
+       the functional mode at SS only, which no run record holds yet. runs/signoff-2.rst
+       names the Newton step as the second-worst setup path.
    * - X4
      - The README's open items do not follow the latest runs and findings.
      - minor
