@@ -8,36 +8,62 @@ equal label for the patch packer. It is a flat ASAP7 hard macro, `wadmal_pse`, c
 1,066 MHz with an APB configuration port on its own 100 MHz clock, with about 51,000
 standard cells and nine SRAM macros.
 
-![Routed layout of commit b868df6](doc/layout.png)
+![Routed layout of commit f2075c2](doc/layout.png)
 
-The picture is the routed layout of commit b868df6. The design is **not signed off**. The
-last whole sign-off run (runs/signoff-1.rst, commit 7e30f48) passed every check but drc,
-which failed on 45 wide M7 via pads of the power grid. Commit b868df6 fixed them, and a run
-limited to drc, routing, grid, power, ir, slack and macros passes on its layout, but the
-whole sign-off has not been repeated on that commit. signoff/pending lists no open item.
+The picture is the routed layout of commit f2075c2, which the later commits rebuild
+unchanged. The design is **not signed off**. The last whole sign-off run
+(runs/signoff-2.rst, commit f2075c2) passed 27 checks and failed crossings on one entry of
+signoff/wadmal_pse.toml that no longer matched anything. Commit bb0da98 removed that entry,
+and a crossings run on the same layout passes, but the whole sign-off has not yet passed on
+one commit. signoff/pending lists no open item.
 
-The RTL is frozen at commit 0ad70c2. After the freeze an RTL change needs a reason from a
-report, a review or a failing test, named in its commit.
+The RTL was frozen at commit 0ad70c2. It changed once since, in 3c9a60f, to select the reset
+synchronizer's test bypass with a kit AND-OR cell (design review finding X1). The outline is
+frozen at 218.592 um by 174.96 um and is part of the locked limits.
 
-| Target | Limit | Measured | Run |
+Every figure below comes from commit f2075c2: the whole sign-off run 2 (runs/signoff-2.rst)
+and the project's measurements that `make signoff` ran on the same layout.
+
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | at least 15 Mpoints/s | 18.76 Mpoints/s (`brick_cycles` 58,199) | signoff-1, bench run `workload`, commit 7e30f48 |
-| Setup at SS, 0.938 ns, 5% OCV | 0 ps | +23.7 ps (+34.3 ps at b868df6) | signoff-1, grid-fix |
-| Hold at FF | 0 ps | +3.3 ps (+7.5 ps at b868df6) | signoff-1, grid-fix |
-| Normal latency | at most 64 cycles | 62 cycles | signoff-1, `make measure-latency` |
-| Idle power ratio | at most 15% | 8.25% (routed, extracted, TT) | signoff-1, `make measure-idle` |
-| SLVT share | at most 25% | 3.38% | signoff-1, `make measure-vt` |
-| Static IR drop | at most 2% per rail | 0.66% VDD, 0.69% VSS | grid-fix, commit b868df6 |
-| DRC | no marker beyond a stock block's | 0 (45 M7.W.2 at 7e30f48) | grid-fix, signoff-1 |
-| Standard cells | about 50,000 | 50,813 synthesized, 61,293 placed | signoff-1 |
-| Utilization at placement start | 54% | 53.6% | `make floorplan-check`, layout-1 |
-| Aspect ratio | 1.25:1 | 1.251:1 (221.6 x 177.1 um) | `make floorplan-check`, layout-1 |
-| Port registers from the mean arrival | 30 ps | 16.5 ps | signoff-1, clocks |
-| Scan chains | 16 on clk, 1 on pclk | 17 chains, 12,219 flops, none broken | signoff-1, `make scan-shift` |
-| Four-state control outputs after reset | none unknown | none | signoff-1, `make xcheck` |
-| Coverage, lines and branches | at least 90% | 99.4%, 99.2% | signoff-1 |
-| Mutants caught, all and control | 85%, 70% | 87%, 95% | signoff-1 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (drc), drc fixed since | signoff-1, grid-fix |
+| Throughput | at least 15 Mpoints/s | 18.76 Mpoints/s (`brick_cycles` 58,199) | signoff-2, bench run `workload` |
+| Setup at SS, 0.938 ns, 5% OCV | 0 ps | +30.5 ps | signoff-2, slack |
+| Hold at FF | 0 ps | +5.1 ps | signoff-2, slack |
+| Normal latency | at most 64 cycles | 62 cycles | `make measure-latency` (scripts/measure_latency.py) |
+| Idle power ratio | at most 15% | 7.66% (routed, extracted, TT) | `make measure-idle` (scripts/measure_idle_ratio.py) |
+| SLVT share | at most 25% | 5.68% | `make measure-vt` |
+| Static IR drop | at most 2% per rail | 0.63% (4.38 mV) | signoff-2, ir |
+| DRC | no marker beyond a stock block's | 0 | signoff-2, drc |
+| Standard cells | about 50,000 | 51,256 synthesized, 61,439 placed | signoff-2, size and placement |
+| Die area | at most 38,245 um² | 38,244.9 um² (218.592 x 174.96 um) | signoff-2, goals |
+| Aspect ratio | 1.24 to 1.26 | 1.2494 | signoff-2, goals |
+| Utilization at placement start | 54% | 54.7% (cells 8,806 um², macros 11,204 um²) | `make floorplan-check` |
+| Port registers from the mean arrival | 30 ps | 16.6 ps | signoff-2, clocks |
+| Scan chains | 16 on clk, 1 on pclk | 17 chains, 12,219 flops, none broken | `make scan-shift` |
+| Four-state control outputs after reset | none unknown | none | `make xcheck` |
+| Coverage, lines and branches | at least 90% | 99.4%, 99.3% | signoff-2, coverage |
+| Mutants caught, all and control | 85%, 70% | 86.7%, 95% | signoff-2, mutants |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (crossings, fixed since) | signoff-2 |
+
+## Open items
+
+- The whole sign-off has not passed on one commit yet (see above).
+- Mutant survivors of the sign-off's draw: 6 (the second slot of the squaring loop, which
+  the top-level bench never fills at two lanes), 7 (the reset of `fetch_age` in
+  component_walk), 14 (bit 2 of the label register of plane_score) and 21 (the initial-label
+  tie-break for an unflipped normal with equal x and y), and survivor 110 of the control
+  draw. doc/design_review.rst (finding X2) says what was done for each.
+- The Morton bit order of the brick loader (x in the lowest bit) is fixed in the
+  specification but not yet confirmed against the encoder's point source (finding S4).
+- A brick of 1,024 distinct cells is the worst case of the hash probes. The specification
+  bounds its time, but the testbench runs only lattice bricks of that size, and no run has
+  measured the probe time of random ones.
+- The SRAM macros have typical timing views only. Their timing at SS and FF is the typical
+  view with a 10% derate, and their power is the estimate that the limits give for each
+  macro, so every figure that includes the SRAMs (the workload's power, the static drop,
+  the idle ratio) is an estimate.
+- The worst hold path at FF (+5.1 ps) is the pclk scan input into its first flop, which the
+  flow's hold repair left under its 10 ps margin for a reason not yet found.
 
 ## Using the repository
 
@@ -54,9 +80,15 @@ that counts the passed and failed steps.
 
 `make signoff` rebuilds every result from a clean checkout: the netlist, the layout to the
 merged GDS, the hand-off views in build/handoff (GDS, DEF, LEF, Liberty for SS and FF,
-netlist, SPEF, SDC), the whole sign-off with its figures recorded in runs/signoff.csv, and
-the project's own measurements (normal latency, idle ratio, SLVT share, clock tree, scan
-shift) and the four-state simulation. It took about 45 minutes on 8 cores.
+netlist, SPEF, SDC), the whole sign-off with its figures recorded in runs/signoff.csv, the
+project's own measurements (normal latency, idle ratio, SLVT share, clock tree, scan
+shift), the four-state simulation and the run records (placed cells by the step that made
+them, worst setup and hold paths). It took 35 minutes on 8 cores. The sign-off's reports
+are in build/signoff/wadmal_pse.
+
+`make handoff` alone rebuilds the hand-off views from the routed layout, and
+`make handoff-check` reads them back as chip integration would (runs/handoff-1.rst).
+doc/integration.rst is the guide for integrating the block.
 
 The build folder is `build/`. You can make it a link to a folder on a larger disk.
 
@@ -76,7 +108,7 @@ tools/README.rst gives their versions and which tool runs each step.
 
 | Folder | Content |
 |---|---|
-| doc/ | specification, interface, design review, layout picture |
+| doc/ | specification, interface, integration guide, design review, layout picture |
 | rtl/ | SystemVerilog of the design, one module per file, listed in rtl/files.f |
 | tb/ | top-level testbench, unit benches, models of the SRAM macros |
 | model/ | bit-exact reference model in Python and the case generator |
