@@ -36,7 +36,8 @@ from .engine import CTRL_RESET, VIEW_RESET, process_brick, run
 from .hash_grid import cell_key, home_bucket
 from .morton import brick_beats, morton, pack_beat, pack_point, sort_points
 from . import normal
-from .normal import normal_for_list, rne, square as exact_square
+from .normal import normal_for_list, normal_stages, rne, square as exact_square
+from .refine import refine
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 POINTS = 1024
@@ -169,6 +170,90 @@ def diagonal_brick(view):
     clusters = tie_clusters(view)
     face = random.Random(113).sample(diagonal_voxels(), POINTS - len(clusters))
     return sort_points(clusters + face)
+
+
+# isolated clusters
+CLUSTERS_CTRL = 0x00006003
+KEPT_TIE_ORIGIN = (300, 600, 200)
+KEPT_TIE_CLUSTERS = 8
+LONE_POINTS = [(100, 900, 800), (160, 900, 820), (900, 100, 100), (960, 100, 120)]
+TRIPLE_ORIGIN = (150, 160, 170)
+TRIPLE_STRIDE = 3
+TRIPLE_SIDE = 7
+CELL_CORNERS = [(dx, dy, dz) for dz in (0, 1) for dy in (0, 1) for dx in (0, 1)]
+
+
+def kept_xy_tie(stages):
+    """True for an unflipped normal with nx = -ny < 0 and a smaller z size.
+
+    Its x and y sizes tie, and the lower plane +y must win over -x. Such a
+    normal comes from column 1 or 2 of the fifth square, since column 0
+    would give a positive x.
+    """
+    nx, ny, nz = stages["normal"]
+    return stages["normal"] == stages["unoriented"] and nx == -ny < 0 and abs(nz) < ny
+
+
+def kept_tie_decides(points, ctrl, view):
+    """True when the cluster's final labels change if its kept ties start on -x."""
+    brick = process_brick(points, ctrl, view, check=False)
+    view_xyz = (view & 0x3FF, (view >> 10) & 0x3FF, (view >> 20) & 0x3FF)
+    initial = list(brick.labels[0])
+    for p, neighbors in enumerate(brick.lists):
+        offsets = [tuple(points[m][i] - points[p][i] for i in range(3)) for m in neighbors]
+        if kept_xy_tie(normal_stages(offsets, points[p], view_xyz)):
+            initial[p] = 3
+    return refine(initial, brick.normals, brick.lists, ctrl)[-1] != brick.final_labels
+
+
+def kept_tie_clusters(ctrl, view):
+    """Isolated clusters near the plane y = x, in 4 x 4 x 4 blocks 8 apart.
+
+    Each cluster is drawn again until its final labels depend on the
+    tie-break of a kept normal with equal x and y sizes. The blocks lie
+    where VIEW - p has a positive x and a negative y, so such a normal
+    keeps its sign.
+    """
+    rng = random.Random(114)
+    x0, y0, z0 = KEPT_TIE_ORIGIN
+    points = []
+    for n in range(KEPT_TIE_CLUSTERS):
+        base = (x0 + 8 * (n % 4), y0 + 8 * (n // 4), z0)
+        for _ in range(10000):
+            size = rng.randint(5, 13)
+            block = set()
+            while len(block) < size:
+                x = rng.randint(0, 3)
+                y = min(3, max(0, x + rng.choice((0, 0, 0, 1, -1))))
+                block.add((x, y, rng.randint(0, 3)))
+            cluster = sort_points([tuple(base[i] + q[i] for i in range(3)) for q in block])
+            if kept_tie_decides(cluster, ctrl, view):
+                break
+        else:
+            raise RuntimeError(f"no cluster with a deciding kept tie at {base}")
+        points += cluster
+    return points
+
+
+def clusters_brick():
+    """Kept-tie clusters, lone points, and cells of three points for the rest.
+
+    The three-point cells stand 3 cells apart, so each list holds two
+    neighbors and the search hands the normal pipeline a list every few
+    cycles. Both slots of the squaring loop are then in flight together.
+    A lone point has no neighbors and keeps its label in every pass.
+    """
+    points = kept_tie_clusters(CLUSTERS_CTRL, VIEW_RESET) + list(LONE_POINTS)
+    rng = random.Random(115)
+    x0, y0, z0 = TRIPLE_ORIGIN
+    cells = (POINTS - len(points)) // 3
+    assert cells <= TRIPLE_SIDE ** 3
+    for n in range(cells):
+        i, j, k = n % TRIPLE_SIDE, n // TRIPLE_SIDE % TRIPLE_SIDE, n // TRIPLE_SIDE ** 2
+        key = (x0 + TRIPLE_STRIDE * i, y0 + TRIPLE_STRIDE * j, z0 + TRIPLE_STRIDE * k)
+        size = 3 if n < cells - 1 else POINTS - len(points)
+        points += [tuple(2 * key[a] + c[a] for a in range(3)) for c in rng.sample(CELL_CORNERS, size)]
+    return sort_points(points)
 
 
 # full tables
@@ -347,6 +432,10 @@ def case_diagonal():
     return brick_beats(diagonal_brick(VIEW_RESET)), CTRL_RESET, VIEW_RESET
 
 
+def case_clusters():
+    return brick_beats(clusters_brick()), CLUSTERS_CTRL, VIEW_RESET
+
+
 def case_view_corner():
     return brick_beats(cap_brick()), CTRL_RESET, 0x00000000
 
@@ -366,6 +455,7 @@ CASES = {
     "cfg_w255": config_case(0x0000FF0A),
     "view_corner": case_view_corner,
     "diagonal": case_diagonal,
+    "clusters": case_clusters,
 }
 
 

@@ -338,6 +338,27 @@ def test_box_faces_do_not_wrap(workload):
     assert interior > 100 and rounded_up == interior
 
 
+def test_clusters_brick_parts():
+    points = gen_cases.clusters_brick()
+    ctrl = gen_cases.CLUSTERS_CTRL
+    brick = process_brick(points, ctrl, VIEW_RESET)
+    counts = [len(neighbors) for neighbors in brick.lists]
+    kept_ties = 0
+    for p, neighbors in enumerate(brick.lists):
+        offsets = [tuple(points[m][i] - points[p][i] for i in range(3)) for m in neighbors]
+        stages = normal_stages(offsets, points[p], VIEW)
+        if gen_cases.kept_xy_tie(stages):
+            assert stages["column"] != 0 and brick.labels[0][p] == 1
+            kept_ties += 1
+    print(f"clusters: {kept_ties} kept ties, {counts.count(0)} lone points, {counts.count(2)} lists of two")
+
+    # a lone point keeps its label only through an odd pass count
+    assert brick.passes % 2 == 1 and brick.passes == ctrl & 0xF
+    assert counts.count(0) == len(gen_cases.LONE_POINTS)
+    assert kept_ties >= gen_cases.KEPT_TIE_CLUSTERS
+    assert counts.count(2) > 900
+
+
 # port level
 def test_loader_discards_without_checks():
     loader = Loader()
