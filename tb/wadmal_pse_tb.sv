@@ -1215,6 +1215,9 @@ module wadmal_pse_tb;
 
     // Labels decided by ties: the 45-degree face and the clusters near a tie
     run_case("diagonal");
+
+    // Isolated clusters over three passes: both loop slots in flight, kept ties and lone points
+    run_case("clusters");
   endtask
 
   task automatic test_config();
