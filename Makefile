@@ -27,11 +27,12 @@ signoff-early: $(EARLY_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(BUILD)/signoff/early -j 8
 
 # Every result from a clean checkout: netlist, layout to GDS, hand-off views, the whole sign-off,
-# the project's own measurements and the run records (cells by kind, worst paths). Figures of
-# this run are recorded in runs/signoff.csv.
+# the project's own measurements, the run records (cells by kind, worst paths), the read-back of
+# the hand-off views and the proof of the routed netlist. Figures of this run are recorded in
+# runs/signoff.csv.
 signoff:
 	$(MAKE) --no-print-directory synth layout handoff
-	scripts/ci_steps.sh signoff-full measure xcheck records
+	scripts/ci_steps.sh signoff-full measure xcheck records handoff-check eqcheck-route
 
 signoff-full:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record
