@@ -211,6 +211,19 @@ and documents) rather than on the plan.
      - runs/signoff-2.rst (a probe with a 938 ps bound in place of the cut found no path,
        and the constraint checks passed without the cut), the crossings check after commit
        bb0da98 (7 of 7)
+   * - X2
+     - Five mutants survived the testbench at commit 3c9a60f: 6, 7, 14 and 21 of the whole
+       draw (26 of 30 caught) and 110 of the control draw (19 of 20).
+     - minor
+     - The case clusters catches 6 (slot tag of the squaring loop), 14 (own label of a
+       point without neighbors after an odd number of passes) and 21 (x-y tie of the kept
+       initial label). Mutant 7 (reset of the walk's fetch age) changes no output, as an
+       induction argument and an equivalence proof outside the repository show, but the
+       sign-off's own proof stays undecided, so it counts as a survivor. Mutant 110 only
+       adds a cycle to each refinement pass. The specification gives no exact pass length,
+       so no test can pin it, and it stays open.
+     - run ``surface`` (case clusters, commits ad973df and 233afbf), and a mutants run at
+       233afbf (29 of 30, 19 of 20) that no run record holds yet
    * - X3
      - The requirements ask for high-fanout registers to be replicated from placed
        timing. The 104 replicated registers in the squaring loop (row and entry selects)
