@@ -10,8 +10,9 @@ and the registers is in the interface specification (doc/interface.rst).
 
 Every figure here names the run that made it. The runs are recorded in runs/, and the
 figures of the whole sign-off runs in runs/signoff.csv. The figures of the views come from
-hand-off run 1 (runs/handoff-1.rst), which read back the views that ``make handoff`` wrote
-from a layout of the flow inputs of commit 1da3ae0 and the RTL of commit 3c9a60f.
+hand-off run 1 (runs/handoff-1.rst). It read back the views that ``make handoff`` wrote with
+the scripts of commit d43d0ca from a layout of the flow inputs of commit 1da3ae0 and the RTL
+of commit 3c9a60f.
 
 The design is not signed off. Sign-off run 1 (commit 7e30f48) passed every check but drc.
 Sign-off run 2 (commit f2075c2) passed every check but crossings, which failed on an entry
