@@ -239,7 +239,10 @@ and documents) rather than on the plan.
        the functional mode at SS only, which no run record holds yet. runs/signoff-2.rst
        names the Newton step as the second-worst setup path.
    * - X4
-     - The README's open items do not follow the latest runs and findings.
+     - The README gave no list of open items while the design was not signed off.
      - minor
-     - Open until the README is rewritten from sign-off run 2.
-     - README, runs/signoff-2.rst
+     - Commit fc9e0cc gives the README the figures of sign-off run 2 and lists the open
+       items: the whole sign-off on one commit, the mutant survivors, the Morton order still
+       to be confirmed, the probe time of random full bricks, the typical-only SRAM views
+       and the hold path at the ``pclk`` scan input.
+     - README (Open items), runs/signoff-2.rst
