@@ -279,14 +279,17 @@ resource.
        ``s_axis_tlast``, beats are accepted and discarded up to and including the next
        beat with ``s_axis_tlast``. The hash grid is then cleared before the next brick.
    * - ``rst_n`` asserted
-     - From the assertion on, ``s_axis_tready`` and ``m_axis_tvalid`` are 0. The brick in
-       progress and any result beats not yet accepted are lost. APB stays usable.
+     - From the assertion on, ``s_axis_tready`` and ``m_axis_tvalid`` are 0, once the
+       asynchronous clear has reached the ports (the integration guide gives the delay).
+       The brick in progress and any result beats not yet accepted are lost. APB stays
+       usable.
    * - ``rst_n`` released
      - For 256 cycles (the hash grid clear) and until the configuration copy has
        arrived, ``s_axis_tready`` stays 0. The first beat after that is the first beat of
        a brick. The status copy then sets ``BRICKS`` and ``BRICK_CYCLES`` to 0 and ``busy`` to 0.
    * - ``presetn`` asserted
-     - From the assertion on, ``apb_pready`` is 0. The registers take their reset values.
+     - From the assertion on, ``apb_pready`` is 0, once the asynchronous clear has reached
+       the port. The registers take their reset values.
        A brick in progress in the ``clk`` domain continues and completes normally, and
        its results are sent.
    * - ``presetn`` released

@@ -525,6 +525,13 @@ flow/floorplan.tcl builds it whatever the netlist. The script still derives an o
 from the cell area at 54% and 1.25:1 as above, and reports it together with the
 utilization that the frozen core gives the netlist.
 
+As built at commit f2075c2 (sign-off run 2, runs/signoff-2.rst), the netlist holds
+8,833 um² of standard cells at the start of placement, counted at their scan-flop size, and
+the same 11,204 um² of macros. The frozen core of 36,563 um² gives it 54.8% utilization
+(55.2% with the taps), as ``make floorplan-check`` reports. On its own this netlist would
+derive a die of 221.616 um by 177.12 um, one row step larger, which the floorplan log of
+that run states.
+
 Power and threshold voltage
 ---------------------------
 
@@ -532,3 +539,18 @@ LVT is the main flavour. SLVT is used only where repair needs it, at most 25% of
 cells. With no brick queued and the APB clock running, the standard-cell power must be
 at most 15% of that of the sustained workload. With the root gate closed, what remains
 is the free-running branch (about 150 flops), the ``pclk`` domain and leakage.
+
+The idle ratio is measured on the routed layout with parasitics extracted from it, at the
+typical corner (TT), by ``make measure-idle``. The routed netlist runs the bench's
+``workload`` run, and its activity is taken over two windows that the run prints: the
+load window is one whole brick interval of the sustained stream (``load_start_ns`` to
+``load_end_ns``), and the idle window is 3,000 ``clk`` cycles that start 500 cycles after
+the last result beat, with nothing queued and ``pclk`` running. The ratio is the
+standard-cell power of the idle window over that of the load window. The SRAMs are left
+out of both, because their power is an estimate.
+
+The normal latency is a cycle count and does not depend on the layout. ``make
+measure-latency`` takes the largest latency that the normal pipeline's unit bench prints
+in its runs ``full``, ``gaps`` and ``reset``, which drive the pipeline at its highest input
+rate, with gaps, and across a reset. The routed netlist is proved equal to the RTL, so the
+count holds for it too.

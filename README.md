@@ -37,7 +37,7 @@ and the project's measurements that `make signoff` ran on the same layout.
 | Standard cells | about 50,000 | 51,256 synthesized, 61,439 placed | signoff-2, size and placement |
 | Die area | at most 38,245 um² | 38,244.9 um² (218.592 x 174.96 um) | signoff-2, goals |
 | Aspect ratio | 1.24 to 1.26 | 1.2494 | signoff-2, goals |
-| Utilization at placement start | 54% | 54.7% (cells 8,806 um², macros 11,204 um²) | `make floorplan-check` |
+| Utilization at placement start | 54% | 54.8% (cells 8,833 um², macros 11,204 um²) | `make floorplan-check` |
 | Port registers from the mean arrival | 30 ps | 16.6 ps | signoff-2, clocks |
 | Scan chains | 16 on clk, 1 on pclk | 17 chains, 12,219 flops, none broken | `make scan-shift` |
 | Four-state control outputs after reset | none unknown | none | `make xcheck` |
@@ -60,8 +60,8 @@ and the project's measurements that `make signoff` ran on the same layout.
   measured the probe time of random ones.
 - The SRAM macros have typical timing views only. Their timing at SS and FF is the typical
   view with a 10% derate, and their power is the estimate that the limits give for each
-  macro, so every figure that includes the SRAMs (the workload's power, the static drop,
-  the idle ratio) is an estimate.
+  macro, so every figure that includes the SRAMs (the workload's power and the static
+  drop) is an estimate. The idle ratio compares standard-cell power alone.
 - The worst hold path at FF (+5.1 ps) is the pclk scan input into its first flop, which the
   flow's hold repair left under its 10 ps margin for a reason not yet found.
 
