@@ -48,11 +48,15 @@ and the project's measurements that `make signoff` ran on the same layout.
 ## Open items
 
 - The whole sign-off has not passed on one commit yet (see above).
-- Mutant survivors of the sign-off's draw: 6 (the second slot of the squaring loop, which
-  the top-level bench never fills at two lanes), 7 (the reset of `fetch_age` in
-  component_walk), 14 (bit 2 of the label register of plane_score) and 21 (the initial-label
-  tie-break for an unflipped normal with equal x and y), and survivor 110 of the control
-  draw. doc/design_review.rst (finding X2) says what was done for each.
+- Mutant survivors: the clusters case (commit 233afbf) catches survivors 6, 14 and 21 of
+  the sign-off's draw, which then passes 29 of 30 in a mutants run at 233afbf. Survivor 7
+  (the reset of `fetch_age` in component_walk) is equivalent to the design: `fetch_age` is
+  read only while a fetch is valid, and the request that makes it valid also sets it.
+  `make prove-fetch-age` proves the two equal, but the sign-off's own proof stays
+  undecided, so its draw keeps the survivor. Survivor 110 of the control draw (the
+  refinement never clears `prime_wait`) makes each pass after the first one cycle longer
+  and changes no result. The specification gives no exact pass length, so the bench
+  does not pin it. doc/design_review.rst (finding X2) has the details.
 - The Morton bit order of the brick loader (x in the lowest bit) is fixed in the
   specification but not yet confirmed against the encoder's point source (finding S4).
 - A brick of 1,024 distinct cells is the worst case of the hash probes. The specification
