@@ -344,6 +344,40 @@ rate and any ``LANES``. An assertion in the RTL checks it for every point. The u
 bench of the normal pipeline measures the largest latency at its highest input rate
 (run ``full`` of ``make unit-normal``).
 
+Replicated registers
+~~~~~~~~~~~~~~~~~~~~
+
+The loop's issue and entry enables and the renormalizer's shift amounts reach all six
+product units and most of the loop's registers, so each is kept in several copies that
+synthesis keeps by name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register (in ``u_normal_pipeline.u_loop``)
+     - Copies
+     - Each copy drives
+   * - ``continue_issue``, ``row_continue[0:2]``
+     - 4
+     - the row select of one operand row
+   * - ``entry_now[s]``, ``row_entry[0:2][s]``, ``matrix_entry[0:1][s]``
+     - 6 for each slot
+     - the entry of slot s into one row or kept row
+   * - ``second_issue``, ``row_second[0:2]``
+     - 4
+     - the second-issue select of one row
+   * - ``u_renormalizer.coarse``, ``fine`` and ``shift``
+     - 6 of each (5, 4 and 5 bits)
+     - the shifter and sticky mask of one of the six entries
+
+The copies were added from synthesis timing at SS, before the first placement. Placed
+timing has since been read for fanout with ``make records-fanout`` on the layout of commit
+f2075c2 (sign-off run 2), at SS with the sign-off's extraction. The worst path through any
+copy has +127.2 ps. One net of more than 32 loads lies within 50 ps of failing: the Newton
+result of the reciprocal square root (``u_rsqrt.u_newton.result``), which feeds the three
+scale multipliers, reaches 59 sinks through repair buffers and meets setup with +39.0 ps.
+It is not replicated, since it meets timing.
+
 Normals and initial labels are written with write-through word assembly. The word
 register collects the results of its word, every new result writes the whole word at
 once, and the slots of a new word start from zero.
