@@ -9,16 +9,20 @@ function is in the specification (doc/specification.rst), and the behaviour at t
 and the registers is in the interface specification (doc/interface.rst).
 
 Every figure here names the run that made it. The runs are recorded in runs/, and the
-figures of the whole sign-off runs in runs/signoff.csv. The figures of the views come from
-hand-off run 1 (runs/handoff-1.rst). It read back the views that ``make handoff`` wrote with
-the scripts of commit d43d0ca from a layout of the flow inputs of commit 1da3ae0 and the RTL
-of commit 3c9a60f.
+figures of the whole sign-off runs in runs/signoff.csv. The block's own figures come from
+sign-off run 2 (commit f2075c2, runs/signoff-2.rst) and from the project's measurements
+(``make measure``) on the layout of that run. The figures of the views come from hand-off
+run 1 (runs/handoff-1.rst). It read back the views that ``make handoff`` wrote with the
+scripts of commit d43d0ca from a routed layout built from the flow and constraints of commit
+1da3ae0 and the RTL of commit 3c9a60f. That is not the layout of sign-off run 2, so the
+figures of the two runs differ.
 
-The design is not signed off. Sign-off run 1 (commit 7e30f48) passed every check but drc.
-Sign-off run 2 (commit f2075c2) passed every check but crossings, which failed on an entry
-of the sign-off configuration that matched nothing once the reset bypass had become a kit
-cell. Commit bb0da98 removed the entry, and a crossings run on the same layout then passed.
-A whole sign-off run on one commit is still to come.
+The design is not signed off. Sign-off run 2 passed 27 checks and failed crossings on an
+entry of the sign-off configuration that matched nothing once the reset bypass had become a
+kit cell. Commit bb0da98 removed the entry, and a crossings run on the same layout then
+passed 7 of 7. The whole sign-off will be run again on the final commit with ``make
+signoff``, which also rebuilds the hand-off views from that commit, reads them back and
+proves the routed netlist equal to the RTL (see Hand-off views).
 
 Outline
 -------
@@ -37,10 +41,10 @@ The outline is frozen, so every netlist is built on the same die.
    * - Margin between die and core
      - 2.16 um on every side
 
-Sign-off run 1 (commit 7e30f48) was built on this outline, and runs/signoff.csv gives its
-die and core areas. The abstract of hand-off run 1 has the same outline, and both timing
-models give it as their area. How the outline was sized is derived in the Floorplan
-section of the specification.
+Sign-off run 2 (commit f2075c2) was built on this outline, and its goals on die area and
+aspect passed. runs/signoff.csv gives its die and core areas. The abstract of hand-off run
+1 has the same outline, and both timing models give it as their area. How the outline was
+sized is derived in the Floorplan section of the specification.
 
 The nine macros stand in one row, 84 um tall, along the north edge of the core. The logic
 fills the band below them. Signals route on M2 to M7 inside the block, and its power grid
@@ -179,9 +183,9 @@ from the mean arrival at the block's registers, so balance the chip's tree so th
 registers of the point source and the patch packer see the ``clk`` edge when that mean
 arrival does. The timing models carry the block's tree as its minimum and maximum clock
 tree paths, which your tree builder can balance against. The figures below are those of
-hand-off run 1. The model's paths are read at 0 ps input slew. The mean arrivals and the
-flat latencies come from timing of the block's netlist and SPEF with 5% derates and an
-ideal slew at the clock pins.
+hand-off run 1, on the layout of commit 1da3ae0 named above. The model's paths are read at
+0 ps input slew. The mean arrivals and the flat latencies come from timing of the block's
+netlist and SPEF with 5% derates and an ideal slew at the clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -214,10 +218,27 @@ ideal slew at the clock pins.
      - 913.6 ps
      - 517.7 ps
 
-The sign-off's clocks check of sign-off run 1 (commit 7e30f48) held the port registers
-within 16.5 ps of the mean ``clk`` arrival (limit 30 ps), with a clock slew of 24.2 ps at
-TT (limit 60 ps). ``make measure-clocks`` of the same run gave a ``clk`` insertion delay of
-at most 362.7 ps and a skew of 68.7 ps at SS.
+On the layout of sign-off run 2 (commit f2075c2), the sign-off's clocks check held the port
+registers within 16.6 ps of the mean ``clk`` arrival (limit 30 ps), with a clock slew of
+30.9 ps at TT (limit 60 ps). ``make measure-clocks`` timed the same layout with its own
+extraction and gave the ``clk`` insertion delays below, taken over every register and SRAM
+clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - ``clk`` insertion delay, mean
+     - 355.3 ps
+     - 205.5 ps
+   * - ``clk`` insertion delay, maximum
+     - 375.0 ps
+     - 220.6 ps
+   * - ``clk`` skew
+     - 71.3 ps
+     - 41.9 ps
 
 Time the chip with propagated clocks. With ideal clocks the timer takes the block's tree
 out of the models' clock-to-output arcs (236 ps in place of 600 ps for ``m_axis_tvalid`` at
@@ -341,45 +362,59 @@ In sign-off every input is driven by ``BUFx2_ASAP7_75t_R``. The point source sit
 the die, which is why its budget is the largest at ``clk``, and the patch packer abuts the
 block.
 
+The delivered constraints (``func.sdc``, ``shift.sdc`` and ``wadmal_pse.sdc``) source
+/opt/signoff/sdc.tcl, a helper of the sign-off installation. They set ``clk_arrival`` and
+``pclk_arrival`` with its procedure ``at_mean_arrival``, which gives the clock and, as the
+reference pin, the clock pin of the register nearest the mean clock arrival of the block's
+registers. Every port delay takes its clock and reference from these two variables. Your
+flow therefore needs that file, or you must replace its ``source`` line and the two
+``at_mean_arrival`` lines with values of your own that give the same reference.
+
 The minimum input and output delays are 0 on every port. Your inputs must therefore not
 change before the clock edge reaches the block's registers, and your receivers must meet
 hold with the block's outputs changing at that edge at the earliest. The worst hold path of
 the block at FF is of this kind. It runs from ``scan_in[16]`` through the port buffer alone
-into the first flop of the ``pclk`` chain (+5.1 ps in sign-off run 2, commit f2075c2).
-Timed without a port driver in hand-off run 1, its hold at FF was −0.91 ps, so
-``scan_in[16]`` must be driven by a cell no faster than ``BUFx2_ASAP7_75t_R``.
+into the first flop of the ``pclk`` chain, with a slack of +5.1 ps in sign-off run 2 (commit
+f2075c2). Hand-off run 1 timed it on its own layout without a port driver and found
+−0.91 ps at FF. Drive ``scan_in[16]`` with a cell no faster than the ``BUFx2_ASAP7_75t_R``
+that the constraints assume, or time the hold of this path at the chip level with your own
+driver.
 
 ``rst_n`` and ``presetn`` are bounded to one ``clk`` period (0.938 ns) from the pin to
 their synchronizers, and their hold checks are cut, because the synchronizers release them.
 Every path between ``clk`` and ``pclk`` is bounded to one ``clk`` period inside the block.
 
+Sign-off run 2 (commit f2075c2) timed its routed layout with the sign-off's own extraction.
+Hand-off run 1 timed the netlist and the SPEF of its views.
+
 .. list-table::
    :header-rows: 1
 
    * - Mode, corner
-     - Setup slack
-     - Hold slack
-     - Run
-   * - worst of both modes and all corners
-     - +23.7 ps
-     - +3.3 ps
-     - sign-off run 1 (commit 7e30f48)
+     - Setup slack, sign-off run 2
+     - Hold slack, sign-off run 2
+     - Setup slack, hand-off run 1
+     - Hold slack, hand-off run 1
    * - func, SS
+     - +30.5 ps
+     - +24.7 ps
      - +26.66 ps
      - +11.04 ps
-     - hand-off run 1, netlist and SPEF of the views
    * - func, FF
+     - +250.2 ps
+     - +5.1 ps
      - +240.62 ps
      - +6.48 ps
-     - hand-off run 1
    * - shift, SS
+     - +747.1 ps
+     - +24.7 ps
      - +781.24 ps
      - +26.86 ps
-     - hand-off run 1
    * - shift, FF
+     - +848.5 ps
+     - +5.1 ps
      - +861.03 ps
      - +6.48 ps
-     - hand-off run 1
 
 The timer of hand-off run 1 passes no clock edge through a clock gate whose test enable is
 held at 1, so in shift it leaves 26,166 endpoints behind the gates untimed. The sign-off's
@@ -439,17 +474,15 @@ Note the following when you time the chip with the models:
   11.6 fF on ``m_axis_*``), and the delay tables start at that load.
 * With both models loaded in one session, a power report gives the macro's leakage for the
   first corner read only.
-* The constraints in the hand-off take the reference of the port delays from the sign-off's
-  helper (``at_mean_arrival`` in /opt/signoff/sdc.tcl). Where your flow lacks it, give the
-  mean arrivals above in its place.
 
 Scan
 ----
 
 The block has 17 scan chains. Chains 0 to 15 run on ``clk`` from ``scan_in[15:0]`` to
 ``scan_out[15:0]`` and are balanced within one flop. Chain 16 runs on ``pclk`` from
-``scan_in[16]`` to ``scan_out[16]``. Sign-off run 1 (commit 7e30f48) shifted a pattern
-through all 17 chains, 12,219 flops in all, with none broken (``make scan-shift``).
+``scan_in[16]`` to ``scan_out[16]``. On the layout of sign-off run 2 (commit f2075c2),
+``make scan-shift`` shifted a pattern through all 17 chains, 12,219 flops in all, with none
+broken.
 
 .. list-table::
    :header-rows: 1
@@ -501,10 +534,10 @@ on the last.
      - Run
    * - Interval between bricks of surface samples, back to back
      - 58,199 ``clk`` cycles (limit 72,000)
-     - sign-off run 1 (commit 7e30f48), bench run ``workload``
+     - sign-off run 2 (commit f2075c2), bench run ``workload``
    * - Throughput of one engine
      - 18.76 Mpoints/s (limit 15)
-     - sign-off run 1
+     - sign-off run 2
 
 A brick with far more occupied cells than a surface is legal and slower. The worst case
 that the specification bounds is a brick of 1,024 distinct cells, one point each. Its
@@ -527,31 +560,36 @@ Power and static drop
      - Value
      - Run
    * - Power of the workload at TT, whole block
-     - 55.4 mW
-     - sign-off run 1 (commit 7e30f48), power check with bench run ``workload``
-   * - Split between standard cells and macros
-     - 8.45 mW and 47.0 mW
-     - whole sign-off run on the layout of layout run 1 (commit aa9a564), from
-       runs/layout-2.rst
-   * - Idle standard-cell power, as a share of the workload's
-     - 8.25% (limit 15%)
-     - sign-off run 1, ``make measure-idle`` (routed, extracted, TT)
+     - 55.6 mW
+     - sign-off run 2 (commit f2075c2), power check with bench run ``workload``
+   * - SRAM macros
+     - 47.0 mW
+     - sign-off run 2
+   * - Standard cells, the rest of the whole block
+     - 8.6 mW
+     - sign-off run 2
+   * - Clock network, part of the standard cells
+     - 4.64 mW
+     - sign-off run 2
+   * - Leakage at TT, whole block
+     - 1.25 mW
+     - sign-off run 2
+   * - Idle standard-cell power, as a share of that of the workload's load window
+     - 7.66% (0.65 mW of 8.49 mW, limit 15%)
+     - ``make measure-idle`` on the layout of sign-off run 2 (routed, extracted, TT)
    * - Leakage at SS, whole block (SRAMs, standard cells)
      - 1.89 mW (1.16 mW, 0.73 mW)
      - hand-off run 1, SS model
    * - Leakage at FF, whole block (SRAMs, standard cells)
      - 1.21 mW (1.16 mW, 0.05 mW)
      - hand-off run 1, FF model
-   * - Static drop ``VDD`` / ``VSS``
-     - 0.66% / 0.69% (limit 2%)
-     - grid-fix run (commit b868df6)
-   * - Static drop ``VDD`` / ``VSS`` on the earlier grid
-     - 0.58% / 0.51%
-     - sign-off run 1 (commit 7e30f48)
+   * - Static drop, worst rail
+     - 0.63%, 4.38 mV (limit 2%)
+     - sign-off run 2
 
 Idle means no brick queued with the APB clock running. The root clock gate then stops the
-whole ``clk`` domain but its free-running branch. The idle power of the block in mW has
-not yet been recorded.
+whole ``clk`` domain but its free-running branch. The idle measurement leaves the SRAMs
+out, so the idle power of the whole block has not been recorded.
 
 The drop is taken at the sign-off's power corner (TT, 0.7 V). Each macro draws its Liberty
 power at the workload's activity plus the power that the specification adds for its size.
@@ -588,9 +626,9 @@ The SRAM macros have typical views only. The following figures rest on them and 
 estimates:
 
 * the timing of every path into and out of the SRAMs, taken from the typical views with a
-  10% derate at SS and FF, among them the hold at the SRAM inputs (+11.5 ps at FF in layout
-  run 1),
-* the macros' 47.0 mW of the workload's power, and with them the block's 55.4 mW,
+  10% derate at SS and FF, among them the hold at the SRAM inputs (+11.0 ps at FF in
+  sign-off run 2),
+* the macros' 47.0 mW of the workload's power, and with them the block's 55.6 mW,
 * the static drop, whose largest loads are the macros,
 * the SRAMs' 1.16 mW of leakage in both models, the same at SS and FF because it comes from
   the typical view.
@@ -614,8 +652,10 @@ GDS against the abstract and the DEF, and the constraints with the netlist and t
 both modes at both corners, with the models' output arrivals compared against flat timing.
 ``make eqcheck-route`` proves the routed netlist equal to the RTL with ``scan_en`` held at
 0, the scan outputs taken off and the SRAMs compared at their pins. It found them
-equivalent in hand-off run 1. ``make signoff`` runs the first two steps together with the
-whole sign-off.
+equivalent in hand-off run 1. ``make signoff`` runs all four steps together with the whole
+sign-off, and the views of the final commit are to be built that way. Until then the facts
+of the views in this guide are those of hand-off run 1, which read the layout of commit
+1da3ae0 with the RTL of 3c9a60f.
 
 .. list-table::
    :header-rows: 1
