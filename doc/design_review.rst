@@ -215,15 +215,27 @@ and documents) rather than on the plan.
      - Five mutants survived the testbench at commit 3c9a60f: 6, 7, 14 and 21 of the whole
        draw (26 of 30 caught) and 110 of the control draw (19 of 20).
      - minor
-     - The case clusters catches 6 (slot tag of the squaring loop), 14 (own label of a
-       point without neighbors after an odd number of passes) and 21 (x-y tie of the kept
-       initial label). Mutant 7 (reset of the walk's fetch age) changes no output, as an
-       induction argument and an equivalence proof outside the repository show, but the
-       sign-off's own proof stays undecided, so it counts as a survivor. Mutant 110 only
-       adds a cycle to each refinement pass. The specification gives no exact pass length,
-       so no test can pin it, and it stays open.
-     - run ``surface`` (case clusters, commits ad973df and 233afbf), and a mutants run at
-       233afbf (29 of 30, 19 of 20) that no run record holds yet
+     - The case clusters (commits ad973df and 233afbf), run at the end of the surface run,
+       catches 6, 14 and 21. Mutant 21 gives an x-y tie to the x plane in the kept label
+       only, and the case holds kept normals with equal x and y sizes. Mutant 14 inverts
+       bit 2 of the own label, which shows only for a point without neighbors after an odd
+       number of passes, and the case has four lone points and three passes. Mutant 6 tags
+       every exit of the squaring loop with slot 0. Its survival is not due to an empty
+       second slot, since that slot fills at ``LANES`` = 2 in every run. The mutant needs
+       two exits 3 or 4 cycles apart. A debug copy of the bench, not committed, counted 14
+       such pairs in the earlier cases, none of which changed a final label, and 473 in the
+       three-point cells of the case.
+       Mutant 7 is equivalent. ``fetch_age`` is read only while ``fetch_valid`` is 1, and
+       only a request sets ``fetch_valid``, together with the age in the design and in the
+       mutant alike. A formal proof of component_walk against the mutant
+       (``make prove-fetch-age``) shows them equal, but the sign-off's own proof stays
+       undecided, so the draw still lists 7 as a survivor. Control mutant 110 stays open.
+       label_refine never clears ``prime_wait``, so each pass after the first takes one
+       cycle longer with the labels unchanged. The specification gives no exact pass
+       length, so no test pins it.
+     - run ``surface`` (case clusters), ``make prove-fetch-age``, and a mutants run at
+       233afbf (build/mut_x2/so2) with 29 of 30 and 19 of 20 caught, which no run record
+       holds yet. The whole sign-off on the final commit will confirm the tally.
    * - X3
      - The requirements ask for high-fanout registers to be replicated from placed
        timing. The 104 replicated registers in the squaring loop (row and entry selects)
