@@ -207,7 +207,12 @@ and documents) rather than on the plan.
      - Commit 3c9a60f selects the bypass with a kit AO22 cell (rtl/reset_synchronizer.sv),
        which keeps only the two product terms. With ``test_mode`` held at 0 the timer then
        finds no path from ``presetn`` to ``apb_pready``, and commit 9c74f8b removed the cut.
-       ``presetn`` keeps its bound of one ``clk`` period to its synchronizers.
+       ``presetn`` keeps its bound of one ``clk`` period to its synchronizers. The assertion
+       of either reset still reaches the ports through the synchronizers' asynchronous
+       clear, which neither the sign-off nor the timing models time. With the timer set to
+       follow the clear arcs, hand-off run 1 measured 353 ps at SS from ``presetn`` to
+       ``apb_pready`` and 536 ps from ``rst_n`` to ``s_axis_tready``. The integration guide
+       states these paths under Resets.
      - runs/signoff-2.rst (a probe with a 938 ps bound in place of the cut found no path,
        and the constraint checks passed without the cut), the crossings check after commit
        bb0da98 (7 of 7)
