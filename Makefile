@@ -14,6 +14,7 @@ all: ci
 -include mk/bench.mk
 -include mk/measure.mk
 -include mk/records.mk
+-include mk/formal.mk
 -include $(wildcard tb/unit/*.mk)
 -include $(wildcard tools/*.mk)
 
