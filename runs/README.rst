@@ -90,3 +90,13 @@ column.
      - 0
      - 51,256 cells synthesized, 61,439 placed
      - signoff-2.rst
+   * - handoff-1
+     - scripts of d43d0ca, layout of 1da3ae0's flow and 3c9a60f's RTL
+     - hand-off views written and read back, routed netlist proved equal to the RTL
+     - +26.7 (sta, views' SDC)
+     - 0
+     - +6.5 (sta, views' SDC)
+     -
+     -
+     - views of the routed layout
+     - handoff-1.rst
