@@ -100,3 +100,13 @@ column.
      -
      - views of the routed layout
      - handoff-1.rst
+   * - signoff-3
+     - ad7d601
+     - GDS, the whole sign-off: SIGNOFF PASS (28 checks), measurements, hand-off read-back, routed netlist proved
+     - +30.5 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - not read
+     - 0
+     - 51,256 cells synthesized, 61,439 placed
+     - signoff-3.rst

@@ -8,48 +8,46 @@ equal label for the patch packer. It is a flat ASAP7 hard macro, `wadmal_pse`, c
 1,066 MHz with an APB configuration port on its own 100 MHz clock, with about 51,000
 standard cells and nine SRAM macros.
 
-![Routed layout of commit f2075c2](doc/layout.png)
+![Routed layout of commit ad7d601](doc/layout.png)
 
-The picture is the routed layout of commit f2075c2, which the later commits rebuild
-unchanged. The design is **not signed off**. The last whole sign-off run
-(runs/signoff-2.rst, commit f2075c2) passed 27 checks and failed crossings on one entry of
-signoff/wadmal_pse.toml that no longer matched anything. Commit bb0da98 removed that entry,
-and a crossings run on the same layout passes, but the whole sign-off has not yet passed on
-one commit. signoff/pending lists no open item.
+The picture is the routed layout of commit ad7d601, the same layout as that of f2075c2
+(equal DEF), which the later commits rebuild unchanged. The design is **signed off**:
+`make signoff` from a clean checkout of commit ad7d601 gave SIGNOFF PASS with 28 checks
+passed and the rest not applicable (runs/signoff-3.rst), and every measurement of the
+project passed on the same layout. signoff/pending lists no open item.
 
 The RTL was frozen at commit 0ad70c2. It changed once since, in 3c9a60f, to select the reset
 synchronizer's test bypass with a kit AND-OR cell (design review finding X1). The outline is
 frozen at 218.592 um by 174.96 um and is part of the locked limits.
 
-Every figure below comes from commit f2075c2: the whole sign-off run 2 (runs/signoff-2.rst)
+Every figure below comes from commit ad7d601: the whole sign-off run 3 (runs/signoff-3.rst)
 and the project's measurements that `make signoff` ran on the same layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | at least 15 Mpoints/s | 18.76 Mpoints/s (`brick_cycles` 58,199) | signoff-2, bench run `workload` |
-| Setup at SS, 0.938 ns, 5% OCV | 0 ps | +30.5 ps | signoff-2, slack |
-| Hold at FF | 0 ps | +5.1 ps | signoff-2, slack |
+| Throughput | at least 15 Mpoints/s | 18.76 Mpoints/s (`brick_cycles` 58,199) | signoff-3, bench run `workload` |
+| Setup at SS, 0.938 ns, 5% OCV | 0 ps | +30.5 ps | signoff-3, slack |
+| Hold at FF | 0 ps | +5.1 ps | signoff-3, slack |
 | Normal latency | at most 64 cycles | 62 cycles | `make measure-latency` (scripts/measure_latency.py) |
 | Idle power ratio | at most 15% | 7.66% (routed, extracted, TT) | `make measure-idle` (scripts/measure_idle_ratio.py) |
 | SLVT share | at most 25% | 5.68% | `make measure-vt` |
-| Static IR drop | at most 2% per rail | 0.63% (4.38 mV) | signoff-2, ir |
-| DRC | no marker beyond a stock block's | 0 | signoff-2, drc |
-| Standard cells | about 50,000 | 51,256 synthesized, 61,439 placed | signoff-2, size and placement |
-| Die area | at most 38,245 um² | 38,244.9 um² (218.592 x 174.96 um) | signoff-2, goals |
-| Aspect ratio | 1.24 to 1.26 | 1.2494 | signoff-2, goals |
+| Static IR drop | at most 2% per rail | 0.63% (4.38 mV) | signoff-3, ir |
+| DRC | no marker beyond a stock block's | 0 | signoff-3, drc |
+| Standard cells | about 50,000 | 51,256 synthesized, 61,439 placed | signoff-3, size and placement |
+| Die area | at most 38,245 um² | 38,244.9 um² (218.592 x 174.96 um) | signoff-3, goals |
+| Aspect ratio | 1.24 to 1.26 | 1.2494 | signoff-3, goals |
 | Utilization at placement start | 54% | 54.8% (cells 8,833 um², macros 11,204 um²) | `make floorplan-check` |
-| Port registers from the mean arrival | 30 ps | 16.6 ps | signoff-2, clocks |
+| Port registers from the mean arrival | 30 ps | 16.6 ps | signoff-3, clocks |
 | Scan chains | 16 on clk, 1 on pclk | 17 chains, 12,219 flops, none broken | `make scan-shift` |
 | Four-state control outputs after reset | none unknown | none | `make xcheck` |
-| Coverage, lines and branches | at least 90% | 99.4%, 99.3% | signoff-2, coverage |
-| Mutants caught, all and control | 85%, 70% | 86.7%, 95% | signoff-2, mutants |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (crossings, fixed since) | signoff-2 |
+| Coverage, lines and branches | at least 90% | 99.4%, 99.3% | signoff-3, coverage |
+| Mutants caught, all and control | 85%, 70% | 96.7%, 95% | signoff-3, mutants |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-3 |
 
 ## Open items
 
-- The whole sign-off has not passed on one commit yet (see above).
 - Mutant survivors: the clusters case (commit 233afbf) catches survivors 6, 14 and 21 of
-  the sign-off's draw, which then passes 29 of 30 in a mutants run at 233afbf. Survivor 7
+  the sign-off's draw, which then passes 29 of 30 (run 3). Survivor 7
   (the reset of `fetch_age` in component_walk) is equivalent to the design: `fetch_age` is
   read only while a fetch is valid, and the request that makes it valid also sets it.
   `make prove-fetch-age` proves the two equal, but the sign-off's own proof stays
@@ -68,6 +66,12 @@ and the project's measurements that `make signoff` ran on the same layout.
   drop) is an estimate. The idle ratio compares standard-cell power alone.
 - The worst hold path at FF (+5.1 ps) is the pclk scan input into its first flop, which the
   flow's hold repair left under its 10 ps margin for a reason not yet found.
+- The assertion of either reset reaches the ports through the synchronizers' asynchronous
+  clear, a path that neither the sign-off nor the Liberty models time. The integration
+  guide gives its delay (at most 536 ps at SS, from `rst_n` to `s_axis_tready`).
+- The delivered constraints source the sign-off command's helper (`/opt/signoff/sdc.tcl`)
+  for the port delays, so integration needs that file or must replace those lines
+  (doc/integration.rst).
 
 ## Using the repository
 
@@ -87,7 +91,8 @@ merged GDS, the hand-off views in build/handoff (GDS, DEF, LEF, Liberty for SS a
 netlist, SPEF, SDC), the whole sign-off with its figures recorded in runs/signoff.csv, the
 project's own measurements (normal latency, idle ratio, SLVT share, clock tree, scan
 shift), the four-state simulation and the run records (placed cells by the step that made
-them, worst setup and hold paths). It took 35 minutes on 8 cores. The sign-off's reports
+them, worst setup and hold paths), the read-back of the hand-off views and the proof of
+the routed netlist. It took 42 minutes on 8 cores. The sign-off's reports
 are in build/signoff/wadmal_pse.
 
 `make handoff` alone rebuilds the hand-off views from the routed layout, and
