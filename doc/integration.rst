@@ -10,19 +10,18 @@ and the registers is in the interface specification (doc/interface.rst).
 
 Every figure here names the run that made it. The runs are recorded in runs/, and the
 figures of the whole sign-off runs in runs/signoff.csv. The block's own figures come from
-sign-off run 2 (commit f2075c2, runs/signoff-2.rst) and from the project's measurements
-(``make measure``) on the layout of that run. The figures of the views come from hand-off
-run 1 (runs/handoff-1.rst). It read back the views that ``make handoff`` wrote with the
-scripts of commit d43d0ca from a routed layout built from the flow and constraints of commit
-1da3ae0 and the RTL of commit 3c9a60f. That is not the layout of sign-off run 2, so the
-figures of the two runs differ.
+sign-off run 3 (commit ad7d601, runs/signoff-3.rst) and from the project's measurements
+(``make measure``) on the layout of that run, which is also the layout of sign-off run 2
+(commit f2075c2, equal DEF). The figures of the views come from hand-off run 1
+(runs/handoff-1.rst). It read back the views that ``make handoff`` wrote with the scripts
+of commit d43d0ca from a routed layout built from the flow and constraints of commit
+1da3ae0 and the RTL of commit 3c9a60f, an earlier layout than that of run 3. ``make
+signoff`` in run 3 rebuilt the views from its own layout and read them back with the same
+checks, which all passed (runs/signoff-3.rst).
 
-The design is not signed off. Sign-off run 2 passed 27 checks and failed crossings on an
-entry of the sign-off configuration that matched nothing once the reset bypass had become a
-kit cell. Commit bb0da98 removed the entry, and a crossings run on the same layout then
-passed 7 of 7. The whole sign-off will be run again on the final commit with ``make
-signoff``, which also rebuilds the hand-off views from that commit, reads them back and
-proves the routed netlist equal to the RTL (see Hand-off views).
+The design is signed off. ``make signoff`` from a clean checkout of commit ad7d601 gave
+SIGNOFF PASS, and the project's measurements, the read-back of the hand-off views and the
+proof of the routed netlist against the RTL passed on the same layout.
 
 Outline
 -------
@@ -41,7 +40,7 @@ The outline is frozen, so every netlist is built on the same die.
    * - Margin between die and core
      - 2.16 um on every side
 
-Sign-off run 2 (commit f2075c2) was built on this outline, and its goals on die area and
+Sign-off run 3 (commit ad7d601) was built on this outline, and its goals on die area and
 aspect passed. runs/signoff.csv gives its die and core areas. The abstract of hand-off run
 1 has the same outline, and both timing models give it as their area. How the outline was
 sized is derived in the Floorplan section of the specification.
@@ -218,7 +217,7 @@ netlist and SPEF with 5% derates and an ideal slew at the clock pins.
      - 913.6 ps
      - 517.7 ps
 
-On the layout of sign-off run 2 (commit f2075c2), the sign-off's clocks check held the port
+On the layout of sign-off run 3 (commit ad7d601), the sign-off's clocks check held the port
 registers within 16.6 ps of the mean ``clk`` arrival (limit 30 ps), with a clock slew of
 30.9 ps at TT (limit 60 ps). ``make measure-clocks`` timed the same layout with its own
 extraction and gave the ``clk`` insertion delays below, taken over every register and SRAM
@@ -374,8 +373,8 @@ The minimum input and output delays are 0 on every port. Your inputs must theref
 change before the clock edge reaches the block's registers, and your receivers must meet
 hold with the block's outputs changing at that edge at the earliest. The worst hold path of
 the block at FF is of this kind. It runs from ``scan_in[16]`` through the port buffer alone
-into the first flop of the ``pclk`` chain, with a slack of +5.1 ps in sign-off run 2 (commit
-f2075c2). Hand-off run 1 timed it on its own layout without a port driver and found
+into the first flop of the ``pclk`` chain, with a slack of +5.1 ps in sign-off run 3 (commit
+ad7d601). Hand-off run 1 timed it on its own layout without a port driver and found
 −0.91 ps at FF. Drive ``scan_in[16]`` with a cell no faster than the ``BUFx2_ASAP7_75t_R``
 that the constraints assume, or time the hold of this path at the chip level with your own
 driver.
@@ -384,15 +383,15 @@ driver.
 their synchronizers, and their hold checks are cut, because the synchronizers release them.
 Every path between ``clk`` and ``pclk`` is bounded to one ``clk`` period inside the block.
 
-Sign-off run 2 (commit f2075c2) timed its routed layout with the sign-off's own extraction.
+Sign-off run 3 (commit ad7d601) timed its routed layout with the sign-off's own extraction.
 Hand-off run 1 timed the netlist and the SPEF of its views.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode, corner
-     - Setup slack, sign-off run 2
-     - Hold slack, sign-off run 2
+     - Setup slack, sign-off run 3
+     - Hold slack, sign-off run 3
      - Setup slack, hand-off run 1
      - Hold slack, hand-off run 1
    * - func, SS
@@ -480,7 +479,7 @@ Scan
 
 The block has 17 scan chains. Chains 0 to 15 run on ``clk`` from ``scan_in[15:0]`` to
 ``scan_out[15:0]`` and are balanced within one flop. Chain 16 runs on ``pclk`` from
-``scan_in[16]`` to ``scan_out[16]``. On the layout of sign-off run 2 (commit f2075c2),
+``scan_in[16]`` to ``scan_out[16]``. On the layout of sign-off run 3 (commit ad7d601),
 ``make scan-shift`` shifted a pattern through all 17 chains, 12,219 flops in all, with none
 broken.
 
@@ -534,10 +533,10 @@ on the last.
      - Run
    * - Interval between bricks of surface samples, back to back
      - 58,199 ``clk`` cycles (limit 72,000)
-     - sign-off run 2 (commit f2075c2), bench run ``workload``
+     - sign-off run 3 (commit ad7d601), bench run ``workload``
    * - Throughput of one engine
      - 18.76 Mpoints/s (limit 15)
-     - sign-off run 2
+     - sign-off run 3
 
 A brick with far more occupied cells than a surface is legal and slower. The worst case
 that the specification bounds is a brick of 1,024 distinct cells, one point each. Its
@@ -561,22 +560,22 @@ Power and static drop
      - Run
    * - Power of the workload at TT, whole block
      - 55.6 mW
-     - sign-off run 2 (commit f2075c2), power check with bench run ``workload``
+     - sign-off run 3 (commit ad7d601), power check with bench run ``workload``
    * - SRAM macros
      - 47.0 mW
-     - sign-off run 2
+     - sign-off run 3
    * - Standard cells, the rest of the whole block
      - 8.6 mW
-     - sign-off run 2
+     - sign-off run 3
    * - Clock network, part of the standard cells
      - 4.64 mW
-     - sign-off run 2
+     - sign-off run 3
    * - Leakage at TT, whole block
      - 1.25 mW
-     - sign-off run 2
+     - sign-off run 3
    * - Idle standard-cell power, as a share of that of the workload's load window
      - 7.66% (0.65 mW of 8.49 mW, limit 15%)
-     - ``make measure-idle`` on the layout of sign-off run 2 (routed, extracted, TT)
+     - ``make measure-idle`` on the layout of sign-off run 3 (routed, extracted, TT)
    * - Leakage at SS, whole block (SRAMs, standard cells)
      - 1.89 mW (1.16 mW, 0.73 mW)
      - hand-off run 1, SS model
@@ -585,7 +584,7 @@ Power and static drop
      - hand-off run 1, FF model
    * - Static drop, worst rail
      - 0.63%, 4.38 mV (limit 2%)
-     - sign-off run 2
+     - sign-off run 3
 
 Idle means no brick queued with the APB clock running. The root clock gate then stops the
 whole ``clk`` domain but its free-running branch. The idle measurement leaves the SRAMs
@@ -627,7 +626,7 @@ estimates:
 
 * the timing of every path into and out of the SRAMs, taken from the typical views with a
   10% derate at SS and FF, among them the hold at the SRAM inputs (+11.0 ps at FF in
-  sign-off run 2),
+  sign-off run 3),
 * the macros' 47.0 mW of the workload's power, and with them the block's 55.6 mW,
 * the static drop, whose largest loads are the macros,
 * the SRAMs' 1.16 mW of leakage in both models, the same at SS and FF because it comes from
@@ -652,10 +651,11 @@ GDS against the abstract and the DEF, and the constraints with the netlist and t
 both modes at both corners, with the models' output arrivals compared against flat timing.
 ``make eqcheck-route`` proves the routed netlist equal to the RTL with ``scan_en`` held at
 0, the scan outputs taken off and the SRAMs compared at their pins. It found them
-equivalent in hand-off run 1. ``make signoff`` runs all four steps together with the whole
-sign-off, and the views of the final commit are to be built that way. Until then the facts
-of the views in this guide are those of hand-off run 1, which read the layout of commit
-1da3ae0 with the RTL of 3c9a60f.
+equivalent in hand-off run 1 and in sign-off run 3. ``make signoff`` runs all four steps
+together with the whole sign-off. In sign-off run 3 the read-back gave the same pins,
+layers and checks as hand-off run 1 (runs/signoff-3.rst). The other facts of the views in
+this guide are those of hand-off run 1, which read the layout of commit 1da3ae0 with the
+RTL of 3c9a60f.
 
 .. list-table::
    :header-rows: 1
