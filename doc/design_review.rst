@@ -238,9 +238,9 @@ and documents) rather than on the plan.
        label_refine never clears ``prime_wait``, so each pass after the first takes one
        cycle longer with the labels unchanged. The specification gives no exact pass
        length, so no test pins it.
-     - run ``surface`` (case clusters), ``make prove-fetch-age``, and a mutants run at
-       233afbf (build/mut_x2/so2) with 29 of 30 and 19 of 20 caught, which no run record
-       holds yet. The whole sign-off on the final commit will confirm the tally.
+     - run ``surface`` (case clusters), ``make prove-fetch-age``, and the mutants check of
+       sign-off run 3 (runs/signoff-3.rst, commit ad7d601) with 29 of 30 and 19 of 20
+       caught
    * - X3
      - The requirements ask for high-fanout registers to be replicated from placed
        timing. The 104 replicated registers in the squaring loop (row and entry selects)
@@ -252,8 +252,9 @@ and documents) rather than on the plan.
        +127.2 ps at SS. The one high-fanout register near the worst slack that is not
        replicated, the Newton result of the reciprocal square root (59 sinks), meets
        setup with +39.0 ps.
-     - a timing run on the layout of sign-off run 2 with the sign-off's SS extraction, in
-       the functional mode at SS only, which no run record holds yet. runs/signoff-2.rst
+     - ``make records-fanout`` (commit 5f0d657) on the layout of sign-off run 2 with the
+       sign-off's SS extraction, in the functional mode at SS only. The specification
+       names the replicated registers (Replicated registers), and runs/signoff-2.rst
        names the Newton step as the second-worst setup path.
    * - X4
      - The README gave no list of open items while the design was not signed off.
