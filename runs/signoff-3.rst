@@ -71,6 +71,17 @@ The worst setup path at SS (+30.5 ps, ``u_loop.square_operand[2][0]`` to
 to ``u_apb_regs.bricks[24]``) and the placed cells by kind are those of run 2, where they
 are explained.
 
+Margins
+-------
+
+Against the last layout judged before today, that of commit b868df6 (the limited run in
+runs/signoff-1.rst, same outline and grid), setup fell from +34.3 ps to +30.5 ps and hold
+from +7.5 ps to +5.1 ps. The outline, the grid and the flow's settings are the same in
+both (the frozen outline is the one that b868df6 derived). The netlist changed: the kit
+bypass cell and the removed cut (3c9a60f, 9c74f8b) gave synthesis other
+constraints, and it built 51,256 cells in place of 50,813. Both slacks remain positive,
+and no target was traded for another.
+
 Hand-off read-back
 ------------------
 
