@@ -374,8 +374,9 @@ change before the clock edge reaches the block's registers, and your receivers m
 hold with the block's outputs changing at that edge at the earliest. The worst hold path of
 the block at FF is of this kind. It runs from ``scan_in[16]`` through the port buffer alone
 into the first flop of the ``pclk`` chain, with a slack of +5.1 ps in sign-off run 3 (commit
-ad7d601). Hand-off run 1 timed it on its own layout without a port driver and found
-−0.91 ps at FF. Drive ``scan_in[16]`` with a cell no faster than the ``BUFx2_ASAP7_75t_R``
+ad7d601). Timed without a port driver, it misses hold at FF: by 0.91 ps on the layout of
+hand-off run 1, and by 1.94 ps on the layout of sign-off run 3 and the release run
+(``make handoff-check``, mode ``model``). Drive ``scan_in[16]`` with a cell no faster than the ``BUFx2_ASAP7_75t_R``
 that the constraints assume, or time the hold of this path at the chip level with your own
 driver.
 

@@ -110,3 +110,13 @@ column.
      - 0
      - 51,256 cells synthesized, 61,439 placed
      - signoff-3.rst
+   * - release-1.0
+     - dd9f944
+     - GDS, ``make signoff`` (SIGNOFF PASS, 28 checks) and ``--release`` (SIGNOFF PASS, 29 checks with record)
+     - +30.5 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - not read
+     - 0
+     - 51,256 cells synthesized, 61,439 placed
+     - release-1.0.rst

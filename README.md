@@ -8,46 +8,49 @@ equal label for the patch packer. It is a flat ASAP7 hard macro, `wadmal_pse`, c
 1,066 MHz with an APB configuration port on its own 100 MHz clock, with about 51,000
 standard cells and nine SRAM macros.
 
-![Routed layout of commit ad7d601](doc/layout.png)
+![Routed layout of release 1.0](doc/layout.png)
 
-The picture is the routed layout of commit ad7d601, the same layout as that of f2075c2
-(equal DEF), which the later commits rebuild unchanged. The design is **signed off**:
-`make signoff` from a clean checkout of commit ad7d601 gave SIGNOFF PASS with 28 checks
-passed and the rest not applicable (runs/signoff-3.rst), and every measurement of the
-project passed on the same layout. signoff/pending lists no open item.
+Release 1.0 is commit dd9f944. The picture is its routed layout, which is also that of
+sign-off runs 2 and 3 (equal DEF). The design is **signed off**: from a clean checkout of
+the release commit, `make signoff` gave SIGNOFF PASS with 28 checks passed and the rest
+not applicable, the project's measurements, the read-back of the hand-off views and the
+proof of the routed netlist passed on the same layout, and the sign-off's `--release` run
+gave SIGNOFF PASS with 29 checks passed (runs/release-1.0.rst). signoff/pending lists no
+open item.
 
 The RTL was frozen at commit 0ad70c2. It changed once since, in 3c9a60f, to select the reset
 synchronizer's test bypass with a kit AND-OR cell (design review finding X1). The outline is
 frozen at 218.592 um by 174.96 um and is part of the locked limits.
 
-Every figure below comes from commit ad7d601: the whole sign-off run 3 (runs/signoff-3.rst)
-and the project's measurements that `make signoff` ran on the same layout.
+Every figure below comes from the release run on commit dd9f944 (runs/release-1.0.rst): the
+sign-off's checks and the project's measurements that `make signoff` ran on the same
+layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | at least 15 Mpoints/s | 18.76 Mpoints/s (`brick_cycles` 58,199) | signoff-3, bench run `workload` |
-| Setup at SS, 0.938 ns, 5% OCV | 0 ps | +30.5 ps | signoff-3, slack |
-| Hold at FF | 0 ps | +5.1 ps | signoff-3, slack |
+| Throughput | at least 15 Mpoints/s | 18.76 Mpoints/s (`brick_cycles` 58,199) | release-1.0, bench run `workload` |
+| Setup at SS, 0.938 ns, 5% OCV | 0 ps | +30.5 ps | release-1.0, slack |
+| Hold at FF | 0 ps | +5.1 ps | release-1.0, slack |
 | Normal latency | at most 64 cycles | 62 cycles | `make measure-latency` (scripts/measure_latency.py) |
 | Idle power ratio | at most 15% | 7.66% (routed, extracted, TT) | `make measure-idle` (scripts/measure_idle_ratio.py) |
 | SLVT share | at most 25% | 5.68% | `make measure-vt` |
-| Static IR drop | at most 2% per rail | 0.63% (4.38 mV) | signoff-3, ir |
-| DRC | no marker beyond a stock block's | 0 | signoff-3, drc |
-| Standard cells | about 50,000 | 51,256 synthesized, 61,439 placed | signoff-3, size and placement |
-| Die area | at most 38,245 um² | 38,244.9 um² (218.592 x 174.96 um) | signoff-3, goals |
-| Aspect ratio | 1.24 to 1.26 | 1.2494 | signoff-3, goals |
-| Utilization at placement start | 54% | 54.8% (cells 8,833 um², macros 11,204 um²) | `make floorplan-check` |
-| Port registers from the mean arrival | 30 ps | 16.6 ps | signoff-3, clocks |
+| Static IR drop | at most 2% per rail | 0.63% (4.38 mV) | release-1.0, ir |
+| DRC | no marker beyond a stock block's | 0 | release-1.0, drc |
+| Standard cells | about 50,000 | 51,256 synthesized, 61,439 placed | release-1.0, size and placement |
+| Die area | at most 38,245 um² | 38,244.9 um² (218.592 x 174.96 um) | release-1.0, goals |
+| Aspect ratio | 1.24 to 1.26 | 1.2494 | release-1.0, goals |
+| Utilization at placement start | 54% | 54.8% (cells 8,833 um², macros 11,204 um²) | `make floorplan-check` on the layout of f2075c2, the same layout |
+| Port registers from the mean arrival | 30 ps | 16.6 ps | release-1.0, clocks |
 | Scan chains | 16 on clk, 1 on pclk | 17 chains, 12,219 flops, none broken | `make scan-shift` |
 | Four-state control outputs after reset | none unknown | none | `make xcheck` |
-| Coverage, lines and branches | at least 90% | 99.4%, 99.3% | signoff-3, coverage |
-| Mutants caught, all and control | 85%, 70% | 96.7%, 95% | signoff-3, mutants |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-3 |
+| Coverage, lines and branches | at least 90% | 99.4%, 99.3% | release-1.0, coverage |
+| Mutants caught, all and control | 85%, 70% | 96.7%, 95% | release-1.0, mutants |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | release-1.0 |
 
 ## Open items
 
 - Mutant survivors: the clusters case (commit 233afbf) catches survivors 6, 14 and 21 of
-  the sign-off's draw, which then passes 29 of 30 (run 3). Survivor 7
+  the sign-off's draw, which then passes 29 of 30 (release run). Survivor 7
   (the reset of `fetch_age` in component_walk) is equivalent to the design: `fetch_age` is
   read only while a fetch is valid, and the request that makes it valid also sets it.
   `make prove-fetch-age` proves the two equal, but the sign-off's own proof stays
@@ -80,10 +83,11 @@ The test command, which CI runs, is
     make ci
 
 It runs the reference model's tests, regenerates the test cases and compares them with
-the committed ones, runs the sign-off's function checks (lock, design, bench), synthesizes
-the design, places it through global placement, checks the placed layout and its
-constraints, holds it to the floorplan and scan targets, and runs the sign-off's early
-check on the placed layout. Each step prints its progress, and the run ends with a line
+the committed ones, runs the sign-off's function checks (lock, design, bench, mutants, coverage),
+synthesizes the design, places it through global placement, checks the placed layout and
+its constraints, holds it to the floorplan and scan targets, proves the placed netlist
+equal to the RTL and runs the sign-off's early check on the placed layout. It takes about
+9 minutes. Each step prints its progress, and the run ends with a line
 that counts the passed and failed steps.
 
 `make signoff` rebuilds every result from a clean checkout: the netlist, the layout to the
@@ -92,12 +96,16 @@ netlist, SPEF, SDC), the whole sign-off with its figures recorded in runs/signof
 project's own measurements (normal latency, idle ratio, SLVT share, clock tree, scan
 shift), the four-state simulation and the run records (placed cells by the step that made
 them, worst setup and hold paths), the read-back of the hand-off views and the proof of
-the routed netlist. It took 42 minutes on 8 cores. The sign-off's reports
-are in build/signoff/wadmal_pse.
+the routed netlist. It took 42 to 47 minutes on 8 cores. The sign-off's reports are in
+build/signoff/wadmal_pse. For a release, `signoff run signoff/wadmal_pse.toml --release
+--out build/signoff/release -j 8` then judges the same build (about 35 minutes).
 
 `make handoff` alone rebuilds the hand-off views from the routed layout, and
 `make handoff-check` reads them back as chip integration would (runs/handoff-1.rst).
 doc/integration.rst is the guide for integrating the block.
+
+`make prove-fetch-age` proves survivor 7 of the mutant draw equivalent to the design
+(about 4 minutes, not in CI).
 
 The build folder is `build/`. You can make it a link to a folder on a larger disk.
 
