@@ -22,6 +22,8 @@ checks, which all passed (runs/signoff-3.rst).
 The design is signed off. ``make signoff`` from a clean checkout of commit ad7d601 gave
 SIGNOFF PASS, and the project's measurements, the read-back of the hand-off views and the
 proof of the routed netlist against the RTL passed on the same layout.
+Release 1.0 is commit dd9f944. Its ``make signoff`` and ``--release`` runs gave SIGNOFF
+PASS on the same layout, with the same figures (runs/release-1.0.rst).
 
 Outline
 -------

@@ -10,7 +10,7 @@ standard cells and nine SRAM macros.
 
 ![Routed layout of release 1.0](doc/layout.png)
 
-Release 1.0 is commit dd9f944. The picture is its routed layout, which is also that of
+Release 1.0 is commit dd9f944 (tag v1.0). The picture is its routed layout, which is also that of
 sign-off runs 2 and 3 (equal DEF). The design is **signed off**: from a clean checkout of
 the release commit, `make signoff` gave SIGNOFF PASS with 28 checks passed and the rest
 not applicable, the project's measurements, the read-back of the hand-off views and the
