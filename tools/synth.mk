@@ -19,7 +19,7 @@ SYNTH_LIBRARIES := $(foreach vt,LVT RVT,\
 	$(SYNTH_KIT)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
 	$(SYNTH_KIT)/fakeram_256x128.lib $(SYNTH_KIT)/fakeram7_256x256.lib $(SYNTH_KIT)/fakeram7_256x32.lib
 
-.PHONY: synth synth-lanes eqcheck eqcheck-place early-synth
+.PHONY: synth synth-lanes eqcheck equiv-place early-synth
 
 # Netlist at SS for the functional clock, then its timing in shift
 synth: $(SYNTH_DIR)/wadmal_pse.v
@@ -82,7 +82,7 @@ eqcheck: $(EQ_NETLIST)
 EQ_PLACED_DB ?= $(LAYOUT_RESULTS)/3_3_place_gp.odb
 EQ_PLACED_DIR = $(BUILD)/eqcheck/placed_netlist
 
-eqcheck-place: $(EQ_PLACED_DB)
+equiv-place: $(EQ_PLACED_DB)
 	mkdir -p $(EQ_PLACED_DIR)
 	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $<) $(abspath $(EQ_PLACED_DIR))/wadmal_pse.v > $(EQ_PLACED_DIR)/write.tcl
 	laypnr -exit $(EQ_PLACED_DIR)/write.tcl
