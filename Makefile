@@ -33,7 +33,7 @@ signoff-early: $(EARLY_DEF)
 # runs/signoff.csv.
 signoff:
 	$(MAKE) --no-print-directory synth layout handoff
-	scripts/ci_steps.sh signoff-full measure xcheck records handoff-check eqcheck-route
+	scripts/ci_steps.sh signoff-full measure xcheck records handoff-check equiv-route
 
 signoff-full:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record
@@ -43,7 +43,7 @@ help:
 	@echo "make signoff     rebuild every result from a clean checkout and run the whole sign-off"
 
 # Continuous integration, in order
-CI_STEPS ?= model-test cases-check signoff-function synth place layout-checks floorplan-check eqcheck-place signoff-early
+CI_STEPS ?= model-test cases-check signoff-function synth place layout-checks floorplan-check equiv-place signoff-early
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
