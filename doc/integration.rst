@@ -645,14 +645,14 @@ The views are not committed. Build them from the commit that you integrate:
    make synth layout     # netlist and routed layout in build/flow
    make handoff          # views in build/handoff
    make handoff-check    # read-back in build/handoff_check
-   make eqcheck-route    # routed netlist against the RTL
+   make equiv-route    # routed netlist against the RTL
 
 ``make handoff`` needs a routed layout and fails if any of its files is older than the
 database. It writes the SS and FF views in separate sessions. ``make handoff-check`` reads
 the views back as the chip would: the abstract and both models around an empty top, the
 GDS against the abstract and the DEF, and the constraints with the netlist and the SPEF in
 both modes at both corners, with the models' output arrivals compared against flat timing.
-``make eqcheck-route`` proves the routed netlist equal to the RTL with ``scan_en`` held at
+``make equiv-route`` proves the routed netlist equal to the RTL with ``scan_en`` held at
 0, the scan outputs taken off and the SRAMs compared at their pins. It found them
 equivalent in hand-off run 1 and in sign-off run 3. ``make signoff`` runs all four steps
 together with the whole sign-off. In sign-off run 3 the read-back gave the same pins,

@@ -7,8 +7,8 @@ d43d0ca from the routed layout in ``build/flow/results/asap7/wadmal_pse/base``
 (``6_final.gds`` of 2026-12-23 04:07:43). That layout was built from the flow and constraints
 of commit 1da3ae0 and a netlist synthesized from the RTL of 3c9a60f. The constraints of the
 views are those of d43d0ca, which no longer cut ``presetn`` from ``apb_pready`` (commit
-9c74f8b). ``make handoff`` took 11 s, ``make handoff-check`` 5.6 min and ``make eqcheck-route``
-25 s, on 4 to 8 threads.
+9c74f8b). ``make handoff`` took 11 s, ``make handoff-check`` 5.6 min and ``make equiv-route``
+25 s, on 4 to 8 threads (the last target had another name at that commit and was renamed since).
 
 Cause
 -----
@@ -52,7 +52,7 @@ What was read
      - sta under the models' own constraints, and the top with 5% derates
      - 138 output arrivals within 3.0 ps (tolerance 5 ps)
    * - Netlist
-     - the equivalence checker, ``make eqcheck-route``
+     - the equivalence checker, ``make equiv-route``
      - EQUIVALENT, exit 0
 
 The abstract holds 152 pins on the west edge and 35 on the east edge, all on M4, and 36 on
@@ -101,7 +101,7 @@ outline (metal outside the obstructions, shapes beyond the outline); a constrain
 missing port, a 700 ps clock and a SPEF without one loaded net (all three failed in sta); a
 model arrival moved by 67 ps and one missing; a netlist with one AND gate made an OR
 (NOT-EQUIVALENT, exit 1); and a missing or stale layout file for ``handoff`` and a synthesis
-netlist that the layout did not take for ``eqcheck-route``.
+netlist that the layout did not take for ``equiv-route``.
 
 Not read, and open
 ------------------

@@ -23,8 +23,10 @@ the same build against the release bars.
    report_cells: PASS, the kinds add up to the placed cells
    Fanout: worst path through a replicated copy 127.2 ps
    handoff-check: every read-back passed
-   eqcheck-route: Verdict: EQUIVALENT (exit 0)
+   equiv-route: proved equal (exit 0), tools/logs/equivalence.txt
    6 passed, 0 failed
+
+The target that proves the routed netlist was renamed ``equiv-route`` after this run, and its verdict lines are in tools/logs/equivalence.txt.
 
 The figures written to runs/signoff.csv equal those of sign-off runs 2 and 3, and the
 routed DEF equals theirs, so every figure of runs/signoff-3.rst holds for the release.

@@ -64,7 +64,9 @@ The project's measurements and checks on the same layout:
    xcheck: PASS
    report_cells: PASS, the kinds add up to the placed cells
    handoff-check: every read-back passed
-   eqcheck-route: Verdict: EQUIVALENT (exit 0)
+   equiv-route: proved equal (exit 0), tools/logs/equivalence.txt
+
+The target that proves the routed netlist was renamed ``equiv-route`` after this run, and its verdict lines are in tools/logs/equivalence.txt.
 
 The worst setup path at SS (+30.5 ps, ``u_loop.square_operand[2][0]`` to
 ``g_square[2].u_square.low_square_q[17]``), the worst hold path at FF (+5.1 ps, ``scan_in[16]``
