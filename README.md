@@ -87,15 +87,15 @@ the committed ones, runs the sign-off's function checks (lock, design, bench, mu
 synthesizes the design, places it through global placement, checks the placed layout and
 its constraints, holds it to the floorplan and scan targets, proves the placed netlist
 equal to the RTL and runs the sign-off's early check on the placed layout. It takes about
-9 minutes. Each step prints its progress, and the run ends with a line
-that counts the passed and failed steps.
+9 minutes. Each step prints its progress, and the run ends with a line that counts the
+passed and failed steps.
 
 `make signoff` rebuilds every result from a clean checkout: the netlist, the layout to the
 merged GDS, the hand-off views in build/handoff (GDS, DEF, LEF, Liberty for SS and FF,
 netlist, SPEF, SDC), the whole sign-off with its figures recorded in runs/signoff.csv, the
 project's own measurements (normal latency, idle ratio, SLVT share, clock tree, scan
 shift), the four-state simulation and the run records (placed cells by the step that made
-them, worst setup and hold paths), the read-back of the hand-off views and the proof of
+them, worst setup and hold paths, high-fanout nets), the read-back of the hand-off views and the proof of
 the routed netlist. It took 42 to 47 minutes on 8 cores. The sign-off's reports are in
 build/signoff/wadmal_pse. For a release, `signoff run signoff/wadmal_pse.toml --release
 --out build/signoff/release -j 8` then judges the same build (about 35 minutes).
@@ -127,7 +127,7 @@ tools/README.rst gives their versions and which tool runs each step.
 |---|---|
 | doc/ | specification, interface, integration guide, design review, layout picture |
 | rtl/ | SystemVerilog of the design, one module per file, listed in rtl/files.f |
-| tb/ | top-level testbench, unit benches, models of the SRAM macros |
+| tb/ | top-level testbench, unit benches, models of the SRAM macros and kit cells, formal proof of mutant 7 |
 | model/ | bit-exact reference model in Python and the case generator |
 | tests/ | tests of the model, and tests/cases/ written by the generator |
 | constraints/ | timing constraints by mode (func, shift) |
