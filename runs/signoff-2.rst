@@ -101,10 +101,19 @@ mean pclk arrival. The data reaches the first flop of the pclk chain through the
 buffer alone, and that flop hangs on another pclk leaf, 7.0 ps later than the reference
 register. The flow's final report shows the same path at +5.1 ps under its 10 ps hold
 margin, so hold repair saw it and left it; the reason was not found. The next hold path,
-inside the clk domain, has +7.0 ps. Run 1's +3.3 ps hold path cannot be named: that run's
-reports are no longer on disk. The same port path set the worst hold of every later run
-whose reports were read (layout-1 +8.6 ps, layout-2 +4.8 ps, this run +5.1 ps), so it was
-probably this path, but that was not seen.
+inside the clk domain, has +7.0 ps. Run 1's +3.3 ps hold path is the same one. Its reports were no longer on disk, so the
+layout of 7e30f48 was rebuilt from a clean checkout (``make synth layout``) and timed by the
+slack check alone (``--only slack``). The rebuilt layout gave exactly run 1's figures
+(setup +23.747 ps, hold +3.271 ps), and ``make records-paths`` named the hold path:
+
+.. code-block:: none
+
+   hold at FF: +3.3 ps, path group pclk
+     from scan_in[16] (input port clocked by pclk)
+     to   u_apb_regs.bricks[27]
+     clock latency at launch 36.3 ps, at capture 42.8 ps, skew +6.5 ps
+     data path 23.4 ps: the port wire, the port buffer input1803 (BUFx2) and the wire into SI
+     check terms (ps): clock uncertainty +8.0, library hold time +5.6
 
 Placed cells by kind
 --------------------
