@@ -120,26 +120,27 @@ Placed cells by kind
 
 ``make records-cells`` diffs the synthesis netlist against the DEF of each saved stage. The
 51,256 synthesized cells become 61,439 placed cells (fill, decap, taps, endcaps and macros
-apart):
+apart). The column of run 1 comes from the layout of 7e30f48 rebuilt as above, whose
+50,813 synthesized cells became 61,293 placed cells:
 
-=========================  ==========================================  =======
-Made by                    Kind                                        Cells
-=========================  ==========================================  =======
-synthesis                  logic, registers, inverters, clock gates    50,204
-floorplan                  tie cells                                   103
-global placement           repair inverters and buffers                1,540
-global placement           scan enable tree                            603
-global placement           port buffers, scan output gates             230
-placement repair           repair buffers                              5
-clock tree and repair      clock tree buffers                          1,751
-clock tree and repair      hold buffers                                4,161
-clock tree and repair      rebuilt logic, setup repair cells           1,173
-global-route repair        hold buffers                                1,667
-global-route repair        repair buffers                              2
-total                      placed cells                                61,439
-=========================  ==========================================  =======
+=========================  ==========================================  =======  =======
+Made by                    Kind                                        Run 1    Run 2
+=========================  ==========================================  =======  =======
+synthesis                  logic, registers, inverters, clock gates    50,157   50,204
+floorplan                  tie cells                                   104      103
+global placement           repair inverters and buffers                1,779    1,540
+global placement           scan enable tree                            603      603
+global placement           port buffers, scan output gates             230      230
+placement repair           repair buffers                              6        5
+clock tree and repair      clock tree buffers                          1,818    1,751
+clock tree and repair      hold buffers                                4,065    4,161
+clock tree and repair      rebuilt logic, setup repair cells           839      1,173
+global-route repair        hold buffers                                1,691    1,667
+global-route repair        repair buffers                              1        2
+total                      placed cells                                61,293   61,439
+=========================  ==========================================  =======  =======
 
-The synthesis row is what survives of the 51,256 cells: the floorplan removed 158 synthesis
+In run 2 the synthesis row is what survives of the 51,256 cells: the floorplan removed 158 synthesis
 buffers and 2 tie cells, global placement 219 inverters, and the tree's repair 673 logic cells and
 inverters that it rebuilt. Apart from the placed cells lie 3,162 endcaps, 1,275 taps,
 57,611 decap cells, 29,887 fill cells and the 9 macros. Global placement resized 28,291
