@@ -285,6 +285,25 @@ def displaced_lattice_brick():
                         for kx, ky, kz in sorted(keys)])
 
 
+# scattered cells
+SCATTER_SEEDS = (116, 117)
+KEY_SPACE = 512 ** 3
+
+
+def scatter_brick(seed):
+    """1,024 distinct cells drawn uniformly from the whole frame, one point each.
+
+    The 1,024 runs fill every slot of the table, so no bucket has a free
+    slot and every lookup reads D + 1 buckets.
+    """
+    rng = random.Random(seed)
+    points = []
+    for key in rng.sample(range(KEY_SPACE), POINTS):
+        kx, ky, kz = key & 0x1FF, (key >> 9) & 0x1FF, key >> 18
+        points.append((2 * kx + rng.randint(0, 1), 2 * ky + rng.randint(0, 1), 2 * kz + rng.randint(0, 1)))
+    return sort_points(points)
+
+
 # special bricks
 def duplicate_choice():
     """The repeated point and the key of the full cell of the duplicates brick."""
@@ -385,6 +404,13 @@ def case_full_table():
     return brick_beats(lattice_brick()) + brick_beats(displaced_lattice_brick()), CTRL_RESET, VIEW_RESET
 
 
+def case_scatter():
+    beats = []
+    for seed in SCATTER_SEEDS:
+        beats += brick_beats(scatter_brick(seed))
+    return beats, CTRL_RESET, VIEW_RESET
+
+
 def case_duplicates():
     return brick_beats(duplicates_brick()), CTRL_RESET, VIEW_RESET
 
@@ -456,6 +482,7 @@ CASES = {
     "view_corner": case_view_corner,
     "diagonal": case_diagonal,
     "clusters": case_clusters,
+    "scatter": case_scatter,
 }
 
 

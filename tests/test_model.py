@@ -359,6 +359,19 @@ def test_clusters_brick_parts():
     assert counts.count(2) > 900
 
 
+
+@pytest.mark.parametrize("seed", gen_cases.SCATTER_SEEDS)
+def test_scatter_brick_fills_the_table(seed):
+    points = gen_cases.scatter_brick(seed)
+    grid, runs = build_grid(points)
+    print(f"scatter seed {seed}: D = {grid.displacement}, {grid.used_slots} slots")
+
+    # one point in each of 1,024 cells, so no bucket keeps a free slot
+    assert len(points) == len(runs) == len(set(cell_key(p) for p in points)) == 1024
+    assert grid.used_slots == 1024
+    assert all(grid.lookup(probe)[1] == grid.displacement + 1 for probe in probe_keys(cell_key(points[0])))
+
+
 # port level
 def test_loader_discards_without_checks():
     loader = Loader()
