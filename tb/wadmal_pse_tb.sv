@@ -9,7 +9,8 @@ module wadmal_pse_tb;
   localparam int BRICK_RESULTS = 1024;
   localparam real PCLK_NS = 10.0;
   localparam real RESET_MIN_NS = 40.0;
-  localparam longint PROGRESS_LIMIT = 600000;
+  localparam longint SCATTER_BRICK_LIMIT = 9000000;
+  localparam longint SCATTER_REPORT_CYCLES = 1000000;
   localparam int PRINT_LIMIT = 40;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -32,6 +33,8 @@ module wadmal_pse_tb;
   real     clk_drive_ns = 0.188;
   real     pclk_offset_ns = 0.0;
   longint  cycle_limit = 100000;
+  longint  progress_limit = 600000;
+  longint  report_every = 0;
   int      errors = 0;
   int      printed = 0;
   realtime run_started_ns = 0.0;
@@ -188,8 +191,8 @@ module wadmal_pse_tb;
       fail($sformatf("watchdog: run longer than %0d clk cycles", cycle_limit));
       finish_run();
     end
-    if (cycle - last_progress > PROGRESS_LIMIT) begin
-      fail($sformatf("watchdog: no transfer for %0d clk cycles", PROGRESS_LIMIT));
+    if (cycle - last_progress > progress_limit) begin
+      fail($sformatf("watchdog: no transfer for %0d clk cycles", progress_limit));
       finish_run();
     end
   end
@@ -264,6 +267,7 @@ module wadmal_pse_tb;
   logic        sticky_order = 1'b0;
   longint      completed_first_cycles [$];
   realtime     completed_first_ns [$];
+  longint      completed_brick_cycles [$];
   int          result_mismatches = 0;
 
   function automatic logic [29:0] morton(input logic [29:0] point);
@@ -299,6 +303,7 @@ module wadmal_pse_tb;
     beats_accepted = 0;
     completed_first_cycles.delete();
     completed_first_ns.delete();
+    completed_brick_cycles.delete();
   endtask
 
   task automatic stream_clear(input string name);
@@ -473,6 +478,7 @@ module wadmal_pse_tb;
       result_in_brick = 0;
       if (start_cycles.size() > 0) begin
         last_brick_cycles = cycle - start_cycles.pop_front();
+        completed_brick_cycles.push_back(last_brick_cycles);
       end
       note($sformatf("%s: last result of a brick, %0d cycles after its first beat, %0d bricks since rst_n",
                      stream_name, last_brick_cycles, bricks_done));
@@ -508,6 +514,15 @@ module wadmal_pse_tb;
   always @(posedge pclk) begin
     if (apb_psel && apb_penable && apb_pready) begin
       last_progress = cycle;
+    end
+  end
+
+  // Report progress of long runs; flush so that a piped log shows it at once
+  always @(posedge clk) begin
+    if (report_every > 0 && cycle > 0 && cycle % report_every == 0) begin
+      note($sformatf("progress: %0d beats accepted, %0d bricks loaded, %0d results checked", beats_accepted,
+                     stream_completed, stream_results_seen));
+      $fflush();
     end
   end
 
@@ -1753,6 +1768,37 @@ module wadmal_pse_tb;
     run_case("cfg_p0");
   endtask
 
+  // Bricks of 1,024 scattered cells back to back. The watchdogs grow with the brick count, because
+  // the search of such a brick moves nothing at the ports for millions of cycles.
+  task automatic test_scatter();
+    int count;
+    stream_clear("");
+    stream_append("scatter");
+    cycle_limit = cycle + stream_bricks_expected * SCATTER_BRICK_LIMIT;
+    progress_limit = SCATTER_BRICK_LIMIT;
+    report_every = SCATTER_REPORT_CYCLES;
+    note($sformatf("scatter: watchdog at clk %0d, %0d cycles without a transfer", cycle_limit, progress_limit));
+    configure(case_ctrl[0], case_view[0]);
+    clk_wait(200);
+    source_send(0, stream_beat_count);
+    finish_stream("scatter");
+
+    // Brick time, first beat to last result, and the interval between first beats
+    count = completed_brick_cycles.size();
+    if (count != stream_bricks_expected || completed_first_cycles.size() != count) begin
+      fail($sformatf("scatter: %0d brick times and %0d first beats for %0d bricks", count,
+                     completed_first_cycles.size(), stream_bricks_expected));
+    end
+    for (int i = 0; i < count; i++) begin
+      note($sformatf("scatter: brick %0d took %0d cycles (%0.1f us)", i, completed_brick_cycles[i],
+                     completed_brick_cycles[i] * clk_ns / 1000.0));
+      $display("FIGURE scatter_brick_cycles %0d", completed_brick_cycles[i]);
+    end
+    for (int i = 1; i < completed_first_cycles.size(); i++) begin
+      $display("FIGURE scatter_interval_cycles %0d", completed_first_cycles[i] - completed_first_cycles[i - 1]);
+    end
+  endtask
+
   task automatic test_xcheck();
     logic [31:0] data;
     clk_wait(1000);
@@ -1809,6 +1855,7 @@ module wadmal_pse_tb;
       "resets": test_resets();
       "sweep": test_sweep();
       "xcheck": test_xcheck();
+      "scatter": test_scatter();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
