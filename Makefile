@@ -15,6 +15,7 @@ all: ci
 -include mk/measure.mk
 -include mk/records.mk
 -include mk/formal.mk
+-include mk/scatter.mk
 -include $(wildcard tb/unit/*.mk)
 -include $(wildcard tools/*.mk)
 
