@@ -546,11 +546,36 @@ that the specification bounds is a brick of 1,024 distinct cells, one point each
 neighbor search reads at most 27 x (D + 1) buckets for each occupied cell, where D is the
 longest displacement of any insert and is below 256. That gives at most about 7.1 million
 bucket reads for the brick. The search issues at most one bucket read a cycle, so a brick
-that reaches the bound takes at least 7.1 million cycles (6.6 ms). The reference model
-counts 4 to 7 million bucket reads for uniform random bricks of 1,024 cells, and a lattice
-of one point per cell keeps D at 0 to 3. No run has measured the cycles of a brick at the
-bound, so the worst brick time has not yet been measured. Budget the encoder for bricks of
-several milliseconds whenever its source can send scattered points.
+that reaches the bound takes at least 7.1 million cycles (6.6 ms). A lattice of one point
+per cell keeps D at 0 to 3.
+
+Scatter run 1 (runs/scatter-1.rst, ``make measure-scatter``) timed two bricks of 1,024
+points in 1,024 distinct cells, drawn uniformly over the frame, on the RTL. Every result
+matched the reference model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Brick
+     - Longest displacement D
+     - Bucket reads (model)
+     - Cycles
+     - Time at 1,066 MHz
+   * - 0
+     - 249
+     - 6,878,250
+     - 7,707,130
+     - 7.23 ms
+   * - 1
+     - 183
+     - 5,069,568
+     - 5,700,943
+     - 5.35 ms
+
+Both bricks took about 1.12 cycles for each bucket read. At that rate a brick at the bound
+(D = 255) would take about 7.9 million cycles (7.4 ms), an estimate that no run has
+measured. Budget the encoder for 7.9 million cycles a brick whenever its source can send
+scattered points.
 
 Power and static drop
 ---------------------

@@ -120,3 +120,13 @@ column.
      - 0
      - 51,256 cells synthesized, 61,439 placed
      - release-1.0.rst
+   * - scatter-1
+     - aa07dc5 (RTL of the release)
+     - RTL simulation of two bricks of 1,024 scattered cells
+     -
+     -
+     -
+     -
+     -
+     - 7,707,130 and 5,700,943 cycles
+     - scatter-1.rst

@@ -60,9 +60,11 @@ layout.
   does not pin it. doc/design_review.rst (finding X2) has the details.
 - The Morton bit order of the brick loader (x in the lowest bit) is fixed in the
   specification but not yet confirmed against the encoder's point source (finding S4).
-- A brick of 1,024 distinct cells is the worst case of the hash probes. The specification
-  bounds its time, but the testbench runs only lattice bricks of that size, and no run has
-  measured the probe time of random ones.
+- A brick of 1,024 distinct cells is the worst case of the hash probes. Two random bricks
+  of that kind took 7.71 and 5.70 million cycles in RTL simulation (runs/scatter-1.rst,
+  `make measure-scatter`, after the release), and the guide's budget of about 7.9 million
+  cycles for a brick at the bound is an estimate from them. No brick built to reach the
+  bound has been run.
 - The SRAM macros have typical timing views only. Their timing at SS and FF is the typical
   view with a 10% derate, and their power is the estimate that the limits give for each
   macro, so every figure that includes the SRAMs (the workload's power and the static
