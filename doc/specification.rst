@@ -224,7 +224,7 @@ then renormalizes all six by one shift.
 Here bitlen(v) is the number of bits of v (bitlen(0) = 0) and rne(v, s) divides by 2^s
 with rounding to nearest, ties to even: q = v >> s (an arithmetic shift), the
 remainder is r = v − q·2^s, and q is incremented when r > 2^(s−1), or when r = 2^(s−1)
-and q is odd. After the shift every |A_ij| is at most 2^16, so it fits 18 bits even
+and q is odd. After the shift every A_ij lies within ±2^16, so it fits 18 bits even
 after rounding up. The common exponent is not kept, because the normal is normalized
 at the end.
 
