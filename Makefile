@@ -16,6 +16,7 @@ all: ci
 -include mk/records.mk
 -include mk/formal.mk
 -include mk/scatter.mk
+-include mk/eco.mk
 -include $(wildcard tb/unit/*.mk)
 -include $(wildcard tools/*.mk)
 
