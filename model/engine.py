@@ -11,7 +11,13 @@ from .search import search
 from .walk import result_beat, walk
 
 CTRL_RESET = 0x0000600A
+CTRL_ORDER = 0x00010000
 VIEW_RESET = 0x20080200
+
+
+def order_of(ctrl):
+    """CTRL.ORDER: X_LOWEST (0) or Z_LOWEST (1)."""
+    return (ctrl >> 16) & 1
 
 
 @dataclass
@@ -87,7 +93,7 @@ def run(beats, ctrl=CTRL_RESET, view=VIEW_RESET, check=True):
     The configuration is the one latched at every first beat; a case uses
     one CTRL and one VIEW throughout.
     """
-    loader = Loader()
+    loader = Loader(order_of(ctrl))
     result = Run()
     for number, (tlast, data) in enumerate(beats):
         event = loader.feed(tlast, data)

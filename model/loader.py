@@ -1,6 +1,6 @@
 """Brick loader."""
 
-from .morton import morton, unpack_beat
+from .morton import X_LOWEST, morton, unpack_beat
 
 BEATS_PER_BRICK = 512
 
@@ -16,10 +16,13 @@ class Loader:
 
     The order rule holds within a brick only, so the first point of a brick
     is never compared with the brick before it. A brick still open when the
-    stream ends produces no event.
+    stream ends produces no event. `order` is the Morton convention of
+    CTRL.ORDER, which the engine latches at a brick's first beat; one loader
+    checks every brick with one setting.
     """
 
-    def __init__(self):
+    def __init__(self, order=X_LOWEST):
+        self.order = order
         self.discarding = False
         self.points = []
         self.previous = None
@@ -32,8 +35,8 @@ class Loader:
 
         index = len(self.points) // 2
         a, b = unpack_beat(data)
-        code_a = morton(*a)
-        code_b = morton(*b)
+        code_a = morton(*a, self.order)
+        code_b = morton(*b, self.order)
 
         # check order against the previous point and within the beat
         order_error = code_b < code_a

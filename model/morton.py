@@ -3,13 +3,19 @@
 COORD_BITS = 10
 COORD_MASK = (1 << COORD_BITS) - 1
 
+# CTRL.ORDER values
+X_LOWEST = 0
+Z_LOWEST = 1
 
-def morton(x, y, z):
+
+def morton(x, y, z, order=X_LOWEST):
+    """Morton code with x in bit 3i (X_LOWEST) or z in bit 3i (Z_LOWEST)."""
+    low, high = (z, x) if order == Z_LOWEST else (x, z)
     code = 0
     for i in range(COORD_BITS):
-        code |= ((x >> i) & 1) << (3 * i)
+        code |= ((low >> i) & 1) << (3 * i)
         code |= ((y >> i) & 1) << (3 * i + 1)
-        code |= ((z >> i) & 1) << (3 * i + 2)
+        code |= ((high >> i) & 1) << (3 * i + 2)
     return code
 
 
@@ -30,8 +36,8 @@ def unpack_beat(data):
     return unpack_point(data & 0x3FFFFFFF), unpack_point((data >> 32) & 0x3FFFFFFF)
 
 
-def sort_points(points):
-    return sorted(points, key=lambda p: morton(*p))
+def sort_points(points, order=X_LOWEST):
+    return sorted(points, key=lambda p: morton(*p, order))
 
 
 def brick_beats(points, last_beat=511):

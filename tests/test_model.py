@@ -11,10 +11,10 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model import gen_cases
-from model.engine import VIEW_RESET, process_brick, run
+from model.engine import CTRL_ORDER, CTRL_RESET, VIEW_RESET, order_of, process_brick, run
 from model.hash_grid import build_grid, cell_key
 from model.loader import Loader
-from model.morton import brick_beats, morton, pack_beat, sort_points, unpack_point
+from model.morton import X_LOWEST, Z_LOWEST, brick_beats, morton, pack_beat, sort_points, unpack_point
 from model.normal import (TABLE, initial_label, normal_for_list, normal_stages, rne,
                           rsqrt_table, sat511)
 from model.refine import refine_pass
@@ -88,6 +88,28 @@ def workload():
 ])
 def test_morton_examples(point, code):
     assert morton(*point) == code
+    assert morton(*point, X_LOWEST) == code
+
+
+@pytest.mark.parametrize("point, code", [
+    ((0, 0, 1), 1), ((0, 1, 0), 2), ((1, 0, 0), 4), ((0, 0, 2), 8),
+    ((3, 3, 3), 63), ((1023, 1023, 1023), (1 << 30) - 1), ((512, 0, 0), 1 << 29), ((0, 0, 512), 1 << 27),
+])
+def test_morton_z_lowest_examples(point, code):
+    assert morton(*point, Z_LOWEST) == code
+
+
+def test_z_lowest_swaps_x_and_z():
+    rng = random.Random(5)
+    for _ in range(2000):
+        x, y, z = (rng.randint(0, 1023) for _ in range(3))
+        assert morton(x, y, z, Z_LOWEST) == morton(z, y, x)
+
+
+def test_order_field_of_ctrl():
+    assert order_of(CTRL_RESET) == X_LOWEST
+    assert order_of(CTRL_RESET | CTRL_ORDER) == Z_LOWEST
+    assert order_of(0xFFFEFFFF) == X_LOWEST
 
 
 # arithmetic helpers
@@ -226,6 +248,16 @@ def test_runs_hold_at_most_eight_points():
     assert counts[full_key] == [8, 1]
     assert len(counts[cell_key(repeated)]) >= 2 and sum(counts[cell_key(repeated)]) >= 16
     assert points.count(repeated) == 16
+
+
+def test_cells_arrive_as_one_run_in_both_orders():
+    for brick in (gen_cases.wave_brick(), gen_cases.duplicates_brick(), gen_cases.scatter_brick(116)):
+        runs = {}
+        for order in (X_LOWEST, Z_LOWEST):
+            _, order_runs = build_grid(sort_points(brick, order))
+            runs[order] = sorted((key, count) for key, _, count in order_runs)
+            assert len(set(key for key, _ in runs[order])) == len(set(cell_key(p) for p in brick))
+        assert runs[X_LOWEST] == runs[Z_LOWEST]
 
 
 def test_search_lists():
@@ -396,6 +428,18 @@ def test_error_cases():
         beats, ctrl, view = gen_cases.CASES[name]()
         result = run(beats, ctrl, view)
         assert (result.framing_errors, result.order_errors, len(result.bricks)) == (framing, order, bricks)
+
+
+def test_loader_follows_order():
+    for order in (X_LOWEST, Z_LOWEST):
+        points = sort_points(gen_cases.wave_brick(), order)
+        loader = Loader(order)
+        events = [e for e in (loader.feed(t, d) for t, d in brick_beats(points)) if e]
+        assert [kind for kind, _ in events] == ["brick"]
+        loader = Loader(1 - order)
+        events = [e for e in (loader.feed(t, d) for t, d in brick_beats(points)) if e]
+        assert events == [("order", 0)]
+        assert loader.expect_first
 
 
 def test_resent_brick_matches_clean_brick():
