@@ -32,9 +32,9 @@ import sys
 import tempfile
 from pathlib import Path
 
-from .engine import CTRL_RESET, VIEW_RESET, process_brick, run
+from .engine import CTRL_ORDER, CTRL_RESET, VIEW_RESET, process_brick, run
 from .hash_grid import cell_key, home_bucket
-from .morton import brick_beats, morton, pack_beat, pack_point, sort_points
+from .morton import X_LOWEST, Z_LOWEST, brick_beats, morton, pack_beat, pack_point, sort_points
 from . import normal
 from .normal import normal_for_list, normal_stages, rne, square as exact_square
 from .refine import refine
@@ -466,6 +466,37 @@ def case_view_corner():
     return brick_beats(cap_brick()), CTRL_RESET, 0x00000000
 
 
+# point order
+ORDER_CTRL = 0x00006001
+
+
+def falling_beats(points, order):
+    """Beats of a brick at which the order rule of `order` fails."""
+    codes = [morton(*p, order) for p in points]
+    return [k for k in range(len(points) // 2)
+            if codes[2 * k + 1] < codes[2 * k] or (k > 0 and codes[2 * k] < codes[2 * k - 1])]
+
+
+def order_brick(order):
+    """The wave brick in the order of `order`.
+
+    The other convention rejects it at beat 0 and at least once in every
+    8 beats, so a check with the wrong setting from any beat on drops it.
+    A drop at the first beat shows that the check of that beat already uses
+    the setting latched with it.
+    """
+    points = sort_points(wave_brick(), order)
+    other = falling_beats(points, Z_LOWEST if order == X_LOWEST else X_LOWEST)
+    assert not falling_beats(points, order) and other[0] == 0
+    assert all(b - a <= 8 for a, b in zip(other, other[1:] + [512]))
+    return points
+
+
+def order_case(order, ctrl):
+    """The wave brick in one convention, run with one CTRL; one pass keeps the bench short."""
+    return lambda: (brick_beats(order_brick(order)), ctrl, VIEW_RESET)
+
+
 CASES = {
     "workload": case_workload,
     "full_table": case_full_table,
@@ -483,6 +514,10 @@ CASES = {
     "diagonal": case_diagonal,
     "clusters": case_clusters,
     "scatter": case_scatter,
+    "order_x": order_case(X_LOWEST, ORDER_CTRL),
+    "order_z": order_case(Z_LOWEST, ORDER_CTRL | CTRL_ORDER),
+    "order_x_dropped": order_case(X_LOWEST, ORDER_CTRL | CTRL_ORDER),
+    "order_z_dropped": order_case(Z_LOWEST, CTRL_RESET),
 }
 
 

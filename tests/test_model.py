@@ -442,6 +442,29 @@ def test_loader_follows_order():
         assert loader.expect_first
 
 
+def test_order_cases():
+    expected = {"order_x": (0, 1, X_LOWEST), "order_z": (0, 1, Z_LOWEST),
+                "order_x_dropped": (1, 0, Z_LOWEST), "order_z_dropped": (1, 0, X_LOWEST)}
+    for name, (order_errors, bricks, order) in expected.items():
+        beats, ctrl, view = gen_cases.CASES[name]()
+        result = run(beats, ctrl, view)
+        assert (result.framing_errors, result.order_errors, len(result.bricks)) == (0, order_errors, bricks)
+        assert order_of(ctrl) == order
+        if order_errors:
+            assert result.events == [("order", 0)]
+
+
+def test_order_changes_no_result():
+    points = sort_points(gen_cases.wave_brick(), Z_LOWEST)
+    beats, ctrl, view = gen_cases.CASES["order_z"]()
+    assert run(beats, ctrl, view).results == process_brick(points, ctrl & ~CTRL_ORDER, view).beats
+    x_brick = process_brick(gen_cases.wave_brick(), ctrl, view)
+    z_brick = process_brick(points, ctrl, view)
+    x_labels = dict(zip(x_brick.points, x_brick.final_labels))
+    assert x_brick.beats != z_brick.beats
+    assert all(x_labels[p] == label for p, label in zip(z_brick.points, z_brick.final_labels))
+
+
 def test_resent_brick_matches_clean_brick():
     beats, ctrl, view = gen_cases.CASES["resend"]()
     result = run(beats, ctrl, view)
