@@ -291,6 +291,12 @@ the plane with the largest score, ties going to the lower plane number. A point 
 neighbors keeps its label. After the last pass the final labels are in bank A if the
 number of passes run is even and in bank B if it is odd.
 
+A pass takes exactly 3,212 cycles: three to start the first neighbor-list read, 25 for
+each group of eight points and nine to drain the label pipeline after the last group. A
+point takes three cycles, one for each four of its up to 12 neighbors, and a group takes
+one more to write its label word. At weight 0 the score picks the initial label again, so
+no pass changes a label, and each further pass makes the brick exactly one pass longer.
+
 Component walk
 --------------
 
