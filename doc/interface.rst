@@ -3,7 +3,8 @@ Wadmal-PSE interface
 
 This document gives what you see at the ports of ``wadmal_pse`` and in its registers,
 fully enough to build a testbench from. The function behind the ports is in the
-specification (doc/specification.rst).
+specification (doc/specification.rst). It describes release 1.1, which adds the ``ORDER``
+bit of ``CTRL`` to release 1.0.
 
 Ports
 -----
@@ -147,8 +148,10 @@ which ``s_axis_tvalid`` and ``s_axis_tready`` are both 1.
      - ignored
 
 A brick is 512 beats with ``s_axis_tlast`` on beat 511 only, and its points are in
-Morton order with x in the lowest bit of each group of three (see the specification).
-For example, a brick may send (1, 0, 0) and then (0, 0, 1), whose codes are 1 and 4.
+Morton order with x (``CTRL.ORDER`` at 0) or z (``ORDER`` at 1) in the lowest bit of each
+group of three (see the specification). For example, with x lowest a brick may send
+(1, 0, 0) and then (0, 0, 1), whose codes are 1 and 4. With z lowest their codes are 4
+and 1, so it must send them the other way round.
 
 ``s_axis_tready`` is 0 while a configuration copy is pending, while the hash grid is
 cleared (256 cycles after ``rst_n`` ends and after each dropped brick), while ``rst_n`` is
@@ -199,13 +202,14 @@ The registers are on APB in the ``pclk`` domain. Every access phase ends with
    * - 0x000
      - ``ID``
      - read
-     - 0x5053_0100
-     - block identifier 0x5053 in 31:16, version 1.0 in 15:0
+     - 0x5053_0101
+     - block identifier 0x5053 in 31:16, version 1.1 in 15:0
    * - 0x004
      - ``CTRL``
      - read, write
      - 0x0000_600A
-     - passes in 3:0 (0 runs one pass), weight in 15:8 (0x60 is 3.0), other bits read 0
+     - passes in 3:0 (0 runs one pass), weight in 15:8 (0x60 is 3.0), ``ORDER`` in 16
+       (0 for x lowest, 1 for z lowest), other bits read 0
    * - 0x008
      - ``STATUS``
      - read, write 1 to clear
@@ -256,8 +260,9 @@ resource.
        whose first beat was accepted before the write began uses the old values. For a
        first beat accepted while the write waits, either is possible.
    * - A write of ``CTRL`` or ``VIEW`` during a brick
-     - The brick in progress keeps the values it latched at its first beat. The next
-       brick uses the new values.
+     - The brick in progress keeps the values it latched at its first beat, and the
+       order check of every one of its beats uses its latched ``ORDER``. The next brick
+       uses the new values.
    * - Writes of ``CTRL`` and then ``VIEW``, back to back, and a brick offered at once
      - Each write completes only after its copy has been taken, so the brick uses both
        new values.
@@ -294,9 +299,10 @@ resource.
        its results are sent.
    * - ``presetn`` released
      - The first access phase after the release completes normally. The reset values
-       of ``CTRL`` and ``VIEW`` are copied to the ``clk`` domain, and no first beat of a new
-       brick is accepted until they have arrived. The status is copied again, so
-       ``BRICKS`` and ``BRICK_CYCLES`` show the engine's counts within a few cycles.
+       of ``CTRL`` and ``VIEW`` are copied to the ``clk`` domain, so ``ORDER`` is back at
+       x lowest, and no first beat of a new brick is accepted until they have arrived.
+       The status is copied again, so ``BRICKS`` and ``BRICK_CYCLES`` show the engine's
+       counts within a few cycles.
 
 Resets
 ------

@@ -19,6 +19,11 @@ document gives the function, the arithmetic, the clocking and the floorplan.
 The RTL is frozen at commit 0ad70c2. After the freeze an RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
 
+This document describes release 1.1, which differs from release 1.0 in one point.
+``CTRL`` bit 16 (``ORDER``) selects the Morton bit order of the point input, because
+encoders differ on it and the convention of the encoder's point source is not confirmed.
+A block whose ``ORDER`` is never written behaves exactly as release 1.0.
+
 Processing a brick
 ------------------
 
@@ -69,11 +74,37 @@ beat k of a brick (k = 0 to 511) carries points 2k and 2k+1. The point index (0 
 1,023) is the order of arrival.
 
 The points of a brick arrive in Morton order. The Morton code interleaves the
-coordinates with x in the lowest bit of each group of three, so bit 3i of the code is
-x[i], bit 3i+1 is y[i] and bit 3i+2 is z[i]. For example (1, 0, 0) has code 1 and
-(0, 0, 1) has code 4, so a source that sends (1, 0, 0) before (0, 0, 1) keeps the
-order. Equal codes (duplicate points) are legal. The point source of the encoder must
-use this convention, because a brick whose codes decrease is dropped.
+coordinates in groups of three bits, and ``CTRL.ORDER`` selects the coordinate in the
+lowest bit of each group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ORDER``
+     - Bit 3i
+     - Bit 3i+1
+     - Bit 3i+2
+   * - 0 (reset value), x lowest
+     - x[i]
+     - y[i]
+     - z[i]
+   * - 1, z lowest
+     - z[i]
+     - y[i]
+     - x[i]
+
+For example (1, 0, 0) has code 1 and (0, 0, 1) has code 4 with x lowest, so a source
+that sends (1, 0, 0) before (0, 0, 1) keeps the order. With z lowest the two codes are
+4 and 1, and the same source breaks it. Equal codes (duplicate points) are legal.
+``ORDER`` must match the convention of the encoder's point source, because a brick
+whose codes decrease is dropped.
+
+``ORDER`` reaches the ``clk`` domain with the rest of the configuration, and the engine
+latches it in its working copy at a brick's first beat. A write during a brick therefore
+applies from the next brick, and the order check of every beat of a brick uses the
+brick's latched setting. Nothing else depends on the convention. The points of one
+2 x 2 x 2 cell share every code bit above the lowest three in both conventions, so each
+occupied cell still arrives as one run, and the point index stays the order of arrival.
 
 A brick is dropped when one of its points has a code below its predecessor's (an
 order error) or when ``s_axis_tlast`` is not on exactly its 512th beat (a framing
@@ -467,9 +498,9 @@ until that configuration copy has arrived.
 Configuration and status copies
 -------------------------------
 
-The configuration (passes, weight and viewpoint) is written in the ``pclk`` domain and
-copied to the ``clk`` domain by a request and acknowledge handshake on every write of
-``CTRL`` or ``VIEW`` and once after either reset ends. While a copy is pending,
+The configuration (passes, weight, point order and viewpoint) is written in the ``pclk``
+domain and copied to the ``clk`` domain by a request and acknowledge handshake on every
+write of ``CTRL`` or ``VIEW`` and once after either reset ends. While a copy is pending,
 ``s_axis_tready`` is low. A write of ``CTRL`` or ``VIEW`` completes on APB only after the
 ``clk`` side has taken the copy, so a brick whose first beat is accepted after the write
 has completed uses the new values. The engine latches its working copy in the cycle in
