@@ -23,14 +23,11 @@ foreach inst [$block getInsts] {
   dict set start_places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Extract the routed wires
+# Read the wires of the routed layout as the sign-off extracts them
 # The flow's hold repair met the margin on estimated wires, which read some paths up to 11 ps
-# slower than extraction. The extraction needs every net routed: an open or a short stops it.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file rootname $::env(ECO_OUT)].spef
-write_spef $spef
-read_spef -name routed $spef
+# slower than extraction. The router's own extraction still reads some 2.5 ps slower than the
+# sign-off's, so the parasitics come from the open extractor (ECO_SPEF).
+read_spef -name routed $::env(ECO_SPEF)
 
 # Time each mode at both corners, one scene each, with the port delays counted from the tree
 set ::clock_tree_built 1
@@ -85,16 +82,14 @@ proc report_hold { label scenes margin } {
 }
 set before [report_hold before $scenes $margin]
 
-# Delay each endpoint under the aim by a buffer ahead of its pin, in rounds until none is left
-# The aim lies 0.7 ps past the margin because the sign-off's extraction reads these paths up to
-# 0.6 ps below this one. The RVT BUFx2 is the cell of the flow's own hold repair, and a buffer
-# right at the pin changes no other path.
-set aim [expr { $margin + 0.7 }]
+# Delay each endpoint under the margin by a buffer ahead of its pin, in rounds until none is left
+# The RVT BUFx2 is the cell of the flow's own hold repair, and a buffer right at the pin changes no
+# other path.
 set buffer_cell BUFx2_ASAP7_75t_R
 set new_cells {}
 set loads {}
 set touched {}
-set pending [hold_endpoints $scenes $aim]
+set pending [hold_endpoints $scenes $margin]
 for { set round 1 } { $round <= 3 && [dict size $pending] > 0 } { incr round } {
   set worst_first [lsort -real -index 2 [lmap {name entry} $pending { list $name {*}$entry }]]
   foreach entry $worst_first {
@@ -113,7 +108,7 @@ for { set round 1 } { $round <= 3 && [dict size $pending] > 0 } { incr round } {
     dict set touched [[[$inst findITerm Y] getNet] getName] 1
     puts [format "Hold round %d: %-44s %7.2f ps, %s" $round $name $slack [$inst getName]]
   }
-  set pending [hold_endpoints $scenes $aim]
+  set pending [hold_endpoints $scenes $margin]
 }
 
 # Give the new cells their supplies
@@ -161,7 +156,7 @@ foreach inst $new_cells {
 # Time the result on the legal places; the new and changed nets are estimated until they are routed
 set after [report_hold after $scenes $margin]
 puts "Hold: [llength $new_cells] cells inserted, [dict size $before] endpoints under $margin ps before,\
-  [dict size $after] after, [dict size [hold_endpoints $scenes $aim]] under $aim ps after,\
+  [dict size $after] after,\
   [llength [$block getInsts]] cells in all against [dict size $start_places]"
 if { [dict size $after] > 0 } {
   error "hold.tcl: [dict size $after] endpoints remain under $margin ps"
