@@ -6,16 +6,16 @@ set corner $::env(HANDOFF_CORNER)
 foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
+set layout $::env(HANDOFF_LAYOUT)
+read_db $layout/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Time the routed layout with its own parasitics
-# The constraints leave out the port drivers, which the model would count into every arc.
+# Time the routed layout with its own parasitics, under the delivered functional constraints
+# Those leave out the port drivers, which the model would count into every arc.
 set handoff $::env(HANDOFF_DIR)
 set work $handoff/work
+read_spef $layout/6_final.spef
 read_sdc $handoff/wadmal_pse.sdc
-read_spef $::env(RESULTS_DIR)/6_final.spef
-set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
