@@ -4,17 +4,21 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CHECK_DIR ?= $(BUILD)/handoff_check
 HANDOFF_THREADS ?= 4
-HANDOFF_VARIABLES = SLOW_LIB_FILES FAST_LIB_FILES PLATFORM_DIR RESULTS_DIR MAX_ROUTING_LAYER \
+HANDOFF_VARIABLES = SLOW_LIB_FILES FAST_LIB_FILES PLATFORM_DIR MAX_ROUTING_LAYER \
   TECH_LEF SC_LEF ADDITIONAL_LEFS FROZEN_DIE
+HANDOFF_LAYOUT ?= $(LAYOUT_RESULTS)
+HANDOFF_MODES_WRITTEN = func shift
 PYTHON_EXE ?= /opt/eda/bin/python
 
 .PHONY: handoff handoff-check
 
-# Each corner's views come from a session of their own, from the constraints without the port drivers
+# The constraints of each mode are written in laypnr, with both corners loaded, from the mode's SDC as
+# loaded on the routed database, so that they carry their own reference pins. Each corner's views then
+# come from a session of their own, under the functional constraints without the port drivers.
 handoff:
 	@for product in odb def gds spef; do \
-	  test -f $(LAYOUT_RESULTS)/6_final.$$product || { echo "handoff: no 6_final.$$product, run make layout"; exit 1; }; \
-	  test ! $(LAYOUT_RESULTS)/6_final.$$product -ot $(LAYOUT_RESULTS)/6_final.odb \
+	  test -f $(HANDOFF_LAYOUT)/6_final.$$product || { echo "handoff: no 6_final.$$product in $(HANDOFF_LAYOUT), run make layout"; exit 1; }; \
+	  test ! $(HANDOFF_LAYOUT)/6_final.$$product -ot $(HANDOFF_LAYOUT)/6_final.odb \
 	    || { echo "handoff: 6_final.$$product is older than 6_final.odb"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF_DIR)
@@ -22,19 +26,26 @@ handoff:
 	$(LAYOUT_FLOW) $(addprefix print-,$(HANDOFF_VARIABLES)) \
 	  | sed -n "s/^\([A-Z_]*\): *\(.*\)$$/export \1='\2'/p" > $(HANDOFF_WORK)/flow.env
 	test $$(grep -c '^export' $(HANDOFF_WORK)/flow.env) -eq $(words $(HANDOFF_VARIABLES))
-	grep -v -E '^[[:space:]]*set_driving_cell' constraints/func.sdc > $(HANDOFF_DIR)/wadmal_pse.sdc
+	set -o pipefail; for mode in $(HANDOFF_MODES_WRITTEN); do \
+	  ( . $(HANDOFF_WORK)/flow.env; export HANDOFF_MODE=$$mode HANDOFF_SDC=$(abspath constraints/$$mode.sdc) \
+	    HANDOFF_LAYOUT=$(abspath $(HANDOFF_LAYOUT)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)); \
+	    laypnr -threads $(HANDOFF_THREADS) -exit scripts/handoff/write_constraints.tcl ) 2>&1 \
+	    | tee $(HANDOFF_WORK)/constraints_$$mode.log || { echo "handoff: the $$mode constraints failed"; exit 1; }; \
+	done
+	grep -v -E '^[[:space:]]*set_driving_cell' $(HANDOFF_DIR)/func.sdc \
+	  | sed 's/^# Wadmal-PSE hand-off constraints, func mode$$/& without the port drivers/' > $(HANDOFF_DIR)/wadmal_pse.sdc
 	! grep -n set_driving_cell $(HANDOFF_DIR)/wadmal_pse.sdc
 	set -o pipefail; for corner in slow fast; do \
-	  ( . $(HANDOFF_WORK)/flow.env; export HANDOFF_CORNER=$$corner HANDOFF_DIR=$(abspath $(HANDOFF_DIR)); \
+	  ( . $(HANDOFF_WORK)/flow.env; export HANDOFF_CORNER=$$corner HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+	    HANDOFF_LAYOUT=$(abspath $(HANDOFF_LAYOUT)); \
 	    laypnr -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl ) 2>&1 | tee $(HANDOFF_WORK)/handoff_$$corner.log \
 	    || { echo "handoff: the $$corner session failed"; exit 1; }; \
 	done
-	cp $(LAYOUT_RESULTS)/6_final.gds $(HANDOFF_DIR)/wadmal_pse.gds
-	cp $(LAYOUT_RESULTS)/6_final.spef $(HANDOFF_DIR)/wadmal_pse.spef
-	cp $(LAYOUT_RESULTS)/6_final.def $(HANDOFF_DIR)/wadmal_pse.def
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	cp $(HANDOFF_LAYOUT)/6_final.gds $(HANDOFF_DIR)/wadmal_pse.gds
+	cp $(HANDOFF_LAYOUT)/6_final.spef $(HANDOFF_DIR)/wadmal_pse.spef
+	cp $(HANDOFF_LAYOUT)/6_final.def $(HANDOFF_DIR)/wadmal_pse.def
 	{ echo "commit $$(git rev-parse --short HEAD)"; git status --short --untracked-files=no; \
-	  ls -l --time-style=+%FT%T $(LAYOUT_RESULTS)/6_final.*; \
+	  echo "layout $(abspath $(HANDOFF_LAYOUT))"; ls -l --time-style=+%FT%T $(HANDOFF_LAYOUT)/6_final.*; \
 	  cd $(HANDOFF_DIR) && sha256sum wadmal_pse* func.sdc shift.sdc; } > $(HANDOFF_DIR)/manifest.txt
 	cat $(HANDOFF_DIR)/manifest.txt
 
