@@ -4,6 +4,12 @@ MEASURE_DIR = $(BUILD)/measure
 MEASURE_VIEWS = $(MEASURE_DIR)/views
 MEASURE_MACROS = fakeram_256x128 fakeram7_256x256 fakeram7_256x32
 MEASURE_STITCH_LOG = $(LAYOUT_WORK)/logs/asap7/wadmal_pse/base/3_1_place_gp_skip_io.log
+MEASURE_BENCH = $(BENCH_FILES)
+
+# An ECO's plan adds its stitches to the lengths of the stitching log. SCAN_SHIFT_BALANCED lists the
+# chains of one clock, which must stay within one flop of each other.
+SCAN_SHIFT_PLAN =
+SCAN_SHIFT_BALANCED =
 
 # The routed layout once it exists, the placed one until then; clocks need a built tree
 MEASURE_STAGE = $(if $(wildcard $(LAYOUT_RESULTS)/6_final.odb),6_final,3_3_place_gp)
@@ -37,7 +43,8 @@ measure-idle:
 	$(PYTHON) scripts/measure_idle_ratio.py $(MEASURE_VIEWS)/$(MEASURE_STAGE).v \
 	  --def $(MEASURE_VIEWS)/$(MEASURE_STAGE).def --simulator '$(MEASURE_SIM)' \
 	  --activity '$(MEASURE_SIM_ACTIVITY)' --power-tool '$(MEASURE_LAYOUT_TOOL)' \
-	  --period-ns $(BENCH_PERIOD_NS) --macros '$(MEASURE_MACROS)' --work $(MEASURE_DIR)/idle
+	  --period-ns $(BENCH_PERIOD_NS) --macros '$(MEASURE_MACROS)' --bench '$(MEASURE_BENCH)' \
+	  --work $(MEASURE_DIR)/idle
 
 # Clock skew, insertion delay and port-register arrivals at SS and FF
 measure-clocks:
@@ -54,4 +61,6 @@ scan-shift:
 	@test -n "$(SCAN_SHIFT_SIM)" || { echo "scan-shift: SCAN_SHIFT_SIM $(MEASURE_TOOL_HELP)"; exit 1; }
 	@$(MAKE) --no-print-directory measure-view-$(MEASURE_STAGE)
 	$(PYTHON) scripts/scan_shift/scan_shift.py $(MEASURE_VIEWS)/$(MEASURE_STAGE).v \
-	  --stitch-log $(MEASURE_STITCH_LOG) --simulator '$(SCAN_SHIFT_SIM)' --work $(MEASURE_DIR)/scan_shift
+	  --stitch-log $(MEASURE_STITCH_LOG) $(if $(SCAN_SHIFT_PLAN),--eco-plan $(SCAN_SHIFT_PLAN)) \
+	  $(if $(SCAN_SHIFT_BALANCED),--balanced '$(SCAN_SHIFT_BALANCED)') \
+	  --simulator '$(SCAN_SHIFT_SIM)' --work $(MEASURE_DIR)/scan_shift

@@ -236,6 +236,8 @@ def main():
     parser.add_argument("--macros", default="fakeram_256x128 fakeram7_256x256 fakeram7_256x32")
     parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                       "platforms", "asap7"))
+    parser.add_argument("--bench", default=" ".join(BENCH),
+                        help="source files of the top-level testbench (default: %(default)s)")
     parser.add_argument("--work", default="build/measure/idle", help="folder for the runs (default: %(default)s)")
     args = parser.parse_args()
 
@@ -260,7 +262,8 @@ def main():
             target.write(re.sub(r"_ASAP7_75t_(L|SL|R)\b", "_ASAP7_75t_R", source.read()))
         stdcell = os.path.join(args.kit, "verilog", "stdcell")
         files = [os.path.join(stdcell, name) for name in KIT_MODELS] + MODELS
-        files += [sim_netlist] + BENCH + [os.path.join(HERE, "power_window_tb.sv")]
+        print("idle ratio: testbench %s" % args.bench)
+        files += [sim_netlist] + args.bench.split() + [os.path.join(HERE, "power_window_tb.sv")]
         missing = [path for path in files if not os.path.isfile(path)]
         if missing:
             raise MeasureError("missing model or source: %s" % " ".join(missing))

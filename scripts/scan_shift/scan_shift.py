@@ -2,7 +2,9 @@
 """Scan shift through every chain of the scan netlist."""
 
 import argparse
+import collections
 import glob
+import json
 import os
 import re
 import shlex
@@ -73,6 +75,8 @@ class Netlist:
         self.masters = {}
         self.pins = {}
         self.drivers = {}
+        self.chain_of = {}
+        self.scan_source = {}
         for statement in text.split(";"):
             statement = statement.strip()
             words = statement.split(None, 1)
@@ -144,6 +148,7 @@ def trace_chains(netlist):
 
     chains = []
     on_chains = set()
+    netlist.scan_source = previous
     for index in range(CHAINS):
         port = "scan_out[%d]" % index
         gate = netlist.drivers.get(port)
@@ -176,6 +181,7 @@ def trace_chains(netlist):
             if flop in on_chains:
                 raise ChainError("chain %d meets %s a second time" % (index, flop))
             on_chains.add(flop)
+            netlist.chain_of[flop] = index
             length += 1
             inversions += 1
             found, more = previous[flop]
@@ -200,12 +206,56 @@ def read_stitch_log(path):
     return lengths
 
 
+def read_eco_stitches(path, start):
+    """Lengths after the ECO's stitches, from its plan, held to the lengths it started from."""
+    with open(path) as handle:
+        plan = json.load(handle)
+    if "chains" not in plan or "stitches" not in plan:
+        raise ChainError("%s has no 'chains' or 'stitches'" % path)
+    before = {}
+    for port, length in plan["chains"].items():
+        match = re.fullmatch(r"scan_in\[(\d+)\]", port)
+        if not match:
+            raise ChainError("%s: unknown chain %s" % (path, port))
+        before[int(match.group(1))] = length
+    if sorted(before) != list(range(CHAINS)):
+        raise ChainError("%s lists chains %s" % (path, sorted(before)))
+    if start is not None and before != start:
+        differ = [index for index in range(CHAINS) if before[index] != start[index]]
+        raise ChainError("%s starts from other lengths than the stitching log in chains %s" % (path, differ))
+    lengths = dict(before)
+    stitches = []
+    for stitch in plan["stitches"]:
+        match = re.fullmatch(r"scan_in\[(\d+)\]", stitch.get("chain", ""))
+        if not match or int(match.group(1)) not in lengths:
+            raise ChainError("%s: stitch of %s names no chain" % (path, stitch.get("flop")))
+        index = int(match.group(1))
+        lengths[index] += 1
+        if stitch["length"] != lengths[index]:
+            raise ChainError("%s gives chain %d %d flops after the stitch of %s, %d by its start"
+                             % (path, index, stitch["length"], stitch["flop"], lengths[index]))
+        stitches.append((stitch["flop"], stitch["before"], index))
+    return lengths, stitches
+
+
+def parse_indices(text):
+    """Chain numbers from a list such as '0-15' or '0 2 5'."""
+    indices = []
+    for part in text.replace(",", " ").split():
+        low, _, high = part.partition("-")
+        indices += range(int(low), int(high or low) + 1)
+    return indices
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="scan netlist of wadmal_pse, written from the placed or routed database")
     parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                       "platforms", "asap7"), help="ASAP7 platform folder")
     parser.add_argument("--stitch-log", help="log of the scan stitching, to compare the chain lengths with")
+    parser.add_argument("--eco-plan", help="plan of an ECO whose 'stitches' put flops into the stitched chains")
+    parser.add_argument("--balanced", default="",
+                        help="chains (such as 0-15) whose lengths must lie within one flop of each other")
     parser.add_argument("--work", default="build/scan_shift", help="folder for the run (default: %(default)s)")
     parser.add_argument("--simulator", required=True,
                         help="simulator command, with {files}, {top} and {plusargs} filled in by this script")
@@ -239,7 +289,12 @@ def main():
     if left:
         return fail("%d scan flops on no chain, such as %s" % (len(left), " ".join(left[:3])))
 
+    lengths = collections.Counter(length for length, _ in chains)
+    print("scan shift: chain lengths %s" % ", ".join("%d x %d" % (length, count)
+                                                    for length, count in sorted(lengths.items(), reverse=True)))
+
     # Compare with the lengths that the stitching reported
+    stitched = None
     if args.stitch_log:
         try:
             stitched = read_stitch_log(args.stitch_log)
@@ -247,10 +302,44 @@ def main():
             return fail("cannot read %s: %s" % (args.stitch_log, error))
         if sorted(stitched) != list(range(CHAINS)):
             return fail("%s reports chains %s" % (args.stitch_log, sorted(stitched)))
-        differ = [i for i in range(CHAINS) if stitched[i] != chains[i][0]]
+        if not args.eco_plan:
+            differ = [i for i in range(CHAINS) if stitched[i] != chains[i][0]]
+            if differ:
+                return fail("chains %s differ from the stitching log" % differ)
+            print("scan shift: every length agrees with %s" % args.stitch_log)
+
+    # Add the ECO's stitches, and find each new flop right ahead of the flop that the plan names
+    if args.eco_plan:
+        try:
+            expected, stitches = read_eco_stitches(args.eco_plan, stitched)
+        except (OSError, ValueError, KeyError, ChainError) as error:
+            return fail("cannot take the stitches of %s: %s" % (args.eco_plan, error))
+        for flop, following, index in stitches:
+            if netlist.chain_of.get(flop) != index:
+                return fail("%s is not on chain %d" % (flop, index))
+            found, _ = netlist.scan_source.get(following, (None, 0))
+            if found is None or found[0] != "cell" or found[1] != flop:
+                return fail("%s does not feed the scan input of %s" % (flop, following))
+            print("scan shift: %s stitched into chain %d ahead of %s" % (flop, index, following))
+        differ = [i for i in range(CHAINS) if expected[i] != chains[i][0]]
         if differ:
-            return fail("chains %s differ from the stitching log" % differ)
-        print("scan shift: every length agrees with %s" % args.stitch_log)
+            return fail("chains %s differ from the stitching log with the ECO's stitches" % differ)
+        print("scan shift: every length agrees with %s and the %d stitches of %s"
+              % (args.stitch_log or "the plan's start", len(stitches), args.eco_plan))
+
+    # Hold the chains of one clock within a flop of each other
+    if args.balanced:
+        try:
+            group = parse_indices(args.balanced)
+        except ValueError:
+            return fail("cannot read the chain list '%s'" % args.balanced)
+        if not group or any(index >= CHAINS for index in group):
+            return fail("the chain list '%s' names no chain or one past %d" % (args.balanced, CHAINS - 1))
+        group_lengths = [chains[index][0] for index in group]
+        spread = max(group_lengths) - min(group_lengths)
+        print("scan shift: chains %s hold %d to %d flops" % (args.balanced, min(group_lengths), max(group_lengths)))
+        if spread > 1:
+            return fail("chains %s differ by %d flops, one at most" % (args.balanced, spread))
 
     # Write the simulation inputs: the netlist with every flavour on the kit's RVT models
     os.makedirs(args.work, exist_ok=True)
