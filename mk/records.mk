@@ -3,8 +3,13 @@
 RECORDS_DIR = $(BUILD)/records
 RECORDS_VIEWS = $(RECORDS_DIR)/views
 RECORDS_STAGES = 2_floorplan 3_3_place_gp 3_place 4_cts 5_1_grt 6_final
+RECORDS_NETLIST = $(LAYOUT_RESULTS)/1_2_yosys.v
+RECORDS_LOGS = $(LAYOUT_LOGS)
 
-.PHONY: records records-cells records-paths
+# The stages are those of the layout flow, or of an ECO on its routed layout (eco)
+RECORDS_STEPS = flow
+
+.PHONY: records records-cells records-paths records-through
 
 records: records-cells records-paths records-fanout
 
@@ -14,15 +19,32 @@ records-cells:
 	@mkdir -p $(RECORDS_DIR)
 	@$(MAKE) --no-print-directory MEASURE_VIEWS=$(abspath $(RECORDS_VIEWS)) \
 	  $(addprefix measure-view-,$(RECORDS_STAGES))
-	$(PYTHON) scripts/report_cells.py --netlist $(LAYOUT_RESULTS)/1_2_yosys.v \
-	  --databases $(LAYOUT_RESULTS) --views $(RECORDS_VIEWS) --logs $(LAYOUT_LOGS) \
-	  --stages '$(RECORDS_STAGES)' --out $(RECORDS_DIR)/cells.txt
+	$(PYTHON) scripts/report_cells.py --netlist $(RECORDS_NETLIST) \
+	  --databases $(LAYOUT_RESULTS) --views $(RECORDS_VIEWS) --logs $(RECORDS_LOGS) \
+	  --stages '$(RECORDS_STAGES)' --steps $(RECORDS_STEPS) --out $(RECORDS_DIR)/cells.txt
 
 # Worst setup path at SS and worst hold path at FF of each mode of a sign-off run
+# With RECORDS_THROUGH, also the worst setup paths at SS in func through the cells of that name
+# pattern, timed on the run's extraction in a session of their own.
 RECORDS_SIGNOFF ?= $(BUILD)/signoff/wadmal_pse
+RECORDS_THROUGH =
 records-paths:
 	@mkdir -p $(RECORDS_DIR)
-	$(PYTHON) scripts/report_worst_paths.py $(RECORDS_SIGNOFF) --out $(RECORDS_DIR)/paths.txt
+	$(if $(RECORDS_THROUGH),$(MAKE) --no-print-directory records-through)
+	$(PYTHON) scripts/report_worst_paths.py $(RECORDS_SIGNOFF) --out $(RECORDS_DIR)/paths.txt \
+	  $(if $(RECORDS_THROUGH),--through '$(RECORDS_THROUGH)' --through-dir $(RECORDS_DIR)/through)
+
+# Time the paths through the named cells at SS
+records-through:
+	@test -n "$(RECORDS_THROUGH)" || { echo "records-through: RECORDS_THROUGH names no cells"; exit 1; }
+	@rm -rf $(RECORDS_DIR)/through
+	@mkdir -p $(RECORDS_DIR)/through
+	THROUGH_DEF=$(abspath $(LAYOUT_RESULTS))/6_final.def THROUGH_OUT=$(abspath $(RECORDS_DIR))/through \
+	  THROUGH_SPEF=$(abspath $(RECORDS_SIGNOFF))/parasitics/SS.spef THROUGH_SDC=$(abspath constraints/func.sdc) \
+	  THROUGH_CELLS='$(RECORDS_THROUGH)' \
+	  openroad -no_splash -no_init -threads 4 -exit scripts/report_through_paths.tcl \
+	  > $(RECORDS_DIR)/through/session.log 2>&1 || { tail -20 $(RECORDS_DIR)/through/session.log; exit 1; }
+	grep -h '^Through:' $(RECORDS_DIR)/through/session.log
 
 # High-fanout nets and the replicated registers at SS, with the sign-off's extraction
 records-fanout:

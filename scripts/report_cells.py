@@ -37,6 +37,9 @@ NAME_KINDS = [
     (re.compile(r"^wire\d+$"), "repair buffer"),
     (re.compile(r"^remap\d+$"), "rebuilt logic"),
     (re.compile(r"^clone\d+$"), "cloned gate"),
+    (re.compile(r"^eco_order_patch_"), "ECO patch logic"),
+    (re.compile(r"^eco_order_cell_"), "ECO cone copy"),
+    (re.compile(r"^hold_eco"), "ECO hold buffer"),
 ]
 
 # Kinds by master for the rest
@@ -87,6 +90,30 @@ STAGE_LOGS = {
     "5_route": ["5_2_route", "5_3_fillcell"],
     "6_final": ["5_2_route", "5_3_fillcell", "6_1_fill"],
 }
+
+# Steps of a functional ECO on the routed layout. Its start is the base variant's detailed route
+# before fill, so the start's logs are the base flow's, in the folder beside the ECO's.
+ECO_STEP_NAMES = {
+    "0_start": "release 1.0 to route",
+    "1_insert": "ECO insertion",
+    "3_route": "ECO routing",
+    "4_hold": "ECO hold repair",
+    "6_final": "ECO fill and final",
+}
+ECO_STAGE_LOGS = {
+    "0_start": ["../base/" + stem for stem in STAGE_LOGS["2_floorplan"] + STAGE_LOGS["3_3_place_gp"] +
+                STAGE_LOGS["3_place"] + STAGE_LOGS["4_cts"] + STAGE_LOGS["5_1_grt"] + ["5_2_route"]],
+    "1_insert": ["1_insert"],
+    "3_route": ["3_route"],
+    "4_hold": ["4_hold"],
+    "6_final": ["5_route", "6_1_fill"],
+}
+
+# The counts of their own cells that the insertion and the hold step log, which every kind that the
+# step added must add up to
+ECO_LOG_COUNTS = [("ECO: inserted", r"ECO: inserted (\d+) cells", "ECO cells inserted"),
+                  ("Hold: ", r"^Hold: (\d+) cells inserted", "ECO hold cells inserted")]
+ECO_TOTALS = {"1_insert": "ECO cells inserted", "4_hold": "ECO hold cells inserted"}
 
 # Added cells whose count must equal the step's own log lines
 LOG_MATCHES = [
@@ -188,16 +215,16 @@ def read_def(path):
     return components
 
 
-def read_log_counts(log_dir, stage):
+def read_log_counts(log_dir, stage, stage_logs=STAGE_LOGS, log_counts=LOG_COUNTS):
     """Counts that OpenROAD's messages give for the steps up to a stage."""
     counts = collections.Counter()
-    for stem in STAGE_LOGS.get(stage, []):
-        path = os.path.join(log_dir, stem + ".log")
+    for stem in stage_logs.get(stage, []):
+        path = os.path.normpath(os.path.join(log_dir, stem + ".log"))
         if not os.path.exists(path):
             raise ReportError("no log %s" % path)
         with open(path) as handle:
             for line in handle:
-                for code, pattern, label in LOG_COUNTS:
+                for code, pattern, label in log_counts:
                     if code in line:
                         match = re.search(pattern, line)
                         if match:
@@ -251,8 +278,14 @@ def main():
     parser.add_argument("--databases", help="folder of the stage databases, to check that each DEF is newer")
     parser.add_argument("--logs", required=True, help="folder of the flow's logs")
     parser.add_argument("--stages", default="2_floorplan 3_3_place_gp 3_place 4_cts 5_1_grt 6_final")
+    parser.add_argument("--steps", choices=("flow", "eco"), default="flow",
+                        help="the stages are the layout flow's, or those of an ECO on its routed layout")
     parser.add_argument("--out", help="also write the tables here")
     args = parser.parse_args()
+    if args.steps == "eco":
+        step_names, stage_logs, log_counts, totals = ECO_STEP_NAMES, ECO_STAGE_LOGS, LOG_COUNTS + ECO_LOG_COUNTS, ECO_TOTALS
+    else:
+        step_names, stage_logs, log_counts, totals = STEP_NAMES, STAGE_LOGS, LOG_COUNTS, {}
     lines = []
     failures = []
 
@@ -291,7 +324,7 @@ def main():
             for name, (master, _) in previous.items():
                 if name not in current:
                     removed[kind_of(name, master)] += 1
-            logs = read_log_counts(args.logs, stage)
+            logs = read_log_counts(args.logs, stage, stage_logs, log_counts)
             steps.append((stage, added, removed, resized, logs, placed_count(current)))
 
             # Hold what a step added to its own log lines
@@ -300,7 +333,10 @@ def main():
                 logged = sum(logs[label] for label in labels)
                 if (count or logged) and count != logged:
                     failures.append("%s: %d %s cells added, its log says %d" %
-                                    (STEP_NAMES.get(stage, stage), count, " and ".join(kinds), logged))
+                                    (step_names.get(stage, stage), count, " and ".join(kinds), logged))
+            if stage in totals and sum(added.values()) != logs[totals[stage]]:
+                failures.append("%s: %d cells added, its log says %d" %
+                                (step_names.get(stage, stage), sum(added.values()), logs[totals[stage]]))
 
         # Step table
         say("Cells that each step added, removed and resized, from %s and the DEFs of %s" %
@@ -308,7 +344,7 @@ def main():
         say()
         say("%-24s %-20s %8s %8s  %s" % ("Step", "Kind", "Added", "Removed", "OpenROAD's messages"))
         for stage, added, removed, resized, logs, _ in steps:
-            step = STEP_NAMES.get(stage, stage)
+            step = step_names.get(stage, stage)
             for kind in sorted(set(added) | set(removed), key=lambda kind: (-added[kind], kind)):
                 say("%-24s %-20s %8d %8d" % (step, kind, added[kind], removed[kind]))
                 step = ""
@@ -327,7 +363,7 @@ def main():
         say()
         say("%-24s %8s" % ("synthesis", synthesized))
         for stage, added, removed, _, _, placed in steps:
-            say("%-24s %8d" % (STEP_NAMES.get(stage, stage), placed))
+            say("%-24s %8d" % (step_names.get(stage, stage), placed))
         say()
 
         # Final cells by the step that made them
@@ -346,7 +382,7 @@ def main():
         say("%-24s %-20s %8s" % ("Made by", "Kind", "Cells"))
         for title, table in (("placed cells", placed_rows), ("counted apart", apart_rows)):
             for key in sorted(table, key=lambda key: (order.index(key[0]), -table[key], key[1])):
-                say("%-24s %-20s %8d" % (STEP_NAMES.get(key[0], key[0]), key[1], table[key]))
+                say("%-24s %-20s %8d" % (step_names.get(key[0], key[0]), key[1], table[key]))
             say("%-24s %-20s %8d" % ("", "sum, " + title, sum(table.values())))
         say()
         say("Synthesized cells: %d and %d macros" % (synthesized, len(netlist) - synthesized))

@@ -2,6 +2,7 @@
 """Worst setup and hold paths of a sign-off run."""
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -217,14 +218,56 @@ def tsv_worst(folder, delay):
     return None
 
 
+def through_session(folder, run, pattern, corner, others, say):
+    """The worst setup paths through the named cells, from a session held to the run's own worst slack."""
+    log_path = os.path.join(folder, "session.log")
+    if not os.path.exists(log_path):
+        raise ReportError("no log %s" % log_path)
+    with open(log_path) as handle:
+        found = re.findall(r"^Through: worst setup slack of the design (-?\d+\.\d+) ns$", handle.read(), re.M)
+    if len(found) != 1:
+        raise ReportError("%s: no worst setup slack of the design" % log_path)
+    session_worst = float(found[0])
+    run_worst = tsv_worst(os.path.join(run, "timing", "func", corner), "max")
+    if run_worst is None:
+        raise ReportError("the run has no worst setup slack of func at %s" % corner)
+    if abs(session_worst - run_worst) > 0.0001:
+        raise ReportError("the session times the design's worst setup at %.4f ns, the run at %.6f ns"
+                          % (session_worst, run_worst))
+    report = os.path.join(folder, "setup_%s.rpt" % corner)
+    print("report_worst_paths: reading %s" % report)
+    paths = [path for path in parse_paths(report) if path["type"] == "max"]
+    if not paths:
+        raise ReportError("%s holds no setup path" % report)
+    for path in paths:
+        analyse(path)
+        cells = {instance_of(point["pin"]) for point in path["arrival"] if point.get("pin")}
+        if not fnmatch.filter(cells, pattern):
+            raise ReportError("path to %s passes no cell %s" % (path["end"], pattern))
+    paths.sort(key=lambda path: path["slack"])
+    worst = paths[0]
+    passing = sorted(fnmatch.filter({instance_of(point["pin"]) for point in worst["arrival"] if point.get("pin")},
+                                    pattern))
+    figure = "; the design's worst %+.2f ps in the same session" % (session_worst * 1000)
+    for text in describe(worst, corner, figure):
+        say(text)
+    say("    through %s" % " ".join(passing))
+    for path in paths[1:1 + others]:
+        say("    next: %+.1f ps %s -> %s (%s)" % (path["slack"] * 1000, path["start"], path["end"], path["group"]))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("run", help="output folder of a sign-off run (it holds timing/MODE/CORNER)")
     parser.add_argument("--setup-corner", default="SS")
     parser.add_argument("--hold-corner", default="FF")
     parser.add_argument("--others", type=int, default=4, help="next paths to list after the worst")
+    parser.add_argument("--through", help="name pattern of cells whose worst setup paths are also reported")
+    parser.add_argument("--through-dir", help="folder of the session that timed the paths through those cells")
     parser.add_argument("--out", help="also write the report here")
     args = parser.parse_args()
+    if bool(args.through) != bool(args.through_dir):
+        parser.error("--through and --through-dir go together")
     lines = []
     failures = []
 
@@ -270,6 +313,16 @@ def main():
             except ReportError as error:
                 failures.append(str(error))
                 say("  %s at %s: not read (%s)" % (check, corner, error))
+
+    # Paths through the named cells, in func at the setup corner
+    if args.through:
+        say()
+        say("func, through %s:" % args.through)
+        try:
+            through_session(args.through_dir, args.run, args.through, args.setup_corner, args.others, say)
+        except ReportError as error:
+            failures.append(str(error))
+            say("  setup at %s through %s: not read (%s)" % (args.setup_corner, args.through, error))
 
     if args.out:
         with open(args.out, "w") as handle:
