@@ -2,13 +2,23 @@
 
 HANDOFF_DIR ?= $(BUILD)/handoff
 EQ_ROUTED_DIR = $(abspath $(realpath $(BUILD)))/eqcheck_route
+EQ_ROUTED_NETLIST = $(HANDOFF_DIR)/wadmal_pse.v
+EQ_ROUTED_HINTS = $(SYNTH_DIR)/hints
+EQ_ROUTED_SYNTH = $(SYNTH_DIR)/wadmal_pse.v
 
 .PHONY: equiv-route
 
 # The hints must come from the synthesis run whose netlist the layout took, so the synthesis netlist
-# has to equal the layout's copy of it
+# has to equal the layout's copy of it. An ECO'd layout took its netlist from no synthesis run: give it
+# EQ_ROUTED_SYNTH empty, with the hints of the release's own synthesis, and its RTL by EQ_FILE_LIST.
+# The hints only guide the search, since eqcheck believes nothing in them.
 equiv-route:
-	@test -f $(HANDOFF_DIR)/wadmal_pse.v || { echo "equiv-route: no routed netlist, run make handoff"; exit 1; }
-	@cmp -s $(SYNTH_DIR)/wadmal_pse.v $(LAYOUT_RESULTS)/1_2_yosys.v \
-	  || { echo "equiv-route: $(SYNTH_DIR)/wadmal_pse.v is not the netlist of the layout, so its hints don't apply"; exit 1; }
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(HANDOFF_DIR)/wadmal_pse.v EQ_NAME=route EQ_SCAN=1 EQ_DIR=$(EQ_ROUTED_DIR)
+	@test -f $(EQ_ROUTED_NETLIST) || { echo "equiv-route: no routed netlist $(EQ_ROUTED_NETLIST), run make handoff"; exit 1; }
+	@if [ -n "$(EQ_ROUTED_SYNTH)" ]; then \
+	  cmp -s $(EQ_ROUTED_SYNTH) $(LAYOUT_RESULTS)/1_2_yosys.v \
+	  || { echo "equiv-route: $(EQ_ROUTED_SYNTH) is not the netlist of the layout, so its hints don't apply"; exit 1; }; \
+	else \
+	  echo "equiv-route: no synthesis netlist to compare with the layout's; the hints come from $(EQ_ROUTED_HINTS)"; \
+	fi
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(EQ_ROUTED_NETLIST) EQ_NAME=route EQ_SCAN=1 EQ_DIR=$(EQ_ROUTED_DIR) \
+	  EQ_HINTS=$(EQ_ROUTED_HINTS)

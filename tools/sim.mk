@@ -8,7 +8,7 @@ XCHECK_THREADS ?= 4
 .PHONY: xcheck
 
 # The bench's xcheck run resets from unknown state, then checks every control output on every edge
-xcheck:
+xcheck: $(XCHECK_LISTS) $(XCHECK_BENCH)
 	@mkdir -p $(XCHECK_DIR)
 	@echo "xcheck: four-state run of wadmal_pse_tb +test=xcheck"
 	@poppy sim $(foreach list,$(XCHECK_LISTS),-f $(list)) $(XCHECK_BENCH) --top wadmal_pse_tb \

@@ -55,26 +55,31 @@ $(SYNTH_DIR)/lanes%/units.tsv: $(SYNTH_INPUTS)
 # The SLVT libraries are added for the cells that timing repair puts in.
 EQ_NETLIST ?= $(SYNTH_DIR)/wadmal_pse.v
 EQ_HINTS ?= $(SYNTH_DIR)/hints
+EQ_FILE_LIST ?= rtl/files.f
+EQ_SOURCES = $(shell grep -v -e '^[[:space:]]*$$' -e '^[[:space:]]*\#' -e '^[[:space:]]*//' $(EQ_FILE_LIST) 2>/dev/null)
 EQ_NAME ?= synth
+EQ_THREADS ?= 8
 EQ_SCAN ?= 0
 EQ_DIR = $(abspath $(realpath $(BUILD)))/eqcheck/$(EQ_NAME)
 EQ_LIBRARY_FILES = $(SYNTH_LIBRARIES) $(foreach family,INVBUF_SLVT_SS_nldm_220122.lib.gz SIMPLE_SLVT_SS_nldm_211120.lib.gz \
 	AO_SLVT_SS_nldm_211120.lib.gz OA_SLVT_SS_nldm_211120.lib.gz SEQ_SLVT_SS_nldm_220123.lib,$(SYNTH_KIT)/asap7sc7p5t_$(family))
 EQ_LIBRARIES = $(subst $(SYNTH_SPACE),$(SYNTH_COMMA) ,$(strip $(foreach library,$(EQ_LIBRARY_FILES),'$(library)')))
 
-eqcheck: $(EQ_NETLIST)
+eqcheck: $(EQ_NETLIST) $(EQ_FILE_LIST)
+	@test -n "$(EQ_SOURCES)" || { echo "eqcheck: $(EQ_FILE_LIST) lists no sources"; exit 1; }
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in $(EQ_DIR)/out
 	gatesyn ref --top wadmal_pse $(addprefix --lib ,$(EQ_LIBRARY_FILES)) \
 		$(if $(filter 1,$(EQ_SCAN)),--remove-port scan_out) \
-		-o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.found $(SYNTH_SOURCES)
+		-o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.found $(EQ_SOURCES)
 	$(if $(filter 1,$(EQ_SCAN)),\
 		$(PYTHON) tools/eqcheck/remove_ports.py --top wadmal_pse --port scan_out $(EQ_NETLIST) $(EQ_DIR)/in/net.v,\
 		cp $(EQ_NETLIST) $(EQ_DIR)/in/net.v)
 	cp -r $(EQ_HINTS) $(EQ_DIR)/in/hints
 	sed -e "s|@LIBRARIES@|$(EQ_LIBRARIES)|" \
-		-e "s|@CONSTANTS@|$(if $(filter 1,$(EQ_SCAN)),scan_en: 0)|" tools/eqcheck/job.yaml > $(EQ_DIR)/job.yaml
-	@echo "eqcheck: proving $(EQ_NETLIST) against the RTL in $(EQ_DIR)"
+		-e "s|@CONSTANTS@|$(if $(filter 1,$(EQ_SCAN)),scan_en: 0)|" -e "s|^threads: .*|threads: $(EQ_THREADS)|" \
+		tools/eqcheck/job.yaml > $(EQ_DIR)/job.yaml
+	@echo "eqcheck: proving $(EQ_NETLIST) against the RTL of $(EQ_FILE_LIST) in $(EQ_DIR)"
 	cd $(EQ_DIR) && eqcheck --config job.yaml > out/verdict.txt 2>&1; status=$$?; \
 		tail -n 1 out/verdict.txt; echo "eqcheck: exit $$status"; exit $$status
 
