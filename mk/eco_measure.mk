@@ -7,6 +7,9 @@ ECO_RTL_LIST = $(ECO_MEASURE_OUT)/rtl.f
 ECO_BENCH = $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
 ECO_SIGNOFF_RUN = $(BUILD)/signoff/wadmal_pse-eco
 
+# The saved databases of the ECO's chain that the cells by step read, each step's in turn
+ECO_RECORDS_STAGES = 0_start 1_insert 3_route 6_final
+
 # Variables that point the measurements, the four-state run, the records and the hand-off at the
 # ECO'd layout and at the RTL and testbench of the release's copy, for example
 #   $(MAKE) measure $(ECO_MEASURE_VARS)
@@ -14,6 +17,8 @@ ECO_SIGNOFF_RUN = $(BUILD)/signoff/wadmal_pse-eco
 # stitches are added to the lengths of the base's stitching log, and the 16 clk chains must stay
 # within one flop of each other. The cells by step start from the base's synthesis netlist and lump
 # the base flow into the ECO's start. FLOW_VARIANT makes the hand-off read the ECO's database.
+# Make expands a whole recipe before its first line runs, so none of these may read a file that an
+# earlier line of the same recipe builds.
 ECO_MEASURE_VARS = \
   LAYOUT_RESULTS=$(ECO_RESULTS) \
   MEASURE_DIR=$(ECO_MEASURE_OUT)/measure \
@@ -27,7 +32,7 @@ ECO_MEASURE_VARS = \
   XCHECK_LISTS='tb/cells/files.f tb/macros/files.f $(ECO_RTL_LIST)' \
   XCHECK_BENCH='$(ECO_BENCH)' \
   RECORDS_DIR=$(ECO_MEASURE_OUT)/records \
-  RECORDS_STAGES='0_start 1_insert 3_route 6_final' \
+  RECORDS_STAGES='$(ECO_RECORDS_STAGES)' \
   RECORDS_STEPS=eco \
   RECORDS_NETLIST=$(ECO_BASE_RESULTS)/1_2_yosys.v \
   RECORDS_LOGS=$(ECO_LOGS) \

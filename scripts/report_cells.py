@@ -98,6 +98,7 @@ ECO_STEP_NAMES = {
     "1_insert": "ECO insertion",
     "3_route": "ECO routing",
     "4_hold": "ECO hold repair",
+    "4_1_route": "ECO hold routing",
     "6_final": "ECO fill and final",
 }
 ECO_STAGE_LOGS = {
@@ -106,6 +107,7 @@ ECO_STAGE_LOGS = {
     "1_insert": ["1_insert"],
     "3_route": ["3_route"],
     "4_hold": ["4_hold"],
+    "4_1_route": ["4_1_route"],
     "6_final": ["5_route", "6_1_fill"],
 }
 
