@@ -59,5 +59,16 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair.tcl
 export TREE_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
+# Detailed routing: repair hold again on the extracted wires. The repairs before it time estimated
+# wires, which read single paths up to 11 ps slower than extraction, and release 1.0 ended with 50
+# endpoints under the margin (scan_in[16] at 5.1 ps). The router's own extraction reads up to 2.5 ps
+# more hold than the sign-off's, hence the higher aim. ROUTE_HOLD_REPAIR = 1 turns the step on for a
+# new layout; it stays off while make rebuilds the frozen release-1.0 layout as the ECO's base.
+export ROUTE_HOLD_REPAIR ?= 0
+export ROUTE_HOLD_MARGIN = 12.5
+ifeq ($(ROUTE_HOLD_REPAIR),1)
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_hold.tcl
+endif
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final.tcl
