@@ -35,7 +35,7 @@ ECO_STEP = $(ECO_FLOW) run RUN_LOG_NAME_STEM=$(basename $(notdir $@))
 eco-start: $(ECO_RESULTS)/0_start.def
 eco-plan: $(ECO_PLAN)/insert.tcl
 eco-insert: $(ECO_RESULTS)/1_insert.odb
-eco-route: $(ECO_RESULTS)/3_route.odb
+eco-route: $(ECO_RESULTS)/4_1_route.odb
 eco-layout: $(ECO_RESULTS)/6_final.gds
 
 $(ECO_RESULTS)/0_start.odb: $(LAYOUT_RESULTS)/5_2_route.odb
@@ -70,8 +70,13 @@ $(ECO_RESULTS)/3_route.odb: $(ECO_RESULTS)/1_insert.odb flow/eco/route.tcl
 	$(ECO_STEP) RUN_SCRIPT=$(abspath flow/eco/route.tcl) ECO_IN=$(abspath $<) ECO_OUT=$(abspath $@) \
 	  ECO_NETS="$(abspath $(ECO_RESULTS)/1_insert.nets)"
 
+# Route the nets of the hold step (mk/eco_hold.mk), which times the routed layout
+$(ECO_RESULTS)/4_1_route.odb: $(ECO_RESULTS)/4_hold.odb flow/eco/route.tcl
+	$(ECO_STEP) RUN_SCRIPT=$(abspath flow/eco/route.tcl) ECO_IN=$(abspath $<) ECO_OUT=$(abspath $@) \
+	  ECO_NETS="$(abspath $(ECO_RESULTS)/4_hold.nets)"
+
 # Fill, then the flow's own final steps: report, DEF, netlist and the merged GDS
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/3_route.odb flow/eco/fill.tcl $(LAYOUT_RESULTS)/5_route.sdc
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/4_1_route.odb flow/eco/fill.tcl $(LAYOUT_RESULTS)/5_route.sdc
 	$(ECO_STEP) RUN_SCRIPT=$(abspath flow/eco/fill.tcl) ECO_IN=$(abspath $<) ECO_OUT=$(abspath $@)
 	cp $(LAYOUT_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 
