@@ -3,9 +3,13 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 BUILD ?= build
-SIGNOFF_CONFIG := signoff/wadmal_pse.toml
+# Release 1.1 is the ECO'd layout of release 1.0, judged with its own configuration; release 1.0's
+# configuration judges the base layout that make synth layout rebuilds
+SIGNOFF_CONFIG := signoff/wadmal_pse_eco.toml
+BASE_SIGNOFF_CONFIG := signoff/wadmal_pse.toml
 
-.PHONY: all ci signoff-function signoff-early signoff signoff-full clean help
+.PHONY: all ci signoff-function signoff-early signoff signoff-full signoff-steps signoff-eco-logic
+.PHONY: signoff-release-1.0 clean help
 
 all: ci
 
@@ -17,25 +21,40 @@ all: ci
 -include mk/formal.mk
 -include mk/scatter.mk
 -include mk/eco.mk
+-include mk/eco_hold.mk
+-include mk/eco_measure.mk
 -include $(wildcard tb/unit/*.mk)
 -include $(wildcard tools/*.mk)
 
 # Function checks of the sign-off (lock, design, bench)
-signoff-function:
+signoff-function: eco-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 # Constraints and taps of the placed layout, before routing
 EARLY_DEF ?= build/flow/results/asap7/wadmal_pse/base/3_3_place_gp.def
 signoff-early: $(EARLY_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(BUILD)/signoff/early -j 8
+	signoff run $(BASE_SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(BUILD)/signoff/early -j 8
 
-# Every result from a clean checkout: netlist, layout to GDS, hand-off views, the whole sign-off,
-# the project's own measurements, the run records (cells by kind, worst paths), the read-back of
-# the hand-off views and the proof of the routed netlist. Figures of this run are recorded in
-# runs/signoff.csv.
+# The ECO's layout against its start and the resynthesized RTL
+signoff-eco-logic: eco-layout eco-synth
+	signoff run $(SIGNOFF_CONFIG) --only frozen,equiv,crossings,structure --out $(BUILD)/signoff/eco_logic -j 8
+
+# Every result from a clean checkout: the release-1.0 netlist and layout, checked equal to the
+# release's, the ECO to release 1.1's GDS, hand-off views, the whole sign-off of release 1.1, the
+# project's own measurements, the run records, the read-back of the hand-off views and the proof of
+# the routed netlist, all on the ECO'd layout. Figures of this run are recorded in runs/signoff.csv.
 signoff:
-	$(MAKE) --no-print-directory synth layout handoff
+	$(MAKE) --no-print-directory synth layout eco-base-check eco-synth eco-layout
+	$(MAKE) --no-print-directory handoff $(ECO_MEASURE_VARS)
+	$(MAKE) --no-print-directory signoff-steps $(ECO_MEASURE_VARS)
+
+signoff-steps:
 	scripts/ci_steps.sh signoff-full measure xcheck records handoff-check equiv-route
+
+# Release 1.0 from the base layout, which equals the release's
+signoff-release-1.0:
+	$(MAKE) --no-print-directory synth layout eco-base-check
+	signoff run $(BASE_SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/release-1.0
 
 signoff-full:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record
@@ -45,7 +64,8 @@ help:
 	@echo "make signoff     rebuild every result from a clean checkout and run the whole sign-off"
 
 # Continuous integration, in order
-CI_STEPS ?= model-test cases-check signoff-function synth place layout-checks floorplan-check equiv-place signoff-early
+CI_STEPS ?= model-test cases-check signoff-function synth place layout-checks floorplan-check equiv-place signoff-early \
+  layout eco-base-check signoff-eco-logic
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

@@ -8,7 +8,7 @@ ECO_BENCH = $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
 ECO_SIGNOFF_RUN = $(BUILD)/signoff/wadmal_pse-eco
 
 # The saved databases of the ECO's chain that the cells by step read, each step's in turn
-ECO_RECORDS_STAGES = 0_start 1_insert 3_route 6_final
+ECO_RECORDS_STAGES = 0_start 1_insert 3_route 4_hold 4_1_route 6_final
 
 # Variables that point the measurements, the four-state run, the records and the hand-off at the
 # ECO'd layout and at the RTL and testbench of the release's copy, for example
