@@ -17,7 +17,9 @@ sign-off run 3 (commit ad7d601, runs/signoff-3.rst) and from the project's measu
 of commit d43d0ca from a routed layout built from the flow and constraints of commit
 1da3ae0 and the RTL of commit 3c9a60f, an earlier layout than that of run 3. ``make
 signoff`` in run 3 rebuilt the views from its own layout and read them back with the same
-checks, which all passed (runs/signoff-3.rst).
+checks, which all passed (runs/signoff-3.rst). The delivered constraints and their timing
+come from hand-off run 2 (runs/handoff-2.rst), which wrote and read back the views of the
+release-1.0 layout with the scripts of commit 8a1a8f5.
 
 The design is signed off. ``make signoff`` from a clean checkout of commit ad7d601 gave
 SIGNOFF PASS, and the project's measurements, the read-back of the hand-off views and the
@@ -363,13 +365,30 @@ In sign-off every input is driven by ``BUFx2_ASAP7_75t_R``. The point source sit
 the die, which is why its budget is the largest at ``clk``, and the patch packer abuts the
 block.
 
-The delivered constraints (``func.sdc``, ``shift.sdc`` and ``wadmal_pse.sdc``) source
-/opt/signoff/sdc.tcl, a helper of the sign-off installation. They set ``clk_arrival`` and
-``pclk_arrival`` with its procedure ``at_mean_arrival``, which gives the clock and, as the
-reference pin, the clock pin of the register nearest the mean clock arrival of the block's
-registers. Every port delay takes its clock and reference from these two variables. Your
-flow therefore needs that file, or you must replace its ``source`` line and the two
-``at_mean_arrival`` lines with values of your own that give the same reference.
+The delivered constraints (``func.sdc``, ``shift.sdc`` and ``wadmal_pse.sdc``) are plain
+SDC, written from the block's constraints as loaded on the routed layout, so your flow
+needs nothing beyond them. Every port delay names its clock and, with ``-reference_pin``,
+the clock pin of one register whose arrival lies at the mean clock arrival of the block's
+registers at both SS and FF. The register is chosen anew whenever the views are written,
+so take the names from the constraints of the hand-off that you build with. In hand-off
+run 2 they were these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Reference pin
+     - Off the mean arrival, SS and FF
+   * - ``clk``
+     - ``u_label_refine.point[1]$_SDFFE_PP0P_/CLK``
+     - -0.02 ps and -0.11 ps
+   * - ``pclk``
+     - ``u_apb_regs.brick_cycles[8]$_SDFFE_PP0P_/CLK``
+     - -0.01 ps and -0.01 ps
+
+The constraints that the sign-off itself reads (constraints/func.sdc and
+constraints/shift.sdc) choose these pins through a helper of the sign-off installation,
+which your flow does not need.
 
 The minimum input and output delays are 0 on every port. Your inputs must therefore not
 change before the clock edge reaches the block's registers, and your receivers must meet
@@ -377,8 +396,9 @@ hold with the block's outputs changing at that edge at the earliest. The worst h
 the block at FF is of this kind. It runs from ``scan_in[16]`` through the port buffer alone
 into the first flop of the ``pclk`` chain, with a slack of +5.1 ps in sign-off run 3 (commit
 ad7d601). Timed without a port driver, it misses hold at FF: by 0.91 ps on the layout of
-hand-off run 1, and by 1.94 ps on the layout of sign-off run 3 and the release run
-(``make handoff-check``, mode ``model``). Drive ``scan_in[16]`` with a cell no faster than the ``BUFx2_ASAP7_75t_R``
+hand-off run 1, by 1.94 ps on the layout of sign-off run 3 and the release run
+(``make handoff-check``, mode ``model``), and by 1.96 ps under the written constraints of
+hand-off run 2. Drive ``scan_in[16]`` with a cell no faster than the ``BUFx2_ASAP7_75t_R``
 that the constraints assume, or time the hold of this path at the chip level with your own
 driver.
 
@@ -387,7 +407,8 @@ their synchronizers, and their hold checks are cut, because the synchronizers re
 Every path between ``clk`` and ``pclk`` is bounded to one ``clk`` period inside the block.
 
 Sign-off run 3 (commit ad7d601) timed its routed layout with the sign-off's own extraction.
-Hand-off run 1 timed the netlist and the SPEF of its views.
+Hand-off run 2 timed the netlist and the SPEF of the release-1.0 views under the delivered
+constraints, in OpenSTA. It left no endpoint unconstrained in either mode.
 
 .. list-table::
    :header-rows: 1
@@ -395,32 +416,41 @@ Hand-off run 1 timed the netlist and the SPEF of its views.
    * - Mode, corner
      - Setup slack, sign-off run 3
      - Hold slack, sign-off run 3
-     - Setup slack, hand-off run 1
-     - Hold slack, hand-off run 1
+     - Setup slack, hand-off run 2
+     - Hold slack, hand-off run 2
    * - func, SS
      - +30.5 ps
      - +24.7 ps
-     - +26.66 ps
-     - +11.04 ps
+     - +26.02 ps
+     - +23.55 ps
    * - func, FF
      - +250.2 ps
      - +5.1 ps
-     - +240.62 ps
-     - +6.48 ps
+     - +250.21 ps
+     - +5.18 ps
    * - shift, SS
      - +747.1 ps
      - +24.7 ps
-     - +781.24 ps
-     - +26.86 ps
+     - +747.81 ps
+     - +23.55 ps
    * - shift, FF
      - +848.5 ps
      - +5.1 ps
-     - +861.03 ps
-     - +6.48 ps
+     - +848.34 ps
+     - +5.18 ps
 
-The timer of hand-off run 1 passes no clock edge through a clock gate whose test enable is
-held at 1, so in shift it leaves 26,166 endpoints behind the gates untimed. The sign-off's
-slack check times those registers in shift too.
+The shift constraints of the hand-off hold the test enable (``SE``) of every clock gate at
+0, one ``set_case_analysis`` line for each of the 1,565 gates at the end of ``shift.sdc``.
+OpenSTA passes no rising edge through an ``ICGx1_ASAP7_75t_L`` or ``ICGx1_ASAP7_75t_R``
+whose ``SE`` is held at 1, which ``scan_en`` does in shift. Without these lines it leaves
+the registers behind the gates unclocked, and 26,166 endpoints untimed on this layout.
+With ``SE`` at 0 the clock passes each gate as in func, so every register is timed at its
+real clock arrival, and the gates' enable checks are timed as well, although on the
+tester ``scan_en`` holds the gates open. The value of 0 overrides the 1 that ``scan_en``
+carries on the same nets, so a timer that keeps the propagated constant may warn there.
+If your timer passes the clock through a gate with ``SE`` at 1, the lines change no clock
+arrival in its results and only add the enable checks. The gates' list is written from the layout with the views, so take it
+from the hand-off that you build with.
 
 Timing models
 -------------
@@ -461,8 +491,8 @@ The models leave out these:
   ``[63:62]``, and ``apb_pwdata[31:30]``, which no register keeps.
 * The crossings between ``clk`` and ``pclk`` lie inside the block and have no arcs.
 * The asynchronous reset paths to the outputs have no arcs. Their times are under Resets.
-* The shift mode has no model. Time it with the netlist, the SPEF and
-  constraints/shift.sdc.
+* The shift mode has no model. Time it with the netlist, the SPEF and ``shift.sdc`` of
+  the hand-off.
 * Path exceptions with ``-to`` or ``-through`` are left out by the model writer. None in
   the functional constraints of these views touches a port arc.
 
@@ -673,10 +703,18 @@ The views are not committed. Build them from the commit that you integrate:
    make equiv-route    # routed netlist against the RTL
 
 ``make handoff`` needs a routed layout and fails if any of its files is older than the
-database. It writes the SS and FF views in separate sessions. ``make handoff-check`` reads
+database. It first writes the constraints of each mode from the layout, with both corners
+loaded, and then the SS and FF views in separate sessions. ``make handoff-check`` reads
 the views back as the chip would: the abstract and both models around an empty top, the
 GDS against the abstract and the DEF, and the constraints with the netlist and the SPEF in
 both modes at both corners, with the models' output arrivals compared against flat timing.
+The timing read-back runs in a session that holds nothing of the sign-off's installation.
+It fails on a constraint file that needs the sign-off's helper, on any unconstrained
+endpoint, on a register that no rising clock edge reaches, and on a reference pin more
+than 1 ps from the mean arrival of its clock's registers (the SRAMs left out), which
+catches constraints written from another layout. ``HANDOFF_LAYOUT`` names the routed
+layout folder to hand off (by default that of ``make layout``), and ``HANDOFF_DIR`` and
+``HANDOFF_CHECK_DIR`` the folders of the views and the read-back.
 ``make equiv-route`` proves the routed netlist equal to the RTL with ``scan_en`` held at
 0, the scan outputs taken off and the SRAMs compared at their pins. It found them
 equivalent in hand-off run 1 and in sign-off run 3. ``make signoff`` runs all four steps
@@ -703,10 +741,11 @@ RTL of 3c9a60f.
    * - ``wadmal_pse.spef``
      - parasitics of the routed layout
    * - ``wadmal_pse.sdc``
-     - functional constraints without the port drivers, as the models were written
+     - ``func.sdc`` without the port drivers, as the models were written
    * - ``func.sdc``, ``shift.sdc``
-     - the block's constraints of both modes
+     - the block's constraints of both modes as plain SDC, with the reference pins of this
+       layout, and in shift the clock gates' test enables held at 0
    * - ``manifest.txt``
      - commit, local changes, dates of the layout files and a hash of every view
    * - ``work/``
-     - logs and intermediate files of the two sessions
+     - logs and intermediate files of the constraint and corner sessions
