@@ -101,4 +101,8 @@ Not checked, and open
   net carries the 1 of ``scan_en``; another timer may warn about the conflict.
 * In shift the gates' enable checks are now timed, although ``scan_en`` makes them moot on
   the tester. They passed.
-* No ECO layout was handed off yet. ``HANDOFF_LAYOUT`` selects it.
+* The ECO's layout is not recorded here. A copy of its ``6_final.*`` files of 2026-12-23
+  12:55, an unfinished state of release 1.1, was handed off with ``HANDOFF_LAYOUT`` and
+  read back with the same scripts. Every check passed with 0 unconstrained endpoints in
+  both modes, and the reference pins were chosen anew (``u_label_refine.point[0]`` and
+  ``u_apb_regs.brick_cycles[19]``).
