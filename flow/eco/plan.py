@@ -185,7 +185,7 @@ class Cloner:
             reached |= netlist.fanout(net)
         cone = netlist.fanin(pins["D"]) & reached
         nets = dict(substitutions)
-        for cell in cone:
+        for cell in sorted(cone):
             for _, net in netlist.outputs(cell):
                 nets[net] = f"{self.new_name('net_')}"
 
