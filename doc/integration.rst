@@ -548,13 +548,26 @@ chain inverts. The constraints hold two modes, func and shift. Capture cycles wi
 Throughput and the point source
 -------------------------------
 
-The point source must send the points of a brick in Morton order with x in the lowest bit
-of each group of three. Bit 3i of the code is x[i], bit 3i+1 is y[i] and bit 3i+2 is z[i].
-For example (1, 0, 0) has code 1 and (0, 0, 1) has code 4, so (1, 0, 0) goes first. Equal
-codes are legal. A brick in which a code falls below its predecessor's is dropped, sets the
-order error in ``STATUS`` and gives no results, so a source with another bit order loses
-nearly every brick. Whether the encoder's point source uses this order has not been
-confirmed. A beat carries two points, the first in bits 29:0 and the second in bits 61:32,
+The point source must send the points of a brick in Morton order. Release 1.1 takes the
+bit order from ``ORDER`` (``CTRL`` bit 16). At 0, the reset value and the only order of
+release 1.0, x is in the lowest bit of each group of three: bit 3i of the code is x[i], bit
+3i+1 is y[i] and bit 3i+2 is z[i]. At 1, z is in the lowest bit: bit 3i is z[i] and bit
+3i+2 is x[i]. For example (1, 0, 0) has code 1 and (0, 0, 1) has code 4 with x lowest, and
+4 and 1 with z lowest. Equal codes are legal. A brick in which a code falls below its
+predecessor's is dropped, sets the order error in ``STATUS`` and gives no results, so a
+source whose bit order differs from ``ORDER`` loses nearly every brick. Which order the
+encoder's point source uses has not been confirmed, so set ``ORDER`` to match it.
+
+If the source builds its codes with z lowest, write ``ORDER`` = 1 before the first brick,
+in the same ``CTRL`` write as the passes and weight you use, and hold the source until that
+write has completed on APB. The write completes only after the engine has taken the new
+values, so every brick whose first beat comes later is checked in the new order. A write
+during a brick applies from the next brick, so change ``ORDER`` only between bricks.
+``presetn`` returns ``CTRL`` to its reset value (x lowest), so write ``ORDER`` again after
+every ``presetn`` before sending more bricks. ``rst_n`` alone keeps ``CTRL``, and the
+engine takes the kept ``ORDER`` again when it leaves reset. A source with x lowest can
+leave ``ORDER`` at 0, and a block that is never written behaves exactly as release 1.0.
+A beat carries two points, the first in bits 29:0 and the second in bits 61:32,
 each with x in the low 10 bits, then y and z. A brick is 512 beats with ``s_axis_tlast``
 on the last.
 
