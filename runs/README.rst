@@ -130,3 +130,33 @@ column.
      -
      - 7,707,130 and 5,700,943 cycles
      - scatter-1.rst
+   * - handoff-2
+     - 8a1a8f5 (scripts), layout of release 1.0
+     - hand-off views with plain SDC read back, 0 unconstrained endpoints in every mode
+     - +26.0 (sta, views' SDC)
+     - 0
+     - +5.2 (sta, views' SDC)
+     -
+     -
+     - views of the routed layout
+     - handoff-2.rst
+   * - signoff-4
+     - 6ff0b0e
+     - release-1.0 layout rebuilt equal, ECO to GDS, the whole sign-off of release 1.1: SIGNOFF PASS (29 checks), measurements, hand-off read-back, routed netlist proved
+     - +30.5 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - not read
+     - 0
+     - 51,750 cells synthesized, 61,631 placed (192 added by the ECO)
+     - signoff-4.rst
+   * - drc-seeds-1
+     - 6ff0b0e
+     - three further DRC draws on the layout of signoff-4: 177 of 396 windows with run 4's
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - drc-seeds-1.rst

@@ -19,3 +19,23 @@ wadmal_pse,setup_slack_ns,0.030511
 wadmal_pse,synth_cells,51256
 wadmal_pse,timed_endpoints,54196
 wadmal_pse,wire_length_um,396926
+wadmal_pse-eco,bench_brick_cycles,58199
+wadmal_pse-eco,bench_idle_end_ns,221234
+wadmal_pse-eco,bench_idle_start_ns,218420
+wadmal_pse-eco,bench_load_end_ns,163249
+wadmal_pse-eco,bench_load_start_ns,108658
+wadmal_pse-eco,brick_mpoints_per_s,18.7578
+wadmal_pse-eco,cell_area_um2,9974.54
+wadmal_pse-eco,core_area_um2,36563.4
+wadmal_pse-eco,die_area_um2,38244.9
+wadmal_pse-eco,die_aspect,1.24938
+wadmal_pse-eco,excepted_endpoints,480
+wadmal_pse-eco,exceptions,18
+wadmal_pse-eco,hold_slack_ns,0.010015
+wadmal_pse-eco,max_delays_ns,0.938
+wadmal_pse-eco,period_ns,0.938
+wadmal_pse-eco,power_mw,55.5735
+wadmal_pse-eco,setup_slack_ns,0.030511
+wadmal_pse-eco,synth_cells,51750
+wadmal_pse-eco,timed_endpoints,54208
+wadmal_pse-eco,wire_length_um,398366
