@@ -264,3 +264,119 @@ and documents) rather than on the plan.
        to be confirmed, the probe time of random full bricks, the typical-only SRAM views
        and the hold path at the ``pclk`` scan input.
      - README (Open items), runs/signoff-2.rst
+
+Release 1.1
+-----------
+
+These rows are the review of the release-1.1 plan (the point order as a configuration,
+made by an ECO of the routed release-1.0 layout) and the findings on release 1.0 carried
+into it. The figures come from sign-off run 4 (runs/signoff-4.rst) unless a row says
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - New flops placed by proximity land on the wrong clock. With the engine idle the
+       root clock gate is closed, so a copy bit on a gated leaf near the loader misses the
+       copy's one-cycle take, and a z-lowest brick offered at once after the write is
+       dropped. The qualified crossing entry also names each register.
+     - major
+     - Each new flop is a copy of a sibling register with its D cone, on the sibling's
+       clock net: ``CTRL.ORDER`` beside ``CTRL.PASSES[0]`` on its ``pclk`` leaf and enable,
+       the copy bit beside ``copy_passes[0]`` behind the copy's clock gate on the
+       free-running branch, the working bit beside the engine's ``passes[0]`` on the
+       root-gated clock (flow/eco/plan.py). The crossing entry of
+       signoff/wadmal_pse_eco.toml names the new pair.
+     - bench run ``order`` (``ORDER`` written after 2,000 idle cycles and a z-lowest brick
+       offered as the write completes), the gate-level runs of the sign-off's gatesim on
+       the ECO'd netlist, and the crossings check
+   * - E2
+     - Replacing the fan-in cones of the changed registers takes in most of the loader,
+       since the order check drives ``drop``, the run queue and the inserter's pointers.
+     - major
+     - The patch is the logic difference: a second comparator for z lowest and a select of
+       its one-bit result where the order check's result is made (found by simulation,
+       since synthesis kept no name for it), the three flops with their copied D cones,
+       and the read-data terms of ``CTRL.ORDER`` and the new version. Every other cell and
+       net is kept.
+     - the sign-off's equiv check (the ECO'd netlist against the resynthesized RTL),
+       ``make equiv-route`` with the ECO's variables, and the frozen check's figures
+   * - E3
+     - The frozen table cannot keep whole signal layers, since rerouted nets use M5 and
+       M6, and new cells displace fillers of a filled start.
+     - major
+     - The start is the routed layout before fill (0_start.def). Only V7, M8, V8 and M9,
+       which carry no signal, are frozen as layers; the straps on M5 and M6 stay out of
+       the router's reach and the grid and drop checks hold them.
+     - the frozen check of sign-off run 4
+   * - E4
+     - The clk scan chains lose their balance when a new flop joins a chain of 755.
+     - minor
+     - The two new clk flops join two different chains of 754 (from ``scan_in[3]`` and
+       ``scan_in[4]``) at the link nearest their sibling, inside the chain, so that no
+       chain ends on the copy bit. ``CTRL.ORDER`` joins the ``pclk`` chain after its
+       sibling.
+     - ``make scan-shift`` with the ECO's variables (755 x 5, 754 x 11, 153 x 1)
+   * - E5
+     - The hold margin is not reached by repairing changed paths, since the worst hold
+       paths are untouched by the change.
+     - major
+     - The hold repair is a step of its own (flow/eco/hold.tcl) on the routed ECO'd layout,
+       timed on the sign-off's extraction in both modes at FF and TT, with its cells
+       counted.
+     - the slack check of sign-off run 4, at FF and TT
+   * - Y1
+     - Release 1.0's worst hold path at FF was +5.1 ps (``scan_in[16]`` into
+       ``u_apb_regs.bricks[24]``), under the flow's 10 ps margin, for a cause not found.
+     - minor
+     - Cause: the flow's last hold repair ran at global route on estimated wires and
+       stopped at the margin, and nothing repaired hold after detailed routing. Estimated
+       wires read single paths up to 11 ps slower than extraction (this one 11.4 ps against
+       5.2 ps), so 50 endpoints ended under the margin. flow/route_hold.tcl repairs hold
+       after detailed routing for a new layout (off while the base is rebuilt). The ECO's
+       hold step took every endpoint under 10 ps at FF and TT in both modes to the margin:
+       55 before, none after, with 55 buffers (hold +10.0 ps at FF, +15.3 ps at TT).
+     - the slack check and the hand-off read-back of sign-off run 4
+   * - Y2
+     - The delivered constraints source the sign-off installation's helper, which chip
+       integration does not have.
+     - minor
+     - The hand-off writes each mode's constraints as plain SDC from the constraints as
+       loaded on the routed layout, and reads them back in a session that reads none of the
+       sign-off's files.
+     - ``make handoff-check``
+   * - Y3
+     - In shift, plain OpenSTA left 26,166 endpoints behind test-enabled clock gates
+       untimed with the delivered constraints.
+     - minor
+     - The integration shift constraints state the gated clocks so that plain OpenSTA
+       times every endpoint (doc/integration.rst).
+     - ``make handoff-check`` (0 unconstrained endpoints required)
+   * - Y4
+     - The sign-off's DRC deck ran on 80 of the die's 396 windows.
+     - minor
+     - Further draws of the drc check with ``--seed``, each with its own output folder.
+       Sign-off run 4 and three further draws checked 177 of the 396 windows (44.7%), all
+       without a judged marker. The 90% was not reached in this work, so the finding stays
+       open; about eight more draws are needed.
+     - runs/drc-seeds-1.rst
+   * - Y5
+     - The README named a tag that is not in the repository.
+     - minor
+     - Each release is named by its commit.
+     - README
+   * - Y6
+     - Control mutant 110 (one more cycle in each refinement pass after the first) survived
+       because no document gave the pass length.
+     - minor
+     - The specification gives the pass length (3,212 cycles), and the configuration run
+       sends one brick at weight 0 with one and with three passes and requires the brick
+       time to differ by exactly 2 x 3,212 cycles. The design and the draw are unchanged.
+     - bench run ``config`` of release 1.1, the mutants check (control 20 of 20)

@@ -27,6 +27,14 @@ proof of the routed netlist against the RTL passed on the same layout.
 Release 1.0 is commit dd9f944. Its ``make signoff`` and ``--release`` runs gave SIGNOFF
 PASS on the same layout, with the same figures (runs/release-1.0.rst).
 
+Release 1.1 (commit 6ff0b0e) is an ECO of the routed release-1.0 layout that adds ``ORDER``
+(``CTRL`` bit 16, below under Throughput and the point source). The outline, pins, pin order,
+grid and clock tree are unchanged, as the sign-off's frozen check of sign-off run 4 shows
+(runs/signoff-4.rst), so the LEF's outline and pins are those of release 1.0. The netlist,
+SPEF, GDS, DEF and Liberty views change with the 192 added cells. Hold at FF rose from
++5.1 ps to +10.0 ps and setup at SS stayed +30.5 ps. The figures in this guide that come
+from sign-off run 3 hold for release 1.1 within those of runs/signoff-4.rst.
+
 Outline
 -------
 

@@ -8,75 +8,102 @@ equal label for the patch packer. It is a flat ASAP7 hard macro, `wadmal_pse`, c
 1,066 MHz with an APB configuration port on its own 100 MHz clock, with about 51,000
 standard cells and nine SRAM macros.
 
-![Routed layout of release 1.0](doc/layout.png)
+![Routed layout of release 1.1](doc/layout.png)
 
-Release 1.0 is commit dd9f944 (tag v1.0). The picture is its routed layout, which is also that of
-sign-off runs 2 and 3 (equal DEF). The design is **signed off**: from a clean checkout of
-the release commit, `make signoff` gave SIGNOFF PASS with 28 checks passed and the rest
-not applicable, the project's measurements, the read-back of the hand-off views and the
-proof of the routed netlist passed on the same layout, and the sign-off's `--release` run
-gave SIGNOFF PASS with 29 checks passed (runs/release-1.0.rst). signoff/pending lists no
-open item.
+Release 1.1 is commit 6ff0b0e, an ECO of the routed layout of release 1.0 (commit dd9f944).
+The picture is its routed layout. The design is **signed off**: from a clean checkout of
+that commit, `make signoff` rebuilt the release-1.0 layout (equal to the release's, byte for
+byte), ran the ECO to the merged GDS and gave SIGNOFF PASS with 29 checks passed and the rest
+not applicable, with the frozen check passing. The project's measurements, the read-back of
+the hand-off views and the proof of the routed netlist passed on the same layout (sign-off
+run 4, runs/signoff-4.rst). The sign-off's `--release` run on the same build had not
+finished when this was written, so release 1.1 is not yet confirmed against the release bars
+(see Open items). signoff/pending lists no open item.
 
-The RTL was frozen at commit 0ad70c2. It changed once since, in 3c9a60f, to select the reset
-synchronizer's test bypass with a kit AND-OR cell (design review finding X1). The outline is
-frozen at 218.592 um by 174.96 um and is part of the locked limits.
+Releases are named by their commits:
 
-Every figure below comes from the release run on commit dd9f944 (runs/release-1.0.rst): the
-sign-off's checks and the project's measurements that `make signoff` ran on the same
-layout.
-
-| Target | Limit | Measured | Source |
+| Release | Commit | What it is | Record |
 |---|---|---|---|
-| Throughput | at least 15 Mpoints/s | 18.76 Mpoints/s (`brick_cycles` 58,199) | release-1.0, bench run `workload` |
-| Setup at SS, 0.938 ns, 5% OCV | 0 ps | +30.5 ps | release-1.0, slack |
-| Hold at FF | 0 ps | +5.1 ps | release-1.0, slack |
-| Normal latency | at most 64 cycles | 62 cycles | `make measure-latency` (scripts/measure_latency.py) |
-| Idle power ratio | at most 15% | 7.66% (routed, extracted, TT) | `make measure-idle` (scripts/measure_idle_ratio.py) |
-| SLVT share | at most 25% | 5.68% | `make measure-vt` |
-| Static IR drop | at most 2% per rail | 0.63% (4.38 mV) | release-1.0, ir |
-| DRC | no marker beyond a stock block's | 0 | release-1.0, drc |
-| Standard cells | about 50,000 | 51,256 synthesized, 61,439 placed | release-1.0, size and placement |
-| Die area | at most 38,245 um² | 38,244.9 um² (218.592 x 174.96 um) | release-1.0, goals |
-| Aspect ratio | 1.24 to 1.26 | 1.2494 | release-1.0, goals |
-| Utilization at placement start | 54% | 54.8% (cells 8,833 um², macros 11,204 um²) | `make floorplan-check` on the layout of f2075c2, the same layout |
-| Port registers from the mean arrival | 30 ps | 16.6 ps | release-1.0, clocks |
-| Scan chains | 16 on clk, 1 on pclk | 17 chains, 12,219 flops, none broken | `make scan-shift` |
-| Four-state control outputs after reset | none unknown | none | `make xcheck` |
-| Coverage, lines and branches | at least 90% | 99.4%, 99.3% | release-1.0, coverage |
-| Mutants caught, all and control | 85%, 70% | 96.7%, 95% | release-1.0, mutants |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | release-1.0 |
+| 1.0 | dd9f944 | the frozen RTL and its layout | runs/release-1.0.rst |
+| 1.1 | 6ff0b0e | `CTRL.ORDER` by ECO of the release-1.0 layout | runs/signoff-4.rst |
+
+### What changed in release 1.1
+
+`CTRL` bit 16, `ORDER`, selects the Morton bit order that the loader checks: 0 (the reset
+value) is x lowest, exactly as release 1.0, and 1 is z lowest. `ID` reads 0x5053_0101.
+`ORDER` travels to `clk` with passes and weight and is latched at a brick's first beat
+(doc/specification.rst, doc/interface.rst, doc/integration.rst).
+
+The change was made as an ECO of the routed release-1.0 layout, so the outline, pins, pin
+order, grid and clock tree (but for three new sinks) are those of release 1.0, as the
+sign-off's frozen check shows. The committed rtl/ and tb/ stay the frozen release-1.0
+design, and eco/*.patch holds the RTL and testbench changes, which `make eco-src` applies to
+a copy in build/eco/src. The ECO (flow/eco/) inserts 137 cells: a second comparator for z
+lowest with a select of its one-bit result, three flops copied from sibling registers with
+their D cones, and the read-data terms of `ORDER` and the new version. A hold step then
+added 55 buffers, which took every hold endpoint under the flow's 10 ps margin at FF and TT
+in both modes to the margin (review finding Y1). No cell of the start moved, was resized or
+was removed (runs/signoff-4.rst). The hand-off constraints are now plain SDC, and shift
+constraints for integration time every endpoint (runs/handoff-2.rst).
+
+Every figure below comes from sign-off run 4 on commit 6ff0b0e (runs/signoff-4.rst): the
+sign-off's checks and the project's measurements that `make signoff` ran on the same
+layout. Release 1.0's figures are in runs/release-1.0.rst.
+
+| Target | Limit | Release 1.1 | Release 1.0 | Source |
+|---|---|---|---|---|
+| Throughput | at least 15 Mpoints/s | 18.76 Mpoints/s (`brick_cycles` 58,199) | 18.76 | run 4, bench run `workload` |
+| Setup at SS, 0.938 ns, 5% OCV | 0 ps | +30.5 ps | +30.5 ps | run 4, slack |
+| Setup through the new select, SS | 0 ps | +33.9 ps |  | run 4, `make records` (paths through `eco_order_patch_*`) |
+| Hold at FF, both modes | 0 ps (flow margin 10 ps) | +10.0 ps | +5.1 ps | run 4, slack |
+| Hold at TT | 0 ps | +15.3 ps | +10.5 ps | run 4, slack |
+| Normal latency | at most 64 cycles | 62 cycles | 62 | `make measure-latency` |
+| Idle power ratio | at most 15% | 7.66% (routed, extracted, TT) | 7.66% | `make measure-idle` |
+| SLVT share | at most 25% | 5.67% | 5.68% | `make measure-vt` |
+| Static IR drop | at most 2% per rail | 0.63% (4.38 mV) | 0.63% | run 4, ir |
+| DRC | no marker beyond a stock block's | 0 (80 windows in run 4, 177 of 396 with three more draws) | 0 | run 4, drc; runs/drc-seeds-1.rst |
+| Standard cells | about 50,000 | 51,750 synthesized (release 1.1's RTL), 61,631 placed | 51,256, 61,439 | run 4, size and placement |
+| ECO | logic difference only | 192 cells added, 0 removed, resized or moved, 384 nets rerouted |  | run 4, frozen |
+| Die area | at most 38,245 um² | 38,244.9 um² (218.592 x 174.96 um), unchanged | same | run 4, goals and frozen |
+| Aspect ratio | 1.24 to 1.26 | 1.2494 | 1.2494 | run 4, goals |
+| Port registers from the mean arrival | 30 ps | 16.6 ps | 16.6 ps | run 4, clocks |
+| Scan chains | 16 on clk within one flop, 1 on pclk | 755 x 5, 754 x 11, 153 x 1, none broken | 755 x 3, 754 x 13, 152 | `make scan-shift` |
+| Four-state control outputs after reset | none unknown | none | none | `make xcheck` |
+| Hand-off constraints | plain SDC, every endpoint timed | 0 unconstrained endpoints in func, shift and model | 26,166 in shift | `make handoff-check` |
+| Coverage, lines and branches | at least 90% | 99.4%, 99.3% | 99.4%, 99.3% | run 4, coverage |
+| Mutants caught, all and control | 85%, 70% | 96.7%, 100% | 96.7%, 95% | run 4, mutants |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`--release` not finished) | SIGNOFF PASS, also with `--release` | run 4 |
 
 ## Open items
 
-- Mutant survivors: the clusters case (commit 233afbf) catches survivors 6, 14 and 21 of
-  the sign-off's draw, which then passes 29 of 30 (release run). Survivor 7
-  (the reset of `fetch_age` in component_walk) is equivalent to the design: `fetch_age` is
-  read only while a fetch is valid, and the request that makes it valid also sets it.
-  `make prove-fetch-age` proves the two equal, but the sign-off's own proof stays
-  undecided, so its draw keeps the survivor. Survivor 110 of the control draw (the
-  refinement never clears `prime_wait`) makes each pass after the first one cycle longer
-  and changes no result. The specification gives no exact pass length, so the bench
-  does not pin it. doc/design_review.rst (finding X2) has the details.
-- The Morton bit order of the brick loader (x in the lowest bit) is fixed in the
-  specification but not yet confirmed against the encoder's point source (finding S4).
+- Mutant survivor 7 of the sign-off's draw (the reset of `fetch_age` in component_walk) is
+  equivalent to the design. `make prove-fetch-age` proves the two equal, but the sign-off's
+  own proof stays undecided, so its draw keeps the survivor (29 of 30 caught). The control
+  draw catches all 20, since the bench of release 1.1 pins the length of a refinement pass
+  (finding Y6).
+- The order that the encoder's point source uses is still not confirmed (finding S4).
+  Release 1.1 accepts either, and chip integration must set `ORDER` to match.
+- None of the mutants drawn falls in the new `ORDER` logic. The bench runs `order` and
+  `order_resets` were each seen to fail on five faults planted by hand in that logic.
+- DRC: the sign-off's deck checks a fifth of the die's 396 windows in each run. Run 4 and
+  three further draws with `--seed` checked 177 windows (44.7%), short of the 90% that
+  review finding Y4 asks for; all passed (runs/drc-seeds-1.rst).
+- The sign-off's `--release` run on the build of run 4 was started and had not finished
+  when this was written; runs/release-1.1.rst is still to be written from it.
+- CI took 25 minutes when it last ran beside a whole sign-off, over the 20 it aims at.
 - A brick of 1,024 distinct cells is the worst case of the hash probes. Two random bricks
-  of that kind took 7.71 and 5.70 million cycles in RTL simulation (runs/scatter-1.rst,
-  `make measure-scatter`, after the release), and the guide's budget of about 7.9 million
-  cycles for a brick at the bound is an estimate from them. No brick built to reach the
-  bound has been run.
+  of that kind took 7.71 and 5.70 million cycles in RTL simulation (runs/scatter-1.rst),
+  and the guide's budget of about 7.9 million cycles at the bound is an estimate from them.
 - The SRAM macros have typical timing views only. Their timing at SS and FF is the typical
   view with a 10% derate, and their power is the estimate that the limits give for each
-  macro, so every figure that includes the SRAMs (the workload's power and the static
-  drop) is an estimate. The idle ratio compares standard-cell power alone.
-- The worst hold path at FF (+5.1 ps) is the pclk scan input into its first flop, which the
-  flow's hold repair left under its 10 ps margin for a reason not yet found.
+  macro, so every figure that includes the SRAMs is an estimate.
+- Hold at FF meets the flow's 10 ps margin with +10.0 ps at the worst endpoint, which the hold
+  step did not touch. flow/route_hold.tcl repairs hold after detailed routing for a new layout;
+  it is off while the release-1.0 layout is rebuilt as the ECO's base, and has not run in a
+  whole sign-off.
 - The assertion of either reset reaches the ports through the synchronizers' asynchronous
   clear, a path that neither the sign-off nor the Liberty models time. The integration
-  guide gives its delay (at most 536 ps at SS, from `rst_n` to `s_axis_tready`).
-- The delivered constraints source the sign-off command's helper (`/opt/signoff/sdc.tcl`)
-  for the port delays, so integration needs that file or must replace those lines
-  (doc/integration.rst).
+  guide gives its delay.
 
 ## Using the repository
 
@@ -85,22 +112,32 @@ The test command, which CI runs, is
     make ci
 
 It runs the reference model's tests, regenerates the test cases and compares them with
-the committed ones, runs the sign-off's function checks (lock, design, bench, mutants, coverage),
-synthesizes the design, places it through global placement, checks the placed layout and
-its constraints, holds it to the floorplan and scan targets, proves the placed netlist
-equal to the RTL and runs the sign-off's early check on the placed layout. It takes about
-9 minutes. Each step prints its progress, and the run ends with a line that counts the
-passed and failed steps.
+the committed ones, runs the sign-off's function checks (lock, design, bench, mutants,
+coverage) on release 1.1's sources, synthesizes the release-1.0 design, places it through
+global placement, checks the placed layout and its constraints, holds it to the floorplan
+and scan targets, proves the placed netlist equal to the RTL and runs the sign-off's early
+check on it. It then routes the release-1.0 layout, checks it equal to the release's, runs
+the ECO to the merged GDS and runs the sign-off's frozen, equivalence, crossing and
+structure checks on the ECO'd layout. It took 25 minutes with a whole sign-off running beside it. Each step prints its
+progress, and the run ends with a line that counts the passed and failed steps.
 
-`make signoff` rebuilds every result from a clean checkout: the netlist, the layout to the
-merged GDS, the hand-off views in build/handoff (GDS, DEF, LEF, Liberty for SS and FF,
-netlist, SPEF, SDC), the whole sign-off with its figures recorded in runs/signoff.csv, the
-project's own measurements (normal latency, idle ratio, SLVT share, clock tree, scan
-shift), the four-state simulation and the run records (placed cells by the step that made
-them, worst setup and hold paths, high-fanout nets), the read-back of the hand-off views and the proof of
-the routed netlist. It took 42 to 47 minutes on 8 cores. The sign-off's reports are in
-build/signoff/wadmal_pse. For a release, `signoff run signoff/wadmal_pse.toml --release
---out build/signoff/release -j 8` then judges the same build (about 35 minutes).
+`make signoff` rebuilds every result from a clean checkout: the release-1.0 netlist and
+layout (`make eco-base-check` holds them to eco/release-1.0.sha256), the ECO's steps
+(`make eco-layout`: plan, patch synthesis, insertion, route, hold, route, fill, final
+report and GDS, each saving its database in build/flow/results/asap7/wadmal_pse/eco), the
+hand-off views of the ECO'd layout (GDS, DEF, LEF, Liberty for SS and FF, netlist, SPEF,
+plain SDC), the whole sign-off of release 1.1 (signoff/wadmal_pse_eco.toml) with its
+figures recorded in runs/signoff.csv, the project's own measurements (normal latency, idle
+ratio, SLVT share, clock tree, scan shift), the four-state simulation, the run records
+(cells by step, worst setup and hold paths, the paths through the ECO's patch, high-fanout
+nets), the read-back of the hand-off views and the proof of the routed netlist against
+release 1.1's RTL. It took 78 minutes on 8 cores in run 4, with CI running beside it. The sign-off's reports are in
+build/signoff/wadmal_pse-eco. For a release, `signoff run signoff/wadmal_pse_eco.toml
+--release --out build/signoff/release -j 8` then judges the same build.
+
+Release 1.0 is rebuilt by `make signoff-release-1.0`, which builds the base layout, checks
+it equal to the release's and runs the whole sign-off with release 1.0's configuration
+(signoff/wadmal_pse.toml), or by `make signoff` in a checkout of commit dd9f944.
 
 `make handoff` alone rebuilds the hand-off views from the routed layout, and
 `make handoff-check` reads them back as chip integration would (runs/handoff-1.rst).
@@ -128,12 +165,13 @@ tools/README.rst gives their versions and which tool runs each step.
 | Folder | Content |
 |---|---|
 | doc/ | specification, interface, integration guide, design review, layout picture |
-| rtl/ | SystemVerilog of the design, one module per file, listed in rtl/files.f |
+| rtl/ | SystemVerilog of the frozen release-1.0 design, one module per file, listed in rtl/files.f |
+| eco/ | release 1.1's RTL and testbench changes as patches, and the checksums of the release-1.0 layout |
 | tb/ | top-level testbench, unit benches, models of the SRAM macros and kit cells, formal proof of mutant 7 |
 | model/ | bit-exact reference model in Python and the case generator |
 | tests/ | tests of the model, and tests/cases/ written by the generator |
 | constraints/ | timing constraints by mode (func, shift) |
-| flow/ | layout settings and scripts: floorplan, macros, pins, power grid, scan, clock tree |
+| flow/ | layout settings and scripts: floorplan, macros, pins, power grid, scan, clock tree; flow/eco/ the ECO's steps |
 | scripts/ | the project's own measurements and checks |
 | signoff/ | sign-off configuration, locked limits, open items |
 | tools/ | everything that names the implementation tools |
