@@ -28,7 +28,7 @@ all: ci
 
 # Function checks of the sign-off (lock, design, bench)
 signoff-function: eco-src
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4
 
 # Constraints and taps of the placed layout, before routing
 EARLY_DEF ?= build/flow/results/asap7/wadmal_pse/base/3_3_place_gp.def
@@ -63,9 +63,11 @@ help:
 	@echo "make ci          everything that CI runs"
 	@echo "make signoff     rebuild every result from a clean checkout and run the whole sign-off"
 
-# Continuous integration, in order
-CI_STEPS ?= model-test cases-check signoff-function synth place layout-checks floorplan-check equiv-place signoff-early \
-  layout eco-base-check signoff-eco-logic
+# Continuous integration: the layout's steps in order, and beside them the model's tests and the
+# sign-off's function checks, which read no layout
+CI_SIDE_STEPS ?= model-test cases-check signoff-function
+CI_STEPS ?= synth place layout-checks floorplan-check equiv-place signoff-early layout eco-base-check \
+  signoff-eco-logic
 
 ci:
-	scripts/ci_steps.sh $(CI_STEPS)
+	scripts/ci_steps.sh --side "$(CI_SIDE_STEPS)" --side-log $(BUILD)/ci/side.log $(CI_STEPS)
