@@ -23,6 +23,7 @@ all: ci
 -include mk/eco.mk
 -include mk/eco_hold.mk
 -include mk/eco_measure.mk
+-include mk/drc_die.mk
 -include $(wildcard tb/unit/*.mk)
 -include $(wildcard tools/*.mk)
 
@@ -65,7 +66,7 @@ help:
 
 # Continuous integration: the layout's steps in order, and beside them the model's tests and the
 # sign-off's function checks, which read no layout
-CI_SIDE_STEPS ?= model-test cases-check signoff-function
+CI_SIDE_STEPS ?= model-test cases-check drc-windows-test signoff-function
 CI_STEPS ?= synth place layout-checks floorplan-check equiv-place signoff-early layout eco-base-check \
   signoff-eco-logic
 

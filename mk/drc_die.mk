@@ -1,0 +1,50 @@
+# DRC of the ECO'd layout beyond the sign-off's draw of windows
+#
+# The sign-off's drc check runs the flow's KLayout deck on a draw of the die's windows, and its
+# --seed draws others. Those draws favour windows with logic in them, so the windows over the SRAMs
+# and in the empty corners are almost never drawn (runs/drc-seeds-2.rst). make drc-seeds repeats the
+# draws of seeds 1 to 6, each in its own output folder; make drc-die runs the same deck, unchanged,
+# over the whole die as the stand-in for the windows that no draw reached, and
+# scripts/drc_windows.py maps the draws' windows and every marker of the whole-die run.
+
+PYTHON ?= python3
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+DRC_DECK ?= $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+DRC_GDS ?= $(BUILD)/flow/results/asap7/wadmal_pse/eco/6_final.gds
+DRC_DEF ?= $(BUILD)/flow/results/asap7/wadmal_pse/eco/6_final.def
+DRC_DIE_DIR ?= $(BUILD)/eco/drc_die
+DRC_DIE_REPORT = $(DRC_DIE_DIR)/6_final.lyrdb
+DRC_SEEDS ?= 1 2 3 4 5 6
+DRC_SEED_THREADS ?= 2
+DRC_DRAWS = $(BUILD)/signoff/wadmal_pse-eco $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/drc_seed$(seed))
+
+.PHONY: drc-seeds drc-die drc-windows
+
+# One draw of the sign-off's drc check; make -j3 drc-seeds runs three side by side
+drc-seeds: $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/drc_seed$(seed)/drc/violations.txt)
+
+$(BUILD)/signoff/drc_seed%/drc/violations.txt: $(DRC_GDS)
+	signoff run $(SIGNOFF_CONFIG) --only drc --seed $* --out $(BUILD)/signoff/drc_seed$* \
+	  -j $(DRC_SEED_THREADS) > $(BUILD)/signoff/drc_seed$*.log 2>&1 || { cat $(BUILD)/signoff/drc_seed$*.log; exit 1; }
+	cat $(BUILD)/signoff/drc_seed$*.log
+
+# The deck over the whole die, with the settings it states itself (eight threads)
+$(DRC_DIE_REPORT): $(DRC_GDS) $(DRC_DECK)
+	mkdir -p $(DRC_DIE_DIR)
+	klayout -b -r $(DRC_DECK) -rd in_gds=$(abspath $(DRC_GDS)) -rd report_file=$(abspath $@).tmp \
+	  > $(DRC_DIE_DIR)/drc.log 2>&1 || { tail -n 20 $(DRC_DIE_DIR)/drc.log; exit 1; }
+	if grep -q "ERROR" $(DRC_DIE_DIR)/drc.log; then grep "ERROR" $(DRC_DIE_DIR)/drc.log | head; exit 1; fi
+	mv $@.tmp $@
+
+# Windows of the draws and markers of the whole-die run
+drc-windows:
+	$(PYTHON) scripts/drc_windows.py $(DRC_DRAWS) --def $(DRC_DEF)
+
+drc-die: $(DRC_DIE_REPORT)
+	$(PYTHON) scripts/drc_windows.py $(DRC_DRAWS) --def $(DRC_DEF) --die-report $(DRC_DIE_REPORT)
+
+# The script's own tests, on layouts and reports that they write
+.PHONY: drc-windows-test
+drc-windows-test:
+	$(PYTHON) -m pytest -q tests/test_drc_windows.py
