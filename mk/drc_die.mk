@@ -4,7 +4,7 @@
 # --seed draws others. Those draws favour windows with logic in them, so the windows over the SRAMs
 # and in the empty corners are almost never drawn (runs/drc-seeds-2.rst). make drc-seeds repeats the
 # draws of seeds 1 to 6, each in its own output folder; make drc-die runs the same deck, unchanged,
-# over the whole die as the stand-in for the windows that no draw reached, and
+# over the whole die (in tiles) as the stand-in for the windows that no draw reached, and
 # scripts/drc_windows.py maps the draws' windows and every marker of the whole-die run.
 
 PYTHON ?= python3
@@ -14,7 +14,9 @@ DRC_DECK ?= $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 DRC_GDS ?= $(BUILD)/flow/results/asap7/wadmal_pse/eco/6_final.gds
 DRC_DEF ?= $(BUILD)/flow/results/asap7/wadmal_pse/eco/6_final.def
 DRC_DIE_DIR ?= $(BUILD)/eco/drc_die
-DRC_DIE_REPORT = $(DRC_DIE_DIR)/6_final.lyrdb
+DRC_DIE_REPORT = $(DRC_DIE_DIR)/tiles.lyrdb
+DRC_TILES ?= 4 3
+DRC_TILE_JOBS ?= 12
 DRC_SEEDS ?= 1 2 3 4 5 6
 DRC_SEED_THREADS ?= 2
 DRC_DRAWS = $(BUILD)/signoff/wadmal_pse-eco $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/drc_seed$(seed))
@@ -29,12 +31,13 @@ $(BUILD)/signoff/drc_seed%/drc/violations.txt: $(DRC_GDS)
 	  -j $(DRC_SEED_THREADS) > $(BUILD)/signoff/drc_seed$*.log 2>&1 || { cat $(BUILD)/signoff/drc_seed$*.log; exit 1; }
 	cat $(BUILD)/signoff/drc_seed$*.log
 
-# The deck over the whole die, with the settings it states itself (eight threads)
-$(DRC_DIE_REPORT): $(DRC_GDS) $(DRC_DECK)
+# The deck over the whole die, in 12 tiles with 2 um borders, one process each: the deck runs
+# on one core for most rules, and over the whole die at once it had not reached the metal rules
+# after an hour. Each marker counts in the tile whose own box holds its centre.
+$(DRC_DIE_REPORT): $(DRC_GDS) $(DRC_DECK) scripts/drc_tiles.py
 	mkdir -p $(DRC_DIE_DIR)
-	klayout -b -r $(DRC_DECK) -rd in_gds=$(abspath $(DRC_GDS)) -rd report_file=$(abspath $@).tmp \
-	  > $(DRC_DIE_DIR)/drc.log 2>&1 || { tail -n 20 $(DRC_DIE_DIR)/drc.log; exit 1; }
-	if grep -q "ERROR" $(DRC_DIE_DIR)/drc.log; then grep "ERROR" $(DRC_DIE_DIR)/drc.log | head; exit 1; fi
+	$(PYTHON) scripts/drc_tiles.py $(DRC_GDS) $(DRC_DECK) $(DRC_DIE_DIR)/tiles --tiles $(DRC_TILES) \
+	  --border 2 --jobs $(DRC_TILE_JOBS) --report $@.tmp
 	mv $@.tmp $@
 
 # Windows of the draws and markers of the whole-die run
@@ -44,7 +47,7 @@ drc-windows:
 drc-die: $(DRC_DIE_REPORT)
 	$(PYTHON) scripts/drc_windows.py $(DRC_DRAWS) --def $(DRC_DEF) --die-report $(DRC_DIE_REPORT)
 
-# The script's own tests, on layouts and reports that they write
+# The scripts' own tests, on layouts, reports and a one-rule deck that they write
 .PHONY: drc-windows-test
 drc-windows-test:
-	$(PYTHON) -m pytest -q tests/test_drc_windows.py
+	$(PYTHON) -m pytest -q tests/test_drc_windows.py tests/test_drc_tiles.py

@@ -65,6 +65,16 @@ def value_box(value):
     return None
 
 
+def rule_name(category):
+    """A category's rule; the deck leaves one name blank (M1.S.2), whose description names it."""
+    name = category.name().strip()
+    if not name:
+        name = category.description.split(":")[0].strip()
+    if not name:
+        raise ValueError("a category has neither a name nor a described rule")
+    return name
+
+
 def top_transforms(database, cell_id, top_id, depth=0):
     """Every transformation from a cell of the report to its top cell."""
     if cell_id == top_id:
@@ -96,7 +106,7 @@ def die_markers(path, columns, rows, width, height):
     markers = {}
     transforms = {}
     for item in database.each_item():
-        rule = database.category_by_id(item.category_id()).name()
+        rule = rule_name(database.category_by_id(item.category_id()))
         cell_id = item.cell_id()
         if cell_id not in transforms:
             cell = database.cell_by_id(cell_id)

@@ -1,0 +1,62 @@
+"""Tests of scripts/drc_tiles.py with a one-rule deck (tests/cases/drc_tiles/width.drc)."""
+
+import os
+import subprocess
+import sys
+
+import klayout.db as db
+import klayout.rdb as rdb
+
+HERE = os.path.dirname(__file__)
+SCRIPT = os.path.join(HERE, "..", "scripts", "drc_tiles.py")
+DECK = os.path.join(HERE, "cases", "drc_tiles", "width.drc")
+
+
+def write_layout(path, narrow):
+    """A 40 x 30 um die outline on 235/0 and narrow boxes on 19/0."""
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("wadmal_pse")
+    top.shapes(layout.layer(235, 0)).insert(db.DBox(0, 0, 40, 30))
+    metal = layout.layer(19, 0)
+    top.shapes(metal).insert(db.DBox(5, 5, 15, 10))
+    for box in narrow:
+        top.shapes(metal).insert(db.DBox(*box))
+    layout.write(path)
+
+
+def markers(path):
+    database = rdb.ReportDatabase("")
+    database.load(path)
+    found = []
+    for item in database.each_item():
+        for value in item.each_value():
+            found.append((database.category_by_id(item.category_id()).name(), value.box().center()))
+    return found
+
+
+def run(*arguments):
+    result = subprocess.run([sys.executable, SCRIPT, *arguments], capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_marker_on_a_tile_edge_counts_once(tmp_path):
+    gds = str(tmp_path / "die.gds")
+    # One narrow box across the edge between two tiles (x = 20), one inside the first tile
+    write_layout(gds, [(19.9, 5, 20.1, 6), (3, 20, 3.2, 25)])
+    report = str(tmp_path / "merged.lyrdb")
+    code, output = run(gds, DECK, str(tmp_path / "tiles"), "--tiles", "2", "1", "--jobs", "2",
+                       "--report", report)
+    assert code == 0, output
+    found = markers(report)
+    assert sorted((rule, round(point.x, 2)) for rule, point in found) == [("T.W.1", 3.1), ("T.W.1", 20.0)]
+    assert "2 markers kept in 1 rules" in output
+
+
+def test_missing_deck_fails(tmp_path):
+    gds = str(tmp_path / "die.gds")
+    write_layout(gds, [])
+    code, output = run(gds, str(tmp_path / "none.drc"), str(tmp_path / "tiles"), "--tiles", "2", "1",
+                       "--report", str(tmp_path / "merged.lyrdb"))
+    assert code == 1 and "FAIL" in output
+    assert not os.path.exists(tmp_path / "merged.lyrdb")
