@@ -15,8 +15,8 @@ DRC_GDS ?= $(BUILD)/flow/results/asap7/wadmal_pse/eco/6_final.gds
 DRC_DEF ?= $(BUILD)/flow/results/asap7/wadmal_pse/eco/6_final.def
 DRC_DIE_DIR ?= $(BUILD)/eco/drc_die
 DRC_DIE_REPORT = $(DRC_DIE_DIR)/tiles.lyrdb
-DRC_TILES ?= 4 3
-DRC_TILE_JOBS ?= 12
+DRC_TILES ?= 8 6
+DRC_TILE_JOBS ?= 8
 DRC_SEEDS ?= 1 2 3 4 5 6
 DRC_SEED_THREADS ?= 2
 DRC_DRAWS = $(BUILD)/signoff/wadmal_pse-eco $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/drc_seed$(seed))
@@ -31,9 +31,10 @@ $(BUILD)/signoff/drc_seed%/drc/violations.txt: $(DRC_GDS)
 	  -j $(DRC_SEED_THREADS) > $(BUILD)/signoff/drc_seed$*.log 2>&1 || { cat $(BUILD)/signoff/drc_seed$*.log; exit 1; }
 	cat $(BUILD)/signoff/drc_seed$*.log
 
-# The deck over the whole die, in 12 tiles with 2 um borders, one process each: the deck runs
-# on one core for most rules, and over the whole die at once it had not reached the metal rules
-# after an hour. Each marker counts in the tile whose own box holds its centre.
+# The deck over the whole die, in 48 tiles with 2 um borders, eight processes at a time: the deck
+# runs on one core for most rules, and its latch-up rule takes most of the time and memory. Over
+# the whole die at once, and in 12 tiles, it needed over 13 GB a process there and was stopped
+# for lack of memory. Each marker counts in the tile whose own box holds its centre.
 $(DRC_DIE_REPORT): $(DRC_GDS) $(DRC_DECK) scripts/drc_tiles.py
 	mkdir -p $(DRC_DIE_DIR)
 	$(PYTHON) scripts/drc_tiles.py $(DRC_GDS) $(DRC_DECK) $(DRC_DIE_DIR)/tiles --tiles $(DRC_TILES) \

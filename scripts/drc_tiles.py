@@ -37,12 +37,18 @@ def value_box(value):
 
 
 def rule_name(category):
-    """A category's rule; the deck leaves one name blank (M1.S.2), whose description names it."""
+    """A category's rule, named as the sign-off's marker list names it. The deck leaves one name
+    blank (M1.S.2), whose description names it, and gives a few the rule twice followed by the
+    description (LIG.LISD.S.7LIG.LISD.S.7 : ...), where a comma is missing."""
     name = category.name().strip()
     if not name:
         name = category.description.split(":")[0].strip()
     if not name:
         raise ValueError("a category has neither a name nor a described rule")
+    name = name.split(" : ")[0].split()[0]
+    half = len(name) // 2
+    if len(name) % 2 == 0 and name[:half] == name[half:]:
+        name = name[:half]
     return name
 
 

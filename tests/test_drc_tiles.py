@@ -60,3 +60,23 @@ def test_missing_deck_fails(tmp_path):
                        "--report", str(tmp_path / "merged.lyrdb"))
     assert code == 1 and "FAIL" in output
     assert not os.path.exists(tmp_path / "merged.lyrdb")
+
+
+def test_marker_in_a_placed_cell_counts_at_each_placement(tmp_path):
+    """In deep mode the deck reports a cell's marker once, in the cell; it counts once a placement."""
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("wadmal_pse")
+    top.shapes(layout.layer(235, 0)).insert(db.DBox(0, 0, 40, 30))
+    cell = layout.create_cell("NARROW")
+    cell.shapes(layout.layer(19, 0)).insert(db.DBox(0, 0, 0.2, 1))
+    for x, y in ((3, 3), (13, 23), (33, 13)):
+        top.insert(db.DCellInstArray(cell.cell_index(), db.DTrans(db.DVector(x, y))))
+    gds = str(tmp_path / "die.gds")
+    layout.write(gds)
+    report = str(tmp_path / "merged.lyrdb")
+    code, output = run(gds, DECK, str(tmp_path / "tiles"), "--tiles", "2", "2", "--jobs", "4",
+                       "--report", report)
+    assert code == 0, output
+    assert sorted((round(point.x, 1), round(point.y, 1)) for _, point in markers(report)) == \
+        [(3.1, 3.5), (13.1, 23.5), (33.1, 13.5)]

@@ -34,7 +34,7 @@ def write_report(path, top_items, sub_items=(), sub_refs=((25.0, 5.0),), orphan_
     top = database.create_cell("wadmal_pse")
     sub = database.create_cell("CELL_A")
     for x, y in sub_refs:
-        sub.add_reference(rdb.RdbReference(db.DCplxTrans(x, y), top.rdb_id()))
+        sub.add_reference(rdb.RdbReference(db.DCplxTrans(db.DVector(x, y)), top.rdb_id()))
     orphan = database.create_cell("CELL_B")
     categories = {}
     for cell, items in ((top, top_items), (sub, sub_items), (orphan, orphan_items)):
@@ -129,3 +129,21 @@ def test_def_without_components_fails(tmp_path):
     def_file.write_text("VERSION 5.8 ;\n")
     code, output = run(str(tmp_path / "a"), "--def", str(def_file))
     assert code == 1 and "no units or no components" in output
+
+
+def test_die_report_rule_names_as_the_marker_list(tmp_path):
+    # The deck names a few rules twice with the description, and one not at all
+    write_run(str(tmp_path / "a"), [(0, 0)], [("LIG.LISD.S.7", (1, 1, 2, 2)), ("M1.S.2", (1, 1, 2, 2))])
+    report = str(tmp_path / "die.lyrdb")
+    database = rdb.ReportDatabase("test")
+    database.top_cell_name = "wadmal_pse"
+    top = database.create_cell("wadmal_pse")
+    doubled = database.create_category("LIG.LISD.S.7LIG.LISD.S.7 : Min. corner-to-corner spacing : 15nm")
+    blank = database.create_category("  ")
+    blank.description = "M1.S.2 : Min. spacing between two M1' edges : 25nm"
+    for category in (doubled, blank):
+        database.create_item(top.rdb_id(), category.rdb_id()).add_value(db.DBox(1, 1, 2, 2))
+    database.save(report)
+    code, output = run(str(tmp_path / "a"), "--die-report", report)
+    assert code == 0, output
+    assert "2 markers in 2 rules" in output
