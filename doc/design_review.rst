@@ -363,10 +363,14 @@ otherwise.
      - The sign-off's DRC deck ran on 80 of the die's 396 windows.
      - minor
      - Further draws of the drc check with ``--seed``, each with its own output folder.
-       Sign-off run 4 and three further draws checked 177 of the 396 windows (44.7%), all
-       without a judged marker. The 90% was not reached in this work, so the finding stays
-       open; about eight more draws are needed.
-     - runs/drc-seeds-1.rst
+       Seven distinct draws checked 204 of the 396 windows (51.5%), all without a judged
+       marker, but only 2 of the 147 windows without a logic cell: the draw favours
+       windows with logic, so further draws will not reach 90%. Open, as a ``tool:`` row
+       in signoff/pending. As the stand-in, ``make drc-die`` runs the same deck unchanged
+       over the whole die in 48 tiles and fails on any rule that the draws did not
+       report. It passed: 6,458 markers in 17 rules, all rules that the draws reported,
+       1,607 of them in the 192 windows that no draw checked.
+     - runs/drc-seeds-1.rst, runs/drc-seeds-2.rst, ``make drc-die``
    * - Y5
      - The README named a tag that is not in the repository.
      - minor

@@ -160,3 +160,23 @@ column.
      - 0
      -
      - drc-seeds-1.rst
+   * - release-1.1
+     - 6ff0b0e
+     - ``--release`` on the build of signoff-4: SIGNOFF PASS (30 checks, record included)
+     - +30.5 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     -
+     - 0
+     - 51,750 cells synthesized
+     - release-1.1.rst
+   * - drc-seeds-2
+     - 6ff0b0e (layout), 52e9bf3 and 7ceff0c (scripts)
+     - three further DRC draws (204 of 396 windows with the earlier ones), and the flow's deck over the whole die in 48 tiles
+     -
+     -
+     -
+     -
+     - 0 judged; whole die 6,458 markers, all in the draws' 17 stock rules
+     -
+     - drc-seeds-2.rst

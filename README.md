@@ -16,16 +16,17 @@ that commit, `make signoff` rebuilt the release-1.0 layout (equal to the release
 byte), ran the ECO to the merged GDS and gave SIGNOFF PASS with 29 checks passed and the rest
 not applicable, with the frozen check passing. The project's measurements, the read-back of
 the hand-off views and the proof of the routed netlist passed on the same layout (sign-off
-run 4, runs/signoff-4.rst). The sign-off's `--release` run on the same build had not
-finished when this was written, so release 1.1 is not yet confirmed against the release bars
-(see Open items). signoff/pending lists no open item.
+run 4, runs/signoff-4.rst). `signoff run signoff/wadmal_pse_eco.toml --release` then gave
+SIGNOFF PASS with 30 checks on the same build, the record check included
+(runs/release-1.1.rst). signoff/pending lists one open item of the project's own, review
+finding Y4, whose DRC window coverage the sign-off's draws cannot reach (see Open items).
 
 Releases are named by their commits:
 
 | Release | Commit | What it is | Record |
 |---|---|---|---|
 | 1.0 | dd9f944 | the frozen RTL and its layout | runs/release-1.0.rst |
-| 1.1 | 6ff0b0e | `CTRL.ORDER` by ECO of the release-1.0 layout | runs/signoff-4.rst |
+| 1.1 | 6ff0b0e | `CTRL.ORDER` by ECO of the release-1.0 layout | runs/signoff-4.rst, runs/release-1.1.rst |
 
 ### What changed in release 1.1
 
@@ -61,7 +62,7 @@ layout. Release 1.0's figures are in runs/release-1.0.rst.
 | Idle power ratio | at most 15% | 7.66% (routed, extracted, TT) | 7.66% | `make measure-idle` |
 | SLVT share | at most 25% | 5.67% | 5.68% | `make measure-vt` |
 | Static IR drop | at most 2% per rail | 0.63% (4.38 mV) | 0.63% | run 4, ir |
-| DRC | no marker beyond a stock block's | 0 (80 windows in run 4, 177 of 396 with three more draws) | 0 | run 4, drc; runs/drc-seeds-1.rst |
+| DRC | no marker beyond a stock block's | 0 (80 windows in run 4; 204 of 396 in seven draws; the flow's deck over the whole die: no rule beyond the draws' stock rules) | 0 | run 4, drc; runs/drc-seeds-2.rst |
 | Standard cells | about 50,000 | 51,750 synthesized (release 1.1's RTL), 61,631 placed | 51,256, 61,439 | run 4, size and placement |
 | ECO | logic difference only | 192 cells added, 0 removed, resized or moved, 384 nets rerouted |  | run 4, frozen |
 | Die area | at most 38,245 um² | 38,244.9 um² (218.592 x 174.96 um), unchanged | same | run 4, goals and frozen |
@@ -72,7 +73,7 @@ layout. Release 1.0's figures are in runs/release-1.0.rst.
 | Hand-off constraints | plain SDC, every endpoint timed | 0 unconstrained endpoints in func, shift and model | 26,166 in shift | `make handoff-check` |
 | Coverage, lines and branches | at least 90% | 99.4%, 99.3% | 99.4%, 99.3% | run 4, coverage |
 | Mutants caught, all and control | 85%, 70% | 96.7%, 100% | 96.7%, 95% | run 4, mutants |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`--release` not finished) | SIGNOFF PASS, also with `--release` | run 4 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | SIGNOFF PASS, also with `--release` | run 4, runs/release-1.1.rst |
 
 ## Open items
 
@@ -85,12 +86,14 @@ layout. Release 1.0's figures are in runs/release-1.0.rst.
   Release 1.1 accepts either, and chip integration must set `ORDER` to match.
 - None of the mutants drawn falls in the new `ORDER` logic. The bench runs `order` and
   `order_resets` were each seen to fail on five faults planted by hand in that logic.
-- DRC: the sign-off's deck checks a fifth of the die's 396 windows in each run. Run 4 and
-  three further draws with `--seed` checked 177 windows (44.7%), short of the 90% that
-  review finding Y4 asks for; all passed (runs/drc-seeds-1.rst).
-- The sign-off's `--release` run on the build of run 4 was started and had not finished
-  when this was written; runs/release-1.1.rst is still to be written from it.
-- CI took 25 minutes when it last ran beside a whole sign-off, over the 20 it aims at.
+- DRC (review finding Y4, a `tool:` row in signoff/pending): the sign-off's deck checks a
+  fifth of the die's 396 windows in each run, and its `--seed` draws favour windows with
+  logic. Seven draws checked 204 windows (51.5%) but only 2 of the 147 without a logic cell,
+  so further draws will not reach the 90% that Y4 asks for. As the stand-in, `make drc-die`
+  runs the same deck over the whole die in 48 tiles: 6,458 markers, every one in a rule that
+  the draws reported and passed as one that stock blocks break, 1,607 of them in windows
+  that no draw checked (runs/drc-seeds-2.rst). That is the project's own check, not the
+  sign-off's.
 - A brick of 1,024 distinct cells is the worst case of the hash probes. Two random bricks
   of that kind took 7.71 and 5.70 million cycles in RTL simulation (runs/scatter-1.rst),
   and the guide's budget of about 7.9 million cycles at the bound is an estimate from them.
@@ -118,8 +121,12 @@ global placement, checks the placed layout and its constraints, holds it to the 
 and scan targets, proves the placed netlist equal to the RTL and runs the sign-off's early
 check on it. It then routes the release-1.0 layout, checks it equal to the release's, runs
 the ECO to the merged GDS and runs the sign-off's frozen, equivalence, crossing and
-structure checks on the ECO'd layout. It took 25 minutes with a whole sign-off running beside it. Each step prints its
-progress, and the run ends with a line that counts the passed and failed steps.
+structure checks on the ECO'd layout. The model's tests, the case check, the DRC scripts'
+tests and the sign-off's function checks run beside the layout's steps, which read none of
+them. A clean clone of commit b069945 ran it with an empty HOME in 13 minutes 43 seconds
+on 15 cores, with a DRC run beside it (12 steps passed; the DRC scripts' tests, about 20
+seconds, came after that commit). Each step prints its progress,
+and the run ends with a line that counts the passed and failed steps of both lanes.
 
 `make signoff` rebuilds every result from a clean checkout: the release-1.0 netlist and
 layout (`make eco-base-check` holds them to eco/release-1.0.sha256), the ECO's steps
@@ -142,6 +149,12 @@ it equal to the release's and runs the whole sign-off with release 1.0's configu
 `make handoff` alone rebuilds the hand-off views from the routed layout, and
 `make handoff-check` reads them back as chip integration would (runs/handoff-1.rst).
 doc/integration.rst is the guide for integrating the block.
+
+`make drc-seeds` repeats the sign-off's drc check with seeds 1 to 6 (about 45 minutes each at
+2 threads; `make -j3` runs three side by side), and `make drc-die` runs the flow's DRC deck
+over the whole die in 48 tiles (about an hour on 8 cores) and maps
+every marker and the draws' windows with scripts/drc_windows.py. Neither is in CI or in
+`make signoff`; the stand-in's result is in runs/drc-seeds-2.rst.
 
 `make prove-fetch-age` proves survivor 7 of the mutant draw equivalent to the design
 (about 4 minutes, not in CI).
@@ -169,7 +182,7 @@ tools/README.rst gives their versions and which tool runs each step.
 | eco/ | release 1.1's RTL and testbench changes as patches, and the checksums of the release-1.0 layout |
 | tb/ | top-level testbench, unit benches, models of the SRAM macros and kit cells, formal proof of mutant 7 |
 | model/ | bit-exact reference model in Python and the case generator |
-| tests/ | tests of the model, and tests/cases/ written by the generator |
+| tests/ | tests of the model and of the DRC scripts, and tests/cases/ written by the generator (and the DRC scripts' test deck) |
 | constraints/ | timing constraints by mode (func, shift) |
 | flow/ | layout settings and scripts: floorplan, macros, pins, power grid, scan, clock tree; flow/eco/ the ECO's steps |
 | scripts/ | the project's own measurements and checks |
