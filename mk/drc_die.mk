@@ -45,7 +45,8 @@ $(DRC_DIE_REPORT): $(DRC_GDS) $(DRC_DECK) scripts/drc_tiles.py
 drc-windows:
 	$(PYTHON) scripts/drc_windows.py $(DRC_DRAWS) --def $(DRC_DEF)
 
-drc-die: $(DRC_DIE_REPORT)
+# After make signoff, whose sign-off run is the default draw; the seeds' draws are made first
+drc-die: $(DRC_DIE_REPORT) drc-seeds
 	$(PYTHON) scripts/drc_windows.py $(DRC_DRAWS) --def $(DRC_DEF) --die-report $(DRC_DIE_REPORT)
 
 # The scripts' own tests, on layouts, reports and a one-rule deck that they write

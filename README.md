@@ -150,11 +150,12 @@ it equal to the release's and runs the whole sign-off with release 1.0's configu
 `make handoff-check` reads them back as chip integration would (runs/handoff-1.rst).
 doc/integration.rst is the guide for integrating the block.
 
-`make drc-seeds` repeats the sign-off's drc check with seeds 1 to 6 (about 45 minutes each at
-2 threads; `make -j3` runs three side by side), and `make drc-die` runs the flow's DRC deck
-over the whole die in 48 tiles (about an hour on 8 cores) and maps
-every marker and the draws' windows with scripts/drc_windows.py. Neither is in CI or in
-`make signoff`; the stand-in's result is in runs/drc-seeds-2.rst.
+After `make signoff`, `make drc-seeds` repeats the sign-off's drc check with seeds 1 to 6
+(about 45 minutes each at 2 threads; `make -j3` runs three side by side), and `make drc-die`
+makes those draws if they are missing, runs the flow's DRC deck over the whole die in 48
+tiles (about an hour on 8 cores) and maps every marker and the draws' windows with
+scripts/drc_windows.py. Neither is in CI or in `make signoff`; the stand-in's result is in
+runs/drc-seeds-2.rst.
 
 `make prove-fetch-age` proves survivor 7 of the mutant draw equivalent to the design
 (about 4 minutes, not in CI).
