@@ -646,12 +646,18 @@ def case_names():
     return list(CASES) + ["normal_unit"]
 
 
+# Folders of tests/cases that tests write by hand, not the generator; the check leaves them alone
+HAND_WRITTEN = {
+    "drc_tiles": "the one-rule DRC deck of tests/test_drc_tiles.py",
+}
+
+
 def compare(expected_dir, actual_dir):
     """Return a list of differences between two case folders."""
     problems = []
     if actual_dir.is_dir():
         for folder in sorted(p.name for p in actual_dir.iterdir() if p.is_dir()):
-            if folder not in case_names():
+            if folder not in case_names() and folder not in HAND_WRITTEN:
                 problems.append(f"{folder}: not written by the generator")
     for name in case_names():
         fresh = expected_dir / name

@@ -2,6 +2,7 @@
 
 import math
 import random
+import shutil
 import sys
 from pathlib import Path
 
@@ -508,3 +509,11 @@ def test_normal_unit_file_decodes():
 def test_committed_cases_match_model(tmp_path):
     gen_cases.generate(tmp_path)
     assert gen_cases.compare(tmp_path, gen_cases.CASES_DIR) == []
+
+
+def test_compare_flags_a_stray_case_folder_but_not_a_hand_written_one(tmp_path):
+    committed = tmp_path / "cases"
+    shutil.copytree(gen_cases.CASES_DIR, committed)
+    assert gen_cases.compare(gen_cases.CASES_DIR, committed) == []
+    (committed / "stray").mkdir()
+    assert gen_cases.compare(gen_cases.CASES_DIR, committed) == ["stray: not written by the generator"]
