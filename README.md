@@ -123,9 +123,8 @@ check on it. It then routes the release-1.0 layout, checks it equal to the relea
 the ECO to the merged GDS and runs the sign-off's frozen, equivalence, crossing and
 structure checks on the ECO'd layout. The model's tests, the case check, the DRC scripts'
 tests and the sign-off's function checks run beside the layout's steps, which read none of
-them. A clean clone of commit b069945 ran it with an empty HOME in 13 minutes 43 seconds
-on 15 cores, with a DRC run beside it (12 steps passed; the DRC scripts' tests, about 20
-seconds, came after that commit). Each step prints its progress,
+them. A clean clone of commit 68e4e6b ran it with an empty HOME in 11 minutes 29 seconds on
+15 cores, with nothing else running (13 steps passed). Each step prints its progress,
 and the run ends with a line that counts the passed and failed steps of both lanes.
 
 `make signoff` rebuilds every result from a clean checkout: the release-1.0 netlist and
