@@ -19,7 +19,9 @@ STEP_NAMES = {
 }
 
 # Kinds by instance name, first match wins; the flow's own scripts and OpenROAD's commands name them so
+# Spare cells for metal-only ECOs are a kind of their own, whatever their master.
 NAME_KINDS = [
+    (re.compile(r"^spare_"), "spare"),
     (re.compile(r"^PHY_EDGE_ROW"), "endcap"),
     (re.compile(r"^TAP_TAPCELL_ROW"), "tap"),
     (re.compile(r"^FILLER_"), "fill"),
@@ -145,6 +147,13 @@ class ReportError(Exception):
     pass
 
 
+def master_kind(master):
+    for pattern, kind in MASTER_KINDS:
+        if pattern.search(master):
+            return kind
+    return "logic"
+
+
 def kind_of(name, master):
     for pattern, kind in NAME_KINDS:
         if pattern.search(name):
@@ -153,10 +162,7 @@ def kind_of(name, master):
             if kind == "fill" and master.startswith("DECAP"):
                 return "decap"
             return kind
-    for pattern, kind in MASTER_KINDS:
-        if pattern.search(master):
-            return kind
-    return "logic"
+    return master_kind(master)
 
 
 def read_netlist(path):
@@ -395,12 +401,16 @@ def main():
             failures.append("placed kinds add up to %d, the DEF's masters give %d placed cells" %
                             (sum(placed_rows.values()), placed_count(final)))
 
-        # Reconcile them with the final report's own cell type report
+        # Reconcile them with the final report's own cell type report, which counts spares by master
         if final_stage == "6_final":
             usage = read_usage(os.path.join(args.logs, "6_report.log"))
             kinds = collections.Counter()
             for (_, kind), count in rows.items():
                 kinds[kind] += count
+            for name, (master, _) in final.items():
+                if kind_of(name, master) == "spare":
+                    kinds["spare"] -= 1
+                    kinds[master_kind(master)] += 1
             for row, row_kinds in USAGE_ROWS.items():
                 counted = len(final) if row_kinds is None else sum(kinds[kind] for kind in row_kinds)
                 if counted != usage[row]:
