@@ -1,46 +1,20 @@
 # Clock arrivals at every sink, one corner
 
-# Read the kit's views at the corner
-set kit $::env(CLOCK_KIT)
-set corner $::env(CLOCK_CORNER)
-read_lef $kit/lef/asap7_tech_1x_201209.lef
-foreach flavour {L R SL} {
-  read_lef $kit/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-foreach flavour {LVT RVT SLVT} {
-  foreach library [lsort [glob $kit/lib/NLDM/asap7sc7p5t_{AO,OA,SIMPLE,INVBUF,SEQ}_${flavour}_${corner}_nldm_*]] {
-    read_liberty $library
-  }
-}
-foreach macro $::env(CLOCK_MACROS) {
-  read_lef $kit/lef/$macro.lef
-  read_liberty $kit/lib/NLDM/$macro.lib
-}
+source [file join [file dirname [info script]] read_layout.tcl]
 
-# Read the layout and its constraints, with clocks through the tree
-read_def $::env(CLOCK_DEF)
-read_sdc $::env(CLOCK_SDC)
-source $kit/setRC.tcl
-if { $::env(CLOCK_PARASITICS) == "extract" } {
-  puts "Clock: parasitics extracted from the routing"
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-  # Read the extraction back as SPEF, which is how the timer takes it
-  write_spef $::env(CLOCK_SPEF)
-  read_spef $::env(CLOCK_SPEF)
-} else {
-  puts "Clock: parasitics estimated from the placement"
-  estimate_parasitics -placement
-}
-set_propagated_clock [all_clocks]
-
-# List the macros' clock pins by the clock that reaches them
+# List the macros' clock pins by the clock that reaches them, and their data inputs
 set macro_pins {}
+set macro_inputs {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] isBlock] } {
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
-      foreach clock [get_property $pin clocks] {
+    set macro [get_cells [$inst getName]]
+    foreach pin [get_pins -of_objects $macro -filter "direction==input"] {
+      set clocks [get_property $pin clocks]
+      foreach clock $clocks {
         dict lappend macro_pins [get_name $clock] $pin
+      }
+      if { [llength $clocks] == 0 } {
+        dict lappend macro_inputs [get_full_name $macro] $pin
       }
     }
   }
@@ -73,6 +47,65 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 puts "Clock: unclocked registers $unclocked"
+
+# List the cells of each clock's network
+source [file join [file dirname [info script]] clock_network.tcl]
+walk_clock_network
+foreach entry $::network_cells {
+  lassign $entry clock role cell master level
+  puts "Tree: $clock $role $cell $master $level"
+}
+foreach entry $::network_data_pins {
+  lassign $entry clock pin
+  puts "Tree: $clock data $pin"
+}
+
+# Count the registers of each clock that the walk did not reach
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set registers 0
+  set macros 0
+  set unreached 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set pin_name [get_full_name $pin]
+    if { ![dict exists $::network_sinks $pin_name] || [lindex [dict get $::network_sinks $pin_name] 0] ne $name } {
+      incr unreached
+      if { $unreached <= 5 } {
+        puts "Unreached: $name $pin_name"
+      }
+    } elseif { [lindex [dict get $::network_sinks $pin_name] 1] eq "macro" } {
+      incr macros
+    } else {
+      incr registers
+    }
+  }
+  puts "Clock: walk $name registers $registers macros $macros unreached $unreached"
+}
+
+# Name the registers that drive each macro's data inputs
+foreach clock [dict keys $macro_pins] {
+  foreach clock_pin [dict get $macro_pins $clock] {
+    set macro [get_full_name [get_cells -of_objects $clock_pin]]
+    set registers 0
+    set others 0
+    foreach start [get_fanin -to [dict get $macro_inputs $macro] -startpoints_only] {
+      if { [get_property $start is_port] } {
+        incr others
+        continue
+      }
+      set start_cell [get_cells -of_objects $start]
+      if { [get_property $start_cell is_macro] || [get_property $start_cell is_memory] } {
+        incr others
+        continue
+      }
+      foreach register_pin [get_pins -of_objects $start_cell -filter "is_register_clock"] {
+        puts "Macro driver: [get_full_name $clock_pin] [get_full_name $register_pin]"
+        incr registers
+      }
+    }
+    puts "Macro drivers: [get_full_name $clock_pin] registers $registers others $others"
+  }
+}
 
 # Name the registers on the data ports' paths
 # Clocks, resets and test ports are left out, since they carry no data of a clock.
