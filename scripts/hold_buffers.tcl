@@ -2,6 +2,11 @@
 
 source [file join [file dirname [info script]] read_layout.tcl]
 
+# Read the constraints again with the tree built, so that port delays count from its mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+
 # Time the scan paths too, as the flow's hold repair did
 # The functional constraints hold scan_en at 0, which leaves the scan inputs untimed.
 unset_case_analysis [get_ports scan_en]
