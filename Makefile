@@ -17,6 +17,7 @@ all: ci
 -include mk/model.mk
 -include mk/bench.mk
 -include mk/measure.mk
+-include mk/measure_r12.mk
 -include mk/records.mk
 -include mk/formal.mk
 -include mk/scatter.mk
