@@ -180,3 +180,13 @@ column.
      - 0 judged; whole die 6,458 markers, all in the draws' 17 stock rules
      -
      - drc-seeds-2.rst
+   * - power-1
+     - 15a8c00 (layout), 4217bc8 (scripts)
+     - the power check alone on release 1.1's layout, and release 1.2's measurements of it
+     -
+     -
+     -
+     -
+     -
+     - 5,883 hold buffers, 1,743 tree cells on clk
+     - power-1.rst
