@@ -366,7 +366,7 @@ otherwise.
        Seven distinct draws checked 204 of the 396 windows (51.5%), all without a judged
        marker, but only 2 of the 147 windows without a logic cell: the draw favours
        windows with logic, so further draws will not reach 90%. Open, as a ``tool:`` row
-       in signoff/pending. As the stand-in, ``make drc-die`` runs the same deck unchanged
+       in tb/pending. As the stand-in, ``make drc-die`` runs the same deck unchanged
        over the whole die in 48 tiles and fails on any rule that the draws did not
        report. It passed: 6,458 markers in 17 rules, all rules that the draws reported,
        1,607 of them in the 192 windows that no draw checked.

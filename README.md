@@ -18,8 +18,9 @@ not applicable, with the frozen check passing. The project's measurements, the r
 the hand-off views and the proof of the routed netlist passed on the same layout (sign-off
 run 4, runs/signoff-4.rst). `signoff run signoff/wadmal_pse_eco.toml --release` then gave
 SIGNOFF PASS with 30 checks on the same build, the record check included
-(runs/release-1.1.rst). signoff/pending lists one open item of the project's own, review
-finding Y4, whose DRC window coverage the sign-off's draws cannot reach (see Open items).
+(runs/release-1.1.rst). tb/pending lists one open item of the project's own, review
+finding Y4, whose DRC window coverage the sign-off's draws cannot reach (see Open items),
+beside the locked row that lets a new layout of release 1.1 list items while it is closed.
 
 Releases are named by their commits:
 
@@ -86,7 +87,7 @@ layout. Release 1.0's figures are in runs/release-1.0.rst.
   Release 1.1 accepts either, and chip integration must set `ORDER` to match.
 - None of the mutants drawn falls in the new `ORDER` logic. The bench runs `order` and
   `order_resets` were each seen to fail on five faults planted by hand in that logic.
-- DRC (review finding Y4, a `tool:` row in signoff/pending): the sign-off's deck checks a
+- DRC (review finding Y4, a `tool:` row in tb/pending): the sign-off's deck checks a
   fifth of the die's 396 windows in each run, and its `--seed` draws favour windows with
   logic. Seven draws checked 204 windows (51.5%) but only 2 of the 147 without a logic cell,
   so further draws will not reach the 90% that Y4 asks for. As the stand-in, `make drc-die`
