@@ -88,7 +88,9 @@
       "+test=errors +seed=5",
       "+test=apb +seed=6",
       "+test=resets +seed=7",
-      "+test=sweep +seed=8 +verilator+rand+reset+2 +verilator+seed+8"
+      "+test=sweep +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=order +seed=9",
+      "+test=order_resets +seed=10"
     ],
     "timescale": "1ns/1ps"
   },

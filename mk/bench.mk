@@ -9,7 +9,7 @@ BENCH_PERIOD_NS := 0.938
 BENCH_JOBS ?= 4
 
 # Runs: each name stands for one plusargs entry of the sign-off
-BENCH_RUNS := workload table surface config errors apb resets sweep
+BENCH_RUNS := workload table surface config errors apb resets sweep order order_resets
 BENCH_ARGS_workload := +test=workload
 BENCH_ARGS_table := +test=table +seed=2
 BENCH_ARGS_surface := +test=surface +seed=3
@@ -18,6 +18,8 @@ BENCH_ARGS_errors := +test=errors +seed=5
 BENCH_ARGS_apb := +test=apb +seed=6
 BENCH_ARGS_resets := +test=resets +seed=7
 BENCH_ARGS_sweep := +test=sweep +seed=8 +verilator+rand+reset+2 +verilator+seed+8
+BENCH_ARGS_order := +test=order +seed=9
+BENCH_ARGS_order_resets := +test=order_resets +seed=10
 
 BENCH_SOURCES = $(BENCH_FILES) $(BENCH_LISTS) $(foreach list,$(BENCH_LISTS),$(shell cat $(list) 2>/dev/null))
 

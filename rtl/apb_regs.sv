@@ -21,6 +21,7 @@ module apb_regs (
   // Configuration and its copy
   output logic [3:0]  passes,
   output logic [7:0]  weight,
+  output logic        point_order,
   output logic [29:0] view,
   output logic        config_send,
   input  logic        config_idle,
@@ -35,7 +36,7 @@ module apb_regs (
   input  logic        status_order
 );
 
-  localparam logic [31:0] IDENTIFIER = 32'h5053_0100;
+  localparam logic [31:0] IDENTIFIER = 32'h5053_0101;
 
   logic        setup;
   logic        access;
@@ -78,7 +79,7 @@ module apb_regs (
   always_comb begin
     case (register_index)
       3'd0: read_value = IDENTIFIER;
-      3'd1: read_value = {16'd0, weight, 4'd0, passes};
+      3'd1: read_value = {15'd0, point_order, weight, 4'd0, passes};
       3'd2: read_value = {22'd0, order_error, framing_error, 7'd0, busy};
       3'd3: read_value = bricks;
       3'd4: read_value = brick_cycles;
@@ -131,11 +132,13 @@ module apb_regs (
     if (!rst_n) begin
       passes <= 4'd10;
       weight <= 8'h60;
+      point_order <= 1'b0;
       view <= {10'd512, 10'd512, 10'd512};
     end else if (config_apply) begin
       if (select_ctrl) begin
         passes <= pwdata[3:0];
         weight <= pwdata[15:8];
+        point_order <= pwdata[16];
       end
       if (select_view) begin
         view <= pwdata[29:0];

@@ -11,6 +11,7 @@ module brick_loader (
   input  logic [63:0]  in_data,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic         in_last,
+  input  logic         point_order,
 
   input  logic         clear_start,
   output logic         clear_busy,
@@ -104,20 +105,20 @@ module brick_loader (
   assign expect_first = !discard && ((state != LOAD) || !started);
   assign live = beat_valid && !discard && (state == LOAD);
 
-  // Morton codes, x lowest
-  function automatic logic [29:0] morton(input logic [29:0] point);
+  // Morton codes, x lowest or z lowest
+  function automatic logic [29:0] morton(input logic [29:0] point, input logic z_lowest);
     logic [29:0] code;
     for (int i = 0; i < 10; i++) begin
-      code[3*i] = point[i];
+      code[3*i] = z_lowest ? point[20+i] : point[i];
       code[3*i+1] = point[10+i];
-      code[3*i+2] = point[20+i];
+      code[3*i+2] = z_lowest ? point[i] : point[20+i];
     end
     return code;
   endfunction
 
-  assign code_a = morton(point_a);
-  assign code_b = morton(point_b);
-  assign code_previous = morton(previous_b);
+  assign code_a = morton(point_a, point_order);
+  assign code_b = morton(point_b, point_order);
+  assign code_previous = morton(previous_b, point_order);
 
   // Check order and framing of the beat
   assign order_bad = ((beat_index != 9'd0) && (code_a < code_previous)) || (code_b < code_a);

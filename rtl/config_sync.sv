@@ -8,6 +8,7 @@ module config_sync (
   input  logic        send,
   input  logic [3:0]  source_passes,
   input  logic [7:0]  source_weight,
+  input  logic        source_point_order,
   input  logic [29:0] source_view,
   output logic        channel_idle,
   output logic        taken,
@@ -18,6 +19,7 @@ module config_sync (
   input  logic        clk_remote_rst_n,
   output logic [3:0]  copy_passes,
   output logic [7:0]  copy_weight,
+  output logic        copy_point_order,
   output logic [29:0] copy_view,
   output logic        pending,
   output logic        usable,
@@ -95,6 +97,7 @@ module config_sync (
     if (take) begin
       copy_passes <= source_passes;
       copy_weight <= source_weight;
+      copy_point_order <= source_point_order;
       copy_view <= source_view;
     end
   end

@@ -18,6 +18,7 @@ module engine_control (
   // Configuration copy
   input  logic [3:0]  config_passes,
   input  logic [7:0]  config_weight,
+  input  logic        config_point_order,
   input  logic [29:0] config_view,
 
   // Units
@@ -36,6 +37,7 @@ module engine_control (
   output logic        final_bank,
   output logic [3:0]  passes,
   output logic [7:0]  weight,
+  output logic        point_order,
   output logic [29:0] view,
 
   // Input control
@@ -206,10 +208,12 @@ module engine_control (
     if (!rst_n) begin
       passes <= 4'd10;
       weight <= 8'h60;
+      point_order <= 1'b0;
       view <= {10'd512, 10'd512, 10'd512};
     end else if (brick_start) begin
       passes <= config_passes;
       weight <= config_weight;
+      point_order <= config_point_order;
       view <= config_view;
     end
   end

@@ -61,12 +61,14 @@ module wadmal_pse #(
   // Configuration and status
   logic [3:0] apb_passes;
   logic [7:0] apb_weight;
+  logic       apb_point_order;
   logic [29:0] apb_view;
   logic config_send;
   logic config_idle;
   logic config_taken;
   logic [3:0] copy_passes;
   logic [7:0] copy_weight;
+  logic       copy_point_order;
   logic [29:0] copy_view;
   logic config_pending;
   logic config_usable;
@@ -86,6 +88,7 @@ module wadmal_pse #(
   // Sequencing
   logic [3:0] passes;
   logic [7:0] weight;
+  logic       point_order;
   logic [29:0] view;
   logic final_bank;
   logic accept_first;
@@ -322,6 +325,7 @@ module wadmal_pse #(
     .pslverr             (apb_pslverr),
     .passes              (apb_passes),
     .weight              (apb_weight),
+    .point_order         (apb_point_order),
     .view                (apb_view),
     .config_send         (config_send),
     .config_idle         (config_idle),
@@ -341,6 +345,7 @@ module wadmal_pse #(
     .send              (config_send),
     .source_passes     (apb_passes),
     .source_weight     (apb_weight),
+    .source_point_order (apb_point_order),
     .source_view       (apb_view),
     .channel_idle      (config_idle),
     .taken             (config_taken),
@@ -349,6 +354,7 @@ module wadmal_pse #(
     .clk_remote_rst_n  (core_apb_reset_n),
     .copy_passes       (copy_passes),
     .copy_weight       (copy_weight),
+    .copy_point_order  (copy_point_order),
     .copy_view         (copy_view),
     .pending           (config_pending),
     .usable            (config_usable),
@@ -390,6 +396,7 @@ module wadmal_pse #(
     .last_result_accepted (last_result_accepted),
     .config_passes        (copy_passes),
     .config_weight        (copy_weight),
+    .config_point_order   (copy_point_order),
     .config_view          (copy_view),
     .clear_start          (clear_start),
     .clear_busy           (clear_busy),
@@ -406,6 +413,7 @@ module wadmal_pse #(
     .final_bank           (final_bank),
     .passes               (passes),
     .weight               (weight),
+    .point_order          (point_order),
     .view                 (view),
     .accept_first         (accept_first),
     .hold_input           (hold_input),
@@ -469,6 +477,7 @@ module wadmal_pse #(
     .in_ready            (in_ready),
     .in_data             (in_data),
     .in_last             (in_last),
+    .point_order         (point_order),
     .clear_start         (clear_start),
     .clear_busy          (clear_busy),
     .expect_first        (expect_first),
