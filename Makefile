@@ -3,8 +3,11 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 BUILD ?= build
-# Release 1.1 is the ECO'd layout of release 1.0, judged with its own configuration; release 1.0's
-# configuration judges the base layout that make synth layout rebuilds
+# rtl/ and tb/ hold release 1.1, whose layout is the ECO'd layout of release 1.0, judged with its
+# own configuration. Release 1.0's RTL is kept as patches (eco/release-1.0/) that make base-src
+# applies to a copy in build/base/src; make base-synth layout rebuilds its layout, the base of
+# the ECO, which release 1.0's configuration judges. make synth is the synthesis of rtl/, the
+# reference of the ECO's proofs.
 SIGNOFF_CONFIG := signoff/wadmal_pse_eco.toml
 BASE_SIGNOFF_CONFIG := signoff/wadmal_pse.toml
 
@@ -28,7 +31,7 @@ all: ci
 -include $(wildcard tools/*.mk)
 
 # Function checks of the sign-off (lock, design, bench)
-signoff-function: eco-src
+signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4
 
 # Constraints and taps of the placed layout, before routing
@@ -36,8 +39,8 @@ EARLY_DEF ?= build/flow/results/asap7/wadmal_pse/base/3_3_place_gp.def
 signoff-early: $(EARLY_DEF)
 	signoff run $(BASE_SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(BUILD)/signoff/early -j 8
 
-# The ECO's layout against its start and the resynthesized RTL
-signoff-eco-logic: eco-layout eco-synth
+# The ECO's layout against its start and the synthesis of rtl/
+signoff-eco-logic: eco-layout synth
 	signoff run $(SIGNOFF_CONFIG) --only frozen,equiv,crossings,structure --out $(BUILD)/signoff/eco_logic -j 8
 
 # Every result from a clean checkout: the release-1.0 netlist and layout, checked equal to the
@@ -45,7 +48,7 @@ signoff-eco-logic: eco-layout eco-synth
 # project's own measurements, the run records, the read-back of the hand-off views and the proof of
 # the routed netlist, all on the ECO'd layout. Figures of this run are recorded in runs/signoff.csv.
 signoff:
-	$(MAKE) --no-print-directory synth layout eco-base-check eco-synth eco-layout
+	$(MAKE) --no-print-directory base-synth layout eco-base-check synth eco-layout
 	$(MAKE) --no-print-directory handoff $(ECO_MEASURE_VARS)
 	$(MAKE) --no-print-directory signoff-steps $(ECO_MEASURE_VARS)
 
@@ -54,7 +57,7 @@ signoff-steps:
 
 # Release 1.0 from the base layout, which equals the release's
 signoff-release-1.0:
-	$(MAKE) --no-print-directory synth layout eco-base-check
+	$(MAKE) --no-print-directory base-synth layout eco-base-check
 	signoff run $(BASE_SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/release-1.0
 
 signoff-full:
@@ -67,7 +70,7 @@ help:
 # Continuous integration: the layout's steps in order, and beside them the model's tests and the
 # sign-off's function checks, which read no layout
 CI_SIDE_STEPS ?= model-test cases-check drc-windows-test signoff-function
-CI_STEPS ?= synth place layout-checks floorplan-check equiv-place signoff-early layout eco-base-check \
+CI_STEPS ?= base-synth place layout-checks floorplan-check equiv-place signoff-early layout eco-base-check \
   signoff-eco-logic
 
 ci:

@@ -3,19 +3,17 @@
 ECO_MEASURE_NAME = eco/measure
 ECO_MEASURE_OUT = $(BUILD)/$(ECO_MEASURE_NAME)
 ECO_BASE_RESULTS = $(LAYOUT_WORK)/results/asap7/wadmal_pse/base
-ECO_RTL_LIST = $(ECO_MEASURE_OUT)/rtl.f
-ECO_BENCH = $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
 ECO_SIGNOFF_RUN = $(BUILD)/signoff/wadmal_pse-eco
 
 # The saved databases of the ECO's chain that the cells by step read, each step's in turn
 ECO_RECORDS_STAGES = 0_start 1_insert 3_route 4_hold 4_1_route 6_final
 
-# Variables that point the measurements, the four-state run, the records and the hand-off at the
-# ECO'd layout and at the RTL and testbench of the release's copy, for example
+# Variables that point the measurements, the records and the hand-off at the ECO'd layout, for
+# example
 #   $(MAKE) measure $(ECO_MEASURE_VARS)
-# The cell and macro models stay those of tb/, as in the ECO's sign-off configuration. The ECO's
-# stitches are added to the lengths of the base's stitching log, and the 16 clk chains must stay
-# within one flop of each other. The cells by step start from the base's synthesis netlist and lump
+# The RTL and testbench stay those of rtl/ and tb/, which hold release 1.1. The ECO's stitches are
+# added to the lengths of the base's stitching log, and the 16 clk chains must stay within one flop
+# of each other. The cells by step start from the base's synthesis netlist and lump
 # the base flow into the ECO's start. FLOW_VARIANT makes the hand-off read the ECO's database.
 # Make expands a whole recipe before its first line runs, so none of these may read a file that an
 # earlier line of the same recipe builds.
@@ -23,14 +21,9 @@ ECO_MEASURE_VARS = \
   LAYOUT_RESULTS=$(ECO_RESULTS) \
   MEASURE_DIR=$(ECO_MEASURE_OUT)/measure \
   UNIT_NORMAL_DIR=$(ECO_MEASURE_OUT)/unit_normal \
-  UNIT_NORMAL_RTL='$(addprefix $(ECO_SRC)/,$(UNIT_NORMAL_RTL))' \
-  UNIT_NORMAL_FILES='$(addprefix $(ECO_SRC)/,$(UNIT_NORMAL_FILES))' \
-  MEASURE_BENCH='$(ECO_BENCH)' \
   SCAN_SHIFT_PLAN=$(ECO_PLAN)/plan.json \
   SCAN_SHIFT_BALANCED=0-15 \
   XCHECK_DIR=$(ECO_MEASURE_OUT)/xcheck \
-  XCHECK_LISTS='tb/cells/files.f tb/macros/files.f $(ECO_RTL_LIST)' \
-  XCHECK_BENCH='$(ECO_BENCH)' \
   RECORDS_DIR=$(ECO_MEASURE_OUT)/records \
   RECORDS_STAGES='$(ECO_RECORDS_STAGES)' \
   RECORDS_STEPS=eco \
@@ -41,11 +34,6 @@ ECO_MEASURE_VARS = \
   FLOW_VARIANT=eco \
   HANDOFF_DIR=$(ECO_MEASURE_OUT)/handoff \
   HANDOFF_CHECK_DIR=$(ECO_MEASURE_OUT)/handoff_check
-
-# List the RTL of the copy by the copy's own file list
-$(ECO_RTL_LIST): $(ECO_SRC)/rtl/files.f
-	mkdir -p $(@D)
-	sed 's|^rtl/|$(ECO_SRC)/rtl/|' $< > $@
 
 # Run one target with the ECO's variables, such as make eco-check-scan-shift
 eco-check-%:

@@ -1,5 +1,5 @@
 include = "signoff/wadmal_pse.limits.toml"
-design = "design.json"
+design = "build/base/src/design.json"
 
 # The layout under judgement; -D layout=FOLDER judges a copy
 [vars]

@@ -1,14 +1,14 @@
 # Release 1.1: the routed release-1.0 layout after the point-order ECO
 include = "signoff/wadmal_pse.limits.toml"
 name = "wadmal_pse-eco"
-design = "build/eco/src/design.json"
+design = "design.json"
 
 # The layout under judgement; -D layout=FOLDER judges a copy
 [vars]
 layout = "build/flow/results/asap7/wadmal_pse/eco"
 
 [files]
-synth = "build/eco/synth/wadmal_pse.v"
+synth = "build/synth/wadmal_pse.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
