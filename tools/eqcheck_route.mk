@@ -3,14 +3,16 @@
 HANDOFF_DIR ?= $(BUILD)/handoff
 EQ_ROUTED_DIR = $(abspath $(realpath $(BUILD)))/eqcheck_route
 EQ_ROUTED_NETLIST = $(HANDOFF_DIR)/wadmal_pse.v
-EQ_ROUTED_HINTS = $(SYNTH_DIR)/hints
-EQ_ROUTED_SYNTH = $(SYNTH_DIR)/wadmal_pse.v
+EQ_ROUTED_HINTS = $(BASE_SYNTH_DIR)/hints
+EQ_ROUTED_SYNTH = $(BASE_SYNTH_DIR)/wadmal_pse.v
+EQ_ROUTED_FILE_LIST = $(BASE_SRC)/files.f
 
 .PHONY: equiv-route
 
 # The hints must come from the synthesis run whose netlist the layout took, so the synthesis netlist
 # has to equal the layout's copy of it. An ECO'd layout took its netlist from no synthesis run: give it
-# EQ_ROUTED_SYNTH empty, with the hints of the release's own synthesis, and its RTL by EQ_FILE_LIST.
+# EQ_ROUTED_SYNTH empty, with the hints of the release's own synthesis, and its RTL by
+# EQ_ROUTED_FILE_LIST.
 # The hints only guide the search, since eqcheck believes nothing in them.
 equiv-route:
 	@test -f $(EQ_ROUTED_NETLIST) || { echo "equiv-route: no routed netlist $(EQ_ROUTED_NETLIST), run make handoff"; exit 1; }
@@ -21,4 +23,4 @@ equiv-route:
 	  echo "equiv-route: no synthesis netlist to compare with the layout's; the hints come from $(EQ_ROUTED_HINTS)"; \
 	fi
 	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(EQ_ROUTED_NETLIST) EQ_NAME=route EQ_SCAN=1 EQ_DIR=$(EQ_ROUTED_DIR) \
-	  EQ_HINTS=$(EQ_ROUTED_HINTS)
+	  EQ_HINTS=$(EQ_ROUTED_HINTS) EQ_FILE_LIST=$(EQ_ROUTED_FILE_LIST)

@@ -1,6 +1,6 @@
 # Layout from the netlist to the merged GDS, run by laypnr
 
-LAYOUT_NETLIST ?= build/synth/wadmal_pse.v
+LAYOUT_NETLIST ?= build/base/synth/wadmal_pse.v
 LAYOUT_SDC ?= constraints/func.sdc
 LAYOUT_WORK ?= build/flow
 LAYOUT_CORES ?= 8

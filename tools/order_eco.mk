@@ -1,19 +1,10 @@
-# Release 1.1 ECO: synthesis of the new RTL and of the patch, and the ECO's layout steps
+# Release 1.1 ECO: synthesis of the patch and the ECO's layout steps
+# The reference of the proofs is make synth, the synthesis of rtl/.
 
-ECO_SYNTH := $(ECO_DIR)/synth
 ECO_PLAN := $(ECO_DIR)/plan
 ECO_PATCH_LIBRARIES = $(filter-out %fakeram_256x128.lib %fakeram7_256x256.lib %fakeram7_256x32.lib,$(SYNTH_LIBRARIES))
 
-.PHONY: eco-synth eco-patch-synth
-
-# Resynthesize the patched RTL with the release's script, as the reference of the proofs
-eco-synth: $(ECO_SYNTH)/wadmal_pse.v
-
-$(ECO_SYNTH)/wadmal_pse.v: eco-src tools/synth.tcl constraints/func.sdc
-	mkdir -p $(ECO_SYNTH)
-	sed 's|^rtl/|$(ECO_SRC)/rtl/|' rtl/files.f > $(ECO_SRC)/files.f
-	set -o pipefail; gatesyn tools/synth.tcl out=$(ECO_SYNTH) files=$(ECO_SRC)/files.f 2>&1 | tee $(ECO_SYNTH)/synth.log
-	@echo "eco-synth: worst slack by ideal clocks $$(awk '/worst slack/ {print $$3}' $(ECO_SYNTH)/results.txt) ps"
+.PHONY: eco-patch-synth
 
 # Synthesize the patch alone, for the cells that the ECO inserts
 eco-patch-synth: $(ECO_PLAN)/order_patch.v

@@ -7,6 +7,8 @@ SYNTH_EMPTY :=
 SYNTH_COMMA := ,
 SYNTH_SPACE := $(SYNTH_EMPTY) $(SYNTH_EMPTY)
 SYNTH_DIR := $(BUILD)/synth
+SYNTH_THREADS ?= 8
+BASE_SYNTH_DIR := $(BUILD)/base/synth
 SYNTH_SOURCES = $(shell grep -v -e '^[[:space:]]*$$' -e '^[[:space:]]*\#' -e '^[[:space:]]*//' rtl/files.f 2>/dev/null)
 SYNTH_INPUTS = tools/synth.tcl constraints/func.sdc rtl/files.f $(SYNTH_SOURCES)
 SYNTH_LANES := 2 4 8
@@ -19,9 +21,9 @@ SYNTH_LIBRARIES := $(foreach vt,LVT RVT,\
 	$(SYNTH_KIT)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
 	$(SYNTH_KIT)/fakeram_256x128.lib $(SYNTH_KIT)/fakeram7_256x256.lib $(SYNTH_KIT)/fakeram7_256x32.lib
 
-.PHONY: synth synth-lanes eqcheck equiv-place early-synth
+.PHONY: synth base-synth synth-lanes eqcheck equiv-place early-synth
 
-# Netlist at SS for the functional clock, then its timing in shift
+# Netlist of rtl/ at SS for the functional clock, then its timing in shift
 synth: $(SYNTH_DIR)/wadmal_pse.v
 
 $(SYNTH_DIR)/wadmal_pse.v: $(SYNTH_INPUTS) constraints/shift.sdc
@@ -29,13 +31,27 @@ $(SYNTH_DIR)/wadmal_pse.v: $(SYNTH_INPUTS) constraints/shift.sdc
 	rm -f $@
 	mkdir -p $(SYNTH_DIR)/shift
 	set -o pipefail; start=$$(date +%s); \
-	gatesyn tools/synth.tcl out=$(SYNTH_DIR) 2>&1 | tee $(SYNTH_DIR)/synth.log; \
+	gatesyn tools/synth.tcl out=$(SYNTH_DIR) threads=$(SYNTH_THREADS) 2>&1 | tee $(SYNTH_DIR)/synth.log; \
 	echo "synth: $$(( $$(date +%s) - start )) s" | tee -a $(SYNTH_DIR)/synth.log
-	set -o pipefail; gatesyn tools/synth.tcl out=$(SYNTH_DIR)/shift time=$@ sdc=constraints/shift.sdc 2>&1 \
+	set -o pipefail; gatesyn tools/synth.tcl out=$(SYNTH_DIR)/shift time=$@ sdc=constraints/shift.sdc \
+		threads=$(SYNTH_THREADS) 2>&1 \
 		| tee $(SYNTH_DIR)/shift/timing.log
 	@grep -h -e 'FLOW-040' -e 'PROOF-001' $(SYNTH_DIR)/synth.log
 	@echo "synth: worst slack by ideal clocks, func $$(awk '/worst slack/ {print $$3}' $(SYNTH_DIR)/results.txt) ps," \
 		"shift $$(awk '/worst slack/ {print $$3}' $(SYNTH_DIR)/shift/slack.txt) ps"
+
+# Netlist of release 1.0 from its copy (make base-src), for the layout that the ECO starts from.
+# The netlist names no source file, so the copy's paths leave it equal to release 1.0's.
+base-synth: $(BASE_SYNTH_DIR)/wadmal_pse.v
+
+$(BASE_SYNTH_DIR)/wadmal_pse.v: $(BASE_SRC)/files.f tools/synth.tcl constraints/func.sdc
+	rm -f $@
+	mkdir -p $(@D)
+	set -o pipefail; start=$$(date +%s); \
+	gatesyn tools/synth.tcl out=$(@D) files=$< threads=$(SYNTH_THREADS) 2>&1 | tee $(@D)/synth.log; \
+	echo "base-synth: $$(( $$(date +%s) - start )) s" | tee -a $(@D)/synth.log
+	@grep -h -e 'FLOW-040' -e 'PROOF-001' $(@D)/synth.log
+	@echo "base-synth: worst slack by ideal clocks $$(awk '/worst slack/ {print $$3}' $(@D)/results.txt) ps"
 
 # Trial synthesis at each LANES value, with the units kept apart for their counts
 synth-lanes: $(foreach lanes,$(SYNTH_LANES),$(SYNTH_DIR)/lanes$(lanes)/units.tsv)
@@ -48,7 +64,7 @@ $(SYNTH_DIR)/lanes%/units.tsv: $(SYNTH_INPUTS)
 	rm -f $@
 	mkdir -p $(@D)
 	set -o pipefail; start=$$(date +%s); \
-	gatesyn tools/synth.tcl out=$(@D) lanes=$* units=1 2>&1 | tee $(@D)/synth.log; \
+	gatesyn tools/synth.tcl out=$(@D) lanes=$* units=1 threads=$(SYNTH_THREADS) 2>&1 | tee $(@D)/synth.log; \
 	echo "synth-lanes: LANES=$* took $$(( $$(date +%s) - start )) s" | tee -a $(@D)/synth.log
 
 # Proof of a netlist against the RTL. Give EQ_NETLIST, EQ_NAME and EQ_SCAN=1 for a netlist with scan chains.
@@ -83,15 +99,19 @@ eqcheck: $(EQ_NETLIST) $(EQ_FILE_LIST)
 	cd $(EQ_DIR) && eqcheck --config job.yaml > out/verdict.txt 2>&1; status=$$?; \
 		tail -n 1 out/verdict.txt; echo "eqcheck: exit $$status"; exit $$status
 
-# Proof of the netlist that global placement leaves, with the scan chains held off
+# Proof of the netlist that global placement leaves, with the scan chains held off, against the RTL
+# and with the hints of the synthesis that the layout took
 EQ_PLACED_DB ?= $(LAYOUT_RESULTS)/3_3_place_gp.odb
 EQ_PLACED_DIR = $(BUILD)/eqcheck/placed_netlist
+EQ_PLACED_HINTS ?= $(BASE_SYNTH_DIR)/hints
+EQ_PLACED_FILE_LIST ?= $(BASE_SRC)/files.f
 
 equiv-place: $(EQ_PLACED_DB)
 	mkdir -p $(EQ_PLACED_DIR)
 	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $<) $(abspath $(EQ_PLACED_DIR))/wadmal_pse.v > $(EQ_PLACED_DIR)/write.tcl
 	laypnr -exit $(EQ_PLACED_DIR)/write.tcl
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(EQ_PLACED_DIR)/wadmal_pse.v EQ_NAME=place EQ_SCAN=1
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(EQ_PLACED_DIR)/wadmal_pse.v EQ_NAME=place EQ_SCAN=1 \
+	  EQ_HINTS=$(EQ_PLACED_HINTS) EQ_FILE_LIST=$(EQ_PLACED_FILE_LIST)
 
 # Constraints and taps of the synthesized netlist, in every mode and corner
 early-synth: $(SYNTH_DIR)/wadmal_pse.v

@@ -1,7 +1,7 @@
 # Wadmal-PSE synthesis
 
 # Read the words of the command line
-array set option {out build/synth lanes {} units 0 time {} sdc constraints/func.sdc files rtl/files.f}
+array set option {out build/synth lanes {} units 0 time {} sdc constraints/func.sdc files rtl/files.f threads 8}
 foreach word $argv {
     if {![regexp {^(\w+)=(.*)$} $word -> key value] || ![info exists option($key)]} {
         error "synth.tcl: unknown word '$word'"
@@ -35,8 +35,8 @@ proc write_groups {ends groups} {
     close $target
 }
 
-# Use all threads that the team allows a run
-set_thread_count 8
+# Use the threads given, eight by default, the most that the team allows a run
+set_thread_count $option(threads)
 
 # Read the SS libraries: LVT logic first for the units, RVT for the instantiated clock gate and the port driver, SRAMs last
 set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
