@@ -44,11 +44,11 @@ signoff-eco-logic: eco-layout synth
 	signoff run $(SIGNOFF_CONFIG) --only frozen,equiv,crossings,structure --out $(BUILD)/signoff/eco_logic -j 8
 
 # Every result from a clean checkout: the release-1.0 netlist and layout, checked equal to the
-# release's, the ECO to release 1.1's GDS, hand-off views, the whole sign-off of release 1.1, the
-# project's own measurements, the run records, the read-back of the hand-off views and the proof of
-# the routed netlist, all on the ECO'd layout. Figures of this run are recorded in runs/signoff.csv.
+# release's, the ECO to release 1.1's GDS, also checked equal to the release's, hand-off views, the
+# whole sign-off of release 1.1, the project's own measurements, the run records, the read-back of
+# the hand-off views and the proof of the routed netlist, all on the ECO'd layout. Figures of this run are recorded in runs/signoff.csv.
 signoff:
-	$(MAKE) --no-print-directory base-synth layout eco-base-check synth eco-layout
+	$(MAKE) --no-print-directory base-synth layout eco-base-check synth eco-layout eco-layout-check
 	$(MAKE) --no-print-directory handoff $(ECO_MEASURE_VARS)
 	$(MAKE) --no-print-directory signoff-steps $(ECO_MEASURE_VARS)
 
@@ -71,7 +71,7 @@ help:
 # sign-off's function checks, which read no layout
 CI_SIDE_STEPS ?= model-test cases-check drc-windows-test signoff-function
 CI_STEPS ?= base-synth place layout-checks floorplan-check equiv-place signoff-early layout eco-base-check \
-  signoff-eco-logic
+  eco-layout eco-layout-check signoff-eco-logic
 
 ci:
 	scripts/ci_steps.sh --side "$(CI_SIDE_STEPS)" --side-log $(BUILD)/ci/side.log $(CI_STEPS)

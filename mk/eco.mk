@@ -8,7 +8,7 @@ BASE_SRC := $(BASE_DIR)/src
 BASE_PATCHES := $(sort $(wildcard eco/release-1.0/*.patch))
 BASE_INPUTS = $(shell find rtl tb -type f) design.json $(BASE_PATCHES)
 
-.PHONY: base-src eco-base-check
+.PHONY: base-src eco-base-check eco-layout-check
 
 # Copy rtl/, tb/ and design.json, apply release 1.0's patches and point the design file and the
 # file list at the copy. Unchanged files keep their dates, so that later steps rerun only on a
@@ -32,6 +32,10 @@ $(BASE_SRC)/files.f: $(BASE_INPUTS)
 	sed 's|^rtl/|$(BASE_SRC)/rtl/|' $(BASE_SRC)/rtl/files.f > $@
 	@echo "sources of release 1.0 in $(BASE_SRC)"
 
-# Hold the rebuilt base to the release-1.0 layout, byte for byte
+# Hold the rebuilt base to the release-1.0 layout, and the ECO to the release-1.1 layout, byte
+# for byte
 eco-base-check:
 	grep -v '^#' eco/release-1.0.sha256 | sha256sum --strict -c -
+
+eco-layout-check:
+	grep -v '^#' eco/release-1.1.sha256 | sha256sum --strict -c -
