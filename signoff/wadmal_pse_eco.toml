@@ -90,3 +90,24 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
 except = ["u_apb_regs.point_order*", "u_config_sync.copy_point_order*", "u_engine_control.point_order*"]
 reason = "the three new registers of CTRL.ORDER join the clock tree as sinks of existing leaves; no signal uses M8 and M9, whose straps and vias belong to the grid"
+
+# Faults in the ORDER logic, which the mutant draws do not reach
+[[fault]]
+patch = "tests/faults/order_previous_code.patch"
+fails = "bench:run/test=order,seed=9"
+
+[[fault]]
+patch = "tests/faults/order_copy_not_taken.patch"
+fails = "bench:run/test=order,seed=9"
+
+[[fault]]
+patch = "tests/faults/order_every_cycle.patch"
+fails = "bench:run/test=order,seed=9"
+
+[[fault]]
+patch = "tests/faults/order_reset_one.patch"
+fails = "bench:run/test=order_resets,seed=10"
+
+[[fault]]
+patch = "tests/faults/order_read_back.patch"
+fails = "bench:run/test=order,seed=9"

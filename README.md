@@ -85,8 +85,9 @@ layout. Release 1.0's figures are in runs/release-1.0.rst.
   (finding Y6).
 - The order that the encoder's point source uses is still not confirmed (finding S4).
   Release 1.1 accepts either, and chip integration must set `ORDER` to match.
-- None of the mutants drawn falls in the new `ORDER` logic. The bench runs `order` and
-  `order_resets` were each seen to fail on five faults planted by hand in that logic.
+- None of the mutants drawn falls in the new `ORDER` logic. Five faults in that logic are
+  kept as patches in tests/faults/, and the sign-off's faults check plants each one and
+  requires bench run `order` (or `order_resets`) to fail on it.
 - DRC (review finding Y4, a `tool:` row in tb/pending): the sign-off's deck checks a
   fifth of the die's 396 windows in each run, and its `--seed` draws favour windows with
   logic. Seven draws checked 204 windows (51.5%) but only 2 of the 147 without a logic cell,
