@@ -38,15 +38,16 @@ value) is x lowest, exactly as release 1.0, and 1 is z lowest. `ID` reads 0x5053
 
 The change was made as an ECO of the routed release-1.0 layout, so the outline, pins, pin
 order, grid and clock tree (but for three new sinks) are those of release 1.0, as the
-sign-off's frozen check shows. The committed rtl/ and tb/ stay the frozen release-1.0
-design, and eco/*.patch holds the RTL and testbench changes, which `make eco-src` applies to
-a copy in build/eco/src. The ECO (flow/eco/) inserts 137 cells: a second comparator for z
-lowest with a select of its one-bit result, three flops copied from sibling registers with
-their D cones, and the read-data terms of `ORDER` and the new version. A hold step then
-added 55 buffers, which took every hold endpoint under the flow's 10 ps margin at FF and TT
-in both modes to the margin (review finding Y1). No cell of the start moved, was resized or
-was removed (runs/signoff-4.rst). The hand-off constraints are now plain SDC, and shift
-constraints for integration time every endpoint (runs/handoff-2.rst).
+sign-off's frozen check shows. rtl/ and tb/ hold release 1.1, and eco/release-1.0/ keeps
+release 1.0's RTL, testbench and design file as patches against them, which `make base-src`
+applies to a copy in build/base/src. The ECO (flow/eco/) inserts 137 cells: a second
+comparator for z lowest with a select of its one-bit result, three flops copied from
+sibling registers with their D cones, and the read-data terms of `ORDER` and the new
+version. A hold step then added 55 buffers, which took every hold endpoint under the flow's
+10 ps margin at FF and TT in both modes to the margin (review finding Y1). No cell of the
+start moved, was resized or was removed (runs/signoff-4.rst). The hand-off constraints are
+now plain SDC, and shift constraints for integration time every endpoint
+(runs/handoff-2.rst).
 
 Every figure below comes from sign-off run 4 on commit 6ff0b0e (runs/signoff-4.rst): the
 sign-off's checks and the project's measurements that `make signoff` ran on the same
@@ -116,23 +117,27 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's tests, regenerates the test cases and compares them with
-the committed ones, runs the sign-off's function checks (lock, design, bench, mutants,
-coverage) on release 1.1's sources, synthesizes the release-1.0 design, places it through
-global placement, checks the placed layout and its constraints, holds it to the floorplan
-and scan targets, proves the placed netlist equal to the RTL and runs the sign-off's early
-check on it. It then routes the release-1.0 layout, checks it equal to the release's, runs
-the ECO to the merged GDS and runs the sign-off's frozen, equivalence, crossing and
-structure checks on the ECO'd layout. The model's tests, the case check, the DRC scripts'
-tests and the sign-off's function checks run beside the layout's steps, which read none of
-them. A clean clone of commit 68e4e6b ran it with an empty HOME in 11 minutes 29 seconds on
-15 cores, with nothing else running (13 steps passed). Each step prints its progress,
-and the run ends with a line that counts the passed and failed steps of both lanes.
+It runs the reference model's tests, regenerates the test cases and compares them with the
+committed ones, runs the sign-off's function checks (lock, design, bench, mutants,
+coverage) on release 1.1's sources, synthesizes the release-1.0 design from its copy
+(`make base-synth`), places it through global placement, checks the placed layout and its
+constraints, holds it to the floorplan and scan targets, proves the placed netlist equal to
+the RTL and runs the sign-off's early check on it. It then routes the release-1.0 layout,
+checks it equal to the release's, runs the ECO to the merged GDS, checks it equal to
+release 1.1's and runs the sign-off's frozen, equivalence, crossing and structure checks on
+the ECO'd layout against the synthesis of rtl/ (`make synth`). The model's tests, the case
+check, the DRC scripts' tests and the sign-off's function checks run beside the layout's
+steps, which read none of them. A clean clone of commit 68e4e6b ran it with an empty HOME
+in 11 minutes 29 seconds on 15 cores, with nothing else running (13 steps passed). Each
+step prints its progress, and the run ends with a line that counts the passed and failed
+steps of both lanes.
 
 `make signoff` rebuilds every result from a clean checkout: the release-1.0 netlist and
-layout (`make eco-base-check` holds them to eco/release-1.0.sha256), the ECO's steps
+layout from the copy in build/base/src (`make base-synth layout`; `make eco-base-check`
+holds them to eco/release-1.0.sha256), the synthesis of rtl/ (`make synth`), the ECO's steps
 (`make eco-layout`: plan, patch synthesis, insertion, route, hold, route, fill, final
-report and GDS, each saving its database in build/flow/results/asap7/wadmal_pse/eco), the
+report and GDS, each saving its database in build/flow/results/asap7/wadmal_pse/eco;
+`make eco-layout-check` holds its DEF and routed database to eco/release-1.1.sha256), the
 hand-off views of the ECO'd layout (GDS, DEF, LEF, Liberty for SS and FF, netlist, SPEF,
 plain SDC), the whole sign-off of release 1.1 (signoff/wadmal_pse_eco.toml) with its
 figures recorded in runs/signoff.csv, the project's own measurements (normal latency, idle
@@ -145,7 +150,8 @@ build/signoff/wadmal_pse-eco. For a release, `signoff run signoff/wadmal_pse_eco
 
 Release 1.0 is rebuilt by `make signoff-release-1.0`, which builds the base layout, checks
 it equal to the release's and runs the whole sign-off with release 1.0's configuration
-(signoff/wadmal_pse.toml), or by `make signoff` in a checkout of commit dd9f944.
+(signoff/wadmal_pse.toml, which reads the sources in build/base/src), or by `make signoff`
+in a checkout of commit dd9f944.
 
 `make handoff` alone rebuilds the hand-off views from the routed layout, and
 `make handoff-check` reads them back as chip integration would (runs/handoff-1.rst).
@@ -180,14 +186,14 @@ tools/README.rst gives their versions and which tool runs each step.
 | Folder | Content |
 |---|---|
 | doc/ | specification, interface, integration guide, design review, layout picture |
-| rtl/ | SystemVerilog of the frozen release-1.0 design, one module per file, listed in rtl/files.f |
-| eco/ | release 1.1's RTL and testbench changes as patches, and the checksums of the release-1.0 layout |
-| tb/ | top-level testbench, unit benches, models of the SRAM macros and kit cells, formal proof of mutant 7 |
+| rtl/ | SystemVerilog of release 1.1, one module per file, listed in rtl/files.f |
+| eco/ | release 1.0's RTL, testbench and design file as patches against release 1.1 (eco/release-1.0/), and the checksums of the release-1.0 and release-1.1 layouts |
+| tb/ | top-level testbench of release 1.1, unit benches, models of the SRAM macros and kit cells, formal proof of mutant 7, open items (tb/pending); locked copies |
 | model/ | bit-exact reference model in Python and the case generator |
-| tests/ | tests of the model and of the DRC scripts, and tests/cases/ written by the generator (and the DRC scripts' test deck) |
+| tests/ | tests of the model and of the DRC scripts, tests/cases/ written by the generator (and the DRC scripts' test deck), and tests/faults/ the faults that the sign-off plants |
 | constraints/ | timing constraints by mode (func, shift) |
 | flow/ | layout settings and scripts: floorplan, macros, pins, power grid, scan, clock tree; flow/eco/ the ECO's steps |
 | scripts/ | the project's own measurements and checks |
-| signoff/ | sign-off configuration, locked limits, open items |
+| signoff/ | sign-off configurations and locked limits |
 | tools/ | everything that names the implementation tools |
 | runs/ | table of runs and a record of each run that decided something |
