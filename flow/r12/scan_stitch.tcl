@@ -86,17 +86,27 @@ proc crosses { flop domain_of } {
 }
 
 # Order a strip of leaves up its west half and down its east half, so both ends lie at the bottom
-# The flops of one leaf stay together, so that a shift between them sees no skew. No chain ends on a
-# flop that crosses from the other clock: the last other flop takes its place.
+# The flops of one leaf stay together, so that a shift between them sees no skew. Spare flops close
+# the chain: the equivalence check leaves a spare undecided where its output reaches a working
+# flop's scan input. No chain ends on a flop that crosses from the other clock: the last other flop
+# takes its place.
 proc strip_order { leaves domain_of } {
   set by_x [lsort -real -index 1 $leaves]
   set half [expr { [llength $by_x] / 2 }]
   set up [lsort -real -index 2 [lrange $by_x 0 [expr { $half - 1 }]]]
   set down [lsort -real -decreasing -index 2 [lrange $by_x $half end]]
   set chain {}
+  set spares {}
   foreach leaf [concat $up $down] {
-    set chain [concat $chain [lsort -integer -index 2 [lindex $leaf 3]]]
+    foreach record [lsort -integer -index 2 [lindex $leaf 3]] {
+      if { [string match spare_* [[lindex $record 0] getName]] } {
+        lappend spares $record
+      } else {
+        lappend chain $record
+      }
+    }
   }
+  set chain [concat $chain $spares]
   for { set i [expr { [llength $chain] - 1 }] } { $i >= 0 } { incr i -1 } {
     if { ![crosses [lindex $chain $i 0] $domain_of] } {
       return [concat [lreplace $chain $i $i] [list [lindex $chain $i]]]
