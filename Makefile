@@ -3,16 +3,17 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 BUILD ?= build
-# rtl/ and tb/ hold release 1.1, whose layout is the ECO'd layout of release 1.0, judged with its
-# own configuration. Release 1.0's RTL is kept as patches (eco/release-1.0/) that make base-src
-# applies to a copy in build/base/src; make base-synth layout rebuilds its layout, the base of
-# the ECO, which release 1.0's configuration judges. make synth is the synthesis of rtl/, the
-# reference of the ECO's proofs.
-SIGNOFF_CONFIG := signoff/wadmal_pse_eco.toml
+# rtl/ and tb/ hold release 1.1's design. Release 1.2 is a new layout of it (tools/r12.mk,
+# flow/r12/), judged with its own configuration; release 1.1 is the ECO'd layout of release 1.0,
+# whose RTL is kept as patches (eco/release-1.0/) that make base-src applies to a copy in
+# build/base/src. make base-synth layout rebuilds release 1.0's layout, the base of the ECO, and
+# make synth is the synthesis of rtl/, the netlist of release 1.2 and the reference of the ECO.
+SIGNOFF_CONFIG := signoff/wadmal_pse_r12.toml
+ECO_SIGNOFF_CONFIG := signoff/wadmal_pse_eco.toml
 BASE_SIGNOFF_CONFIG := signoff/wadmal_pse.toml
 
 .PHONY: all ci signoff-function signoff-early signoff signoff-full signoff-steps signoff-eco-logic
-.PHONY: signoff-release-1.0 clean help
+.PHONY: signoff-release-1.0 signoff-release-1.1 clean help
 
 all: ci
 
@@ -27,6 +28,7 @@ all: ci
 -include mk/eco.mk
 -include mk/eco_hold.mk
 -include mk/eco_measure.mk
+-include mk/r12.mk
 -include mk/drc_die.mk
 -include $(wildcard tb/unit/*.mk)
 -include $(wildcard tools/*.mk)
@@ -42,16 +44,23 @@ signoff-early: $(EARLY_DEF)
 
 # The ECO's layout against its start and the synthesis of rtl/
 signoff-eco-logic: eco-layout synth
-	signoff run $(SIGNOFF_CONFIG) --only frozen,equiv,crossings,structure --out $(BUILD)/signoff/eco_logic -j 8
+	signoff run $(ECO_SIGNOFF_CONFIG) --only frozen,equiv,crossings,structure --out $(BUILD)/signoff/eco_logic -j 8
 
-# Every result from a clean checkout: the release-1.0 netlist and layout, checked equal to the
-# release's, the ECO to release 1.1's GDS, also checked equal to the release's, hand-off views, the
-# whole sign-off of release 1.1, the project's own measurements, the run records, the read-back of
-# the hand-off views and the proof of the routed netlist, all on the ECO'd layout. Figures of this run are recorded in runs/signoff.csv.
+# Every result from a clean checkout: release 1.0's netlist and layout and release 1.1's ECO, each
+# checked equal to its release, then release 1.2's layout in release 1.1's pin frame, its hand-off
+# views, its whole sign-off, the project's own measurements, the run records, the read-back of the
+# hand-off views and the proof of the routed netlist. Figures of this run are recorded in
+# runs/signoff.csv.
 signoff:
+	$(MAKE) --no-print-directory base-synth layout eco-base-check synth eco-layout eco-layout-check r12-layout
+	$(MAKE) --no-print-directory handoff $(R12_MEASURE_VARS)
+	$(MAKE) --no-print-directory signoff-r12-steps $(R12_MEASURE_VARS)
+
+# Release 1.1's whole sign-off and measurements on the ECO'd layout, as it was released
+signoff-release-1.1:
 	$(MAKE) --no-print-directory base-synth layout eco-base-check synth eco-layout eco-layout-check
 	$(MAKE) --no-print-directory handoff $(ECO_MEASURE_VARS)
-	$(MAKE) --no-print-directory signoff-steps $(ECO_MEASURE_VARS)
+	$(MAKE) --no-print-directory signoff-steps SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) $(ECO_MEASURE_VARS)
 
 signoff-steps:
 	scripts/ci_steps.sh signoff-full measure xcheck records handoff-check equiv-route
@@ -70,9 +79,9 @@ help:
 
 # Continuous integration: the layout's steps in order, and beside them the model's tests and the
 # sign-off's function checks, which read no layout
-CI_SIDE_STEPS ?= model-test cases-check drc-windows-test signoff-function
-CI_STEPS ?= base-synth place layout-checks floorplan-check equiv-place signoff-early layout eco-base-check \
-  eco-layout eco-layout-check signoff-eco-logic
+CI_SIDE_STEPS ?= model-test cases-check drc-windows-test measure-r12-test signoff-function
+CI_STEPS ?= base-synth place layout-checks floorplan-check equiv-place layout eco-base-check \
+  synth eco-layout eco-layout-check signoff-eco-logic r12-place-gp signoff-early-r12
 
 ci:
 	scripts/ci_steps.sh --side "$(CI_SIDE_STEPS)" --side-log $(BUILD)/ci/side.log $(CI_STEPS)
