@@ -1,6 +1,7 @@
 # Release 1.2: a new layout of release 1.1's netlist by laypnr, in release 1.1's pin frame
 
-R12_NETLIST ?= $(BUILD)/eco/synth/wadmal_pse.v
+R12_NETLIST ?= $(BUILD)/synth/wadmal_pse.v
+R12_PIN_FRAME ?= $(LAYOUT_WORK)/results/asap7/wadmal_pse/eco/6_final.def
 R12_CORES ?= 8
 R12_RESULTS = $(LAYOUT_WORK)/results/asap7/wadmal_pse/r12
 R12_LOGS = $(LAYOUT_WORK)/logs/asap7/wadmal_pse/r12
@@ -16,12 +17,14 @@ R12_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(R12_CORES) \
   SDC_FILE=$(abspath $(LAYOUT_SDC)) \
   SYNTH_NETLIST_FILES=$(abspath $(R12_NETLIST)) \
+  PIN_FRAME_DEF=$(abspath $(R12_PIN_FRAME)) \
   -o $(abspath $(R12_RESULTS))/1_2_yosys.v \
   -o $(abspath $(R12_RESULTS))/1_2_yosys.sdc
 
-.PHONY: r12-floorplan r12-place r12-cts r12-grt r12-route r12-final r12-layout r12-timing
+.PHONY: r12-floorplan r12-place-gp r12-place r12-cts r12-grt r12-route r12-final r12-layout r12-timing
 
 r12-floorplan: $(R12_RESULTS)/2_floorplan.odb
+r12-place-gp: $(R12_RESULTS)/3_3_place_gp.def
 r12-place: $(R12_RESULTS)/3_place.odb
 r12-cts: $(R12_RESULTS)/4_cts.odb
 r12-grt: $(R12_RESULTS)/5_1_grt.odb
@@ -38,7 +41,8 @@ $(R12_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC) FORCE
 	cmp -s $< $@ || cp $< $@
 
 # Each stage saves its database and drops those after it
-$(R12_RESULTS)/2_floorplan.odb: $(R12_RESULTS)/1_2_yosys.v $(R12_RESULTS)/1_2_yosys.sdc $(R12_SOURCES)
+# The pin frame is release 1.1's routed layout, which make builds first
+$(R12_RESULTS)/2_floorplan.odb: $(R12_RESULTS)/1_2_yosys.v $(R12_RESULTS)/1_2_yosys.sdc $(R12_SOURCES) $(R12_PIN_FRAME)
 	rm -f $(R12_RESULTS)/1_synth.* $(R12_RESULTS)/2_* $(R12_RESULTS)/3_*
 	$(R12_FLOW) floorplan
 
