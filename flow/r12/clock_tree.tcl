@@ -6,7 +6,8 @@ set_wire_rc -clock -layer M5
 # Let the tree builder size the clock gates
 # The platform bars every ICG from optimization, which left each register gate at its smallest size
 # and the tree builder putting a buffer behind nearly every one of them.
-set ::env(DONT_USE_CELLS) [lsearch -all -inline -not $::env(DONT_USE_CELLS) ICG*]
+# CLOCK_GATE_BARRED names the sizes that stay barred.
+set ::env(DONT_USE_CELLS) [concat [lsearch -all -inline -not $::env(DONT_USE_CELLS) ICG*] $::env(CLOCK_GATE_BARRED)]
 unset_dont_use [get_lib_cells */ICG*]
 
 # Move each clock gate to the centre of the pins it clocks
