@@ -3,15 +3,16 @@
 R12_NETLIST ?= $(BUILD)/synth/wadmal_pse.v
 R12_PIN_FRAME ?= $(LAYOUT_WORK)/results/asap7/wadmal_pse/eco/6_final.def
 R12_CORES ?= 8
-R12_RESULTS = $(LAYOUT_WORK)/results/asap7/wadmal_pse/r12
-R12_LOGS = $(LAYOUT_WORK)/logs/asap7/wadmal_pse/r12
+R12_VARIANT ?= r12
+R12_RESULTS = $(LAYOUT_WORK)/results/asap7/wadmal_pse/$(R12_VARIANT)
+R12_LOGS = $(LAYOUT_WORK)/logs/asap7/wadmal_pse/$(R12_VARIANT)
 R12_SOURCES = flow/r12/config.mk flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl \
   flow/pdn.tcl flow/r12/pin_frame.tcl flow/r12/place_hook.tcl flow/r12/spares.tcl flow/r12/scan_stitch.tcl
 
 # The layout flow on release 1.1's netlist, as tools/layout.mk runs it for release 1.0
 R12_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/r12/config.mk) \
-  FLOW_VARIANT=r12 \
+  FLOW_VARIANT=$(R12_VARIANT) \
   WORK_HOME=$(abspath $(LAYOUT_WORK)) \
   OPENROAD_EXE=$(shell command -v laypnr) \
   NUM_CORES=$(R12_CORES) \
@@ -62,12 +63,50 @@ $(R12_RESULTS)/5_1_grt.odb: $(R12_RESULTS)/4_cts.odb
 	rm -f $(R12_RESULTS)/[56]_*
 	$(R12_FLOW) grt
 
-# Detailed routing starts only from a global route with no edge over its tracks and timing nearly met
-$(R12_RESULTS)/5_route.odb: $(R12_RESULTS)/5_1_grt.odb flow/route_hold.tcl flow/r12/route_hook.tcl flow/r12/recover_power.tcl
+# Detailed routing starts only from a global route with no edge over its tracks and timing nearly met.
+# Its hooks repair hold on the router's extraction and recover power (flow/r12/route_hook.tcl).
+$(R12_RESULTS)/5_2_route.odb: $(R12_RESULTS)/5_1_grt.odb flow/route_hold.tcl flow/r12/route_hook.tcl \
+  flow/r12/recover_power.tcl
 	$(PYTHON) tools/route_gate.py --log $(R12_LOGS)/5_1_grt.log --metrics $(R12_LOGS)/5_1_grt.json \
 	  --min-setup $(LAYOUT_ROUTE_MIN_SETUP) --min-hold $(LAYOUT_ROUTE_MIN_HOLD)
-	rm -f $(R12_RESULTS)/5_2_* $(R12_RESULTS)/5_3_* $(R12_RESULTS)/5_route.* $(R12_RESULTS)/6_*
-	$(R12_FLOW) route
+	rm -f $(R12_RESULTS)/5_2_* $(R12_RESULTS)/5_3_* $(R12_RESULTS)/5_4_* $(R12_RESULTS)/5_route.* $(R12_RESULTS)/6_*
+	$(R12_FLOW) do-5_2_route
+
+# Hold in both modes at FF and TT on the sign-off's extraction, as release 1.1's ECO repaired it:
+# the router's hook times the flow's one set of constraints, which left scan inputs in shift under
+# the margin. The delaying buffers' nets are then routed, and the rows filled.
+R12_STEP = $(R12_FLOW) run RUN_LOG_NAME_STEM=$(basename $(notdir $@))
+
+$(R12_RESULTS)/5_3_start.def: $(R12_RESULTS)/5_2_route.odb
+	printf 'read_db %s\nwrite_def %s\n' $(abspath $<) $(abspath $@) > $(@:.def=.tcl)
+	$(R12_STEP) RUN_SCRIPT=$(abspath $(@:.def=.tcl))
+
+$(R12_RESULTS)/5_3_parasitics.spef: $(R12_RESULTS)/5_3_start.def
+	printf '%s\n' \
+	  'foreach lef [concat $$::env(TECH_LEF) $$::env(SC_LEF) $$::env(ADDITIONAL_LEFS)] { read_lef $$lef }' \
+	  'read_def $$::env(ECO_DEF)' \
+	  'set rc_file [open $$::env(PLATFORM_DIR)/setRC.tcl]' \
+	  'set vias [regexp -all -inline {set_layer_rc -via (\S+) -resistance (\S+)} [read $$rc_file]]' \
+	  'foreach {line layer kilohms} $$vias { [[ord::get_db_tech] findLayer $$layer] setResistance [expr { $$kilohms * 1000 }] }' \
+	  'define_process_corner -ext_model_index 0 X' \
+	  'extract_parasitics -ext_model_file $$::env(RCX_RULES)' \
+	  'write_spef $$::env(ECO_SPEF)' > $(@:.spef=.tcl)
+	$(R12_STEP) OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(abspath $(@:.spef=.tcl)) \
+	  ECO_DEF=$(abspath $<) ECO_SPEF=$(abspath $@)
+
+$(R12_RESULTS)/5_3_hold.odb: $(R12_RESULTS)/5_2_route.odb $(R12_RESULTS)/5_3_parasitics.spef flow/eco/hold.tcl \
+  constraints/func.sdc constraints/shift.sdc
+	$(R12_STEP) RUN_SCRIPT=$(abspath flow/eco/hold.tcl) ECO_IN=$(abspath $<) \
+	  ECO_SPEF=$(abspath $(R12_RESULTS)/5_3_parasitics.spef) ECO_OUT=$(abspath $@) \
+	  ECO_OUT_NETS=$(abspath $(@:.odb=.nets))
+
+$(R12_RESULTS)/5_4_route.odb: $(R12_RESULTS)/5_3_hold.odb flow/eco/route.tcl
+	$(R12_STEP) RUN_SCRIPT=$(abspath flow/eco/route.tcl) ECO_IN=$(abspath $<) ECO_OUT=$(abspath $@) \
+	  ECO_NETS="$(abspath $(R12_RESULTS)/5_3_hold.nets)"
+
+$(R12_RESULTS)/5_route.odb: $(R12_RESULTS)/5_4_route.odb flow/eco/fill.tcl
+	$(R12_STEP) RUN_SCRIPT=$(abspath flow/eco/fill.tcl) ECO_IN=$(abspath $<) ECO_OUT=$(abspath $@)
+	cp $(R12_RESULTS)/5_1_grt.sdc $(R12_RESULTS)/5_route.sdc
 
 $(R12_RESULTS)/6_final.def: $(R12_RESULTS)/5_route.odb flow/final.tcl
 	rm -f $(R12_RESULTS)/6_*
