@@ -180,7 +180,9 @@ proc recover::state { label } {
 }
 
 # Tell which cells may change: placed standard cells with timing views, off the clock network
-# Clock gates, tie cells, spares, dont_touch cells and the cells at the ports stay as they are.
+# Clock gates, tie cells, spares, dont_touch cells and the cells at the ports stay as they are, and
+# so do the drivers of SRAM pins: a downsized inverter on a long wire to an SRAM input met the slew
+# limit on the router's extraction and missed it by 45 ps on the sign-off's.
 # Registers may change threshold but not size. Their footprint stays, and the clock pin's load
 # changes by some 3%.
 proc recover::movable { } {
@@ -232,8 +234,18 @@ proc recover::movable { } {
     set port 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]] > 0 } {
+      if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
+        continue
+      }
+      if { [llength [$net getBTerms]] > 0 } {
         set port 1
+      }
+      if { [$iterm isOutputSignal] } {
+        foreach load [$net getITerms] {
+          if { [[[$load getInst] getMaster] isBlock] } {
+            set port 1
+          }
+        }
       }
     }
     if { !$port } {
