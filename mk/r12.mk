@@ -4,7 +4,7 @@ R12_SIGNOFF_CONFIG := signoff/wadmal_pse_r12.toml
 R12_MEASURE_NAME = r12/measure
 R12_MEASURE_OUT = $(BUILD)/$(R12_MEASURE_NAME)
 R12_SIGNOFF_RUN = $(BUILD)/signoff/wadmal_pse-r12
-R12_EARLY_DEF = $(LAYOUT_WORK)/results/asap7/wadmal_pse/r12/3_3_place_gp.def
+R12_EARLY_DEF = $(BUILD)/flow/results/asap7/wadmal_pse/r12/3_3_place_gp.def
 
 # No SRAM clock may arrive after the earliest register that drives its inputs, at FF. The layout
 # aims each SRAM's repeaters at a lead of SRAM_CLOCK_LEAD_PS over the registers' mean
