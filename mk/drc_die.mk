@@ -1,4 +1,4 @@
-# DRC of the ECO'd layout beyond the sign-off's draw of windows
+# DRC of the released layout beyond the sign-off's draw of windows
 #
 # The sign-off's drc check runs the flow's KLayout deck on a draw of the die's windows, and its
 # --seed draws others. Those draws favour windows with logic in them, so the windows over the SRAMs
@@ -11,15 +11,16 @@ PYTHON ?= python3
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 DRC_DECK ?= $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
-DRC_GDS ?= $(BUILD)/flow/results/asap7/wadmal_pse/eco/6_final.gds
-DRC_DEF ?= $(BUILD)/flow/results/asap7/wadmal_pse/eco/6_final.def
-DRC_DIE_DIR ?= $(BUILD)/eco/drc_die
+DRC_LAYOUT ?= $(BUILD)/flow/results/asap7/wadmal_pse/r12
+DRC_GDS ?= $(DRC_LAYOUT)/6_final.gds
+DRC_DEF ?= $(DRC_LAYOUT)/6_final.def
+DRC_DIE_DIR ?= $(BUILD)/r12/drc_die
 DRC_DIE_REPORT = $(DRC_DIE_DIR)/tiles.lyrdb
 DRC_TILES ?= 8 6
 DRC_TILE_JOBS ?= 8
 DRC_SEEDS ?= 1 2 3 4 5 6
 DRC_SEED_THREADS ?= 2
-DRC_DRAWS = $(BUILD)/signoff/wadmal_pse-eco $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/drc_seed$(seed))
+DRC_DRAWS = $(BUILD)/signoff/wadmal_pse-r12 $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/drc_seed$(seed))
 
 .PHONY: drc-seeds drc-die drc-windows
 
