@@ -254,12 +254,14 @@ def main():
             print("idle ratio: placed layout %s, parasitics estimated from the placement and no clock tree, "
                   "so the figure is an estimate until the routed layout exists" % args.def_file)
 
-        # Put every flavour on the kit's RVT models, which are the only ones it has
+        # Put every flavour on the kit's RVT models, which are the only ones it has, and every clock gate
+        # size on the one clock gate model, since sizes differ only in drive
         os.makedirs(args.work, exist_ok=True)
         sim_netlist = os.path.join(args.work, "wadmal_pse.v")
         print("idle ratio: netlist %s" % args.netlist, flush=True)
         with open(args.netlist) as source, open(sim_netlist, "w") as target:
-            target.write(re.sub(r"_ASAP7_75t_(L|SL|R)\b", "_ASAP7_75t_R", source.read()))
+            target.write(re.sub(r"\bICGx\w+?_ASAP7_75t_R\b", "ICGx1_ASAP7_75t_R",
+                                 re.sub(r"_ASAP7_75t_(L|SL|R)\b", "_ASAP7_75t_R", source.read())))
         stdcell = os.path.join(args.kit, "verilog", "stdcell")
         files = [os.path.join(stdcell, name) for name in KIT_MODELS] + MODELS
         print("idle ratio: testbench %s" % args.bench)

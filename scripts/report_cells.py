@@ -119,6 +119,20 @@ ECO_LOG_COUNTS = [("ECO: inserted", r"ECO: inserted (\d+) cells", "ECO cells ins
                   ("Hold: ", r"^Hold: (\d+) cells inserted", "ECO hold cells inserted")]
 ECO_TOTALS = {"1_insert": "ECO cells inserted", "4_hold": "ECO hold cells inserted"}
 
+# Release 1.2's flow: the router's stage ends at 5_2_route, then hold in both modes, its routes
+# and fill are stages of their own. The SRAM clock pins are hung back on the root gate's net
+# through repeaters after the tree is built, which takes out the tree's leaf buffer of each
+# SRAM, so the tree's log counts one buffer more for each SRAM than the layout keeps.
+R12_STAGE_LOGS = dict(STAGE_LOGS)
+R12_STAGE_LOGS["5_route"] = ["5_2_route", "5_3_hold", "5_4_route", "5_route"]
+R12_STAGE_LOGS["6_final"] = R12_STAGE_LOGS["5_route"] + ["6_1_fill"]
+R12_NAME_KINDS = [
+    (re.compile(r"^sram_clock_"), "SRAM clock repeater"),
+    (re.compile(r"^hold_route"), "route hold buffer"),
+    (re.compile(r"^hold_eco"), "post-route hold buffer"),
+]
+R12_LOG_COUNTS = [("Hold: ", r"^Hold: (\d+) cells inserted", "post-route hold cells inserted")]
+
 # Added cells whose count must equal the step's own log lines
 LOG_MATCHES = [
     (["endcap"], ["endcaps inserted"]),
@@ -286,12 +300,16 @@ def main():
     parser.add_argument("--databases", help="folder of the stage databases, to check that each DEF is newer")
     parser.add_argument("--logs", required=True, help="folder of the flow's logs")
     parser.add_argument("--stages", default="2_floorplan 3_3_place_gp 3_place 4_cts 5_1_grt 6_final")
-    parser.add_argument("--steps", choices=("flow", "eco"), default="flow",
-                        help="the stages are the layout flow's, or those of an ECO on its routed layout")
+    parser.add_argument("--steps", choices=("flow", "eco", "r12"), default="flow",
+                        help="the stages are the layout flow's, those of an ECO on its routed layout, or "
+                        "those of release 1.2's flow")
     parser.add_argument("--out", help="also write the tables here")
     args = parser.parse_args()
     if args.steps == "eco":
         step_names, stage_logs, log_counts, totals = ECO_STEP_NAMES, ECO_STAGE_LOGS, LOG_COUNTS + ECO_LOG_COUNTS, ECO_TOTALS
+    elif args.steps == "r12":
+        step_names, stage_logs, log_counts, totals = STEP_NAMES, R12_STAGE_LOGS, LOG_COUNTS + R12_LOG_COUNTS, {}
+        NAME_KINDS[0:0] = R12_NAME_KINDS
     else:
         step_names, stage_logs, log_counts, totals = STEP_NAMES, STAGE_LOGS, LOG_COUNTS, {}
     lines = []
@@ -336,9 +354,19 @@ def main():
             steps.append((stage, added, removed, resized, logs, placed_count(current)))
 
             # Hold what a step added to its own log lines
-            for kinds, labels in LOG_MATCHES:
+            matches = LOG_MATCHES
+            if args.steps == "r12":
+                matches = LOG_MATCHES + [(["post-route hold buffer"], ["post-route hold cells inserted"])]
+            for kinds, labels in matches:
                 count = sum(added[kind] for kind in kinds)
                 logged = sum(logs[label] for label in labels)
+                if args.steps == "r12" and kinds == ["clock tree buffer"]:
+                    srams = len({re.sub(r"_\d+$", "", name) for name in current
+                                 if name not in previous and name.startswith("sram_clock_")})
+                    if srams and count + srams == logged:
+                        print("report_cells: %d tree buffers logged, %d kept, one taken out for each of %d "
+                              "SRAM clock pins hung back" % (logged, count, srams))
+                        continue
                 if (count or logged) and count != logged:
                     failures.append("%s: %d %s cells added, its log says %d" %
                                     (step_names.get(stage, stage), count, " and ".join(kinds), logged))

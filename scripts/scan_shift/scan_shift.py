@@ -341,11 +341,13 @@ def main():
         if spread > 1:
             return fail("chains %s differ by %d flops, one at most" % (args.balanced, spread))
 
-    # Write the simulation inputs: the netlist with every flavour on the kit's RVT models
+    # Write the simulation inputs: the netlist with every flavour on the kit's RVT models, and every
+    # clock gate size on the one clock gate model, since sizes differ only in drive
     os.makedirs(args.work, exist_ok=True)
     sim_netlist = os.path.join(args.work, "wadmal_pse.v")
     with open(args.netlist) as source, open(sim_netlist, "w") as target:
-        target.write(re.sub(r"_ASAP7_75t_(L|SL|R)\b", "_ASAP7_75t_R", source.read()))
+        target.write(re.sub(r"\bICGx\w+?_ASAP7_75t_R\b", "ICGx1_ASAP7_75t_R",
+                                 re.sub(r"_ASAP7_75t_(L|SL|R)\b", "_ASAP7_75t_R", source.read())))
     chain_file = os.path.join(args.work, "chains.hex")
     with open(chain_file, "w") as handle:
         for length, polarity in chains:
