@@ -384,3 +384,110 @@ otherwise.
        sends one brick at weight 0 with one and with three passes and requires the brick
        time to differ by exactly 2 x 3,212 cycles. The design and the draw are unchanged.
      - bench run ``config`` of release 1.1, the mutants check (control 20 of 20)
+
+Release 1.2
+-----------
+
+These rows are the review of the release-1.2 plan (power recovery on a new layout of
+release 1.1 in the same pin frame) and the findings on release 1.1 carried into it. The
+figures come from sign-off run 5 (runs/signoff-5.rst) unless a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Folding release 1.1's RTL into rtl/ and changing the shared flow moves the
+       release-1.0 base off its checksums, so the order ECO no longer applies and the frozen
+       check of release 1.2 has no start.
+     - major
+     - Release 1.0's RTL, testbench and design file are kept as patches (eco/release-1.0/)
+       that ``make base-src`` applies to a copy; ``make base-synth layout`` builds the base
+       from it with release 1.0's unchanged settings and scripts. Release 1.2 is a flow
+       variant of its own (flow/r12/, tools/r12.mk) with its own configuration
+       (signoff/wadmal_pse_r12.toml).
+     - ``make eco-base-check`` and ``make eco-layout-check`` (release 1.0's and 1.1's
+       layouts byte-equal to their checksums), in CI and in ``make signoff``
+   * - P2
+     - The pin placer places pins along each edge after global placement, so a new
+       netlist puts the 223 signal pins elsewhere and the frozen check fails pins and pin
+       order.
+     - major
+     - flow/r12/pin_frame.tcl reads each signal pin's layer, shape and place from release
+       1.1's routed DEF and places it fixed during the floorplan, in place of the pin
+       placer.
+     - the frozen check of run 5 (ports, pins, pin order, outline, V7 to M9) against
+       release 1.1's routed layout; ``make r12-pin-frame-test``
+   * - P3
+     - Spare flops with tied clock pins are unclocked registers, which fail the
+       constrained check and the hand-off read-back.
+     - major
+     - 44 groups of 14 spare cells (616, 1.0% of the placed cells) on a regular pitch
+       over the logic band (flow/r12/spares.tcl). Combinational spares have tied inputs
+       and open outputs; each spare flop has its D tied, its clock on a nearby register
+       gate's net and sits on a scan chain. The spare flops close their chains, because
+       the equivalence check left a spare undecided where its output reached a working
+       flop's scan input (44 of 88 in a first layout).
+     - run 5: equivalence, structure, crossings, constrained; ``make scan-shift``
+       (chains balanced with the spares); ``make handoff-check``; ``make records``
+       (spares as a kind of their own)
+   * - P4
+     - A shorter tree moves the clock arrival that the chip balances to, and the plan said
+       that integration keeps its views.
+     - major
+     - The LEF's pin frame is kept, and the timing and power views are new. The
+       integration guide gives the mean arrival at SS and FF of both releases and says
+       that the chip's tree is balanced again with release 1.2's models.
+     - ``make handoff-check`` on release 1.2's views (doc/integration.rst)
+   * - P5
+     - Release 1.0's SRAM clock lead (16 to 29 ps at FF) came by chance and left SRAM
+       inputs to hold buffers; the clock script also took skew over the SRAM clock pins.
+     - minor
+     - The SRAM clock pins are taken off the tree's leaves after it is built and hung on
+       the root gate's net through repeaters, aimed at a lead of 60 ps over the mean
+       arrival of each SRAM's input registers at FF (flow/r12/cts_repair.tcl). The register
+       skew leaves the SRAM clock pins out. The aim is not reached (see runs/signoff-5.rst):
+       the root gate's net arrives late enough that the repeaters to the SRAM row leave a
+       lead of 9 to 32 ps, and the SRAM inputs keep about 1,000 hold buffers in the
+       channels. Open.
+     - ``make measure-clocks-r12`` (leads per SRAM), ``make hold-buffers``
+   * - Z1
+     - rtl/ and tb/ on main held release 1.0 while release 1.1 lived in patches.
+     - minor
+     - rtl/ and tb/ hold release 1.1; tb/ equals the locked bench.
+     - the lock check; the function checks of run 5
+   * - Z2
+     - One buffer size in the tree and a buffer after nearly every gate made the clock
+       network over half of the standard cells' power.
+     - major
+     - The platform bars every ICG from optimization, which left each register gate at
+       its smallest size and the tree builder putting a buffer behind it. Release 1.2's
+       tree frees the gates, which are moved to the centre of their loads and sized by the
+       tree builder, and builds with SLVT buffers of every size. Tree cells fell from
+       1,743 to 434, mean insertion at SS from 355.4 to 232.2 ps, the clock network's
+       power from 4.645 to 3.909 mW, short of the 3.2 mW target (runs/power-2.rst).
+     - ``make measure-clocks-r12``, the power check of run 5, ``make power-breakdown``
+   * - Z3
+     - 5,828 hold buffers with no analysis of their cause.
+     - minor
+     - ``make hold-buffers`` classifies each by the path it sits on (runs/power-1.rst for
+       release 1.1). Scan chains now follow the clock leaves, and the new tree has less
+       skew; release 1.2 has 2,603 hold buffers.
+     - ``make hold-buffers`` on run 5's layout
+   * - Z4
+     - The five faults planted by hand in the ``ORDER`` logic ran once.
+     - minor
+     - They are ``[[fault]]`` entries of both configurations (tests/faults/), so that each
+       whole run plants them and sees the bench fail.
+     - the faults check of run 5
+   * - Z5
+     - The whole-die DRC run that stands in for finding Y4 was outside ``make signoff``.
+     - minor
+     - It ran on release 1.2's layout, with the sign-off's own draw (runs/drc-r12.rst).
+       Y4 stays open as the ``tool:`` row.
+     - ``make drc-die`` on release 1.2's layout

@@ -35,6 +35,16 @@ SPEF, GDS, DEF and Liberty views change with the 192 added cells. Hold at FF ros
 +5.1 ps to +10.0 ps and setup at SS stayed +30.5 ps. The figures in this guide that come
 from sign-off run 3 hold for release 1.1 within those of runs/signoff-4.rst.
 
+Release 1.2 (commit 7e78535) is a new layout of release 1.1's design, made to cut the
+standard cells' power. Its function, ports, registers and ``ID`` are release 1.1's. The LEF's
+outline, pins, pin order and top grid are release 1.1's, as the sign-off's frozen check of
+sign-off run 5 shows (runs/signoff-5.rst), so the block drops into the same place of the
+chip's floorplan. The netlist, SPEF, GDS, DEF, timing and power views are new, and the
+clock tree is new: its arrival at the registers is 123 ps earlier at SS and 58 ps at FF than release
+1.1's (see Clocks), so balance the chip's tree again with release 1.2's timing models. The
+figures of this guide that come from sign-off run 3 hold for release 1.2 within those of
+runs/signoff-5.rst and the tables below.
+
 Outline
 -------
 
@@ -250,6 +260,26 @@ clock pin.
    * - ``clk`` skew
      - 71.3 ps
      - 41.9 ps
+
+Release 1.2's tree is new, so the arrival that the chip's tree balances to has moved. The
+read-back of the views (``make handoff-check``) gives the mean arrival of the rising edge at
+the registers, midway between early and late, with 5% derates: for release 1.2 from sign-off
+run 5 (runs/signoff-5.rst), for release 1.1 from hand-off run 2 on the release-1.0 layout,
+whose tree release 1.1 keeps but for three new sinks (runs/handoff-2.rst). Balance the
+chip's tree again with release 1.2's timing models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk``, mean arrival at the registers
+     - SS
+     - FF
+   * - Release 1.2
+     - 232.7 ps
+     - 147.3 ps
+   * - Release 1.1
+     - 355.4 ps
+     - 205.5 ps
 
 Time the chip with propagated clocks. With ideal clocks the timer takes the block's tree
 out of the models' clock-to-output arcs (236 ps in place of 600 ps for ``m_axis_tvalid`` at

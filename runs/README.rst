@@ -190,3 +190,23 @@ column.
      -
      - 5,883 hold buffers, 1,743 tree cells on clk
      - power-1.rst
+   * - power-2
+     - c218be4 and trials of its settings
+     - three layouts of release 1.2 for power, the power check alone on each
+     -
+     -
+     -
+     -
+     -
+     - 7.68, 7.54, 7.47 mW of standard cells; 434, 420, 667 tree cells
+     - power-2.rst
+   * - signoff-5
+     - 7e78535
+     - releases 1.0 and 1.1 rebuilt equal, release 1.2's layout, its whole sign-off: SIGNOFF PASS (30 checks), measurements (scan shift, idle ratio and cells by step again with the scripts of 00ae709), hand-off read-back, routed netlist proved
+     - +25.7 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0
+     - 51,750 cells synthesized, 57,991 placed (616 spares, 2,603 hold buffers)
+     - signoff-5.rst
