@@ -39,3 +39,23 @@ wadmal_pse-eco,setup_slack_ns,0.030511
 wadmal_pse-eco,synth_cells,51750
 wadmal_pse-eco,timed_endpoints,54208
 wadmal_pse-eco,wire_length_um,398366
+wadmal_pse-r12,bench_brick_cycles,58199
+wadmal_pse-r12,bench_idle_end_ns,221234
+wadmal_pse-r12,bench_idle_start_ns,218420
+wadmal_pse-r12,bench_load_end_ns,163249
+wadmal_pse-r12,bench_load_start_ns,108658
+wadmal_pse-r12,brick_mpoints_per_s,18.7578
+wadmal_pse-r12,cell_area_um2,9446.29
+wadmal_pse-r12,core_area_um2,36563.4
+wadmal_pse-r12,die_area_um2,38244.9
+wadmal_pse-r12,die_aspect,1.24938
+wadmal_pse-r12,excepted_endpoints,480
+wadmal_pse-r12,exceptions,18
+wadmal_pse-r12,hold_slack_ns,0.010281
+wadmal_pse-r12,max_delays_ns,0.938
+wadmal_pse-r12,period_ns,0.938
+wadmal_pse-r12,power_mw,54.6773
+wadmal_pse-r12,setup_slack_ns,0.025738
+wadmal_pse-r12,synth_cells,51750
+wadmal_pse-r12,timed_endpoints,54386
+wadmal_pse-r12,wire_length_um,402746
