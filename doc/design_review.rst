@@ -488,6 +488,10 @@ figures come from sign-off run 5 (runs/signoff-5.rst) unless a row says otherwis
    * - Z5
      - The whole-die DRC run that stands in for finding Y4 was outside ``make signoff``.
      - minor
-     - It ran on release 1.2's layout, with the sign-off's own draw (runs/drc-r12.rst).
-       Y4 stays open as the ``tool:`` row.
-     - ``make drc-die`` on release 1.2's layout
+     - It ran on release 1.2's layout against the draw of run 5 (runs/drc-r12.rst): 6,971
+       markers in 16 rules, 4,333 of them in the 316 windows that the draw did not check.
+       Fourteen rules are ones that the draw reported as stock; two (12 markers inside the
+       four reset synchronizer flops, the kit's own cell, which release 1.1's draws passed
+       as stock) were not in this one draw, so the stand-in fails against it. Y4 stays open
+       as the ``tool:`` row, and further draws of this layout were not run.
+     - ``make drc-die`` on release 1.2's layout, run 5's drc check

@@ -210,3 +210,13 @@ column.
      - 0
      - 51,750 cells synthesized, 57,991 placed (616 spares, 2,603 hold buffers)
      - signoff-5.rst
+   * - drc-r12
+     - 7e78535 (layout of signoff-5)
+     - the flow's DRC deck over the whole die of release 1.2 in 48 tiles, against run 5's draw: 6,971 markers in 16 rules; fails on two rules (12 markers inside the reset synchronizer flops) that the one draw did not report
+     -
+     -
+     -
+     -
+     -
+     -
+     - drc-r12.rst

@@ -1,0 +1,58 @@
+DRC of release 1.2's layout: the sign-off's draw and the whole die
+==================================================================
+
+Review finding Z5 asks for the whole-die DRC run, which stands in for finding Y4, on release
+1.2's layout. The layout is that of sign-off run 5 (commit 7e78535); the whole-die run read a
+trial build of the same flow in another checkout whose DEF equals run 5's byte for byte.
+
+.. code-block:: none
+
+   make -o build/flow/results/asap7/wadmal_pse/r12/6_final.gds build/r12/drc_die/tiles.lyrdb DRC_TILE_JOBS=6
+   scripts/drc_windows.py build/signoff/wadmal_pse-r12 --def .../r12/6_final.def --die-report build/r12/drc_die/tiles.lyrdb
+
+The sign-off's draw
+-------------------
+
+Run 5's drc check passed (3 of 3 items) with 34,022 markers that it reads as those of stock
+cells and none that it judges. Its draw checked 80 of the die's 396 windows (20.2%), and, as
+on release 1.1, favoured windows with logic: 54 of the 109 windows with 250 cells or more, but
+1 of the 147 windows without a logic cell. No further ``--seed`` draw was run on this layout.
+
+The whole die
+-------------
+
+The flow's KLayout deck ran unchanged over the whole die in 48 tiles with 2 um borders, six
+processes at a time, in about 100 minutes beside a whole sign-off run and CI. It kept 6,971
+markers in 16 rules (116,356 in the borders left out), 2,638 of them in the windows that run
+5's draw checked and 4,333 in the 316 that it did not.
+
+.. code-block:: none
+
+   M4.S.5              1650 /    1436  in 192 windows
+   V5.M6.AUX.2           85 /     639  in 67 windows
+   M5.S.5               342 /     308  in 101 windows
+   V7.M8.AUX.2           83 /     540  in 49 windows
+   LIG.LISD.S.7          72 /     240  in 51 windows
+   V0.S.1               110 /     199  in 150 windows
+   V6.M7.AUX.2           40 /     265  in 37 windows
+   M1.S.2               102 /     138  in 107 windows
+   LIG.S.4-5             83 /     129  in 108 windows
+   V4.M5.AUX.2            0 /     176  in 23 windows
+   V2.M3.AUX.2           51 /      93  in 37 windows
+   M5.W.2                 0 /     138  in 44 windows
+   M4.S.3                14 /      16  in 16 windows
+   M4.S.4                 6 /       4  in 6 windows
+   V1.S.4                 0 /       8  in 2 windows  NOT IN THE DRAWS
+   LIG.SDT.S.8            0 /       4  in 2 windows  NOT IN THE DRAWS
+   drc_windows: FAIL, rule V1.S.4 has markers that no draw reported, in windows 0,7 14,6
+   drc_windows: FAIL, rule LIG.SDT.S.8 has markers that no draw reported, in windows 0,7 14,6
+
+The stand-in fails, since it is held to the one draw of this layout. The 12 markers of the two
+rules lie inside the four reset synchronizer flops (``DFFASRHQNx1``, the only non-scan flops),
+two at the west edge and two near x = 145 um in the logic band: they are markers of the kit's cell itself, and
+they are the same 8 and 4 markers that release 1.1's whole-die run found and its draws
+reported and passed as stock (runs/drc-seeds-2.rst). The other 14 rules are all rules that
+run 5's draw reported and read as stock.
+
+Open: Y4 stays a ``tool:`` row; a draw of this layout that reaches the two windows, or the
+seeds' draws of ``make drc-seeds``, was not run for lack of time.
