@@ -220,3 +220,13 @@ column.
      -
      -
      - drc-r12.rst
+   * - release-1.2
+     - 7e78535
+     - ``--release`` on the build of signoff-5: SIGNOFF PASS (31 checks, record included)
+     - +25.7 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     -
+     - 0
+     - 51,750 cells synthesized, 57,991 placed
+     - release-1.2.rst
