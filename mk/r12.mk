@@ -34,7 +34,7 @@ R12_MEASURE_VARS = \
   EQ_ROUTED_FILE_LIST=rtl/files.f \
   EQ_ROUTED_SYNTH=$(SYNTH_DIR)/wadmal_pse.v \
   EQ_ROUTED_HINTS=$(SYNTH_DIR)/hints \
-  EQ_ROUTED_DIR=$(abspath $(realpath $(BUILD)))/$(R12_MEASURE_NAME)/eqcheck_route \
+  EQ_ROUTED_DIR=$(abspath $(realpath $(BUILD)))/$(R12_MEASURE_NAME)/equiv_route \
   POWER_RUN=$(R12_SIGNOFF_RUN)
 
 .PHONY: signoff-early-r12 signoff-r12-steps
