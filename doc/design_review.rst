@@ -492,6 +492,6 @@ figures come from sign-off run 5 (runs/signoff-5.rst) unless a row says otherwis
        markers in 16 rules, 4,333 of them in the 316 windows that the draw did not check.
        Fourteen rules are ones that the draw reported as stock; two (12 markers inside the
        four reset synchronizer flops, the kit's own cell, which release 1.1's draws passed
-       as stock) were not in this one draw, so the stand-in fails against it. Y4 stays open
-       as the ``tool:`` row, and further draws of this layout were not run.
+       as stock) were in neither run 5's draw nor that of seed 1 (132 windows together), so
+       the stand-in fails against them. Y4 stays open as the ``tool:`` row.
      - ``make drc-die`` on release 1.2's layout, run 5's drc check

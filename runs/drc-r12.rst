@@ -16,7 +16,10 @@ The sign-off's draw
 Run 5's drc check passed (3 of 3 items) with 34,022 markers that it reads as those of stock
 cells and none that it judges. Its draw checked 80 of the die's 396 windows (20.2%), and, as
 on release 1.1, favoured windows with logic: 54 of the 109 windows with 250 cells or more, but
-1 of the 147 windows without a logic cell. No further ``--seed`` draw was run on this layout.
+1 of the 147 windows without a logic cell. A second draw, ``signoff run signoff/wadmal_pse_r12.toml --only drc --seed 1
+--out build/signoff/drc_seed1 -j 4`` on run 5's build, passed (3 of 3 items, 31,660 stock markers
+in 14 rules, none judged); the two draws together checked 132 windows (33.3%), still 1 of the
+147 without a logic cell.
 
 The whole die
 -------------
@@ -47,12 +50,13 @@ markers in 16 rules (116,356 in the borders left out), 2,638 of them in the wind
    drc_windows: FAIL, rule V1.S.4 has markers that no draw reported, in windows 0,7 14,6
    drc_windows: FAIL, rule LIG.SDT.S.8 has markers that no draw reported, in windows 0,7 14,6
 
-The stand-in fails, since it is held to the one draw of this layout. The 12 markers of the two
+The stand-in fails against both draws of this layout (the map with seed 1 added gives the
+same two rules). The 12 markers of the two
 rules lie inside the four reset synchronizer flops (``DFFASRHQNx1``, the only non-scan flops),
 two at the west edge and two near x = 145 um in the logic band: they are markers of the kit's cell itself, and
 they are the same 8 and 4 markers that release 1.1's whole-die run found and its draws
 reported and passed as stock (runs/drc-seeds-2.rst). The other 14 rules are all rules that
 run 5's draw reported and read as stock.
 
-Open: Y4 stays a ``tool:`` row; a draw of this layout that reaches the two windows, or the
-seeds' draws of ``make drc-seeds``, was not run for lack of time.
+Open: Y4 stays a ``tool:`` row; no draw of this layout reached the two windows, and seeds 2
+to 6 of ``make drc-seeds`` were not run for lack of time.

@@ -166,7 +166,7 @@ layout. Release 1.0's figures are in runs/release-1.0.rst.
   fifth of the die's 396 windows in each run, and its `--seed` draws favour windows with
   logic, so further draws will not reach the 90% that Y4 asks for (release 1.1's seven
   draws checked 204 windows, runs/drc-seeds-2.rst). As the stand-in, `make drc-die` runs
-  the same deck over the whole die in 48 tiles; on release 1.2's layout: 6,971 markers in 16 rules, 4,333 of them in the 316 windows that run 5's draw did not check; 14 rules are ones that the draw read as stock, and the other two (12 markers inside the four reset synchronizer flops, the kit's own cell, which release 1.1's draws passed as stock) were not in that one draw, so the stand-in fails against it
+  the same deck over the whole die in 48 tiles; on release 1.2's layout: 6,971 markers in 16 rules, 4,333 of them in the 316 windows that run 5's draw did not check; 14 rules are ones that the draw read as stock, and the other two (12 markers inside the four reset synchronizer flops, the kit's own cell, which release 1.1's draws passed as stock) were in neither of the two draws of this layout (run 5's and seed 1's, 132 windows together), so the stand-in fails against them
   (runs/drc-r12.rst). That is the project's own check, not the sign-off's.
 - A brick of 1,024 distinct cells is the worst case of the hash probes. Two random bricks
   of that kind took 7.71 and 5.70 million cycles in RTL simulation (runs/scatter-1.rst),
