@@ -29,6 +29,7 @@ all: ci
 -include mk/eco_hold.mk
 -include mk/eco_measure.mk
 -include mk/r12.mk
+-include mk/r13.mk
 -include mk/drc_die.mk
 -include $(wildcard tb/unit/*.mk)
 -include $(wildcard tools/*.mk)
