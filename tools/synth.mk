@@ -116,3 +116,17 @@ equiv-place: $(EQ_PLACED_DB)
 # Constraints and taps of the synthesized netlist, in every mode and corner
 early-synth: $(SYNTH_DIR)/wadmal_pse.v
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_DIR)/wadmal_pse.v
+
+# Release 1.3's copy (mk/r13.mk) with the same script: the reference of its ECO
+R13_SYNTH_DIR := $(BUILD)/r13/synth
+.PHONY: r13-synth
+r13-synth: $(R13_SYNTH_DIR)/wadmal_pse.v
+
+$(R13_SYNTH_DIR)/wadmal_pse.v: $(BUILD)/r13/src/files.f tools/synth.tcl constraints/func.sdc
+	rm -f $@
+	mkdir -p $(@D)
+	set -o pipefail; start=$$(date +%s); \
+	gatesyn tools/synth.tcl out=$(@D) files=$< threads=$(SYNTH_THREADS) 2>&1 | tee $(@D)/synth.log; \
+	echo "r13-synth: $$(( $$(date +%s) - start )) s" | tee -a $(@D)/synth.log
+	@grep -h -e 'FLOW-040' -e 'PROOF-001' $(@D)/synth.log
+	@echo "r13-synth: worst slack by ideal clocks $$(awk '/worst slack/ {print $$3}' $(@D)/results.txt) ps"
