@@ -13,16 +13,24 @@ The block is one flat ASAP7 hard macro named ``wadmal_pse``. It runs at 1,066 MH
 the loader needs no clock crossing, and it is configured over APB on its own 100 MHz
 clock ``pclk``. It holds about 47,000 standard cells at four distance lanes and nine
 single-port SRAM macros. The ports, register map and the outcome of every collision
-of requests are given in the interface specification (doc/interface.rst). This
-document gives the function, the arithmetic, the clocking and the floorplan.
+of requests are given in the interface specification. This document gives the function,
+the arithmetic, the clocking and the floorplan.
 
 The RTL is frozen at commit 0ad70c2. After the freeze an RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
 
-This document describes release 1.1, which differs from release 1.0 in one point.
-``CTRL`` bit 16 (``ORDER``) selects the Morton bit order of the point input, because
-encoders differ on it and the convention of the encoder's point source is not confirmed.
-A block whose ``ORDER`` is never written behaves exactly as release 1.0.
+This document describes release 1.3. Release 1.1 added ``CTRL`` bit 16 (``ORDER``), which
+selects the Morton bit order of the point input, because encoders differ on it and the
+convention of the encoder's point source is not confirmed. Release 1.2 is a new layout of
+release 1.1 with the same function. Release 1.3 adds a hold control, with which you stop
+the engine at a brick boundary and learn when it has drained (``CTRL`` bit 17 ``HOLD`` and
+``STATUS`` bit 1 ``HELD``, under `Hold and drain`_), and ``ID`` reads version 1.3. A block
+whose ``ORDER`` and ``HOLD`` are never written behaves exactly as release 1.0, apart from
+the version in ``ID``.
+
+Release 1.3 is made as a metal-only ECO of release 1.2's layout. The RTL in the repository
+therefore stays release 1.2's, and ``make r13-src`` applies release 1.3's change to a copy of
+it.
 
 Processing a brick
 ------------------
