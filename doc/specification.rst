@@ -506,17 +506,60 @@ until that configuration copy has arrived.
 Configuration and status copies
 -------------------------------
 
-The configuration (passes, weight, point order and viewpoint) is written in the ``pclk``
-domain and copied to the ``clk`` domain by a request and acknowledge handshake on every
-write of ``CTRL`` or ``VIEW`` and once after either reset ends. While a copy is pending,
-``s_axis_tready`` is low. A write of ``CTRL`` or ``VIEW`` completes on APB only after the
-``clk`` side has taken the copy, so a brick whose first beat is accepted after the write
-has completed uses the new values. The engine latches its working copy in the cycle in
-which a brick's first beat is accepted.
+The configuration (passes, weight, point order, hold and viewpoint) is written in the
+``pclk`` domain and copied to the ``clk`` domain by a request and acknowledge handshake on
+every write of ``CTRL`` or ``VIEW`` and once after either reset ends. While a copy is
+pending, ``s_axis_tready`` is low. A write of ``CTRL`` or ``VIEW`` completes on APB only
+after the ``clk`` side has taken the copy, or at once while ``rst_n`` is asserted, so a
+brick whose first beat is accepted after the write has completed uses the new values. The
+engine latches its working copy of passes, weight, point order and viewpoint in the cycle
+in which a brick's first beat is accepted. ``HOLD`` is not latched and acts on the input
+from the copy's arrival on.
 
-The status (busy, bricks completed, cycles of the last brick, and the error events
-since the last copy) is copied back the same way whenever it changes and once after
-either reset ends. The sticky error bits live only in the ``pclk`` ``STATUS`` register.
+The status (busy, held, bricks completed, cycles of the last brick, and the error events
+since the last copy) is copied back the same way. The snapshot is taken from the live
+values at each launch, and a launch follows either reset, every status event of the engine
+and every change of ``HELD``. While a copy is in flight, the next launch waits for the
+channel and then takes the values of that moment. The sticky error bits live only in the
+``pclk`` ``STATUS`` register.
+
+Hold and drain
+--------------
+
+``CTRL.HOLD`` stops the engine at a brick boundary. From the arrival of its configuration
+copy on, and for as long as the copy holds ``HOLD`` at 1, the input admits no first beat of
+a new brick, so ``s_axis_tready`` stays 0 wherever it would have admitted one. Nothing else
+stops. A brick whose first beat was accepted before the copy arrived is loaded, processed
+and sent to the end, and the beats of a dropped brick are still accepted and discarded up
+to its ``s_axis_tlast``.
+
+The ``clk`` domain computes ``HELD`` as ``HOLD`` taken and nothing of a brick left. It is 1
+when all of these are true:
+
+* the configuration copy is usable and holds ``HOLD`` at 1,
+* the input buffer is empty,
+* the loader waits for a first beat and is not discarding the beats of a dropped brick,
+* the engine is idle and its hash-grid clear has finished,
+* no result beat waits at ``m_axis``.
+
+``HELD`` reaches ``STATUS`` bit 1 through the status copy. Once it reads 1 the engine is
+empty, and it stays empty until ``HOLD`` is written 0, because no first beat can enter
+meanwhile. A write of ``HOLD`` at 0 opens the input from the arrival of its copy, and
+``HELD`` falls with the next status copy. A brick can therefore be admitted while
+``STATUS`` still shows ``HELD`` at 1.
+
+A write of ``CTRL`` or ``VIEW`` never completes while ``clk`` is stopped and ``rst_n`` is
+released, because no copy can be taken. You may stop ``clk`` once ``HELD`` reads 1, and you
+must restart it, or assert ``rst_n``, before any write of ``CTRL`` or ``VIEW``, a write of
+``HOLD`` at 0 included. Every other access completes with ``clk`` stopped.
+
+``presetn`` returns ``HOLD`` to 0 with the rest of ``CTRL``, so the engine admits bricks
+again once the reset values have been copied. ``rst_n`` alone loses a brick in progress as
+before and keeps ``HOLD``, which the configuration copy after the reset carries again, so a
+held engine admits no brick across the reset. ``STATUS`` keeps its last copy while
+``rst_n`` is asserted. The first status copy after the release carries ``HELD`` at 0, and
+``HELD`` returns to 1 once the configuration copy has arrived and the 256-cycle hash-grid
+clear has finished.
 
 Scan and clock gating
 ---------------------
