@@ -572,6 +572,12 @@ and stitched by location after the first global placement. There are 16 chains o
 in ``func``. No chain ends on a synchronizer's first stage. ASAP7's scan flop has only an
 inverted output, so a chain inverts at every stage.
 
+The four registers of release 1.3 (``HOLD`` and ``HELD`` in ``pclk``, the copy of ``HOLD``
+and the ``HELD`` snapshot in ``clk``) are spare flops of release 1.2's layout. The two
+``pclk`` registers leave their ``clk`` chains, which are joined round them in metal, and
+join chain 16, because the two clocks are asynchronous in shift too. They are taken from
+two different ``clk`` chains of the longer length, so chains 0 to 15 stay within one flop.
+
 Clock gates are the kit's ICG cells behind the ``clock_gate`` wrapper, with their test
 enable on ``scan_en``. Synthesis infers the gates of the pipeline registers from their
 enables.
