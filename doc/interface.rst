@@ -3,8 +3,10 @@ Wadmal-PSE interface
 
 This document gives what you see at the ports of ``wadmal_pse`` and in its registers,
 fully enough to build a testbench from. The function behind the ports is in the
-specification (doc/specification.rst). It describes release 1.1, which adds the ``ORDER``
-bit of ``CTRL`` to release 1.0.
+specification. It describes release 1.3, which adds ``HOLD`` (``CTRL`` bit 17) and ``HELD``
+(``STATUS`` bit 1) to release 1.2 and reads version 1.3 in ``ID``. Release 1.1 added
+``ORDER`` (``CTRL`` bit 16) to release 1.0, and release 1.2 changed the layout only. A block
+whose ``HOLD`` is never written behaves as release 1.2.
 
 Ports
 -----
