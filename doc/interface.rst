@@ -157,10 +157,11 @@ and 1, so it must send them the other way round.
 
 ``s_axis_tready`` is 0 while a configuration copy is pending, while the hash grid is
 cleared (256 cycles after ``rst_n`` ends and after each dropped brick), while ``rst_n`` is
-asserted (from the assertion on), and while the loader is busy with an earlier brick.
-The source may insert gaps between beats at any point. A brick whose framing or order
-is wrong is dropped as the specification describes, and the matching error bit is set
-in ``STATUS``.
+asserted (from the assertion on), and while the loader is busy with an earlier brick. It is
+also 0 for the first beat of a brick while the engine's copy of ``HOLD`` is 1 (see `Hold
+and drain`_). The source may insert gaps between beats at any point. A brick whose framing
+or order is wrong is dropped as the specification describes, and the matching error bit is
+set in ``STATUS``.
 
 Results
 -------
@@ -204,19 +205,21 @@ The registers are on APB in the ``pclk`` domain. Every access phase ends with
    * - 0x000
      - ``ID``
      - read
-     - 0x5053_0101
-     - block identifier 0x5053 in 31:16, version 1.1 in 15:0
+     - 0x5053_0103
+     - block identifier 0x5053 in 31:16, version 1.3 in 15:0
    * - 0x004
      - ``CTRL``
      - read, write
      - 0x0000_600A
      - passes in 3:0 (0 runs one pass), weight in 15:8 (0x60 is 3.0), ``ORDER`` in 16
-       (0 for x lowest, 1 for z lowest), other bits read 0
+       (0 for x lowest, 1 for z lowest), ``HOLD`` in 17 (1 admits no new brick), other
+       bits read 0
    * - 0x008
      - ``STATUS``
      - read, write 1 to clear
      - 0x0000_0000
-     - busy in 0 (read only), framing error in 8, order error in 9 (sticky)
+     - busy in 0 and ``HELD`` in 1 (read only), framing error in 8, order error in 9
+       (sticky)
    * - 0x00C
      - ``BRICKS``
      - read
@@ -242,7 +245,10 @@ other completed access.
 ``STATUS``, ``BRICKS`` and ``BRICK_CYCLES`` show the last status copied from the ``clk``
 domain. A copy follows every change of the engine's status within a few ``pclk`` cycles,
 so ``busy`` rises a few cycles after a brick's first beat is accepted and falls a few
-cycles after its last result beat, or after it is dropped.
+cycles after its last result beat, or after it is dropped. In the same way ``HELD`` rises a
+few cycles after a held engine has drained and falls a few cycles after ``HOLD`` is written
+0. A read of ``STATUS`` returns one copy whole, so its ``busy`` and ``HELD`` always come from
+the same snapshot.
 
 Requests that meet
 ------------------
