@@ -250,6 +250,34 @@ few cycles after a held engine has drained and falls a few cycles after ``HOLD``
 0. A read of ``STATUS`` returns one copy whole, so its ``busy`` and ``HELD`` always come from
 the same snapshot.
 
+Hold and drain
+--------------
+
+Write ``CTRL`` with ``HOLD`` at 1 to stop the engine at the next brick boundary. The write
+sets every field of ``CTRL``, so give it the passes, weight and ``ORDER`` that you use. From
+the cycle in which the engine takes the copy, ``s_axis_tready`` stays 0 wherever it would
+admit the first beat of a brick. A brick whose first beat was accepted earlier runs to the
+end and sends all its results, and the beats of a dropped brick are still accepted and
+discarded up to its ``s_axis_tlast``. ``HOLD`` acts for as long as it is 1, and no brick
+latches it.
+
+``HELD`` is 1 when the engine has taken ``HOLD`` at 1 and nothing of a brick is left: no
+beat in the input buffer, the loader waiting for a first beat (not discarding), the engine
+idle with its hash grid clear finished, and no result beat waiting. Once ``HELD`` reads 1
+the engine is empty, and it stays empty until ``HOLD`` is written 0.
+
+A write of ``CTRL`` or ``VIEW`` completes only once the ``clk`` domain has taken its copy,
+or at once while ``rst_n`` is asserted, so it never completes while ``clk`` is stopped and
+``rst_n`` released. Every other access completes with ``clk`` stopped. Use the hold in this
+order:
+
+#. Write ``CTRL`` with ``HOLD`` at 1.
+#. Read ``STATUS`` until ``HELD`` reads 1.
+#. Stop ``clk``, reset the engine, or write the next configuration with ``HOLD`` kept at 1.
+#. Restart ``clk``, or assert ``rst_n``, before any write of ``CTRL`` or ``VIEW``, a write of
+   ``HOLD`` at 0 included.
+#. Write ``CTRL`` with ``HOLD`` at 0. ``HELD`` falls with the next status copy.
+
 Requests that meet
 ------------------
 
@@ -275,13 +303,43 @@ resource.
      - Each write completes only after its copy has been taken, so the brick uses both
        new values.
    * - A write of ``CTRL`` or ``VIEW`` while ``rst_n`` is asserted
-     - The write completes at once. The values are copied to the ``clk`` domain when it
-       leaves reset.
+     - The write completes at once, with ``clk`` running or stopped and with any value of
+       ``HOLD``. The values are copied to the ``clk`` domain when it leaves reset.
+   * - A write of ``CTRL`` or ``VIEW`` while ``clk`` is stopped and ``rst_n`` is released
+     - The write waits (``apb_pready`` 0) until ``clk`` runs again and the copy has been
+       taken, or until ``rst_n`` is asserted, which completes it at once. Any other access
+       completes normally.
+   * - A write of ``HOLD`` at 1 during a brick
+     - The brick is loaded, processed and sent to the end with the values that it latched.
+       From the arrival of the copy on, no first beat of a new brick is accepted. ``HELD``
+       rises once the brick's last result beat has been accepted, so it waits as long as
+       ``m_axis_tready`` is held at 0.
+   * - A write of ``HOLD`` at 1 and a brick's first beat offered in the same cycle
+     - As for any ``CTRL`` write, ``s_axis_tready`` is 0 in the cycle in which the copy is
+       taken. A first beat accepted before that cycle starts a brick that runs to the end,
+       and from that cycle on none is accepted. For a first beat offered while the write
+       waits either is possible, and ``HELD`` rises only once the engine is empty.
+   * - A write of ``HOLD`` at 1 while the beats of a dropped brick are discarded
+     - The discard goes on. Beats are accepted and discarded up to and including the beat
+       with ``s_axis_tlast``, and the beat after it is not accepted. ``HELD`` rises once
+       that last beat has been taken and the hash grid clear has finished.
+   * - A write of ``CTRL`` with ``HOLD`` kept at 1, or of ``VIEW``, while held
+     - The write completes once the copy has been taken, so ``clk`` must run. ``HELD``
+       stays 1, and the first brick after the release uses the new values. A ``CTRL``
+       write with bit 17 at 0 releases the input.
+   * - A write of ``HOLD`` at 0 and a brick offered at once
+     - The first beat can be accepted from the cycle after the copy has been taken, which
+       may come before the write completes on APB. ``HELD`` falls with the next status
+       copy, a few ``pclk`` cycles later, so ``STATUS`` can show ``HELD`` at 1 while the
+       brick is loaded. ``HELD`` at 1 means an empty engine only while ``HOLD`` is 1.
    * - A write of 1 to a ``STATUS`` error bit and a new error event in the same ``pclk`` cycle
      - The bit stays set.
    * - A write of 1 to a ``STATUS`` error bit with no new event
      - The bit clears and stays clear until the next error event. A later clean brick
        does not set it again.
+   * - A read of ``STATUS`` while ``HELD`` changes
+     - The read returns either the old or the new status copy, whole. A ``HELD`` of 1 was
+       always taken from an empty engine that held ``HOLD`` at 1.
    * - Output backpressure
      - While ``m_axis_tready`` is 0 the walk stops and the beat is held. Once the walk's
        small buffer is full, the brick's processing stalls. The input stays closed to
@@ -298,8 +356,9 @@ resource.
        usable.
    * - ``rst_n`` released
      - For 256 cycles (the hash grid clear) and until the configuration copy has
-       arrived, ``s_axis_tready`` stays 0. The first beat after that is the first beat of
-       a brick. The status copy then sets ``BRICKS`` and ``BRICK_CYCLES`` to 0 and ``busy`` to 0.
+       arrived, ``s_axis_tready`` stays 0. The first beat after that, with ``HOLD`` at 0,
+       is the first beat of a brick. The status copy then sets ``BRICKS`` and
+       ``BRICK_CYCLES`` to 0 and ``busy`` to 0.
    * - ``presetn`` asserted
      - From the assertion on, ``apb_pready`` is 0, once the asynchronous clear has reached
        the port. The registers take their reset values.
@@ -308,9 +367,21 @@ resource.
    * - ``presetn`` released
      - The first access phase after the release completes normally. The reset values
        of ``CTRL`` and ``VIEW`` are copied to the ``clk`` domain, so ``ORDER`` is back at
-       x lowest, and no first beat of a new brick is accepted until they have arrived.
-       The status is copied again, so ``BRICKS`` and ``BRICK_CYCLES`` show the engine's
-       counts within a few cycles.
+       x lowest and ``HOLD`` at 0, and no first beat of a new brick is accepted until they
+       have arrived. The status is copied again, so ``BRICKS`` and ``BRICK_CYCLES`` show the
+       engine's counts within a few cycles.
+   * - ``rst_n`` asserted and released alone while held
+     - ``CTRL`` keeps ``HOLD`` at 1, and the configuration copy after the release carries
+       it again, so no brick is admitted across the reset. ``STATUS`` keeps ``HELD`` at 1
+       while ``rst_n`` is asserted. The first status copy after the release sets it to 0,
+       and it returns to 1 once the configuration copy has arrived and the 256-cycle hash
+       grid clear has finished.
+   * - ``presetn`` asserted and released alone while held
+     - ``HOLD`` returns to 0 and ``STATUS`` to its reset value, so ``HELD`` reads 0. The
+       input admits bricks again once the reset values have been copied. A write of
+       ``HOLD`` at 1 just after the release may reach the engine after that copy, so a
+       brick offered meanwhile can be admitted. Wait for ``HELD`` again before you rely
+       on an empty engine.
 
 Resets
 ------
