@@ -5,8 +5,8 @@ The encoder carries four Wadmal-PSE engines. Each is one instance of ``wadmal_ps
 flat ASAP7 hard macro that holds its nine SRAM macros. It runs on the memory controller's
 clock ``clk`` at 1,066 MHz and is configured over APB on its own 100 MHz clock ``pclk``.
 This guide gives what you need to place the engines on the chip and connect them. The
-function is in the specification (doc/specification.rst), and the behaviour at the ports
-and the registers is in the interface specification (doc/interface.rst).
+function is in the specification, and the behaviour at the ports and the registers is in
+the interface specification.
 
 Every figure here names the run that made it. The runs are recorded in runs/, and the
 figures of the whole sign-off runs in runs/signoff.csv. The block's own figures come from
@@ -44,6 +44,17 @@ clock tree is new: its arrival at the registers is 123 ps earlier at SS and 58 p
 1.1's (see Clocks), so balance the chip's tree again with release 1.2's timing models. The
 figures of this guide that come from sign-off run 3 hold for release 1.2 within those of
 runs/signoff-5.rst and the tables below.
+
+Release 1.3 adds a hold control to release 1.2, with which you stop an engine at a brick
+boundary and learn when it has drained (``CTRL`` bit 17 ``HOLD`` and ``STATUS`` bit 1
+``HELD``, below under Draining the engine). ``ID`` reads version 1.3, and a block that never
+writes ``HOLD`` behaves as release 1.2. It is a metal-only ECO of release 1.2's routed
+layout, which takes spare cells of that layout and changes only connections, so no cell is
+added, removed, moved or resized. The LEF's frame (outline, pins and pin order) is release
+1.2's, which the sign-off's frozen check holds against release 1.2's layout, so the block
+keeps its place in the chip's floorplan. The timing and power views are new, rebuilt from
+the ECO's layout, and so are the netlist, SPEF, DEF and GDS. Release 1.3 has no sign-off
+run yet, so every figure in this guide belongs to the earlier release that it names.
 
 Outline
 -------
