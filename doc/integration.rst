@@ -292,6 +292,11 @@ chip's tree again with release 1.2's timing models.
      - 355.4 ps
      - 205.5 ps
 
+Release 1.3 keeps the cells of release 1.2's clock tree. Only the clock pins of the four
+spare flops that take its new registers move, in metal, to the leaves that those registers
+need. Balance the chip's tree with release 1.3's timing models, whose arrivals have not been
+read back yet.
+
 Time the chip with propagated clocks. With ideal clocks the timer takes the block's tree
 out of the models' clock-to-output arcs (236 ps in place of 600 ps for ``m_axis_tvalid`` at
 SS in hand-off run 1).
@@ -317,13 +322,14 @@ other.
      - Clears the whole ``clk`` domain. A brick in progress and any result beats not yet
        accepted are lost. APB stays usable, and ``CTRL``, ``VIEW`` and ``STATUS`` keep
        their values. ``BRICKS`` and ``BRICK_CYCLES`` read 0 once the status has been
-       copied again.
+       copied again. A kept ``HOLD`` at 1 keeps the engine held.
    * - ``presetn``
      - ``pclk``
      - 40 ns with both clocks running
      - Clears the APB registers to their reset values and the ``clk`` halves of the two
        handshakes, and holds ``apb_pready`` low. A brick in progress completes normally
-       with the configuration that it latched, and its results are sent.
+       with the configuration that it latched, and its results are sent. ``HOLD`` returns
+       to 0, so a held engine admits bricks again once the reset values have been copied.
 
 The 40 ns cover two synchronizer edges, the clock gate's latch and one clearing edge in
 the slower clock (four ``pclk`` periods), and the same in ``clk`` for the second
@@ -563,7 +569,9 @@ The block has 17 scan chains. Chains 0 to 15 run on ``clk`` from ``scan_in[15:0]
 ``scan_out[15:0]`` and are balanced within one flop. Chain 16 runs on ``pclk`` from
 ``scan_in[16]`` to ``scan_out[16]``. On the layout of sign-off run 3 (commit ad7d601),
 ``make scan-shift`` shifted a pattern through all 17 chains, 12,219 flops in all, with none
-broken.
+broken. In release 1.3 the two new ``pclk`` registers take spare flops from two different
+``clk`` chains of the longer length, so chain 16 is two flops longer and chains 0 to 15 stay
+within one flop. Take the chains from the hand-off that you build with.
 
 .. list-table::
    :header-rows: 1
