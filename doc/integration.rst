@@ -619,7 +619,8 @@ If the source builds its codes with z lowest, write ``ORDER`` = 1 before the fir
 in the same ``CTRL`` write as the passes and weight you use, and hold the source until that
 write has completed on APB. The write completes only after the engine has taken the new
 values, so every brick whose first beat comes later is checked in the new order. A write
-during a brick applies from the next brick, so change ``ORDER`` only between bricks.
+during a brick applies from the next brick, so change ``ORDER`` only between bricks, for
+example while the engine is held (see Draining the engine).
 ``presetn`` returns ``CTRL`` to its reset value (x lowest), so write ``ORDER`` again after
 every ``presetn`` before sending more bricks. ``rst_n`` alone keeps ``CTRL``, and the
 engine takes the kept ``ORDER`` again when it leaves reset. A source with x lowest can
@@ -676,6 +677,49 @@ Both bricks took about 1.12 cycles for each bucket read. At that rate a brick at
 (D = 255) would take about 7.9 million cycles (7.4 ms), an estimate that no run has
 measured. Budget the encoder for 7.9 million cycles a brick whenever its source can send
 scattered points.
+
+Draining the engine
+-------------------
+
+From release 1.3 you can stop an engine at a brick boundary and know when it has drained,
+without relying on the point source to stop sending. You need this before you reset an
+engine, stop its ``clk`` through a sparse frame or change its configuration between frames.
+Drain and restart an engine in this order:
+
+#. Write ``CTRL`` with ``HOLD`` (bit 17) at 1, together with the passes, weight and ``ORDER``
+   that you use, because the write sets every field of ``CTRL``. Once the engine has taken
+   the copy, ``s_axis_tready`` stays 0 for the first beat of any new brick. A brick already
+   started is loaded, processed and sent to the end, and the beats of a dropped brick are
+   still discarded up to its ``s_axis_tlast``.
+#. Read ``STATUS`` until ``HELD`` (bit 1) reads 1. The engine is then empty, and it stays
+   empty until you write ``HOLD`` at 0. A brick in progress keeps ``HELD`` at 0 until the
+   patch packer has accepted its last result beat.
+#. Stop ``clk``, reset the engine, or write the next frame's configuration. Keep ``HOLD`` at
+   1 in every ``CTRL`` write of this step.
+#. Restart ``clk``, or assert ``rst_n``, before you write ``CTRL`` or ``VIEW``.
+#. Write ``CTRL`` with ``HOLD`` at 0. The engine admits bricks from the arrival of the copy,
+   which can come before the write completes on APB, and ``HELD`` falls with the next
+   status copy a few ``pclk`` cycles later.
+
+Step 4 keeps your APB bus from hanging. A write of ``CTRL`` or ``VIEW`` completes only once
+the engine's ``clk`` domain has taken the copy, or at once while ``rst_n`` is asserted. With
+``clk`` stopped and ``rst_n`` released, ``apb_pready`` stays 0 until ``clk`` runs again.
+Every other access completes with ``clk`` stopped, so you can still read ``STATUS`` and
+``ID``. If you assert ``rst_n`` while ``clk`` is stopped, restart ``clk`` before you release
+it, because every reset needs 40 ns with both clocks running.
+
+``rst_n`` alone keeps ``HOLD``, which the engine takes again with the configuration copy
+after the reset, so a held engine admits no brick across it. ``STATUS`` keeps its last copy
+while ``rst_n`` is asserted. The first status copy after the release sets ``HELD`` to 0,
+and it returns to 1 once the configuration copy has arrived and the 256-cycle hash grid
+clear has finished.
+``presetn`` returns ``HOLD`` to 0, and the engine admits bricks again once the reset values
+have been copied. To hold the engine again after ``presetn``, repeat steps 1 and 2. A brick
+offered before your write reaches the engine can still be admitted.
+
+A beat that the source keeps offering to a held engine opens the root clock gate, as any
+valid input beat does. The held engine is therefore idle in the sense of Power and static
+drop only while nothing is offered or ``clk`` is stopped.
 
 Power and static drop
 ---------------------
