@@ -307,8 +307,8 @@ resource.
        ``HOLD``. The values are copied to the ``clk`` domain when it leaves reset.
    * - A write of ``CTRL`` or ``VIEW`` while ``clk`` is stopped and ``rst_n`` is released
      - The write waits (``apb_pready`` 0) until ``clk`` runs again and the copy has been
-       taken, or until ``rst_n`` is asserted, which completes it at once. Any other access
-       completes normally.
+       taken, or until ``rst_n`` is asserted, which completes it at once. Reads and the
+       other writes complete normally with ``clk`` stopped.
    * - A write of ``HOLD`` at 1 during a brick
      - The brick is loaded, processed and sent to the end with the values that it latched.
        From the arrival of the copy on, no first beat of a new brick is accepted. ``HELD``
