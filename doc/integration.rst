@@ -713,6 +713,7 @@ after the reset, so a held engine admits no brick across it. ``STATUS`` keeps it
 while ``rst_n`` is asserted. The first status copy after the release sets ``HELD`` to 0,
 and it returns to 1 once the configuration copy has arrived and the 256-cycle hash grid
 clear has finished.
+
 ``presetn`` returns ``HOLD`` to 0, and the engine admits bricks again once the reset values
 have been copied. To hold the engine again after ``presetn``, repeat steps 1 and 2. A brick
 offered before your write reaches the engine can still be admitted.
