@@ -50,11 +50,12 @@ boundary and learn when it has drained (``CTRL`` bit 17 ``HOLD`` and ``STATUS`` 
 ``HELD``, below under Draining the engine). ``ID`` reads version 1.3, and a block that never
 writes ``HOLD`` behaves as release 1.2. It is a metal-only ECO of release 1.2's routed
 layout, which takes spare cells of that layout and changes only connections, so no cell is
-added, removed, moved or resized. The LEF's frame (outline, pins and pin order) is release
-1.2's, which the sign-off's frozen check holds against release 1.2's layout, so the block
-keeps its place in the chip's floorplan. The timing and power views are new, rebuilt from
-the ECO's layout, and so are the netlist, SPEF, DEF and GDS. Release 1.3 has no sign-off
-run yet, so every figure in this guide belongs to the earlier release that it names.
+added, removed, moved or resized. The LEF's frame (outline, pins and pin order) stays
+release 1.2's, so the block keeps its place in the chip's floorplan. The timing and power
+views are new, rebuilt from the ECO's layout, and so are the netlist, SPEF, DEF and GDS.
+Release 1.3's sign-off run, whose frozen check holds the frame to release 1.2's layout, has
+not been made yet, so every figure in this guide belongs to the earlier release that it
+names.
 
 Outline
 -------
