@@ -321,8 +321,9 @@ resource.
        waits either is possible, and ``HELD`` rises only once the engine is empty.
    * - A write of ``HOLD`` at 1 while the beats of a dropped brick are discarded
      - The discard goes on. Beats are accepted and discarded up to and including the beat
-       with ``s_axis_tlast``, and the beat after it is not accepted. ``HELD`` rises once
-       that last beat has been taken and the hash grid clear has finished.
+       with ``s_axis_tlast``. The beat after it is the first of a new brick and is not
+       accepted once the copy has arrived. ``HELD`` rises once the last discarded beat
+       has been taken and the hash grid clear has finished.
    * - A write of ``CTRL`` with ``HOLD`` kept at 1, or of ``VIEW``, while held
      - The write completes once the copy has been taken, so ``clk`` must run. ``HELD``
        stays 1, and the first brick after the release uses the new values. A ``CTRL``
