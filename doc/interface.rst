@@ -246,9 +246,9 @@ other completed access.
 domain. A copy follows every change of the engine's status within a few ``pclk`` cycles,
 so ``busy`` rises a few cycles after a brick's first beat is accepted and falls a few
 cycles after its last result beat, or after it is dropped. In the same way ``HELD`` rises a
-few cycles after a held engine has drained and falls a few cycles after ``HOLD`` is written
-0. A read of ``STATUS`` returns one copy whole, so its ``busy`` and ``HELD`` always come from
-the same snapshot.
+few cycles after a held engine has drained, and it falls a few cycles after a write of
+``HOLD`` at 0. A read of ``STATUS`` returns one copy whole, so its ``busy`` and ``HELD``
+always come from the same snapshot.
 
 Hold and drain
 --------------
