@@ -230,3 +230,13 @@ column.
      - 0
      - 51,750 cells synthesized, 57,991 placed
      - release-1.2.rst
+   * - drc-cell-1
+     - f2b15a9 (scripts), release 1.2's layout of drc-r12
+     - the flow's DRC deck on the reset synchronizers' flop alone and in a window round each of its eight placements: PASS, every placement carries the lone cell's 4 markers (V1.S.4 2, LIG.SDT.S.8 1, V0.S.1 1); the whole-die report places them at 4 placements only
+     -
+     -
+     -
+     -
+     -
+     -
+     - drc-cell-1.rst
