@@ -30,3 +30,9 @@ $(R13_SRC)/files.f: $(R13_INPUTS)
 	rm -rf $(R13_DIR)/src.new
 	sed 's|^rtl/|$(R13_SRC)/rtl/|' $(R13_SRC)/rtl/files.f > $@
 	@echo "sources of release 1.3 in $(R13_SRC)"
+
+.PHONY: r12-layout-check
+
+# Hold the rebuilt release-1.2 layout, the base of release 1.3's ECO, to its checksums
+r12-layout-check:
+	grep -v '^#' eco/release-1.2.sha256 | sha256sum --strict -c -
