@@ -1,0 +1,102 @@
+# Release 1.3: the HOLD control wired into release 1.2's spare cells, metal only, by laypnr
+
+R13_BASE ?= $(R12_RESULTS)
+R13_CORES ?= 8
+R13_TOP_LAYER ?= M5
+R13_RESULTS = $(LAYOUT_WORK)/results/asap7/wadmal_pse/r13
+R13_LOGS = $(LAYOUT_WORK)/logs/asap7/wadmal_pse/r13
+R13_PLAN = $(BUILD)/r13/plan
+
+# The flow's own steps on release 1.2's settings, in a variant of their own
+R13_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/r12/config.mk) \
+  FLOW_VARIANT=r13 \
+  WORK_HOME=$(abspath $(LAYOUT_WORK)) \
+  OPENROAD_EXE=$(shell command -v laypnr) \
+  NUM_CORES=$(R13_CORES) \
+  SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+  SYNTH_NETLIST_FILES=$(abspath $(R12_NETLIST)) \
+  PIN_FRAME_DEF=$(abspath $(R12_PIN_FRAME))
+R13_STEP = $(R13_FLOW) run RUN_LOG_NAME_STEM=$(basename $(notdir $@))
+
+.PHONY: r13-start r13-plan r13-edit r13-route r13-timing r13-layout
+
+r13-start: $(R13_RESULTS)/0_start.def
+r13-plan: $(R13_PLAN)/edit.tcl
+r13-edit: $(R13_RESULTS)/1_edit.odb
+r13-route: $(R13_RESULTS)/2_route.odb
+r13-layout: $(R13_RESULTS)/6_final.gds
+
+# Release 1.2's routed and filled database, before its final report
+$(R13_RESULTS)/0_start.odb: $(R13_BASE)/5_route.odb
+	mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
+
+$(R13_RESULTS)/0_start.def: $(R13_RESULTS)/0_start.odb
+	printf 'read_db %s\nwrite_def %s\nwrite_verilog %s\n' $(abspath $<) $(abspath $@) $(abspath $(@:.def=.v)) > $(@:.def=.tcl)
+	laypnr -exit $(@:.def=.tcl)
+
+$(R13_RESULTS)/0_start.v: $(R13_RESULTS)/0_start.def
+
+# Map the patch onto the spares and write the pin moves
+$(R13_PLAN)/edit.tcl: $(R13_RESULTS)/0_start.def flow/r13/patch.py flow/eco/netlist.py flow/eco/plan.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/r13/patch.py --netlist $(R13_RESULTS)/0_start.v --def $< --out $(@D)
+
+$(R13_PLAN)/changed.nets: $(R13_PLAN)/edit.tcl
+
+# Move the pins; no cell is added, removed, moved or resized
+$(R13_RESULTS)/1_edit.odb: $(R13_RESULTS)/0_start.odb $(R13_PLAN)/edit.tcl flow/r13/edit.tcl
+	$(R13_STEP) RUN_SCRIPT=$(abspath flow/r13/edit.tcl) ECO_IN=$(abspath $<) \
+	  ECO_EDITS=$(abspath $(R13_PLAN)/edit.tcl) ECO_OUT=$(abspath $@) ECO_VERILOG=$(abspath $(@:.odb=.v))
+
+# Route again only the nets whose pins changed
+$(R13_RESULTS)/2_route.odb: $(R13_RESULTS)/1_edit.odb $(R13_PLAN)/changed.nets flow/r13/route.tcl
+	$(R13_STEP) RUN_SCRIPT=$(abspath flow/r13/route.tcl) ECO_IN=$(abspath $<) ECO_OUT=$(abspath $@) \
+	  ECO_NETS="$(abspath $(R13_PLAN)/changed.nets)" ECO_TOP_LAYER=$(R13_TOP_LAYER)
+
+# Extract the routed ECO as the sign-off does, with the open extractor, and time it in both modes
+$(R13_RESULTS)/2_route.def: $(R13_RESULTS)/2_route.odb
+	printf 'read_db %s\nwrite_def %s\n' $(abspath $<) $(abspath $@) > $(@:.def=.tcl)
+	laypnr -exit $(@:.def=.tcl)
+
+$(R13_RESULTS)/2_route.spef: $(R13_RESULTS)/2_route.def
+	printf '%s\n' \
+	  'foreach lef [concat $$::env(TECH_LEF) $$::env(SC_LEF) $$::env(ADDITIONAL_LEFS)] { read_lef $$lef }' \
+	  'read_def $$::env(ECO_DEF)' \
+	  'set rc_file [open $$::env(PLATFORM_DIR)/setRC.tcl]' \
+	  'set vias [regexp -all -inline {set_layer_rc -via (\S+) -resistance (\S+)} [read $$rc_file]]' \
+	  'foreach {line layer kilohms} $$vias { [[ord::get_db_tech] findLayer $$layer] setResistance [expr { $$kilohms * 1000 }] }' \
+	  'define_process_corner -ext_model_index 0 X' \
+	  'extract_parasitics -ext_model_file $$::env(RCX_RULES)' \
+	  'write_spef $$::env(ECO_SPEF)' > $(@:.spef=.tcl)
+	$(R13_STEP) OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(abspath $(@:.spef=.tcl)) \
+	  ECO_DEF=$(abspath $<) ECO_SPEF=$(abspath $@)
+
+$(R13_RESULTS)/2_timing_%.log: $(R13_RESULTS)/2_route.spef flow/r13/timing.tcl constraints/func.sdc constraints/shift.sdc
+	set -o pipefail; $(R13_STEP) RUN_SCRIPT=$(abspath flow/r13/timing.tcl) ECO_CORNER=$* ECO_IN=$(abspath $(R13_RESULTS)/2_route.odb) \
+	  ECO_SPEF=$(abspath $<) ECO_FLOPS="$$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["flops"].values()))' $(R13_PLAN)/plan.json)" \
+	  2>&1 | tee $@.tmp
+	mv $@.tmp $@
+
+r13-timing: $(foreach corner,slow fast typical,$(R13_RESULTS)/2_timing_$(corner).log)
+	@grep -h -e '^Timing' -e '^Patch' -e '^Hold under' $^
+
+# The ECO's margins: setup at SS over the sign-off's least target, hold over the flow's margin
+R13_MIN_SETUP_PS ?= 19
+R13_MIN_HOLD_PS ?= 10
+R13_TIMING_LOGS = $(foreach corner,slow fast typical,$(R13_RESULTS)/2_timing_$(corner).log)
+
+# Only a layout whose timing logs pass goes on to the flow's final report and GDS
+$(R13_RESULTS)/5_route.odb: $(R13_RESULTS)/2_route.odb $(R13_TIMING_LOGS) flow/r13/check_timing.py
+	$(PYTHON) flow/r13/check_timing.py $(R13_TIMING_LOGS) --min-setup-ps $(R13_MIN_SETUP_PS) \
+	  --min-hold-ps $(R13_MIN_HOLD_PS)
+	cp $(R13_BASE)/5_route.sdc $(R13_RESULTS)/5_route.sdc
+	cp $< $@
+
+$(R13_RESULTS)/6_final.def: $(R13_RESULTS)/5_route.odb flow/final.tcl
+	rm -f $(R13_RESULTS)/6_*
+	$(R13_FLOW) do-finish
+
+$(R13_RESULTS)/6_final.gds: $(R13_RESULTS)/6_final.def
+	$(R13_FLOW) do-gds
