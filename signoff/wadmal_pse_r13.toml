@@ -73,14 +73,14 @@ reason = "request and acknowledge of the configuration and status handshakes, ea
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.passes", "u_apb_regs.weight", "u_apb_regs.point_order", "u_apb_regs.hold", "u_apb_regs.view"]
-to = ["u_config_sync.copy_passes", "u_config_sync.copy_weight", "u_config_sync.copy_point_order", "u_config_sync.copy_hold", "u_config_sync.copy_view"]
+from = ["u_apb_regs.passes", "u_apb_regs.weight", "u_apb_regs.point_order", "u_apb_regs.view", "spare_22_flop0"]
+to = ["u_config_sync.copy_passes", "u_config_sync.copy_weight", "u_config_sync.copy_point_order", "u_config_sync.copy_view", "spare_22_flop1"]
 reason = "the configuration stays still while its request is raised, and the clk side loads it only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_status_sync.copy_busy", "u_status_sync.copy_bricks", "u_status_sync.copy_brick_cycles", "u_status_sync.copy_framing", "u_status_sync.copy_order", "u_status_sync.copy_held"]
-to = ["u_apb_regs.busy", "u_apb_regs.bricks", "u_apb_regs.brick_cycles", "u_apb_regs.framing_error", "u_apb_regs.order_error", "u_apb_regs.held"]
+from = ["u_status_sync.copy_busy", "u_status_sync.copy_bricks", "u_status_sync.copy_brick_cycles", "u_status_sync.copy_framing", "u_status_sync.copy_order", "spare_34_flop1"]
+to = ["u_apb_regs.busy", "u_apb_regs.bricks", "u_apb_regs.brick_cycles", "u_apb_regs.framing_error", "u_apb_regs.order_error", "spare_23_flop0"]
 reason = "the status snapshot stays still while its request is raised, and the pclk side loads it only on the synchronized request"
 
 # What release 1.3 keeps from release 1.2's routed layout: only connections and wires change

@@ -305,6 +305,21 @@ def build_gates(design, anchors, flops):
     ]
 
 
+# The register or port that drives a flop's scan input, through buffers and inverters
+def scan_predecessor(design, flop):
+    net = design.pin(flop, "SI")
+    while True:
+        driver = design.netlist.net_driver.get(net)
+        if driver is None or driver[0] == "port":
+            return None
+        if design.netlist.is_sequential(driver[0]):
+            return driver[0]
+        inputs = design.netlist.inputs(driver[0])
+        if len(inputs) != 1:
+            fail(f"the scan input of {flop} comes through {driver[0]}")
+        net = inputs[0][1]
+
+
 def manhattan(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
@@ -374,6 +389,11 @@ def plan(arguments):
                 continue
             # A flop whose clock leaf or scan net reaches M6 or M7 would change those layers
             if design.pin(name, "CLK") in upper or design.pin(name, "QN") in upper:
+                continue
+            # A clk register keeps its place in the chain, so its scan input must come from a
+            # register with a counterpart in the reference: an unused spare there becomes part of
+            # the register's next state, which the equivalence check then cannot decide
+            if domain == "clk" and scan_predecessor(design, name) in spares:
                 continue
             candidates.append((manhattan(spare["place"], near), name))
         if not candidates:
