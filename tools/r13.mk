@@ -55,12 +55,14 @@ $(R13_RESULTS)/2_route.odb: $(R13_RESULTS)/1_edit.odb $(R13_PLAN)/changed.nets f
 	$(R13_STEP) RUN_SCRIPT=$(abspath flow/r13/route.tcl) ECO_IN=$(abspath $<) ECO_OUT=$(abspath $@) \
 	  ECO_NETS="$(abspath $(R13_PLAN)/changed.nets)" ECO_TOP_LAYER=$(R13_TOP_LAYER)
 
-# Extract the routed ECO as the sign-off does, with the open extractor, and time it in both modes
-$(R13_RESULTS)/2_route.def: $(R13_RESULTS)/2_route.odb
+# Extract each routed step as the sign-off does, with the open extractor, and time it in both modes
+# at each corner, one corner a session (2_route.slow.log and so on)
+.SECONDEXPANSION:
+$(R13_RESULTS)/%_route.def: $(R13_RESULTS)/%_route.odb
 	printf 'read_db %s\nwrite_def %s\n' $(abspath $<) $(abspath $@) > $(@:.def=.tcl)
 	laypnr -exit $(@:.def=.tcl)
 
-$(R13_RESULTS)/2_route.spef: $(R13_RESULTS)/2_route.def
+$(R13_RESULTS)/%_route.spef: $(R13_RESULTS)/%_route.def
 	printf '%s\n' \
 	  'foreach lef [concat $$::env(TECH_LEF) $$::env(SC_LEF) $$::env(ADDITIONAL_LEFS)] { read_lef $$lef }' \
 	  'read_def $$::env(ECO_DEF)' \
@@ -73,22 +75,41 @@ $(R13_RESULTS)/2_route.spef: $(R13_RESULTS)/2_route.def
 	$(R13_STEP) OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(abspath $(@:.spef=.tcl)) \
 	  ECO_DEF=$(abspath $<) ECO_SPEF=$(abspath $@)
 
-$(R13_RESULTS)/2_timing_%.log: $(R13_RESULTS)/2_route.spef flow/r13/timing.tcl constraints/func.sdc constraints/shift.sdc
-	set -o pipefail; $(R13_STEP) RUN_SCRIPT=$(abspath flow/r13/timing.tcl) ECO_CORNER=$* ECO_IN=$(abspath $(R13_RESULTS)/2_route.odb) \
-	  ECO_SPEF=$(abspath $<) ECO_FLOPS="$$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["flops"].values()))' $(R13_PLAN)/plan.json)" \
+$(R13_RESULTS)/%.log: $(R13_RESULTS)/$$(basename $$*).spef flow/r13/timing.tcl constraints/func.sdc constraints/shift.sdc \
+  $(R13_PLAN)/plan.json
+	set -o pipefail; $(R13_STEP) RUN_SCRIPT=$(abspath flow/r13/timing.tcl) ECO_CORNER=$(subst .,,$(suffix $*)) \
+	  ECO_IN=$(abspath $(R13_RESULTS)/$(basename $*).odb) ECO_SPEF=$(abspath $<) \
+	  ECO_FLOPS="$$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["flops"].values()))' $(R13_PLAN)/plan.json)" \
 	  2>&1 | tee $@.tmp
 	mv $@.tmp $@
 
-r13-timing: $(foreach corner,slow fast typical,$(R13_RESULTS)/2_timing_$(corner).log)
+R13_CORNERS = slow fast typical
+r13-timing: $(foreach corner,$(R13_CORNERS),$(R13_RESULTS)/2_route.$(corner).log)
 	@grep -h -e '^Timing' -e '^Patch' -e '^Hold under' $^
+
+# Hold repair: a spare buffer ahead of each endpoint that the routed ECO left under the margin at
+# FF or TT, its nets routed in turn
+R13_FIX_HOLD_PS ?= 10
+$(R13_PLAN)/fix/edit.tcl: $(R13_RESULTS)/2_route.def $(R13_RESULTS)/2_route.fast.log $(R13_RESULTS)/2_route.typical.log \
+  flow/r13/hold_fix.py
+	$(PYTHON) flow/r13/hold_fix.py --netlist $(R13_RESULTS)/1_edit.v --def $< --plan $(R13_PLAN)/plan.json \
+	  --margin-ps $(R13_FIX_HOLD_PS) --out $(@D) $(R13_RESULTS)/2_route.fast.log $(R13_RESULTS)/2_route.typical.log
+
+$(R13_RESULTS)/3_fix.odb: $(R13_RESULTS)/2_route.odb $(R13_PLAN)/fix/edit.tcl flow/r13/edit.tcl
+	$(R13_STEP) RUN_SCRIPT=$(abspath flow/r13/edit.tcl) ECO_IN=$(abspath $<) \
+	  ECO_EDITS=$(abspath $(R13_PLAN)/fix/edit.tcl) ECO_OUT=$(abspath $@) ECO_VERILOG=$(abspath $(@:.odb=.v))
+
+$(R13_RESULTS)/3_route.odb: $(R13_RESULTS)/3_fix.odb flow/r13/route.tcl
+	$(R13_STEP) RUN_SCRIPT=$(abspath flow/r13/route.tcl) ECO_IN=$(abspath $<) ECO_OUT=$(abspath $@) \
+	  ECO_NETS="$(abspath $(R13_PLAN)/fix/changed.nets)" ECO_TOP_LAYER=$(R13_TOP_LAYER)
 
 # The ECO's margins: setup at SS over the sign-off's least target, hold over the flow's margin
 R13_MIN_SETUP_PS ?= 19
 R13_MIN_HOLD_PS ?= 10
-R13_TIMING_LOGS = $(foreach corner,slow fast typical,$(R13_RESULTS)/2_timing_$(corner).log)
+R13_TIMING_LOGS = $(foreach corner,$(R13_CORNERS),$(R13_RESULTS)/3_route.$(corner).log)
 
 # Only a layout whose timing logs pass goes on to the flow's final report and GDS
-$(R13_RESULTS)/5_route.odb: $(R13_RESULTS)/2_route.odb $(R13_TIMING_LOGS) flow/r13/check_timing.py
+$(R13_RESULTS)/5_route.odb: $(R13_RESULTS)/3_route.odb $(R13_TIMING_LOGS) flow/r13/check_timing.py
 	$(PYTHON) flow/r13/check_timing.py $(R13_TIMING_LOGS) --min-setup-ps $(R13_MIN_SETUP_PS) \
 	  --min-hold-ps $(R13_MIN_HOLD_PS)
 	cp $(R13_BASE)/5_route.sdc $(R13_RESULTS)/5_route.sdc
@@ -100,3 +121,21 @@ $(R13_RESULTS)/6_final.def: $(R13_RESULTS)/5_route.odb flow/final.tcl
 
 $(R13_RESULTS)/6_final.gds: $(R13_RESULTS)/6_final.def
 	$(R13_FLOW) do-gds
+
+# Pictures of the ECO's layout, drawn by openroad on exactly the die, with the used spares marked
+R13_PICTURE = $(BUILD)/r13/layout_full.png
+.PHONY: r13-pictures
+r13-pictures: $(R13_RESULTS)/6_final.def $(R13_PLAN)/plan.json flow/r13/spares_picture.py
+	printf '%s\n' \
+	  'foreach lef $$::env(LAYOUT_LEFS) { read_lef $$lef }' \
+	  'read_def $$::env(LAYOUT_DEF)' \
+	  'set die [[ord::get_db_block] getDieArea]' \
+	  'set area [lmap value [list [$$die xMin] [$$die yMin] [$$die xMax] [$$die yMax]] { ord::dbu_to_microns $$value }]' \
+	  'save_image -area $$area -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+	    $$::env(LAYOUT_PNG)' > $(BUILD)/r13/picture.tcl
+	LAYOUT_LEFS="$$($(R13_FLOW) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')" \
+	LAYOUT_DEF=$(abspath $<) LAYOUT_PNG=$(abspath $(R13_PICTURE)) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit $(BUILD)/r13/picture.tcl
+	magick $(R13_PICTURE) -resize 800x -colors 32 doc/layout.png
+	$(PYTHON) flow/r13/spares_picture.py --plan $(R13_PLAN)/plan.json --def $< --image $(R13_PICTURE) \
+	  --out doc/layout-spares.png
