@@ -3,17 +3,20 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 BUILD ?= build
-# rtl/ and tb/ hold release 1.1's design. Release 1.2 is a new layout of it (tools/r12.mk,
-# flow/r12/), judged with its own configuration; release 1.1 is the ECO'd layout of release 1.0,
-# whose RTL is kept as patches (eco/release-1.0/) that make base-src applies to a copy in
-# build/base/src. make base-synth layout rebuilds release 1.0's layout, the base of the ECO, and
-# make synth is the synthesis of rtl/, the netlist of release 1.2 and the reference of the ECO.
-SIGNOFF_CONFIG := signoff/wadmal_pse_r12.toml
+# rtl/ and tb/ hold release 1.2's design, which is release 1.1's RTL on a new layout (tools/r12.mk,
+# flow/r12/). Release 1.3 adds the HOLD control by a metal-only ECO of release 1.2's routed layout:
+# its RTL, bench and design-file changes are patches (eco/release-1.3/) that make r13-src applies
+# to a copy in build/r13/src, and tools/r13.mk wires the change into release 1.2's spare cells.
+# Release 1.1 is the ECO'd layout of release 1.0, whose RTL is kept as patches (eco/release-1.0/)
+# that make base-src applies to a copy in build/base/src. make synth is the synthesis of rtl/, the
+# netlist of release 1.2 and the reference of release 1.1's ECO.
+SIGNOFF_CONFIG := signoff/wadmal_pse_r13.toml
 ECO_SIGNOFF_CONFIG := signoff/wadmal_pse_eco.toml
 BASE_SIGNOFF_CONFIG := signoff/wadmal_pse.toml
+SIGNOFF_JOBS ?= 8
 
 .PHONY: all ci signoff-function signoff-early signoff signoff-full signoff-steps signoff-eco-logic
-.PHONY: signoff-release-1.0 signoff-release-1.1 clean help
+.PHONY: signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 clean help
 
 all: ci
 
@@ -36,7 +39,7 @@ all: ci
 -include $(wildcard tools/*.mk)
 
 # Function checks of the sign-off (lock, design, bench)
-signoff-function:
+signoff-function: r13-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4
 
 # Constraints and taps of the placed layout, before routing
@@ -48,15 +51,24 @@ signoff-early: $(EARLY_DEF)
 signoff-eco-logic: eco-layout synth
 	signoff run $(ECO_SIGNOFF_CONFIG) --only frozen,equiv,crossings,structure --out $(BUILD)/signoff/eco_logic -j 8
 
-# Every result from a clean checkout: release 1.0's netlist and layout and release 1.1's ECO, each
-# checked equal to its release, then release 1.2's layout in release 1.1's pin frame, its hand-off
-# views, its whole sign-off, the project's own measurements, the run records, the read-back of the
-# hand-off views and the proof of the routed netlist. Figures of this run are recorded in
-# runs/signoff.csv.
+# Every result from a clean checkout: release 1.0's netlist and layout, release 1.1's ECO and
+# release 1.2's layout, each checked equal to its release, then release 1.3's copy, its synthesis
+# and its ECO on release 1.2's routed layout, the hand-off views, the whole sign-off, the project's
+# own measurements, the run records, the read-back of the hand-off views and the proof of the routed
+# netlist. Figures of this run are recorded in runs/signoff.csv.
 signoff:
-	$(MAKE) --no-print-directory base-synth layout eco-base-check synth eco-layout eco-layout-check r12-layout
+	$(MAKE) --no-print-directory base-synth layout eco-base-check synth eco-layout eco-layout-check r12-layout \
+	  r12-layout-check r13-src r13-synth r13-layout
+	$(MAKE) --no-print-directory handoff $(R13_MEASURE_VARS)
+	$(MAKE) --no-print-directory signoff-r13-steps $(R13_MEASURE_VARS)
+
+# Release 1.2's whole sign-off and measurements on its layout, as it was released, on the build of
+# make signoff
+signoff-release-1.2:
+	$(MAKE) --no-print-directory base-synth layout eco-base-check synth eco-layout eco-layout-check r12-layout \
+	  r12-layout-check
 	$(MAKE) --no-print-directory handoff $(R12_MEASURE_VARS)
-	$(MAKE) --no-print-directory signoff-r12-steps $(R12_MEASURE_VARS)
+	$(MAKE) --no-print-directory signoff-r12-steps SIGNOFF_CONFIG=$(R12_SIGNOFF_CONFIG) $(R12_MEASURE_VARS)
 
 # Release 1.1's whole sign-off and measurements on the ECO'd layout, as it was released
 signoff-release-1.1:
@@ -73,7 +85,7 @@ signoff-release-1.0:
 	signoff run $(BASE_SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/release-1.0
 
 signoff-full:
-	signoff run $(SIGNOFF_CONFIG) -j 8 --record
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
 
 help:
 	@echo "make ci          everything that CI runs"

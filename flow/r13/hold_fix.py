@@ -17,6 +17,16 @@ UNDER = re.compile(r"^Hold under ([\d.]+) ps: (\S+)\s+(\S+)\s+(-?[\d.]+)$")
 
 
 # Endpoints under the repair margin in the timing logs, with their least slack
+
+# Write a file only when its content changes, so that make redoes the later steps only then
+def write_if_changed(path, text):
+    if os.path.exists(path):
+        with open(path) as source:
+            if source.read() == text:
+                return
+    with open(path, "w") as target:
+        target.write(text)
+
 def read_endpoints(paths, margin):
     endpoints = {}
     for path in paths:
@@ -79,16 +89,14 @@ def main():
         print(f"hold_fix: {pin_name} at {slack:.2f} ps takes {spare}, {distance / 1000:.1f} um away")
 
     os.makedirs(arguments.out, exist_ok=True)
-    with open(os.path.join(arguments.out, "edit.tcl"), "w") as target:
-        target.write(f"# Written by flow/r13/hold_fix.py from {os.path.basename(arguments.netlist)}\n")
-        target.write("set eco_new_nets {\n" + "".join(f"  {{{net}}}\n" for net in new_nets) + "}\n")
-        target.write("set eco_edits {\n" + "".join(f"  {{{{{i}}} {p} {{{n}}}}}\n" for i, p, n in edits) + "}\n")
+    edit_text = f"# Written by flow/r13/hold_fix.py from {os.path.basename(arguments.netlist)}\n"
+    edit_text += "set eco_new_nets {\n" + "".join(f"  {{{net}}}\n" for net in new_nets) + "}\n"
+    edit_text += "set eco_edits {\n" + "".join(f"  {{{{{i}}} {p} {{{n}}}}}\n" for i, p, n in edits) + "}\n"
+    write_if_changed(os.path.join(arguments.out, "edit.tcl"), edit_text)
     changed = sorted({net for _, _, net in edits} | {netlist.instances[i]["pins"].get(p) for i, p, _ in edits
                                                       if netlist.instances[i]["pins"].get(p)})
-    with open(os.path.join(arguments.out, "changed.nets"), "w") as target:
-        target.write("".join(f"{net}\n" for net in changed))
-    with open(os.path.join(arguments.out, "repairs.json"), "w") as target:
-        json.dump(repairs, target, indent=1)
+    write_if_changed(os.path.join(arguments.out, "changed.nets"), "".join(f"{net}\n" for net in changed))
+    write_if_changed(os.path.join(arguments.out, "repairs.json"), json.dumps(repairs, indent=1))
     print(f"hold_fix: {len(repairs)} endpoints under {arguments.margin_ps} ps, {len(changed)} nets change")
 
 

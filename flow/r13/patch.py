@@ -34,6 +34,16 @@ ROLES = {
 }
 
 
+
+# Write a file only when its content changes, so that make redoes the later steps only then
+def write_if_changed(path, text):
+    if os.path.exists(path):
+        with open(path) as source:
+            if source.read() == text:
+                return
+    with open(path, "w") as target:
+        target.write(text)
+
 def log(message):
     print(f"patch: {message}", flush=True)
 
@@ -404,6 +414,14 @@ def plan(arguments):
             used_chains.add(chain_of[name])
         log(f"{role}: {name} on chain {chain_of[name]}, {distance / 1000:.1f} um from {sibling}")
 
+    # The sign-off's crossing entries name the spare flops of the HOLD and HELD pairs
+    if arguments.config:
+        with open(arguments.config) as source:
+            config = source.read()
+        for role in ("hold", "held", "copy_hold", "snapshot"):
+            if f'"{flops[role]}"' not in config:
+                fail(f"{arguments.config} names no crossing of {flops[role]} ({role}); list it with its pair")
+
     gates = build_gates(design, anchors, flops)
     outputs = {output: name for name, _, _, output in gates}
 
@@ -547,20 +565,19 @@ def plan(arguments):
                      "x_um": place[0] / 1000, "y_um": place[1] / 1000,
                      "farthest_load_um": round(manhattan(place, sibling) / 1000, 2), "chain": chain_of[flop]})
 
-    with open(os.path.join(arguments.out, "edit.tcl"), "w") as target:
-        target.write(f"# Written by flow/r13/patch.py from {os.path.basename(arguments.netlist)}\n")
-        target.write("set eco_new_nets {\n" + "".join(f"  {{{net}}}\n" for net in new_nets) + "}\n")
-        target.write("set eco_edits {\n" + "".join(f"  {{{{{i}}} {p} {{{n}}}}}\n" for i, p, n in edits) + "}\n")
-    with open(os.path.join(arguments.out, "changed.nets"), "w") as target:
-        target.write("".join(f"{net}\n" for net in sorted(changed)))
     upper_changed = sorted(net for net in changed if net in upper)
     log(f"changed nets with wires on M6 or M7: {len(upper_changed)} {' '.join(upper_changed)}")
-    report = {"spares": used, "upper_changed": upper_changed, "chains_before": lengths_before, "chains_after": lengths_after,
-              "pclk_chain": pclk_chain, "flops": flops, "registers": registers,
+
+    edit_text = f"# Written by flow/r13/patch.py from {os.path.basename(arguments.netlist)}\n"
+    edit_text += "set eco_new_nets {\n" + "".join(f"  {{{net}}}\n" for net in new_nets) + "}\n"
+    edit_text += "set eco_edits {\n" + "".join(f"  {{{{{i}}} {p} {{{n}}}}}\n" for i, p, n in edits) + "}\n"
+    write_if_changed(os.path.join(arguments.out, "edit.tcl"), edit_text)
+    write_if_changed(os.path.join(arguments.out, "changed.nets"), "".join(f"{net}\n" for net in sorted(changed)))
+    report = {"spares": used, "upper_changed": upper_changed, "chains_before": lengths_before,
+              "chains_after": lengths_after, "pclk_chain": pclk_chain, "flops": flops, "registers": registers,
               "anchors": {key: value for key, value in anchors.items() if isinstance(value, str)},
               "edits": len(edits), "nets_changed": len(changed)}
-    with open(os.path.join(arguments.out, "plan.json"), "w") as target:
-        json.dump(report, target, indent=2)
+    write_if_changed(os.path.join(arguments.out, "plan.json"), json.dumps(report, indent=2))
     log(f"{len(gates)} gates and {len(flops)} flops on spares, {len(edits)} pin edits, {len(changed)} nets change")
     log(f"chains after: {lengths_after}")
 
@@ -570,6 +587,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--config", help="sign-off configuration whose crossing entries must name the spare flops")
     plan(parser.parse_args())
 
 
