@@ -2,6 +2,7 @@
 
 R13_BASE ?= $(R12_RESULTS)
 R13_CORES ?= 8
+R13_FIX_HOLD_PS ?= 11
 R13_TOP_LAYER ?= M5
 R13_RESULTS = $(LAYOUT_WORK)/results/asap7/wadmal_pse/r13
 R13_LOGS = $(LAYOUT_WORK)/logs/asap7/wadmal_pse/r13
@@ -39,9 +40,11 @@ $(R13_RESULTS)/0_start.def: $(R13_RESULTS)/0_start.odb
 $(R13_RESULTS)/0_start.v: $(R13_RESULTS)/0_start.def
 
 # Map the patch onto the spares and write the pin moves
-$(R13_PLAN)/edit.tcl: $(R13_RESULTS)/0_start.def flow/r13/patch.py flow/eco/netlist.py flow/eco/plan.py
+$(R13_PLAN)/edit.tcl: $(R13_RESULTS)/0_start.def flow/r13/patch.py flow/eco/netlist.py flow/eco/plan.py \
+  signoff/wadmal_pse_r13.toml
 	mkdir -p $(@D)
-	$(PYTHON) flow/r13/patch.py --netlist $(R13_RESULTS)/0_start.v --def $< --out $(@D)
+	$(PYTHON) flow/r13/patch.py --netlist $(R13_RESULTS)/0_start.v --def $< --out $(@D) \
+	  --config signoff/wadmal_pse_r13.toml
 
 $(R13_PLAN)/changed.nets: $(R13_PLAN)/edit.tcl
 
@@ -78,6 +81,7 @@ $(R13_RESULTS)/%_route.spef: $(R13_RESULTS)/%_route.def
 $(R13_RESULTS)/%.log: $(R13_RESULTS)/$$(basename $$*).spef flow/r13/timing.tcl constraints/func.sdc constraints/shift.sdc \
   $(R13_PLAN)/plan.json
 	set -o pipefail; $(R13_STEP) RUN_SCRIPT=$(abspath flow/r13/timing.tcl) ECO_CORNER=$(subst .,,$(suffix $*)) \
+	  HOLD_SLACK_MARGIN=$(R13_FIX_HOLD_PS) \
 	  ECO_IN=$(abspath $(R13_RESULTS)/$(basename $*).odb) ECO_SPEF=$(abspath $<) \
 	  ECO_FLOPS="$$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["flops"].values()))' $(R13_PLAN)/plan.json)" \
 	  2>&1 | tee $@.tmp
@@ -88,8 +92,8 @@ r13-timing: $(foreach corner,$(R13_CORNERS),$(R13_RESULTS)/2_route.$(corner).log
 	@grep -h -e '^Timing' -e '^Patch' -e '^Hold under' $^
 
 # Hold repair: a spare buffer ahead of each endpoint that the routed ECO left under the margin at
-# FF or TT, its nets routed in turn
-R13_FIX_HOLD_PS ?= 10
+# FF or TT, its nets routed in turn. The margin is 1 ps over the sign-off's target of 10 ps, since
+# the sign-off read a repaired scan input 0.7 ps lower than this extraction did.
 $(R13_PLAN)/fix/edit.tcl: $(R13_RESULTS)/2_route.def $(R13_RESULTS)/2_route.fast.log $(R13_RESULTS)/2_route.typical.log \
   flow/r13/hold_fix.py
 	$(PYTHON) flow/r13/hold_fix.py --netlist $(R13_RESULTS)/1_edit.v --def $< --plan $(R13_PLAN)/plan.json \
@@ -139,3 +143,11 @@ r13-pictures: $(R13_RESULTS)/6_final.def $(R13_PLAN)/plan.json flow/r13/spares_p
 	magick $(R13_PICTURE) -resize 800x -colors 32 doc/layout.png
 	$(PYTHON) flow/r13/spares_picture.py --plan $(R13_PLAN)/plan.json --def $< --image $(R13_PICTURE) \
 	  --out doc/layout-spares.png
+
+# The ECO's figures for its run record: changed layers against release 1.2's routed layout, which
+# must keep V7 to M9, and the tables of spares, repairs and chains
+.PHONY: r13-report
+r13-report: $(R13_RESULTS)/6_final.def $(R13_PLAN)/plan.json flow/r13/layers.py flow/r13/report.py
+	$(PYTHON) flow/r13/layers.py $(R13_BASE)/6_final.def $< --unchanged V7,M8,V8,M9 --json $(BUILD)/r13/layers.json
+	$(PYTHON) flow/r13/report.py --plan $(R13_PLAN)/plan.json --repairs $(R13_PLAN)/fix/repairs.json \
+	  --layers $(BUILD)/r13/layers.json --out $(BUILD)/r13/eco_tables.rst
