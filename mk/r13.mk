@@ -36,3 +36,20 @@ $(R13_SRC)/files.f: $(R13_INPUTS)
 # Hold the rebuilt release-1.2 layout, the base of release 1.3's ECO, to its checksums
 r12-layout-check:
 	grep -v '^#' eco/release-1.2.sha256 | sha256sum --strict -c -
+
+# Bench of the copy: release 1.2's runs and the two runs of the HOLD control
+R13_BENCH_RUNS := $(BENCH_RUNS) hold hold_resets
+BENCH_ARGS_hold := +test=hold +seed=11
+BENCH_ARGS_hold_resets := +test=hold_resets +seed=12
+R13_BENCH_VARS = BENCH_DIR=$(R13_DIR)/bench BENCH_LISTS="tb/cells/files.f tb/macros/files.f $(R13_SRC)/files.f" \
+  BENCH_FILES="$(addprefix $(R13_SRC)/tb/,pse_apb_master.sv pse_port_monitor.sv wadmal_pse_tb.sv)" \
+  BENCH_RUNS="$(R13_BENCH_RUNS)"
+
+.PHONY: r13-bench r13-bench-run
+
+r13-bench: $(R13_SRC)/files.f
+	$(MAKE) --no-print-directory bench $(R13_BENCH_VARS)
+
+# One run: make r13-bench-run RUN=hold
+r13-bench-run: $(R13_SRC)/files.f
+	$(MAKE) --no-print-directory bench-run $(R13_BENCH_VARS) RUN=$(RUN)
