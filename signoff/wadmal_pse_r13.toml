@@ -91,6 +91,7 @@ layers = ["V7", "M8", "V8", "M9"]
 reason = "a metal-only change: release 1.2's cells, places, pin frame and top grid stay, and the HOLD logic is wired into its spare cells"
 
 # Faults in the ORDER logic, which the mutant draws do not reach, planted in the copy
+# Three of release 1.2's patches no longer apply beside the HOLD lines, so the copy has its own
 [[fault]]
 name = "order_previous_code"
 build = "patch -p1 -s -d build/r13/src < tests/faults/order_previous_code.patch"
@@ -98,7 +99,7 @@ fails = "bench:run/test=order,seed=9"
 
 [[fault]]
 name = "order_copy_not_taken"
-build = "patch -p1 -s -d build/r13/src < tests/faults/order_copy_not_taken.patch"
+build = "patch -p1 -s -d build/r13/src < tests/faults/order_copy_not_taken_r13.patch"
 fails = "bench:run/test=order,seed=9"
 
 [[fault]]
@@ -108,10 +109,36 @@ fails = "bench:run/test=order,seed=9"
 
 [[fault]]
 name = "order_reset_one"
-build = "patch -p1 -s -d build/r13/src < tests/faults/order_reset_one.patch"
+build = "patch -p1 -s -d build/r13/src < tests/faults/order_reset_one_r13.patch"
 fails = "bench:run/test=order_resets,seed=10"
 
 [[fault]]
 name = "order_read_back"
-build = "patch -p1 -s -d build/r13/src < tests/faults/order_read_back.patch"
+build = "patch -p1 -s -d build/r13/src < tests/faults/order_read_back_r13.patch"
 fails = "bench:run/test=order,seed=9"
+
+# Faults in the HOLD control, planted in the copy
+[[fault]]
+name = "hold_ignored"
+build = "patch -p1 -s -d build/r13/src < tests/faults/hold_ignored.patch"
+fails = "bench:run/test=hold,seed=11"
+
+[[fault]]
+name = "hold_latched_per_brick"
+build = "patch -p1 -s -d build/r13/src < tests/faults/hold_latched_per_brick.patch"
+fails = "bench:run/test=hold,seed=11"
+
+[[fault]]
+name = "hold_held_without_idle"
+build = "patch -p1 -s -d build/r13/src < tests/faults/hold_held_without_idle.patch"
+fails = "bench:run/test=hold,seed=11"
+
+[[fault]]
+name = "hold_held_not_launched"
+build = "patch -p1 -s -d build/r13/src < tests/faults/hold_held_not_launched.patch"
+fails = "bench:run/test=hold_resets,seed=12"
+
+[[fault]]
+name = "hold_old_id"
+build = "patch -p1 -s -d build/r13/src < tests/faults/hold_old_id.patch"
+fails = "bench:run/test=hold,seed=11"

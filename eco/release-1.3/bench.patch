@@ -1,7 +1,7 @@
 Release 1.3 testbench: ID 0x5053_0103, HOLD in CTRL bit 17, HELD in STATUS bit 1, and the hold and hold_resets runs
 diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
 --- a/tb/wadmal_pse_tb.sv	2026-12-24 03:58:51.909810184 +0000
-+++ b/tb/wadmal_pse_tb.sv	2026-12-24 04:06:35.574571186 +0000
++++ b/tb/wadmal_pse_tb.sv	2026-12-24 05:07:58.970282296 +0000
 @@ -21,11 +21,13 @@
    localparam logic [11:0] ADDR_BRICK_CYCLES = 12'h010;
    localparam logic [11:0] ADDR_VIEW = 12'h014;
@@ -108,7 +108,7 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
        view_expected = VIEW_RESET;
        sticky_framing = 1'b0;
        sticky_order = 1'b0;
-@@ -2025,6 +2046,460 @@
+@@ -2025,6 +2046,488 @@
      end
    endtask
  
@@ -226,6 +226,17 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
 +    end
 +  endtask
 +
++  // Back-to-back STATUS reads, none of which may show HELD
++  task automatic never_held(input int reads, input string where);
++    logic [31:0] status;
++    for (int i = 0; i < reads; i++) begin
++      register_read(ADDR_STATUS, status);
++      if (status[1] !== 1'b0) begin
++        fail($sformatf("%s: STATUS %08h shows HELD at read %0d", where, status, i));
++      end
++    end
++  endtask
++
 +  // STATUS with a brick in the engine: busy and not HELD, whatever HOLD holds
 +  task automatic expect_working(input string where);
 +    logic [31:0] status;
@@ -235,13 +246,15 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
 +    end
 +  endtask
 +
-+  // HOLD written with a one-beat brick offered at every clk cycle from the setup phase to
-+  // past the completion. A beat taken before the write completes is dropped as usual, and one not
-+  // taken by then waits for the release.
++  // HOLD written with the first beat of a two-beat brick offered at every clk cycle from the
++  // setup phase to past the completion. A brick whose first beat was taken before the write
++  // completed goes on, and HELD stays 0 until it has been dropped by its second beat. A first beat
++  // not taken by then waits for the release.
 +  task automatic hold_offer_sweep();
 +    realtime setup_at;
 +    int      last_step;
 +    int      taken_early;
++    logic    early;
 +    string   where;
 +    clk_wait(100);
 +    fork
@@ -258,8 +271,8 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
 +    for (int step = 0; step <= last_step; step++) begin
 +      where = $sformatf("hold sweep, first beat %0d cycles after the setup phase", step);
 +      wait_input_ready(where);
-+      stream_clear("framing probe");
-+      push_framing_probe();
++      stream_clear("order probe");
++      push_order_probe();
 +      clk_align();
 +      fork
 +        register_write(ADDR_CTRL, ctrl_expected | CTRL_HOLD);
@@ -271,13 +284,22 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
 +          source_start(0, 1);
 +        end
 +      join
-+      if (beats_accepted > 0) begin
++      early = beats_accepted > 0;
++      if (early) begin
 +        taken_early++;
++        never_held(6, where);
++        source_finish(50, where);
++        source_start(1, 1);
++        source_finish(50, where);
 +      end
 +      clk_wait(300);
 +      wait_held(4000, where);
 +      register_write(ADDR_CTRL, ctrl_expected & ~CTRL_HOLD);
-+      source_finish(50, where);
++      if (!early) begin
++        source_finish(50, where);
++        source_start(1, 1);
++        source_finish(50, where);
++      end
 +      settle_and_clear(where);
 +    end
 +    note($sformatf("hold sweep: %0d of %0d first beats taken before the write completed", taken_early,
@@ -286,6 +308,7 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
 +
 +  // A brick dropped by an order error at its second beat and discarded up to its tlast 300 beats
 +  // later. HOLD written during the discard lets the discard finish and keeps the next brick out.
++  // The source pauses in the discard, past the grid clear, and HELD must stay 0 meanwhile.
 +  task automatic hold_during_discard();
 +    stream_clear("discarded brick");
 +    stream_push(make_beat(make_point(1023, 1023, 1023), make_point(1023, 1023, 1023), 1'b0));
@@ -294,7 +317,7 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
 +    end
 +    push_framing_probe();
 +    gap_mode = 1;
-+    source_start(0, 301);
++    source_start(0, 101);
 +    wait (loader_discard && beats_accepted >= 10);
 +    register_write(ADDR_CTRL, ctrl_expected | CTRL_HOLD);
 +    note($sformatf("discarded brick: HOLD written after %0d beats", beats_accepted));
@@ -302,6 +325,10 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
 +      fail("discarded brick: the HOLD write completed after the discard");
 +    end
 +    source_finish(5000, "discarded brick under HOLD");
++    clk_wait(600);
++    never_held(4, "source paused in a discard under HOLD");
++    source_start(101, 200);
++    source_finish(5000, "discarded brick under HOLD, after the pause");
 +    gap_mode = 0;
 +    source_start(301, 1);
 +    clk_wait(600);
@@ -450,8 +477,9 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
 +    reset_pulse(1'b0, 1'b1, RESET_MIN_NS);
 +    fork
 +      source_start(0, 1);
-+      read_at_once(ADDR_CTRL, CTRL_RESET, "presetn while held");
++      read_at_once(ADDR_STATUS, 32'h0, "presetn while held");
 +    join
++    never_held(6, "presetn while held, nothing written");
 +    source_finish(2000, "probe after presetn while held");
 +    settle_and_clear("probe after presetn while held");
 +    expect_configuration("presetn while held, nothing written");
@@ -569,7 +597,7 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
    task automatic test_xcheck();
      logic [31:0] data;
      clk_wait(1000);
-@@ -2070,6 +2545,8 @@
+@@ -2070,6 +2573,8 @@
        "sweep": cycle_limit = 250000;
        "order": cycle_limit = 200000;
        "order_resets": cycle_limit = 100000;
@@ -578,7 +606,7 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
        default: cycle_limit = 100000;
      endcase
      power_on_reset((test_name == "sweep" || test_name == "xcheck") ? RESET_MIN_NS : 100.0);
-@@ -2086,6 +2563,8 @@
+@@ -2086,6 +2591,8 @@
        "order": test_order();
        "order_resets": test_order_resets();
        "scatter": test_scatter();
