@@ -206,23 +206,34 @@ def read_stitch_log(path):
     return lengths
 
 
-def read_eco_stitches(path, start):
-    """Lengths after the ECO's stitches, from its plan, held to the lengths it started from."""
-    with open(path) as handle:
-        plan = json.load(handle)
-    if "chains" not in plan or "stitches" not in plan:
-        raise ChainError("%s has no 'chains' or 'stitches'" % path)
-    before = {}
-    for port, length in plan["chains"].items():
-        match = re.fullmatch(r"scan_in\[(\d+)\]", port)
-        if not match:
-            raise ChainError("%s: unknown chain %s" % (path, port))
-        before[int(match.group(1))] = length
-    if sorted(before) != list(range(CHAINS)):
-        raise ChainError("%s lists chains %s" % (path, sorted(before)))
+def chain_index(path, port):
+    match = re.fullmatch(r"scan_in\[(\d+)\]", str(port))
+    if not match or int(match.group(1)) >= CHAINS:
+        raise ChainError("%s: unknown chain %s" % (path, port))
+    return int(match.group(1))
+
+
+def chain_lengths(path, table):
+    lengths = {}
+    for port, length in table.items():
+        lengths[chain_index(path, port)] = length
+    if sorted(lengths) != list(range(CHAINS)):
+        raise ChainError("%s lists chains %s" % (path, sorted(lengths)))
+    return lengths
+
+
+def check_start(path, before, start):
     if start is not None and before != start:
         differ = [index for index in range(CHAINS) if before[index] != start[index]]
         raise ChainError("%s starts from other lengths than the stitching log in chains %s" % (path, differ))
+
+
+def read_eco_stitches(path, plan, start):
+    """Lengths after the ECO's stitches, from its plan, held to the lengths it started from."""
+    if "chains" not in plan or "stitches" not in plan:
+        raise ChainError("%s has no 'chains' or 'stitches'" % path)
+    before = chain_lengths(path, plan["chains"])
+    check_start(path, before, start)
     lengths = dict(before)
     stitches = []
     for stitch in plan["stitches"]:
@@ -236,6 +247,48 @@ def read_eco_stitches(path, start):
                              % (path, index, stitch["length"], stitch["flop"], lengths[index]))
         stitches.append((stitch["flop"], stitch["before"], index))
     return lengths, stitches
+
+
+def read_eco_moves(path, plan, start):
+    """Lengths before and after an ECO that moves spare flops into another clock's chain, from its plan."""
+    for key in ("chains_before", "chains_after", "pclk_chain", "spares"):
+        if key not in plan:
+            raise ChainError("%s has no '%s'" % (path, key))
+    before = chain_lengths(path, plan["chains_before"])
+    after = chain_lengths(path, plan["chains_after"])
+    check_start(path, before, start)
+    destination = chain_index(path, plan["pclk_chain"])
+    flops = [(spare["spare"], chain_index(path, spare.get("chain"))) for spare in plan["spares"]
+             if spare.get("role") == "flop"]
+    if not flops:
+        raise ChainError("%s uses no spare flop" % path)
+    return before, after, destination, flops
+
+
+def check_eco_moves(netlist, chains, plan_path, before, after, destination, flops):
+    """Find each spare flop of the plan on its own chain or on the destination, and the lengths that follow."""
+    moved = collections.Counter()
+    for flop, home in flops:
+        index = netlist.chain_of.get(flop)
+        if index is None:
+            raise ChainError("%s of the plan is on no chain" % flop)
+        if index == home:
+            print("scan shift: %s stays on chain %d" % (flop, home))
+        elif index == destination:
+            moved[home] += 1
+            print("scan shift: %s moved from chain %d to chain %d" % (flop, home, destination))
+        else:
+            raise ChainError("%s is on chain %d, where the plan has chain %d or %d" % (flop, index, home, destination))
+    for index in range(CHAINS):
+        length = before[index] - moved[index] + (sum(moved.values()) if index == destination else 0)
+        if length != after[index]:
+            raise ChainError("%s gives chain %d %d flops after the ECO, its start and the moves in the netlist %d"
+                             % (plan_path, index, after[index], length))
+    differ = ["%d (%d, plan %d)" % (index, chains[index][0], after[index])
+              for index in range(CHAINS) if after[index] != chains[index][0]]
+    if differ:
+        raise ChainError("chains differ from the plan's lengths after the ECO: %s" % ", ".join(differ))
+    return sum(moved.values())
 
 
 def parse_indices(text):
@@ -253,7 +306,8 @@ def main():
     parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                       "platforms", "asap7"), help="ASAP7 platform folder")
     parser.add_argument("--stitch-log", help="log of the scan stitching, to compare the chain lengths with")
-    parser.add_argument("--eco-plan", help="plan of an ECO whose 'stitches' put flops into the stitched chains")
+    parser.add_argument("--eco-plan", help="plan of an ECO whose 'stitches' put flops into the stitched chains, "
+                        "or whose 'chains_after' give the lengths once its spare flops have moved")
     parser.add_argument("--balanced", default="",
                         help="chains (such as 0-15) whose lengths must lie within one flop of each other")
     parser.add_argument("--work", default="build/scan_shift", help="folder for the run (default: %(default)s)")
@@ -308,24 +362,34 @@ def main():
                 return fail("chains %s differ from the stitching log" % differ)
             print("scan shift: every length agrees with %s" % args.stitch_log)
 
-    # Add the ECO's stitches, and find each new flop right ahead of the flop that the plan names
+    # Take the ECO's changes from its plan: stitches of new flops, or spare flops moved between chains
     if args.eco_plan:
         try:
-            expected, stitches = read_eco_stitches(args.eco_plan, stitched)
-        except (OSError, ValueError, KeyError, ChainError) as error:
-            return fail("cannot take the stitches of %s: %s" % (args.eco_plan, error))
-        for flop, following, index in stitches:
-            if netlist.chain_of.get(flop) != index:
-                return fail("%s is not on chain %d" % (flop, index))
-            found, _ = netlist.scan_source.get(following, (None, 0))
-            if found is None or found[0] != "cell" or found[1] != flop:
-                return fail("%s does not feed the scan input of %s" % (flop, following))
-            print("scan shift: %s stitched into chain %d ahead of %s" % (flop, index, following))
-        differ = [i for i in range(CHAINS) if expected[i] != chains[i][0]]
-        if differ:
-            return fail("chains %s differ from the stitching log with the ECO's stitches" % differ)
-        print("scan shift: every length agrees with %s and the %d stitches of %s"
-              % (args.stitch_log or "the plan's start", len(stitches), args.eco_plan))
+            with open(args.eco_plan) as handle:
+                plan = json.load(handle)
+            if "chains_after" in plan:
+                before, after, destination, flops = read_eco_moves(args.eco_plan, plan, stitched)
+                moves = check_eco_moves(netlist, chains, args.eco_plan, before, after, destination, flops)
+                print("scan shift: every length agrees with %s and the %d moves of %s"
+                      % (args.stitch_log or "the plan's start", moves, args.eco_plan))
+            else:
+                expected, stitches = read_eco_stitches(args.eco_plan, plan, stitched)
+                for flop, following, index in stitches:
+                    if netlist.chain_of.get(flop) != index:
+                        raise ChainError("%s is not on chain %d" % (flop, index))
+                    found, _ = netlist.scan_source.get(following, (None, 0))
+                    if found is None or found[0] != "cell" or found[1] != flop:
+                        raise ChainError("%s does not feed the scan input of %s" % (flop, following))
+                    print("scan shift: %s stitched into chain %d ahead of %s" % (flop, index, following))
+                differ = [i for i in range(CHAINS) if expected[i] != chains[i][0]]
+                if differ:
+                    raise ChainError("chains %s differ from the stitching log with the ECO's stitches" % differ)
+                print("scan shift: every length agrees with %s and the %d stitches of %s"
+                      % (args.stitch_log or "the plan's start", len(stitches), args.eco_plan))
+        except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
+            return fail("cannot read the plan %s: %s" % (args.eco_plan, error))
+        except ChainError as error:
+            return fail(error)
 
     # Hold the chains of one clock within a flop of each other
     if args.balanced:
