@@ -6,8 +6,11 @@ RECORDS_STAGES = 2_floorplan 3_3_place_gp 3_place 4_cts 5_1_grt 6_final
 RECORDS_NETLIST = $(LAYOUT_RESULTS)/1_2_yosys.v
 RECORDS_LOGS = $(LAYOUT_LOGS)
 
-# The stages are those of the layout flow, or of an ECO on its routed layout (eco)
+# The stages are those of the layout flow, or of an ECO on its routed layout (eco). A metal-only
+# ECO (r13) is held to its base's final DEF and netlist (RECORDS_NETLIST), and its spares to its plan.
 RECORDS_STEPS = flow
+RECORDS_BASE_DEF =
+RECORDS_PLAN =
 
 .PHONY: records records-cells records-paths records-through
 
@@ -21,7 +24,8 @@ records-cells:
 	  $(addprefix measure-view-,$(RECORDS_STAGES))
 	$(PYTHON) scripts/report_cells.py --netlist $(RECORDS_NETLIST) \
 	  --databases $(LAYOUT_RESULTS) --views $(RECORDS_VIEWS) --logs $(RECORDS_LOGS) \
-	  --stages '$(RECORDS_STAGES)' --steps $(RECORDS_STEPS) --out $(RECORDS_DIR)/cells.txt
+	  --stages '$(RECORDS_STAGES)' --steps $(RECORDS_STEPS) $(if $(RECORDS_BASE_DEF),--base-def $(RECORDS_BASE_DEF)) \
+	  $(if $(RECORDS_PLAN),--plan $(RECORDS_PLAN)) --out $(RECORDS_DIR)/cells.txt
 
 # Worst setup path at SS and worst hold path at FF of each mode of a sign-off run
 # With RECORDS_THROUGH, also the worst setup paths at SS in func through the cells of that name

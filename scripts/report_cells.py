@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import json
 import os
 import re
 import sys
@@ -133,6 +134,22 @@ R12_NAME_KINDS = [
 ]
 R12_LOG_COUNTS = [("Hold: ", r"^Hold: (\d+) cells inserted", "post-route hold cells inserted")]
 
+# Release 1.3: the HOLD logic wired into release 1.2's spare cells, metal only. Each of its stages
+# keeps release 1.2's final cells, masters and places. A spare is in use once one of its inputs
+# has left its group's tie nets or its output drives a net, and the ECO's plan must name exactly
+# those. An unused spare flop may take a new scan input where its chain was joined round a flop
+# that moved to the pclk chain.
+R13_STEP_NAMES = {
+    "0_start": "release 1.2 routed",
+    "1_edit": "ECO pin moves",
+    "2_route": "ECO routing",
+    "5_route": "ECO timing gate",
+    "6_final": "ECO final report",
+}
+SPARE_NAME = re.compile(r"^spare_\d+_([a-z]+)\d+$")
+OUTPUT_PINS = {"Y", "QN", "Q", "L", "H"}
+FLOP_SPARE = re.compile(r"^(SDF|DFF)")
+
 # Added cells whose count must equal the step's own log lines
 LOG_MATCHES = [
     (["endcap"], ["endcaps inserted"]),
@@ -179,8 +196,8 @@ def kind_of(name, master):
     return master_kind(master)
 
 
-def read_netlist(path):
-    """Instances of the flat synthesized netlist, name to master."""
+def read_netlist(path, pins=False):
+    """Instances of a flat netlist, name to master, or to master and the net of each pin."""
     try:
         with open(path) as handle:
             text = handle.read()
@@ -205,12 +222,16 @@ def read_netlist(path):
         name = match.group(2).lstrip("\\")
         if name in instances:
             raise ReportError("%s: instance %s twice" % (path, name))
-        instances[name] = match.group(1)
+        if pins:
+            connections = re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", line[match.end():])
+            instances[name] = (match.group(1), {pin: net.lstrip("\\") for pin, net in connections if net})
+        else:
+            instances[name] = match.group(1)
     return instances
 
 
-def read_def(path):
-    """Components of a DEF, name to (master, placement status)."""
+def read_def(path, places=False):
+    """Components of a DEF, name to (master, placement status), or to (master, status, x, y, orientation)."""
     try:
         with open(path) as handle:
             text = handle.read()
@@ -231,7 +252,13 @@ def read_def(path):
             if "+ " + word in entry or "+" + word in entry:
                 status = word
                 break
-        components[words[1].replace("\\", "")] = (words[2], status)
+        name = words[1].replace("\\", "")
+        components[name] = (words[2], status)
+        if places:
+            place = re.search(r"\+\s*(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", entry)
+            if status != "UNPLACED" and not place:
+                raise ReportError("%s: no place of %s" % (path, name))
+            components[name] += (int(place.group(1)), int(place.group(2)), place.group(3)) if place else (None, None, None)
     if len(components) != int(section.group(1)):
         raise ReportError("%s declares %s components and holds %d" % (path, section.group(1), len(components)))
     return components
@@ -290,7 +317,195 @@ def check_fresh(view, database):
 
 
 def placed_count(components):
-    return sum(1 for master, _ in components.values() if not PHYSICAL.match(master))
+    return sum(1 for master, *_ in components.values() if not PHYSICAL.match(master))
+
+
+def check_usage(final, kinds, placed, log_dir, say):
+    """Failures of the kinds against the final report's cell type report, which counts spares by master."""
+    failures = []
+    usage = read_usage(os.path.join(log_dir, "6_report.log"))
+    kinds = collections.Counter(kinds)
+    for name, (master, *_) in final.items():
+        if kind_of(name, master) == "spare":
+            kinds["spare"] -= 1
+            kinds[master_kind(master)] += 1
+    for row, row_kinds in USAGE_ROWS.items():
+        counted = len(final) if row_kinds is None else sum(kinds[kind] for kind in row_kinds)
+        if counted != usage[row]:
+            failures.append("the final report counts %d of '%s', the DEF %d" % (usage[row], row, counted))
+    reported = usage["Total"] - usage["Fill cell"] - usage["Tap cell"] - usage["Macro"]
+    say("Placed cells by the final report's cell type report: %d" % reported)
+    if placed != reported:
+        failures.append("placed kinds add up to %d, the final report gives %d placed cells" % (placed, reported))
+    return failures
+
+
+def spare_use(name, master, pins, tie_nets):
+    """Whether a spare is in use, by its connections."""
+    if FLOP_SPARE.match(master):
+        return pins.get("D") not in tie_nets
+    inputs = [net for pin, net in pins.items() if pin not in OUTPUT_PINS]
+    outputs = [net for pin, net in pins.items() if pin in OUTPUT_PINS]
+    return bool(outputs) or any(net not in tie_nets for net in inputs)
+
+
+def report_metal_eco(args, stages, say):
+    """Cells of a metal-only ECO against its base's final layout, and the spares that it uses."""
+    failures = []
+    if not args.base_def or not args.plan:
+        raise ReportError("--steps r13 needs --base-def and --plan")
+
+    # Read the base's final netlist and DEF, each stage's DEF and the final stage's netlist
+    print("report_cells: reading %s" % args.netlist)
+    base_netlist = read_netlist(args.netlist, pins=True)
+    print("report_cells: reading %s" % args.base_def)
+    snapshots = [("release 1.2", read_def(args.base_def, places=True))]
+    for stage in stages:
+        view = os.path.join(args.views, stage + ".def")
+        if args.databases:
+            check_fresh(view, os.path.join(args.databases, stage + ".odb"))
+        print("report_cells: reading %s" % view)
+        snapshots.append((stage, read_def(view, places=True)))
+    final_stage, final = snapshots[-1]
+    final_view = os.path.join(args.views, final_stage + ".v")
+    if args.databases:
+        check_fresh(final_view, os.path.join(args.databases, final_stage + ".odb"))
+    print("report_cells: reading %s" % final_view)
+    netlist = read_netlist(final_view, pins=True)
+    try:
+        with open(args.plan) as handle:
+            plan = json.load(handle)
+        planned = {entry["spare"]: entry for entry in plan["spares"]}
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise ReportError("cannot read the plan %s: %s" % (args.plan, error))
+
+    # Cells added, removed, resized and moved by each stage
+    say("Cells of each stage of release 1.3 against the one before, from %s" % args.base_def)
+    say()
+    say("%-24s %8s %8s %8s %8s" % ("Step", "Added", "Removed", "Resized", "Moved"))
+    for (_, previous), (stage, current) in zip(snapshots, snapshots[1:]):
+        added = [name for name in current if name not in previous]
+        removed = [name for name in previous if name not in current]
+        resized = [name for name in current if name in previous and current[name][0] != previous[name][0]]
+        moved = [name for name in current if name in previous and current[name][1:] != previous[name][1:]]
+        step = R13_STEP_NAMES.get(stage, stage)
+        say("%-24s %8d %8d %8d %8d" % (step, len(added), len(removed), len(resized), len(moved)))
+        for label, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved)):
+            if names:
+                failures.append("%s: %d cells %s (%s)" % (step, len(names), label, " ".join(sorted(names)[:3])))
+    say()
+
+    # The final netlist against the base's, whose writer left out the cells without logic
+    physical = {"fill", "decap", "tap", "endcap"}
+    netlist = {name: cell for name, cell in netlist.items() if kind_of(name, cell[0]) not in physical}
+    base_netlist = {name: cell for name, cell in base_netlist.items() if kind_of(name, cell[0]) not in physical}
+    added = sorted(set(netlist) - set(base_netlist))
+    removed = sorted(set(base_netlist) - set(netlist))
+    resized = sorted(name for name in netlist if name in base_netlist and netlist[name][0] != base_netlist[name][0])
+    rewired = sorted(name for name in netlist if name in base_netlist and netlist[name][1] != base_netlist[name][1])
+    say("Netlist %s against %s: %d instances with logic, %d added, %d removed, %d resized, %d with pins moved"
+        % (os.path.basename(final_view), args.netlist, len(netlist), len(added), len(removed), len(resized),
+           len(rewired)))
+    for label, names in (("added", added), ("removed", removed), ("resized", resized)):
+        if names:
+            failures.append("%s: %d instances %s against release 1.2 (%s)"
+                            % (final_view, len(names), label, " ".join(names[:3])))
+    missing = sorted(name for name in netlist if name not in final)
+    if missing:
+        failures.append("%d instances of %s are not in %s.def (%s)" % (len(missing), final_view, final_stage, missing[0]))
+    say()
+
+    # Cells of the final stage by kind
+    kinds = collections.Counter(kind_of(name, master) for name, (master, *_) in final.items())
+    placed = sum(count for kind, count in kinds.items() if kind not in NOT_PLACED)
+    say("Cells of %s by kind" % final_stage)
+    say()
+    say("%-24s %8s" % ("Kind", "Cells"))
+    for title, apart in (("placed cells", False), ("counted apart", True)):
+        group = {kind: count for kind, count in kinds.items() if (kind in NOT_PLACED) == apart}
+        for kind in sorted(group, key=lambda kind: (-group[kind], kind)):
+            say("%-24s %8d" % (kind, group[kind]))
+        say("%-24s %8d" % ("sum, " + title, sum(group.values())))
+    say()
+    if placed != placed_count(final):
+        failures.append("placed kinds add up to %d, the DEF's masters give %d placed cells" % (placed, placed_count(final)))
+
+    # Spares in use, by their connections, and the tie nets that the unused ones keep
+    spares = {name: netlist[name] for name in netlist if kind_of(name, netlist[name][0]) == "spare"}
+    ties = {name for name, (master, _) in spares.items() if master_kind(master) == "tie"}
+    tie_nets = {net for name in ties for net in spares[name][1].values()}
+    used = {name for name, (master, pins) in spares.items()
+            if name not in ties and spare_use(name, master, pins, tie_nets)}
+    by_kind = collections.defaultdict(lambda: [0, 0])
+    for name, (master, _) in spares.items():
+        if name not in ties:
+            by_kind[KIT_SUFFIX.sub("", master)][0 if name in used else 1] += 1
+    say("Spare cells by kind")
+    say()
+    say("%-20s %8s %8s %8s" % ("Kind", "Cells", "Used", "Unused"))
+    for kind in sorted(by_kind):
+        in_use, free = by_kind[kind]
+        say("%-20s %8d %8d %8d" % (kind, in_use + free, in_use, free))
+    say("%-20s %8d %8d %8d" % ("sum", len(spares) - len(ties), len(used), len(spares) - len(ties) - len(used)))
+    tie_loads = sum(1 for name, (_, pins) in netlist.items() if name not in ties
+                    for net in pins.values() if net in tie_nets)
+    base_loads = sum(1 for name, (_, pins) in base_netlist.items() if name not in ties
+                     for net in pins.values() if net in tie_nets)
+    say("%-20s %8d  tie the unused inputs: %d pins, %d in release 1.2" % ("TIELO (tie)", len(ties), tie_loads, base_loads))
+    say()
+
+    # Hold the spares in use to the plan: the same cells, masters and places
+    say("Spare cells in use")
+    say()
+    say("%-18s %-12s %-28s %9s %9s" % ("Spare", "Kind", "Function", "x (um)", "y (um)"))
+    for name in sorted(used | set(planned)):
+        entry = planned.get(name, {})
+        master, status, x, y, _ = final.get(name, (None, None, None, None, None))
+        kind = KIT_SUFFIX.sub("", master or netlist.get(name, ("?",))[0])
+        say("%-18s %-12s %-28s %9s %9s" % (name, kind, entry.get("function", "(not in the plan)"),
+                                          "%.3f" % (x / 1000) if x is not None else "-",
+                                          "%.3f" % (y / 1000) if y is not None else "-"))
+        if name not in used:
+            failures.append("the plan uses %s, whose connections leave it unused" % name)
+        elif not entry:
+            failures.append("%s is in use but not in the plan" % name)
+        elif master != entry.get("cell"):
+            failures.append("%s is a %s, the plan says %s" % (name, master, entry.get("cell")))
+        elif x is None or abs(x / 1000 - entry.get("x_um", -1)) > 0.0005 or abs(y / 1000 - entry.get("y_um", -1)) > 0.0005:
+            failures.append("%s is placed elsewhere than the plan says" % name)
+    say()
+
+    # Unused spares keep release 1.2's pins, but for a scan input where a chain was joined
+    rejoined = []
+    for name, (master, pins) in sorted(spares.items()):
+        if name in used or name in ties:
+            continue
+        before = base_netlist.get(name, (None, {}))[1]
+        changed = sorted(pin for pin in set(pins) | set(before) if pins.get(pin) != before.get(pin))
+        if changed == ["SI"]:
+            rejoined.append(name)
+        elif changed:
+            failures.append("unused spare %s has pins %s moved" % (name, " ".join(changed)))
+    if rejoined:
+        say("Unused spare flops whose scan input comes from another flop now: %s" % " ".join(rejoined))
+    say("Spares: %d of %d in use, as the plan names them" % (len(used), len(spares) - len(ties)))
+    say()
+
+    failures += check_usage(final, kinds, placed, args.logs, say)
+    return failures
+
+
+def finish(out, lines, failures, verdict):
+    """Write the tables with the verdict, and print the failures."""
+    if out:
+        with open(out, "w") as handle:
+            handle.write("\n".join(lines + (["FAIL: " + failure for failure in failures] or ["PASS: " + verdict])) + "\n")
+    for failure in failures:
+        print("report_cells: FAIL: %s" % failure)
+    if failures:
+        return 1
+    print("report_cells: PASS, %s" % verdict)
+    return 0
 
 
 def main():
@@ -300,14 +515,16 @@ def main():
     parser.add_argument("--databases", help="folder of the stage databases, to check that each DEF is newer")
     parser.add_argument("--logs", required=True, help="folder of the flow's logs")
     parser.add_argument("--stages", default="2_floorplan 3_3_place_gp 3_place 4_cts 5_1_grt 6_final")
-    parser.add_argument("--steps", choices=("flow", "eco", "r12"), default="flow",
-                        help="the stages are the layout flow's, those of an ECO on its routed layout, or "
-                        "those of release 1.2's flow")
+    parser.add_argument("--steps", choices=("flow", "eco", "r12", "r13"), default="flow",
+                        help="the stages are the layout flow's, those of an ECO on its routed layout, "
+                        "those of release 1.2's flow, or those of release 1.3's metal-only ECO")
+    parser.add_argument("--base-def", help="release 1.2's final DEF, which release 1.3 must keep (r13)")
+    parser.add_argument("--plan", help="the ECO's plan, whose spares must be those in use (r13)")
     parser.add_argument("--out", help="also write the tables here")
     args = parser.parse_args()
     if args.steps == "eco":
         step_names, stage_logs, log_counts, totals = ECO_STEP_NAMES, ECO_STAGE_LOGS, LOG_COUNTS + ECO_LOG_COUNTS, ECO_TOTALS
-    elif args.steps == "r12":
+    elif args.steps in ("r12", "r13"):
         step_names, stage_logs, log_counts, totals = STEP_NAMES, R12_STAGE_LOGS, LOG_COUNTS + R12_LOG_COUNTS, {}
         NAME_KINDS[0:0] = R12_NAME_KINDS
     else:
@@ -318,6 +535,14 @@ def main():
     def say(text=""):
         print(text)
         lines.append(text)
+
+    # A metal-only ECO keeps every cell of its base
+    if args.steps == "r13":
+        try:
+            failures += report_metal_eco(args, args.stages.split(), say)
+        except ReportError as error:
+            failures.append(str(error))
+        return finish(args.out, lines, failures, "release 1.2's cells are kept, and the spares in use are the plan's")
 
     try:
         # Read the netlist and every stage
@@ -431,36 +656,14 @@ def main():
 
         # Reconcile them with the final report's own cell type report, which counts spares by master
         if final_stage == "6_final":
-            usage = read_usage(os.path.join(args.logs, "6_report.log"))
             kinds = collections.Counter()
             for (_, kind), count in rows.items():
                 kinds[kind] += count
-            for name, (master, _) in final.items():
-                if kind_of(name, master) == "spare":
-                    kinds["spare"] -= 1
-                    kinds[master_kind(master)] += 1
-            for row, row_kinds in USAGE_ROWS.items():
-                counted = len(final) if row_kinds is None else sum(kinds[kind] for kind in row_kinds)
-                if counted != usage[row]:
-                    failures.append("the final report counts %d of '%s', the DEF %d" % (usage[row], row, counted))
-            reported = usage["Total"] - usage["Fill cell"] - usage["Tap cell"] - usage["Macro"]
-            say("Placed cells by the final report's cell type report: %d" % reported)
-            if sum(placed_rows.values()) != reported:
-                failures.append("placed kinds add up to %d, the final report gives %d placed cells" %
-                                (sum(placed_rows.values()), reported))
+            failures += check_usage(final, kinds, sum(placed_rows.values()), args.logs, say)
     except ReportError as error:
         failures.append(str(error))
 
-    if args.out:
-        with open(args.out, "w") as handle:
-            verdict = ["FAIL: " + failure for failure in failures] or ["PASS: the kinds add up to the placed cells"]
-            handle.write("\n".join(lines + verdict) + "\n")
-    for failure in failures:
-        print("report_cells: FAIL: %s" % failure)
-    if failures:
-        return 1
-    print("report_cells: PASS, the kinds add up to the placed cells")
-    return 0
+    return finish(args.out, lines, failures, "the kinds add up to the placed cells")
 
 
 if __name__ == "__main__":
