@@ -94,7 +94,8 @@ help:
 
 # Continuous integration: the layout's steps in order, and beside them the model's tests and the
 # sign-off's function checks, which read no layout
-CI_SIDE_STEPS ?= model-test cases-check drc-windows-test drc-cell-test measure-r12-test signoff-function
+CI_SIDE_STEPS ?= model-test cases-check drc-windows-test drc-cell-test measure-r12-test measure-r13-test \
+  signoff-function
 CI_STEPS ?= base-synth place layout-checks floorplan-check equiv-place layout eco-base-check \
   synth eco-layout eco-layout-check signoff-eco-logic r12-place-gp signoff-early-r12
 
