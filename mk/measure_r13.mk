@@ -13,8 +13,9 @@ R13_RECORDS_STAGES = 0_start 1_edit 2_route 6_final
 #   $(MAKE) measure $(R13_MEASURE_VARS)
 # The chain lengths come from the ECO's plan, whose start must equal release 1.2's stitching log.
 # The cells are held to release 1.2's final netlist and DEF, and the spares in use to the plan.
-# The RTL of the proof and of the four-state run is the patched copy. The normal pipeline's unit
-# bench reads rtl/, whose pipeline files the patch leaves alone. The proof reads the routed
+# The RTL of the proof and of the four-state run, and the bench of the four-state run and of the
+# idle ratio, are those of the patched copy, as the sign-off's design file gives them. The normal
+# pipeline's unit bench reads rtl/, whose pipeline files the patch leaves alone. The proof reads the routed
 # netlist with the four spare flops named after the registers that they hold.
 R13_MEASURE_VARS = \
   SIGNOFF_CONFIG=$(R13_SIGNOFF_CONFIG) \
@@ -27,6 +28,8 @@ R13_MEASURE_VARS = \
   UNIT_NORMAL_DIR=$(R13_MEASURE_OUT)/unit_normal \
   XCHECK_DIR=$(R13_MEASURE_OUT)/xcheck \
   XCHECK_LISTS='tb/cells/files.f tb/macros/files.f $(R13_SRC)/files.f' \
+  XCHECK_BENCH='$(addprefix $(R13_SRC)/,$(BENCH_FILES))' \
+  MEASURE_BENCH='$(addprefix $(R13_SRC)/,$(BENCH_FILES))' \
   RECORDS_DIR=$(R13_MEASURE_OUT)/records \
   RECORDS_STAGES='$(R13_RECORDS_STAGES)' \
   RECORDS_STEPS=r13 \
