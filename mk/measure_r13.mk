@@ -15,8 +15,8 @@ R13_RECORDS_STAGES = 0_start 1_edit 2_route 6_final
 # The cells are held to release 1.2's final netlist and DEF, and the spares in use to the plan.
 # The RTL of the proof and of the four-state run, and the bench of the four-state run and of the
 # idle ratio, are those of the patched copy, as the sign-off's design file gives them. The normal
-# pipeline's unit bench reads rtl/, whose pipeline files the patch leaves alone. The proof reads the routed
-# netlist with the four spare flops named after the registers that they hold.
+# pipeline's unit bench reads rtl/, whose pipeline files the patch leaves alone. The proof reads
+# the routed netlist with the four spare flops named after the registers that they hold.
 R13_MEASURE_VARS = \
   SIGNOFF_CONFIG=$(R13_SIGNOFF_CONFIG) \
   LAYOUT_RESULTS=$(R13_RESULTS) \
