@@ -6,7 +6,7 @@ R13_MEASURE_OUT = $(BUILD)/$(R13_MEASURE_NAME)
 R13_SIGNOFF_RUN = $(BUILD)/signoff/wadmal_pse-r13
 
 # Saved databases of the ECO, from release 1.2's routed layout to the final report
-R13_RECORDS_STAGES = 0_start 1_edit 2_route 6_final
+R13_RECORDS_STAGES = 0_start 1_edit 2_route 3_fix 3_route 6_final
 
 # Variables that point the measurements, the records, the hand-off and the proof at release 1.3's
 # layout, for example
@@ -35,7 +35,7 @@ R13_MEASURE_VARS = \
   RECORDS_STEPS=r13 \
   RECORDS_NETLIST=$(R12_RESULTS)/6_final.v \
   RECORDS_BASE_DEF=$(R12_RESULTS)/6_final.def \
-  RECORDS_PLAN=$(R13_PLAN)/plan.json \
+  RECORDS_PLAN='$(R13_PLAN)/plan.json $(R13_PLAN)/fix/plan.json' \
   RECORDS_LOGS=$(R13_LOGS) \
   RECORDS_SIGNOFF=$(R13_SIGNOFF_RUN) \
   RECORDS_THROUGH='spare_*' \

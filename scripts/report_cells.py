@@ -372,12 +372,17 @@ def report_metal_eco(args, stages, say):
         check_fresh(final_view, os.path.join(args.databases, final_stage + ".odb"))
     print("report_cells: reading %s" % final_view)
     netlist = read_netlist(final_view, pins=True)
-    try:
-        with open(args.plan) as handle:
-            plan = json.load(handle)
-        planned = {entry["spare"]: entry for entry in plan["spares"]}
-    except (OSError, ValueError, KeyError, TypeError) as error:
-        raise ReportError("cannot read the plan %s: %s" % (args.plan, error))
+    planned = {}
+    for path in args.plan:
+        try:
+            with open(path) as handle:
+                plan = json.load(handle)
+            for entry in plan["spares"]:
+                if entry["spare"] in planned:
+                    raise ReportError("the plans name %s twice" % entry["spare"])
+                planned[entry["spare"]] = entry
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            raise ReportError("cannot read the plan %s: %s" % (path, error))
 
     # Cells added, removed, resized and moved by each stage
     say("Cells of each stage of release 1.3 against the one before, from %s" % args.base_def)
@@ -519,7 +524,8 @@ def main():
                         help="the stages are the layout flow's, those of an ECO on its routed layout, "
                         "those of release 1.2's flow, or those of release 1.3's metal-only ECO")
     parser.add_argument("--base-def", help="release 1.2's final DEF, which release 1.3 must keep (r13)")
-    parser.add_argument("--plan", help="the ECO's plan, whose spares must be those in use (r13)")
+    parser.add_argument("--plan", action="append", default=[],
+                        help="the ECO's plans (patch and hold repair), whose spares must be those in use (r13)")
     parser.add_argument("--out", help="also write the tables here")
     args = parser.parse_args()
     if args.steps == "eco":

@@ -85,7 +85,8 @@ def main():
         new_nets.append(new_net)
         edits += [(spare, "A", net), (spare, "Y", new_net), (instance, pin, new_net)]
         repairs.append({"endpoint": pin_name, "slack_ps": slack, "spare": spare, "net": net,
-                        "distance_um": round(distance / 1000, 2)})
+                        "distance_um": round(distance / 1000, 2), "cell": netlist.instances[spare]["master"],
+                        "x_um": places[spare][0] / 1000, "y_um": places[spare][1] / 1000})
         print(f"hold_fix: {pin_name} at {slack:.2f} ps takes {spare}, {distance / 1000:.1f} um away")
 
     os.makedirs(arguments.out, exist_ok=True)
@@ -97,6 +98,9 @@ def main():
                                                       if netlist.instances[i]["pins"].get(p)})
     write_if_changed(os.path.join(arguments.out, "changed.nets"), "".join(f"{net}\n" for net in changed))
     write_if_changed(os.path.join(arguments.out, "repairs.json"), json.dumps(repairs, indent=1))
+    spares = [{"spare": repair["spare"], "cell": repair["cell"], "function": "hold delay",
+               "x_um": repair["x_um"], "y_um": repair["y_um"]} for repair in repairs]
+    write_if_changed(os.path.join(arguments.out, "plan.json"), json.dumps({"spares": spares}, indent=1))
     print(f"hold_fix: {len(repairs)} endpoints under {arguments.margin_ps} ps, {len(changed)} nets change")
 
 
