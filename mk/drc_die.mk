@@ -54,3 +54,22 @@ drc-die: $(DRC_DIE_REPORT) drc-seeds
 .PHONY: drc-windows-test
 drc-windows-test:
 	$(PYTHON) -m pytest -q tests/test_drc_windows.py tests/test_drc_tiles.py
+
+# Release 1.3's ECO changed wires only: the deck runs on the tiles of the same grid that hold a
+# changed net's wires, before or after, and each tile's markers are held to those of release 1.2's
+# whole-die run (make drc-die of release 1.2, which writes build/r12/drc_die/tiles)
+.PHONY: drc-eco-r13
+DRC_ECO_DIR ?= $(BUILD)/r13/drc_eco
+DRC_ECO_START ?= $(BUILD)/r12/drc_die/tiles
+DRC_ECO_TILES = $(shell $(PYTHON) flow/r13/changed_tiles.py --layers $(BUILD)/r13/layers.json \
+  --def $(R12_RESULTS)/6_final.def --def $(R13_RESULTS)/6_final.def --die 0 0 218.592 174.96 \
+  --tiles $(DRC_TILES) 2>/dev/null)
+drc-eco-r13:
+	@test -n "$(DRC_ECO_TILES)" || { echo "drc-eco-r13: no changed tiles (make r13-report first)"; exit 1; }
+	$(PYTHON) scripts/drc_tiles.py $(R13_RESULTS)/6_final.gds $(DRC_DECK) $(DRC_ECO_DIR)/tiles --tiles $(DRC_TILES) \
+	  --border 2 --jobs $(DRC_TILE_JOBS) --only $(DRC_ECO_TILES) --report $(DRC_ECO_DIR)/tiles.lyrdb
+	$(PYTHON) flow/r13/drc_compare.py $(DRC_ECO_START) $(DRC_ECO_DIR)/tiles --tiles $(DRC_ECO_TILES)
+
+.PHONY: drc-eco-test
+drc-eco-test:
+	$(PYTHON) -m pytest -q tests/r13

@@ -12,6 +12,7 @@ counts at all. A tile whose run fails, or that leaves no report, fails the whole
 import argparse
 import concurrent.futures
 import os
+import re
 import subprocess
 import sys
 
@@ -91,7 +92,18 @@ def main():
     parser.add_argument("--border", type=float, default=2.0, help="um around each tile")
     parser.add_argument("--jobs", type=int, default=12)
     parser.add_argument("--report", required=True, help="the merged report to write")
+    parser.add_argument("--only", nargs="+", metavar="COLUMN,ROW",
+                        help="run these tiles of the grid alone, such as those an ECO changed")
     arguments = parser.parse_args()
+    only = None
+    if arguments.only:
+        only = set()
+        for tile in arguments.only:
+            match = re.match(r"^(\d+),(\d+)$", tile)
+            if not match or int(match.group(1)) >= arguments.tiles[0] or int(match.group(2)) >= arguments.tiles[1]:
+                print(f"drc_tiles: FAIL, no tile {tile} in a grid of {arguments.tiles[0]} x {arguments.tiles[1]}")
+                return 1
+            only.add((int(match.group(1)), int(match.group(2))))
 
     os.makedirs(arguments.out, exist_ok=True)
     layout = db.Layout()
@@ -104,6 +116,8 @@ def main():
     tiles = []
     for row in range(rows):
         for column in range(columns):
+            if only is not None and (column, row) not in only:
+                continue
             own = db.DBox(die.left + column * width, die.bottom + row * height,
                           die.left + (column + 1) * width, die.bottom + (row + 1) * height)
             clip_box = own.enlarged(arguments.border, arguments.border)

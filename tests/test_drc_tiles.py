@@ -80,3 +80,22 @@ def test_marker_in_a_placed_cell_counts_at_each_placement(tmp_path):
     assert code == 0, output
     assert sorted((round(point.x, 1), round(point.y, 1)) for _, point in markers(report)) == \
         [(3.1, 3.5), (13.1, 23.5), (33.1, 13.5)]
+
+
+def test_only_runs_the_listed_tiles(tmp_path):
+    gds = str(tmp_path / "die.gds")
+    write_layout(gds, [(3, 20, 3.2, 25), (33, 20, 33.2, 25)])
+    report = str(tmp_path / "merged.lyrdb")
+    code, output = run(gds, DECK, str(tmp_path / "tiles"), "--tiles", "2", "1", "--only", "1,0",
+                       "--report", report)
+    assert code == 0, output
+    assert [round(point.x, 2) for _, point in markers(report)] == [33.1]
+    assert not os.path.exists(tmp_path / "tiles" / "tile_0_0.gds")
+
+
+def test_only_fails_on_a_tile_outside_the_grid(tmp_path):
+    gds = str(tmp_path / "die.gds")
+    write_layout(gds, [])
+    code, output = run(gds, DECK, str(tmp_path / "tiles"), "--tiles", "2", "1", "--only", "2,0",
+                       "--report", str(tmp_path / "merged.lyrdb"))
+    assert code == 1 and "no tile 2,0" in output
