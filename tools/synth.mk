@@ -102,7 +102,8 @@ eqcheck: $(EQ_NETLIST) $(EQ_FILE_LIST)
 # Proof of the netlist that global placement leaves, with the scan chains held off, against the RTL
 # and with the hints of the synthesis that the layout took
 EQ_PLACED_DB ?= $(LAYOUT_RESULTS)/3_3_place_gp.odb
-EQ_PLACED_DIR = $(BUILD)/eqcheck/placed_netlist
+EQ_PLACED_NAME ?= place
+EQ_PLACED_DIR = $(BUILD)/eqcheck/$(EQ_PLACED_NAME)_netlist
 EQ_PLACED_HINTS ?= $(BASE_SYNTH_DIR)/hints
 EQ_PLACED_FILE_LIST ?= $(BASE_SRC)/files.f
 
@@ -110,7 +111,7 @@ equiv-place: $(EQ_PLACED_DB)
 	mkdir -p $(EQ_PLACED_DIR)
 	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $<) $(abspath $(EQ_PLACED_DIR))/wadmal_pse.v > $(EQ_PLACED_DIR)/write.tcl
 	laypnr -exit $(EQ_PLACED_DIR)/write.tcl
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(EQ_PLACED_DIR)/wadmal_pse.v EQ_NAME=place EQ_SCAN=1 \
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(EQ_PLACED_DIR)/wadmal_pse.v EQ_NAME=$(EQ_PLACED_NAME) EQ_SCAN=1 \
 	  EQ_HINTS=$(EQ_PLACED_HINTS) EQ_FILE_LIST=$(EQ_PLACED_FILE_LIST)
 
 # Constraints and taps of the synthesized netlist, in every mode and corner
