@@ -37,7 +37,7 @@ R12_MEASURE_VARS = \
   EQ_ROUTED_DIR=$(abspath $(realpath $(BUILD)))/$(R12_MEASURE_NAME)/equiv_route \
   POWER_RUN=$(R12_SIGNOFF_RUN)
 
-.PHONY: signoff-early-r12 signoff-r12-steps
+.PHONY: signoff-early-r12 signoff-r12-steps equiv-place-r12
 
 # Run one target with release 1.2's variables, such as make r12-check-scan-shift
 r12-check-%:
@@ -46,6 +46,12 @@ r12-check-%:
 # Constraints and taps of release 1.2's placed layout, before routing
 signoff-early-r12: $(R12_EARLY_DEF)
 	signoff run $(R12_SIGNOFF_CONFIG) --early $(R12_EARLY_DEF) --out $(BUILD)/signoff/early_r12 -j 8
+
+# Proof of release 1.2's placed netlist against rtl/, with the hints of the synthesis of rtl/ that
+# the layout took
+equiv-place-r12:
+	$(MAKE) --no-print-directory equiv-place EQ_PLACED_DB=$(R12_EARLY_DEF:.def=.odb) EQ_PLACED_NAME=place_r12 \
+	  EQ_PLACED_HINTS=$(BUILD)/synth/hints EQ_PLACED_FILE_LIST=rtl/files.f
 
 # The whole sign-off of release 1.2 with its record, then the project's own measurements
 signoff-r12-steps:
