@@ -151,3 +151,42 @@ r13-report: $(R13_RESULTS)/6_final.def $(R13_PLAN)/plan.json flow/r13/layers.py 
 	$(PYTHON) flow/r13/layers.py $(R13_BASE)/6_final.def $< --unchanged V7,M8,V8,M9 --json $(BUILD)/r13/layers.json
 	$(PYTHON) flow/r13/report.py --plan $(R13_PLAN)/plan.json --repairs $(R13_PLAN)/fix/repairs.json \
 	  --layers $(BUILD)/r13/layers.json --out $(BUILD)/r13/eco_tables.rst
+
+# The ECO's pin moves on release 1.2's globally placed database, which CI builds, and the proof of
+# the edited netlist against release 1.3's RTL. The placed database has the spares and the scan
+# chains but no clock tree, hold buffers or wires, so patch.py meets the netlist that the routed
+# database had before those steps.
+R13_PLACED = $(BUILD)/r13/placed
+R13_PLACED_DB = $(R12_RESULTS)/3_3_place_gp.odb
+R13_RENAME = tools/eqcheck/rename_registers.py
+R13_PLACED_SYNTH = $(BUILD)/r13/synth
+
+.PHONY: r13-placed-edit equiv-r13-placed
+
+r13-placed-edit: $(R13_PLACED)/1_edit.v
+
+$(R13_PLACED)/0_start.def: $(R13_PLACED_DB)
+	mkdir -p $(@D)
+	printf 'read_db %s\nwrite_def %s\nwrite_verilog %s\n' $(abspath $<) $(abspath $@) $(abspath $(@:.def=.v)) > $(@:.def=.tcl)
+	laypnr -exit $(@:.def=.tcl)
+
+$(R13_PLACED)/plan/edit.tcl: $(R13_PLACED)/0_start.def flow/r13/patch.py flow/eco/netlist.py flow/eco/plan.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/r13/patch.py --netlist $(R13_PLACED)/0_start.v --def $< --out $(@D)
+
+$(R13_PLACED)/1_edit.v: $(R13_PLACED_DB) $(R13_PLACED)/plan/edit.tcl flow/r13/edit.tcl
+	rm -f $@
+	set -o pipefail; ECO_IN=$(abspath $<) ECO_EDITS=$(abspath $(R13_PLACED)/plan/edit.tcl) \
+	  ECO_OUT=$(abspath $(@:.v=.odb)) ECO_VERILOG=$(abspath $@) \
+	  laypnr -threads 1 -exit flow/r13/edit.tcl 2>&1 | tee $(@:.v=.log)
+
+# eqcheck pairs registers by name, so the proof reads a copy in which the four spare flops take
+# the names that the copy's synthesis gives their registers
+$(R13_PLACED)/names/wadmal_pse.v: $(R13_PLACED)/1_edit.v $(R13_PLACED_SYNTH)/wadmal_pse.v
+	@test -f $(R13_RENAME) || { echo "equiv-r13-placed: $(R13_RENAME) is missing"; exit 1; }
+	mkdir -p $(@D)
+	$(PYTHON) $(R13_RENAME) $< $@ --plan $(R13_PLACED)/plan/plan.json --reference $(R13_PLACED_SYNTH)/wadmal_pse.v
+
+equiv-r13-placed: $(R13_PLACED)/names/wadmal_pse.v $(R13_SRC)/files.f
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$< EQ_NAME=r13_placed EQ_SCAN=1 \
+	  EQ_HINTS=$(R13_PLACED_SYNTH)/hints EQ_FILE_LIST=$(R13_SRC)/files.f
