@@ -15,7 +15,7 @@ ECO_SIGNOFF_CONFIG := signoff/wadmal_pse_eco.toml
 BASE_SIGNOFF_CONFIG := signoff/wadmal_pse.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all ci signoff-function signoff-early signoff signoff-full signoff-steps signoff-eco-logic
+.PHONY: all ci signoff-function signoff-bench signoff-early signoff signoff-full signoff-steps signoff-eco-logic
 .PHONY: signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 clean help
 
 all: ci
@@ -39,18 +39,23 @@ all: ci
 -include $(wildcard tb/unit/*.mk)
 -include $(wildcard tools/*.mk)
 
-# Function checks of the sign-off (lock, design, bench)
+# Function checks of the sign-off (lock, design, bench, mutants, coverage) on release 1.3's copy
+SIGNOFF_FUNCTION_JOBS ?= 4
 signoff-function: r13-src
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_FUNCTION_JOBS)
+
+# Release 1.2's function checks on rtl/ and tb/ without the mutants, into a folder of its own
+signoff-bench:
+	signoff run $(R12_SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(SIGNOFF_FUNCTION_JOBS) --out $(BUILD)/signoff/bench
 
 # Constraints and taps of the placed layout, before routing
 EARLY_DEF ?= build/flow/results/asap7/wadmal_pse/base/3_3_place_gp.def
 signoff-early: $(EARLY_DEF)
-	signoff run $(BASE_SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(BUILD)/signoff/early -j 8
+	signoff run $(BASE_SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(BUILD)/signoff/early -j $(SIGNOFF_JOBS)
 
 # The ECO's layout against its start and the synthesis of rtl/
 signoff-eco-logic: eco-layout synth
-	signoff run $(ECO_SIGNOFF_CONFIG) --only frozen,equiv,crossings,structure --out $(BUILD)/signoff/eco_logic -j 8
+	signoff run $(ECO_SIGNOFF_CONFIG) --only frozen,equiv,crossings,structure --out $(BUILD)/signoff/eco_logic -j $(SIGNOFF_JOBS)
 
 # Every result from a clean checkout: release 1.0's netlist and layout, release 1.1's ECO and
 # release 1.2's layout, each checked equal to its release, then release 1.3's copy, its synthesis

@@ -45,7 +45,7 @@ r12-check-%:
 
 # Constraints and taps of release 1.2's placed layout, before routing
 signoff-early-r12: $(R12_EARLY_DEF)
-	signoff run $(R12_SIGNOFF_CONFIG) --early $(R12_EARLY_DEF) --out $(BUILD)/signoff/early_r12 -j 8
+	signoff run $(R12_SIGNOFF_CONFIG) --early $(R12_EARLY_DEF) --out $(BUILD)/signoff/early_r12 -j $(SIGNOFF_JOBS)
 
 # Proof of release 1.2's placed netlist against rtl/, with the hints of the synthesis of rtl/ that
 # the layout took
