@@ -53,3 +53,16 @@ r13-bench: $(R13_SRC)/files.f
 # One run: make r13-bench-run RUN=hold
 r13-bench-run: $(R13_SRC)/files.f
 	$(MAKE) --no-print-directory bench-run $(R13_BENCH_VARS) RUN=$(RUN)
+
+.PHONY: signoff-function-r13 r13-test
+
+# Function checks of the sign-off on the copy, which holds release 1.2's bench runs and those of
+# release 1.3
+R13_SIGNOFF_CONFIG := signoff/wadmal_pse_r13.toml
+signoff-function-r13: $(R13_SRC)/files.f
+	signoff run $(R13_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_FUNCTION_JOBS) \
+	  --out $(BUILD)/signoff/function_r13
+
+# Tests of the ECO's scripts
+r13-test:
+	$(PYTHON) -m pytest -q tests/r13
