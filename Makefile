@@ -16,7 +16,7 @@ BASE_SIGNOFF_CONFIG := signoff/wadmal_pse.toml
 SIGNOFF_JOBS ?= 8
 
 .PHONY: all ci signoff-function signoff-bench signoff-early signoff signoff-full signoff-steps signoff-eco-logic
-.PHONY: signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 clean help
+.PHONY: signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 clean help ci-steps-test
 
 all: ci
 
@@ -96,12 +96,29 @@ help:
 	@echo "make ci          everything that CI runs"
 	@echo "make signoff     rebuild every result from a clean checkout and run the whole sign-off"
 
-# Continuous integration: the layout's steps in order, and beside them the model's tests and the
-# sign-off's function checks, which read no layout
-CI_SIDE_STEPS ?= model-test cases-check drc-windows-test drc-cell-test measure-r12-test measure-r13-test \
-  signoff-function
-CI_STEPS ?= base-synth place layout-checks floorplan-check equiv-place layout eco-base-check \
-  synth eco-layout eco-layout-check signoff-eco-logic r12-place-gp signoff-early-r12
+# Continuous integration in three lanes of 8, 4 and 4 threads. The layout lane rebuilds releases
+# 1.0 and 1.1 and places release 1.2. The function lane runs the sign-off's function checks on
+# release 1.3's copy, then proves release 1.3's pin moves and release 1.2's netlist on the placed
+# layout. The check lane runs the tests, then the checks that read the layout lane's results, each
+# after the step that makes them. Release 1.2's mutants are left to make signoff, because the copy's
+# draw repeats them on the same RTL with the HOLD patch and more bench runs.
+CI_THREADS ?= 8
+CI_SIDE_THREADS ?= 4
+ci_pins = LAYOUT_CORES=$(1) R12_CORES=$(1) SYNTH_THREADS=$(1) EQ_THREADS=$(1) SIGNOFF_JOBS=$(1) \
+  SIGNOFF_FUNCTION_JOBS=$(1)
+CI_STEPS ?= base-synth place layout-checks floorplan-check layout eco-base-check synth eco-layout \
+  eco-layout-check r12-place-gp signoff-early-r12
+CI_FUNCTION_STEPS ?= r13-src r13-synth signoff-function-r13 after:r12-place-gp r13-placed-edit equiv-r13-placed \
+  equiv-place-r12
+CI_CHECK_STEPS ?= model-test cases-check drc-windows-test drc-cell-test measure-r12-test measure-r13-test r13-test \
+  ci-steps-test   signoff-bench after:place equiv-place after:eco-layout signoff-eco-logic
 
 ci:
-	scripts/ci_steps.sh --side "$(CI_SIDE_STEPS)" --side-log $(BUILD)/ci/side.log $(CI_STEPS)
+	scripts/ci_steps.sh --make "$(call ci_pins,$(CI_THREADS))" \
+	  --side "$(CI_FUNCTION_STEPS)" --side-log $(BUILD)/ci/function.log --side-make "$(call ci_pins,$(CI_SIDE_THREADS))" \
+	  --side "$(CI_CHECK_STEPS)" --side-log $(BUILD)/ci/check.log --side-make "$(call ci_pins,$(CI_SIDE_THREADS))" \
+	  $(CI_STEPS)
+
+# Tests of the lanes
+ci-steps-test:
+	$(PYTHON) -m pytest -q tests/test_ci_steps.py
