@@ -184,17 +184,46 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's tests, regenerates the test cases and compares them with the
-committed ones, runs the tests of the DRC and measurement scripts and the sign-off's
-function checks (lock, design, bench, mutants, coverage) on the sources in rtl/ and tb/.
-Beside those it synthesizes release 1.0 from its copy (`make base-synth`), places it,
-checks the placed layout and its constraints, holds it to the floorplan and scan targets,
-proves the placed netlist equal to the RTL, routes it and checks it equal to the release's;
-synthesizes rtl/ (`make synth`), runs release 1.1's ECO, checks it equal to the release's
-and runs the sign-off's frozen, equivalence, crossing and structure checks on it; then
-places release 1.2 in release 1.1's pin frame (`make r12-place-gp`) and runs the
-sign-off's early check on it. A clean clone of commit 00ae709 ran it with an empty HOME in 21 minutes 49 seconds on 15 cores, beside a whole sign-off run and the whole-die DRC run, with 18 steps passed; alone it was not timed, and it may take less. Each step prints its progress, and the run ends with
-a line that counts the passed and failed steps of both lanes.
+It runs three lanes side by side, in a make process each. Every step runs even after
+another has failed, so that one run shows every miss, and a step that reads another lane's
+results waits for the step that makes them. Each step prints its progress and its time, and
+the run ends with a line that counts the passed and failed steps of all lanes.
+
+| Lane | Threads | Steps |
+|---|---|---|
+| layout | 8 | release 1.0's synthesis from its copy (`make base-synth`), its placement, the checks of the placed layout and its constraints, the floorplan and scan targets, and its routed layout held to release 1.0's checksums; the synthesis of rtl/ (`make synth`) and release 1.1's ECO held to release 1.1's checksums; release 1.2's placement in release 1.1's pin frame (`make r12-place-gp`) and the sign-off's early check on it |
+| function | 4 | release 1.3's copy (`make r13-src`), its synthesis (`make r13-synth`) and the sign-off's lock, design, bench, mutants and coverage checks on it (`make signoff-function-r13`) |
+| check | 4 | the tests of the reference model, the DRC, measurement, ECO timing and CI scripts and the check of the test cases; the sign-off's lock, design, bench and coverage checks on rtl/ and tb/ (`make signoff-bench`); then, each once its inputs are built, release 1.0's placed netlist proved equal to its RTL, the sign-off's frozen, equivalence, crossing and structure checks on release 1.1's ECO, release 1.2's placed netlist proved equal to rtl/ (`make equiv-place-r12`), and release 1.3's pin moves made on release 1.2's placed layout and proved equal to the copy's RTL (`make equiv-r13-placed`) |
+
+`CI_THREADS` sets the threads of the layout lane and `CI_SIDE_THREADS` those of each of the
+other two, so that the lanes take up to 16 threads together by default.
+
+The sign-off's mutants check runs on release 1.3's copy only. The copy is rtl/ with the
+HOLD patch, its bench holds every run of release 1.2's and the new ones, and the draw
+follows the text of each expression, so it draws nearly the same mutants as on rtl/.
+Release 1.2's own draw is left to `make signoff` (and `make signoff-function`). Release
+1.3's pin moves in CI are made on release 1.2's globally placed layout, which has no clock
+tree, hold buffers or wires. They prove the patch's logic on release 1.2's netlist, but
+they are not the pin moves of the release (tools/README.rst).
+
+CI rebuilds the routed layouts of releases 1.0 and 1.1, since release 1.2 is placed in
+release 1.1's pin frame, but it runs no release's whole sign-off. It leaves these to `make
+signoff`, the release targets below and `make r13-layout`: release 1.2's routed layout,
+release 1.3's ECO on it with its rerouting and timing, the whole sign-offs of releases 1.0
+to 1.3, the project's measurements, the hand-off views and their read-back, and the proofs
+of the routed netlists.
+
+A clean clone of commit 1baee1c ran it with an empty HOME on 24 December 2026 in 19
+minutes 19 seconds, with all 27 steps passed. That run had half the default threads
+(`CI_THREADS=4 CI_SIDE_THREADS=2`) and shared the 15 cores with other work, at a load
+average of 9 to 19, and its clone also held release 1.3's bench patches
+(eco/release-1.3/bench.patch and design.patch) and the script in tools/ that names the
+spare flops after their registers for the proof, which commit 1baee1c lacks. The function lane was the longest (1,155 s, of which the
+copy's function checks took 1,121 s), ahead of the check lane (1,057 s) and the layout
+lane (1,006 s). Without those three files, a clean clone of commit 2f3a755, with the same
+steps in other lanes, ran in 15 minutes 56 seconds, and the copy's function checks and the
+proof of the pin moves failed for want of them. CI has not been timed at the default
+threads on a quiet machine.
 
 `make signoff` rebuilds every result of release 1.2 from a clean checkout: release 1.0's
 netlist and layout from the copy in build/base/src (`make base-synth layout`, held to
@@ -255,7 +284,7 @@ tools/README.rst gives their versions and which tool runs each step.
 | eco/ | release 1.0's RTL, testbench and design file as patches against release 1.1 (eco/release-1.0/), and the checksums of the release-1.0 and release-1.1 layouts |
 | tb/ | top-level testbench of release 1.1, unit benches, models of the SRAM macros and kit cells, formal proof of mutant 7, open items (tb/pending); locked copies |
 | model/ | bit-exact reference model in Python and the case generator |
-| tests/ | tests of the model and of the DRC scripts, tests/cases/ written by the generator (and the DRC scripts' test deck), and tests/faults/ the faults that the sign-off plants |
+| tests/ | tests of the model, the DRC and measurement scripts, the ECO timing gate and the CI lanes, tests/cases/ written by the generator (and the DRC scripts' test deck), and tests/faults/ the faults that the sign-off plants |
 | constraints/ | timing constraints by mode (func, shift) |
 | flow/ | layout settings and scripts: floorplan, macros, pins, power grid, scan, clock tree; flow/eco/ the ECO's steps; flow/r12/ release 1.2's settings and hooks (pin frame, spares, chains, clock tree, SRAM clocks, recovery) |
 | scripts/ | the project's own measurements and checks |
