@@ -69,7 +69,3 @@ drc-eco-r13:
 	$(PYTHON) scripts/drc_tiles.py $(R13_RESULTS)/6_final.gds $(DRC_DECK) $(DRC_ECO_DIR)/tiles --tiles $(DRC_TILES) \
 	  --border 2 --jobs $(DRC_TILE_JOBS) --only $(DRC_ECO_TILES) --report $(DRC_ECO_DIR)/tiles.lyrdb
 	$(PYTHON) flow/r13/drc_compare.py $(DRC_ECO_START) $(DRC_ECO_DIR)/tiles --tiles $(DRC_ECO_TILES)
-
-.PHONY: drc-eco-test
-drc-eco-test:
-	$(PYTHON) -m pytest -q tests/r13
