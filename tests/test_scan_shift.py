@@ -153,3 +153,18 @@ def test_two_flops_from_one_chain_unbalance_the_clk_chains(tmp_path):
     code, output = run(tmp_path, chains, plan)
     assert code == 1
     assert "chains 0-15 differ by 2 flops" in output
+
+
+def test_stitches_of_an_earlier_eco_still_pass(tmp_path):
+    start = base_chains()
+    chains = base_chains()
+    chains[2].insert(1, "eco_flop")
+    plan = {"chains": lengths(start),
+            "stitches": [{"flop": "eco_flop", "before": "flop_2_1", "chain": "scan_in[2]", "length": 4}]}
+    code, output = run(tmp_path, chains, plan, balanced="1-15")
+    assert code == 0, output
+    assert "eco_flop stitched into chain 2 ahead of flop_2_1" in output
+    plan["stitches"][0]["before"] = "flop_2_2"
+    code, output = run(tmp_path, chains, plan, balanced="1-15")
+    assert code == 1
+    assert "eco_flop does not feed the scan input of flop_2_2" in output
