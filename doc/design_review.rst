@@ -495,3 +495,93 @@ figures come from sign-off run 5 (runs/signoff-5.rst) unless a row says otherwis
        as stock) were in neither run 5's draw nor that of seed 1 (132 windows together), so
        the stand-in fails against them. Y4 stays open as the ``tool:`` row.
      - ``make drc-die`` on release 1.2's layout, run 5's drc check
+
+Release 1.3
+-----------
+
+These rows are the review of the release-1.3 plan (a hold control by a metal-only ECO of
+release 1.2) and the findings on release 1.2 carried into it. The figures come from sign-off
+run 6 (runs/signoff-6.rst) unless a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The chip writes ``HOLD`` = 1, waits for ``HELD``, stops ``clk`` and then writes
+       ``CTRL``. The write waits for the ``clk`` domain to take the copy, so ``apb_pready``
+       stays low and the APB master hangs; the first plan's ports section also said
+       ``apb_pready`` is high in every access phase outside reset.
+     - major
+     - The behaviour stays release 1.2's: a write of ``CTRL`` or ``VIEW`` completes once the
+       ``clk`` domain has taken the copy, or at once while ``rst_n`` is asserted. The
+       interface and the integration guide give the order of use: stop ``clk`` only once
+       ``HELD`` reads 1, and restart it or assert ``rst_n`` before any configuration write,
+       ``HOLD`` at 0 included.
+     - bench run ``hold_resets`` (seed 12): a ``CTRL`` write with ``clk`` stopped for 40
+       ``pclk`` cycles completes only after ``clk`` restarts, and ``CTRL`` and ``VIEW``
+       writes during ``rst_n`` complete at once; the function checks of run 6
+   * - M2
+     - Held and empty, a reset of one domain alone pulses and software writes ``HOLD`` = 1
+       in the first cycle after it. If the status were sent only on a change of the
+       computed ``HELD``, ``STATUS.HELD`` would read 0 for ever, or keep 1 after a brick is
+       admitted.
+     - major
+     - ``HELD`` is part of the status snapshot, taken from its live value at each launch.
+       A launch follows either reset, as before, and every change of ``HELD``: the status
+       copy launches on ``dirty`` or on a live ``HELD`` that differs from the snapshot.
+     - bench run ``hold_resets``: ``presetn`` and ``rst_n`` each alone while held, with and
+       without a ``CTRL`` write in the first cycle after, and a brick offered after
+       ``HOLD`` is written 0; the fault ``hold_held_not_launched`` fails that run
+   * - M3
+     - The plan called release 1.2 signed off and asked the ECO to hold every target of
+       release 1.2, but release 1.2 missed its power and SRAM clock lead targets, which a
+       metal-only change cannot lower.
+     - minor
+     - Release 1.3 holds every target that release 1.2 met, and release 1.2's misses stay
+       listed with release 1.3's figures.
+     - run 6 and the README's target table
+   * - M4
+     - Both ``pclk`` registers sit by the APB pins, so the nearest spare group gives both
+       flops, which are consecutive on one ``clk`` chain; that chain ends two flops short.
+     - minor
+     - flow/r13/patch.py takes the two ``pclk`` spares from two different 760-flop ``clk``
+       chains (``scan_in[0]`` and ``scan_in[1]``, each then 759), joins each chain round its
+       flop and inserts both into the ``pclk`` chain (153, then 155). The plan records the
+       lengths before and after.
+     - ``make scan-shift`` on run 6's netlist: 16 ``clk`` chains of 759 and 760 flops and
+       the ``pclk`` chain of 155, none broken
+   * - V1
+     - Sign-off run 5 at release 1.2's commit failed three of the project's own steps, which
+       passed only later with newer scripts, so no single run of one commit passed every
+       step for release 1.2.
+     - minor
+     - ``make signoff-release-1.2`` runs release 1.2's whole sign-off and every project step
+       on the build of ``make signoff``.
+     - run 7 (runs/signoff-7.rst), at release 1.3's commit
+   * - V2
+     - The whole-die DRC stand-in failed on 12 markers in two rules (V1.S.4, LIG.SDT.S.8)
+       inside the ``DFFASRHQNx1`` reset synchronizer flops, and it was not shown whether
+       they are the kit cell's own.
+     - minor
+     - ``make drc-cell`` runs the deck, as ``make drc-die`` runs it, on the cell alone,
+       taken from the kit as installed, and on a window round each of its placements: the
+       cell alone has one LIG.SDT.S.8, one V0.S.1 and two V1.S.4 markers, and all eight
+       placements (not four) carry exactly these (runs/drc-cell-1.rst). The stand-in had
+       shown only four, because drc_tiles.py places a cell's own markers at the one example
+       placement that the deck's report names for each cell variant and tile; that flaw
+       stays open. On release 1.3, ``make drc-eco-r13`` runs the deck on the 21 tiles that
+       hold the ECO's changed wires and holds each to release 1.2's tile.
+     - ``make drc-cell``; ``make drc-eco-r13`` (runs/drc-r13.rst); the drc check of run 6
+   * - V3
+     - CI took 21.8 minutes under load and was never timed alone.
+     - minor
+     - CI runs in lanes side by side, with release 1.3's function checks on the patched
+       copy, release 1.2's flow through global placement with its early check and the proof
+       of that netlist, and the ECO's netlist edit on it with its proof.
+     - the CI timing recorded in the README

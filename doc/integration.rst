@@ -53,9 +53,10 @@ layout, which takes spare cells of that layout and changes only connections, so 
 added, removed, moved or resized. The LEF's frame (outline, pins and pin order) stays
 release 1.2's, so the block keeps its place in the chip's floorplan. The timing and power
 views are new, rebuilt from the ECO's layout, and so are the netlist, SPEF, DEF and GDS.
-Release 1.3's sign-off run, whose frozen check holds the frame to release 1.2's layout, has
-not been made yet, so every figure in this guide belongs to the earlier release that it
-names.
+Release 1.3's sign-off run (runs/signoff-6.rst), whose frozen check holds the frame to release
+1.2's layout, gave release 1.2's setup slack, power and drop (7.681 against 7.680 mW of
+standard-cell power, 1.07% of drop), and hold at FF rose from +10.3 to +11.7 ps, so the
+figures of this guide that name release 1.2 hold for release 1.3 too.
 
 Outline
 -------
@@ -295,8 +296,12 @@ chip's tree again with release 1.2's timing models.
 
 Release 1.3 keeps the cells of release 1.2's clock tree. Only the clock pins of the four
 spare flops that take its new registers move, in metal, to the leaves that those registers
-need. Balance the chip's tree with release 1.3's timing models, whose arrivals have not been
-read back yet.
+need. The read-back of release 1.3's views in sign-off run 6 gives the same mean arrivals as
+release 1.2's, 232.7 ps at SS and 147.3 ps at FF for ``clk`` and 59.9 ps and 36.0 ps for
+``pclk``, so a chip tree balanced to release 1.2 needs no change. Use release 1.3's timing
+models all the same, since rerouting the leaves that the spare flops joined or left moved the
+arrivals of their other registers slightly, enough that five scan inputs took a spare buffer
+for hold (runs/eco-r13-1.rst).
 
 Time the chip with propagated clocks. With ideal clocks the timer takes the block's tree
 out of the models' clock-to-output arcs (236 ps in place of 600 ps for ``m_axis_tvalid`` at

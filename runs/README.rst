@@ -240,3 +240,23 @@ column.
      -
      -
      - drc-cell-1.rst
+   * - eco-r13 trials
+     - working copies between 0b4fcda and 956482d
+     - release 1.3's ECO on release 1.2's routed layout in seven trials (plan, routing layers, equivalence, hold repair), judged by the sign-off's ``--only`` runs
+     - +20.1 to +25.7 (sign-off)
+     -
+     - +9.5 to +11.7 (sign-off)
+     -
+     - 0
+     - 0 cells added, removed, resized or moved; 66 to 83 nets rerouted
+     - eco-r13-1.rst
+   * - signoff-6
+     - 956482d
+     - releases 1.0 to 1.2 rebuilt equal, release 1.3's ECO, its whole sign-off: SIGNOFF PASS (29 checks), every project step passed in the same run (10 of 10)
+     - +25.7 (sign-off)
+     - 0
+     - +11.7 (sign-off)
+     -
+     - 0
+     - 51,684 cells synthesized (the copy), 57,991 placed; 30 spares used, 83 nets rerouted
+     - signoff-6.rst

@@ -28,15 +28,17 @@ def image_size(path):
 
 def main():
     parser = argparse.ArgumentParser(description="Mark the ECO's used spares on the die picture")
-    parser.add_argument("--plan", required=True)
+    parser.add_argument("--plan", action="append", required=True, help="plans whose spares are marked")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--image", required=True, help="picture of exactly the die area")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=800)
     arguments = parser.parse_args()
 
-    with open(arguments.plan) as source:
-        spares = json.load(source)["spares"]
+    spares = []
+    for path in arguments.plan:
+        with open(path) as source:
+            spares += json.load(source)["spares"]
     if not spares:
         raise SystemExit("spares_picture: the plan lists no used spare")
     x0, y0, x1, y1 = die_area(arguments.def_file)
@@ -49,7 +51,7 @@ def main():
     for spare in spares:
         x = (spare["x_um"] - x0) * scale_x
         y = (y1 - spare["y_um"]) * scale_y
-        colour = "red" if spare["role"] == "flop" else "white"
+        colour = "red" if spare.get("role") == "flop" else "white"
         draws += ["-stroke", colour, "-strokewidth", "6", "-fill", "none",
                   "-draw", f"circle {x:.0f},{y:.0f} {x + 16:.0f},{y:.0f}"]
         if x < 0 or y < 0 or x > width or y > height:
