@@ -141,8 +141,8 @@ r13-pictures: $(R13_RESULTS)/6_final.def $(R13_PLAN)/plan.json flow/r13/spares_p
 	LAYOUT_DEF=$(abspath $<) LAYOUT_PNG=$(abspath $(R13_PICTURE)) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit $(BUILD)/r13/picture.tcl
 	magick $(R13_PICTURE) -resize 800x -colors 32 doc/layout.png
-	$(PYTHON) flow/r13/spares_picture.py --plan $(R13_PLAN)/plan.json --def $< --image $(R13_PICTURE) \
-	  --out doc/layout-spares.png
+	$(PYTHON) flow/r13/spares_picture.py --plan $(R13_PLAN)/plan.json --plan $(R13_PLAN)/fix/plan.json --def $< \
+	  --image $(R13_PICTURE) --out doc/layout-spares.png
 
 # The ECO's figures for its run record: changed layers against release 1.2's routed layout, which
 # must keep V7 to M9, and the tables of spares, repairs and chains
