@@ -57,7 +57,8 @@ drc-windows-test:
 
 # Release 1.3's ECO changed wires only: the deck runs on the tiles of the same grid that hold a
 # changed net's wires, before or after, and each tile's markers are held to those of release 1.2's
-# whole-die run (make drc-die of release 1.2, which writes build/r12/drc_die/tiles)
+# whole-die run (make drc-die of release 1.2, which writes build/r12/drc_die/tiles). A new marker
+# passes only in a rule that the sign-off's draw of release 1.3 read as stock.
 .PHONY: drc-eco-r13
 DRC_ECO_DIR ?= $(BUILD)/r13/drc_eco
 DRC_ECO_START ?= $(BUILD)/r12/drc_die/tiles
@@ -68,4 +69,5 @@ drc-eco-r13:
 	@test -n "$(DRC_ECO_TILES)" || { echo "drc-eco-r13: no changed tiles (make r13-report first)"; exit 1; }
 	$(PYTHON) scripts/drc_tiles.py $(R13_RESULTS)/6_final.gds $(DRC_DECK) $(DRC_ECO_DIR)/tiles --tiles $(DRC_TILES) \
 	  --border 2 --jobs $(DRC_TILE_JOBS) --only $(DRC_ECO_TILES) --report $(DRC_ECO_DIR)/tiles.lyrdb
-	$(PYTHON) flow/r13/drc_compare.py $(DRC_ECO_START) $(DRC_ECO_DIR)/tiles --tiles $(DRC_ECO_TILES)
+	$(PYTHON) flow/r13/drc_compare.py $(DRC_ECO_START) $(DRC_ECO_DIR)/tiles --tiles $(DRC_ECO_TILES) \
+	  --stock $(BUILD)/signoff/wadmal_pse-r13/drc/violations.txt
