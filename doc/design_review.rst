@@ -584,4 +584,6 @@ run 6 (runs/signoff-6.rst) unless a row says otherwise.
      - CI runs in lanes side by side, with release 1.3's function checks on the patched
        copy, release 1.2's flow through global placement with its early check and the proof
        of that netlist, and the ECO's netlist edit on it with its proof.
-     - the CI timing recorded in the README
+     - CI on commit 1d4509a: 28 steps passed in 19 minutes 21 seconds with an empty HOME,
+       but with release 1.3's release run beside it; a time alone was not taken, so V3
+       stays open on that point
