@@ -576,7 +576,9 @@ run 6 (runs/signoff-6.rst) unless a row says otherwise.
        shown only four, because drc_tiles.py places a cell's own markers at the one example
        placement that the deck's report names for each cell variant and tile; that flaw
        stays open. On release 1.3, ``make drc-eco-r13`` runs the deck on the 21 tiles that
-       hold the ECO's changed wires and holds each to release 1.2's tile.
+       hold the ECO's changed wires and holds each to release 1.2's tile: 30 new markers in
+       stock rules and 2 in V5.M5.EN.1 inside the via cell ``VIA_VIA56``, not analysed, so
+       that stand-in fails and V2 stays open for release 1.3.
      - ``make drc-cell``; ``make drc-eco-r13`` (runs/drc-r13.rst); the drc check of run 6
    * - V3
      - CI took 21.8 minutes under load and was never timed alone.

@@ -260,3 +260,23 @@ column.
      - 0
      - 51,684 cells synthesized (the copy), 57,991 placed; 30 spares used, 83 nets rerouted
      - signoff-6.rst
+   * - release-1.3
+     - 956482d
+     - ``--release`` on the build of signoff-6: SIGNOFF PASS (31 checks, lock and record included)
+     - +25.7 (sign-off)
+     - 0
+     - +11.7 (sign-off)
+     -
+     - 0
+     - 51,684 cells synthesized, 57,991 placed
+     - release-1.3.rst
+   * - drc-r13
+     - layout of signoff-6
+     - the flow's DRC deck on the 21 tiles that hold the ECO's changed wires, held to release 1.2's tiles: 32 new markers, 30 in stock rules, 2 in V5.M5.EN.1 inside the via cell VIA_VIA56 (FAIL, not analysed)
+     -
+     -
+     -
+     -
+     -
+     -
+     - drc-r13.rst
