@@ -280,3 +280,13 @@ column.
      -
      -
      - drc-r13.rst
+   * - signoff-7
+     - 956482d (build of signoff-6)
+     - release 1.2's whole sign-off and every project step on release 1.2's layout: SIGNOFF PASS (30 checks), 9 of 9 steps passed
+     - +25.7 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     -
+     - 0
+     - 51,750 cells synthesized, 57,991 placed
+     - signoff-7.rst

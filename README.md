@@ -8,17 +8,19 @@ equal label for the patch packer. It is a flat ASAP7 hard macro, `wadmal_pse`, c
 1,066 MHz with an APB configuration port on its own 100 MHz clock, with about 52,000
 standard cells and nine SRAM macros.
 
-![Routed layout of release 1.2](doc/layout.png)
+![Routed layout of release 1.3](doc/layout.png)
 
-Release 1.2 is commit 7e78535, a new layout of release 1.1's design in release 1.1's pin
-frame, made to cut the standard cells' power. The picture is its routed layout. From a
-clean checkout of that commit, `make signoff` rebuilt the layouts of releases 1.0 and 1.1
-(each equal to its release's, byte for byte), laid out release 1.2 and gave SIGNOFF PASS with 30 checks passed and the rest not applicable, with
-the frozen check of its pins, pin order, outline and top grid against release 1.1's routed
-layout passing (sign-off run 5, runs/signoff-5.rst). `signoff run signoff/wadmal_pse_r12.toml --release` then gave SIGNOFF PASS with 31 checks on the same build, the record check included, with tb/pending listing only the Y4 `tool:` row (runs/release-1.2.rst). The power targets
-of the release were not met: three layouts came to 7.47 to 7.68 mW of standard-cell power
-against 7.0 mW, and 3.69 to 3.91 mW of clock power against 3.2 mW (runs/power-2.rst, Open
-items).
+Release 1.3 is commit 956482d. It adds a hold control for draining the engine, `CTRL.HOLD`
+and `STATUS.HELD`, to release 1.2 by a metal-only ECO: the cells, their places, the pin frame
+and the top grid are release 1.2's, and only connections and wires changed. The picture is
+its routed layout; doc/layout-spares.png marks the 30 spare cells that the change took. From
+a clean checkout of that commit, `make signoff` rebuilt the layouts of releases 1.0, 1.1 and
+1.2 (each equal to its release's, byte for byte), made the ECO and gave SIGNOFF PASS
+with 29 checks passed and the rest not applicable, with the frozen check of placement, base
+layers, pins, pin order, outline and the layers V7 to M9 against release 1.2's routed layout
+passing, and every project step passed in the same run (sign-off run 6, runs/signoff-6.rst).
+`signoff run signoff/wadmal_pse_r13.toml --release` then gave SIGNOFF PASS with 31 checks on the same build, the record check included (runs/release-1.3.rst). On the same build, `make signoff-release-1.2` then ran release 1.2's whole sign-off (SIGNOFF PASS) and every one of its project steps in one run (sign-off run 7, runs/signoff-7.rst), so release 1.2 passes whole at 956482d. Release 1.2's own misses, its power and its SRAM clock lead, need a new
+layout and stay open with release 1.3's figures (Open items).
 
 Releases are named by their commits:
 
@@ -26,12 +28,101 @@ Releases are named by their commits:
 |---|---|---|---|
 | 1.0 | dd9f944 | the frozen RTL and its layout | runs/release-1.0.rst |
 | 1.1 | 6ff0b0e | `CTRL.ORDER` by ECO of the release-1.0 layout | runs/signoff-4.rst, runs/release-1.1.rst |
-| 1.2 | 7e78535 | a new layout of release 1.1 for power, in release 1.1's pin frame | runs/signoff-5.rst, runs/release-1.2.rst |
+| 1.2 | 7e78535 | a new layout of release 1.1 for power, in release 1.1's pin frame; passes whole at 956482d | runs/signoff-5.rst, runs/release-1.2.rst, runs/signoff-7.rst |
+| 1.3 | 956482d | `CTRL.HOLD` and `STATUS.HELD` by a metal-only ECO of release 1.2 | runs/signoff-6.rst, runs/release-1.3.rst, runs/eco-r13-1.rst |
 
-Commits after 7e78535 change no source, bench, constraint or layout script. They fix CI's
-rule for release 1.2's early check and the project's scan shift, idle ratio and cell-count
-scripts, which failed in run 5 and passed with the fix on run 5's build, drop the locked row
-from tb/pending for the release, and add the records and documents.
+Commits after 956482d change no source, bench, constraint or layout script. They add CI's
+lanes and the DRC run on the ECO's tiles, and the records and documents.
+
+### What changed in release 1.3
+
+`CTRL` bit 17 is `HOLD` (reset 0). While the `clk` domain holds `HOLD` at 1, the input
+admits no first beat of a new brick; a brick whose first beat was accepted is finished and
+sent, and a dropped brick's beats are still discarded up to its `tlast`. `STATUS` bit 1 is
+`HELD`: `HOLD` taken by the `clk` domain and nothing of a brick left in the engine (input
+buffer, loader, engine, result beats). It travels in the status snapshot, which is now also
+launched on every change of `HELD`. `ID` reads 0x5053_0103. A write of `CTRL` or `VIEW`
+completes as in release 1.2, so the chip restarts `clk` (or asserts `rst_n`) before any
+configuration write after stopping `clk` (doc/specification.rst, doc/interface.rst,
+doc/integration.rst, section "Draining the engine").
+
+rtl/ and tb/ stay release 1.2's. The RTL, bench and design-file changes are patches in
+eco/release-1.3/ that `make r13-src` applies to a copy in build/r13/src, whose synthesis
+with the same script (`make r13-synth`) is the reference of the equivalence checks. The
+bench of the copy adds two runs, `hold` and `hold_resets`; of release 1.2's tests only the
+expected `ID` changed, and the `apb` run's read-back of `CTRL` after it writes all ones,
+which now includes bit 17.
+
+The ECO (flow/r13/, tools/r13.mk, runs/eco-r13-1.rst) starts from release 1.2's routed
+database, rebuilt from committed files and held to eco/release-1.2.sha256:
+
+- flow/r13/patch.py maps the logic difference onto spare cells: four registers on spare
+  flops and 21 gates on the nearest free spare of a kind that can stand in for each. Each
+  spare flop's clock pin moves to the clock net its register needs (the `pclk` leaves of
+  `point_order` and `busy`, the gated leaves of the configuration copy and of the status
+  snapshot).
+- The two `pclk` registers take spare flops from two different 760-flop `clk` chains, which
+  are joined round them in metal, and join the `pclk` chain (finding M4).
+- Only pins move: no cell is added, removed, moved or resized. The nets whose pins changed
+  are routed again, their global routes kept to M2 to M5; the router still put some new
+  wire on M6 and M7.
+- Five scan inputs whose clock leaf was rerouted came out under the hold margin and take
+  a spare buffer each (flow/r13/hold_fix.py), then the ECO's timing gates the flow's final
+  report (flow/r13/check_timing.py).
+- signoff/wadmal_pse_r13.toml judges the result, with `[frozen]` against release 1.2's
+  routed layout and crossing entries that name the spare flops of the `HOLD` and `HELD`
+  pairs.
+
+Every release-1.3 figure below comes from sign-off run 6 on commit 956482d and from the
+project's steps in the same run (runs/signoff-6.rst); release 1.2's from run 5.
+
+| Target | Limit | Release 1.3 | Release 1.2 |
+|---|---|---|---|
+| Setup at SS, 0.938 ns, 5% OCV | at least +19 ps | +25.7 ps (through the spares +111.5 ps) | +25.7 ps |
+| Hold at FF and TT, both modes | at least +10 ps | +11.7 ps at FF, +20.2 ps at TT | +10.3 ps, +19.9 ps |
+| Throughput | at least 15 Mpoints/s | 18.76 Mpoints/s (`brick_cycles` 58,199) | 18.76 |
+| Normal latency | at most 64 cycles | 62 cycles | 62 |
+| Idle power ratio | at most 15% | 6.86% (routed, extracted, TT) | 6.85% |
+| SLVT share | at most 25% | 6.51% | 6.51% |
+| Static IR drop | at most 2% per rail | 1.07% (7.5 mV) | 1.07% |
+| Cells in the `clk` tree | at most 500 | 434 | 434 |
+| Mean `clk` insertion at SS, registers | at most 250 ps | 232.7 ps | 232.7 ps |
+| Register skew at SS, SRAM clock pins apart | at most 40 ps | 32.6 ps | 32.6 ps |
+| Port registers from the mean arrival, SS and FF | 30 ps | 16.5 ps, 13.1 ps | 16.6 ps, 13.1 ps |
+| Hold buffers | at most 2,900 | 2,603 (and 5 spare buffers of the ECO) | 2,603 |
+| Standard-cell power of the workload at TT | at most 7.0 mW | 7.681 mW (missed, as release 1.2) | 7.680 mW (missed) |
+| Clock power (`clock_power_mw`) | at most 3.2 mW | 3.910 mW (missed, as release 1.2) | 3.909 mW (missed) |
+| SRAM clock lead over its input registers at FF, least | no SRAM late; aim 60 ps over the mean | 9.0 ps (aim missed, as release 1.2) | 9.0 to 31.6 ps |
+| Standard cells, synthesized and placed | about 50,000 | 51,684 synthesized (the copy), 57,991 placed | 51,750, 57,991 |
+| Die area, aspect | 38,245 um², 1.24 to 1.26 | 38,244.9 um², 1.2494, unchanged | same |
+| Scan chains | 16 on clk within one flop, 1 on pclk | 760 x 11, 759 x 5, 155 x 1, none broken | 760 x 13, 759 x 3, 153 |
+| Four-state control outputs after reset | none unknown | none | none |
+| Hand-off read-back | 0 unconstrained endpoints | 0 in func, shift and model | 0 |
+| Routed netlist | proved equal to the RTL | EQUIVALENT (release 1.3's copy) | EQUIVALENT |
+| Coverage, lines and branches | at least 90% | 99.4%, 99.3% | 99.4%, 99.3% |
+| Mutants caught, all and control | 85%, 70% | 96.7%, 100% | 96.7%, 100% |
+| Faults planted | each fails its bench run | 10 of 10 (5 in `HOLD`, 5 in `ORDER`) | 5 of 5 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | SIGNOFF PASS, also with `--release` |
+
+The ECO's own figures, from run 6's frozen check, `make r13-report` and the plans:
+
+| Figure | Release 1.3 |
+|---|---|
+| Cells added, removed, resized, moved | 0, 0, 0, 0 |
+| Nets rerouted | 83 |
+| Spares used | 30 of 616: 4 of the 88 scan flops, 7 AO22, 6 OAI22, 6 BUFx4 (one in the patch, five for hold), 2 NAND2, 2 AOI22, 1 NOR2, 1 XOR2, 1 INV (runs/signoff-6.rst lists each) |
+| Layers changed | M1 to M7 and V1 to V6 (M6 93 and M7 12 shapes, on new routes); V7, M8, V8 and M9 unchanged |
+| Scan chains | `scan_in[0]` and `scan_in[1]` 760 to 759, `scan_in[16]` (pclk) 153 to 155; the other 14 unchanged |
+
+### Rebuilding releases 1.0 to 1.2
+
+`make signoff-release-1.2` rebuilds release 1.2's layout (held to eco/release-1.2.sha256 by
+`make r12-layout-check`) and runs its whole sign-off and every project step on it;
+`make signoff-release-1.1` and `make signoff-release-1.0` do the same for the earlier
+releases, each held to its checksums (eco/release-1.1.sha256, eco/release-1.0.sha256). The
+layouts alone are `make base-synth layout eco-base-check` (1.0), `make ... synth eco-layout
+eco-layout-check` (1.1) and `make ... r12-layout r12-layout-check` (1.2). A checkout of a
+release's commit rebuilds it too.
 
 ### What changed in release 1.2
 
@@ -140,34 +231,50 @@ layout. Release 1.0's figures are in runs/release-1.0.rst.
 
 ## Open items
 
-- The power targets of release 1.2 are not met. Three layouts, each changing the clock
-  network for a reason read in the power report of the one before, gave 7.47 to 7.68 mW of
-  standard-cell power (limit 7.0) and 3.69 to 3.91 mW of `clock_power_mw` (limit 3.2); the
-  two with less power broke the tree's own targets of 250 ps and 40 ps, so the release
-  keeps the first (runs/power-2.rst). What limits them is the clock activity of the
-  registers at the workload: their clock pins alone take 2.2 mW, and the tree's buffers
-  spend most of theirs switching the wires and pins below them. A further cut needs more
-  registers under enables in the RTL, which release 1.2 does not change.
-- The SRAM clocks lead their input registers by 9.0 to 31.6 ps at FF (least over each
-  SRAM's registers), short of the 60 ps over their mean that the layout aims at. The
-  repeaters start from the root gate's net, which arrives too late for more, and the SRAM
-  inputs keep 1,042 of the 2,603 hold buffers in the channels (finding P5, open).
+- The power targets of release 1.2 are not met, and release 1.3, a metal-only change, keeps
+  them: 7.681 mW of standard-cell power (limit 7.0) and 3.910 mW of `clock_power_mw` (limit
+  3.2) in run 6. Release 1.2's three layouts gave 7.47 to 7.68 mW and 3.69 to 3.91 mW; the two
+  with less power broke the tree's own targets, so release 1.2 kept the first
+  (runs/power-2.rst). What limits them is the clock activity of the registers at the
+  workload; a further cut needs more registers under enables in the RTL and a new layout.
+- The SRAM clocks lead their input registers by as little as 9.0 ps at FF (least over each
+  SRAM's registers), short of the 60 ps over their mean that release 1.2's layout aims at;
+  the SRAM inputs keep 1,042 of the 2,603 hold buffers (finding P5, open, unchanged in
+  release 1.3).
+- The ECO's new routes use M6 and M7 (93 and 12 shapes), although their global routes were
+  kept to M2 to M5, so those masks change too; V7 to M9 do not. Holding the router off M6
+  and M7 by obstructions or a lower top layer failed (runs/eco-r13-1.rst), and splicing the
+  routes into the DEF by hand was not tried.
+- The sign-off read the hold of a repaired scan input 0.7 ps lower than the ECO's own
+  extraction, so the ECO repairs hold at 11 ps. Run 6's hold at FF is +11.7 ps; the margin
+  over the target rests on that offset.
+- None of the mutants drawn falls in the `HOLD` logic. Five faults there are planted by the
+  sign-off's faults check, and the bench reads `STATUS` where a `HELD` without one of its
+  terms would show. Three hand-made variants still pass the bench: `HELD` without the
+  result-beat term (the engine stays busy until the last result beat is accepted, so the
+  term looks redundant), without the input-buffer term (no `HELD` pulse was seen in a
+  waveform of the sweep, which proves nothing), and with `HELD` copied every cycle instead of
+  in the snapshot (not visible at the ports).
 - Mutant survivor 7 of the sign-off's draw (the reset of `fetch_age` in component_walk) is
   equivalent to the design. `make prove-fetch-age` proves the two equal, but the sign-off's
-  own proof stays undecided, so its draw keeps the survivor (29 of 30 caught). The control
-  draw catches all 20, since the bench of release 1.1 pins the length of a refinement pass
-  (finding Y6).
+  own proof stays undecided, so its draw keeps the survivor (29 of 30 caught).
 - The order that the encoder's point source uses is still not confirmed (finding S4).
-  Release 1.1 accepts either, and chip integration must set `ORDER` to match.
-- None of the mutants drawn falls in the new `ORDER` logic. Five faults in that logic are
-  kept as patches in tests/faults/, and the sign-off's faults check plants each one and
-  requires bench run `order` (or `order_resets`) to fail on it.
-- DRC (review finding Y4, a `tool:` row in tb/pending): the sign-off's deck checks a
-  fifth of the die's 396 windows in each run, and its `--seed` draws favour windows with
-  logic, so further draws will not reach the 90% that Y4 asks for (release 1.1's seven
-  draws checked 204 windows, runs/drc-seeds-2.rst). As the stand-in, `make drc-die` runs
-  the same deck over the whole die in 48 tiles; on release 1.2's layout: 6,971 markers in 16 rules, 4,333 of them in the 316 windows that run 5's draw did not check; 14 rules are ones that the draw read as stock, and the other two (12 markers inside the four reset synchronizer flops, the kit's own cell, which release 1.1's draws passed as stock) were in neither of the two draws of this layout (run 5's and seed 1's, 132 windows together), so the stand-in fails against them
-  (runs/drc-r12.rst). That is the project's own check, not the sign-off's.
+  Releases 1.1 to 1.3 accept either, and chip integration must set `ORDER` to match.
+- DRC (review finding Y4, a `tool:` row in tb/pending): the sign-off's deck checks 80 of the
+  die's 396 windows in each run, and its draws favour windows with logic, so further draws
+  will not reach the 90% that Y4 asks for (run 6: 1 of the 147 windows without a logic cell).
+  `make drc-die` runs the same deck over the whole die in 48 tiles as the stand-in
+  (runs/drc-r12.rst). Its two rules that no draw reached (V1.S.4 and LIG.SDT.S.8, with V0.S.1)
+  are the reset synchronizer flop's own: the kit cell alone carries exactly the markers that
+  all eight of its placements carry (`make drc-cell`, runs/drc-cell-1.rst). The tiles script
+  places a kit cell's own markers at the one example placement that the deck names for each
+  cell variant and tile, so its marker counts are counts of cell variants, not of
+  placements; that is not fixed. `make drc-eco-r13` holds the 21 tiles of release 1.3's
+  changed wires to release 1.2's (runs/drc-r13.rst): of 32 new markers, 30 are in stock rules
+  (M4.S.5, M5.S.5), and 2 in V5.M5.EN.1 are reported inside the via cell `VIA_VIA56` where
+  release 1.2 had no such via. Whether those two are the via cell's own or an enclosure fault
+  of the ECO's new vias was not analysed, so that stand-in fails and the item stays open;
+  run 6's draw did not reach those windows.
 - A brick of 1,024 distinct cells is the worst case of the hash probes. Two random bricks
   of that kind took 7.71 and 5.70 million cycles in RTL simulation (runs/scatter-1.rst),
   and the guide's budget of about 7.9 million cycles at the bound is an estimate from them.
@@ -177,6 +284,8 @@ layout. Release 1.0's figures are in runs/release-1.0.rst.
 - The assertion of either reset reaches the ports through the synchronizers' asynchronous
   clear, a path that neither the sign-off nor the Liberty models time. The integration
   guide gives its delay.
+- CI was timed only beside other work: 19 minutes 21 seconds for commit 1d4509a with
+  release 1.3's release run beside it (finding V3 asks for a time alone).
 
 ## Using the repository
 
@@ -213,33 +322,32 @@ release 1.3's ECO on it with its rerouting and timing, the whole sign-offs of re
 to 1.3, the project's measurements, the hand-off views and their read-back, and the proofs
 of the routed netlists.
 
-A clean clone of commit 1baee1c ran it with an empty HOME on 24 December 2026 in 19
-minutes 19 seconds, with all 27 steps passed. That run had half the default threads
-(`CI_THREADS=4 CI_SIDE_THREADS=2`) and shared the 15 cores with other work, at a load
-average of 9 to 19, and its clone also held release 1.3's bench patches
-(eco/release-1.3/bench.patch and design.patch) and the script in tools/ that names the
-spare flops after their registers for the proof, which commit 1baee1c lacks. The function lane was the longest (1,155 s, of which the
-copy's function checks took 1,121 s), ahead of the check lane (1,057 s) and the layout
-lane (1,006 s). Without those three files, a clean clone of commit 2f3a755, with the same
-steps in other lanes, ran in 15 minutes 56 seconds, and the copy's function checks and the
-proof of the pin moves failed for want of them. CI has not been timed at the default
-threads on a quiet machine.
+A clean clone of commit 1d4509a ran it with an empty HOME on 24 December 2026 at the default
+threads in 19 minutes 21 seconds, with all 28 steps passed. It was not alone on the machine:
+release 1.3's `--release` run went on beside it with 12 jobs (load average 17 to 22 on 15
+cores), so the time alone should be lower, but CI was not timed alone. The copy's function
+checks took 779 s of it.
 
-`make signoff` rebuilds every result of release 1.2 from a clean checkout: release 1.0's
+`make signoff` rebuilds every result of release 1.3 from a clean checkout: release 1.0's
 netlist and layout from the copy in build/base/src (`make base-synth layout`, held to
 eco/release-1.0.sha256 by `make eco-base-check`), the synthesis of rtl/ (`make synth`),
-release 1.1's ECO (`make eco-layout`, held to eco/release-1.1.sha256 by `make
-eco-layout-check`), release 1.2's layout (`make r12-layout`, into
-build/flow/results/asap7/wadmal_pse/r12: floorplan with the pin frame, placement with
-spares and scan chains, clock tree, global route, detailed route with hold repair and power
-recovery, hold in both modes, fill, final report and GDS), its hand-off views, the whole
-sign-off of release 1.2 (signoff/wadmal_pse_r12.toml) with its figures recorded in
-runs/signoff.csv, the project's own measurements (normal latency, idle ratio, SLVT share,
-clock tree against release 1.2's targets, hold buffers by cause, power by group and unit,
-scan shift), the four-state simulation, the run records, the read-back of the hand-off views
-and the proof of the routed netlist against the RTL. It took 83 minutes on 8 cores in run 5, with CI beside it for part of the time. The sign-off's reports
-are in build/signoff/wadmal_pse-r12. For a release, `signoff run signoff/wadmal_pse_r12.toml
---release --out build/signoff/release -j 8` then judges the same build.
+release 1.1's ECO (`make eco-layout`, held to eco/release-1.1.sha256), release 1.2's layout
+(`make r12-layout`, held to eco/release-1.2.sha256 by `make r12-layout-check`), release
+1.3's copy and its synthesis (`make r13-src r13-synth`), the ECO on release 1.2's routed
+database (`make r13-layout`, into build/flow/results/asap7/wadmal_pse/r13: plan, pin moves,
+routing of the changed nets, timing at SS, FF and TT, hold repair with spare buffers, the
+timing gate, final report and GDS) and its tables (`make r13-report`). Then it runs release
+1.3's steps (`make signoff-r13-steps`): the whole sign-off (signoff/wadmal_pse_r13.toml) with
+its figures recorded in runs/signoff.csv, the project's own measurements (normal latency,
+idle ratio, SLVT share, scan shift against the ECO's chain lengths, clock tree against
+release 1.2's targets, hold buffers, power by group and unit), the four-state simulation,
+the run records (cells by kind with the spares in use, worst paths, also through the
+spares), the hand-off views and their read-back, and the proof of the routed netlist against
+the copy's RTL. It took 103 minutes on 15 cores in run 6 (`SIGNOFF_JOBS=12`). The sign-off's
+reports are in build/signoff/wadmal_pse-r13. For a release, `signoff run
+signoff/wadmal_pse_r13.toml --release --out build/signoff/release-1.3 -j 12` then judges the
+same build, and `make signoff-release-1.2` runs release 1.2's whole sign-off and steps on it.
+`make r13-pictures` draws doc/layout.png and doc/layout-spares.png from the layout.
 
 Release 1.1 is rebuilt and judged by `make signoff-release-1.1` (its layout alone by `make
 base-synth layout synth eco-layout eco-layout-check`), and release 1.0 by `make
@@ -279,14 +387,14 @@ tools/README.rst gives their versions and which tool runs each step.
 
 | Folder | Content |
 |---|---|
-| doc/ | specification, interface, integration guide, design review, layout picture |
-| rtl/ | SystemVerilog of release 1.1 (also release 1.2's), one module per file, listed in rtl/files.f |
-| eco/ | release 1.0's RTL, testbench and design file as patches against release 1.1 (eco/release-1.0/), and the checksums of the release-1.0 and release-1.1 layouts |
-| tb/ | top-level testbench of release 1.1, unit benches, models of the SRAM macros and kit cells, formal proof of mutant 7, open items (tb/pending); locked copies |
+| doc/ | specification, interface, integration guide, design review, layout pictures |
+| rtl/ | SystemVerilog of release 1.2 (release 1.1's RTL), one module per file, listed in rtl/files.f |
+| eco/ | release 1.3's RTL, bench and design-file changes as patches (eco/release-1.3/), release 1.0's as patches against release 1.1 (eco/release-1.0/), and the checksums of the release-1.0, 1.1 and 1.2 layouts |
+| tb/ | top-level testbench of release 1.2 (release 1.1's), unit benches, models of the SRAM macros and kit cells, formal proof of mutant 7, open items (tb/pending) |
 | model/ | bit-exact reference model in Python and the case generator |
-| tests/ | tests of the model, the DRC and measurement scripts, the ECO timing gate and the CI lanes, tests/cases/ written by the generator (and the DRC scripts' test deck), and tests/faults/ the faults that the sign-off plants |
+| tests/ | tests of the model, the DRC and measurement scripts, the CI lanes, tests/r13/ those of release 1.3's ECO scripts, tests/cases/ written by the generator (and the DRC scripts' test deck), and tests/faults/ the faults that the sign-off plants |
 | constraints/ | timing constraints by mode (func, shift) |
-| flow/ | layout settings and scripts: floorplan, macros, pins, power grid, scan, clock tree; flow/eco/ the ECO's steps; flow/r12/ release 1.2's settings and hooks (pin frame, spares, chains, clock tree, SRAM clocks, recovery) |
+| flow/ | layout settings and scripts: floorplan, macros, pins, power grid, scan, clock tree; flow/eco/ the ECO's steps; flow/r12/ release 1.2's settings and hooks (pin frame, spares, chains, clock tree, SRAM clocks, recovery); flow/r13/ release 1.3's ECO (plan, pin moves, routing, timing, hold repair, reports) |
 | scripts/ | the project's own measurements and checks |
 | signoff/ | sign-off configurations and locked limits |
 | tools/ | everything that names the implementation tools |
