@@ -64,7 +64,7 @@ signoff-eco-logic: eco-layout synth
 # netlist. Figures of this run are recorded in runs/signoff.csv.
 signoff:
 	$(MAKE) --no-print-directory base-synth layout eco-base-check synth eco-layout eco-layout-check r12-layout \
-	  r12-layout-check r13-src r13-synth r13-layout r13-report
+	  r12-layout-check r13-src r13-synth r13-layout r13-layout-check r13-report
 	$(MAKE) --no-print-directory signoff-r13-steps
 
 # Release 1.2's whole sign-off and measurements on its layout, as it was released, on the build of

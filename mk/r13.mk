@@ -31,11 +31,15 @@ $(R13_SRC)/files.f: $(R13_INPUTS)
 	sed 's|^rtl/|$(R13_SRC)/rtl/|' $(R13_SRC)/rtl/files.f > $@
 	@echo "sources of release 1.3 in $(R13_SRC)"
 
-.PHONY: r12-layout-check
+.PHONY: r12-layout-check r13-layout-check
 
 # Hold the rebuilt release-1.2 layout, the base of release 1.3's ECO, to its checksums
 r12-layout-check:
 	grep -v '^#' eco/release-1.2.sha256 | sha256sum --strict -c -
+
+# Hold the rebuilt release-1.3 layout to the checksums of sign-off run 6
+r13-layout-check:
+	grep -v '^#' eco/release-1.3.sha256 | sha256sum --strict -c -
 
 # Bench of the copy: release 1.2's runs and the two runs of the HOLD control
 R13_BENCH_RUNS := $(BENCH_RUNS) hold hold_resets
