@@ -290,3 +290,13 @@ column.
      - 0
      - 51,750 cells synthesized, 57,991 placed
      - signoff-7.rst
+   * - ci-1
+     - a091c71
+     - CI (.ci/run) alone from a fresh clone with an empty HOME: 28 of 28 steps passed in 12 min 48 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ci-1.rst
