@@ -34,6 +34,7 @@ all: ci
 -include mk/r12.mk
 -include mk/r13.mk
 -include mk/measure_r13.mk
+-include mk/measure_activity.mk
 -include mk/drc_die.mk
 -include mk/drc_cell.mk
 -include $(wildcard tb/unit/*.mk)
