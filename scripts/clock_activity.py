@@ -461,7 +461,8 @@ def main():
                        "exclusive_tree_power_w"]
             writer.writerow(columns + ["variables"])
             for row in rows:
-                writer.writerow([row[column] for column in columns] + [summarize(row["register_names"], 4)])
+                writer.writerow(["%.4g" % row[column] if isinstance(row[column], float) else row[column]
+                                 for column in columns] + [summarize(row["register_names"], 4)])
         print("clock activity: %d gates written to %s" % (len(rows), args.csv))
     if args.json:
         result = {
