@@ -290,3 +290,13 @@ column.
      - 0
      - 51,750 cells synthesized, 57,991 placed
      - signoff-7.rst
+   * - power-3
+     - 16e4cd6 (scripts), release 1.3's layout (DEF fe3b1106)
+     - the power and slack checks on release 1.3's layout, and the clock activity of every clock gate and the operands' unused toggles at the workload
+     - +25.7 (sign-off)
+     - 0
+     - +11.7 (sign-off)
+     -
+     -
+     - 7.681 mW of standard cells, 3.910 mW clock; enables on the 20 idlest groups save at most 0.662 mW
+     - power-3.rst
