@@ -66,7 +66,20 @@ clock-pin power, the switching power of its register gates' outputs, and its sha
 tree cells that serve only its registers), less the input-clock power of a new gate (0.41 fJ
 per input clock toggle, fitted over the register gates) where the group has no gate of its
 own. It assumes an enable that is high in exactly the cycles in which the group changes, so
-it is the most that such an enable can save.
+it is the most that such an enable can save. These are the main lines of the make target's
+output:
+
+.. code-block:: none
+
+   clock activity: SDFHx1_ASAP7_75t_R: 0.588 fJ per clock toggle, 0.999 per output toggle, 0.428 per data toggle, 2.7% unexplained, 11492 registers
+   clock activity: register clock gates: 0.408 fJ per input clock toggle, 1.03 per output toggle
+   FIGURE clock_activity_top20_idle_mw 0.669
+   FIGURE clock_activity_top20_saving_mw 0.662
+   FIGURE clock_activity_all_idle_mw 0.993
+   FIGURE clock_activity_pin_mw 1.714
+   clock activity: PASS (456 groups, top 20 idle 0.669 mW)
+   FIGURE operand_unused_cone_mw 0.0424
+   operand activity: PASS (16 operands, 0.0424 mW of cone power on unused toggles)
 
 Where the clock power goes
 --------------------------
@@ -125,8 +138,8 @@ take 2.401 mW, of which 1.714 mW is clock-pin power by the fit.
 The root gate is open in 98.4% of the cycles and the phase gates in 37.2% (normal pipeline),
 37.1% (search), 54.5% (refinement), 5.5% (walk) and 1.8% (loader). Of the 10,243 registers
 behind register gates, 6,378 are clocked in fewer than 5% of the cycles and 313 in half of
-them or more. Every register gate drives its registers directly (6.6 on average, 11 at
-most), so one enable is served by up to 30 gates, and the input clocks of the 1,560 gates
+them or more. Every register gate drives its registers directly, 6.6 on average and 11 at
+most, and one enable is served by up to 30 gates. The input clocks of the 1,560 gates
 take about 0.64 mW by the fit. The table below gives each unit's registers. Clocked is the
 mean share of cycles in which a register's clock pulses, and changing is the share of those
 clocked cycles in which its value changes (output toggles over clocked cycles). The last
@@ -211,11 +224,11 @@ runs/power-3-gates.csv, which is ``build/clock_activity/gates.csv`` of this run,
 Cause
 -----
 
-Two things keep the registers' clock running. First, synthesis gates a register only where
-its enable stands above its reset. Of the 1,916 registers without a register gate, 1,792
-have a synchronous reset or clear that takes priority over their enable (``$_SDFFE_`` and
-``$_SDFF_`` registers in the netlist), such as the working configuration, the brick counters
-and the visited bitmap, and they are clocked with their phase gate in every cycle. Second,
+Two things keep the registers' clock running. First, synthesis put none of the 1,792 ``clk``
+registers whose synchronous reset or clear takes priority over their enable (``$_SDFFE_`` and
+``$_SDFF_`` registers in the netlist) behind a register gate. They are 1,792 of the 1,916
+registers without one, such as the working configuration, the brick counters and the visited
+bitmap, and they are clocked with their root or phase gate in every cycle. Second,
 SRAM read data and list registers are loaded far more often than their values change: the
 label copies' read data is loaded in 57% of the cycles and changes in 2.2% of those loads,
 because the refinement reads the same label word again for neighbors in one word. The
