@@ -15,6 +15,10 @@ CLOCK_ACTIVITY_SIM = $(subst {plusargs},+test=workload +period_ns=0.938,$(subst 
 
 .PHONY: measure-clock-activity clock-activity-test
 
+# Keep the fits' linear algebra on one thread
+measure-clock-activity clock-activity-test: export OPENBLAS_NUM_THREADS = 1
+measure-clock-activity clock-activity-test: export OMP_NUM_THREADS = 1
+
 # Gates and their registers, the probe bench's run, then the tables of gates, groups and operands
 measure-clock-activity: $(BUILD)/r13/src/files.f
 	@test -n "$(MEASURE_SIM)" || { echo "measure-clock-activity: MEASURE_SIM $(MEASURE_TOOL_HELP)"; exit 1; }
