@@ -16,7 +16,8 @@ the workload at TT, of which 46.998 mW is ``macro_power_mw``, so the standard ce
 activity comes from the workload run of the routed netlist without cell delays (235,857
 ``clk`` cycles in 221,234.5 ns, four bricks and the idle window), and it annotated 100% of
 243,420 pins. ``make measure-clock-activity`` at 16e4cd6 read that run's outputs and ran the
-bench's workload once more with a probe around it, as described below.
+bench's workload once more with a probe around it, as described below. The same target at
+7f69924 gave the same figures and the same per-gate table.
 
 .. code-block:: none
 
