@@ -240,7 +240,7 @@ def layouts(arguments):
 
     # Write a window around each placement. Every placement of the cell inside it is given a cell
     # of its own, because the deck reports a cell's own markers once, with one example placement,
-    # and scripts/drc_tiles.py places them at that example only.
+    # and scripts/drc_tiles.py before it flattened its clips placed them at that example only.
     for index, placement in enumerate(placements):
         trans = db.DCplxTrans.from_s(placement["trans"])
         bbox = db.DBox.from_s(cells[placement["cell"]]["bbox"])
@@ -382,7 +382,8 @@ def compare(arguments):
             failures += [f"{name} whole die: {line}" for line in lines]
         else:
             # The deck reports a cell's own markers once, in the cell, and its report names one
-            # example placement of each cell variant, so the merge places them at that one only
+            # example placement of each cell variant, so a merge of hierarchical clips made before
+            # scripts/drc_tiles.py flattened them places them at that one only
             column, row = tile_of(die, columns, rows, (trans * outline_box).center())
             tile = os.path.join(arguments.die_tiles, f"tile_{column}_{row}.lyrdb")
             matching = [point for point, markers in cell_level(tile, cell, trans)
