@@ -35,7 +35,8 @@ $(BUILD)/signoff/drc_seed%/drc/violations.txt: $(DRC_GDS)
 # The deck over the whole die, in 48 tiles with 2 um borders, eight processes at a time: the deck
 # runs on one core for most rules, and its latch-up rule takes most of the time and memory. Over
 # the whole die at once, and in 12 tiles, it needed over 13 GB a process there and was stopped
-# for lack of memory. Each marker counts in the tile whose own box holds its centre.
+# for lack of memory. Each clip is flattened, and each marker counts, at every placement, in the
+# tile whose own box holds its centre.
 $(DRC_DIE_REPORT): $(DRC_GDS) $(DRC_DECK) scripts/drc_tiles.py
 	mkdir -p $(DRC_DIE_DIR)
 	$(PYTHON) scripts/drc_tiles.py $(DRC_GDS) $(DRC_DECK) $(DRC_DIE_DIR)/tiles --tiles $(DRC_TILES) \
@@ -50,10 +51,22 @@ drc-windows:
 drc-die: $(DRC_DIE_REPORT) drc-seeds
 	$(PYTHON) scripts/drc_windows.py $(DRC_DRAWS) --def $(DRC_DEF) --die-report $(DRC_DIE_REPORT)
 
+# Count the markers of an earlier make drc-die again, at every placement, from its tile reports
+# and clips, without running the deck
+.PHONY: drc-die-recount
+DRC_DIE_TILE_DIR ?= $(DRC_DIE_DIR)/tiles
+DRC_RECOUNT_DIR ?= $(BUILD)/r12/drc_recount
+DRC_RECOUNT_ONLY ?=
+drc-die-recount:
+	mkdir -p $(DRC_RECOUNT_DIR)
+	set -o pipefail; $(PYTHON) scripts/drc_tiles.py $(DRC_GDS) $(DRC_DECK) $(DRC_DIE_TILE_DIR) --tiles $(DRC_TILES) \
+	  --border 2 $(if $(DRC_RECOUNT_ONLY),--only $(DRC_RECOUNT_ONLY)) --reuse --report $(DRC_RECOUNT_DIR)/tiles.lyrdb \
+	  | tee $(DRC_RECOUNT_DIR)/recount.txt
+
 # The scripts' own tests, on layouts, reports and a one-rule deck that they write
 .PHONY: drc-windows-test
 drc-windows-test:
-	$(PYTHON) -m pytest -q tests/test_drc_windows.py tests/test_drc_tiles.py
+	$(PYTHON) -m pytest -q tests/test_drc_windows.py tests/test_drc_tiles.py tests/test_drc_via.py
 
 # Release 1.3's ECO changed wires only: the deck runs on the tiles of the same grid that hold a
 # changed net's wires, before or after, and each tile's markers are held to those of release 1.2's
@@ -61,13 +74,46 @@ drc-windows-test:
 # passes only in a rule that the sign-off's draw of release 1.3 read as stock.
 .PHONY: drc-eco-r13
 DRC_ECO_DIR ?= $(BUILD)/r13/drc_eco
+DRC_ECO_TILE_DIR ?= $(DRC_ECO_DIR)/tiles
 DRC_ECO_START ?= $(BUILD)/r12/drc_die/tiles
+DRC_ECO_STOCK ?= $(BUILD)/signoff/wadmal_pse-r13/drc/violations.txt
+DRC_ECO_REUSE ?=
+DRC_DIE_BOX ?= 0 0 218.592 174.96
 DRC_ECO_TILES = $(shell $(PYTHON) flow/r13/changed_tiles.py --layers $(BUILD)/r13/layers.json \
-  --def $(R12_RESULTS)/6_final.def --def $(R13_RESULTS)/6_final.def --die 0 0 218.592 174.96 \
+  --def $(R12_RESULTS)/6_final.def --def $(R13_RESULTS)/6_final.def --die $(DRC_DIE_BOX) \
   --tiles $(DRC_TILES) 2>/dev/null)
 drc-eco-r13:
 	@test -n "$(DRC_ECO_TILES)" || { echo "drc-eco-r13: no changed tiles (make r13-report first)"; exit 1; }
-	$(PYTHON) scripts/drc_tiles.py $(R13_RESULTS)/6_final.gds $(DRC_DECK) $(DRC_ECO_DIR)/tiles --tiles $(DRC_TILES) \
-	  --border 2 --jobs $(DRC_TILE_JOBS) --only $(DRC_ECO_TILES) --report $(DRC_ECO_DIR)/tiles.lyrdb
-	$(PYTHON) flow/r13/drc_compare.py $(DRC_ECO_START) $(DRC_ECO_DIR)/tiles --tiles $(DRC_ECO_TILES) \
-	  --stock $(BUILD)/signoff/wadmal_pse-r13/drc/violations.txt
+	mkdir -p $(DRC_ECO_DIR)
+	$(PYTHON) scripts/drc_tiles.py $(R13_RESULTS)/6_final.gds $(DRC_DECK) $(DRC_ECO_TILE_DIR) --tiles $(DRC_TILES) \
+	  --border 2 --jobs $(DRC_TILE_JOBS) --only $(DRC_ECO_TILES) $(if $(DRC_ECO_REUSE),--reuse) \
+	  --report $(DRC_ECO_DIR)/tiles.lyrdb
+	$(PYTHON) flow/r13/drc_compare.py $(DRC_ECO_START) $(DRC_ECO_TILE_DIR) --tiles $(DRC_ECO_TILES) \
+	  --grid $(DRC_TILES) --die $(DRC_DIE_BOX) --stock $(DRC_ECO_STOCK)
+
+# The deck on windows round placements of the via cell in which the tile runs found V5.M5.EN.1
+# markers, and on a seeded draw of the others, in both releases' layouts. The deck also runs once
+# over each whole die with M5, V5 and M6 alone, which holds every input of that rule.
+.PHONY: drc-via
+DRC_VIA_CELL ?= VIA_VIA56
+DRC_VIA_RULE ?= V5.M5.EN.1
+DRC_VIA_SAMPLE ?= 12
+DRC_VIA_JOBS ?= 3
+DRC_VIA_LAYERS ?= 50/0 55/0 60/0
+DRC_VIA_ARGS = $(DRC_DECK) --cell $(DRC_VIA_CELL) --rule $(DRC_VIA_RULE) --sample $(DRC_VIA_SAMPLE) \
+  --layers $(DRC_VIA_LAYERS) --jobs $(DRC_VIA_JOBS)
+drc-via: $(BUILD)/r12/drc_via/result.txt $(BUILD)/r13/drc_via/result.txt
+
+$(BUILD)/r12/drc_via/result.txt: $(DRC_GDS) $(DRC_DECK) scripts/drc_via.py scripts/drc_tiles.py
+	mkdir -p $(@D)
+	set -o pipefail; $(PYTHON) scripts/drc_via.py $(DRC_GDS) $(DRC_VIA_ARGS) --flagged $(DRC_DIE_TILE_DIR) \
+	  --out $(@D) | tee $@.tmp
+	mv $@.tmp $@
+
+# Release 1.3's results folder is set by an include read after this one, so its GDS is named in
+# the recipe alone
+$(BUILD)/r13/drc_via/result.txt: $(DRC_DECK) scripts/drc_via.py scripts/drc_tiles.py
+	mkdir -p $(@D)
+	set -o pipefail; $(PYTHON) scripts/drc_via.py $(R13_RESULTS)/6_final.gds $(DRC_VIA_ARGS) \
+	  --flagged $(DRC_ECO_TILE_DIR) --out $(@D) | tee $@.tmp
+	mv $@.tmp $@

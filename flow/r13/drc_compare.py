@@ -4,49 +4,32 @@
 import argparse
 import collections
 import os
+import re
 import sys
 
-import klayout.db  # noqa: F401  (binds the shape types that the report's values return)
-import klayout.rdb as rdb
+import klayout.db as db
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
-from drc_tiles import rule_name  # noqa: E402
+from drc_tiles import TileError, tile_boxes, tile_markers  # noqa: E402
+
+QUANTUM = 4000  # quarter nanometres per micron, the kit's database unit
 
 
-# Markers of a tile's raw report. The clips of two layouts number a kit cell's variants
-# differently, so a marker inside a cell is keyed by the cell's name without the variant
-# suffix, as a set; a marker of the tile's top cell is keyed by its place, as a multiset.
-def tile_markers(path):
-    if not os.path.exists(path):
-        raise SystemExit(f"drc_compare: no report {path}")
-    database = rdb.ReportDatabase("")
-    database.load(path)
-    top_name = database.top_cell_name
+# Place a tile's markers as make drc-die merges them: each at every placement that carries it,
+# and only where its centre lies in the tile's own box. Markers that the clip's cut edges make
+# in the border, inside a clipped cell too, are left out, and the clips' own cell names and
+# variant numbers play no part.
+def placed_markers(path, own, die):
+    markers, border = tile_markers(path, os.path.splitext(path)[0] + ".gds", own, die)
     found = collections.Counter()
-    for item in database.each_item():
-        rule = rule_name(database.category_by_id(item.category_id()))
-        cell = database.cell_by_id(item.cell_id()).name()
-        for value in item.each_value():
-            box = None
-            if value.is_box():
-                box = value.box()
-            elif value.is_polygon():
-                box = value.polygon().bbox()
-            elif value.is_edge():
-                box = value.edge().bbox()
-            elif value.is_edge_pair():
-                box = value.edge_pair().bbox()
-            elif value.is_path():
-                box = value.path().bbox()
-            if box is None:
-                raise SystemExit(f"drc_compare: a marker of {rule} in {path} has no shape")
-            key = (rule, cell.split("$")[0], round(box.left, 3), round(box.bottom, 3), round(box.right, 3),
-                   round(box.top, 3))
-            if cell == top_name:
-                found[key] += 1
-            else:
-                found[key] = 1
-    return found
+    for rule, box in markers:
+        found[(rule, round(box.left * QUANTUM), round(box.bottom * QUANTUM), round(box.right * QUANTUM),
+               round(box.top * QUANTUM))] += 1
+    return found, border
+
+
+def place_text(key):
+    return f"({key[1] / QUANTUM:g}, {key[2] / QUANTUM:g}; {key[3] / QUANTUM:g}, {key[4] / QUANTUM:g})"
 
 
 def main():
@@ -54,6 +37,8 @@ def main():
     parser.add_argument("start", help="tile folder of the start layout")
     parser.add_argument("final", help="tile folder of the ECO's layout")
     parser.add_argument("--tiles", nargs="+", required=True, metavar="COLUMN,ROW")
+    parser.add_argument("--grid", nargs=2, type=int, required=True, metavar=("COLUMNS", "ROWS"))
+    parser.add_argument("--die", nargs=4, type=float, required=True, metavar=("LEFT", "BOTTOM", "RIGHT", "TOP"))
     parser.add_argument("--stock", help="the sign-off's drc/violations.txt, whose rules are stock")
     arguments = parser.parse_args()
     stock = set()
@@ -62,23 +47,31 @@ def main():
             stock = {line.split()[0] for line in source if line.strip()}
         if not stock:
             raise SystemExit(f"drc_compare: no rule in {arguments.stock}")
+    die = db.DBox(*arguments.die)
     added = collections.Counter()
     removed = collections.Counter()
     for tile in arguments.tiles:
-        column, row = tile.split(",")
+        match = re.fullmatch(r"(\d+),(\d+)", tile)
+        if not match or int(match.group(1)) >= arguments.grid[0] or int(match.group(2)) >= arguments.grid[1]:
+            raise SystemExit(f"drc_compare: no tile {tile} in a grid of {arguments.grid[0]} x {arguments.grid[1]}")
+        column, row = int(match.group(1)), int(match.group(2))
+        own, _ = tile_boxes(die, arguments.grid[0], arguments.grid[1], column, row, 0)
         name = f"tile_{column}_{row}.lyrdb"
-        start = tile_markers(os.path.join(arguments.start, name))
-        final = tile_markers(os.path.join(arguments.final, name))
+        try:
+            start, _ = placed_markers(os.path.join(arguments.start, name), own, die)
+            final, border = placed_markers(os.path.join(arguments.final, name), own, die)
+        except TileError as error:
+            raise SystemExit(f"drc_compare: FAIL, tile {tile}: {error}")
         new = final - start
         gone = start - final
         for key, count in new.items():
             added[key[0]] += count
         for key, count in gone.items():
             removed[key[0]] += count
-        print(f"drc_compare: tile {tile}: {sum(final.values())} markers, {sum(new.values())} new, "
-              f"{sum(gone.values())} gone")
-        for key in sorted(new):
-            print(f"drc_compare:   new {key[0]} in {key[1]} at ({key[2]}, {key[3]}; {key[4]}, {key[5]})")
+        print(f"drc_compare: tile {tile}: {sum(final.values())} markers in its own box ({border} in the border "
+              f"left out), {sum(new.values())} new, {sum(gone.values())} gone")
+        for key in sorted(new.elements()):
+            print(f"drc_compare:   new {key[0]} at {place_text(key)}")
     for rule in sorted(set(added) | set(removed)):
         print(f"drc_compare: {rule}: {added[rule]} new, {removed[rule]} gone"
               f"{' (a stock rule of the sign-off)' if rule in stock else ''}")
