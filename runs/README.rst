@@ -290,3 +290,23 @@ column.
      - 0
      - 51,750 cells synthesized, 57,991 placed
      - signoff-7.rst
+   * - drc-r13, rerun
+     - 9926d5e (scripts), saved tile reports of drc-r13 and drc-r12
+     - the two V5.M5.EN.1 markers lie in vias that the tile clips cut in their borders; the deck on 6 um windows round 49 placements of VIA_VIA56 and on each whole die's M5, V5 and M6 finds none; compared by placed markers of each tile's own box, 78 new markers, all in stock rules (PASS)
+     -
+     -
+     -
+     -
+     -
+     -
+     - drc-r13.rst
+   * - drc-r12, recount
+     - 9926d5e (scripts), saved tile reports of drc-r12
+     - every marker counted at every placement of its cell: 149,895 markers in 16 rules on release 1.2's whole die (6,971 per cell variant before), 149,969 on release 1.3's
+     -
+     -
+     -
+     -
+     -
+     -
+     - drc-r12.rst

@@ -58,5 +58,63 @@ they are the same 8 and 4 markers that release 1.1's whole-die run found and its
 reported and passed as stock (runs/drc-seeds-2.rst). The other 14 rules are all rules that
 run 5's draw reported and read as stock.
 
+Counts at every placement
+-------------------------
+
+The 6,971 markers above count a marker inside a kit cell once for each variant of the cell in
+each tile. In deep mode the deck reports such a marker once, in the cell, and the report's
+cell has one reference, an example placement, where the merge placed it. scripts/drc_tiles.py
+now flattens each clip before the deck, so a new run reports every marker at its own place.
+A run by hand of the unchanged deck on tile 3,2's clip flattened to one cell took 1,050 s against
+1,009 s for the hierarchical clip of this run, and its log's memory peaked at 1.4 GB against 2.0 GB (2.1 GB
+maximum resident set by ``/usr/bin/time -v``). At that cost the script flattens rather than
+infers.
+
+The saved reports above were counted again without running the deck (commit 9926d5e, where
+``$R12`` is the build folder that holds release 1.2's layout and this run's tiles):
+
+.. code-block:: none
+
+   make drc-die-recount DRC_LAYOUT=$R12/flow/results/asap7/wadmal_pse/r12 DRC_DIE_TILE_DIR=$R12/r12/drc_die/tiles \
+     -o $R12/flow/results/asap7/wadmal_pse/r12/6_final.gds
+
+With ``--reuse`` the script places a marker that a report holds inside a cell at every
+placement of that cell in the tile's clip, and where the report names an orientation variant
+(r0, m0, r180, m90), at the placements of that orientation only. This follows from deep mode,
+which keeps in a cell only results that are the same at each of its placements in the clip and
+moves the rest up to the parent. On tile 3,2 the recount equals the flat run marker for marker
+(1,919 in the tile's own box, every box the same), and so it does on tiles 0,2 and 1,2 of
+release 1.3 (runs/drc-r13.rst). The rule cannot decide a marker in a cell without a reference, a
+cell that the clip does not hold, or an example that is no placement of its cell or whose
+orientation is not the variant's, and the script then fails. None of these came up in the 48
+tiles.
+
+=============== ============ ================
+Rule            Per variant  Every placement
+=============== ============ ================
+V2.M3.AUX.2             144           41,784
+V4.M5.AUX.2             176           36,648
+V5.M6.AUX.2             724           27,060
+M1.S.2                  240           12,357
+LIG.S.4-5               212           12,310
+V7.M8.AUX.2             623            8,938
+V6.M7.AUX.2             305            4,326
+M4.S.5                3,086            3,086
+V0.S.1                  309            1,766
+LIG.LISD.S.7            312              768
+M5.S.5                  650              650
+M5.W.2                  138              138
+M4.S.3                   30               30
+V1.S.4                    8               16
+M4.S.4                   10               10
+LIG.SDT.S.8               4                8
+Total                 6,971          149,895
+=============== ============ ================
+
+The rules whose markers all lie in the top cell (M4.S.3, M4.S.4, M4.S.5, M5.S.5, M5.W.2) keep
+their counts. V1.S.4 and LIG.SDT.S.8 now count all eight reset synchronizer flops, as
+runs/drc-cell-1.rst found. The map of windows above was not made again with the new report, so
+its split by window still counts variants.
+
 Open: Y4 stays a ``tool:`` row; no draw of this layout reached the two windows, and seeds 2
 to 6 of ``make drc-seeds`` were not run for lack of time.
