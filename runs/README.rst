@@ -293,9 +293,6 @@ column.
    * - ci-1
      - a091c71
      - CI (.ci/run) alone from a fresh clone with an empty HOME: 28 of 28 steps passed in 12 min 48 s
-   * - drc-r13, rerun
-     - 9926d5e (scripts), saved tile reports of drc-r13 and drc-r12
-     - the two V5.M5.EN.1 markers lie in vias that the tile clips cut in their borders; the deck on 6 um windows round 49 placements of VIA_VIA56 and on each whole die's M5, V5 and M6 finds none; compared by placed markers of each tile's own box, 78 new markers, all in stock rules (PASS)
      -
      -
      -
@@ -313,6 +310,15 @@ column.
      -
      - 7.681 mW of standard cells, 3.910 mW clock; enables on the 20 idlest groups save at most 0.662 mW
      - power-3.rst
+   * - drc-r13, rerun
+     - 9926d5e (scripts), saved tile reports of drc-r13 and drc-r12
+     - the two V5.M5.EN.1 markers lie in vias that the tile clips cut in their borders; the deck on 6 um windows round 49 placements of VIA_VIA56 and on each whole die's M5, V5 and M6 finds none; compared by placed markers of each tile's own box, 78 new markers, all in stock rules (PASS)
+     -
+     -
+     -
+     -
+     -
+     -
      - drc-r13.rst
    * - drc-r12, recount
      - 9926d5e (scripts), saved tile reports of drc-r12
