@@ -9,3 +9,10 @@ FORMAL_DIR := $(BUILD)/formal
 # Prove mutant 7 of the draw equal to component_walk, with a control that must fail
 prove-fetch-age:
 	$(PYTHON) tb/formal/prove_fetch_age.py --out $(FORMAL_DIR) --threads 4
+
+.PHONY: prove-held-terms
+
+# Prove HELD without its result-beat term and without its input-buffer term equal to release
+# 1.3's HELD, each with a control that must fail
+prove-held-terms: r13-src
+	$(PYTHON) tb/formal/prove_held_terms.py --sources $(BUILD)/r13/src --out $(BUILD)/formal_held --threads 4

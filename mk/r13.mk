@@ -41,6 +41,9 @@ r12-layout-check:
 R13_BENCH_RUNS := $(BENCH_RUNS) hold hold_resets
 BENCH_ARGS_hold := +test=hold +seed=11
 BENCH_ARGS_hold_resets := +test=hold_resets +seed=12
+# A run kept out of design.json and of make r13-bench, because release 1.3 fails it
+# (runs/held-variants-1.rst): make r13-bench-run RUN=one_beat_brick
+BENCH_ARGS_one_beat_brick := +test=one_beat_brick +seed=13
 R13_BENCH_VARS = BENCH_DIR=$(R13_DIR)/bench BENCH_LISTS="tb/cells/files.f tb/macros/files.f $(R13_SRC)/files.f" \
   BENCH_FILES="$(addprefix $(R13_SRC)/tb/,pse_apb_master.sv pse_port_monitor.sv wadmal_pse_tb.sv)" \
   BENCH_RUNS="$(R13_BENCH_RUNS)"

@@ -142,3 +142,17 @@ fails = "bench:run/test=hold_resets,seed=12"
 name = "hold_old_id"
 build = "patch -p1 -s -d build/r13/src < tests/faults/hold_old_id.patch"
 fails = "bench:run/test=hold,seed=11"
+
+# STATUS.HELD loaded from the live HELD in every pclk cycle, outside the status snapshot: the
+# netlist is release 1.3's routed layout with that flop's D moved, so only the new crossing differs
+[[fault]]
+name = "hold_held_every_cycle"
+build = "patch -p1 -s -d build/r13/src < tests/faults/held_copied_every_cycle.patch && python3 tests/faults/held_copied_every_cycle.py build/flow/results/asap7/wadmal_pse/r13/6_final.def"
+fails = "crossings:unlisted/func"
+needs = ["build/flow/results/asap7/wadmal_pse/r13/6_final.def"]
+
+# HELD without its result-beat term (held_without_result_term.patch) changes nothing at the
+# ports. Without its input-buffer term (held_without_input_term.patch) it differs only when a
+# brick follows a one-beat brick at once, which release 1.3 itself loses (the one_beat_brick run
+# outside design.json). Neither is an entry here: make prove-held-terms proves both equal, the
+# second for a source that sends no one-beat brick, each with a control that must fail.
