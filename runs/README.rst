@@ -290,3 +290,13 @@ column.
      - 0
      - 51,750 cells synthesized, 57,991 placed
      - signoff-7.rst
+   * - held-variants-1
+     - 05bc5fe (h_bench), release 1.3's layout of signoff-6
+     - three HELD variants: STATUS.HELD copied every cycle fails crossings (unlisted/func); HELD without the result-beat or the input-buffer term proved equal; faults 11 of 11; one_beat_brick run fails on release 1.3 (open)
+     -
+     -
+     -
+     -
+     -
+     -
+     - held-variants-1.rst
