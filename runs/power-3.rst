@@ -21,8 +21,8 @@ bench's workload once more with a probe around it, as described below. The same 
 
 .. code-block:: none
 
-   signoff run signoff/wadmal_pse_r13.toml --only slack,power --out /var/cache/wadmal/runs/r13_slack_power -j 6
-   make measure-clock-activity CLOCK_ACTIVITY_RUN=/var/cache/wadmal/runs/r13_slack_power
+   signoff run signoff/wadmal_pse_r13.toml --only slack,power --out $RUN -j 6
+   make measure-clock-activity CLOCK_ACTIVITY_RUN=$RUN
    make clock-activity-test
 
 Method
