@@ -68,3 +68,75 @@ r13-steps:
 # Tests of the scripts that these steps changed, on hand-made inputs
 measure-r13-test: equiv-route-test
 	$(PYTHON) -m pytest -q tests/test_scan_shift.py tests/test_report_cells.py
+
+# Hold of the ECO's own timing against the sign-off's reading of the same layout, at FF (N4). The
+# flow's reading repeats the session of flow/r13/timing.tcl on the timed database with the sign-off's
+# SPEF. The sign-off's reading times the final DEF in openroad, one mode a session, as the sign-off
+# does. No endpoint may read higher in the flow than in the sign-off by more than the ECO's hold
+# margin over the target. R13_TIMING_RUN names the sign-off run whose parasitics and slacks are read,
+# such as one of --only slack --out FOLDER.
+R13_TIMING_RUN ?= $(R13_SIGNOFF_RUN)
+R13_TIMER ?= openroad -no_splash -threads $(MEASURE_THREADS) -exit
+HOLD_OFFSET_DIR = $(BUILD)/r13/hold_offset
+HOLD_OFFSET_ENDPOINTS = u_normal_pipeline.u_loop.accumulator[3][22]$$_DFFE_PP_/SI \
+  u_neighbor_search.u_probe.read_step[3][1]$$_DFFE_PP_/SI u_apb_regs.framing_error$$_SDFF_PP0_/D
+
+.PHONY: measure-hold-offset measure-hold-offset-test
+
+measure-hold-offset:
+	@for file in $(R13_TIMING_RUN)/parasitics/FF.spef $(R13_TIMING_RUN)/timing/func/FF/sta.tsv \
+	  $(R13_RESULTS)/3_route.odb $(R13_RESULTS)/3_route.spef $(R13_RESULTS)/6_final.def; do \
+	  test -f $$file || { echo "hold offset: no $$file"; echo "hold offset: FAIL"; exit 1; }; done
+	mkdir -p $(HOLD_OFFSET_DIR)
+	$(R13_FLOW) print-FAST_LIB_FILES print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS print-PLATFORM_DIR \
+	  > $(HOLD_OFFSET_DIR)/flow_variables.txt
+	@echo "hold offset: the flow's reading of $(R13_RESULTS)/3_route.odb"
+	OFFSET_STYLE=flow OFFSET_MODES="func shift" OFFSET_DB=$(abspath $(R13_RESULTS)/3_route.odb) \
+	  OFFSET_SPEF=$(abspath $(R13_TIMING_RUN)/parasitics/FF.spef) OFFSET_ENDPOINTS='$(HOLD_OFFSET_ENDPOINTS)' \
+	  OFFSET_LIBS="$$(sed -n 's/^FAST_LIB_FILES: //p' $(HOLD_OFFSET_DIR)/flow_variables.txt)" \
+	  PLATFORM_DIR="$$(sed -n 's/^PLATFORM_DIR: //p' $(HOLD_OFFSET_DIR)/flow_variables.txt)" PROJECT_DIR=$(CURDIR) \
+	  $(MEASURE_LAYOUT_TOOL) scripts/hold_offset.tcl > $(HOLD_OFFSET_DIR)/flow.log 2>&1 \
+	  || { tail -20 $(HOLD_OFFSET_DIR)/flow.log; exit 1; }
+	@echo "hold offset: the sign-off's reading of $(R13_RESULTS)/6_final.def"
+	OFFSET_STYLE=signoff OFFSET_MODES=func OFFSET_DEF=$(abspath $(R13_RESULTS)/6_final.def) \
+	  OFFSET_SPEF=$(abspath $(R13_TIMING_RUN)/parasitics/FF.spef) OFFSET_ENDPOINTS='$(HOLD_OFFSET_ENDPOINTS)' \
+	  OFFSET_LIBS="$$(sed -n 's/^FAST_LIB_FILES: //p' $(HOLD_OFFSET_DIR)/flow_variables.txt)" \
+	  OFFSET_LEFS="$$(sed -n 's/^\(TECH_LEF\|SC_LEF\|ADDITIONAL_LEFS\): //p' $(HOLD_OFFSET_DIR)/flow_variables.txt)" \
+	  PROJECT_DIR=$(CURDIR) $(R13_TIMER) scripts/hold_offset.tcl > $(HOLD_OFFSET_DIR)/signoff.log 2>&1 \
+	  || { tail -20 $(HOLD_OFFSET_DIR)/signoff.log; exit 1; }
+	set -o pipefail; $(PYTHON) scripts/hold_offset.py $(HOLD_OFFSET_DIR)/flow.log $(HOLD_OFFSET_DIR)/signoff.log \
+	  --signoff-listing $(R13_TIMING_RUN)/timing/func/FF/sta.tsv \
+	  --spef $(R13_RESULTS)/3_route.spef $(R13_TIMING_RUN)/parasitics/FF.spef \
+	  $(foreach pin,$(HOLD_OFFSET_ENDPOINTS),--endpoint '$(pin)') \
+	  --max-offset-ps $$(( $(R13_FIX_HOLD_PS) - $(R13_MIN_HOLD_PS) )) | tee $(HOLD_OFFSET_DIR)/offset.txt
+
+measure-hold-offset-test:
+	$(PYTHON) -m pytest -q tests/test_hold_offset.py
+
+# SRAM clock arrivals, the leads over their input registers, the slacks around them and an earlier
+# tap's estimate, at FF and SS, one corner a session in openroad on the final DEF with the sign-off's
+# SPEF of that corner. Figures that rest on the SRAMs' typical-only views are estimates.
+SRAM_CLOCK_DIR = $(BUILD)/r13/sram_clock
+
+.PHONY: measure-sram-clock measure-sram-clock-test
+
+measure-sram-clock:
+	@for file in $(R13_TIMING_RUN)/parasitics/FF.spef $(R13_TIMING_RUN)/parasitics/SS.spef $(R13_RESULTS)/6_final.def; do \
+	  test -f $$file || { echo "sram clock: no $$file"; echo "sram clock: FAIL"; exit 1; }; done
+	mkdir -p $(SRAM_CLOCK_DIR)
+	$(R13_FLOW) print-FAST_LIB_FILES print-SLOW_LIB_FILES print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS \
+	  > $(SRAM_CLOCK_DIR)/flow_variables.txt
+	for corner in FF:FAST SS:SLOW; do \
+	  echo "sram clock: $${corner%%:*} session, log $(SRAM_CLOCK_DIR)/$${corner%%:*}.log"; \
+	  SRAM_CORNER=$${corner%%:*} SRAM_DEF=$(abspath $(R13_RESULTS)/6_final.def) \
+	    SRAM_SPEF=$(abspath $(R13_TIMING_RUN)/parasitics/$${corner%%:*}.spef) \
+	    SRAM_LIBS="$$(sed -n "s/^$${corner#*:}_LIB_FILES: //p" $(SRAM_CLOCK_DIR)/flow_variables.txt)" \
+	    SRAM_LEFS="$$(sed -n 's/^\(TECH_LEF\|SC_LEF\|ADDITIONAL_LEFS\): //p' $(SRAM_CLOCK_DIR)/flow_variables.txt)" \
+	    PROJECT_DIR=$(CURDIR) $(R13_TIMER) scripts/sram_clock.tcl > $(SRAM_CLOCK_DIR)/$${corner%%:*}.log 2>&1 \
+	    || { tail -20 $(SRAM_CLOCK_DIR)/$${corner%%:*}.log; exit 1; }; \
+	done
+	set -o pipefail; $(PYTHON) scripts/sram_clock.py $(SRAM_CLOCK_DIR)/FF.log $(SRAM_CLOCK_DIR)/SS.log \
+	  | tee $(SRAM_CLOCK_DIR)/sram_clock.txt
+
+measure-sram-clock-test:
+	$(PYTHON) -m pytest -q tests/test_sram_clock.py
