@@ -93,7 +93,8 @@ r13-timing: $(foreach corner,$(R13_CORNERS),$(R13_RESULTS)/2_route.$(corner).log
 
 # Hold repair: a spare buffer ahead of each endpoint that the routed ECO left under the margin at
 # FF or TT, its nets routed in turn. The margin is 1 ps over the sign-off's target of 10 ps, since
-# the sign-off read a repaired scan input 0.7 ps lower than this extraction did.
+# laypnr reads the clk input ports' hold up to 0.75 ps higher than the sign-off: it picks another
+# register as the port budgets' reference pin (runs/hold-offset-1.rst, make measure-hold-offset).
 $(R13_PLAN)/fix/edit.tcl: $(R13_RESULTS)/2_route.def $(R13_RESULTS)/2_route.fast.log $(R13_RESULTS)/2_route.typical.log \
   flow/r13/hold_fix.py
 	$(PYTHON) flow/r13/hold_fix.py --netlist $(R13_RESULTS)/1_edit.v --def $< --plan $(R13_PLAN)/plan.json \
