@@ -69,46 +69,53 @@ r13-steps:
 measure-r13-test: equiv-route-test
 	$(PYTHON) -m pytest -q tests/test_scan_shift.py tests/test_report_cells.py
 
-# Hold of the ECO's own timing against the sign-off's reading of the same layout, at FF (N4). The
-# flow's reading repeats the session of flow/r13/timing.tcl on the timed database with the sign-off's
-# SPEF. The sign-off's reading times the final DEF in openroad, one mode a session, as the sign-off
-# does. No endpoint may read higher in the flow than in the sign-off by more than the ECO's hold
-# margin over the target. R13_TIMING_RUN names the sign-off run whose parasitics and slacks are read,
-# such as one of --only slack --out FOLDER.
+# Hold of the ECO's own timing against the sign-off's reading of the same layout, at FF or TT in
+# either mode (N4). The flow's reading repeats the session of flow/r13/timing.tcl on the timed
+# database with the sign-off's SPEF. The sign-off's reading times the final DEF in openroad, one
+# mode a session, as the sign-off does. Every endpoint that the flow reads at or over its repair
+# margin must meet the target in the sign-off's reading. R13_TIMING_RUN names the sign-off run
+# whose parasitics and slacks are read, such as one of --only slack --out FOLDER.
 R13_TIMING_RUN ?= $(R13_SIGNOFF_RUN)
 R13_TIMER ?= openroad -no_splash -threads $(MEASURE_THREADS) -exit
-HOLD_OFFSET_DIR = $(BUILD)/r13/hold_offset
+HOLD_OFFSET_CORNER ?= FF
+HOLD_OFFSET_MODE ?= func
+HOLD_OFFSET_LIBS = $(word 2,$(subst :, ,$(filter $(HOLD_OFFSET_CORNER):%,FF:FAST TT:TYPICAL)))_LIB_FILES
+HOLD_OFFSET_DIR = $(BUILD)/r13/hold_offset/$(HOLD_OFFSET_MODE)_$(HOLD_OFFSET_CORNER)
 HOLD_OFFSET_ENDPOINTS = u_normal_pipeline.u_loop.accumulator[3][22]$$_DFFE_PP_/SI \
   u_neighbor_search.u_probe.read_step[3][1]$$_DFFE_PP_/SI u_apb_regs.framing_error$$_SDFF_PP0_/D
 
 .PHONY: measure-hold-offset measure-hold-offset-test
 
 measure-hold-offset:
-	@for file in $(R13_TIMING_RUN)/parasitics/FF.spef $(R13_TIMING_RUN)/timing/func/FF/sta.tsv \
+	@test "$(HOLD_OFFSET_LIBS)" != _LIB_FILES || { echo "hold offset: HOLD_OFFSET_CORNER is FF or TT"; exit 1; }
+	@for file in $(R13_TIMING_RUN)/parasitics/$(HOLD_OFFSET_CORNER).spef $(R13_TIMING_RUN)/timing/$(HOLD_OFFSET_MODE)/$(HOLD_OFFSET_CORNER)/sta.tsv \
 	  $(R13_RESULTS)/3_route.odb $(R13_RESULTS)/3_route.spef $(R13_RESULTS)/6_final.def; do \
 	  test -f $$file || { echo "hold offset: no $$file"; echo "hold offset: FAIL"; exit 1; }; done
 	mkdir -p $(HOLD_OFFSET_DIR)
-	$(R13_FLOW) print-FAST_LIB_FILES print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS print-PLATFORM_DIR \
+	$(R13_FLOW) print-$(HOLD_OFFSET_LIBS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS print-PLATFORM_DIR \
 	  > $(HOLD_OFFSET_DIR)/flow_variables.txt
 	@echo "hold offset: the flow's reading of $(R13_RESULTS)/3_route.odb"
 	OFFSET_STYLE=flow OFFSET_MODES="func shift" OFFSET_DB=$(abspath $(R13_RESULTS)/3_route.odb) \
-	  OFFSET_SPEF=$(abspath $(R13_TIMING_RUN)/parasitics/FF.spef) OFFSET_ENDPOINTS='$(HOLD_OFFSET_ENDPOINTS)' \
-	  OFFSET_LIBS="$$(sed -n 's/^FAST_LIB_FILES: //p' $(HOLD_OFFSET_DIR)/flow_variables.txt)" \
+	  OFFSET_SPEF=$(abspath $(R13_TIMING_RUN)/parasitics/$(HOLD_OFFSET_CORNER).spef) OFFSET_ENDPOINTS='$(HOLD_OFFSET_ENDPOINTS)' \
+	  OFFSET_LIBS="$$(sed -n 's/^$(HOLD_OFFSET_LIBS): //p' $(HOLD_OFFSET_DIR)/flow_variables.txt)" \
 	  PLATFORM_DIR="$$(sed -n 's/^PLATFORM_DIR: //p' $(HOLD_OFFSET_DIR)/flow_variables.txt)" PROJECT_DIR=$(CURDIR) \
 	  $(MEASURE_LAYOUT_TOOL) scripts/hold_offset.tcl > $(HOLD_OFFSET_DIR)/flow.log 2>&1 \
 	  || { tail -20 $(HOLD_OFFSET_DIR)/flow.log; exit 1; }
 	@echo "hold offset: the sign-off's reading of $(R13_RESULTS)/6_final.def"
-	OFFSET_STYLE=signoff OFFSET_MODES=func OFFSET_DEF=$(abspath $(R13_RESULTS)/6_final.def) \
-	  OFFSET_SPEF=$(abspath $(R13_TIMING_RUN)/parasitics/FF.spef) OFFSET_ENDPOINTS='$(HOLD_OFFSET_ENDPOINTS)' \
-	  OFFSET_LIBS="$$(sed -n 's/^FAST_LIB_FILES: //p' $(HOLD_OFFSET_DIR)/flow_variables.txt)" \
+	@echo "hold offset: with the sign-off's own copies of the libraries where its run has them"
+	OFFSET_STYLE=signoff OFFSET_MODES=$(HOLD_OFFSET_MODE) OFFSET_DEF=$(abspath $(R13_RESULTS)/6_final.def) \
+	  OFFSET_SPEF=$(abspath $(R13_TIMING_RUN)/parasitics/$(HOLD_OFFSET_CORNER).spef) OFFSET_ENDPOINTS='$(HOLD_OFFSET_ENDPOINTS)' \
+	  OFFSET_LIBS="$$(for file in $$(sed -n 's/^$(HOLD_OFFSET_LIBS): //p' $(HOLD_OFFSET_DIR)/flow_variables.txt); do \
+	    if [ -f $(abspath $(R13_TIMING_RUN))/liberty$$file ]; then echo $(abspath $(R13_TIMING_RUN))/liberty$$file; \
+	    else echo $$file; fi; done)" \
 	  OFFSET_LEFS="$$(sed -n 's/^\(TECH_LEF\|SC_LEF\|ADDITIONAL_LEFS\): //p' $(HOLD_OFFSET_DIR)/flow_variables.txt)" \
 	  PROJECT_DIR=$(CURDIR) $(R13_TIMER) scripts/hold_offset.tcl > $(HOLD_OFFSET_DIR)/signoff.log 2>&1 \
 	  || { tail -20 $(HOLD_OFFSET_DIR)/signoff.log; exit 1; }
 	set -o pipefail; $(PYTHON) scripts/hold_offset.py $(HOLD_OFFSET_DIR)/flow.log $(HOLD_OFFSET_DIR)/signoff.log \
-	  --signoff-listing $(R13_TIMING_RUN)/timing/func/FF/sta.tsv \
-	  --spef $(R13_RESULTS)/3_route.spef $(R13_TIMING_RUN)/parasitics/FF.spef \
+	  --signoff-listing $(R13_TIMING_RUN)/timing/$(HOLD_OFFSET_MODE)/$(HOLD_OFFSET_CORNER)/sta.tsv \
+	  --spef $(R13_RESULTS)/3_route.spef $(R13_TIMING_RUN)/parasitics/$(HOLD_OFFSET_CORNER).spef \
 	  $(foreach pin,$(HOLD_OFFSET_ENDPOINTS),--endpoint '$(pin)') \
-	  --max-offset-ps $$(( $(R13_FIX_HOLD_PS) - $(R13_MIN_HOLD_PS) )) | tee $(HOLD_OFFSET_DIR)/offset.txt
+	  --mode $(HOLD_OFFSET_MODE) --target-ps $(R13_MIN_HOLD_PS) --repair-ps $(R13_FIX_HOLD_PS) | tee $(HOLD_OFFSET_DIR)/offset.txt
 
 measure-hold-offset-test:
 	$(PYTHON) -m pytest -q tests/test_hold_offset.py

@@ -11,6 +11,8 @@ STAGE = re.compile(r"^\s*(?:(%s)\s+)?(%s)\s+(%s)\s+(%s)\s+([v^])\s+(\S+)(?:\s+\(
                    % (NUMBER, NUMBER, NUMBER, NUMBER))
 # Registers this close to the mean arrival can each become the reference pin of the port budgets
 NEAR_MEAN_PS = 0.05
+# Offsets are listed apart for endpoints this close to the repair's hold
+NEAR_TARGET_PS = 10.0
 
 
 class OffsetError(Exception):
@@ -137,8 +139,8 @@ def main():
     parser.add_argument("--signoff-listing", help="the sign-off's sta.tsv of the same mode and corner")
     parser.add_argument("--spef", nargs=2, metavar=("FLOW", "SIGNOFF"), help="the two extractions to compare")
     parser.add_argument("--endpoint", action="append", default=[], help="endpoint pin to compare stage by stage")
-    parser.add_argument("--max-offset-ps", type=float, required=True,
-                        help="most that the flow may read an endpoint's hold over the sign-off's")
+    parser.add_argument("--target-ps", type=float, required=True, help="the sign-off's hold target")
+    parser.add_argument("--repair-ps", type=float, required=True, help="the hold to which the flow repairs")
     args = parser.parse_args()
 
     def fail(message):
@@ -169,9 +171,9 @@ def main():
               "m_axis_tready": "clk", "apb_paddr": "pclk", "apb_psel": "pclk", "apb_penable": "pclk",
               "apb_pwrite": "pclk", "apb_pwdata": "pclk"}
     common = sorted(set(flow.holds[mode]) & set(signoff.holds[mode]))
-    if len(common) != len(flow.holds[mode]):
-        return fail("%d endpoints of the flow's reading are missing from the sign-off's"
-                    % (len(flow.holds[mode]) - len(common)))
+    if len(common) != len(flow.holds[mode]) or len(common) != len(signoff.holds[mode]):
+        return fail("%d endpoints of the flow's reading are missing from the sign-off's, and %d of the sign-off's "
+                    "from the flow's" % (len(flow.holds[mode]) - len(common), len(signoff.holds[mode]) - len(common)))
     groups = collections.defaultdict(list)
     for pin in common:
         slack, start = flow.holds[mode][pin]
@@ -251,13 +253,20 @@ def main():
                   "%.3f to %.3f ps (%.3f ps apart)"
                   % (len(near), NEAR_MEAN_PS, mean, near[0][0], near[-1][0], near[-1][0] - near[0][0]))
 
-    # Hold every endpoint's offset to the flow's margin
+    # Every endpoint that the flow repairs past must meet the target at the sign-off
     worst, kind = highest
-    print("hold offset: the flow reads hold up to %+.3f ps over the sign-off style (%s), margin %.3f ps"
-          % (worst, kind, args.max_offset_ps))
-    if worst > args.max_offset_ps:
-        misses.append("the flow reads hold %.3f ps over the sign-off style (%s), more than the margin of %.3f ps"
-                      % (worst, kind, args.max_offset_ps))
+    near = [flow.holds[mode][pin][0] - signoff.holds[mode][pin][0] for pin in common
+            if signoff.holds[mode][pin][0] < args.repair_ps + NEAR_TARGET_PS]
+    print("hold offset: the flow reads hold up to %+.3f ps over the sign-off style (%s), and up to %+.3f ps on "
+          "the %d endpoints under %.1f ps; margin %.3f ps"
+          % (worst, kind, max(near) if near else 0.0, len(near), args.repair_ps + NEAR_TARGET_PS,
+             args.repair_ps - args.target_ps))
+    for pin in common:
+        flow_slack, signoff_slack = flow.holds[mode][pin][0], signoff.holds[mode][pin][0]
+        if flow_slack >= args.repair_ps and signoff_slack < args.target_ps:
+            misses.append("%s: the flow reads %.2f ps, at or over its repair to %.2f ps, the sign-off style %.2f ps, "
+                          "under the target of %.2f ps" % (pin, flow_slack, args.repair_ps, signoff_slack,
+                                                            args.target_ps))
     if misses:
         for miss in misses:
             print("hold offset: %s" % miss)

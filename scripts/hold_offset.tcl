@@ -79,7 +79,12 @@ if { $style eq "signoff" } {
     if { [get_property $cell is_memory] || [get_property $cell is_macro] } {
       continue
     }
-    puts "Arrival: [get_full_name $pin] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]"
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if { ![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e9 } {
+      continue
+    }
+    puts "Arrival: [get_full_name $pin] $early $late"
     incr count
   }
   puts "Arrival: registers $count"

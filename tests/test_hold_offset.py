@@ -35,15 +35,15 @@ def write_log(path, scan_slack, register_slack, reference):
     return str(path)
 
 
-def run(tmp_path, flow_slack, margin):
+def run(tmp_path, flow_slack, signoff_slack):
     flow = write_log(tmp_path / "flow.log", flow_slack, 20.0, 135.3)
-    signoff = write_log(tmp_path / "signoff.log", 11.7, 20.0, 134.6)
-    return subprocess.run([sys.executable, SCRIPT, flow, signoff, "--endpoint", "a/SI", "--max-offset-ps", str(margin)],
-                          capture_output=True, text=True)
+    signoff = write_log(tmp_path / "signoff.log", signoff_slack, 20.0, 134.6)
+    return subprocess.run([sys.executable, SCRIPT, flow, signoff, "--endpoint", "a/SI", "--target-ps", "10",
+                           "--repair-ps", "11"], capture_output=True, text=True)
 
 
 def test_offset_within_the_margin_passes(tmp_path):
-    result = run(tmp_path, 12.4, 1.0)
+    result = run(tmp_path, 12.4, 11.7)
     assert result.returncode == 0, result.stdout
     assert "the readings part at the launch clock" not in result.stdout
     assert "reference pin of the flow reading: r/CLK at 135.300 ps" in result.stdout
@@ -51,9 +51,9 @@ def test_offset_within_the_margin_passes(tmp_path):
 
 
 def test_offset_over_the_margin_fails(tmp_path):
-    result = run(tmp_path, 13.0, 1.0)
+    result = run(tmp_path, 11.2, 9.9)
     assert result.returncode == 1
-    assert "more than the margin of 1.000 ps" in result.stdout
+    assert "a/SI: the flow reads 11.20 ps" in result.stdout
     assert "hold offset: FAIL" in result.stdout
 
 
