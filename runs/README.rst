@@ -291,8 +291,8 @@ column.
      - 51,750 cells synthesized, 57,991 placed
      - signoff-7.rst
    * - hold-offset-1
-     - 86f732e (scripts), release 1.3's layout of signoff-6
-     - ``make measure-hold-offset``: the ECO's FF hold as its own timing and as the sign-off read it, every endpoint; clk ports read 0.30 to 0.75 ps higher by the ECO, from the port budgets' reference register (PASS against the 1 ps margin)
+     - face4d8 (scripts), release 1.3's layout of signoff-6
+     - ``make measure-hold-offset`` at FF and TT: the ECO's hold as its own timing and as the sign-off read it, every endpoint; at FF the clk ports read 0.30 to 0.75 ps higher by the ECO, from another register as the port budgets' reference (PASS)
      -
      -
      - +11.29 (ECO), +11.74 (sign-off)
