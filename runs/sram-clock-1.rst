@@ -291,10 +291,10 @@ the tap's gain. It takes the same amount from the SRAM inputs' setup at SS (462 
 at ``u_neighbors0``, and 383 ps with the ungated tap, at ``u_point_store``) and from the
 outputs' hold (134 ps least at FF now and 84 ps with the ungated tap; at SS, 97 ps now at
 ``u_neighbors0`` and 22 ps with the ungated tap at ``u_point_store``). None of these reaches a
-limit. Each slack was
-moved by the whole gain, to first order: the change of common clock path and of the derate
-on the shorter path was not estimated.
+limit. Each slack was moved by the whole gain, to first order: the change of common clock
+path and of the derate on the shorter path was not estimated.
 
 Not run: no tap was built or timed, the idle power of an ungated tap was not estimated, and
 the enable path of a gate by the west edge was not timed. The hold buffers that a larger lead
-would free (1,042 into SRAM inputs, runs/signoff-6.rst) were not counted again.
+would free (1,042 into SRAM inputs in release 1.2's layout, runs/signoff-5.rst) were not
+counted again.
