@@ -340,3 +340,13 @@ column.
      -
      -
      - held-variants-1.rst
+   * - hold-offset-1
+     - face4d8 (scripts), release 1.3's layout of signoff-6
+     - ``make measure-hold-offset`` at FF and TT: the ECO's hold as its own timing and as the sign-off read it, every endpoint; at FF the clk ports read 0.30 to 0.75 ps higher by the ECO, from another register as the port budgets' reference (PASS)
+     -
+     -
+     - +11.29 (ECO), +11.74 (sign-off)
+     -
+     -
+     -
+     - hold-offset-1.rst
