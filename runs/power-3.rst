@@ -8,8 +8,8 @@ the layout, where register enables and held operands would pay in the next layou
 ``clk`` only.
 
 The sign-off's power check ran on release 1.3's routed layout (the DEF that it read has the
-SHA-256 ``fe3b11068748988f...``, release 1.3's ``6_final.def`` of 2026-12-24 04:49 UTC, whose
-commit was not checked) together with the slack check. Both passed, with setup
+SHA-256 ``fe3b11068748988f...``, release 1.3's ``6_final.def``, equal to that of sign-off run
+6 and held to it by ``make r13-layout-check``) together with the slack check. Both passed, with setup
 +25.7 ps at SS and hold +11.7 ps at FF. The power check gives 54.679 mW on
 the workload at TT, of which 46.998 mW is ``macro_power_mw``, so the standard cells take
 7.681 mW, with ``clock_power_mw`` 3.910 mW and ``sequential_power_mw`` 2.425 mW. Its
@@ -24,6 +24,8 @@ bench's workload once more with a probe around it, as described below. The same 
    signoff run signoff/wadmal_pse_r13.toml --only slack,power --out $RUN -j 6
    make measure-clock-activity CLOCK_ACTIVITY_RUN=$RUN
    make clock-activity-test
+
+``$RUN`` is the run's output folder.
 
 Method
 ------
@@ -628,6 +630,80 @@ is a lower figure, but their toggles are all used.
 SRAM clock tap (P5)
 -------------------
 
+The SRAM clocks were measured on the same layout and the same run's parasitics by ``make
+measure-sram-clock`` (runs/sram-clock-1.rst, which gives both corners and every slack). Each
+SRAM clock pin hangs on the root gate's output through three to five repeaters of its own.
+The table gives FF, where the lead binds. Slacks at SRAM pins are estimates, since the SRAM
+views are typical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - SRAM clock at FF (ps)
+     - Earliest input register (ps)
+     - Lead now (ps)
+     - Lead, ungated tap (ps)
+   * - ``u_point_store``
+     - 128.5
+     - 143.3
+     - +14.8
+     - +82.1 (+69.4 with a gated tap at the west edge)
+   * - ``u_hash_grid``
+     - 117.7
+     - 140.5
+     - +22.8
+     - +58.1 (+45.4 gated, west edge)
+   * - ``u_neighbors0``
+     - 106.4
+     - 139.7
+     - +33.3
+     - +45.9
+   * - ``u_neighbors1``
+     - 118.0
+     - 140.8
+     - +22.8
+     - +35.5
+   * - ``u_normals``
+     - 120.9
+     - 146.2
+     - +25.4
+     - +38.0
+   * - ``u_labels0``
+     - 133.3
+     - 142.9
+     - +9.5
+     - +22.2
+   * - ``u_labels1``
+     - 119.1
+     - 141.7
+     - +22.6
+     - +35.2
+   * - ``u_labels2``
+     - 134.6
+     - 147.2
+     - +12.6
+     - +25.3
+   * - ``u_labels3``
+     - 121.5
+     - 141.8
+     - +20.3
+     - +33.0
+
+A tap ahead of the root gate with a gate of its own gives nothing, because the new gate has
+the root gate's delay and the repeaters still start at the centre. A gated tap at the clock's
+first buffer by the west edge skips the trunk, so it helps only the point store and the hash
+grid. An ungated tap ahead of the root gate gives every SRAM the root gate's delay, 12.7 ps at
+FF and 26.3 ps at SS, but keeps the SRAM clocks and their repeaters running while the engine
+idles, and that idle power was not estimated. No tap brings the two late label SRAMs near the
+60 ps aim: most of their delay is in the repeater chains (58 to 86 ps at FF), so P5 needs the
+SRAMs' clock taps placed nearer to them, or fewer repeaters, in the next layout.
+
+An earlier SRAM clock adds setup to the SRAM output paths (629 to 664 ps at SS now) rather
+than taking it. What it takes is input setup at SS (462 ps least now, 383 ps with the ungated
+tap) and output hold (134 ps least at FF now, 84 ps with the ungated tap; 97 and 22 ps at SS,
+both at the point store). None of these reaches a limit.
+
 What the run did not cover
 --------------------------
 
@@ -647,4 +723,5 @@ What the run did not cover
 * No figure here rests on the SRAM views, but their read power could not be valued: the
   fakeram views are typical only and give a constant internal power, so the reads that groups
   11 to 15, 17 and 19 would save are not counted.
-* The hand-off, the remaining sign-off checks and the SRAM clock tap were not run.
+* The hand-off and the remaining sign-off checks were not run. The SRAM clock tap is an
+  estimate from the tree's delays (runs/sram-clock-1.rst), not a layout.
