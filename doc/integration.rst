@@ -635,6 +635,14 @@ A beat carries two points, the first in bits 29:0 and the second in bits 61:32,
 each with x in the low 10 bits, then y and z. A brick is 512 beats with ``s_axis_tlast``
 on the last.
 
+Never send a beat with ``s_axis_tlast`` as the first beat of a brick. Releases 1.2 and 1.3
+drop such a one-beat brick for framing as the interface says, but if the next brick's first
+beat follows at once, the engine loads that brick and never processes it, so no result comes
+out until ``rst_n`` is asserted (design review N6, bench run ``one_beat_brick``). No spacing
+after the stray beat that avoids it has been measured, so a source that can emit a stray
+``tlast`` should treat a framing error in ``STATUS`` followed by a brick without results as
+a stuck engine and assert ``rst_n`` (see Resets). The fix needs a new RTL release.
+
 .. list-table::
    :header-rows: 1
 
