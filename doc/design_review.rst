@@ -589,3 +589,87 @@ run 6 (runs/signoff-6.rst) unless a row says otherwise.
      - CI on commit 1d4509a: 28 steps passed in 19 minutes 21 seconds with an empty HOME,
        but with release 1.3's release run beside it; a time alone was not taken, so V3
        stays open on that point
+
+Review of release 1.3
+---------------------
+
+These rows are the findings on release 1.3 as released (commit 956482d). None of them changes
+the layout, so release 1.3 stands, and no release 1.3.1 was made. The checks that the new
+tests and the new fault touch ran on release 1.3's layout in sign-off run 8
+(runs/signoff-8.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - ``make drc-eco-r13`` found 2 new V5.M5.EN.1 markers inside the via cell ``VIA_VIA56``
+       on the ECO's new routes, which the sign-off's draw did not reach, so the released
+       layout might carry two enclosure faults.
+     - major
+     - Both markers lie in copies of two new vias that the clip of tile row 2 cut at its
+       lower edge (y = 56.32 um, the bottom of both cuts), in the tile's border. The via
+       meets the rule (11 nm of M5 at both ends of the cut). The unchanged deck finds no
+       V5.M5.EN.1 marker round 49 placements of the via in both releases, nor over either
+       whole die with M5, V5 and M6 alone. The comparison counted a marker inside a cell
+       without its place, and now counts only placed markers of each tile's own box: 78 new
+       markers, all in stock rules (PASS). The layout is unchanged.
+     - ``make drc-via`` and ``make drc-eco-r13`` (runs/drc-r13.rst); the border-marker test
+       in tests/r13
+   * - N2
+     - Three hand-made variants of ``HELD`` passed the bench: without the result-beat
+       term, without the input-buffer term, and copied to ``pclk`` every cycle instead of
+       in the status snapshot.
+     - minor
+     - The copy every cycle is the fault ``hold_held_every_cycle`` of the sign-off's
+       configuration, which fails the crossings check (16 unlisted crossings in the
+       functional mode). The other two are equal to the design at the ports:
+       ``make prove-held-terms`` proves each equal, with a control that must fail, the
+       input-buffer variant for a source that sends no one-beat brick (see N6).
+     - faults check of run 8; ``make prove-held-terms`` (runs/held-variants-1.rst)
+   * - N3
+     - CI had not been timed alone.
+     - minor
+     - CI ran from a fresh clone with an empty HOME before any other run of the day: 28 of
+       28 steps passed in 12 minutes 48 seconds.
+     - runs/ci-1.rst
+   * - N4
+     - The ECO repaired hold at 11 ps because the sign-off read a repaired scan input
+       0.7 ps lower than the ECO's own timing, for a reason not found.
+     - minor
+     - The extraction, the libraries and the port driver give equal figures. The
+       difference is the clock arrival of the register that the port budgets count from:
+       the constraints take the register nearest the mean clock arrival, and the ECO's
+       timer counts the nine SRAM clock pins into that mean, so at FF it picks a register
+       0.70 ps later than the sign-off does and reads every ``clk`` input port 0.30 to
+       0.75 ps higher. The offset follows the tree, so the ECO keeps its repair at 11 ps with
+       the cause stated, and ``make measure-hold-offset`` fails if an endpoint that the ECO
+       repaired past 11 ps is under 10 ps at the sign-off.
+     - ``make measure-hold-offset`` at FF and TT (runs/hold-offset-1.rst)
+   * - N5
+     - The whole-die DRC stand-in counted a kit cell's markers once for each cell variant,
+       not for each placement.
+     - minor
+     - scripts/drc_tiles.py flattens each clip before the deck (1,050 s against 1,009 s on
+       one tile), so every marker has its own place, and it places a saved report's cell
+       markers at every placement of the cell. It fails on a missing or unreadable report
+       and on a marker that it cannot place. Release 1.2's whole die holds 149,895 markers
+       (6,971 counted before), release 1.3's 149,969.
+     - tests/test_drc_tiles.py in CI; runs/drc-r12.rst and runs/drc-r13.rst
+   * - N6
+     - Found while closing N2: a brick offered right behind a one-beat brick (a first beat
+       with ``s_axis_tlast``) is loaded but never processed, and the engine sends no result
+       until a reset. The input admits the next first beat two cycles after the one-beat
+       brick, while the engine has already left idle, so the engine misses its start.
+       Releases 1.2 and 1.3 both fail this case.
+     - major
+     - Open. The fix changes the input port's RTL, which this metal-only release does not
+       change. The bench run stays out of design.json, so that the sign-off keeps judging
+       the released bench, and is listed in tb/pending.
+     - the bench run ``one_beat_brick`` (eco/release-1.3/tests-one-beat-brick.patch,
+       ``make r13-bench-run RUN=one_beat_brick``), which fails

@@ -350,3 +350,13 @@ column.
      -
      -
      - hold-offset-1.rst
+   * - signoff-8
+     - 26a27c7 (files of the run), release 1.3's layout of signoff-6
+     - lock, design, bench, coverage, crossings, mutants, gatesim and faults on release 1.3's layout with the review's fault and bench task: 8 passed (faults 11 of 11), SIGNOFF PARTIAL, figures equal to run 6's
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff-8.rst

@@ -20,7 +20,10 @@ with 29 checks passed and the rest not applicable, with the frozen check of plac
 layers, pins, pin order, outline and the layers V7 to M9 against release 1.2's routed layout
 passing, and every project step passed in the same run (sign-off run 6, runs/signoff-6.rst).
 `signoff run signoff/wadmal_pse_r13.toml --release` then gave SIGNOFF PASS with 31 checks on the same build, the record check included (runs/release-1.3.rst). On the same build, `make signoff-release-1.2` then ran release 1.2's whole sign-off (SIGNOFF PASS) and every one of its project steps in one run (sign-off run 7, runs/signoff-7.rst), so release 1.2 passes whole at 956482d. Release 1.2's own misses, its power and its SRAM clock lead, need a new
-layout and stay open with release 1.3's figures (Open items).
+layout and stay open with release 1.3's figures (Open items). The review of release 1.3
+after its release changed nothing in its layout, so release 1.3 stands, but it found a fault
+that releases 1.2 and 1.3 share: a brick offered right behind a one-beat brick stalls the
+engine until `rst_n` (Review of release 1.3, Open items).
 
 Releases are named by their commits:
 
@@ -31,8 +34,10 @@ Releases are named by their commits:
 | 1.2 | 7e78535 | a new layout of release 1.1 for power, in release 1.1's pin frame; passes whole at 956482d | runs/signoff-5.rst, runs/release-1.2.rst, runs/signoff-7.rst |
 | 1.3 | 956482d | `CTRL.HOLD` and `STATUS.HELD` by a metal-only ECO of release 1.2 | runs/signoff-6.rst, runs/release-1.3.rst, runs/eco-r13-1.rst |
 
-Commits after 956482d change no source, bench, constraint or layout script. They add CI's
-lanes and the DRC run on the ECO's tiles, and the records and documents.
+Commits after 956482d change no RTL, constraint or layout script, and release 1.3's layout
+stands, held to eco/release-1.3.sha256 by `make r13-layout-check`. They add CI's lanes, the
+review of release 1.3 below with its fault, proofs, DRC analysis and measurements, a bench
+run that release 1.3 fails (design review N6), and the records and documents.
 
 ### What changed in release 1.3
 
@@ -101,7 +106,7 @@ project's steps in the same run (runs/signoff-6.rst); release 1.2's from run 5.
 | Routed netlist | proved equal to the RTL | EQUIVALENT (release 1.3's copy) | EQUIVALENT |
 | Coverage, lines and branches | at least 90% | 99.4%, 99.3% | 99.4%, 99.3% |
 | Mutants caught, all and control | 85%, 70% | 96.7%, 100% | 96.7%, 100% |
-| Faults planted | each fails its bench run | 10 of 10 (5 in `HOLD`, 5 in `ORDER`) | 5 of 5 |
+| Faults planted | each fails its bench run or check | 10 of 10 (5 in `HOLD`, 5 in `ORDER`); 11 of 11 in run 8 with `hold_held_every_cycle` | 5 of 5 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | SIGNOFF PASS, also with `--release` |
 
 The ECO's own figures, from run 6's frozen check, `make r13-report` and the plans:
@@ -113,6 +118,53 @@ The ECO's own figures, from run 6's frozen check, `make r13-report` and the plan
 | Spares used | 30 of 616: 4 of the 88 scan flops, 7 AO22, 6 OAI22, 6 BUFx4 (one in the patch, five for hold), 2 NAND2, 2 AOI22, 1 NOR2, 1 XOR2, 1 INV (runs/signoff-6.rst lists each) |
 | Layers changed | M1 to M7 and V1 to V6 (M6 93 and M7 12 shapes, on new routes); V7, M8, V8 and M9 unchanged |
 | Scan chains | `scan_in[0]` and `scan_in[1]` 760 to 759, `scan_in[16]` (pclk) 153 to 155; the other 14 unchanged |
+
+### Review of release 1.3
+
+The findings on release 1.3 were closed after the release without a change to its layout
+(doc/design_review.rst, "Review of release 1.3"), so there is no release 1.3.1.
+
+- The two V5.M5.EN.1 markers that `make drc-eco-r13` reported inside `VIA_VIA56` (N1) lie
+  in copies of two new vias that a tile clip cut at its edge. The via meets the rule, and
+  the unchanged deck finds no such marker round 49 placements of the via nor over either
+  whole die with M5, V5 and M6 alone (`make drc-via`). Compared by placed markers of each
+  tile's own box, release 1.3's 21 changed tiles hold 78 new markers, all in rules that the
+  sign-off reads as stock, and the stand-in passes (runs/drc-r13.rst).
+- The whole-die stand-in now counts every marker at every placement of its cell (N5):
+  149,895 markers on release 1.2's die and 149,969 on release 1.3's, where 6,971 cell
+  variants were counted before (runs/drc-r12.rst).
+- `STATUS.HELD` copied every cycle is the fault `hold_held_every_cycle`, which fails the
+  crossings check. `HELD` without its result-beat or input-buffer term is proved equal to the
+  design at the ports by `make prove-held-terms` (N2, runs/held-variants-1.rst).
+- CI alone from a fresh clone with an empty HOME took 12 minutes 48 seconds, with all 28
+  steps passed (N3, runs/ci-1.rst).
+- The ECO's extra picosecond of hold margin comes from the port budgets' reference register,
+  which the ECO's timer picks with the SRAM clock pins in the mean clock arrival, 0.70 ps
+  later at FF than the sign-off's. The ECO keeps repairing at 11 ps, and `make
+  measure-hold-offset` holds every endpoint that it repaired to 10 ps at the sign-off (N4,
+  runs/hold-offset-1.rst).
+- Closing N2 found a fault of the input port that release 1.2 already has (N6): a brick
+  offered right behind a one-beat brick is loaded but never processed, so the engine sends
+  no result until `rst_n`. The bench run `one_beat_brick` (eco/release-1.3/
+  tests-one-beat-brick.patch, `make r13-bench-run RUN=one_beat_brick`) shows it and fails.
+  It stays out of the sign-off's runs, is listed in tb/pending, and needs an RTL fix.
+
+Sign-off run 8 (runs/signoff-8.rst) ran the checks that the new bench source and fault
+touch on release 1.3's layout with the files of commit 26a27c7, with `--record`: lock, design,
+bench, coverage, crossings, mutants, gatesim and faults passed (11 of 11 faults caught), with
+coverage and mutant figures equal to run 6's.
+
+Power run 3 (runs/power-3.rst, `make measure-clock-activity`) measured the clock activity of
+every clock gate on `clk` at the workload on release 1.3's layout, for the next layout's
+enables. The register gates and tree take 3.83 mW, and two thirds of it is tree above the
+register gates. No register whose synchronous reset or clear takes priority over its enable
+is gated (1,792 of the 1,916 ungated registers). Enables on the 20 groups with the most clock
+power in cycles without a change would save at most 0.662 mW, which would leave the
+standard cells at about 7.02 mW against 7.0 and take only about 0.2 mW off
+`clock_power_mw`. The operands of the multipliers and squarers already hold still, and only
+0.042 mW of cone power goes on unused operand toggles. `make measure-sram-clock`
+(runs/sram-clock-1.rst) gives the SRAM clock leads at FF and SS and the estimate of an
+earlier tap.
 
 ### Rebuilding releases 1.0 to 1.2
 
@@ -231,30 +283,38 @@ layout. Release 1.0's figures are in runs/release-1.0.rst.
 
 ## Open items
 
+- A brick offered right behind a one-beat brick is loaded but never processed, and the
+  engine sends no result until `rst_n` (design review N6, found after release 1.3). Releases
+  1.2 and 1.3 fail the bench run `one_beat_brick`, which stays out of the sign-off's runs
+  and is listed in tb/pending. The input port needs an RTL fix in a later release, and the
+  integration guide tells the chip to avoid a stray `tlast` on a first beat.
 - The power targets of release 1.2 are not met, and release 1.3, a metal-only change, keeps
   them: 7.681 mW of standard-cell power (limit 7.0) and 3.910 mW of `clock_power_mw` (limit
-  3.2) in run 6. Release 1.2's three layouts gave 7.47 to 7.68 mW and 3.69 to 3.91 mW; the two
-  with less power broke the tree's own targets, so release 1.2 kept the first
-  (runs/power-2.rst). What limits them is the clock activity of the registers at the
-  workload; a further cut needs more registers under enables in the RTL and a new layout.
-- The SRAM clocks lead their input registers by as little as 9.0 ps at FF (least over each
-  SRAM's registers), short of the 60 ps over their mean that release 1.2's layout aims at;
-  the SRAM inputs keep 1,042 of the 2,603 hold buffers (finding P5, open, unchanged in
-  release 1.3).
+  3.2) in run 6, the same in power run 3. Release 1.2's three layouts gave 7.47 to 7.68 mW
+  and 3.69 to 3.91 mW (runs/power-2.rst). Power run 3 (runs/power-3.rst) puts 3.83 mW in the
+  `clk` gates and tree, 2.53 mW of it in the tree above the register gates, and 1.71 mW in
+  the registers' clock pins (a fitted estimate). Register enables on the 20 idlest groups
+  would save at most 0.662 mW (to about 7.02 mW) and only about 0.2 mW of `clock_power_mw`.
+  Register enables alone will not reach the clock target, since the tree above the register
+  gates runs whenever the root gate is open (98.4% of the workload's cycles).
+- The SRAM clocks lead their input registers by as little as 9.5 ps at FF (`u_labels0`, 9.0
+  ps in release 1.2's own measurement), short of the 60 ps aim (finding P5). Each SRAM clock
+  hangs on the root gate's output through three to five repeaters, which take 58 to 86 ps
+  at FF. An ungated tap ahead of the root gate would give every SRAM 12.7 ps at FF (26.3 ps
+  at SS), a gated tap ahead of the root gate nothing, and no tap brings the two late label
+  SRAMs above 25.3 ps (runs/sram-clock-1.rst, estimates from the tree's delays). The SRAM
+  inputs keep 1,042 of the 2,603 hold buffers.
 - The ECO's new routes use M6 and M7 (93 and 12 shapes), although their global routes were
   kept to M2 to M5, so those masks change too; V7 to M9 do not. Holding the router off M6
   and M7 by obstructions or a lower top layer failed (runs/eco-r13-1.rst), and splicing the
   routes into the DEF by hand was not tried.
-- The sign-off read the hold of a repaired scan input 0.7 ps lower than the ECO's own
-  extraction, so the ECO repairs hold at 11 ps. Run 6's hold at FF is +11.7 ps; the margin
-  over the target rests on that offset.
-- None of the mutants drawn falls in the `HOLD` logic. Five faults there are planted by the
-  sign-off's faults check, and the bench reads `STATUS` where a `HELD` without one of its
-  terms would show. Three hand-made variants still pass the bench: `HELD` without the
-  result-beat term (the engine stays busy until the last result beat is accepted, so the
-  term looks redundant), without the input-buffer term (no `HELD` pulse was seen in a
-  waveform of the sweep, which proves nothing), and with `HELD` copied every cycle instead of
-  in the snapshot (not visible at the ports).
+- The ECO's hold repair keeps 1 ps over the 10 ps target because its timer counts the port
+  budgets from a register 0.70 ps later at FF than the sign-off's (runs/hold-offset-1.rst).
+  The offset follows the tree and is not fixed in the constraints.
+- None of the mutants drawn falls in the `HOLD` logic. Six faults there are planted by the
+  sign-off's faults check, and the two `HELD` variants that are equal at the ports are
+  proved so outside the sign-off (`make prove-held-terms`), the input-buffer one only for a
+  source without one-beat bricks.
 - Mutant survivor 7 of the sign-off's draw (the reset of `fetch_age` in component_walk) is
   equivalent to the design. `make prove-fetch-age` proves the two equal, but the sign-off's
   own proof stays undecided, so its draw keeps the survivor (29 of 30 caught).
@@ -262,19 +322,13 @@ layout. Release 1.0's figures are in runs/release-1.0.rst.
   Releases 1.1 to 1.3 accept either, and chip integration must set `ORDER` to match.
 - DRC (review finding Y4, a `tool:` row in tb/pending): the sign-off's deck checks 80 of the
   die's 396 windows in each run, and its draws favour windows with logic, so further draws
-  will not reach the 90% that Y4 asks for (run 6: 1 of the 147 windows without a logic cell).
-  `make drc-die` runs the same deck over the whole die in 48 tiles as the stand-in
-  (runs/drc-r12.rst). Its two rules that no draw reached (V1.S.4 and LIG.SDT.S.8, with V0.S.1)
-  are the reset synchronizer flop's own: the kit cell alone carries exactly the markers that
-  all eight of its placements carry (`make drc-cell`, runs/drc-cell-1.rst). The tiles script
-  places a kit cell's own markers at the one example placement that the deck names for each
-  cell variant and tile, so its marker counts are counts of cell variants, not of
-  placements; that is not fixed. `make drc-eco-r13` holds the 21 tiles of release 1.3's
-  changed wires to release 1.2's (runs/drc-r13.rst): of 32 new markers, 30 are in stock rules
-  (M4.S.5, M5.S.5), and 2 in V5.M5.EN.1 are reported inside the via cell `VIA_VIA56` where
-  release 1.2 had no such via. Whether those two are the via cell's own or an enclosure fault
-  of the ECO's new vias was not analysed, so that stand-in fails and the item stays open;
-  run 6's draw did not reach those windows.
+  will not reach the 90% that Y4 asks for (run 6: 1 of the 147 windows without a logic cell;
+  a new draw with `--seed 7` on release 1.3's layout: none). `make drc-die` runs the same
+  deck over the whole die in 48 tiles as the stand-in, and counts every marker at every
+  placement (runs/drc-r12.rst). The markers of its two rules that no draw reached (V1.S.4 and
+  LIG.SDT.S.8) are the reset synchronizer flop's own (`make drc-cell`, runs/drc-cell-1.rst),
+  and `make drc-eco-r13` holds release 1.3's changed tiles to release 1.2's and passes
+  (runs/drc-r13.rst). The seeds' window map of runs/drc-r12.rst still counts cell variants.
 - A brick of 1,024 distinct cells is the worst case of the hash probes. Two random bricks
   of that kind took 7.71 and 5.70 million cycles in RTL simulation (runs/scatter-1.rst),
   and the guide's budget of about 7.9 million cycles at the bound is an estimate from them.
@@ -284,8 +338,6 @@ layout. Release 1.0's figures are in runs/release-1.0.rst.
 - The assertion of either reset reaches the ports through the synchronizers' asynchronous
   clear, a path that neither the sign-off nor the Liberty models time. The integration
   guide gives its delay.
-- CI was timed only beside other work: 19 minutes 21 seconds for commit 1d4509a with
-  release 1.3's release run beside it (finding V3 asks for a time alone).
 
 ## Using the repository
 
@@ -302,7 +354,7 @@ the run ends with a line that counts the passed and failed steps of all lanes.
 |---|---|---|
 | layout | 8 | release 1.0's synthesis from its copy (`make base-synth`), its placement, the checks of the placed layout and its constraints, the floorplan and scan targets, and its routed layout held to release 1.0's checksums; the synthesis of rtl/ (`make synth`) and release 1.1's ECO held to release 1.1's checksums; release 1.2's placement in release 1.1's pin frame (`make r12-place-gp`) and the sign-off's early check on it |
 | function | 4 | release 1.3's copy (`make r13-src`), its synthesis (`make r13-synth`) and the sign-off's lock, design, bench, mutants and coverage checks on it (`make signoff-function-r13`) |
-| check | 4 | the tests of the reference model, the DRC, measurement, ECO timing and CI scripts and the check of the test cases; the sign-off's lock, design, bench and coverage checks on rtl/ and tb/ (`make signoff-bench`); then, each once its inputs are built, release 1.0's placed netlist proved equal to its RTL, the sign-off's frozen, equivalence, crossing and structure checks on release 1.1's ECO, release 1.2's placed netlist proved equal to rtl/ (`make equiv-place-r12`), and release 1.3's pin moves made on release 1.2's placed layout and proved equal to the copy's RTL (`make equiv-r13-placed`) |
+| check | 4 | the tests of the reference model, the DRC, measurement, ECO timing, clock-activity, hold-offset, SRAM clock and CI scripts and the check of the test cases; the sign-off's lock, design, bench and coverage checks on rtl/ and tb/ (`make signoff-bench`); then, each once its inputs are built, release 1.0's placed netlist proved equal to its RTL, the sign-off's frozen, equivalence, crossing and structure checks on release 1.1's ECO, release 1.2's placed netlist proved equal to rtl/ (`make equiv-place-r12`), and release 1.3's pin moves made on release 1.2's placed layout and proved equal to the copy's RTL (`make equiv-r13-placed`) |
 
 `CI_THREADS` sets the threads of the layout lane and `CI_SIDE_THREADS` those of each of the
 other two, so that the lanes take up to 16 threads together by default.
@@ -322,11 +374,10 @@ release 1.3's ECO on it with its rerouting and timing, the whole sign-offs of re
 to 1.3, the project's measurements, the hand-off views and their read-back, and the proofs
 of the routed netlists.
 
-A clean clone of commit 1d4509a ran it with an empty HOME on 24 December 2026 at the default
-threads in 19 minutes 21 seconds, with all 28 steps passed. It was not alone on the machine:
-release 1.3's `--release` run went on beside it with 12 jobs (load average 17 to 22 on 15
-cores), so the time alone should be lower, but CI was not timed alone. The copy's function
-checks took 779 s of it.
+A fresh clone of commit a091c71 ran it alone on the machine (15 cores), with an empty HOME,
+on 24 December 2026 at the default threads in 12 minutes 48 seconds, with all 28 steps
+passed (runs/ci-1.rst). The copy's function checks took 561 s of it. Later commits added
+the tests of the clock-activity, hold-offset and SRAM clock scripts to the check lane.
 
 `make signoff` rebuilds every result of release 1.3 from a clean checkout: release 1.0's
 netlist and layout from the copy in build/base/src (`make base-synth layout`, held to
@@ -367,7 +418,14 @@ windows with scripts/drc_windows.py. Neither is in CI or in `make signoff`; thei
 are in runs/drc-r12.rst.
 
 `make prove-fetch-age` proves survivor 7 of the mutant draw equivalent to the design
-(about 4 minutes, not in CI).
+(about 4 minutes, not in CI), and `make prove-held-terms` proves the two `HELD` variants that
+the ports cannot show equal to release 1.3's `HELD` (under a minute, not in CI).
+
+`make measure-clock-activity CLOCK_ACTIVITY_RUN=FOLDER`, `make measure-hold-offset` and `make
+measure-sram-clock` (with `R13_TIMING_RUN=FOLDER`) read a sign-off run's power or slack
+outputs on release 1.3's layout (runs/power-3.rst, runs/hold-offset-1.rst,
+runs/sram-clock-1.rst). `make drc-via` and `make drc-die-recount` are in runs/drc-r13.rst and
+runs/drc-r12.rst.
 
 The build folder is `build/`. You can make it a link to a folder on a larger disk.
 
@@ -389,8 +447,8 @@ tools/README.rst gives their versions and which tool runs each step.
 |---|---|
 | doc/ | specification, interface, integration guide, design review, layout pictures |
 | rtl/ | SystemVerilog of release 1.2 (release 1.1's RTL), one module per file, listed in rtl/files.f |
-| eco/ | release 1.3's RTL, bench and design-file changes as patches (eco/release-1.3/), release 1.0's as patches against release 1.1 (eco/release-1.0/), and the checksums of the release-1.0, 1.1 and 1.2 layouts |
-| tb/ | top-level testbench of release 1.2 (release 1.1's), unit benches, models of the SRAM macros and kit cells, formal proof of mutant 7, open items (tb/pending) |
+| eco/ | release 1.3's RTL, bench and design-file changes as patches (eco/release-1.3/), release 1.0's as patches against release 1.1 (eco/release-1.0/), and the checksums of the release-1.0 to 1.3 layouts |
+| tb/ | top-level testbench of release 1.2 (release 1.1's), unit benches, models of the SRAM macros and kit cells, formal proofs of mutant 7 and of the `HELD` variants, open items (tb/pending) |
 | model/ | bit-exact reference model in Python and the case generator |
 | tests/ | tests of the model, the DRC and measurement scripts, the CI lanes, tests/r13/ those of release 1.3's ECO scripts, tests/cases/ written by the generator (and the DRC scripts' test deck), and tests/faults/ the faults that the sign-off plants |
 | constraints/ | timing constraints by mode (func, shift) |
