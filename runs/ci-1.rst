@@ -7,7 +7,7 @@ run of the day, from 13:55:26 to 14:08:14 UTC on 2026-12-24.
 
 .. code-block:: none
 
-   git clone /work/main cialone && mkdir cihome
+   git clone <repository> cialone && mkdir cihome
    env -i HOME=$PWD/cihome PATH="$PATH" LANG=C.UTF-8 bash -c 'time cialone/.ci/run'
 
 Earlier CI times (19 minutes 21 seconds at commit 1d4509a, runs/release-1.3.rst) were taken with
