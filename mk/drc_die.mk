@@ -66,7 +66,7 @@ drc-die-recount:
 # The scripts' own tests, on layouts, reports and a one-rule deck that they write
 .PHONY: drc-windows-test
 drc-windows-test:
-	$(PYTHON) -m pytest -q tests/test_drc_windows.py tests/test_drc_tiles.py tests/test_drc_via.py
+	$(PYTHON) -m pytest -q tests/test_drc_windows.py tests/test_drc_tiles.py tests/test_drc_via.py tests/test_gds_same.py
 
 # Release 1.3's ECO changed wires only: the deck runs on the tiles of the same grid that hold a
 # changed net's wires, before or after, and each tile's markers are held to those of release 1.2's

@@ -148,8 +148,15 @@ What was not checked
 --------------------
 
 The tiles without a changed wire were not run again. The saved reports come from the GDS of the
-first comparison, which was not compared with run 6's GDS file (only their DEFs). The windows of
+first comparison, which equals run 6's GDS apart from the dates in its library and cell headers
+(``scripts/gds_same.py``, run after the rerun on both files). The windows of
 ``make drc-via`` hold 2 um of context round the centre, as the tile borders do, and only 20 and
 29 of the via's 13,626 and 13,572 placements were windowed; the whole-die runs on M5, V5 and M6
 cover the rest for this rule only. Whether the kit's via breaks the kit's design rules, rather
 than the deck's coding of them, was not judged.
+
+The sign-off's own draw was tried again on release 1.3's layout with another seed, since
+finding Y4 is a ``tool:`` row. ``signoff run signoff/wadmal_pse_r13.toml --only drc --seed 7
+--out <folder> -j 2`` passed (3 of 3 items, 34,220 markers in 14 stock
+rules, none judged), and scripts/drc_windows.py on it found 80 windows checked, none of the 147
+without a logic cell, so the row stays.
