@@ -114,7 +114,7 @@ CI_FUNCTION_STEPS ?= r13-src r13-synth signoff-function-r13
 CI_CHECK_STEPS ?= model-test cases-check drc-windows-test drc-cell-test measure-r12-test measure-r13-test r13-test \
   clock-activity-test measure-hold-offset-test measure-sram-clock-test ci-steps-test signoff-bench after:place \
   equiv-place after:eco-layout signoff-eco-logic after:r12-place-gp \
-  equiv-place-r12 after:r13-synth r13-placed-edit equiv-r13-placed
+  equiv-place-r12 after:r13-synth r13-placed-edit equiv-r13-placed prove-held-terms
 
 ci:
 	scripts/ci_steps.sh --make "$(call ci_pins,$(CI_THREADS))" \

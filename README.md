@@ -354,7 +354,7 @@ the run ends with a line that counts the passed and failed steps of all lanes.
 |---|---|---|
 | layout | 8 | release 1.0's synthesis from its copy (`make base-synth`), its placement, the checks of the placed layout and its constraints, the floorplan and scan targets, and its routed layout held to release 1.0's checksums; the synthesis of rtl/ (`make synth`) and release 1.1's ECO held to release 1.1's checksums; release 1.2's placement in release 1.1's pin frame (`make r12-place-gp`) and the sign-off's early check on it |
 | function | 4 | release 1.3's copy (`make r13-src`), its synthesis (`make r13-synth`) and the sign-off's lock, design, bench, mutants and coverage checks on it (`make signoff-function-r13`) |
-| check | 4 | the tests of the reference model, the DRC, measurement, ECO timing, clock-activity, hold-offset, SRAM clock and CI scripts and the check of the test cases; the sign-off's lock, design, bench and coverage checks on rtl/ and tb/ (`make signoff-bench`); then, each once its inputs are built, release 1.0's placed netlist proved equal to its RTL, the sign-off's frozen, equivalence, crossing and structure checks on release 1.1's ECO, release 1.2's placed netlist proved equal to rtl/ (`make equiv-place-r12`), and release 1.3's pin moves made on release 1.2's placed layout and proved equal to the copy's RTL (`make equiv-r13-placed`) |
+| check | 4 | the tests of the reference model, the DRC, measurement, ECO timing, clock-activity, hold-offset, SRAM clock and CI scripts and the check of the test cases; the sign-off's lock, design, bench and coverage checks on rtl/ and tb/ (`make signoff-bench`); then, each once its inputs are built, release 1.0's placed netlist proved equal to its RTL, the sign-off's frozen, equivalence, crossing and structure checks on release 1.1's ECO, release 1.2's placed netlist proved equal to rtl/ (`make equiv-place-r12`), release 1.3's pin moves made on release 1.2's placed layout and proved equal to the copy's RTL (`make equiv-r13-placed`), and the proofs of the two `HELD` variants (`make prove-held-terms`) |
 
 `CI_THREADS` sets the threads of the layout lane and `CI_SIDE_THREADS` those of each of the
 other two, so that the lanes take up to 16 threads together by default.
@@ -377,7 +377,8 @@ of the routed netlists.
 A fresh clone of commit a091c71 ran it alone on the machine (15 cores), with an empty HOME,
 on 24 December 2026 at the default threads in 12 minutes 48 seconds, with all 28 steps
 passed (runs/ci-1.rst). The copy's function checks took 561 s of it. Later commits added
-the tests of the clock-activity, hold-offset and SRAM clock scripts to the check lane.
+the tests of the clock-activity, hold-offset, SRAM clock and GDS comparison scripts and the
+proofs of the `HELD` variants to the check lane.
 
 `make signoff` rebuilds every result of release 1.3 from a clean checkout: release 1.0's
 netlist and layout from the copy in build/base/src (`make base-synth layout`, held to
@@ -419,7 +420,7 @@ are in runs/drc-r12.rst.
 
 `make prove-fetch-age` proves survivor 7 of the mutant draw equivalent to the design
 (about 4 minutes, not in CI), and `make prove-held-terms` proves the two `HELD` variants that
-the ports cannot show equal to release 1.3's `HELD` (under a minute, not in CI).
+the ports cannot show equal to release 1.3's `HELD` (under a minute, in CI's check lane).
 
 `make measure-clock-activity CLOCK_ACTIVITY_RUN=FOLDER`, `make measure-hold-offset` and `make
 measure-sram-clock` (with `R13_TIMING_RUN=FOLDER`) read a sign-off run's power or slack
