@@ -636,7 +636,9 @@ tests and the new fault touch ran on release 1.3's layout in sign-off run 8
      - CI had not been timed alone.
      - minor
      - CI ran from a fresh clone with an empty HOME before any other run of the day: 28 of
-       28 steps passed in 12 minutes 48 seconds.
+       28 steps passed in 12 minutes 48 seconds. Alone again at commit 9b3986f, with four
+       more steps, 32 steps passed in 18 minutes 27 seconds, every step slower for a reason
+       not found.
      - runs/ci-1.rst
    * - N4
      - The ECO repaired hold at 11 ps because the sign-off read a repaired scan input

@@ -50,6 +50,20 @@ lane sets the pace. The Python packages were already installed on the machine, s
 step printed only pip's warning about the root user. A machine without them pays for the
 download on top.
 
+Second timing
+-------------
+
+CI ran alone once more, from a fresh clone of commit 9b3986f with an empty HOME, on the same
+day from 17:20 to 17:39 UTC. That commit adds four steps to the check lane (the tests of the
+clock-activity, hold-offset and SRAM clock scripts, and the proofs of the ``HELD`` variants).
+All 32 steps passed in 18 minutes 27 seconds (the lanes ended after 1,102 s). Every step took
+longer than in the first run, not only the new ones: the layout step 191 s against 151 s,
+the early sign-off check of release 1.2 306 s against 188 s and the copy's function checks
+644 s against 561 s. No other run of this project was going on, and the cause of the
+slowdown was not found, so a time between about 13 and 19 minutes is to be expected on this
+machine. An earlier attempt at this commit stopped when the disk filled up with old build
+folders. Those were removed and the run was repeated.
+
 What was not timed
 ------------------
 

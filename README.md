@@ -137,7 +137,8 @@ The findings on release 1.3 were closed after the release without a change to it
   crossings check. `HELD` without its result-beat or input-buffer term is proved equal to the
   design at the ports by `make prove-held-terms` (N2, runs/held-variants-1.rst).
 - CI alone from a fresh clone with an empty HOME took 12 minutes 48 seconds, with all 28
-  steps passed (N3, runs/ci-1.rst).
+  steps passed, and 18 minutes 27 seconds with 32 steps at commit 9b3986f (N3,
+  runs/ci-1.rst).
 - The ECO's extra picosecond of hold margin comes from the port budgets' reference register,
   which the ECO's timer picks with the SRAM clock pins in the mean clock arrival, 0.70 ps
   later at FF than the sign-off's. The ECO keeps repairing at 11 ps, and `make
@@ -376,9 +377,10 @@ of the routed netlists.
 
 A fresh clone of commit a091c71 ran it alone on the machine (15 cores), with an empty HOME,
 on 24 December 2026 at the default threads in 12 minutes 48 seconds, with all 28 steps
-passed (runs/ci-1.rst). The copy's function checks took 561 s of it. Later commits added
-the tests of the clock-activity, hold-offset, SRAM clock and GDS comparison scripts and the
-proofs of the `HELD` variants to the check lane.
+passed (runs/ci-1.rst). The copy's function checks took 561 s of it. Commit 9b3986f, which
+adds the tests of the clock-activity, hold-offset, SRAM clock and GDS comparison scripts and
+the proofs of the `HELD` variants to the check lane, took 18 minutes 27 seconds alone with
+all 32 steps passed, every step slower than in the first timing for a reason not found.
 
 `make signoff` rebuilds every result of release 1.3 from a clean checkout: release 1.0's
 netlist and layout from the copy in build/base/src (`make base-synth layout`, held to
