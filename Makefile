@@ -33,6 +33,7 @@ all: ci
 -include mk/eco_measure.mk
 -include mk/r12.mk
 -include mk/r13.mk
+-include mk/r14.mk
 -include mk/measure_r13.mk
 -include mk/measure_activity.mk
 -include mk/drc_die.mk
