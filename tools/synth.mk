@@ -131,3 +131,17 @@ $(R13_SYNTH_DIR)/wadmal_pse.v: $(BUILD)/r13/src/files.f tools/synth.tcl constrai
 	echo "r13-synth: $$(( $$(date +%s) - start )) s" | tee -a $(@D)/synth.log
 	@grep -h -e 'FLOW-040' -e 'PROOF-001' $(@D)/synth.log
 	@echo "r13-synth: worst slack by ideal clocks $$(awk '/worst slack/ {print $$3}' $(@D)/results.txt) ps"
+
+# Release 1.4's copy (mk/r14.mk) with the same script: the reference of its ECO
+R14_SYNTH_DIR := $(BUILD)/r14/synth
+.PHONY: r14-synth
+r14-synth: $(R14_SYNTH_DIR)/wadmal_pse.v
+
+$(R14_SYNTH_DIR)/wadmal_pse.v: $(BUILD)/r14/src/files.f tools/synth.tcl constraints/func.sdc
+	rm -f $@
+	mkdir -p $(@D)
+	set -o pipefail; start=$$(date +%s); \
+	gatesyn tools/synth.tcl out=$(@D) files=$< threads=$(SYNTH_THREADS) 2>&1 | tee $(@D)/synth.log; \
+	echo "r14-synth: $$(( $$(date +%s) - start )) s" | tee -a $(@D)/synth.log
+	@grep -h -e 'FLOW-040' -e 'PROOF-001' $(@D)/synth.log
+	@echo "r14-synth: worst slack by ideal clocks $$(awk '/worst slack/ {print $$3}' $(@D)/results.txt) ps"
