@@ -7,16 +7,18 @@ BUILD ?= build
 # flow/r12/). Release 1.3 adds the HOLD control by a metal-only ECO of release 1.2's routed layout:
 # its RTL, bench and design-file changes are patches (eco/release-1.3/) that make r13-src applies
 # to a copy in build/r13/src, and tools/r13.mk wires the change into release 1.2's spare cells.
-# Release 1.1 is the ECO'd layout of release 1.0, whose RTL is kept as patches (eco/release-1.0/)
-# that make base-src applies to a copy in build/base/src. make synth is the synthesis of rtl/, the
-# netlist of release 1.2 and the reference of release 1.1's ECO.
-SIGNOFF_CONFIG := signoff/wadmal_pse_r13.toml
+# Release 1.4 mends the input's admit term by a metal-only ECO of release 1.3's routed layout in the
+# same way: its patches (eco/release-1.4/) follow release 1.3's in build/r14/src, and tools/r14.mk
+# wires the change into the spares left. Release 1.1 is the ECO'd layout of release 1.0, whose RTL
+# is kept as patches (eco/release-1.0/) that make base-src applies to a copy in build/base/src. make
+# synth is the synthesis of rtl/, the netlist of release 1.2 and the reference of release 1.1's ECO.
+SIGNOFF_CONFIG := signoff/wadmal_pse_r14.toml
 ECO_SIGNOFF_CONFIG := signoff/wadmal_pse_eco.toml
 BASE_SIGNOFF_CONFIG := signoff/wadmal_pse.toml
 SIGNOFF_JOBS ?= 8
 
 .PHONY: all ci signoff-function signoff-bench signoff-early signoff signoff-full signoff-steps signoff-eco-logic
-.PHONY: signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 clean help ci-steps-test
+.PHONY: signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 clean help ci-steps-test
 
 all: ci
 
@@ -35,15 +37,16 @@ all: ci
 -include mk/r13.mk
 -include mk/r14.mk
 -include mk/measure_r13.mk
+-include mk/measure_r14.mk
 -include mk/measure_activity.mk
 -include mk/drc_die.mk
 -include mk/drc_cell.mk
 -include $(wildcard tb/unit/*.mk)
 -include $(wildcard tools/*.mk)
 
-# Function checks of the sign-off (lock, design, bench, mutants, coverage) on release 1.3's copy
+# Function checks of the sign-off (lock, design, bench, mutants, coverage) on release 1.4's copy
 SIGNOFF_FUNCTION_JOBS ?= 4
-signoff-function: r13-src
+signoff-function: r14-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_FUNCTION_JOBS)
 
 # Release 1.2's function checks on rtl/ and tb/ without the mutants, into a folder of its own
@@ -60,14 +63,23 @@ signoff-eco-logic: eco-layout synth
 	signoff run $(ECO_SIGNOFF_CONFIG) --only frozen,equiv,crossings,structure --out $(BUILD)/signoff/eco_logic -j $(SIGNOFF_JOBS)
 
 # Every result from a clean checkout: release 1.0's netlist and layout, release 1.1's ECO and
-# release 1.2's layout, each checked equal to its release, then release 1.3's copy, its synthesis
-# and its ECO on release 1.2's routed layout, the hand-off views, the whole sign-off, the project's
+# release 1.2's layout, each checked equal to its release, release 1.3's copy, synthesis and ECO on
+# release 1.2's routed layout, checked equal to its release, then release 1.4's copy, its synthesis
+# and its ECO on release 1.3's routed layout, the hand-off views, the whole sign-off, the project's
 # own measurements, the run records, the read-back of the hand-off views and the proof of the routed
 # netlist. Figures of this run are recorded in runs/signoff.csv.
 signoff:
 	$(MAKE) --no-print-directory base-synth layout eco-base-check synth eco-layout eco-layout-check r12-layout \
+	  r12-layout-check r13-src r13-synth r13-layout r13-layout-check r13-report r14-src r14-synth r14-layout \
+	  r14-report
+	$(MAKE) --no-print-directory signoff-r14-steps
+
+# Release 1.3's whole sign-off and measurements on its layout, as it was released, on the build of
+# make signoff
+signoff-release-1.3:
+	$(MAKE) --no-print-directory base-synth layout eco-base-check synth eco-layout eco-layout-check r12-layout \
 	  r12-layout-check r13-src r13-synth r13-layout r13-layout-check r13-report
-	$(MAKE) --no-print-directory signoff-r13-steps
+	$(MAKE) --no-print-directory signoff-r13-steps SIGNOFF_CONFIG=$(R13_SIGNOFF_CONFIG)
 
 # Release 1.2's whole sign-off and measurements on its layout, as it was released, on the build of
 # make signoff

@@ -47,6 +47,7 @@ def main():
     parser.add_argument("--plan", required=True, help="plan.json of the patch, whose spares are taken")
     parser.add_argument("--margin-ps", type=float, required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--prefix", default="eco_hold_fix_", help="name of the new nets, before their index")
     parser.add_argument("logs", nargs="+")
     arguments = parser.parse_args()
 
@@ -81,7 +82,7 @@ def main():
             raise SystemExit("hold_fix: no free spare buffer is left")
         distance, spare = min((patch.manhattan(where, place), name) for name, where in buffers.items())
         del buffers[spare]
-        new_net = f"eco_hold_fix_{index}"
+        new_net = f"{arguments.prefix}{index}"
         new_nets.append(new_net)
         edits += [(spare, "A", net), (spare, "Y", new_net), (instance, pin, new_net)]
         repairs.append({"endpoint": pin_name, "slack_ps": slack, "spare": spare, "net": net,
