@@ -114,8 +114,8 @@ First review
        size would pass.
      - minor
      - No change. ``cells`` is a ceiling. The project's own cell count is reported in the
-       README for each synthesis.
-     - README (cell count of each synthesis)
+       README and in the release notes (doc/releases.rst) for each synthesis.
+     - README and doc/releases.rst (cell count of each synthesis)
    * - R14
      - Hold buffers at the 1,114 SRAM inputs are in no budget.
      - minor
