@@ -3,10 +3,12 @@ Wadmal-PSE interface
 
 This document gives what you see at the ports of ``wadmal_pse`` and in its registers,
 fully enough to build a testbench from. The function behind the ports is in the
-specification. It describes release 1.3, which adds ``HOLD`` (``CTRL`` bit 17) and ``HELD``
-(``STATUS`` bit 1) to release 1.2 and reads version 1.3 in ``ID``. Release 1.1 added
-``ORDER`` (``CTRL`` bit 16) to release 1.0, and release 1.2 changed the layout only. A block
-whose ``HOLD`` is never written behaves as release 1.2.
+specification. It describes release 1.4, which reads version 1.4 in ``ID`` and admits a
+first beat only once the engine has taken the previous first beat's event, so a brick right
+behind a one-beat brick is no longer lost. Release 1.1 added ``ORDER`` (``CTRL`` bit 16) to
+release 1.0, release 1.2 changed the layout only, and release 1.3 added ``HOLD`` (``CTRL``
+bit 17) and ``HELD`` (``STATUS`` bit 1). A block whose ``HOLD`` is never written behaves as
+release 1.2, apart from ``ID`` and the admission of a first beat.
 
 Ports
 -----
@@ -163,6 +165,15 @@ and drain`_). The source may insert gaps between beats at any point. A brick who
 or order is wrong is dropped as the specification describes, and the matching error bit is
 set in ``STATUS``.
 
+A first beat is admitted only into an empty input buffer of an idle engine with no
+first-beat event pending. The engine takes the event of an accepted first beat at the
+earliest one cycle later, so ``s_axis_tready`` stays 0 for a first beat offered right
+behind a one-beat brick (``s_axis_tlast`` on a first beat). A dropped brick's beats are
+discarded up to its ``s_axis_tlast``, the hash grid is cleared, and the next brick is
+loaded, processed and sent in full, whatever the cycle in which its first beat is offered.
+Every accepted first beat ends in its own error event (an error bit set in ``STATUS``) or in
+1,024 result beats, unless a reset ends it first.
+
 Results
 -------
 
@@ -205,8 +216,9 @@ The registers are on APB in the ``pclk`` domain. Every access phase ends with
    * - 0x000
      - ``ID``
      - read
-     - 0x5053_0103
-     - block identifier 0x5053 in 31:16, version 1.3 in 15:0
+     - 0x5053_0104
+     - block identifier 0x5053 in 31:16, version 1.4 in 15:0 (0x0103 in release 1.3,
+       0x0101 in releases 1.1 and 1.2, 0x0100 in release 1.0)
    * - 0x004
      - ``CTRL``
      - read, write
@@ -349,7 +361,16 @@ resource.
      - The brick is dropped, one error bit is set (order takes precedence on one beat),
        no result is sent and ``BRICKS`` does not change. If the failing beat had no
        ``s_axis_tlast``, beats are accepted and discarded up to and including the next
-       beat with ``s_axis_tlast``. The hash grid is then cleared before the next brick.
+       beat with ``s_axis_tlast``. The hash grid is then cleared before the next brick,
+       which is loaded, processed and sent in full.
+   * - A one-beat brick (``s_axis_tlast`` on a first beat) and the next brick's first beat
+       offered right behind it
+     - The one-beat brick is dropped for framing. The next first beat waits
+       (``s_axis_tready`` 0) until the engine has taken the one-beat brick's first-beat
+       event and the hash grid clear has finished, and that brick is then loaded,
+       processed and sent in full. Releases 1.0 to 1.3 can accept that first beat two
+       cycles after the one-beat brick's beat, and then they load the brick but never
+       process it, so no result is sent until ``rst_n`` is asserted.
    * - ``rst_n`` asserted
      - From the assertion on, ``s_axis_tready`` and ``m_axis_tvalid`` are 0, once the
        asynchronous clear has reached the ports (the integration guide gives the delay).

@@ -19,27 +19,32 @@ the arithmetic, the clocking and the floorplan.
 The RTL is frozen at commit 0ad70c2. After the freeze an RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
 
-This document describes release 1.3. Release 1.1 added ``CTRL`` bit 16 (``ORDER``), which
+This document describes release 1.4. Release 1.1 added ``CTRL`` bit 16 (``ORDER``), which
 selects the Morton bit order of the point input, because encoders differ on it and the
 convention of the encoder's point source is not confirmed. Release 1.2 is a new layout of
-release 1.1 with the same function. Release 1.3 adds a hold control, with which you stop
-the engine at a brick boundary and learn when it has drained (``CTRL`` bit 17 ``HOLD`` and
-``STATUS`` bit 1 ``HELD``, under `Hold and drain`_), and ``ID`` reads version 1.3. A block
-whose ``ORDER`` and ``HOLD`` are never written behaves exactly as release 1.0, apart from
-the version in ``ID``.
+release 1.1 with the same function. Release 1.3 adds a hold control, with which you stop the
+engine at a brick boundary and learn when it has drained (``CTRL`` bit 17 ``HOLD`` and
+``STATUS`` bit 1 ``HELD``, under `Hold and drain`_), and ``ID`` reads version 1.3. Release
+1.4 mends the input's admission of a first beat, which in releases 1.0 to 1.3 could lose the
+brick right behind a one-beat brick (see `Points and Morton order`_), and ``ID`` reads
+version 1.4. A block whose ``ORDER`` and ``HOLD`` are never written behaves as release 1.0,
+apart from the version in ``ID`` and that mend.
 
-Release 1.3 is made as a metal-only ECO of release 1.2's layout. The RTL in the repository
-therefore stays release 1.2's, and ``make r13-src`` applies release 1.3's change to a copy of
-it.
+Releases 1.3 and 1.4 are made as metal-only ECOs, release 1.3 of release 1.2's layout and
+release 1.4 of release 1.3's. The RTL in the repository therefore stays release 1.2's.
+``make r13-src`` applies release 1.3's change to a copy of it, and ``make r14-src`` applies
+release 1.3's and then release 1.4's.
 
 Processing a brick
 ------------------
 
-A brick passes through five phases in order. The loader cannot take the next brick
-until the component walk has finished, because the walk uses the point store as its
-queue. The budget below is for a brick of surface samples (300 to 420 occupied cells)
-at four lanes and ten passes. The sustained interval between the first beats of two
-bricks must stay at or below 72,000 cycles, which is 15.2 Mpoints/s per engine.
+A brick passes through five phases in order. The loader cannot take the next brick until the
+component walk has finished, because the walk uses the point store as its queue. The input
+admits a brick's first beat only into an empty input buffer of an idle engine with no
+first-beat event pending, so the engine has taken the previous brick's start before the next
+first beat is accepted. The budget below is for a brick of surface samples (300 to 420
+occupied cells) at four lanes and ten passes. The sustained interval between the first beats
+of two bricks must stay at or below 72,000 cycles, which is 15.2 Mpoints/s per engine.
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +127,16 @@ count as completed. If the failing beat carried ``s_axis_tlast``, the next beat 
 a new brick. Otherwise the loader accepts and discards beats up to and including the
 next beat with ``s_axis_tlast``. After every dropped brick the hash grid is cleared
 before a new brick is accepted, so no later brick sees the dropped brick's cells.
+
+The next brick is loaded, processed and sent in full, whatever the cycle in which its first
+beat is offered. This holds for a one-beat brick too (``s_axis_tlast`` on a first beat),
+whose first-beat event waits at least one cycle for the engine after the beat is accepted.
+The pending-event term of the admission keeps the next first beat out until the engine has
+taken it. Every accepted first beat therefore ends in its own error event, which sets the
+framing or order error bit in ``STATUS``, or in 1,024 result beats, unless a reset ends it
+first. Releases 1.0 to 1.3 lack that term. There a first beat accepted two cycles after a
+one-beat brick raises an event that the engine ignores, and that brick is loaded but never
+processed, so no result leaves until ``rst_n``.
 
 Memories
 --------
