@@ -58,6 +58,14 @@ Release 1.3's sign-off run (runs/signoff-6.rst), whose frozen check holds the fr
 standard-cell power, 1.07% of drop), and hold at FF rose from +10.3 to +11.7 ps, so the
 figures of this guide that name release 1.2 hold for release 1.3 too.
 
+Release 1.4 mends a fault of the input port that releases 1.0 to 1.3 share, in which a brick
+right behind a one-beat brick is lost (below under Throughput and the point source). ``ID``
+reads version 1.4, and the ports, registers and hold control are release 1.3's. It is made
+as a metal-only ECO of release 1.3's routed layout, so the LEF's frame is meant to stay
+release 1.3's. Its frozen check, timing and power figures are not yet recorded.
+
+.. FIGURE-PENDING: release 1.4's sign-off run (commit, frozen check of the frame, setup and hold slack, power, drop) for this paragraph
+
 Outline
 -------
 
@@ -635,13 +643,34 @@ A beat carries two points, the first in bits 29:0 and the second in bits 61:32,
 each with x in the low 10 bits, then y and z. A brick is 512 beats with ``s_axis_tlast``
 on the last.
 
-Never send a beat with ``s_axis_tlast`` as the first beat of a brick. Releases 1.2 and 1.3
-drop such a one-beat brick for framing as the interface says, but if the next brick's first
-beat follows at once, the engine loads that brick and never processes it, so no result comes
-out until ``rst_n`` is asserted (design review N6, bench run ``one_beat_brick``). No spacing
-after the stray beat that avoids it has been measured, so a source that can emit a stray
-``tlast`` should treat a framing error in ``STATUS`` followed by a brick without results as
-a stuck engine and assert ``rst_n`` (see Resets). The fix needs a new RTL release.
+Releases 1.0, 1.1, 1.2 and 1.3 share a fault of the input port (design review N6). When a
+one-beat brick (``s_axis_tlast`` on a first beat) is accepted, the input can accept the next
+brick's first beat two cycles later, before the engine has left idle on the one-beat brick's
+event. The engine then ignores that brick's start, so the brick is loaded but never
+processed, and no result comes out until ``rst_n`` is asserted. Release 1.3 fails the bench
+run ``one_beat_brick`` (runs/held-variants-1.rst), and releases 1.0 to 1.2 have the same input
+port RTL.
+
+.. FIGURE-PENDING: bench runs one_beat_brick and dropped_bricks failing on each of releases 1.0, 1.1, 1.2 and 1.3 (command, commit)
+
+With one of these releases the point source must do one of the following:
+
+* never send a one-beat brick, or
+* leave ``s_axis_tvalid`` low for at least two ``clk`` cycles after a one-beat brick's beat is
+  accepted. The next first beat then waits for the hash grid clear, and its brick is loaded,
+  processed and sent in full.
+
+.. FIGURE-PENDING: bench run with a gap of two clk cycles after a one-beat brick passing on releases 1.0 to 1.3 (command, commit)
+
+If the source cannot promise either, treat a framing error in ``STATUS`` followed by a brick
+without results as a stuck engine and assert ``rst_n`` (see Resets).
+
+Release 1.4 admits a first beat only when no first-beat event still waits for the engine. A
+dropped brick's beats are discarded up to its ``s_axis_tlast``, the hash grid is cleared, and
+the next brick is loaded, processed and sent in full, whatever the cycle in which its first
+beat is offered. With release 1.4 the source needs neither rule.
+
+.. FIGURE-PENDING: bench runs one_beat_brick and dropped_bricks passing on release 1.4 (command, commit)
 
 .. list-table::
    :header-rows: 1

@@ -95,9 +95,10 @@ tools/README.rst gives their versions and which tool runs each step.
 ## Open items
 
 - Releases 1.0 to 1.3 lose a brick offered right behind a one-beat brick, and the engine
-  then sends no result until `rst_n` (design review N6). Releases 1.2 and 1.3 fail the
-  bench run `one_beat_brick` (runs/held-variants-1.rst), which stays out of their sign-off
-  and is listed in tb/pending. Release 1.4 mends the input's admit term.
+  then sends no result until `rst_n` (design review N6). Release 1.3 fails the bench run
+  `one_beat_brick` (runs/held-variants-1.rst), which stays out of its sign-off and is
+  listed in tb/pending, and releases 1.0 to 1.2 have the same input port RTL. Release 1.4
+  mends the input's admit term.
   <!-- .. FIGURE-PENDING: one_beat_brick and dropped_bricks runs on releases 1.0, 1.1 and 1.4 (command, commit) -->
 - Standard-cell power is 7.681 mW (limit 7.0) and `clock_power_mw` 3.910 mW (limit 3.2) in
   run 6, missed since release 1.2. Register enables would save at most 0.662 mW, because
