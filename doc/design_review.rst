@@ -670,8 +670,93 @@ tests and the new fault touch ran on release 1.3's layout in sign-off run 8
        brick, while the engine has already left idle, so the engine misses its start.
        Releases 1.2 and 1.3 both fail this case.
      - major
-     - Open. The fix changes the input port's RTL, which this metal-only release does not
-       change. The bench run stays out of design.json, so that the sign-off keeps judging
-       the released bench, and is listed in tb/pending.
+     - Open at release 1.3. The fix changes the input port's RTL, which this metal-only
+       release does not change. The bench run stays out of design.json, so that the sign-off
+       keeps judging the released bench, and is listed in tb/pending. Release 1.4 makes the
+       fix (eco/release-1.4/rtl.patch), and releases 1.0 and 1.1 share the fault (Q2 in
+       `Review of release 1.3's records`_).
      - the bench run ``one_beat_brick`` (eco/release-1.3/tests-one-beat-brick.patch,
-       ``make r13-bench-run RUN=one_beat_brick``), which fails
+       ``make r13-bench-run RUN=one_beat_brick``), which fails; on release 1.4 the same run
+       (``make r14-bench-run RUN=one_beat_brick``)
+
+       .. FIGURE-PENDING: one_beat_brick result on release 1.4 (command, commit)
+
+Review of release 1.3's records
+-------------------------------
+
+These rows are the findings on release 1.3's records (its README, bench runs and CI timing)
+and on the plan that mends N6 in release 1.4, a metal-only ECO of release 1.3's routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The planned check that every accepted first beat ends in an error bit or 1,024
+       results fails correct RTL and passes the fault it was written for. A good brick under
+       way when ``rst_n`` alone is asserted ends with fewer than 1,024 results and no error
+       bit, and a ``presetn`` pulse while a dropped brick's framing event is in the status
+       copy leaves no error bit at all. With release 1.3's admit term, one-beat brick A sets
+       the sticky framing bit, and good brick B, whose event is lost, would pass as ending
+       in an error bit.
+     - major
+     - Every bench run accounts for each brick exactly. After each dropped brick the bench
+       reads and clears ``STATUS`` and expects exactly one new error bit. Each accepted first
+       beat ends in its own error bit, in 1,024 results within the brick's cycle bound, or
+       in an ``rst_n`` assertion before its end, and ``presetn`` excuses only the error bit.
+       A first result not seen within the bound fails at once, so ``one_beat_brick`` catches
+       release 1.3's admit term by B's missing results.
+     - the reset runs of the bench on release 1.4, and the fault of release 1.3's admit term,
+       which must fail ``one_beat_brick``
+
+       .. FIGURE-PENDING: T1 results (reset runs on release 1.4, the admit-term fault failing one_beat_brick; command, commit)
+   * - T2
+     - The planned ``dropped_bricks`` run swept a good brick over every offset after five
+       shapes of dropped brick, from back to back to past the 256-cycle clear. That is
+       about 1,285 full bricks of at least 29,000 cycles each at one pass, some 37 million
+       cycles in one run, repeated by every surviving mutant and every hanging fault until
+       its time-out. A beat stays offered until it is accepted, so every offset before the
+       input reopens is the same case.
+     - minor
+     - For each shape the run offers the good brick at offsets 0 to 4 after the dropped
+       brick's last beat, in the last two cycles of the clear and in the first two after
+       it, at one pass, about fifty bricks. A bounded check stops a hang. CI is timed alone
+       with the new runs.
+     - the bench run ``dropped_bricks`` on release 1.4, and its time in CI timed alone
+
+       .. FIGURE-PENDING: dropped_bricks result and time, and CI timed alone with it (command, commit)
+   * - Q1
+     - The README held about 35,000 characters, most of them the change notes of releases
+       1.1 to 1.3, where the requirements ask for a short README that opens with the design,
+       one layout picture and the table of targets.
+     - minor
+     - The README keeps the design, the picture, release 1.3's targets (to be brought to
+       release 1.4), how to build and sign off, the tools and the open items. The release
+       notes, the rebuild targets and the CI lanes moved to doc/releases.rst, one section per
+       release, newest first, with every figure and its run unchanged.
+     - ``wc -c README.md`` at commit 271a81b (8,119 characters); doc/releases.rst
+   * - Q2
+     - N6 was stated for releases 1.2 and 1.3 only, although releases 1.0 and 1.1 share the
+       input port's RTL, so a chip with an earlier release had no warning.
+     - minor
+     - The specification, the interface and the integration guide name releases 1.0 to 1.3,
+       and the integration guide gives what a point source must do with them: never send a
+       one-beat brick, or leave ``s_axis_tvalid`` low for at least two ``clk`` cycles after
+       its beat is accepted.
+     - the bench runs ``one_beat_brick`` and ``dropped_bricks`` on every release
+
+       .. FIGURE-PENDING: one_beat_brick and dropped_bricks on releases 1.0, 1.1, 1.2, 1.3 (failing) and 1.4 (passing); command, commit
+   * - Q3
+     - CI timed alone grew from 12 minutes 48 seconds (28 steps, commit a091c71) to 18
+       minutes 27 seconds (32 steps, commit 9b3986f). Every step was slower, not only the
+       new ones, so little margin is left under the aim of 20 minutes.
+     - minor
+     - CI stays within the aim. The cause of the slowdown was not found (runs/ci-1.rst).
+     - runs/ci-1.rst, and CI timed alone again with release 1.4's runs
+
+       .. FIGURE-PENDING: CI timed alone with release 1.4's runs, and the cause of the slowdown if found (command, commit)
