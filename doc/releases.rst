@@ -296,8 +296,9 @@ The findings on release 1.3 were closed after the release without a change to it
   runs/hold-offset-1.rst).
 - Closing N2 found a fault of the input port that release 1.2 already has (N6): a brick
   offered right behind a one-beat brick is loaded but never processed, so the engine sends
-  no result until ``rst_n``. The bench run ``one_beat_brick`` (eco/release-1.3/
-  tests-one-beat-brick.patch, ``make r13-bench-run RUN=one_beat_brick``) shows it and fails.
+  no result until ``rst_n``. The bench run ``one_beat_brick``
+  (eco/release-1.3/tests-one-beat-brick.patch, ``make r13-bench-run RUN=one_beat_brick``)
+  shows it and fails.
   It stays out of the sign-off's runs, is listed in tb/pending, and needs an RTL fix.
 
 Sign-off run 8 (runs/signoff-8.rst) ran the checks that the new bench source and fault

@@ -99,7 +99,7 @@ tools/README.rst gives their versions and which tool runs each step.
   `one_beat_brick` (runs/held-variants-1.rst), which stays out of its sign-off and is
   listed in tb/pending, and releases 1.0 to 1.2 have the same input port RTL. Release 1.4
   mends the input's admit term.
-  <!-- .. FIGURE-PENDING: one_beat_brick and dropped_bricks runs on releases 1.0, 1.1 and 1.4 (command, commit) -->
+  <!-- .. FIGURE-PENDING: one_beat_brick and dropped_bricks runs on releases 1.0, 1.1, 1.2 (failing) and 1.4 (passing); command, commit -->
 - Standard-cell power is 7.681 mW (limit 7.0) and `clock_power_mw` 3.910 mW (limit 3.2) in
   run 6, missed since release 1.2. Register enables would save at most 0.662 mW, because
   most clock power goes to the tree above the register gates (runs/power-3.rst).
