@@ -739,7 +739,7 @@ and on the plan that mends N6 in release 1.4, a metal-only ECO of release 1.3's 
        release 1.4), how to build and sign off, the tools and the open items. The release
        notes, the rebuild targets and the CI lanes moved to doc/releases.rst, one section per
        release, newest first, with every figure and its run unchanged.
-     - ``wc -c README.md`` at commit 271a81b (8,119 characters); doc/releases.rst
+     - ``wc -c README.md`` at commit 1f23f61 (8,143 characters); doc/releases.rst
    * - Q2
      - N6 was stated for releases 1.2 and 1.3 only, although releases 1.0 and 1.1 share the
        input port's RTL, so a chip with an earlier release had no warning.
