@@ -148,3 +148,39 @@ r14-report: $(R14_RESULTS)/6_final.def $(R14_PLAN)/plan.json flow/r13/layers.py 
 	$(PYTHON) flow/r13/layers.py $(R14_BASE)/6_final.def $< --unchanged V7,M8,V8,M9 --json $(BUILD)/r14/layers.json
 	$(PYTHON) flow/r14/report.py --plan $(R14_PLAN)/plan.json --repairs $(R14_PLAN)/fix/repairs.json \
 	  --layers $(BUILD)/r14/layers.json --out $(BUILD)/r14/eco_tables.rst
+
+# The ECO's pin moves on release 1.2's globally placed database after release 1.3's, which CI
+# builds, and the proof of the edited netlist against release 1.4's RTL, as for release 1.3
+# (tools/r13.mk). The four spare flops of release 1.3 take their registers' names for the proof.
+R14_PLACED = $(BUILD)/r14/placed
+R14_PLACED_START = $(R13_PLACED)/1_edit.odb
+
+.PHONY: r14-placed-edit equiv-r14-placed
+
+r14-placed-edit: $(R14_PLACED)/1_edit.v
+
+$(R13_PLACED)/1_edit.odb: $(R13_PLACED)/1_edit.v
+
+$(R14_PLACED)/0_start.def: $(R14_PLACED_START)
+	mkdir -p $(@D)
+	printf 'read_db %s\nwrite_def %s\nwrite_verilog %s\n' $(abspath $<) $(abspath $@) $(abspath $(@:.def=.v)) > $(@:.def=.tcl)
+	laypnr -exit $(@:.def=.tcl)
+
+$(R14_PLACED)/plan/edit.tcl: $(R14_PLACED)/0_start.def flow/r14/patch.py flow/r13/patch.py flow/eco/netlist.py flow/eco/plan.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/r14/patch.py --netlist $(R14_PLACED)/0_start.v --def $< --out $(@D)
+
+$(R14_PLACED)/1_edit.v: $(R14_PLACED_START) $(R14_PLACED)/plan/edit.tcl flow/r13/edit.tcl
+	rm -f $@
+	set -o pipefail; ECO_IN=$(abspath $<) ECO_EDITS=$(abspath $(R14_PLACED)/plan/edit.tcl) \
+	  ECO_OUT=$(abspath $(@:.v=.odb)) ECO_VERILOG=$(abspath $@) \
+	  laypnr -threads 1 -exit flow/r13/edit.tcl 2>&1 | tee $(@:.v=.log)
+
+$(R14_PLACED)/names/wadmal_pse.v: $(R14_PLACED)/1_edit.v $(R14_SYNTH_DIR)/wadmal_pse.v
+	@test -f $(R13_RENAME) || { echo "equiv-r14-placed: $(R13_RENAME) is missing"; exit 1; }
+	mkdir -p $(@D)
+	$(PYTHON) $(R13_RENAME) $< $@ --plan $(R13_PLACED)/plan/plan.json --reference $(R14_SYNTH_DIR)/wadmal_pse.v
+
+equiv-r14-placed: $(R14_PLACED)/names/wadmal_pse.v $(R14_SRC)/files.f
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$< EQ_NAME=r14_placed EQ_SCAN=1 \
+	  EQ_HINTS=$(R14_SYNTH_DIR)/hints EQ_FILE_LIST=$(R14_SRC)/files.f
