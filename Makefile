@@ -112,22 +112,23 @@ help:
 
 # Continuous integration in three lanes of 8, 4 and 4 threads. The layout lane rebuilds releases
 # 1.0 and 1.1 and places release 1.2. The function lane runs the sign-off's function checks on
-# release 1.3's copy. The check lane runs the tests, then the checks that read the other lanes'
+# release 1.4's copy. The check lane runs the tests, then the checks that read the other lanes'
 # results, each after the step that makes them: the proofs of the placed netlists of releases 1.0
-# and 1.2, the ECO checks of release 1.1, and release 1.3's pin moves on release 1.2's placed
-# layout with their proof. Release 1.2's mutants are left to make signoff, because the copy's draw
-# repeats them on the same RTL with the HOLD patch and more bench runs.
+# and 1.2, the ECO checks of release 1.1, and the pin moves of releases 1.3 and 1.4 on release 1.2's
+# placed layout with the proof of release 1.4's. Release 1.2's mutants and release 1.3's own proof
+# and function checks are left to make signoff, because release 1.4's copy repeats them on the same
+# RTL with its patches and more bench runs.
 CI_THREADS ?= 8
 CI_SIDE_THREADS ?= 4
 ci_pins = LAYOUT_CORES=$(1) R12_CORES=$(1) SYNTH_THREADS=$(1) EQ_THREADS=$(1) SIGNOFF_JOBS=$(1) \
   SIGNOFF_FUNCTION_JOBS=$(1)
 CI_STEPS ?= base-synth place layout-checks floorplan-check layout eco-base-check synth eco-layout \
   eco-layout-check r12-place-gp signoff-early-r12
-CI_FUNCTION_STEPS ?= r13-src r13-synth signoff-function-r13
+CI_FUNCTION_STEPS ?= r14-src r14-synth signoff-function-r14
 CI_CHECK_STEPS ?= model-test cases-check drc-windows-test drc-cell-test measure-r12-test measure-r13-test r13-test \
   clock-activity-test measure-hold-offset-test measure-sram-clock-test ci-steps-test signoff-bench after:place \
   equiv-place after:eco-layout signoff-eco-logic after:r12-place-gp \
-  equiv-place-r12 after:r13-synth r13-placed-edit equiv-r13-placed prove-held-terms
+  equiv-place-r12 r13-placed-edit r14-placed-edit after:r14-synth equiv-r14-placed prove-held-terms
 
 ci:
 	scripts/ci_steps.sh --make "$(call ci_pins,$(CI_THREADS))" \
