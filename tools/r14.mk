@@ -154,6 +154,7 @@ r14-report: $(R14_RESULTS)/6_final.def $(R14_PLAN)/plan.json flow/r13/layers.py 
 # (tools/r13.mk). The four spare flops of release 1.3 take their registers' names for the proof.
 R14_PLACED = $(BUILD)/r14/placed
 R14_PLACED_START = $(R13_PLACED)/1_edit.odb
+R14_PLACED_SYNTH = $(BUILD)/r14/synth
 
 .PHONY: r14-placed-edit equiv-r14-placed
 
@@ -176,11 +177,11 @@ $(R14_PLACED)/1_edit.v: $(R14_PLACED_START) $(R14_PLACED)/plan/edit.tcl flow/r13
 	  ECO_OUT=$(abspath $(@:.v=.odb)) ECO_VERILOG=$(abspath $@) \
 	  laypnr -threads 1 -exit flow/r13/edit.tcl 2>&1 | tee $(@:.v=.log)
 
-$(R14_PLACED)/names/wadmal_pse.v: $(R14_PLACED)/1_edit.v $(R14_SYNTH_DIR)/wadmal_pse.v
+$(R14_PLACED)/names/wadmal_pse.v: $(R14_PLACED)/1_edit.v $(R14_PLACED_SYNTH)/wadmal_pse.v
 	@test -f $(R13_RENAME) || { echo "equiv-r14-placed: $(R13_RENAME) is missing"; exit 1; }
 	mkdir -p $(@D)
-	$(PYTHON) $(R13_RENAME) $< $@ --plan $(R13_PLACED)/plan/plan.json --reference $(R14_SYNTH_DIR)/wadmal_pse.v
+	$(PYTHON) $(R13_RENAME) $< $@ --plan $(R13_PLACED)/plan/plan.json --reference $(R14_PLACED_SYNTH)/wadmal_pse.v
 
 equiv-r14-placed: $(R14_PLACED)/names/wadmal_pse.v $(R14_SRC)/files.f
 	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$< EQ_NAME=r14_placed EQ_SCAN=1 \
-	  EQ_HINTS=$(R14_SYNTH_DIR)/hints EQ_FILE_LIST=$(R14_SRC)/files.f
+	  EQ_HINTS=$(R14_PLACED_SYNTH)/hints EQ_FILE_LIST=$(R14_SRC)/files.f
