@@ -32,6 +32,7 @@ R14_MEASURE_VARS = \
   RECORDS_BASE_DEF=$(R12_RESULTS)/6_final.def \
   RECORDS_PLAN='$(R13_PLAN)/plan.json $(R13_PLAN)/fix/plan.json $(R14_PLAN)/plan.json $(R14_PLAN)/fix/plan.json' \
   RECORDS_LOGS=$(R14_LOGS) \
+  RECORDS_RELEASES='--eco-release 1.4 --start-release 1.3' \
   RECORDS_SIGNOFF=$(R14_SIGNOFF_RUN) \
   RECORDS_THROUGH='spare_*' \
   FLOW_VARIANT=r14 \

@@ -11,6 +11,7 @@ RECORDS_LOGS = $(LAYOUT_LOGS)
 RECORDS_STEPS = flow
 RECORDS_BASE_DEF =
 RECORDS_PLAN =
+RECORDS_RELEASES =
 
 .PHONY: records records-cells records-paths records-through
 
@@ -25,7 +26,7 @@ records-cells:
 	$(PYTHON) scripts/report_cells.py --netlist $(RECORDS_NETLIST) \
 	  --databases $(LAYOUT_RESULTS) --views $(RECORDS_VIEWS) --logs $(RECORDS_LOGS) \
 	  --stages '$(RECORDS_STAGES)' --steps $(RECORDS_STEPS) $(if $(RECORDS_BASE_DEF),--base-def $(RECORDS_BASE_DEF)) \
-	  $(foreach plan,$(RECORDS_PLAN),--plan $(plan)) --out $(RECORDS_DIR)/cells.txt
+	  $(foreach plan,$(RECORDS_PLAN),--plan $(plan)) $(RECORDS_RELEASES) --out $(RECORDS_DIR)/cells.txt
 
 # Worst setup path at SS and worst hold path at FF of each mode of a sign-off run
 # With RECORDS_THROUGH, also the worst setup paths at SS in func through the cells of that name

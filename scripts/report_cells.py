@@ -385,7 +385,7 @@ def report_metal_eco(args, stages, say):
             raise ReportError("cannot read the plan %s: %s" % (path, error))
 
     # Cells added, removed, resized and moved by each stage
-    say("Cells of each stage of release 1.3 against the one before, from %s" % args.base_def)
+    say("Cells of each stage of release %s against the one before, from %s" % (args.eco_release, args.base_def))
     say()
     say("%-24s %8s %8s %8s %8s" % ("Step", "Added", "Removed", "Resized", "Moved"))
     for (_, previous), (stage, current) in zip(snapshots, snapshots[1:]):
@@ -394,6 +394,8 @@ def report_metal_eco(args, stages, say):
         resized = [name for name in current if name in previous and current[name][0] != previous[name][0]]
         moved = [name for name in current if name in previous and current[name][1:] != previous[name][1:]]
         step = R13_STEP_NAMES.get(stage, stage)
+        if stage == "0_start":
+            step = "release %s routed" % args.start_release
         say("%-24s %8d %8d %8d %8d" % (step, len(added), len(removed), len(resized), len(moved)))
         for label, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved)):
             if names:
@@ -526,6 +528,8 @@ def main():
     parser.add_argument("--base-def", help="release 1.2's final DEF, which release 1.3 must keep (r13)")
     parser.add_argument("--plan", action="append", default=[],
                         help="the ECO's plans (patch and hold repair), whose spares must be those in use (r13)")
+    parser.add_argument("--eco-release", default="1.3", help="the release that the metal-only ECO makes (r13)")
+    parser.add_argument("--start-release", default="1.2", help="the release whose routed layout it starts from (r13)")
     parser.add_argument("--out", help="also write the tables here")
     args = parser.parse_args()
     if args.steps == "eco":
