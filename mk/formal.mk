@@ -12,7 +12,11 @@ prove-fetch-age:
 
 .PHONY: prove-held-terms
 
-# Prove HELD without its result-beat term and without its input-buffer term equal to release
-# 1.3's HELD, each with a control that must fail
-prove-held-terms: r13-src
-	$(PYTHON) tb/formal/prove_held_terms.py --sources $(BUILD)/r13/src --out $(BUILD)/formal_held --threads 4
+# Prove HELD without its result-beat term and without its input-buffer term equal to the HELD
+# of releases 1.3 and 1.4, and release 1.4's admit term equal to release 1.3's for a source
+# without one-beat bricks, each with a control that must fail
+prove-held-terms: r13-src r14-src
+	$(PYTHON) tb/formal/prove_held_terms.py --release 1.3 --sources $(BUILD)/r13/src --out $(BUILD)/formal_held \
+	  --threads 4
+	$(PYTHON) tb/formal/prove_held_terms.py --release 1.4 --sources $(BUILD)/r14/src --baseline $(BUILD)/r13/src \
+	  --out $(BUILD)/formal_held_r14 --threads 4

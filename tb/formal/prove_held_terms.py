@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# HELD term proofs for release 1.3
+# HELD term and admit term proofs
 
 import argparse
 import os
@@ -52,9 +52,9 @@ endmodule
 WALK_FREE = "\nendmodule\n"
 
 # The source either sends any beats, or never sets s_axis_tlast on the first beat of a brick.
-# A one-beat brick lets the input admit the next first beat while the engine is still in the
-# load phase of the dropped brick, and that brick is then lost (a fault of the design, shown by
-# the control of the input term). Without one-beat bricks the input-buffer term is redundant.
+# Release 1.3 admits the next first beat after a one-beat brick while the engine is already in
+# the load phase of the dropped brick, and that brick is then lost. Release 1.3's input-buffer
+# term is redundant only for a source without one-beat bricks, and release 1.4's for any source.
 SOURCE_ANY = "  assign source_last = s_axis_tlast;\n"
 SOURCE_NO_ONE_BEAT = """\
   logic source_inside;
@@ -71,13 +71,36 @@ SOURCE_NO_ONE_BEAT = """\
   assign source_last = s_axis_tlast & source_inside;
 """
 
-# (name, fault patch, walk, source, expected verdict)
-CASES = [
-    ("result_term", "tests/faults/held_without_result_term.patch", WALK_ENDS_WITH_LAST, SOURCE_ANY, "proved"),
-    ("result_term_control", "tests/faults/held_without_result_term.patch", WALK_FREE, SOURCE_ANY, "fails"),
-    ("input_term", "tests/faults/held_without_input_term.patch", WALK_FREE, SOURCE_NO_ONE_BEAT, "proved"),
-    ("input_term_control", "tests/faults/held_without_input_term.patch", WALK_FREE, SOURCE_ANY, "fails"),
-]
+RESULT_TERM = "tests/faults/held_without_result_term.patch"
+INPUT_TERM = "tests/faults/held_without_input_term.patch"
+ADMIT_R13 = "tests/faults/admit_r13.patch"
+
+# Cases of each release: (name, patch applied to both sides, compared term, variant, walk, source,
+# expected verdict). A HELD variant is a fault patch; the admit variant is release 1.3's term.
+CASES = {
+    "1.3": [
+        ("result_term", None, "held", RESULT_TERM, WALK_ENDS_WITH_LAST, SOURCE_ANY, "proved"),
+        ("result_term_control", None, "held", RESULT_TERM, WALK_FREE, SOURCE_ANY, "fails"),
+        ("input_term", None, "held", INPUT_TERM, WALK_FREE, SOURCE_NO_ONE_BEAT, "proved"),
+        ("input_term_control", None, "held", INPUT_TERM, WALK_FREE, SOURCE_ANY, "fails"),
+    ],
+    "1.4": [
+        ("result_term", None, "held", RESULT_TERM, WALK_ENDS_WITH_LAST, SOURCE_ANY, "proved"),
+        ("result_term_control", None, "held", RESULT_TERM, WALK_FREE, SOURCE_ANY, "fails"),
+        ("input_term", None, "held", INPUT_TERM, WALK_FREE, SOURCE_ANY, "proved"),
+        ("input_term_control", ADMIT_R13, "held", INPUT_TERM, WALK_FREE, SOURCE_ANY, "fails"),
+        ("admit_term", None, "ready", "release 1.3", WALK_FREE, SOURCE_NO_ONE_BEAT, "proved"),
+        ("admit_term_control", None, "ready", "release 1.3", WALK_FREE, SOURCE_ANY, "fails"),
+    ],
+}
+
+IDENTIFIERS = {"1.3": "32'h5053_0103", "1.4": "32'h5053_0104"}
+
+# Release 1.4's admit term against release 1.3's, in the one copy. The two releases differ only
+# in this term and the ID (checked before the proof), so while the next ready is the same in
+# every reachable state, both designs pass through the same states and s_axis_tready is equal.
+ADMIT_LINE = r"^(\s*)first_allowed_next = (.*);$"
+READY_LINE = "    ready_next = ~full_next & ~hold_input & (~first_next_next | first_allowed_next);\n"
 
 # Functional mode, scan held off; every other input of the block is free
 CHECK_TOP = """\
@@ -95,7 +118,7 @@ module held_check (
   input  logic        apb_penable,
   input  logic        apb_pwrite,
   input  logic [31:0] apb_pwdata,
-  output logic        held_mismatch
+  output logic        mismatch
 );
 
   logic s_axis_tready;
@@ -127,7 +150,7 @@ module held_check (
     .test_mode     (1'b0),
     .scan_in       (17'd0),
     .scan_out      (),
-    .held_mismatch (held_mismatch)
+    .mismatch      (mismatch)
   );
 
 endmodule
@@ -195,34 +218,91 @@ def held_expression(text, where):
     return found[0]
 
 
-def write_case(name, patch, walk, source, rtl, folder):
-    # Apply the fault's patch to a copy to read the variant's HELD
-    variant = os.path.join(folder, "variant")
-    shutil.copytree(rtl, os.path.join(variant, "rtl"))
-    result = subprocess.run(["patch", "-p1", "-s", "-d", variant, "-i", os.path.join(ROOT, patch)],
+# The right side of 'first_allowed_next = ...;' in a copy of the input port
+def admit_expression(text, where):
+    found = re.findall(ADMIT_LINE, text, re.M)
+    if len(found) != 1:
+        fail(f"{len(found)} assignments of first_allowed_next in {where}, expected exactly one")
+    return found[0][1]
+
+
+def patched_copy(rtl, patch, folder):
+    shutil.copytree(rtl, os.path.join(folder, "rtl"))
+    result = subprocess.run(["patch", "-p1", "-s", "-d", folder, "-i", os.path.join(ROOT, patch)],
                             capture_output=True, text=True)
     if result.returncode != 0:
-        fail(f"{patch} does not apply to the release 1.3 sources: {result.stdout}{result.stderr}")
-    with open(os.path.join(variant, "rtl", "wadmal_pse.sv")) as handle:
-        variant_held = held_expression(handle.read(), patch)
+        fail(f"{patch} does not apply to the sources: {result.stdout}{result.stderr}")
+    return os.path.join(folder, "rtl")
 
-    # Top: the design's HELD and the variant's side by side, their difference as the one output
-    with open(os.path.join(rtl, "wadmal_pse.sv")) as handle:
-        top = handle.read()
-    design_held = held_expression(top, "the release 1.3 top")
-    if variant_held == design_held:
-        fail(f"{patch} leaves HELD unchanged")
+
+def read(path):
+    with open(path) as handle:
+        return handle.read()
+
+
+# Hold release 1.3's sources to release 1.4's but for the ID and the admit term, comments aside
+def check_baseline(rtl, baseline):
+    names = sorted(set(os.listdir(rtl)) | set(os.listdir(baseline)))
+    for name in names:
+        texts = []
+        for folder in (rtl, baseline):
+            path = os.path.join(folder, name)
+            if not os.path.isfile(path):
+                fail(f"{name} is in one release only")
+            text = re.sub(r"^\s*//.*\n", "", read(path), flags=re.M)
+            text = re.sub(r"localparam logic \[31:0\] IDENTIFIER = .*;", "IDENTIFIER", text)
+            texts.append(re.sub(ADMIT_LINE, r"\1ADMIT", text, flags=re.M))
+        if texts[0] != texts[1]:
+            fail(f"{name} differs between the releases in more than the ID and the admit term")
+    return admit_expression(read(os.path.join(baseline, "point_input_port.sv")), "the baseline")
+
+
+def write_case(case, rtl, baseline_admit, folder):
+    name, base_patch, term, variant, walk, source, _ = case
+
+    # Apply the patch that both sides share
+    if base_patch:
+        rtl = patched_copy(rtl, base_patch, os.path.join(folder, "base"))
+
+    # Compare the design's HELD with the variant's, read from a patched copy
+    top = read(os.path.join(rtl, "wadmal_pse.sv"))
+    port = read(os.path.join(rtl, "point_input_port.sv"))
     top = replace_once(top, "  output logic [16:0] scan_out\n);",
-                       "  output logic [16:0] scan_out,\n  output logic        held_mismatch\n);", "the port list's end")
-    top = replace_once(top, f"  assign held = {design_held};\n",
-                       f"  assign held = {design_held};\n  assign held_mismatch = held ^ ({variant_held});\n",
-                       "the HELD assignment")
+                       "  output logic [16:0] scan_out,\n  output logic        mismatch\n);", "the port list's end")
+    if term == "held":
+        variant_rtl = patched_copy(rtl, variant, os.path.join(folder, "variant"))
+        variant_term = held_expression(read(os.path.join(variant_rtl, "wadmal_pse.sv")), variant)
+        design_term = held_expression(top, "the top")
+        if variant_term == design_term:
+            fail(f"{variant} leaves HELD unchanged")
+        top = replace_once(top, f"  assign held = {design_term};\n",
+                           f"  assign held = {design_term};\n  assign mismatch = held ^ ({variant_term});\n",
+                           "the HELD assignment")
+
+    # Compare the next ready with the one that the baseline's admit term gives
+    else:
+        variant_term = baseline_admit
+        design_term = admit_expression(port, "the input port")
+        if variant_term == design_term:
+            fail("the baseline's admit term is the design's")
+        port = replace_once(port, "  output logic        empty\n);",
+                            "  output logic        empty,\n  output logic        admit_mismatch\n);",
+                            "the input port's port list")
+        port = replace_once(port, READY_LINE,
+                            READY_LINE + "    admit_mismatch = ready_next ^ (~full_next & ~hold_input & (~first_next_next | ("
+                            + variant_term + ")));\n", "the next ready")
+        top = replace_once(top, "    .empty               (input_empty)\n",
+                           "    .empty               (input_empty),\n    .admit_mismatch      (mismatch)\n",
+                           "the input port's instance")
+
     sources = os.path.join(folder, "src")
     os.makedirs(sources)
     files = []
     for module in KEPT:
         files.append(os.path.join(sources, f"{module}.sv"))
         shutil.copy(os.path.join(rtl, f"{module}.sv"), files[-1])
+    with open(os.path.join(sources, "point_input_port.sv"), "w") as handle:
+        handle.write(port)
     for module in FREE:
         files.append(os.path.join(sources, f"{module}.sv"))
         with open(files[-1], "w") as handle:
@@ -237,7 +317,7 @@ def write_case(name, patch, walk, source, rtl, folder):
     with open(files[-1], "w") as handle:
         handle.write(CHECK_TOP.format(source=source))
     files += [os.path.join(ROOT, path) for path in CELLS]
-    return files, design_held, variant_held
+    return files, design_term, variant_term
 
 
 def build_check(name, folder, files, threads):
@@ -258,8 +338,7 @@ def start_proof(folder, timeout):
 
 
 def read_verdict(folder):
-    with open(os.path.join(folder, "pdr.log")) as handle:
-        text = re.sub(r"\x1b\[[0-9;]*m", "", handle.read())
+    text = re.sub(r"\x1b\[[0-9;]*m", "", read(os.path.join(folder, "pdr.log")))
     sizes = re.search(r"i/o =\s*(\d+)/\s*(\d+)\s+lat =\s*(\d+)\s+and =\s*(\d+)", text)
     proved = re.search(r"^Property proved", text, re.M)
     failed = re.search(r"Output \d+ of miter \"[^\"]*\" was asserted in frame (\d+)", text)
@@ -271,45 +350,69 @@ def read_verdict(folder):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Prove HELD without its result-beat or input-buffer term equal")
+    parser = argparse.ArgumentParser(description="Prove HELD without its result-beat or input-buffer term equal, "
+                                     "and release 1.4's admit term equal to release 1.3's without one-beat bricks")
+    parser.add_argument("--release", choices=sorted(CASES), default="1.3")
     parser.add_argument("--sources", default=os.path.join(ROOT, "build", "r13", "src"))
+    parser.add_argument("--baseline", help="release 1.3's sources, for the admit term of release 1.4")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "formal_held"))
-    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--threads", type=int, default=4, help="proofs at once, one thread each")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each proof")
     args = parser.parse_args()
+    cases = CASES[args.release]
 
-    # Copy release 1.3's patched sources into a clean build folder
+    # Check that the sources are the release's
     rtl = os.path.join(os.path.abspath(args.sources), "rtl")
     if not os.path.isfile(os.path.join(rtl, "wadmal_pse.sv")):
-        fail(f"no release 1.3 sources in {args.sources}; run make r13-src")
+        fail(f"no sources in {args.sources}; run make r13-src or make r14-src")
+    identifier = re.findall(r"IDENTIFIER = (.*);", read(os.path.join(rtl, "apb_regs.sv")))
+    if identifier != [IDENTIFIERS[args.release]]:
+        fail(f"the ID in {args.sources} is {identifier}, not release {args.release}'s {IDENTIFIERS[args.release]}")
+    baseline_admit = None
+    if any(case[2] == "ready" for case in cases):
+        if not args.baseline:
+            fail(f"release {args.release}'s admit term needs --baseline")
+        baseline_admit = check_baseline(rtl, os.path.join(os.path.abspath(args.baseline), "rtl"))
+        say(f"the baseline in {args.baseline} differs only in the ID and the admit term")
+
+    # Copy the patched sources into a clean build folder
     out = os.path.abspath(args.out)
     shutil.rmtree(out, ignore_errors=True)
     os.makedirs(out)
     shutil.copytree(rtl, os.path.join(out, "rtl"))
     rtl = os.path.join(out, "rtl")
-    say(f"copied the release 1.3 sources to {rtl}")
+    say(f"copied the release {args.release} sources to {rtl}")
 
     # Write and build each case
-    for name, patch, walk, source, expected in CASES:
+    for case in cases:
+        name, base_patch, term, _, walk, source, expected = case
         folder = os.path.join(out, name)
         os.makedirs(folder)
-        files, design_held, variant_held = write_case(name, patch, walk, source, rtl, folder)
+        files, design_term, variant_term = write_case(case, rtl, baseline_admit, folder)
         notes = ["walk ends with its last beat" if walk is WALK_ENDS_WITH_LAST else "walk free"]
         notes.append("no one-beat brick" if source is SOURCE_NO_ONE_BEAT else "any source")
-        say(f"{name}: HELD = {variant_held} ({', '.join(notes)}), expected {expected}")
+        if base_patch:
+            notes.append(f"both sides with {os.path.basename(base_patch)}")
+        shown = "HELD" if term == "held" else "first_allowed_next"
+        say(f"{name}: {shown} = {variant_term} against {design_term} ({', '.join(notes)}), expected {expected}")
         build_check(name, folder, files, args.threads)
         say(f"{name}: check written to {folder}/check.aig")
 
-    # Run the proofs side by side, one thread each
+    # Run the proofs side by side, one thread each and at most --threads at once
     os.environ.setdefault("TMPDIR", "/tmp")
-    began = time.time()
-    proofs = {name: start_proof(os.path.join(out, name), args.timeout) for name, _, _, _, _ in CASES}
-    say(f"proving with pdr, time limit {args.timeout} s each")
-    running = dict(proofs)
-    while running:
+    waiting = [case[0] for case in cases]
+    running = {}
+    began = {}
+    codes = {}
+    say(f"proving with pdr, time limit {args.timeout} s each, {args.threads} at once")
+    while waiting or running:
+        while waiting and len(running) < args.threads:
+            name = waiting.pop(0)
+            began[name] = time.time()
+            running[name] = start_proof(os.path.join(out, name), args.timeout)
         time.sleep(1)
-        elapsed = time.time() - began
         for name, process in list(running.items()):
+            elapsed = time.time() - began[name]
             if process.poll() is None and elapsed < args.timeout + 30:
                 continue
             if process.poll() is None:
@@ -317,11 +420,12 @@ def main():
                 process.wait()
                 say(f"{name}: timed out after {elapsed:.0f} s")
             say(f"{name}: finished after {elapsed:.0f} s, exit code {process.returncode}")
+            codes[name] = process.returncode
             del running[name]
 
     # Check each verdict against the expected one; an undecided proof fails
     failures = 0
-    for name, _, _, _, expected in CASES:
+    for name, _, term, _, _, _, expected in cases:
         folder = os.path.join(out, name)
         sizes, verdict, frame = read_verdict(folder)
         if sizes is None or int(sizes.group(2)) != 1 or int(sizes.group(3)) == 0:
@@ -329,16 +433,17 @@ def main():
             failures += 1
             continue
         shape = f"{sizes.group(1)} inputs, {sizes.group(3)} flops, {sizes.group(4)} AND nodes"
-        detail = f", HELD differs in frame {frame}" if frame else ""
-        status = "PASS" if verdict == expected and proofs[name].returncode == 0 else "FAIL"
+        shown = "HELD" if term == "held" else "the next ready"
+        detail = f", {shown} differs in frame {frame}" if frame else ""
+        status = "PASS" if verdict == expected and codes[name] == 0 else "FAIL"
         if status == "FAIL":
             failures += 1
         say(f"{status} {name}: {verdict}{detail} (expected {expected}; {shape})")
 
     if failures:
-        say(f"FAIL {failures} of {len(CASES)} proofs, logs in {out}")
+        say(f"FAIL {failures} of {len(cases)} proofs of release {args.release}, logs in {out}")
         return 1
-    say("PASS HELD without its result-beat term and without its input-buffer term proved equal, controls shown different")
+    say(f"PASS release {args.release}: every term proved equal where expected, controls shown different")
     return 0
 
 
