@@ -32,8 +32,12 @@ $(R14_SRC)/files.f: $(R14_INPUTS)
 	sed 's|^rtl/|$(R14_SRC)/rtl/|' $(R14_SRC)/rtl/files.f > $@
 	@echo "sources of release 1.4 in $(R14_SRC)"
 
-# Bench of the copy: release 1.3's runs and the dropped-brick runs
-R14_BENCH_RUNS := $(R13_BENCH_RUNS) one_beat_brick
+# Bench of the copy: the runs of design.json, in its order. Twelve is the most the sign-off
+# takes, so order and hold each share a run with their reset tests.
+R14_BENCH_RUNS := workload table surface config errors apb resets sweep order+order_resets \
+  hold+hold_resets one_beat_brick
+BENCH_ARGS_order+order_resets := +test=order,order_resets +seed=9,10
+BENCH_ARGS_hold+hold_resets := +test=hold,hold_resets +seed=11,12
 R14_BENCH_VARS = BENCH_DIR=$(R14_DIR)/bench BENCH_LISTS="tb/cells/files.f tb/macros/files.f $(R14_SRC)/files.f" \
   BENCH_FILES="$(addprefix $(R14_SRC)/tb/,pse_apb_master.sv pse_port_monitor.sv wadmal_pse_tb.sv)" \
   BENCH_RUNS="$(R14_BENCH_RUNS)"
