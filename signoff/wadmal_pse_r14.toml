@@ -95,48 +95,48 @@ reason = "a metal-only change: release 1.3's cells, places, pin frame and top gr
 [[fault]]
 name = "order_previous_code"
 build = "patch -p1 -s -d build/r14/src < tests/faults/order_previous_code.patch"
-fails = "bench:run/test=order,seed=9"
+fails = "bench:run/test=order,order_resets,seed=9,10"
 
 [[fault]]
 name = "order_copy_not_taken"
 build = "patch -p1 -s -d build/r14/src < tests/faults/order_copy_not_taken_r13.patch"
-fails = "bench:run/test=order,seed=9"
+fails = "bench:run/test=order,order_resets,seed=9,10"
 
 [[fault]]
 name = "order_every_cycle"
 build = "patch -p1 -s -d build/r14/src < tests/faults/order_every_cycle.patch"
-fails = "bench:run/test=order,seed=9"
+fails = "bench:run/test=order,order_resets,seed=9,10"
 
 [[fault]]
 name = "order_reset_one"
 build = "patch -p1 -s -d build/r14/src < tests/faults/order_reset_one_r13.patch"
-fails = "bench:run/test=order_resets,seed=10"
+fails = "bench:run/test=order,order_resets,seed=9,10"
 
 [[fault]]
 name = "order_read_back"
 build = "patch -p1 -s -d build/r14/src < tests/faults/order_read_back_r13.patch"
-fails = "bench:run/test=order,seed=9"
+fails = "bench:run/test=order,order_resets,seed=9,10"
 
 # Faults in the HOLD control, planted in the copy
 [[fault]]
 name = "hold_ignored"
 build = "patch -p1 -s -d build/r14/src < tests/faults/hold_ignored.patch"
-fails = "bench:run/test=hold,seed=11"
+fails = "bench:run/test=hold,hold_resets,seed=11,12"
 
 [[fault]]
 name = "hold_latched_per_brick"
 build = "patch -p1 -s -d build/r14/src < tests/faults/hold_latched_per_brick.patch"
-fails = "bench:run/test=hold,seed=11"
+fails = "bench:run/test=hold,hold_resets,seed=11,12"
 
 [[fault]]
 name = "hold_held_without_idle"
 build = "patch -p1 -s -d build/r14/src < tests/faults/hold_held_without_idle.patch"
-fails = "bench:run/test=hold,seed=11"
+fails = "bench:run/test=hold,hold_resets,seed=11,12"
 
 [[fault]]
 name = "hold_held_not_launched"
 build = "patch -p1 -s -d build/r14/src < tests/faults/hold_held_not_launched.patch"
-fails = "bench:run/test=hold_resets,seed=12"
+fails = "bench:run/test=hold,hold_resets,seed=11,12"
 
 # STATUS.HELD loaded from the live HELD in every pclk cycle, outside the status snapshot: the
 # netlist is release 1.4's routed layout with that flop's D moved, so only the new crossing differs
