@@ -48,3 +48,31 @@ r13-bench-poppy: $(BUILD)/r13/src/files.f
 	    fi;) \
 	  if [ -n "$$failed" ]; then echo "r13-bench-poppy: failed runs:$$failed"; exit 1; fi; \
 	  echo "r13-bench-poppy: all $(words $(R13_BENCH_RUNS)) runs passed"
+
+# Release 1.4's bench runs (mk/r14.mk) in four states with Poppy, on the copy; one run with
+# R14_POPPY_RUNS="dropped_bricks"
+R14_POPPY_DIR := $(BUILD)/r14/poppy
+R14_POPPY_RUNS ?= $(R14_BENCH_RUNS)
+R14_POPPY_SOURCES = -f tb/cells/files.f -f tb/macros/files.f -f $(BUILD)/r14/src/files.f \
+  $(addprefix $(BUILD)/r14/src/tb/,pse_apb_master.sv pse_port_monitor.sv wadmal_pse_tb.sv)
+
+.PHONY: r14-bench-poppy
+
+r14-bench-poppy: $(BUILD)/r14/src/files.f
+	@mkdir -p $(R14_POPPY_DIR)
+	@failed=""; \
+	  $(foreach run,$(R14_POPPY_RUNS), \
+	    start=$$(date +%s.%N); \
+	    poppy sim $(R14_POPPY_SOURCES) --top wadmal_pse_tb --timescale 1ns/1ps --threads $(XCHECK_THREADS) \
+	      --build-threads $(XCHECK_THREADS) $(BENCH_ARGS_$(run)) +period_ns=0.938 > $(R14_POPPY_DIR)/$(run).log 2>&1; \
+	    status=$$?; \
+	    wall=$$(awk -v s=$$start -v e=$$(date +%s.%N) 'BEGIN { printf "%.1f", e - s }'); \
+	    if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(R14_POPPY_DIR)/$(run).log | tail -n 1)" = "BENCH PASS" ] \
+	       && ! grep -q 'BENCH FAIL' $(R14_POPPY_DIR)/$(run).log; then \
+	      echo "r14-bench-poppy $(run): PASS, $$wall s wall"; \
+	    else \
+	      grep -m 5 'BENCH FAIL' $(R14_POPPY_DIR)/$(run).log; \
+	      echo "r14-bench-poppy $(run): FAIL (log $(R14_POPPY_DIR)/$(run).log)"; failed="$$failed $(run)"; \
+	    fi;) \
+	  if [ -n "$$failed" ]; then echo "r14-bench-poppy: failed runs:$$failed"; exit 1; fi; \
+	  echo "r14-bench-poppy: all $(words $(R14_POPPY_RUNS)) runs passed"
