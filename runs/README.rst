@@ -360,3 +360,13 @@ column.
      -
      -
      - signoff-8.rst
+   * - faults-r14-1
+     - a1d571a, release 1.4's DEF as first routed
+     - release 1.4's lock, design, bench, coverage, mutants and faults: all passed (faults 14 of 14, mutants 29 of 30 and 20 of 20); HELD's input-buffer term proved for any source, and the admit term proved equal to release 1.3's without one-beat bricks
+     -
+     -
+     -
+     -
+     -
+     -
+     - faults-r14-1.rst
