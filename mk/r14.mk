@@ -43,7 +43,16 @@ R14_BENCH_VARS = BENCH_DIR=$(R14_DIR)/bench BENCH_LISTS="tb/cells/files.f tb/mac
   BENCH_FILES="$(addprefix $(R14_SRC)/tb/,pse_apb_master.sv pse_port_monitor.sv wadmal_pse_tb.sv)" \
   BENCH_RUNS="$(R14_BENCH_RUNS)"
 
-.PHONY: r14-bench r14-bench-run signoff-function-r14
+.PHONY: r14-bench r14-bench-run r14-runs-check signoff-function-r14
+
+# Compare the plusargs entries of design.json with those that make r14-bench runs
+r14-runs-check: $(R14_SRC)/files.f
+	@$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	  $(R14_SRC)/design.json > $(R14_DIR)/runs.design
+	@$(MAKE) --no-print-directory bench-list BENCH_RUNS="$(R14_BENCH_RUNS)" > $(R14_DIR)/runs.make
+	@diff $(R14_DIR)/runs.design $(R14_DIR)/runs.make \
+	  || { echo "r14-runs-check: make r14-bench and design.json differ"; exit 1; }
+	@echo "r14-runs-check: make r14-bench runs the $(words $(R14_BENCH_RUNS)) runs of design.json"
 
 r14-bench: $(R14_SRC)/files.f
 	$(MAKE) --no-print-directory bench $(R14_BENCH_VARS)
@@ -82,4 +91,4 @@ DROPPED_EXPECT_1.4 := pass
 dropped-bricks-releases: $(BASE_SRC)/files.f $(R13_SRC)/files.f $(R14_SRC)/files.f
 	$(PYTHON) scripts/dropped_bricks_releases.py --out $(RELEASES_DIR) --jobs $(BENCH_JOBS) \
 	  --bench-files "$(addprefix $(R14_SRC)/tb/,pse_apb_master.sv pse_port_monitor.sv wadmal_pse_tb.sv)" \
-	  $(foreach release,$(DROPPED_RELEASES),--release "$(release)=$(DROPPED_LIST_$(release))=$(DROPPED_ARGS_$(release))=$(DROPPED_EXPECT_$(release))")
+	  $(foreach release,$(DROPPED_RELEASES),--release "$(release):$(DROPPED_LIST_$(release)):$(DROPPED_ARGS_$(release)):$(DROPPED_EXPECT_$(release))")

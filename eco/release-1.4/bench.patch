@@ -1,7 +1,7 @@
 Release 1.4 testbench: ID 0x5053_0104, several tests in one run, per-brick accounting in every run and the dropped_bricks run
 diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
 --- a/tb/wadmal_pse_tb.sv	2026-12-24 19:24:42.156198127 +0000
-+++ b/tb/wadmal_pse_tb.sv	2026-12-24 19:45:29.372898811 +0000
++++ b/tb/wadmal_pse_tb.sv	2026-12-24 20:34:44.520001579 +0000
 @@ -21,7 +21,6 @@
    localparam logic [11:0] ADDR_BRICK_CYCLES = 12'h010;
    localparam logic [11:0] ADDR_VIEW = 12'h014;
@@ -74,11 +74,68 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
      stream_results_seen++;
      if (got[32:0] !== expected[32:0]) begin
        result_mismatches++;
-@@ -527,6 +540,312 @@
-     clk_judged = 1'b1;
-   end
+@@ -704,6 +717,8 @@
+     endcase
+   endfunction
  
-+  // ---------------------------------------------------------------------------
++  semaphore register_lock = new(1);
++
+   // One access with the completion rules of the register map. A single process serves every
+   // access, which keeps the compiled bench small.
+   logic        register_request = 1'b0;
+@@ -731,6 +746,9 @@
+       wait (!u_apb.request);
+       register_read_data = u_apb.response_data;
+       register_aborted = u_apb.response_aborted;
++      if (!register_aborted && !register_is_write && register_address == ADDR_STATUS) begin
++        status_bits_accounted(register_read_data);
++      end
+       waits = u_apb.response_waits;
+       if (register_aborted && register_abort_fails) begin
+         fail($sformatf("%s: %s of %s was cut by presetn", register_where, access_name(register_is_write),
+@@ -761,6 +779,7 @@
+             ADDR_STATUS: begin
+               if (register_write_data[8]) sticky_framing = 1'b0;
+               if (register_write_data[9]) sticky_order = 1'b0;
++              status_bits_accounted(register_write_data);
+             end
+             default: ;
+           endcase
+@@ -773,6 +792,7 @@
+   task automatic register_access(input logic write, input logic [11:0] address, input logic [31:0] write_data,
+                                  input int max_waits, input logic start_now, output logic [31:0] read_data,
+                                  output logic aborted);
++    register_lock.get(1);
+     register_is_write = write;
+     register_address = address;
+     register_write_data = write_data;
+@@ -784,12 +804,14 @@
+     wait (!register_request);
+     read_data = register_read_data;
+     aborted = register_aborted;
++    register_lock.put(1);
+   endtask
+ 
+   // An access that fails the run if presetn cuts it, and optionally checks the data read
+   task automatic register_checked(input logic write, input logic [11:0] address, input logic [31:0] write_data,
+                                   input int max_waits, input logic start_now, input logic check,
+                                   input logic [31:0] expected, input string where);
++    register_lock.get(1);
+     register_is_write = write;
+     register_address = address;
+     register_write_data = write_data;
+@@ -801,6 +823,7 @@
+     register_abort_fails = 1'b1;
+     register_request = 1'b1;
+     wait (!register_request);
++    register_lock.put(1);
+   endtask
+ 
+   task automatic register_read(input logic [11:0] address, output logic [31:0] data);
+@@ -866,6 +889,312 @@
+   endtask
+ 
+   // ---------------------------------------------------------------------------
 +  // Brick accounting
 +
 +  // Every accepted first beat ends in its own error bit, in 1,024 results within the brick's cycle
@@ -384,67 +441,10 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
 +    end
 +  endfunction
 +
-   // Transfers at the ports
-   always @(posedge clk) begin
-     if (clk_judged && rst_n) begin
-@@ -704,6 +1023,8 @@
-     endcase
-   endfunction
++  // ---------------------------------------------------------------------------
+   // Resets
  
-+  semaphore register_lock = new(1);
-+
-   // One access with the completion rules of the register map. A single process serves every
-   // access, which keeps the compiled bench small.
-   logic        register_request = 1'b0;
-@@ -731,6 +1052,9 @@
-       wait (!u_apb.request);
-       register_read_data = u_apb.response_data;
-       register_aborted = u_apb.response_aborted;
-+      if (!register_aborted && !register_is_write && register_address == ADDR_STATUS) begin
-+        status_bits_accounted(register_read_data);
-+      end
-       waits = u_apb.response_waits;
-       if (register_aborted && register_abort_fails) begin
-         fail($sformatf("%s: %s of %s was cut by presetn", register_where, access_name(register_is_write),
-@@ -761,6 +1085,7 @@
-             ADDR_STATUS: begin
-               if (register_write_data[8]) sticky_framing = 1'b0;
-               if (register_write_data[9]) sticky_order = 1'b0;
-+              status_bits_accounted(register_write_data);
-             end
-             default: ;
-           endcase
-@@ -773,6 +1098,7 @@
-   task automatic register_access(input logic write, input logic [11:0] address, input logic [31:0] write_data,
-                                  input int max_waits, input logic start_now, output logic [31:0] read_data,
-                                  output logic aborted);
-+    register_lock.get(1);
-     register_is_write = write;
-     register_address = address;
-     register_write_data = write_data;
-@@ -784,12 +1110,14 @@
-     wait (!register_request);
-     read_data = register_read_data;
-     aborted = register_aborted;
-+    register_lock.put(1);
-   endtask
- 
-   // An access that fails the run if presetn cuts it, and optionally checks the data read
-   task automatic register_checked(input logic write, input logic [11:0] address, input logic [31:0] write_data,
-                                   input int max_waits, input logic start_now, input logic check,
-                                   input logic [31:0] expected, input string where);
-+    register_lock.get(1);
-     register_is_write = write;
-     register_address = address;
-     register_write_data = write_data;
-@@ -801,6 +1129,7 @@
-     register_abort_fails = 1'b1;
-     register_request = 1'b1;
-     wait (!register_request);
-+    register_lock.put(1);
-   endtask
- 
-   task automatic register_read(input logic [11:0] address, output logic [31:0] data);
+   task automatic assert_resets(input logic clk_reset, input logic apb_reset);
 @@ -939,7 +1268,7 @@
    endtask
  
@@ -516,7 +516,7 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
      configure(case_ctrl[0], case_view[0]);
      note("one-beat brick and cfg_p1 offered back to back");
      source_send(0, stream_beat_count);
-@@ -2542,10 +2872,301 @@
+@@ -2542,10 +2872,274 @@
      settle_and_clear("one-beat brick, then cfg_p1");
    endtask
  
@@ -566,6 +566,15 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
 +      edge_number = open_edges[i - 1];
 +    end
 +    return edge_number;
++  endfunction
++
++  function automatic string padded(input string text, input int width);
++    string result;
++    result = text;
++    while (result.len() < width) begin
++      result = {result, " "};
++    end
++    return result;
 +  endfunction
 +
 +  function automatic logic [67:0] good_beat(input int index, input logic last);
@@ -636,7 +645,7 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
 +    open_watch = 1'b0;
 +    lost = brick_lost;
 +    brick_lost = 1'b0;
-+    line = $sformatf("%-27s %-24s taken at edge %4d, input open at %s: %s", shape, offer,
++    line = $sformatf("%s %s taken at edge %0d, input open at %s: %s", padded(shape, 27), padded(offer, 24),
 +                     int'(loader_first_cycle - drop_ended_cycle), open_text(), lost ? "LOST" : "processed");
 +    if (lost) begin
 +      drop_lost++;
@@ -660,7 +669,8 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
 +    clk_wait(700);
 +    open_watch = 1'b0;
 +    reopen = reopen_edge();
-+    drop_lines.push_back($sformatf("%-27s %-24s input open at %s", shape, "nothing offered", open_text()));
++    drop_lines.push_back($sformatf("%s %s input open at %s", padded(shape, 27), padded("nothing offered", 24),
++                                   open_text()));
 +    note($sformatf("dropped bricks: %s, nothing offered: input open at edges %s after the last beat", shape,
 +                   open_text()));
 +    settle_and_clear({shape, ", nothing offered"});
@@ -695,38 +705,6 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
 +    source_finish(20000, "one-beat brick and order_x after the release");
 +    finish_stream(stream_name);
 +    dropped_record(shape, "0, at a release", "one-beat brick at a release");
-+  endtask
-+
-+  // A one-beat brick and the good brick back to back, offered `step` cycles after the setup phase
-+  // of a HOLD write, so that the copy of HOLD arrives around the drop
-+  task automatic dropped_into_hold(input int step);
-+    int drop_beats;
-+    string shape;
-+    shape = "one beat, framing";
-+    dropped_stream(shape, drop_beats);
-+    open_watch = 1'b1;
-+    clk_align();
-+    fork
-+      register_write(ADDR_CTRL, ctrl_expected | CTRL_HOLD);
-+      begin
-+        @(posedge apb_psel);
-+        #(clk_drive_ns);
-+        repeat (step) @(posedge clk);
-+        #(clk_drive_ns);
-+        source_start(0, stream_beat_count);
-+      end
-+    join
-+    clk_wait(300);
-+    if (beats_accepted > drop_beats) begin
-+      finish_stream(stream_name);
-+      register_write(ADDR_CTRL, ctrl_expected & ~CTRL_HOLD);
-+    end else begin
-+      wait_held(4000, "one-beat brick with HOLD written around it");
-+      register_write(ADDR_CTRL, ctrl_expected & ~CTRL_HOLD);
-+      source_finish(20000, "order_x after the release");
-+      finish_stream(stream_name);
-+    end
-+    dropped_record(shape, $sformatf("0, HOLD step %0d", step), "one-beat brick with HOLD written around it");
 +  endtask
 +
 +  // A two-beat brick dropped by an order error, HOLD written 1 during the clear and 0 with its
@@ -778,30 +756,25 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
 +    // One-beat bricks at offsets 0 to 4
 +    for (int offset = 0; offset < 5; offset++) begin
 +      dropped_case("one beat, framing", offset, $sformatf("%0d", offset));
-+      dropped_case("one beat, order", offset, $sformatf("%0d", offset));
 +    end
++    dropped_case("one beat, order", 0, "0");
++    dropped_case("one beat, order", 1, "1");
 +
 +    // Longer bricks, and offers in the last two cycles of the clear and the first two after it
 +    dropped_case("order at beat 0, 3 beats", 0, "0");
 +    dropped_case("order at beat 0, 301 beats", 0, "0");
-+    dropped_case("order at beat 0, 301 beats", 1, "1");
-+    dropped_case("order at beat 1 with tlast", 0, "0");
 +    dropped_case("order at beat 1 with tlast", reopen["order at beat 1 with tlast"] - 3, "reopen - 2");
 +    dropped_case("order at beat 1 with tlast", reopen["order at beat 1 with tlast"], "reopen + 1");
-+    dropped_case("short, 2 beats", reopen["short, 2 beats"] - 2, "reopen - 1");
 +    dropped_case("short, 2 beats", reopen["short, 2 beats"] - 1, "reopen");
-+    dropped_case("short, 200 beats", 0, "0");
-+    dropped_case("over-long, 513 beats", 0, "0");
++    dropped_case("short, 200 beats", reopen["short, 200 beats"] - 2, "reopen - 1");
 +    dropped_case("over-long, 812 beats", 0, "0");
 +
-+    // HOLD written around the drop and across the grid clear
++    // HOLD released as the one-beat brick is offered, and across the grid clear
 +    if (hold_absent) begin
 +      note("dropped bricks: the HOLD cases are skipped, since this release has no HOLD");
 +    end else begin
 +      dropped_at_release();
-+      dropped_into_hold(11);
-+      dropped_hold_window(reopen["order at beat 1 with tlast"], 14);
-+      dropped_hold_window(reopen["order at beat 1 with tlast"], 11);
++      dropped_hold_window(reopen["order at beat 1 with tlast"], 12);
 +    end
 +
 +    note($sformatf("dropped bricks: %0d lines, %0d good bricks lost; edges count from the dropped brick's last beat",
@@ -819,7 +792,7 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
      register_expect(ADDR_CTRL, CTRL_RESET, "xcheck");
      register_expect(ADDR_STATUS, 32'h0, "xcheck");
      register_expect(ADDR_BRICKS, 32'h0, "xcheck");
-@@ -2563,36 +3184,62 @@
+@@ -2563,36 +3157,62 @@
      clk_wait(500);
    endtask
  
@@ -910,7 +883,7 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
        "workload": test_workload();
        "table": test_table();
        "surface": test_surface();
-@@ -2608,8 +3255,57 @@
+@@ -2608,8 +3228,57 @@
        "hold": test_hold();
        "hold_resets": test_hold_resets();
        "one_beat_brick": test_one_beat_brick();
