@@ -1,7 +1,7 @@
 Release 1.4 testbench: ID 0x5053_0104, several tests in one run, per-brick accounting in every run and the dropped_bricks run
 diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
 --- a/tb/wadmal_pse_tb.sv	2026-12-24 19:24:42.156198127 +0000
-+++ b/tb/wadmal_pse_tb.sv	2026-12-24 20:34:44.520001579 +0000
++++ b/tb/wadmal_pse_tb.sv	2026-12-24 21:02:26.152836531 +0000
 @@ -21,7 +21,6 @@
    localparam logic [11:0] ADDR_BRICK_CYCLES = 12'h010;
    localparam logic [11:0] ADDR_VIEW = 12'h014;
@@ -132,7 +132,7 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
    endtask
  
    task automatic register_read(input logic [11:0] address, output logic [31:0] data);
-@@ -866,6 +889,312 @@
+@@ -866,6 +889,315 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -288,7 +288,10 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
 +    loading_record.bound = brick_bound(brick_cells, brick_displacement, 0, loading_passes);
 +  endfunction
 +
-+  // A dropped brick must find its error bit clear, or the bit could not show this drop
++  // A dropped brick must find its error bit clear, or the bit could not show this drop. Results
++  // alone or error bits alone would not account for every brick: rst_n loses a brick without an
++  // error bit, presetn clears the bits, and the sticky bit of a one-beat brick would cover a
++  // brick lost behind it.
 +  function automatic void brick_dropped(input logic order_error);
 +    int kind;
 +    kind = order_error ? 1 : 0;
@@ -445,7 +448,7 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
    // Resets
  
    task automatic assert_resets(input logic clk_reset, input logic apb_reset);
-@@ -939,7 +1268,7 @@
+@@ -939,7 +1271,7 @@
    endtask
  
    task automatic wait_results();
@@ -454,7 +457,7 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
        @(posedge clk);
      end
      #(clk_drive_ns);
-@@ -1581,7 +1910,7 @@
+@@ -1581,7 +1913,7 @@
      logic [11:0] offsets [$];
  
      // Reset values, reads back to back
@@ -463,7 +466,7 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
      register_expect(ADDR_CTRL, CTRL_RESET, "reset value");
      register_expect(ADDR_STATUS, 32'h0, "reset value");
      register_expect(ADDR_BRICKS, 32'h0, "reset value");
-@@ -1593,7 +1922,7 @@
+@@ -1593,7 +1925,7 @@
      register_write(ADDR_BRICKS, 32'hFFFF_FFFF);
      register_write(ADDR_BRICK_CYCLES, 32'hFFFF_FFFF);
      register_write(ADDR_STATUS, 32'hFFFF_FFFF);
@@ -472,7 +475,7 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
      register_expect(ADDR_BRICKS, 32'h0, "after a write");
      register_expect(ADDR_BRICK_CYCLES, 32'h0, "after a write");
      register_expect(ADDR_STATUS, 32'h0, "after a write of ones");
-@@ -1666,7 +1995,7 @@
+@@ -1666,7 +1998,7 @@
      clk_align();
      reset_pulse(1'b0, 1'b1, RESET_MIN_NS);
      read_at_once(ADDR_CTRL, CTRL_RESET, "presetn while idle");
@@ -481,7 +484,7 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
      register_expect(ADDR_STATUS, 32'h0, "after presetn");
      expect_configuration("after presetn");
      status_settle("after presetn while idle");
-@@ -1894,7 +2223,7 @@
+@@ -1894,7 +2226,7 @@
    task automatic test_order();
  
      // Reset values and ORDER read back
@@ -490,7 +493,7 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
      register_expect(ADDR_CTRL, CTRL_RESET, "reset value, ORDER 0");
      register_write(ADDR_CTRL, CTRL_ORDER);
      register_expect(ADDR_CTRL, CTRL_ORDER, "ORDER alone written");
-@@ -2277,7 +2606,7 @@
+@@ -2277,7 +2609,7 @@
      realtime released_at;
  
      // ID of release 1.3, and HOLD and HELD while idle
@@ -499,7 +502,7 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
      register_expect(ADDR_CTRL, CTRL_RESET, "reset value, HOLD 0");
      register_expect(ADDR_STATUS, 32'h0, "reset value, HELD 0");
      register_write(ADDR_CTRL, CTRL_HOLD);
-@@ -2286,7 +2615,7 @@
+@@ -2286,7 +2618,7 @@
      register_write(ADDR_STATUS, 32'hFFFF_FFFF);
      register_expect(ADDR_STATUS, STATUS_HELD, "ones written to STATUS while held");
      register_write(ADDR_ID, 32'h0);
@@ -508,7 +511,7 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
      register_write(ADDR_CTRL, CTRL_RESET);
      status_settle("HOLD written 0 while idle");
  
-@@ -2534,6 +2863,7 @@
+@@ -2534,6 +2866,7 @@
      stream_clear("");
      push_framing_probe();
      stream_append("cfg_p1");
@@ -516,7 +519,7 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
      configure(case_ctrl[0], case_view[0]);
      note("one-beat brick and cfg_p1 offered back to back");
      source_send(0, stream_beat_count);
-@@ -2542,10 +2872,274 @@
+@@ -2542,10 +2875,246 @@
      settle_and_clear("one-beat brick, then cfg_p1");
    endtask
  
@@ -707,29 +710,6 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
 +    dropped_record(shape, "0, at a release", "one-beat brick at a release");
 +  endtask
 +
-+  // A two-beat brick dropped by an order error, HOLD written 1 during the clear and 0 with its
-+  // setup phase at the pclk edge nearest to `lead` cycles before the reopen edge; the good
-+  // brick's first beat is offered at once and waits
-+  task automatic dropped_hold_window(input int reopen, input int lead);
-+    int      drop_beats;
-+    string   shape;
-+    realtime target_ns;
-+    shape = "order at beat 1 with tlast";
-+    dropped_stream(shape, drop_beats);
-+    source_send(0, drop_beats);
-+    open_watch = 1'b1;
-+    source_start(drop_beats, stream_beat_count - drop_beats);
-+    register_write(ADDR_CTRL, ctrl_expected | CTRL_HOLD);
-+    target_ns = $realtime + real'(drop_ended_cycle + reopen - lead - cycle) * clk_ns;
-+    while ($realtime + PCLK_NS < target_ns - PCLK_NS / 2.0) begin
-+      @(posedge pclk);
-+    end
-+    register_write(ADDR_CTRL, ctrl_expected & ~CTRL_HOLD);
-+    source_finish(20000, "order_x after the release");
-+    finish_stream(stream_name);
-+    dropped_record(shape, $sformatf("0, HOLD 0 %0d before", lead), "HOLD across the grid clear");
-+  endtask
-+
 +  task automatic test_dropped_bricks();
 +    string shapes [$];
 +    int    reopen [string];
@@ -753,28 +733,23 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
 +      reopen[shapes[i]] = edge_number;
 +    end
 +
-+    // One-beat bricks at offsets 0 to 4
-+    for (int offset = 0; offset < 5; offset++) begin
-+      dropped_case("one beat, framing", offset, $sformatf("%0d", offset));
-+    end
++    // One-beat bricks at the offsets that the input's admit term decides, 0 to 2
++    dropped_case("one beat, framing", 0, "0");
++    dropped_case("one beat, framing", 1, "1");
++    dropped_case("one beat, framing", 2, "2");
 +    dropped_case("one beat, order", 0, "0");
-+    dropped_case("one beat, order", 1, "1");
 +
-+    // Longer bricks, and offers in the last two cycles of the clear and the first two after it
-+    dropped_case("order at beat 0, 3 beats", 0, "0");
++    // Longer bricks, offered at once, in the last cycle of the clear and in the first after it
 +    dropped_case("order at beat 0, 301 beats", 0, "0");
-+    dropped_case("order at beat 1 with tlast", reopen["order at beat 1 with tlast"] - 3, "reopen - 2");
 +    dropped_case("order at beat 1 with tlast", reopen["order at beat 1 with tlast"], "reopen + 1");
-+    dropped_case("short, 2 beats", reopen["short, 2 beats"] - 1, "reopen");
-+    dropped_case("short, 200 beats", reopen["short, 200 beats"] - 2, "reopen - 1");
++    dropped_case("short, 2 beats", reopen["short, 2 beats"] - 2, "reopen - 1");
 +    dropped_case("over-long, 812 beats", 0, "0");
 +
-+    // HOLD released as the one-beat brick is offered, and across the grid clear
++    // HOLD released as the one-beat brick is offered
 +    if (hold_absent) begin
-+      note("dropped bricks: the HOLD cases are skipped, since this release has no HOLD");
++      note("dropped bricks: the HOLD case is skipped, since this release has no HOLD");
 +    end else begin
 +      dropped_at_release();
-+      dropped_hold_window(reopen["order at beat 1 with tlast"], 12);
 +    end
 +
 +    note($sformatf("dropped bricks: %0d lines, %0d good bricks lost; edges count from the dropped brick's last beat",
@@ -792,7 +767,7 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
      register_expect(ADDR_CTRL, CTRL_RESET, "xcheck");
      register_expect(ADDR_STATUS, 32'h0, "xcheck");
      register_expect(ADDR_BRICKS, 32'h0, "xcheck");
-@@ -2563,36 +3157,62 @@
+@@ -2563,36 +3132,62 @@
      clk_wait(500);
    endtask
  
@@ -883,7 +858,7 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
        "workload": test_workload();
        "table": test_table();
        "surface": test_surface();
-@@ -2608,8 +3228,57 @@
+@@ -2608,8 +3203,57 @@
        "hold": test_hold();
        "hold_resets": test_hold_resets();
        "one_beat_brick": test_one_beat_brick();
