@@ -679,7 +679,8 @@ tests and the new fault touch ran on release 1.3's layout in sign-off run 8
        ``make r13-bench-run RUN=one_beat_brick``), which fails; on release 1.4 the same run
        (``make r14-bench-run RUN=one_beat_brick``)
 
-       .. FIGURE-PENDING: one_beat_brick result on release 1.4 (command, commit)
+       passes, and it is one of design.json's twelve runs (runs/dropped-bricks-1.rst,
+       commit 6dcb467). runs/admit-class-1.rst derives the whole class of shapes.
 
 Review of release 1.3's records
 -------------------------------
@@ -714,7 +715,11 @@ and on the plan that mends N6 in release 1.4, a metal-only ECO of release 1.3's 
      - the reset runs of the bench on release 1.4, and the fault of release 1.3's admit term,
        which must fail ``one_beat_brick``
 
-       .. FIGURE-PENDING: T1 results (reset runs on release 1.4, the admit-term fault failing one_beat_brick; command, commit)
+       Every run of ``make r14-bench`` passes with the accounting, the reset runs included
+       (runs/dropped-bricks-1.rst, commit 6dcb467). The fault ``admit_r13`` fails
+       ``one_beat_brick`` with none of the good brick's 1,024 results, and ``admit_framing_only``
+       fails ``dropped_bricks`` by the bound check (runs/faults-r14-1.rst). The half that
+       checks a drop's error bit has not been seen to fail on a bad input.
    * - T2
      - The planned ``dropped_bricks`` run swept a good brick over every offset after five
        shapes of dropped brick, from back to back to past the 256-cycle clear. That is
@@ -726,10 +731,18 @@ and on the plan that mends N6 in release 1.4, a metal-only ECO of release 1.3's 
      - For each shape the run offers the good brick at offsets 0 to 4 after the dropped
        brick's last beat, in the last two cycles of the clear and in the first two after
        it, at one pass, about fifty bricks. A bounded check stops a hang. CI is timed alone
-       with the new runs.
+       with the new runs. As built, the run first drops each of nine shapes with nothing
+       behind it and records the edges at which the input opens, then offers the good brick
+       behind nine drops (offsets 0 to 2 of a one-beat brick, the clear's last cycle and the
+       first after it, and a ``HOLD`` release), 27 bricks in all. Fifty bricks with good
+       bricks of 29,300 cycles did not fit the 40 s that the sign-off gives the twelve runs
+       together; offsets 3 and 4 of every shape and ``HOLD`` written across the clear's last
+       cycles are not run.
      - the bench run ``dropped_bricks`` on release 1.4, and its time in CI timed alone
 
-       .. FIGURE-PENDING: dropped_bricks result and time, and CI timed alone with it (command, commit)
+       ``dropped_bricks`` passes on release 1.4 in 3.3 s of the twelve runs' 32.6 s, and loses
+       the good brick behind a one-beat brick at offsets 0 and 1 on releases 1.0 to 1.3
+       (runs/dropped-bricks-1.rst, commit 6dcb467). CI timed alone: runs/ci-1.rst.
    * - Q1
      - The README held about 35,000 characters, most of them the change notes of releases
        1.1 to 1.3, where the requirements ask for a short README that opens with the design,
@@ -750,7 +763,8 @@ and on the plan that mends N6 in release 1.4, a metal-only ECO of release 1.3's 
        its beat is accepted.
      - the bench runs ``one_beat_brick`` and ``dropped_bricks`` on every release
 
-       .. FIGURE-PENDING: one_beat_brick and dropped_bricks on releases 1.0, 1.1, 1.2, 1.3 (failing) and 1.4 (passing); command, commit
+       ``make dropped-bricks-releases`` (runs/dropped-bricks-1.rst, commit 6dcb467): releases
+       1.0, 1.1 and 1.2 (one RTL) and 1.3 fail both runs, release 1.4 passes both.
    * - Q3
      - CI timed alone grew from 12 minutes 48 seconds (28 steps, commit a091c71) to 18
        minutes 27 seconds (32 steps, commit 9b3986f). Every step was slower, not only the

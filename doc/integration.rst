@@ -647,11 +647,11 @@ Releases 1.0, 1.1, 1.2 and 1.3 share a fault of the input port (design review N6
 one-beat brick (``s_axis_tlast`` on a first beat) is accepted, the input can accept the next
 brick's first beat two cycles later, before the engine has left idle on the one-beat brick's
 event. The engine then ignores that brick's start, so the brick is loaded but never
-processed, and no result comes out until ``rst_n`` is asserted. Release 1.3 fails the bench
-run ``one_beat_brick`` (runs/held-variants-1.rst), and releases 1.0 to 1.2 have the same input
-port RTL.
-
-.. FIGURE-PENDING: bench runs one_beat_brick and dropped_bricks failing on each of releases 1.0, 1.1, 1.2 and 1.3 (command, commit)
+processed, and no result comes out until ``rst_n`` is asserted. The bench runs
+``one_beat_brick`` and ``dropped_bricks`` fail on each of releases 1.0, 1.1, 1.2 and 1.3: the
+good brick is lost when its first beat is offered 0 or 1 cycles after the one-beat brick's
+beat (runs/dropped-bricks-1.rst, ``make dropped-bricks-releases``). Every other shape of
+dropped brick keeps the input closed until the grid clear ends (runs/admit-class-1.rst).
 
 With one of these releases the point source must do one of the following:
 
@@ -660,7 +660,8 @@ With one of these releases the point source must do one of the following:
   accepted. The next first beat then waits for the hash grid clear, and its brick is loaded,
   processed and sent in full.
 
-.. FIGURE-PENDING: bench run with a gap of two clk cycles after a one-beat brick passing on releases 1.0 to 1.3 (command, commit)
+In the same runs, a first beat offered two cycles after the one-beat brick's beat waited for
+the clear and its brick was processed on every release.
 
 If the source cannot promise either, treat a framing error in ``STATUS`` followed by a brick
 without results as a stuck engine and assert ``rst_n`` (see Resets).
@@ -670,7 +671,7 @@ dropped brick's beats are discarded up to its ``s_axis_tlast``, the hash grid is
 the next brick is loaded, processed and sent in full, whatever the cycle in which its first
 beat is offered. With release 1.4 the source needs neither rule.
 
-.. FIGURE-PENDING: bench runs one_beat_brick and dropped_bricks passing on release 1.4 (command, commit)
+Both runs pass on release 1.4 and are among its sign-off's bench runs.
 
 .. list-table::
    :header-rows: 1

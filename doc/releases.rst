@@ -61,12 +61,22 @@ patches, and ``make r14-synth`` synthesizes the copy with the same script (commi
 The bench of the copy holds release 1.3's runs and the runs ``one_beat_brick`` and
 ``dropped_bricks``, which ``make r14-bench`` runs.
 
-.. FIGURE-PENDING: results of the one_beat_brick and dropped_bricks bench runs on release 1.4's copy (command, commit)
+Design.json keeps twelve runs, the sign-off's most, so ``order`` and ``hold`` each share a run
+with their reset test. Every run accounts for each brick: a loaded brick must send its first
+result and its 1,024 results within a bound from the specification's brick budget, and each
+dropped brick must show its own error bit in ``STATUS``. All twelve runs pass on release 1.4,
+and ``make dropped-bricks-releases`` shows releases 1.0 to 1.3 failing both new runs
+(runs/dropped-bricks-1.rst, commit 6dcb467). runs/admit-class-1.rst derives, from the RTL,
+which dropped-brick shapes lose the next brick and in which cycle. The sign-off configuration
+signoff/wadmal_pse_r14.toml plants 14 faults, among them release 1.3's admit term and three
+half-fixes, and ``make prove-held-terms`` proves ``HELD``'s terms for any source and release
+1.3's ``s_axis_tready`` for a source without one-beat bricks (runs/faults-r14-1.rst).
 
-The ECO's figures (cells and nets changed, spares used, layers changed) and release 1.4's
-target table will come from its sign-off run.
-
-.. FIGURE-PENDING: release 1.4's ECO figures and target table, with the sign-off run and commit that made them
+The ECO (tools/r14.mk, flow/r14/patch.py) takes eight spare gates (NOR, NAND, AOI22 and
+inverters in two groups west of the APB registers) and no flop, moves 27 pins, reroutes 18
+nets and changes no cell. The router put three M6 shapes on one new net, M7 and the layers
+above it are unchanged, and the scan chains keep release 1.3's lengths (runs/eco-r14-1.rst,
+doc/layout-spares-r14.png).
 
 Release 1.3
 -----------

@@ -69,14 +69,15 @@ It runs three lanes side by side (doc/releases.rst, section "Continuous integrat
 took 18 minutes 27 seconds alone on this machine at commit 9b3986f (runs/ci-1.rst).
 
 `make signoff` rebuilds every level from a clean checkout, with the layouts of releases 1.0
-to 1.2 each held to its release's checksums, makes release 1.3's ECO and then runs the
-sign-off (signoff/wadmal_pse_r13.toml) and the project's own steps. It took 103 minutes on 15
-cores in run 6. `signoff run signoff/wadmal_pse_r13.toml --release --out
-build/signoff/release-1.3 -j 12` then judges the same build. `make signoff-release-1.2`,
-`make signoff-release-1.1` and `make signoff-release-1.0` rebuild and judge the earlier
-releases. `make r14-src` and `make r14-synth` build release 1.4's copy, and `make r14-bench`
-runs its bench. `make handoff` writes the hand-off views, and `make handoff-check` reads
-them back. doc/releases.rst, section "Rebuilding the releases", lists the other targets.
+to 1.3 each held to its release's checksums, makes release 1.4's ECO on release 1.3's routed
+layout and then runs the sign-off (signoff/wadmal_pse_r14.toml) and the project's own steps.
+`signoff run signoff/wadmal_pse_r14.toml --release --out build/signoff/release-1.4 -j 12` then
+judges the same build. `make signoff-release-1.3`, `make signoff-release-1.2`, `make
+signoff-release-1.1` and `make signoff-release-1.0` rebuild and judge the earlier releases.
+`make r14-bench` runs release 1.4's bench, and `make dropped-bricks-releases` runs its
+dropped-brick runs on the RTL of every release. `make handoff` writes the hand-off views, and
+`make handoff-check` reads them back. doc/releases.rst, section "Rebuilding the releases",
+lists the other targets.
 
 The build folder is `build/`, which can be a link to a larger disk.
 
@@ -94,19 +95,23 @@ tools/README.rst gives their versions and which tool runs each step.
 
 ## Open items
 
-- Releases 1.0 to 1.3 lose a brick offered right behind a one-beat brick, and the engine
-  then sends no result until `rst_n` (design review N6). Release 1.3 fails the bench run
-  `one_beat_brick` (runs/held-variants-1.rst), which stays out of its sign-off and is
-  listed in tb/pending, and releases 1.0 to 1.2 have the same input port RTL. Release 1.4
-  mends the input's admit term.
-  <!-- .. FIGURE-PENDING: one_beat_brick and dropped_bricks runs on releases 1.0, 1.1, 1.2 (failing) and 1.4 (passing); command, commit -->
+- Releases 1.0 to 1.3 lose a brick offered 0 or 1 cycles after a one-beat brick's beat, and
+  the engine then sends no result until `rst_n` (design review N6). `make
+  dropped-bricks-releases` shows each of them failing `one_beat_brick` and `dropped_bricks`
+  (runs/dropped-bricks-1.rst), and doc/integration.rst says what a point source must avoid
+  with them. Release 1.4 mends the input's admit term.
+- `dropped_bricks` offers 27 bricks, not about fifty, to keep the twelve bench runs within
+  the sign-off's 40 s: offsets 3 and 4 of each shape and `HOLD` written across the clear's
+  last cycles are not run, and the accounting's error-bit check has not been seen to fail on
+  a bad input (runs/dropped-bricks-1.rst).
 - Standard-cell power is 7.681 mW (limit 7.0) and `clock_power_mw` 3.910 mW (limit 3.2) in
   run 6, missed since release 1.2. Register enables would save at most 0.662 mW, because
   most clock power goes to the tree above the register gates (runs/power-3.rst).
 - The SRAM clocks lead their input registers by as little as 9.5 ps at FF (`u_labels0`,
   runs/sram-clock-1.rst), short of the 60 ps aim (finding P5).
-- Release 1.3's new routes use M6 and M7 (93 and 12 shapes in run 6), so those masks change
-  too (runs/eco-r13-1.rst).
+- Release 1.3's new routes use M6 and M7 (93 and 12 shapes in run 6), and release 1.4's
+  three M6 shapes on one new net, so those masks change too (runs/eco-r13-1.rst,
+  runs/eco-r14-1.rst).
 - The ECO repairs hold to 11 ps, since its timer counts the port budgets from a register
   0.70 ps later at FF than the sign-off's (runs/hold-offset-1.rst).
 - No drawn mutant falls in the `HOLD` logic. The sign-off plants six faults there (run 8),
