@@ -770,7 +770,11 @@ and on the plan that mends N6 in release 1.4, a metal-only ECO of release 1.3's 
        minutes 27 seconds (32 steps, commit 9b3986f). Every step was slower, not only the
        new ones, so little margin is left under the aim of 20 minutes.
      - minor
-     - CI stays within the aim. The cause of the slowdown was not found (runs/ci-1.rst).
+     - CI stays within the aim. The same synthesis step took 27 s alone where it had taken 22 s
+       inside CI at a091c71, with the machine two thirds idle and no steal time, so the
+       likely cause is the per-core speed that the host gives the virtual machine at different
+       times, not the project's steps (runs/ci-1.rst, third timing); it is not proved.
      - runs/ci-1.rst, and CI timed alone again with release 1.4's runs
 
-       .. FIGURE-PENDING: CI timed alone with release 1.4's runs, and the cause of the slowdown if found (command, commit)
+       CI timed alone at commit 4b8e965: 33 of 33 steps passed in 18 minutes 49 seconds, with
+       the check lane's own steps setting the pace (runs/ci-1.rst).

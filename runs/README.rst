@@ -370,3 +370,33 @@ column.
      -
      -
      - faults-r14-1.rst
+   * - eco-r14-1
+     - a508c88 (scripts), release 1.3's routed layout
+     - release 1.4's ECO: eight spare gates, no flop, 27 pin edits, 18 nets rerouted, no cell changed, three M6 shapes; routed netlist EQUIVALENT, release 1.3's NOT-EQUIVALENT to release 1.4's RTL; ten layout checks of the sign-off passed
+     - +24.9
+     - +12.2
+     -
+     -
+     -
+     -
+     - eco-r14-1.rst
+   * - dropped-bricks-1
+     - 6dcb467
+     - one_beat_brick and dropped_bricks on the RTL of releases 1.0 to 1.4: 1.0 to 1.3 lose the brick behind a one-beat brick at offsets 0 and 1, 1.4 passes both; twelve runs in 32.6 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - dropped-bricks-1.rst
+   * - admit-class-1
+     - 4b8e965 (RTL of releases 1.0 to 1.3)
+     - derivation of the dropped-brick shapes and their cycle windows; only a one-beat brick opens the input in A+2
+     -
+     -
+     -
+     -
+     -
+     -
+     - admit-class-1.rst

@@ -64,6 +64,54 @@ slowdown was not found, so a time between about 13 and 19 minutes is to be expec
 machine. An earlier attempt at this commit stopped when the disk filled up with old build
 folders. Those were removed and the run was repeated.
 
+Third timing, release 1.4
+-------------------------
+
+CI ran alone again from a fresh clone of commit 4b8e965 with an empty HOME, on 2026-12-24 from
+22:12:07 to 22:30:56 UTC, with ``vmstat 30`` logging beside it and no other process of this
+project running. That commit moves the function lane to release 1.4's copy (twelve bench runs,
+two of them new) and replaces release 1.3's placed proof with release 1.4's pin moves and proof.
+
+.. code-block:: none
+
+   == every lane ended after 1125 s
+   all steps: 33 passed, 0 failed
+   real    18m48.727s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Steps
+     - Time
+   * - Layout (8 threads)
+     - base-synth 29 s, place 69 s, layout 178 s, synth 29 s, eco-layout 220 s, r12-place-gp 56 s,
+       signoff-early-r12 287 s, and the short checks
+     - 881 s
+   * - Function (4 threads)
+     - r14-src 1 s, r14-synth 27 s, signoff-function-r14 740 s
+     - 768 s
+   * - Check (4 threads)
+     - model-test 152 s, cases-check 80 s, drc-windows-test 77 s, signoff-bench 96 s,
+       equiv-place 82 s, signoff-eco-logic 221 s, equiv-place-r12 99 s, r13-placed-edit 72 s,
+       r14-placed-edit 65 s, equiv-r14-placed 73 s, prove-held-terms 56 s, and eight short
+       tests
+     - 1,125 s, set by its own steps (1,123 s of them), not by waiting
+
+The check lane now sets the pace: its steps run one after another, and their sum is the run's
+time. The function lane's sign-off checks took 740 s against 561 s at a091c71, mostly because
+release 1.4's bench has two more runs and every mutant repeats them.
+
+On the slowdown (finding Q3): the machine was not busy. Over the run ``vmstat`` gave 68% idle
+on average, 4.7 runnable processes on 15 cores, no I/O wait and no steal time. Yet every step
+took longer than at a091c71, the first step included (base-synth 29 s against 22 s), and the
+same synthesis, run alone as the first step of ``make signoff`` at 22:35, took 27 s. So the
+same command on one core set runs about a quarter slower than it did at 14:00 with nothing else
+of this project running, which points at the speed that the virtual machine's host gives each
+core at different times of day rather than at the project's steps. The host's load and clock
+rate cannot be read from inside the machine (no frequency interface), so this is a likely
+cause, not a proven one. On such a host, CI's time alone lies between about 13 and 19 minutes.
+
 What was not timed
 ------------------
 

@@ -66,7 +66,7 @@ The test command, which CI runs, is
     make ci
 
 It runs three lanes side by side (doc/releases.rst, section "Continuous integration") and
-took 18 minutes 27 seconds alone on this machine at commit 9b3986f (runs/ci-1.rst).
+took 18 minutes 49 seconds alone on this machine at commit 4b8e965 (runs/ci-1.rst).
 
 `make signoff` rebuilds every level from a clean checkout, with the layouts of releases 1.0
 to 1.3 each held to its release's checksums, makes release 1.4's ECO on release 1.3's routed
