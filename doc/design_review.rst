@@ -718,8 +718,10 @@ and on the plan that mends N6 in release 1.4, a metal-only ECO of release 1.3's 
        Every run of ``make r14-bench`` passes with the accounting, the reset runs included
        (runs/dropped-bricks-1.rst, commit 6dcb467). The fault ``admit_r13`` fails
        ``one_beat_brick`` with none of the good brick's 1,024 results, and ``admit_framing_only``
-       fails ``dropped_bricks`` by the bound check (runs/faults-r14-1.rst). The half that
-       checks a drop's error bit has not been seen to fail on a bad input.
+       fails ``dropped_bricks`` by the bound check (runs/faults-r14-1.rst). The check that
+       each drop's error bit is read in ``STATUS`` fired on that fault too
+       (runs/dropped-bricks-1.rst); the check that a drop finds its bit clear has not been
+       seen to fail on a bad input.
    * - T2
      - The planned ``dropped_bricks`` run swept a good brick over every offset after five
        shapes of dropped brick, from back to back to past the 256-cycle clear. That is

@@ -265,3 +265,18 @@ What failed or went unchecked
   ``test=order_resets,seed=10``, ``test=hold,seed=11`` and ``test=hold_resets,seed=12``. A
   release-1.4 configuration must name the shared runs instead. No such configuration exists yet,
   and the full sign-off was not run.
+
+Afterwards, the fault ``admit_framing_only`` (tests/faults/admit_framing_only.patch) was planted
+in a copy of build/r14/src at commit ea98b50 and ``dropped_bricks`` run on it. Beside the bound
+check, the error-bit half of the accounting failed on it, so that half has now been seen to fail
+on a bad input too:
+
+.. code-block:: none
+
+   BENCH FAIL [166891.3 ns clk 177922] dropped_bricks: one beat, order, then order_x: no first
+     result of the brick whose first beat was taken at clk 99709 within 78213 counted cycles
+   BENCH FAIL [166891.3 ns clk 177922] dropped_bricks: brick whose first beat was taken at clk
+     99709 has 0 of 1024 results at the end of the run
+   BENCH FAIL [166891.3 ns clk 177922] dropped_bricks: the   order bit of a dropped brick was
+     never read in STATUS
+

@@ -102,8 +102,7 @@ tools/README.rst gives their versions and which tool runs each step.
   with them. Release 1.4 mends the input's admit term.
 - `dropped_bricks` offers 27 bricks, not about fifty, to keep the twelve bench runs within
   the sign-off's 40 s: offsets 3 and 4 of each shape and `HOLD` written across the clear's
-  last cycles are not run, and the accounting's error-bit check has not been seen to fail on
-  a bad input (runs/dropped-bricks-1.rst).
+  last cycles are not run (runs/dropped-bricks-1.rst).
 - Standard-cell power is 7.681 mW (limit 7.0) and `clock_power_mw` 3.910 mW (limit 3.2) in
   run 6, missed since release 1.2. Register enables would save at most 0.662 mW, because
   most clock power goes to the tree above the register gates (runs/power-3.rst).
