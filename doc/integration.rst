@@ -62,9 +62,11 @@ Release 1.4 mends a fault of the input port that releases 1.0 to 1.3 share, in w
 right behind a one-beat brick is lost (below under Throughput and the point source). ``ID``
 reads version 1.4, and the ports, registers and hold control are release 1.3's. It is made
 as a metal-only ECO of release 1.3's routed layout, so the LEF's frame is meant to stay
-release 1.3's. Its frozen check, timing and power figures are not yet recorded.
-
-.. FIGURE-PENDING: release 1.4's sign-off run (commit, frozen check of the frame, setup and hold slack, power, drop) for this paragraph
+release 1.3's. Its sign-off run (runs/signoff-9.rst, commit e73c5dc) held the frame to release
+1.3's layout (the frozen check passed with no cell added, removed, resized or moved and 18 nets
+rerouted) and gave release 1.3's power and drop (7.681 mW of standard-cell power, 1.07% of
+drop), setup +24.9 ps at SS against +25.7 ps, and hold +12.2 ps at FF against +11.7 ps, so the
+figures of this guide that name release 1.2 or 1.3 hold for release 1.4 too.
 
 Outline
 -------

@@ -14,9 +14,9 @@ release 1.0's outline and pins.
      - What it is
      - Record
    * - 1.4
-     - not yet released
+     - e73c5dc
      - the input port's admit term mended by a metal-only ECO of release 1.3
-     - not yet recorded
+     - runs/signoff-9.rst, runs/release-1.4.rst, runs/eco-r14-1.rst
    * - 1.3
      - 956482d
      - ``CTRL.HOLD`` and ``STATUS.HELD`` by a metal-only ECO of release 1.2
@@ -34,7 +34,6 @@ release 1.0's outline and pins.
      - the frozen RTL and its layout
      - runs/release-1.0.rst
 
-.. FIGURE-PENDING: release 1.4's commit and its records (sign-off run, release run, ECO run) in the table above
 
 Release 1.4
 -----------
@@ -77,6 +76,13 @@ inverters in two groups west of the APB registers) and no flop, moves 27 pins, r
 nets and changes no cell. The router put three M6 shapes on one new net, M7 and the layers
 above it are unchanged, and the scan chains keep release 1.3's lengths (runs/eco-r14-1.rst,
 doc/layout-spares-r14.png).
+
+Release 1.4 is commit e73c5dc. From a clean checkout of it, ``make signoff`` rebuilt releases 1.0
+to 1.3 to their checksums, made release 1.4's ECO and gave SIGNOFF PASS with every project step
+passed (sign-off run 9, runs/signoff-9.rst): setup +24.9 ps at SS, hold +12.2 ps at FF and
++20.2 ps at TT, faults 14 of 14, mutants 29 of 30 and 20 of 20, the routed netlist EQUIVALENT,
+and release 1.3's power, drop and clock-tree figures. eco/release-1.4.sha256 holds its DEF and
+routed database.
 
 Release 1.3
 -----------

@@ -92,3 +92,9 @@ dropped-bricks-releases: $(BASE_SRC)/files.f $(R13_SRC)/files.f $(R14_SRC)/files
 	$(PYTHON) scripts/dropped_bricks_releases.py --out $(RELEASES_DIR) --jobs $(BENCH_JOBS) \
 	  --bench-files "$(addprefix $(R14_SRC)/tb/,pse_apb_master.sv pse_port_monitor.sv wadmal_pse_tb.sv)" \
 	  $(foreach release,$(DROPPED_RELEASES),--release "$(release):$(DROPPED_LIST_$(release)):$(DROPPED_ARGS_$(release)):$(DROPPED_EXPECT_$(release))")
+
+.PHONY: r14-layout-check
+
+# Hold the rebuilt release-1.4 layout to the checksums of sign-off run 9
+r14-layout-check:
+	grep -v '^#' eco/release-1.4.sha256 | sha256sum --strict -c -

@@ -373,12 +373,12 @@ column.
    * - eco-r14-1
      - a508c88 (scripts), release 1.3's routed layout
      - release 1.4's ECO: eight spare gates, no flop, 27 pin edits, 18 nets rerouted, no cell changed, three M6 shapes; routed netlist EQUIVALENT, release 1.3's NOT-EQUIVALENT to release 1.4's RTL; ten layout checks of the sign-off passed
-     - +24.9
-     - +12.2
+     - +24.9 (sign-off)
      -
+     - +12.2 (sign-off)
      -
-     -
-     -
+     - 0
+     - 57,991 placed, none changed
      - eco-r14-1.rst
    * - dropped-bricks-1
      - 6dcb467
@@ -400,3 +400,13 @@ column.
      -
      -
      - admit-class-1.rst
+   * - signoff-9
+     - e73c5dc (clean checkout), release 1.4
+     - ``make signoff``: releases 1.0 to 1.3 rebuilt to their checksums, release 1.4's ECO, SIGNOFF PASS (30 passed, faults 14 of 14) and every project step passed (10 of 10)
+     - +24.9 (sign-off)
+     - 0
+     - +12.2 (sign-off)
+     -
+     - 0
+     - 57,991 placed, none changed; 8 spares used, 18 nets rerouted
+     - signoff-9.rst

@@ -79,3 +79,23 @@ wadmal_pse-r13,setup_slack_ns,0.025738
 wadmal_pse-r13,synth_cells,51684
 wadmal_pse-r13,timed_endpoints,54394
 wadmal_pse-r13,wire_length_um,403926
+wadmal_pse-r14,bench_brick_cycles,58199
+wadmal_pse-r14,bench_idle_end_ns,221234
+wadmal_pse-r14,bench_idle_start_ns,218420
+wadmal_pse-r14,bench_load_end_ns,163249
+wadmal_pse-r14,bench_load_start_ns,108658
+wadmal_pse-r14,brick_mpoints_per_s,18.7578
+wadmal_pse-r14,cell_area_um2,9446.29
+wadmal_pse-r14,core_area_um2,36563.4
+wadmal_pse-r14,die_area_um2,38244.9
+wadmal_pse-r14,die_aspect,1.24938
+wadmal_pse-r14,excepted_endpoints,488
+wadmal_pse-r14,exceptions,18
+wadmal_pse-r14,hold_slack_ns,0.01217
+wadmal_pse-r14,max_delays_ns,0.938
+wadmal_pse-r14,period_ns,0.938
+wadmal_pse-r14,power_mw,54.6788
+wadmal_pse-r14,setup_slack_ns,0.024913
+wadmal_pse-r14,synth_cells,51165
+wadmal_pse-r14,timed_endpoints,54394
+wadmal_pse-r14,wire_length_um,404066

@@ -8,56 +8,50 @@ equal label for the patch packer. It is a flat ASAP7 hard macro, `wadmal_pse`, c
 1,066 MHz with an APB configuration port on its own 100 MHz clock, with about 52,000
 standard cells and nine SRAM macros.
 
-![Routed layout of release 1.3](doc/layout.png)
+![Routed layout of release 1.4](doc/layout.png)
 
-The current release is 1.3 (commit 956482d), which adds a hold control (`CTRL.HOLD`,
-`STATUS.HELD`) to release 1.2 by a metal-only ECO. From a clean checkout of that commit,
-`make signoff` gave SIGNOFF PASS with every project step passed (sign-off run 6,
-runs/signoff-6.rst), and the `--release` run on the same build gave SIGNOFF PASS as well
-(runs/release-1.3.rst).
-
-Release 1.4 (`ID` 0x5053_0104) mends a fault of the input port that releases 1.0 to 1.3
-share (design review N6). It is a metal-only ECO of release 1.3's routed layout and is not
-yet signed off. doc/releases.rst gives what changed in each release and the run behind
-every figure, and doc/integration.rst tells you how a chip avoids the fault with an earlier
-release.
+The current release is 1.4 (commit e73c5dc, `ID` 0x5053_0104). It mends a fault of the input
+port that releases 1.0 to 1.3 share (design review N6): a brick offered right behind a
+one-beat brick was loaded but never processed. The fix is a metal-only ECO of release 1.3's
+routed layout on eight spare gates. From a clean checkout of that commit, `make signoff` gave
+SIGNOFF PASS with every project step passed (sign-off run 9, runs/signoff-9.rst), and the
+`--release` run followed on the same build (runs/release-1.4.rst). doc/releases.rst gives
+what changed in each release and the run behind every figure, and doc/integration.rst tells
+you how a chip avoids the fault with an earlier release.
 
 ## Targets
 
-Every release-1.3 figure below comes from sign-off run 6 on commit 956482d and from the
-project's steps in the same run (runs/signoff-6.rst), release 1.2's from run 5
-(runs/signoff-5.rst). The table is release 1.3's and will be brought to release 1.4 once
-its sign-off has run.
+Every release-1.4 figure below comes from sign-off run 9 on commit e73c5dc and from the
+project's steps in the same run (runs/signoff-9.rst), release 1.3's from run 6
+(runs/signoff-6.rst).
 
-<!-- .. FIGURE-PENDING: release 1.4's target table (sign-off run and commit) replaces release 1.3's -->
-
-| Target | Limit | Release 1.3 | Release 1.2 |
+| Target | Limit | Release 1.4 | Release 1.3 |
 |---|---|---|---|
-| Setup at SS, 0.938 ns, 5% OCV | at least +19 ps | +25.7 ps (through the spares +111.5 ps) | +25.7 ps |
-| Hold at FF and TT, both modes | at least +10 ps | +11.7 ps at FF, +20.2 ps at TT | +10.3 ps, +19.9 ps |
+| Setup at SS, 0.938 ns, 5% OCV | at least +19 ps | +24.9 ps (through the spares +107.5 ps) | +25.7 ps |
+| Hold at FF and TT, both modes | at least +10 ps | +12.2 ps at FF, +20.2 ps at TT | +11.7 ps, +20.2 ps |
 | Throughput | at least 15 Mpoints/s | 18.76 Mpoints/s (`brick_cycles` 58,199) | 18.76 |
 | Normal latency | at most 64 cycles | 62 cycles | 62 |
-| Idle power ratio | at most 15% | 6.86% (routed, extracted, TT) | 6.85% |
+| Idle power ratio | at most 15% | 6.86% (routed, extracted, TT) | 6.86% |
 | SLVT share | at most 25% | 6.51% | 6.51% |
 | Static IR drop | at most 2% per rail | 1.07% (7.5 mV) | 1.07% |
 | Cells in the `clk` tree | at most 500 | 434 | 434 |
 | Mean `clk` insertion at SS, registers | at most 250 ps | 232.7 ps | 232.7 ps |
 | Register skew at SS, SRAM clock pins apart | at most 40 ps | 32.6 ps | 32.6 ps |
-| Port registers from the mean arrival, SS and FF | 30 ps | 16.5 ps, 13.1 ps | 16.6 ps, 13.1 ps |
-| Hold buffers | at most 2,900 | 2,603 (and 5 spare buffers of the ECO) | 2,603 |
-| Standard-cell power of the workload at TT | at most 7.0 mW | 7.681 mW (missed, as release 1.2) | 7.680 mW (missed) |
-| Clock power (`clock_power_mw`) | at most 3.2 mW | 3.910 mW (missed, as release 1.2) | 3.909 mW (missed) |
-| SRAM clock lead over its input registers at FF, least | no SRAM late; aim 60 ps over the mean | 9.0 ps (aim missed, as release 1.2) | 9.0 to 31.6 ps |
-| Standard cells, synthesized and placed | about 50,000 | 51,684 synthesized (the copy), 57,991 placed | 51,750, 57,991 |
+| Port registers from the mean arrival, SS and FF | 30 ps | 16.5 ps, 13.1 ps | 16.5 ps, 13.1 ps |
+| Hold buffers | at most 2,900 | 2,603 (and 5 spare buffers of release 1.3's ECO) | 2,603 |
+| Standard-cell power of the workload at TT | at most 7.0 mW | 7.681 mW (missed since release 1.2) | 7.681 mW (missed) |
+| Clock power (`clock_power_mw`) | at most 3.2 mW | 3.910 mW (missed since release 1.2) | 3.910 mW (missed) |
+| SRAM clock lead over its input registers at FF, least | no SRAM late; aim 60 ps over the mean | 9.0 ps (aim missed since release 1.2) | 9.0 ps |
+| Standard cells, placed | about 50,000 | 57,991, none added, removed, resized or moved by the ECO | 57,991 |
 | Die area, aspect | 38,245 um², 1.24 to 1.26 | 38,244.9 um², 1.2494, unchanged | same |
-| Scan chains | 16 on clk within one flop, 1 on pclk | 760 x 11, 759 x 5, 155 x 1, none broken | 760 x 13, 759 x 3, 153 |
+| Scan chains | 16 on clk within one flop, 1 on pclk | 760 x 11, 759 x 5, 155 x 1, unchanged | same |
 | Four-state control outputs after reset | none unknown | none | none |
 | Hand-off read-back | 0 unconstrained endpoints | 0 in func, shift and model | 0 |
-| Routed netlist | proved equal to the RTL | EQUIVALENT (release 1.3's copy) | EQUIVALENT |
-| Coverage, lines and branches | at least 90% | 99.4%, 99.3% | 99.4%, 99.3% |
+| Routed netlist | proved equal to the RTL | EQUIVALENT (release 1.4's copy) | EQUIVALENT |
+| Coverage, lines and branches | at least 90% | 99.42%, 99.31% | 99.4%, 99.3% |
 | Mutants caught, all and control | 85%, 70% | 96.7%, 100% | 96.7%, 100% |
-| Faults planted | each fails its bench run or check | 10 of 10 (5 in `HOLD`, 5 in `ORDER`); 11 of 11 in run 8 with `hold_held_every_cycle` | 5 of 5 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | SIGNOFF PASS, also with `--release` |
+| Faults planted | each fails its bench run or check | 14 of 14 (4 in the admit term, 5 in `HOLD`, 5 in `ORDER`) | 10 of 10 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, also with `--release` |
 
 ## Building and signing off
 
