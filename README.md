@@ -115,8 +115,8 @@ tools/README.rst gives their versions and which tool runs each step.
   and 8).
 - The order that the encoder's point source uses is not confirmed (finding S4), so chip
   integration must set `ORDER` to match.
-- The sign-off's DRC checks 80 of the die's 396 windows, in run 6 only 1 of the 147 without
-  a logic cell (finding Y4, a `tool:` row in tb/pending). `make drc-die` runs the same deck
+- The sign-off's DRC checks 80 of the die's 396 windows, in runs 6 and 9 only 1 of the 147
+  without a logic cell (finding Y4, a `tool:` row in tb/pending). `make drc-die` runs the same deck
   over the whole die as the stand-in (runs/drc-r12.rst, runs/drc-r13.rst).
 - Two random bricks of 1,024 distinct cells took 7.71 and 5.70 million cycles in RTL
   simulation (runs/scatter-1.rst), so the integration guide's 7.9 million is an estimate.
