@@ -410,3 +410,13 @@ column.
      - 0
      - 57,991 placed, none changed; 8 spares used, 18 nets rerouted
      - signoff-9.rst
+   * - release-1.4
+     - e73c5dc, run 9's build
+     - ``signoff run --release``: SIGNOFF PASS (31 passed, record 22 of 22)
+     - +24.9 (sign-off)
+     - 0
+     - +12.2 (sign-off)
+     -
+     - 0
+     - as run 9
+     - release-1.4.rst

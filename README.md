@@ -15,7 +15,7 @@ port that releases 1.0 to 1.3 share (design review N6): a brick offered right be
 one-beat brick was loaded but never processed. The fix is a metal-only ECO of release 1.3's
 routed layout on eight spare gates. From a clean checkout of that commit, `make signoff` gave
 SIGNOFF PASS with every project step passed (sign-off run 9, runs/signoff-9.rst), and the
-`--release` run followed on the same build (runs/release-1.4.rst). doc/releases.rst gives
+`--release` run on the same build gave SIGNOFF PASS as well (runs/release-1.4.rst). doc/releases.rst gives
 what changed in each release and the run behind every figure, and doc/integration.rst tells
 you how a chip avoids the fault with an earlier release.
 
@@ -51,7 +51,7 @@ project's steps in the same run (runs/signoff-9.rst), release 1.3's from run 6
 | Coverage, lines and branches | at least 90% | 99.42%, 99.31% | 99.4%, 99.3% |
 | Mutants caught, all and control | 85%, 70% | 96.7%, 100% | 96.7%, 100% |
 | Faults planted | each fails its bench run or check | 14 of 14 (4 in the admit term, 5 in `HOLD`, 5 in `ORDER`) | 10 of 10 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, also with `--release` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | SIGNOFF PASS, also with `--release` |
 
 ## Building and signing off
 
