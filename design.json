@@ -89,8 +89,10 @@
       "+test=apb +seed=6",
       "+test=resets +seed=7",
       "+test=sweep +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=order +seed=9",
-      "+test=order_resets +seed=10"
+      "+test=order,order_resets +seed=9,10",
+      "+test=hold,hold_resets +seed=11,12",
+      "+test=one_beat_brick +seed=13",
+      "+test=dropped_bricks +seed=14"
     ],
     "timescale": "1ns/1ps"
   },

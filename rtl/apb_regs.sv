@@ -22,6 +22,7 @@ module apb_regs (
   output logic [3:0]  passes,
   output logic [7:0]  weight,
   output logic        point_order,
+  output logic        hold,
   output logic [29:0] view,
   output logic        config_send,
   input  logic        config_idle,
@@ -33,10 +34,11 @@ module apb_regs (
   input  logic [31:0] status_bricks,
   input  logic [31:0] status_brick_cycles,
   input  logic        status_framing,
-  input  logic        status_order
+  input  logic        status_order,
+  input  logic        status_held
 );
 
-  localparam logic [31:0] IDENTIFIER = 32'h5053_0101;
+  localparam logic [31:0] IDENTIFIER = 32'h5053_0104;
 
   logic        setup;
   logic        access;
@@ -57,6 +59,7 @@ module apb_regs (
   logic        busy;
   logic        framing_error;
   logic        order_error;
+  logic        held;
   logic [31:0] bricks;
   logic [31:0] brick_cycles;
   logic [31:0] read_value;
@@ -79,8 +82,8 @@ module apb_regs (
   always_comb begin
     case (register_index)
       3'd0: read_value = IDENTIFIER;
-      3'd1: read_value = {15'd0, point_order, weight, 4'd0, passes};
-      3'd2: read_value = {22'd0, order_error, framing_error, 7'd0, busy};
+      3'd1: read_value = {14'd0, hold, point_order, weight, 4'd0, passes};
+      3'd2: read_value = {22'd0, order_error, framing_error, 6'd0, held, busy};
       3'd3: read_value = bricks;
       3'd4: read_value = brick_cycles;
       3'd5: read_value = {2'd0, view};
@@ -133,12 +136,14 @@ module apb_regs (
       passes <= 4'd10;
       weight <= 8'h60;
       point_order <= 1'b0;
+      hold <= 1'b0;
       view <= {10'd512, 10'd512, 10'd512};
     end else if (config_apply) begin
       if (select_ctrl) begin
         passes <= pwdata[3:0];
         weight <= pwdata[15:8];
         point_order <= pwdata[16];
+        hold <= pwdata[17];
       end
       if (select_view) begin
         view <= pwdata[29:0];
@@ -152,6 +157,7 @@ module apb_regs (
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       busy <= 1'b0;
+      held <= 1'b0;
       framing_error <= 1'b0;
       order_error <= 1'b0;
       bricks <= 32'd0;
@@ -161,6 +167,7 @@ module apb_regs (
       order_error <= (order_error & ~(status_clear & pwdata[9])) | (status_take & status_order);
       if (status_take) begin
         busy <= status_busy;
+        held <= status_held;
         bricks <= status_bricks;
         brick_cycles <= status_brick_cycles;
       end

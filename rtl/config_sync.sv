@@ -9,6 +9,7 @@ module config_sync (
   input  logic [3:0]  source_passes,
   input  logic [7:0]  source_weight,
   input  logic        source_point_order,
+  input  logic        source_hold,
   input  logic [29:0] source_view,
   output logic        channel_idle,
   output logic        taken,
@@ -20,6 +21,7 @@ module config_sync (
   output logic [3:0]  copy_passes,
   output logic [7:0]  copy_weight,
   output logic        copy_point_order,
+  output logic        copy_hold,
   output logic [29:0] copy_view,
   output logic        pending,
   output logic        usable,
@@ -98,6 +100,7 @@ module config_sync (
       copy_passes <= source_passes;
       copy_weight <= source_weight;
       copy_point_order <= source_point_order;
+      copy_hold <= source_hold;
       copy_view <= source_view;
     end
   end

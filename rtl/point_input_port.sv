@@ -24,8 +24,10 @@ module point_input_port (
   input  logic        hold_input,
   input  logic        config_pending,
   input  logic        config_usable,
+  input  logic        config_hold,
   output logic        first_beat_accepted,
-  output logic        active
+  output logic        active,
+  output logic        empty
 );
 
   logic        ready;
@@ -45,8 +47,8 @@ module point_input_port (
   logic        first_allowed_next;
   logic        ready_next;
 
-  // Gate the registered ready with the copy state and the reset
-  assign s_axis_tready = ready & rst_n & ~config_pending & (~first_next | config_usable);
+  // Gate the registered ready with the copy state and the reset; HOLD admits no first beat
+  assign s_axis_tready = ready & rst_n & ~config_pending & (~first_next | (config_usable & ~config_hold));
   assign accept = s_axis_tvalid & s_axis_tready;
 
   // Count a beat as taken only on an edge that reaches the loader
@@ -70,9 +72,11 @@ module point_input_port (
     first_flag_next = (first_beat_accepted & ~engine_ticks) | (accept & first_next);
   end
 
-  // Admit a first beat only into an empty buffer of an idle engine
+  // Admit a first beat only into an empty buffer of an idle engine that has no first-beat event
+  // still to take: the engine leaves idle one edge after first_beat_accepted, so accept_first and
+  // loader_expect_first still read idle in that cycle
   always_comb begin
-    first_allowed_next = accept_first & loader_expect_first & empty_next & ~first_flag_next;
+    first_allowed_next = accept_first & loader_expect_first & empty_next & ~first_flag_next & ~first_beat_accepted;
     ready_next = ~full_next & ~hold_input & (~first_next_next | first_allowed_next);
   end
 
@@ -106,5 +110,6 @@ module point_input_port (
   end
 
   assign active = s_axis_tvalid | (slot_valid != 2'b00);
+  assign empty = slot_valid == 2'b00;
 
 endmodule

@@ -11,6 +11,7 @@ module status_sync (
   input  logic        status_event,
   input  logic        framing_event,
   input  logic        order_event,
+  input  logic        held,
   output logic        pending,
 
   // pclk half
@@ -22,7 +23,8 @@ module status_sync (
   output logic [31:0] copy_bricks,
   output logic [31:0] copy_brick_cycles,
   output logic        copy_framing,
-  output logic        copy_order
+  output logic        copy_order,
+  output logic        copy_held
 );
 
   logic clk_clear_n;
@@ -36,6 +38,7 @@ module status_sync (
   logic pclk_clear_n;
   logic request_seen;
   logic acknowledge;
+  logic held_change;
 
   // Request side
   assign clk_clear_n = clk_rst_n & clk_remote_rst_n;
@@ -48,7 +51,9 @@ module status_sync (
   );
 
   assign channel_idle = ~request & ~acknowledge_seen;
-  assign launch = dirty & channel_idle;
+  // HELD is sent on every change of its live value as well as on the events
+  assign held_change = held ^ copy_held;
+  assign launch = (dirty | held_change) & channel_idle;
 
   // Send once after either reset and after every change
   always_ff @(posedge clk) begin
@@ -77,6 +82,7 @@ module status_sync (
       copy_brick_cycles <= brick_cycles;
       copy_framing <= framing_pending | framing_event;
       copy_order <= order_pending | order_event;
+      copy_held <= held;
     end
   end
 

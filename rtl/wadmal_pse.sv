@@ -62,6 +62,7 @@ module wadmal_pse #(
   logic [3:0] apb_passes;
   logic [7:0] apb_weight;
   logic       apb_point_order;
+  logic       apb_hold;
   logic [29:0] apb_view;
   logic config_send;
   logic config_idle;
@@ -72,6 +73,10 @@ module wadmal_pse #(
   logic [29:0] copy_view;
   logic config_pending;
   logic config_usable;
+  logic copy_hold;
+  logic input_empty;
+  logic held;
+  logic copy_held;
   logic config_busy;
   logic status_pending;
   logic status_take;
@@ -326,6 +331,7 @@ module wadmal_pse #(
     .passes              (apb_passes),
     .weight              (apb_weight),
     .point_order         (apb_point_order),
+    .hold                (apb_hold),
     .view                (apb_view),
     .config_send         (config_send),
     .config_idle         (config_idle),
@@ -335,7 +341,8 @@ module wadmal_pse #(
     .status_bricks       (copy_bricks),
     .status_brick_cycles (copy_brick_cycles),
     .status_framing      (copy_framing),
-    .status_order        (copy_order)
+    .status_order        (copy_order),
+    .status_held         (copy_held)
   );
 
   config_sync u_config_sync (
@@ -346,6 +353,7 @@ module wadmal_pse #(
     .source_passes     (apb_passes),
     .source_weight     (apb_weight),
     .source_point_order (apb_point_order),
+    .source_hold       (apb_hold),
     .source_view       (apb_view),
     .channel_idle      (config_idle),
     .taken             (config_taken),
@@ -355,6 +363,7 @@ module wadmal_pse #(
     .copy_passes       (copy_passes),
     .copy_weight       (copy_weight),
     .copy_point_order  (copy_point_order),
+    .copy_hold         (copy_hold),
     .copy_view         (copy_view),
     .pending           (config_pending),
     .usable            (config_usable),
@@ -371,6 +380,7 @@ module wadmal_pse #(
     .status_event      (status_event),
     .framing_event     (framing_error_event),
     .order_event       (order_error_event),
+    .held              (held),
     .pending           (status_pending),
     .pclk              (pclk),
     .pclk_rst_n        (apb_reset_n),
@@ -380,8 +390,13 @@ module wadmal_pse #(
     .copy_bricks       (copy_bricks),
     .copy_brick_cycles (copy_brick_cycles),
     .copy_framing      (copy_framing),
-    .copy_order        (copy_order)
+    .copy_order        (copy_order),
+    .copy_held         (copy_held)
   );
+
+  // HELD: HOLD taken by the clk domain and nothing of a brick left (input buffer empty, loader
+  // waiting for a first beat, engine idle with a clean grid, no result beat waiting)
+  assign held = config_usable & copy_hold & input_empty & expect_first & accept_first & ~result_waiting;
 
   // Sequence the phases and wake the root clock
   engine_control u_engine_control (
@@ -448,8 +463,10 @@ module wadmal_pse #(
     .hold_input          (hold_input),
     .config_pending      (config_pending),
     .config_usable       (config_usable),
+    .config_hold         (copy_hold),
     .first_beat_accepted (first_beat_accepted),
-    .active              (input_active)
+    .active              (input_active),
+    .empty               (input_empty)
   );
 
   result_output_port u_result_output_port (
