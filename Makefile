@@ -39,6 +39,7 @@ all: ci
 -include mk/measure_r13.mk
 -include mk/measure_r14.mk
 -include mk/measure_activity.mk
+-include mk/gate_shares.mk
 -include mk/drc_die.mk
 -include mk/drc_cell.mk
 -include $(wildcard tb/unit/*.mk)
