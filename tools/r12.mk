@@ -6,12 +6,17 @@ R12_CORES ?= 8
 R12_VARIANT ?= r12
 R12_RESULTS = $(LAYOUT_WORK)/results/asap7/wadmal_pse/$(R12_VARIANT)
 R12_LOGS = $(LAYOUT_WORK)/logs/asap7/wadmal_pse/$(R12_VARIANT)
-R12_SOURCES = flow/r12/config.mk flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl \
-  flow/pdn.tcl flow/r12/pin_frame.tcl flow/r12/place_hook.tcl flow/r12/spares.tcl flow/r12/scan_stitch.tcl
+R12_CONFIG ?= flow/r12/config.mk
+R12_EXTRA_SOURCES ?=
+R12_PLACE_SOURCES ?= flow/resize.tcl
+R12_CTS_SOURCES ?= flow/r12/clock_tree.tcl flow/r12/cts_repair.tcl
+R12_SOURCES = $(R12_CONFIG) flow/r12/config.mk flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl \
+  flow/pdn.tcl flow/r12/pin_frame.tcl flow/r12/place_hook.tcl flow/r12/spares.tcl flow/r12/scan_stitch.tcl \
+  $(R12_EXTRA_SOURCES)
 
 # The layout flow on release 1.1's netlist, as tools/layout.mk runs it for release 1.0
 R12_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/r12/config.mk) \
+  DESIGN_CONFIG=$(abspath $(R12_CONFIG)) \
   FLOW_VARIANT=$(R12_VARIANT) \
   WORK_HOME=$(abspath $(LAYOUT_WORK)) \
   OPENROAD_EXE=$(shell command -v laypnr) \
@@ -51,11 +56,11 @@ $(R12_RESULTS)/3_3_place_gp.odb: $(R12_RESULTS)/2_floorplan.odb
 	rm -f $(R12_RESULTS)/3_*
 	$(R12_FLOW) 3_3_place_gp
 
-$(R12_RESULTS)/3_place.odb: $(R12_RESULTS)/3_3_place_gp.odb flow/resize.tcl
+$(R12_RESULTS)/3_place.odb: $(R12_RESULTS)/3_3_place_gp.odb $(R12_PLACE_SOURCES)
 	rm -f $(R12_RESULTS)/3_4_* $(R12_RESULTS)/3_5_* $(R12_RESULTS)/3_place.* $(R12_RESULTS)/[456]_*
 	$(R12_FLOW) place
 
-$(R12_RESULTS)/4_cts.odb: $(R12_RESULTS)/3_place.odb flow/r12/clock_tree.tcl flow/r12/cts_repair.tcl
+$(R12_RESULTS)/4_cts.odb: $(R12_RESULTS)/3_place.odb $(R12_CTS_SOURCES)
 	rm -f $(R12_RESULTS)/[456]_*
 	$(R12_FLOW) cts
 

@@ -1,0 +1,35 @@
+# Release 1.5: release 1.5's RTL synthesized and laid out by laypnr in release 1.4's pin frame
+
+R15_SYNTH_DIR := $(BUILD)/r15/synth
+R15_NETLIST ?= $(R15_SYNTH_DIR)/wadmal_pse.v
+R15_VARIANT ?= r15
+R15_CORES ?= 8
+R15_PIN_FRAME ?= $(LAYOUT_WORK)/results/asap7/wadmal_pse/r14/6_final.def
+R15_RESULTS = $(LAYOUT_WORK)/results/asap7/wadmal_pse/$(R15_VARIANT)
+R15_LOGS = $(LAYOUT_WORK)/logs/asap7/wadmal_pse/$(R15_VARIANT)
+
+.PHONY: r15-synth
+
+# Netlist of rtl/ at SS for the functional clock
+r15-synth: $(R15_SYNTH_DIR)/wadmal_pse.v
+
+$(R15_SYNTH_DIR)/wadmal_pse.v: $(SYNTH_INPUTS)
+	@test -n "$(SYNTH_SOURCES)" || { echo "r15-synth: rtl/files.f lists no sources"; exit 1; }
+	rm -f $@
+	mkdir -p $(@D)
+	set -o pipefail; start=$$(date +%s); \
+	gatesyn tools/synth.tcl out=$(@D) files=rtl/files.f threads=$(SYNTH_THREADS) 2>&1 | tee $(@D)/synth.log; \
+	echo "r15-synth: $$(( $$(date +%s) - start )) s" | tee -a $(@D)/synth.log
+	@grep -h -e 'FLOW-040' -e 'PROOF-001' $(@D)/synth.log
+	@echo "r15-synth: worst slack by ideal clocks $$(awk '/worst slack/ {print $$3}' $(@D)/results.txt) ps"
+
+# Stages of the layout, each through release 1.2's rules with release 1.5's settings, for example
+#   make r15-cts
+R15_STAGE_VARS = R12_VARIANT=$(R15_VARIANT) R12_NETLIST=$(R15_NETLIST) R12_PIN_FRAME=$(R15_PIN_FRAME) \
+  R12_CONFIG=flow/r15/config.mk R12_CORES=$(R15_CORES) R12_PLACE_SOURCES="flow/resize.tcl flow/r15/resize.tcl" \
+  R12_CTS_SOURCES="flow/r15/clock_tree.tcl flow/r15/gate_shares.txt flow/r12/cts_repair.tcl" \
+  R12_EXTRA_SOURCES=flow/r15/config.mk
+
+.PHONY: r15-floorplan r15-place-gp r15-place r15-cts r15-grt r15-route r15-final r15-layout r15-timing
+r15-floorplan r15-place-gp r15-place r15-cts r15-grt r15-route r15-final r15-layout r15-timing: r15-%:
+	$(MAKE) --no-print-directory r12-$* $(R15_STAGE_VARS)
