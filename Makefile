@@ -3,15 +3,17 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 BUILD ?= build
-# rtl/ and tb/ hold release 1.2's design, which is release 1.1's RTL on a new layout (tools/r12.mk,
-# flow/r12/). Release 1.3 adds the HOLD control by a metal-only ECO of release 1.2's routed layout:
-# its RTL, bench and design-file changes are patches (eco/release-1.3/) that make r13-src applies
-# to a copy in build/r13/src, and tools/r13.mk wires the change into release 1.2's spare cells.
-# Release 1.4 mends the input's admit term by a metal-only ECO of release 1.3's routed layout in the
-# same way: its patches (eco/release-1.4/) follow release 1.3's in build/r14/src, and tools/r14.mk
-# wires the change into the spares left. Release 1.1 is the ECO'd layout of release 1.0, whose RTL
-# is kept as patches (eco/release-1.0/) that make base-src applies to a copy in build/base/src. make
-# synth is the synthesis of rtl/, the netlist of release 1.2 and the reference of release 1.1's ECO.
+# rtl/, tb/ and design.json hold release 1.4's sources. Each release is built from them in a copy
+# (mk/sources.mk): make r14-src writes release 1.4's to build/r14/src, make r13-src takes back
+# release 1.4's patches (eco/release-1.4/) in build/r13/src, make r12-src also takes back release
+# 1.3's (eco/release-1.3/) in build/r12/src, and make base-src applies release 1.0's patches
+# (eco/release-1.0/) to that in build/base/src. Release 1.1 is the ECO'd layout of release 1.0, and
+# release 1.2 is release 1.1's RTL on a new layout (tools/r12.mk, flow/r12/). Release 1.3 adds the
+# HOLD control by a metal-only ECO of release 1.2's routed layout, and tools/r13.mk wires the
+# change into release 1.2's spare cells. Release 1.4 mends the input's admit term by a metal-only
+# ECO of release 1.3's routed layout, and tools/r14.mk wires it into the spares left. make synth
+# is the synthesis of build/r12/src, the netlist of release 1.2 and the reference of release 1.1's
+# ECO.
 SIGNOFF_CONFIG := signoff/wadmal_pse_r14.toml
 ECO_SIGNOFF_CONFIG := signoff/wadmal_pse_eco.toml
 BASE_SIGNOFF_CONFIG := signoff/wadmal_pse.toml
@@ -23,6 +25,7 @@ SIGNOFF_JOBS ?= 8
 all: ci
 
 # Fragments by area
+-include mk/sources.mk
 -include mk/model.mk
 -include mk/bench.mk
 -include mk/measure.mk

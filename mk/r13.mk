@@ -1,35 +1,7 @@
-# Release 1.3: release 1.2's sources with the HOLD control, built in a copy
+# Release 1.3: release 1.2's sources with the HOLD control, built in a copy (mk/sources.mk)
 
 PYTHON ?= python3
 BUILD ?= build
-R13_DIR := $(BUILD)/r13
-R13_SRC := $(R13_DIR)/src
-R13_PATCHES := $(sort $(wildcard eco/release-1.3/*.patch))
-R13_INPUTS = $(shell find rtl tb -type f) design.json $(R13_PATCHES)
-
-.PHONY: r13-src
-
-# Copy rtl/, tb/ and design.json, apply release 1.3's patches and point the design file and the
-# file list at the copy. Unchanged files keep their dates, so that later steps rerun only on a
-# change of content.
-r13-src: $(R13_SRC)/files.f
-
-$(R13_SRC)/files.f: $(R13_INPUTS)
-	rm -rf $(R13_DIR)/src.new
-	mkdir -p $(R13_DIR)/src.new
-	cp -r rtl tb design.json $(R13_DIR)/src.new/
-	for patch_file in $(R13_PATCHES); do \
-	  echo "applying $$patch_file"; \
-	  patch -p1 --no-backup-if-mismatch -s -d $(R13_DIR)/src.new < $$patch_file || exit 1; \
-	done
-	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1] + ".new/design.json")); p = sys.argv[1] + "/"; \
-	  d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
-	  json.dump(d, open(sys.argv[1] + ".new/design.json", "w"), indent=2)' $(R13_SRC)
-	mkdir -p $(R13_SRC)
-	rsync -rc --delete --exclude /files.f $(R13_DIR)/src.new/ $(R13_SRC)/
-	rm -rf $(R13_DIR)/src.new
-	sed 's|^rtl/|$(R13_SRC)/rtl/|' $(R13_SRC)/rtl/files.f > $@
-	@echo "sources of release 1.3 in $(R13_SRC)"
 
 .PHONY: r12-layout-check r13-layout-check
 
