@@ -52,8 +52,8 @@ SIGNOFF_FUNCTION_JOBS ?= 4
 signoff-function: r14-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_FUNCTION_JOBS)
 
-# Release 1.2's function checks on rtl/ and tb/ without the mutants, into a folder of its own
-signoff-bench:
+# Release 1.2's function checks on its copy without the mutants, into a folder of its own
+signoff-bench: r12-src
 	signoff run $(R12_SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(SIGNOFF_FUNCTION_JOBS) --out $(BUILD)/signoff/bench
 
 # Constraints and taps of the placed layout, before routing
@@ -61,7 +61,7 @@ EARLY_DEF ?= build/flow/results/asap7/wadmal_pse/base/3_3_place_gp.def
 signoff-early: $(EARLY_DEF)
 	signoff run $(BASE_SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(BUILD)/signoff/early -j $(SIGNOFF_JOBS)
 
-# The ECO's layout against its start and the synthesis of rtl/
+# The ECO's layout against its start and the synthesis of release 1.1's RTL
 signoff-eco-logic: eco-layout synth
 	signoff run $(ECO_SIGNOFF_CONFIG) --only frozen,equiv,crossings,structure --out $(BUILD)/signoff/eco_logic -j $(SIGNOFF_JOBS)
 
@@ -113,24 +113,25 @@ help:
 	@echo "make ci          everything that CI runs"
 	@echo "make signoff     rebuild every result from a clean checkout and run the whole sign-off"
 
-# Continuous integration in three lanes of 8, 4 and 4 threads. The layout lane rebuilds releases
-# 1.0 and 1.1 and places release 1.2. The function lane runs the sign-off's function checks on
-# release 1.4's copy. The check lane runs the tests, then the checks that read the other lanes'
-# results, each after the step that makes them: the proofs of the placed netlists of releases 1.0
-# and 1.2, the ECO checks of release 1.1, and the pin moves of releases 1.3 and 1.4 on release 1.2's
-# placed layout with the proof of release 1.4's. Release 1.2's mutants and release 1.3's own proof
-# and function checks are left to make signoff, because release 1.4's copy repeats them on the same
-# RTL with its patches and more bench runs.
+# Continuous integration in three lanes of 8, 4 and 4 threads. The layout lane writes release 1.2's
+# copy, which the check lane waits for, then rebuilds releases 1.0 and 1.1 and places release 1.2.
+# The function lane runs the sign-off's function checks on release 1.4's copy. The check lane runs
+# the tests, then the checks that read the other lanes' results, each after the step that makes
+# them: the proofs of the placed netlists of releases 1.0 and 1.2, the ECO checks of release 1.1,
+# and the pin moves of releases 1.3 and 1.4 on release 1.2's placed layout with the proof of release
+# 1.4's. Release 1.2's mutants and release 1.3's own proof and function checks are left to make
+# signoff, because release 1.4's copy repeats them on the same RTL with its patches and more bench
+# runs.
 CI_THREADS ?= 8
 CI_SIDE_THREADS ?= 4
 ci_pins = LAYOUT_CORES=$(1) R12_CORES=$(1) SYNTH_THREADS=$(1) EQ_THREADS=$(1) SIGNOFF_JOBS=$(1) \
   SIGNOFF_FUNCTION_JOBS=$(1)
-CI_STEPS ?= base-synth place layout-checks floorplan-check layout eco-base-check synth eco-layout \
+CI_STEPS ?= r12-src base-synth place layout-checks floorplan-check layout eco-base-check synth eco-layout \
   eco-layout-check r12-place-gp signoff-early-r12
 CI_FUNCTION_STEPS ?= r14-src r14-synth signoff-function-r14
 CI_CHECK_STEPS ?= model-test cases-check drc-windows-test drc-cell-test measure-r12-test measure-r13-test r13-test \
-  clock-activity-test measure-hold-offset-test measure-sram-clock-test ci-steps-test signoff-bench after:place \
-  equiv-place after:eco-layout signoff-eco-logic after:r12-place-gp \
+  clock-activity-test measure-hold-offset-test measure-sram-clock-test ci-steps-test after:r12-src signoff-bench \
+  after:place equiv-place after:eco-layout signoff-eco-logic after:r12-place-gp \
   equiv-place-r12 r13-placed-edit r14-placed-edit after:r14-synth equiv-r14-placed prove-held-terms
 
 ci:

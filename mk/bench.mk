@@ -1,9 +1,11 @@
 # Top-level testbench
 
+# Release 1.2's bench on its copy (mk/sources.mk). Other releases' targets give their own copies.
 BENCH_DIR := $(BUILD)/bench
 BENCH_TOP := wadmal_pse_tb
-BENCH_FILES := tb/pse_apb_master.sv tb/pse_port_monitor.sv tb/wadmal_pse_tb.sv
-BENCH_LISTS := tb/cells/files.f tb/macros/files.f rtl/files.f
+BENCH_NAMES := tb/pse_apb_master.sv tb/pse_port_monitor.sv tb/wadmal_pse_tb.sv
+BENCH_FILES := $(addprefix $(R12_SRC)/,$(BENCH_NAMES))
+BENCH_LISTS := tb/cells/files.f tb/macros/files.f $(R12_SRC)/files.f
 BENCH_BINARY := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 BENCH_PERIOD_NS := 0.938
 BENCH_JOBS ?= 4

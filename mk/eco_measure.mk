@@ -11,12 +11,12 @@ ECO_RECORDS_STAGES = 0_start 1_insert 3_route 4_hold 4_1_route 6_final
 # Variables that point the measurements, the records and the hand-off at the ECO'd layout, for
 # example
 #   $(MAKE) measure $(ECO_MEASURE_VARS)
-# The RTL and testbench stay those of rtl/ and tb/, which hold release 1.1. The ECO's stitches are
-# added to the lengths of the base's stitching log, and the 16 clk chains must stay within one flop
-# of each other. The cells by step start from the base's synthesis netlist and lump
-# the base flow into the ECO's start. FLOW_VARIANT makes the hand-off read the ECO's database.
-# Make expands a whole recipe before its first line runs, so none of these may read a file that an
-# earlier line of the same recipe builds.
+# The RTL and testbench are those of release 1.2's copy, which is release 1.1's. The ECO's stitches
+# are added to the lengths of the base's stitching log, and the 16 clk chains must stay within one
+# flop of each other. The cells by step start from the base's synthesis netlist and lump the base
+# flow into the ECO's start. FLOW_VARIANT makes the hand-off read the ECO's database. Make expands a
+# whole recipe before its first line runs, so none of these may read a file that an earlier line of
+# the same recipe builds.
 ECO_MEASURE_VARS = \
   LAYOUT_RESULTS=$(ECO_RESULTS) \
   MEASURE_DIR=$(ECO_MEASURE_OUT)/measure \

@@ -31,7 +31,7 @@ R12_MEASURE_VARS = \
   FLOW_VARIANT=r12 \
   HANDOFF_DIR=$(R12_MEASURE_OUT)/handoff \
   HANDOFF_CHECK_DIR=$(R12_MEASURE_OUT)/handoff_check \
-  EQ_ROUTED_FILE_LIST=rtl/files.f \
+  EQ_ROUTED_FILE_LIST=$(R12_SRC)/files.f \
   EQ_ROUTED_SYNTH=$(SYNTH_DIR)/wadmal_pse.v \
   EQ_ROUTED_HINTS=$(SYNTH_DIR)/hints \
   EQ_ROUTED_DIR=$(abspath $(realpath $(BUILD)))/$(R12_MEASURE_NAME)/equiv_route \
@@ -47,11 +47,11 @@ r12-check-%:
 signoff-early-r12: $(R12_EARLY_DEF)
 	signoff run $(R12_SIGNOFF_CONFIG) --early $(R12_EARLY_DEF) --out $(BUILD)/signoff/early_r12 -j $(SIGNOFF_JOBS)
 
-# Proof of release 1.2's placed netlist against rtl/, with the hints of the synthesis of rtl/ that
-# the layout took
+# Proof of release 1.2's placed netlist against the RTL of its copy, with the hints of make synth,
+# whose netlist the layout took
 equiv-place-r12:
 	$(MAKE) --no-print-directory equiv-place EQ_PLACED_DB=$(R12_EARLY_DEF:.def=.odb) EQ_PLACED_NAME=place_r12 \
-	  EQ_PLACED_HINTS=$(BUILD)/synth/hints EQ_PLACED_FILE_LIST=rtl/files.f
+	  EQ_PLACED_HINTS=$(BUILD)/synth/hints EQ_PLACED_FILE_LIST=$(R12_SRC)/files.f
 
 # The whole sign-off of release 1.2 with its record, then the project's own measurements
 signoff-r12-steps:

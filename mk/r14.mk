@@ -46,7 +46,7 @@ signoff-function-r14: $(R14_SRC)/files.f
 RELEASES_DIR := $(BUILD)/r14/releases
 DROPPED_RELEASES := 1.0 1.1-1.2 1.3 1.4
 DROPPED_LIST_1.0 := $(BASE_SRC)/files.f
-DROPPED_LIST_1.1-1.2 := rtl/files.f
+DROPPED_LIST_1.1-1.2 := $(R12_SRC)/files.f
 DROPPED_LIST_1.3 := $(R13_SRC)/files.f
 DROPPED_LIST_1.4 := $(R14_SRC)/files.f
 DROPPED_ARGS_1.0 := +id=50530100 +hold_absent
@@ -60,7 +60,7 @@ DROPPED_EXPECT_1.4 := pass
 
 .PHONY: dropped-bricks-releases
 
-dropped-bricks-releases: $(BASE_SRC)/files.f $(R13_SRC)/files.f $(R14_SRC)/files.f
+dropped-bricks-releases: $(BASE_SRC)/files.f $(R12_SRC)/files.f $(R13_SRC)/files.f $(R14_SRC)/files.f
 	$(PYTHON) scripts/dropped_bricks_releases.py --out $(RELEASES_DIR) --jobs $(BENCH_JOBS) \
 	  --bench-files "$(addprefix $(R14_SRC)/tb/,pse_apb_master.sv pse_port_monitor.sv wadmal_pse_tb.sv)" \
 	  $(foreach release,$(DROPPED_RELEASES),--release "$(release):$(DROPPED_LIST_$(release)):$(DROPPED_ARGS_$(release)):$(DROPPED_EXPECT_$(release))")

@@ -1,7 +1,7 @@
 # Release 1.1: the routed release-1.0 layout after the point-order ECO
 include = "signoff/wadmal_pse.limits.toml"
 name = "wadmal_pse-eco"
-design = "design.json"
+design = "build/r12/src/design.json"
 
 # The layout under judgement; -D layout=FOLDER judges a copy
 [vars]

@@ -1,7 +1,7 @@
 # Release 1.2: a new layout of release 1.1 in its pin frame
 include = "signoff/wadmal_pse.limits.toml"
 name = "wadmal_pse-r12"
-design = "design.json"
+design = "build/r12/src/design.json"
 
 # The layout under judgement; -D layout=FOLDER judges a copy
 [vars]
