@@ -1,5 +1,5 @@
 # Release 1.1 ECO: synthesis of the patch and the ECO's layout steps
-# The reference of the proofs is make synth, the synthesis of rtl/.
+# The reference of the proofs is make synth, the synthesis of release 1.1's RTL in build/r12/src.
 
 ECO_PLAN := $(ECO_DIR)/plan
 ECO_PATCH_LIBRARIES = $(filter-out %fakeram_256x128.lib %fakeram7_256x256.lib %fakeram7_256x32.lib,$(SYNTH_LIBRARIES))

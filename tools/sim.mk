@@ -1,8 +1,8 @@
 # Four-state simulation with Poppy: no control output unknown after reset
 
 XCHECK_DIR := $(BUILD)/xcheck
-XCHECK_LISTS ?= tb/cells/files.f tb/macros/files.f rtl/files.f
-XCHECK_BENCH ?= tb/pse_apb_master.sv tb/pse_port_monitor.sv tb/wadmal_pse_tb.sv
+XCHECK_LISTS ?= tb/cells/files.f tb/macros/files.f $(R12_SRC)/files.f
+XCHECK_BENCH ?= $(addprefix $(R12_SRC)/,$(BENCH_NAMES))
 XCHECK_THREADS ?= 4
 
 .PHONY: xcheck

@@ -9,8 +9,9 @@ SYNTH_SPACE := $(SYNTH_EMPTY) $(SYNTH_EMPTY)
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_THREADS ?= 8
 BASE_SYNTH_DIR := $(BUILD)/base/synth
-SYNTH_SOURCES = $(shell grep -v -e '^[[:space:]]*$$' -e '^[[:space:]]*\#' -e '^[[:space:]]*//' rtl/files.f 2>/dev/null)
-SYNTH_INPUTS = tools/synth.tcl constraints/func.sdc rtl/files.f $(SYNTH_SOURCES)
+SYNTH_FILE_LIST := $(R12_SRC)/files.f
+SYNTH_SOURCES = $(shell grep -v -e '^[[:space:]]*$$' -e '^[[:space:]]*\#' -e '^[[:space:]]*//' $(SYNTH_FILE_LIST) 2>/dev/null)
+SYNTH_INPUTS = tools/synth.tcl constraints/func.sdc $(SYNTH_FILE_LIST) $(SYNTH_SOURCES)
 SYNTH_LANES := 2 4 8
 SYNTH_KIT := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_LIBRARIES := $(foreach vt,LVT RVT,\
@@ -23,15 +24,17 @@ SYNTH_LIBRARIES := $(foreach vt,LVT RVT,\
 
 .PHONY: synth base-synth synth-lanes eqcheck equiv-place early-synth
 
-# Netlist of rtl/ at SS for the functional clock, then its timing in shift
+# Netlist of release 1.2's copy (make r12-src) at SS for the functional clock, then its timing in
+# shift. The netlist names no source file, so the copy's paths leave it equal to release 1.2's.
 synth: $(SYNTH_DIR)/wadmal_pse.v
 
 $(SYNTH_DIR)/wadmal_pse.v: $(SYNTH_INPUTS) constraints/shift.sdc
-	@test -n "$(SYNTH_SOURCES)" || { echo "synth: rtl/files.f lists no sources"; exit 1; }
+	@test -n "$(SYNTH_SOURCES)" || { echo "synth: $(SYNTH_FILE_LIST) lists no sources"; exit 1; }
 	rm -f $@
 	mkdir -p $(SYNTH_DIR)/shift
 	set -o pipefail; start=$$(date +%s); \
-	gatesyn tools/synth.tcl out=$(SYNTH_DIR) threads=$(SYNTH_THREADS) 2>&1 | tee $(SYNTH_DIR)/synth.log; \
+	gatesyn tools/synth.tcl out=$(SYNTH_DIR) files=$(SYNTH_FILE_LIST) threads=$(SYNTH_THREADS) 2>&1 \
+	  | tee $(SYNTH_DIR)/synth.log; \
 	echo "synth: $$(( $$(date +%s) - start )) s" | tee -a $(SYNTH_DIR)/synth.log
 	set -o pipefail; gatesyn tools/synth.tcl out=$(SYNTH_DIR)/shift time=$@ sdc=constraints/shift.sdc \
 		threads=$(SYNTH_THREADS) 2>&1 \
@@ -60,18 +63,19 @@ synth-lanes: $(foreach lanes,$(SYNTH_LANES),$(SYNTH_DIR)/lanes$(lanes)/units.tsv
 	done
 
 $(SYNTH_DIR)/lanes%/units.tsv: $(SYNTH_INPUTS)
-	@test -n "$(SYNTH_SOURCES)" || { echo "synth-lanes: rtl/files.f lists no sources"; exit 1; }
+	@test -n "$(SYNTH_SOURCES)" || { echo "synth-lanes: $(SYNTH_FILE_LIST) lists no sources"; exit 1; }
 	rm -f $@
 	mkdir -p $(@D)
 	set -o pipefail; start=$$(date +%s); \
-	gatesyn tools/synth.tcl out=$(@D) lanes=$* units=1 threads=$(SYNTH_THREADS) 2>&1 | tee $(@D)/synth.log; \
+	gatesyn tools/synth.tcl out=$(@D) files=$(SYNTH_FILE_LIST) lanes=$* units=1 threads=$(SYNTH_THREADS) 2>&1 \
+	  | tee $(@D)/synth.log; \
 	echo "synth-lanes: LANES=$* took $$(( $$(date +%s) - start )) s" | tee -a $(@D)/synth.log
 
 # Proof of a netlist against the RTL. Give EQ_NETLIST, EQ_NAME and EQ_SCAN=1 for a netlist with scan chains.
 # The SLVT libraries are added for the cells that timing repair puts in.
 EQ_NETLIST ?= $(SYNTH_DIR)/wadmal_pse.v
 EQ_HINTS ?= $(SYNTH_DIR)/hints
-EQ_FILE_LIST ?= rtl/files.f
+EQ_FILE_LIST ?= $(SYNTH_FILE_LIST)
 EQ_SOURCES = $(shell grep -v -e '^[[:space:]]*$$' -e '^[[:space:]]*\#' -e '^[[:space:]]*//' $(EQ_FILE_LIST) 2>/dev/null)
 EQ_NAME ?= synth
 EQ_THREADS ?= 8
