@@ -54,9 +54,10 @@ The admit term ``first_allowed_next`` now also needs ``~first_beat_accepted``. A
 brick's beats are discarded up to its ``s_axis_tlast``, the hash grid is cleared, and the
 next brick is loaded, processed and sent in full at whatever cycle its first beat is offered.
 
-rtl/ and tb/ stay release 1.2's. The RTL change is eco/release-1.4/rtl.patch (commit
-29cc118), which ``make r14-src`` applies to a copy in build/r14/src after release 1.3's
-patches, and ``make r14-synth`` synthesizes the copy with the same script (commit 0625bf6).
+The RTL change is eco/release-1.4/rtl.patch (commit 29cc118). rtl/, tb/ and design.json
+hold release 1.4's sources, with release 1.3's and 1.4's patches merged (commit 9e9410b).
+``make r14-src`` copies them to build/r14/src, and ``make r14-synth`` synthesizes the copy
+with the same script (commit 0625bf6).
 The bench of the copy holds release 1.3's runs and the runs ``one_beat_brick`` and
 ``dropped_bricks``, which ``make r14-bench`` runs.
 
@@ -126,9 +127,10 @@ completes as in release 1.2, so the chip restarts ``clk`` (or asserts ``rst_n``)
 configuration write after stopping ``clk`` (doc/specification.rst, doc/interface.rst,
 doc/integration.rst, section "Draining the engine").
 
-rtl/ and tb/ stay release 1.2's. The RTL, bench and design-file changes are patches in
-eco/release-1.3/ that ``make r13-src`` applies to a copy in build/r13/src, whose synthesis
-with the same script (``make r13-synth``) is the reference of the equivalence checks. The
+The RTL, bench and design-file changes are kept as patches in eco/release-1.3/. ``make
+r13-src`` builds release 1.3's sources in build/r13/src by taking release 1.4's patches
+back from rtl/, and their synthesis with the same script (``make r13-synth``) is the
+reference of the equivalence checks. The
 bench of the copy adds two runs, ``hold`` and ``hold_resets``; of release 1.2's tests only the
 expected ``ID`` changed, and the ``apb`` run's read-back of ``CTRL`` after it writes all ones,
 which now includes bit 17.
@@ -543,9 +545,9 @@ value) is x lowest, exactly as release 1.0, and 1 is z lowest. ``ID`` reads 0x50
 
 The change was made as an ECO of the routed release-1.0 layout, so the outline, pins, pin
 order, grid and clock tree (but for three new sinks) are those of release 1.0, as the
-sign-off's frozen check shows. rtl/ and tb/ hold release 1.1, and eco/release-1.0/ keeps
-release 1.0's RTL, testbench and design file as patches against them, which ``make base-src``
-applies to a copy in build/base/src. The ECO (flow/eco/) inserts 137 cells: a second
+sign-off's frozen check shows. eco/release-1.0/ keeps release 1.0's RTL, testbench and
+design file as patches against release 1.1's, which ``make base-src`` applies to a copy of
+release 1.2's sources (release 1.1's RTL) in build/base/src. The ECO (flow/eco/) inserts 137 cells: a second
 comparator for z lowest with a select of its one-bit result, three flops copied from
 sibling registers with their D cones, and the read-data terms of ``ORDER`` and the new
 version. A hold step then added 55 buffers, which took every hold endpoint under the flow's
@@ -681,9 +683,43 @@ runs/release-1.0.rst, and release 1.1's table above gives them beside release 1.
 Rebuilding the releases
 -----------------------
 
+rtl/, tb/ and design.json hold release 1.4's sources. Each release's sources are built in a
+copy under build/, and its synthesis, bench, proofs and sign-off read that copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Target
+     - Copy
+     - Sources
+   * - 1.4
+     - ``make r14-src``
+     - build/r14/src
+     - rtl/, tb/ and design.json, with the patches of eco/release-1.5/ taken back
+   * - 1.3
+     - ``make r13-src``
+     - build/r13/src
+     - release 1.4's, with the patches of eco/release-1.4/ taken back
+   * - 1.1 and 1.2
+     - ``make r12-src``
+     - build/r12/src
+     - release 1.3's, with the patches of eco/release-1.3/ taken back
+   * - 1.0
+     - ``make base-src``
+     - build/base/src
+     - release 1.2's, with the patches of eco/release-1.0/ applied
+
+A patch is taken back with ``patch -R``, the last patch of a folder first. No patch is in
+eco/release-1.5/ yet. A later release that changes rtl/, tb/ or design.json keeps its
+change there as patches, so that release 1.4's copy and the earlier ones stay as they are.
+A copy keeps the date of every file whose content did not change, so the steps that read
+only such files do not rerun.
+
 ``make signoff`` rebuilds every result of release 1.3 from a clean checkout: release 1.0's
 netlist and layout from the copy in build/base/src (``make base-synth layout``, held to
-eco/release-1.0.sha256 by ``make eco-base-check``), the synthesis of rtl/ (``make synth``),
+eco/release-1.0.sha256 by ``make eco-base-check``), the synthesis of release 1.2's copy,
+which is release 1.1's RTL (``make synth``),
 release 1.1's ECO (``make eco-layout``, held to eco/release-1.1.sha256), release 1.2's layout
 (``make r12-layout``, held to eco/release-1.2.sha256 by ``make r12-layout-check``), release
 1.3's copy and its synthesis (``make r13-src r13-synth``), the ECO on release 1.2's routed
@@ -749,20 +785,20 @@ the run ends with a line that counts the passed and failed steps of all lanes.
      - Steps
    * - layout
      - 8
-     - release 1.0's synthesis from its copy (``make base-synth``), its placement, the checks of the placed layout and its constraints, the floorplan and scan targets, and its routed layout held to release 1.0's checksums; the synthesis of rtl/ (``make synth``) and release 1.1's ECO held to release 1.1's checksums; release 1.2's placement in release 1.1's pin frame (``make r12-place-gp``) and the sign-off's early check on it
+     - release 1.2's copy (``make r12-src``); release 1.0's synthesis from its copy (``make base-synth``), its placement, the checks of the placed layout and its constraints, the floorplan and scan targets, and its routed layout held to release 1.0's checksums; the synthesis of release 1.2's copy (``make synth``) and release 1.1's ECO held to release 1.1's checksums; release 1.2's placement in release 1.1's pin frame (``make r12-place-gp``) and the sign-off's early check on it
    * - function
      - 4
-     - release 1.3's copy (``make r13-src``), its synthesis (``make r13-synth``) and the sign-off's lock, design, bench, mutants and coverage checks on it (``make signoff-function-r13``)
+     - release 1.4's copy (``make r14-src``), its synthesis (``make r14-synth``) and the sign-off's lock, design, bench, mutants and coverage checks on it (``make signoff-function-r14``)
    * - check
      - 4
-     - the tests of the reference model, the DRC, measurement, ECO timing, clock-activity, hold-offset, SRAM clock and CI scripts and the check of the test cases; the sign-off's lock, design, bench and coverage checks on rtl/ and tb/ (``make signoff-bench``); then, each once its inputs are built, release 1.0's placed netlist proved equal to its RTL, the sign-off's frozen, equivalence, crossing and structure checks on release 1.1's ECO, release 1.2's placed netlist proved equal to rtl/ (``make equiv-place-r12``), release 1.3's pin moves made on release 1.2's placed layout and proved equal to the copy's RTL (``make equiv-r13-placed``), and the proofs of the two ``HELD`` variants (``make prove-held-terms``)
+     - the tests of the reference model, the DRC, measurement, ECO timing, clock-activity, hold-offset, SRAM clock and CI scripts and the check of the test cases; the sign-off's lock, design, bench and coverage checks on release 1.2's copy (``make signoff-bench``), once the layout lane has written it; then, each once its inputs are built, release 1.0's placed netlist proved equal to its RTL, the sign-off's frozen, equivalence, crossing and structure checks on release 1.1's ECO, release 1.2's placed netlist proved equal to its copy's RTL (``make equiv-place-r12``), release 1.3's pin moves made on release 1.2's placed layout and proved equal to the copy's RTL (``make equiv-r13-placed``), and the proofs of the two ``HELD`` variants (``make prove-held-terms``)
 
 ``CI_THREADS`` sets the threads of the layout lane and ``CI_SIDE_THREADS`` those of each of the
 other two, so that the lanes take up to 16 threads together by default.
 
-The sign-off's mutants check runs on release 1.3's copy only. The copy is rtl/ with the
-HOLD patch, its bench holds every run of release 1.2's and the new ones, and the draw
-follows the text of each expression, so it draws nearly the same mutants as on rtl/.
+The sign-off's mutants check runs in CI on release 1.4's copy only. Its bench holds every
+run of release 1.2's and the new ones, and the draw follows the text of each expression, so
+it draws nearly the same mutants as on release 1.2's copy.
 Release 1.2's own draw is left to ``make signoff`` (and ``make signoff-function``). Release
 1.3's pin moves in CI are made on release 1.2's globally placed layout, which has no clock
 tree, hold buffers or wires. They prove the patch's logic on release 1.2's netlist, but

@@ -31,9 +31,9 @@ version 1.4. A block whose ``ORDER`` and ``HOLD`` are never written behaves as r
 apart from the version in ``ID`` and that mend.
 
 Releases 1.3 and 1.4 are made as metal-only ECOs, release 1.3 of release 1.2's layout and
-release 1.4 of release 1.3's. The RTL in the repository therefore stays release 1.2's.
-``make r13-src`` applies release 1.3's change to a copy of it, and ``make r14-src`` applies
-release 1.3's and then release 1.4's.
+release 1.4 of release 1.3's. The RTL in the repository is release 1.4's. ``make r14-src``
+copies it, ``make r13-src`` takes release 1.4's change back in a copy, and ``make r12-src``
+takes back release 1.3's as well.
 
 Processing a brick
 ------------------
