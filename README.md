@@ -62,16 +62,18 @@ The test command, which CI runs, is
 It runs three lanes side by side (doc/releases.rst, section "Continuous integration") and
 took 18 minutes 49 seconds alone on this machine at commit 4b8e965 (runs/ci-1.rst).
 
-`make signoff` rebuilds every level from a clean checkout, with the layouts of releases 1.0
-to 1.3 each held to its release's checksums, makes release 1.4's ECO on release 1.3's routed
+`make signoff` rebuilds every level from a clean checkout, with the layouts of releases 1.0 to
+1.3 each held to its release's checksums, makes release 1.4's ECO on release 1.3's routed
 layout and then runs the sign-off (signoff/wadmal_pse_r14.toml) and the project's own steps.
 `signoff run signoff/wadmal_pse_r14.toml --release --out build/signoff/release-1.4 -j 12` then
 judges the same build. `make signoff-release-1.3`, `make signoff-release-1.2`, `make
 signoff-release-1.1` and `make signoff-release-1.0` rebuild and judge the earlier releases.
-`make r14-bench` runs release 1.4's bench, and `make dropped-bricks-releases` runs its
-dropped-brick runs on the RTL of every release. `make handoff` writes the hand-off views, and
-`make handoff-check` reads them back. doc/releases.rst, section "Rebuilding the releases",
-lists the other targets.
+rtl/, tb/ and design.json hold release 1.4's sources, and `make r14-src`, `make r13-src`, `make
+r12-src` and `make base-src` build each release's sources in a copy under `build/` from them
+and the patches in eco/. `make r14-bench` runs release 1.4's bench, and `make
+dropped-bricks-releases` runs its dropped-brick runs on the RTL of every release. `make
+handoff` writes the hand-off views, and `make handoff-check` reads them back. doc/releases.rst,
+section "Rebuilding the releases", lists the other targets.
 
 The build folder is `build/`, which can be a link to a larger disk.
 
