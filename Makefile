@@ -3,15 +3,17 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 BUILD ?= build
-# rtl/ and tb/ hold release 1.2's design, which is release 1.1's RTL on a new layout (tools/r12.mk,
-# flow/r12/). Release 1.3 adds the HOLD control by a metal-only ECO of release 1.2's routed layout:
-# its RTL, bench and design-file changes are patches (eco/release-1.3/) that make r13-src applies
-# to a copy in build/r13/src, and tools/r13.mk wires the change into release 1.2's spare cells.
-# Release 1.4 mends the input's admit term by a metal-only ECO of release 1.3's routed layout in the
-# same way: its patches (eco/release-1.4/) follow release 1.3's in build/r14/src, and tools/r14.mk
-# wires the change into the spares left. Release 1.1 is the ECO'd layout of release 1.0, whose RTL
-# is kept as patches (eco/release-1.0/) that make base-src applies to a copy in build/base/src. make
-# synth is the synthesis of rtl/, the netlist of release 1.2 and the reference of release 1.1's ECO.
+# rtl/, tb/ and design.json hold release 1.4's sources. Each release is built from them in a copy
+# (mk/sources.mk): make r14-src writes release 1.4's to build/r14/src, make r13-src takes back
+# release 1.4's patches (eco/release-1.4/) in build/r13/src, make r12-src also takes back release
+# 1.3's (eco/release-1.3/) in build/r12/src, and make base-src applies release 1.0's patches
+# (eco/release-1.0/) to that in build/base/src. Release 1.1 is the ECO'd layout of release 1.0, and
+# release 1.2 is release 1.1's RTL on a new layout (tools/r12.mk, flow/r12/). Release 1.3 adds the
+# HOLD control by a metal-only ECO of release 1.2's routed layout, and tools/r13.mk wires the
+# change into release 1.2's spare cells. Release 1.4 mends the input's admit term by a metal-only
+# ECO of release 1.3's routed layout, and tools/r14.mk wires it into the spares left. make synth
+# is the synthesis of build/r12/src, the netlist of release 1.2 and the reference of release 1.1's
+# ECO.
 SIGNOFF_CONFIG := signoff/wadmal_pse_r14.toml
 ECO_SIGNOFF_CONFIG := signoff/wadmal_pse_eco.toml
 BASE_SIGNOFF_CONFIG := signoff/wadmal_pse.toml
@@ -23,6 +25,7 @@ SIGNOFF_JOBS ?= 8
 all: ci
 
 # Fragments by area
+-include mk/sources.mk
 -include mk/model.mk
 -include mk/bench.mk
 -include mk/measure.mk
@@ -50,8 +53,8 @@ SIGNOFF_FUNCTION_JOBS ?= 4
 signoff-function: r14-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_FUNCTION_JOBS)
 
-# Release 1.2's function checks on rtl/ and tb/ without the mutants, into a folder of its own
-signoff-bench:
+# Release 1.2's function checks on its copy without the mutants, into a folder of its own
+signoff-bench: r12-src
 	signoff run $(R12_SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(SIGNOFF_FUNCTION_JOBS) --out $(BUILD)/signoff/bench
 
 # Constraints and taps of the placed layout, before routing
@@ -59,7 +62,7 @@ EARLY_DEF ?= build/flow/results/asap7/wadmal_pse/base/3_3_place_gp.def
 signoff-early: $(EARLY_DEF)
 	signoff run $(BASE_SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(BUILD)/signoff/early -j $(SIGNOFF_JOBS)
 
-# The ECO's layout against its start and the synthesis of rtl/
+# The ECO's layout against its start and the synthesis of release 1.1's RTL
 signoff-eco-logic: eco-layout synth
 	signoff run $(ECO_SIGNOFF_CONFIG) --only frozen,equiv,crossings,structure --out $(BUILD)/signoff/eco_logic -j $(SIGNOFF_JOBS)
 
@@ -111,24 +114,25 @@ help:
 	@echo "make ci          everything that CI runs"
 	@echo "make signoff     rebuild every result from a clean checkout and run the whole sign-off"
 
-# Continuous integration in three lanes of 8, 4 and 4 threads. The layout lane rebuilds releases
-# 1.0 and 1.1 and places release 1.2. The function lane runs the sign-off's function checks on
-# release 1.4's copy. The check lane runs the tests, then the checks that read the other lanes'
-# results, each after the step that makes them: the proofs of the placed netlists of releases 1.0
-# and 1.2, the ECO checks of release 1.1, and the pin moves of releases 1.3 and 1.4 on release 1.2's
-# placed layout with the proof of release 1.4's. Release 1.2's mutants and release 1.3's own proof
-# and function checks are left to make signoff, because release 1.4's copy repeats them on the same
-# RTL with its patches and more bench runs.
+# Continuous integration in three lanes of 8, 4 and 4 threads. The layout lane writes release 1.2's
+# copy, which the check lane waits for, then rebuilds releases 1.0 and 1.1 and places release 1.2.
+# The function lane runs the sign-off's function checks on release 1.4's copy. The check lane runs
+# the tests, then the checks that read the other lanes' results, each after the step that makes
+# them: the proofs of the placed netlists of releases 1.0 and 1.2, the ECO checks of release 1.1,
+# and the pin moves of releases 1.3 and 1.4 on release 1.2's placed layout with the proof of release
+# 1.4's. Release 1.2's mutants and release 1.3's own proof and function checks are left to make
+# signoff, because release 1.4's copy repeats them on the same RTL with its patches and more bench
+# runs.
 CI_THREADS ?= 8
 CI_SIDE_THREADS ?= 4
 ci_pins = LAYOUT_CORES=$(1) R12_CORES=$(1) SYNTH_THREADS=$(1) EQ_THREADS=$(1) SIGNOFF_JOBS=$(1) \
   SIGNOFF_FUNCTION_JOBS=$(1)
-CI_STEPS ?= base-synth place layout-checks floorplan-check layout eco-base-check synth eco-layout \
+CI_STEPS ?= r12-src base-synth place layout-checks floorplan-check layout eco-base-check synth eco-layout \
   eco-layout-check r12-place-gp signoff-early-r12
 CI_FUNCTION_STEPS ?= r14-src r14-synth signoff-function-r14
 CI_CHECK_STEPS ?= model-test cases-check drc-windows-test drc-cell-test measure-r12-test measure-r13-test r13-test \
-  clock-activity-test measure-hold-offset-test measure-sram-clock-test ci-steps-test signoff-bench after:place \
-  equiv-place after:eco-layout signoff-eco-logic after:r12-place-gp \
+  clock-activity-test measure-hold-offset-test measure-sram-clock-test ci-steps-test after:r12-src signoff-bench \
+  after:place equiv-place after:eco-layout signoff-eco-logic after:r12-place-gp \
   equiv-place-r12 r13-placed-edit r14-placed-edit after:r14-synth equiv-r14-placed prove-held-terms
 
 ci:

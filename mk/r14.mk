@@ -1,36 +1,8 @@
 # Release 1.4: release 1.3's sources with the input's admit term mended and ID 0x5053_0104,
-# built in a copy
+# built in a copy (mk/sources.mk)
 
 PYTHON ?= python3
 BUILD ?= build
-R14_DIR := $(BUILD)/r14
-R14_SRC := $(R14_DIR)/src
-R14_PATCHES := $(sort $(wildcard eco/release-1.3/*.patch)) $(sort $(wildcard eco/release-1.4/*.patch))
-R14_INPUTS = $(shell find rtl tb -type f) design.json $(R14_PATCHES)
-
-.PHONY: r14-src
-
-# Copy rtl/, tb/ and design.json, apply release 1.3's patches and then release 1.4's, and point
-# the design file and the file list at the copy. Unchanged files keep their dates, so that later
-# steps rerun only on a change of content.
-r14-src: $(R14_SRC)/files.f
-
-$(R14_SRC)/files.f: $(R14_INPUTS)
-	rm -rf $(R14_DIR)/src.new
-	mkdir -p $(R14_DIR)/src.new
-	cp -r rtl tb design.json $(R14_DIR)/src.new/
-	for patch_file in $(R14_PATCHES); do \
-	  echo "applying $$patch_file"; \
-	  patch -p1 --no-backup-if-mismatch -s -d $(R14_DIR)/src.new < $$patch_file || exit 1; \
-	done
-	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1] + ".new/design.json")); p = sys.argv[1] + "/"; \
-	  d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
-	  json.dump(d, open(sys.argv[1] + ".new/design.json", "w"), indent=2)' $(R14_SRC)
-	mkdir -p $(R14_SRC)
-	rsync -rc --delete --exclude /files.f $(R14_DIR)/src.new/ $(R14_SRC)/
-	rm -rf $(R14_DIR)/src.new
-	sed 's|^rtl/|$(R14_SRC)/rtl/|' $(R14_SRC)/rtl/files.f > $@
-	@echo "sources of release 1.4 in $(R14_SRC)"
 
 # Bench of the copy: the runs of design.json, in its order. Twelve is the most the sign-off
 # takes, so order and hold each share a run with their reset tests.
@@ -74,7 +46,7 @@ signoff-function-r14: $(R14_SRC)/files.f
 RELEASES_DIR := $(BUILD)/r14/releases
 DROPPED_RELEASES := 1.0 1.1-1.2 1.3 1.4
 DROPPED_LIST_1.0 := $(BASE_SRC)/files.f
-DROPPED_LIST_1.1-1.2 := rtl/files.f
+DROPPED_LIST_1.1-1.2 := $(R12_SRC)/files.f
 DROPPED_LIST_1.3 := $(R13_SRC)/files.f
 DROPPED_LIST_1.4 := $(R14_SRC)/files.f
 DROPPED_ARGS_1.0 := +id=50530100 +hold_absent
@@ -88,7 +60,7 @@ DROPPED_EXPECT_1.4 := pass
 
 .PHONY: dropped-bricks-releases
 
-dropped-bricks-releases: $(BASE_SRC)/files.f $(R13_SRC)/files.f $(R14_SRC)/files.f
+dropped-bricks-releases: $(BASE_SRC)/files.f $(R12_SRC)/files.f $(R13_SRC)/files.f $(R14_SRC)/files.f
 	$(PYTHON) scripts/dropped_bricks_releases.py --out $(RELEASES_DIR) --jobs $(BENCH_JOBS) \
 	  --bench-files "$(addprefix $(R14_SRC)/tb/,pse_apb_master.sv pse_port_monitor.sv wadmal_pse_tb.sv)" \
 	  $(foreach release,$(DROPPED_RELEASES),--release "$(release):$(DROPPED_LIST_$(release)):$(DROPPED_ARGS_$(release)):$(DROPPED_EXPECT_$(release))")
