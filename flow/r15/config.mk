@@ -10,10 +10,23 @@ export PIN_FRAME_DEF ?= $(PROJECT_DIR)/build/flow/results/asap7/wadmal_pse/r14/6
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/r15/resize.tcl
 export RESET_SYNCHRONIZER = u_core_reset_sync
 
-# Clock cluster: the root gate and every gate that it drives stand together where the open shares
-# weight the trunks' lengths least (flow/r15/gate_shares.txt, from the workload)
+# Clock cluster: the root gate and every gate that it drives stand together. The script reports
+# where the open shares (flow/r15/gate_shares.txt, from the workload) weight the trunks' lengths
+# least, at about (149, 110) um. There the farthest loads lie 210 um away, and the tree came out
+# 25 to 40 ps later than the 250 ps of mean insertion allows, so the cluster stands at release
+# 1.4's root gate place near the core's centre, for 7% more weighted trunk length.
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/r15/clock_tree.tcl
 export CLOCK_ROOT_GATE = u_root_gate.u_cell
 export CLOCK_PORT = clk
 export CLOCK_GATE_SHARES ?= $(PROJECT_DIR)/flow/r15/gate_shares.txt
-export CLOCK_CLUSTER_XY ?=
+export CLOCK_CLUSTER_XY ?= 102 86
+export CLOCK_ROOT_GATE_CELL = ICGx8DC_ASAP7_75t_SL
+export CLOCK_CLUSTER_GATE_CELL = ICGx4_ASAP7_75t_SL
+
+# Hold repair behind the tree with the kit's delay cells
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/r15/cts_repair.tcl
+
+# SRAM clocks: the chain from the wrapper gate's trunk to each macro in fewer, stronger repeaters,
+# for a lead over the wrapper's registers
+export SRAM_REPEATER_CELL = BUFx16f_ASAP7_75t_SL
+export SRAM_REPEATER_UM = 60
