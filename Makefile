@@ -41,6 +41,7 @@ all: ci
 -include mk/measure_activity.mk
 -include mk/drc_die.mk
 -include mk/drc_cell.mk
+-include mk/lockstep.mk
 -include $(wildcard tb/unit/*.mk)
 -include $(wildcard tools/*.mk)
 

@@ -1,0 +1,56 @@
+# Lockstep run of releases 1.4 and 1.5 on the locked bench
+
+PYTHON ?= python3
+BUILD ?= build
+LOCKSTEP_DIR := $(BUILD)/lockstep
+R14_RTL_DIR ?= $(BUILD)/r14/src/rtl
+R15_RTL_DIR ?= rtl
+LOCKSTEP_THREADS ?= 4
+LOCKSTEP_MODEL_LISTS := tb/cells/files.f tb/macros/files.f
+LOCKSTEP_BENCH := tb/pse_apb_master.sv tb/pse_port_monitor.sv tb/wadmal_pse_tb.sv
+LOCKSTEP_PERIOD_NS = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+LOCKSTEP_RUNS = $(shell $(PYTHON) scripts/lockstep.py runs --design-file design.json | cut -f1)
+
+.PHONY: lockstep lockstep-prepare lockstep-run lockstep-one lockstep-export
+
+# Shadow copy of release 1.4, its register list and the checker. Release 1.4's sources come from
+# make r14-src unless R14_RTL_DIR names another rtl/ folder.
+lockstep-prepare: $(if $(filter $(BUILD)/r14/src/rtl,$(R14_RTL_DIR)),r14-src)
+	$(PYTHON) scripts/lockstep.py prepare --reference $(R14_RTL_DIR) --design $(R15_RTL_DIR) \
+	  --models $(LOCKSTEP_MODEL_LISTS) --out $(LOCKSTEP_DIR)
+
+# One run of design.json: make lockstep-run RUN=resets
+lockstep-run: lockstep-prepare
+	@$(MAKE) --no-print-directory lockstep-one RUN=$(RUN)
+
+lockstep-one:
+	@plusargs="$$($(PYTHON) scripts/lockstep.py runs --design-file design.json | awk -F'\t' -v r='$(RUN)' '$$1 == r {print $$2}')"; \
+	  test -n "$$plusargs" || { echo "lockstep-run: unknown RUN '$(RUN)', one of: $(LOCKSTEP_RUNS)"; exit 1; }; \
+	  mkdir -p $(LOCKSTEP_DIR)/logs; \
+	  echo "lockstep $(RUN): $$plusargs"; \
+	  start=$$(date +%s.%N); \
+	  $(LOCKSTEP_SIMULATE) $$plusargs +period_ns=$(LOCKSTEP_PERIOD_NS) > $(LOCKSTEP_DIR)/logs/$(RUN).log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(awk -v s=$$start -v e=$$(date +%s.%N) 'BEGIN { printf "%.1f", e - s }'); \
+	  $(PYTHON) scripts/lockstep.py judge --name '$(RUN)' --log $(LOCKSTEP_DIR)/logs/$(RUN).log \
+	    --registers $(LOCKSTEP_DIR)/registers.tsv --status $$status --seconds $$seconds
+
+# Every run of design.json; all are tried, and any failure fails the target
+lockstep: lockstep-prepare
+	@failed=""; \
+	  rm -f $(LOCKSTEP_DIR)/summary.log.new; \
+	  for run in $(LOCKSTEP_RUNS); do \
+	    $(MAKE) --no-print-directory lockstep-one RUN=$$run 2>&1 | tee -a $(LOCKSTEP_DIR)/summary.log.new; \
+	    [ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed $$run"; \
+	  done; \
+	  mv $(LOCKSTEP_DIR)/summary.log.new $(LOCKSTEP_DIR)/summary.log; \
+	  if [ -n "$$failed" ]; then echo "lockstep: failed runs:$$failed"; exit 1; fi; \
+	  echo "lockstep: all $(words $(LOCKSTEP_RUNS)) runs passed"
+
+# rtl/ of a commit into a folder, for R14_RTL_DIR or R15_RTL_DIR: make lockstep-export REF=FETCH_HEAD TO=build/lockstep/export/r15
+lockstep-export:
+	@test -n "$(REF)" -a -n "$(TO)" || { echo "lockstep-export: give REF and TO"; exit 1; }
+	rm -rf $(TO)
+	mkdir -p $(TO)
+	git archive $(REF) rtl | tar -x -C $(TO)
+	@echo "lockstep-export: rtl/ of $$(git rev-parse --short $(REF)) in $(TO)/rtl"
