@@ -54,3 +54,27 @@ lockstep-export:
 	mkdir -p $(TO)
 	git archive $(REF) rtl | tar -x -C $(TO)
 	@echo "lockstep-export: rtl/ of $$(git rev-parse --short $(REF)) in $(TO)/rtl"
+
+# The checker seen failing: release 1.4 against a copy of itself whose loader gate misses its rst_n
+# term. The bench passes that copy, and the lockstep run must name the register.
+LOCKSTEP_FAULT := tests/faults/loader_gate_without_reset.patch
+LOCKSTEP_FAULT_DIR := $(BUILD)/lockstep-fault
+LOCKSTEP_FAULT_RUN := resets
+LOCKSTEP_FAULT_REGISTER := u_brick_loader.state
+
+.PHONY: lockstep-fault
+
+lockstep-fault: $(if $(filter $(BUILD)/r14/src/rtl,$(R14_RTL_DIR)),r14-src)
+	rm -rf $(LOCKSTEP_FAULT_DIR)/src
+	mkdir -p $(LOCKSTEP_FAULT_DIR)/src
+	cp -r $(R14_RTL_DIR) $(LOCKSTEP_FAULT_DIR)/src/rtl
+	patch -p1 --no-backup-if-mismatch -s -d $(LOCKSTEP_FAULT_DIR)/src < $(LOCKSTEP_FAULT)
+	@if $(MAKE) --no-print-directory lockstep-run RUN=$(LOCKSTEP_FAULT_RUN) R15_RTL_DIR=$(LOCKSTEP_FAULT_DIR)/src/rtl \
+	    LOCKSTEP_DIR=$(LOCKSTEP_FAULT_DIR); then \
+	  echo "lockstep-fault: FAIL, the lockstep run passed the planted fault"; exit 1; \
+	fi
+	@log=$(LOCKSTEP_FAULT_DIR)/logs/$(LOCKSTEP_FAULT_RUN).log; \
+	  grep -q '^BENCH PASS$$' $$log || { echo "lockstep-fault: FAIL, the bench failed too ($$log)"; exit 1; }; \
+	  grep -q '^LOCKSTEP MISMATCH $(LOCKSTEP_FAULT_REGISTER) ' $$log \
+	    || { echo "lockstep-fault: FAIL, no mismatch on $(LOCKSTEP_FAULT_REGISTER) ($$log)"; exit 1; }; \
+	  echo "lockstep-fault: PASS, the bench passed and the lockstep run failed on $(LOCKSTEP_FAULT_REGISTER)"
