@@ -56,18 +56,22 @@ lockstep-export:
 	@echo "lockstep-export: rtl/ of $$(git rev-parse --short $(REF)) in $(TO)/rtl"
 
 # The checker seen failing: release 1.4 against a copy of itself whose loader gate misses its rst_n
-# term. The bench passes that copy, and the lockstep run must name the register.
-LOCKSTEP_FAULT := tests/faults/loader_gate_without_reset.patch
-LOCKSTEP_FAULT_DIR := $(BUILD)/lockstep-fault
-LOCKSTEP_FAULT_RUN := resets
-LOCKSTEP_FAULT_REGISTER := u_brick_loader.state
+# term. The bench passes that copy, and the lockstep run must name the register. Another fault
+# goes on another copy, for example release 1.5's configuration gate:
+#   make lockstep-fault LOCKSTEP_FAULT=tests/faults/config_gate_without_reset.patch \
+#     LOCKSTEP_FAULT_BASE=$(R15_RTL_DIR) LOCKSTEP_FAULT_REGISTER=u_engine_control.passes
+LOCKSTEP_FAULT ?= tests/faults/loader_gate_without_reset.patch
+LOCKSTEP_FAULT_BASE ?= $(R14_RTL_DIR)
+LOCKSTEP_FAULT_DIR ?= $(BUILD)/lockstep-fault
+LOCKSTEP_FAULT_RUN ?= resets
+LOCKSTEP_FAULT_REGISTER ?= u_brick_loader.state
 
 .PHONY: lockstep-fault
 
 lockstep-fault: $(if $(filter $(BUILD)/r14/src/rtl,$(R14_RTL_DIR)),r14-src)
 	rm -rf $(LOCKSTEP_FAULT_DIR)/src
 	mkdir -p $(LOCKSTEP_FAULT_DIR)/src
-	cp -r $(R14_RTL_DIR) $(LOCKSTEP_FAULT_DIR)/src/rtl
+	cp -r $(LOCKSTEP_FAULT_BASE) $(LOCKSTEP_FAULT_DIR)/src/rtl
 	patch -p1 --no-backup-if-mismatch -s -d $(LOCKSTEP_FAULT_DIR)/src < $(LOCKSTEP_FAULT)
 	@if $(MAKE) --no-print-directory lockstep-run RUN=$(LOCKSTEP_FAULT_RUN) R15_RTL_DIR=$(LOCKSTEP_FAULT_DIR)/src/rtl \
 	    LOCKSTEP_DIR=$(LOCKSTEP_FAULT_DIR); then \
