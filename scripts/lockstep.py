@@ -449,12 +449,13 @@ def write_checker(path, ports, found, models, shadow_top):
 
 def write_table(path, found):
     with open(path, "w") as handle:
-        handle.write("register\tmodule\tclock\tgates\tarray\telement_bits\tbits\n")
+        handle.write("register\tmodule\tclock\tgates\tgates_r15\tarray\telement_bits\tbits\n")
         for register in found:
             ranges = "".join(f"[{low}:{high}]" for low, high in register["ranges"]) or "-"
             gates = ",".join(register["gates"]) or "-"
-            handle.write(f"{register['name']}\t{register['module']}\t{register['clock']}\t{gates}\t{ranges}\t"
-                         f"{register['element']}\t{bits_of(register)}\n")
+            design_gates = "?" if register["design_gates"] is None else ",".join(register["design_gates"]) or "-"
+            handle.write(f"{register['name']}\t{register['module']}\t{register['clock']}\t{gates}\t{design_gates}\t"
+                         f"{ranges}\t{register['element']}\t{bits_of(register)}\n")
 
 
 def prepare(arguments):
@@ -486,7 +487,7 @@ def prepare(arguments):
 
     # Find each register in release 1.5 under the same name and shape
     variables = all_variables(design, elaborate(design))
-    design_registers = {register["name"] for register in registers(design, elaborate(design))[0]}
+    design_registers = {register["name"]: register for register in registers(design, elaborate(design))[0]}
     missing = [register["name"] for register in found if register["name"] not in variables]
     reshaped = [register["name"] for register in found if register["name"] in variables
                 and variables[register["name"]] != (register["ranges"], register["element"])]
@@ -499,6 +500,17 @@ def prepare(arguments):
     unclocked = [register["name"] for register in found if register["name"] not in design_registers]
     for name in unclocked:
         say(f"note: {name} is no register in release 1.5, compared as it is")
+
+    # Tell which registers release 1.5 clocks through other gates
+    moved = {}
+    for register in found:
+        other = design_registers.get(register["name"])
+        register["design_gates"] = other["gates"] if other else None
+        if other and other["gates"] != register["gates"]:
+            moved.setdefault(",".join(other["gates"]) or "free-running", []).append(register)
+    for gates, members in sorted(moved.items()):
+        say(f"{len(members)} registers ({sum(bits_of(r) for r in members)} bits) below {gates} in release 1.5")
+    say(f"{sum(len(members) for members in moved.values())} registers of release 1.4 have other gates in release 1.5")
 
     # Write the shadow copy, the register list and the checker
     names, shadow_sources, replaced = rename_modules(reference_sources, os.path.join(out, "r14"), "_r14")
