@@ -69,9 +69,10 @@ layout and then runs the sign-off (signoff/wadmal_pse_r14.toml) and the project'
 judges the same build. `make signoff-release-1.3`, `make signoff-release-1.2`, `make
 signoff-release-1.1` and `make signoff-release-1.0` rebuild and judge the earlier releases.
 `make r14-bench` runs release 1.4's bench, and `make dropped-bricks-releases` runs its
-dropped-brick runs on the RTL of every release. `make handoff` writes the hand-off views, and
-`make handoff-check` reads them back. doc/releases.rst, section "Rebuilding the releases",
-lists the other targets.
+dropped-brick runs on the RTL of every release. `make lockstep` runs release 1.4 beside release
+1.5 over the bench's twelve runs and compares every register in every cycle (runs/lockstep-1.rst).
+`make handoff` writes the hand-off views, and `make handoff-check` reads them back.
+doc/releases.rst, section "Rebuilding the releases", lists the other targets.
 
 The build folder is `build/`, which can be a link to a larger disk.
 
