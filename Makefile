@@ -45,6 +45,7 @@ all: ci
 -include mk/gate_shares.mk
 -include mk/drc_die.mk
 -include mk/drc_cell.mk
+-include mk/lockstep.mk
 -include $(wildcard tb/unit/*.mk)
 -include $(wildcard tools/*.mk)
 

@@ -71,9 +71,11 @@ signoff-release-1.1` and `make signoff-release-1.0` rebuild and judge the earlie
 rtl/, tb/ and design.json hold release 1.4's sources, and `make r14-src`, `make r13-src`, `make
 r12-src` and `make base-src` build each release's sources in a copy under `build/` from them
 and the patches in eco/. `make r14-bench` runs release 1.4's bench, and `make
-dropped-bricks-releases` runs its dropped-brick runs on the RTL of every release. `make
-handoff` writes the hand-off views, and `make handoff-check` reads them back. doc/releases.rst,
-section "Rebuilding the releases", lists the other targets.
+dropped-bricks-releases` runs its dropped-brick runs on the RTL of every release. `make lockstep`
+runs release 1.4 beside release 1.5 over the bench's twelve runs and compares every register in
+every cycle (runs/lockstep-1.rst). `make handoff` writes the hand-off views, and `make
+handoff-check` reads them back. doc/releases.rst, section "Rebuilding the releases", lists the
+other targets.
 
 The build folder is `build/`, which can be a link to a larger disk.
 
