@@ -163,3 +163,19 @@ puts "Clock gates: $moved moved to the centre of their loads"
 
 # Legalize the moved gates
 detailed_placement
+
+# Size the cluster's gates and hold them in place
+# The tree builder otherwise moves every gate to the centre of its loads, which takes the trunks
+# below the root gate back out of the cluster, and it sizes no gate that it may not move. The root
+# gate drives the cluster, and each gate of the cluster the first buffer of its trunk.
+set db [ord::get_db]
+$root swapMaster [$db findMaster $::env(CLOCK_ROOT_GATE_CELL)]
+foreach gate $cluster {
+  $gate swapMaster [$db findMaster $::env(CLOCK_CLUSTER_GATE_CELL)]
+}
+detailed_placement
+$root setPlacementStatus FIRM
+foreach gate $cluster {
+  $gate setPlacementStatus FIRM
+}
+puts "Clock cluster: [expr { [llength $cluster] + 1 }] gates held in place"
