@@ -83,19 +83,12 @@ proc remove_unloaded { net } {
 }
 
 # Lay a chain of repeaters from a tree net's driver to a pin, one for each 40 um of the way
-# SRAM_REPEATER_CELL and SRAM_REPEATER_UM, where set, give another repeater and pitch.
 proc chain_to { tap iterm name } {
   set block [ord::get_db_block]
-  set cell BUFx6f_ASAP7_75t_SL
-  set pitch 40.0
-  if { [info exists ::env(SRAM_REPEATER_CELL)] } {
-    set cell $::env(SRAM_REPEATER_CELL)
-    set pitch $::env(SRAM_REPEATER_UM)
-  }
-  set master [[ord::get_db] findMaster $cell]
+  set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
   lassign [[$tap getFirstOutput] getAvgXY] found x0 y0
   lassign [$iterm getAvgXY] found x1 y1
-  set count [expr { max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / ($pitch * 1000.0)))) }]
+  set count [expr { max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / 40000.0))) }]
   set net $tap
   set cells {}
   for { set i 1 } { $i <= $count } { incr i } {

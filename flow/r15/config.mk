@@ -26,7 +26,3 @@ export CLOCK_CLUSTER_GATE_CELL = ICGx4_ASAP7_75t_SL
 # Hold repair behind the tree with the kit's delay cells
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/r15/cts_repair.tcl
 
-# SRAM clocks: the chain from the wrapper gate's trunk to each macro in fewer, stronger repeaters,
-# for a lead over the wrapper's registers
-export SRAM_REPEATER_CELL = BUFx16f_ASAP7_75t_SL
-export SRAM_REPEATER_UM = 60
