@@ -4,6 +4,7 @@ module engine_control (
   input  logic        clk,
   input  logic        clk_root,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Wake sources
   input  logic        input_active,
@@ -84,14 +85,43 @@ module engine_control (
   logic [31:0] cycle_count;
   logic        engine_active;
   logic        wake;
+  logic        phase_event;
+  logic        sequence_event;
+  logic        clk_sequence;
+  logic        clk_config;
+  logic        clk_brick_cycles;
 
   // Follow a hash grid clear of the loader until clear_busy has risen and fallen
   assign clear_done = clear_wait & clear_seen & ~clear_busy;
   assign error_event = framing_error_event | order_error_event;
   assign brick_complete = (phase == PHASE_WALK) & walk_finished & results_finished;
 
+  // Find the edges on which a register of the sequencer changes: a pulse that ends, a step of
+  // clear_seen (which also covers clear_done), or an event of the current phase
+  always_comb begin
+    case (phase)
+      PHASE_IDLE: phase_event = first_beat_accepted;
+      PHASE_LOAD: phase_event = error_event | brick_loaded;
+      PHASE_SEARCH: phase_event = search_done | (search_finished & normal_idle);
+      PHASE_REFINE: phase_event = refine_done | (refine_finished & ~clear_wait);
+      PHASE_WALK: phase_event = walk_done | last_result_accepted | brick_complete;
+      PHASE_CLEAR, PHASE_DROP: phase_event = 1'b0;
+      default: phase_event = 1'b1;
+    endcase
+    sequence_event = ~rst_n | phase_event | (clear_busy ^ clear_seen) | clear_start | search_start | refine_start
+                     | walk_start | status_event;
+  end
+
+  // Clock the sequencer only on those edges, so that the root clock drives no register directly
+  clock_gate u_sequence_gate (
+    .clk     (clk_root),
+    .enable  (sequence_event),
+    .scan_en (scan_en),
+    .gclk    (clk_sequence)
+  );
+
   // Step through the phases of a brick
-  always_ff @(posedge clk_root) begin
+  always_ff @(posedge clk_sequence) begin
     if (!rst_n) begin
       phase <= PHASE_CLEAR;
       clear_start <= 1'b1;
@@ -204,7 +234,14 @@ module engine_control (
   end
 
   // Latch the working configuration with the first beat
-  always_ff @(posedge clk_root) begin
+  clock_gate u_config_gate (
+    .clk     (clk_root),
+    .enable  (~rst_n | brick_start),
+    .scan_en (scan_en),
+    .gclk    (clk_config)
+  );
+
+  always_ff @(posedge clk_config) begin
     if (!rst_n) begin
       passes <= 4'd10;
       weight <= 8'h60;
@@ -228,6 +265,7 @@ module engine_control (
   split_counter u_cycle_counter (
     .clk       (clk_root),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .restart   (brick_start),
     .increment (count_enable),
     .count     (cycle_count)
@@ -236,12 +274,21 @@ module engine_control (
   split_counter u_brick_counter (
     .clk       (clk_root),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .restart   (1'b0),
     .increment (brick_complete),
     .count     (bricks)
   );
 
-  always_ff @(posedge clk_root) begin
+  // Take the cycle count of each finished brick
+  clock_gate u_brick_cycles_gate (
+    .clk     (clk_root),
+    .enable  (~rst_n | brick_complete),
+    .scan_en (scan_en),
+    .gclk    (clk_brick_cycles)
+  );
+
+  always_ff @(posedge clk_brick_cycles) begin
     if (!rst_n) begin
       brick_cycles <= 32'd0;
     end else if (brick_complete) begin
