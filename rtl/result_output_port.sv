@@ -3,6 +3,7 @@
 module result_output_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Result stream from the walk
   input  logic        res_valid,
@@ -36,6 +37,8 @@ module result_output_port (
   logic        output_valid_next;
   logic        skid_valid_next;
   logic        last_flag_next;
+  logic        clk_data;
+  logic        clk_skid;
 
   // Hold tvalid low from the assertion of reset
   assign m_axis_tvalid = output_valid & rst_n;
@@ -69,8 +72,24 @@ module result_output_port (
     end
   end
 
+  // Gate the data registers beside the port on their own enables. m_axis_tready reaches these
+  // enables in the same cycle, so they must not be registered.
+  clock_gate u_data_gate (
+    .clk     (clk),
+    .enable  (~rst_n | load_from_skid | load_from_walk),
+    .scan_en (scan_en),
+    .gclk    (clk_data)
+  );
+
+  clock_gate u_skid_gate (
+    .clk     (clk),
+    .enable  (load_skid),
+    .scan_en (scan_en),
+    .gclk    (clk_skid)
+  );
+
   // Clear the outputs at reset so they are never unknown
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_data) begin
     if (!rst_n) begin
       m_axis_tdata <= 32'd0;
       m_axis_tlast <= 1'b0;
@@ -83,7 +102,7 @@ module result_output_port (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_skid) begin
     if (load_skid) begin
       skid_data <= res_data;
       skid_last <= res_last;

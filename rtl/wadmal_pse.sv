@@ -473,6 +473,7 @@ module wadmal_pse #(
   result_output_port u_result_output_port (
     .clk                  (clk),
     .rst_n                (core_reset_n),
+    .scan_en              (scan_en),
     .res_valid            (res_valid),
     .res_ready            (res_ready),
     .res_data             (res_data),
