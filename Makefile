@@ -36,6 +36,7 @@ all: ci
 -include mk/r12.mk
 -include mk/r13.mk
 -include mk/r14.mk
+-include mk/r15.mk
 -include mk/measure_r13.mk
 -include mk/measure_r14.mk
 -include mk/measure_activity.mk
