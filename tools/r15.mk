@@ -21,3 +21,11 @@ r15-eqcheck-r14: $(BUILD)/synth/wadmal_pse.v $(R15_BASE_DIR)/files.f
 
 r15-ungate-test:
 	$(PYTHON) -m pytest -q tools/eqcheck/test_ungate_macros.py
+
+.PHONY: r15-gate-enables
+
+# Setup slack of each instantiated gate's enable in the synthesis netlist, by ideal clocks
+r15-gate-enables: $(BUILD)/synth/wadmal_pse.v
+	@mkdir -p $(BUILD)/r15
+	gatesyn tools/gate_enables.tcl netlist=$< out=$(BUILD)/r15/gate_enables.txt
+	@cat $(BUILD)/r15/gate_enables.txt
