@@ -29,3 +29,15 @@ r15-gate-enables: $(BUILD)/synth/wadmal_pse.v
 	@mkdir -p $(BUILD)/r15
 	gatesyn tools/gate_enables.tcl netlist=$< out=$(BUILD)/r15/gate_enables.txt
 	@cat $(BUILD)/r15/gate_enables.txt
+
+.PHONY: r15-gating-trial
+
+# A 32-bit register whose enable includes a synchronized reset, synthesized with the settings of
+# synth.tcl: behind a synchronizer with the test-mode bypass of rtl/reset_synchronizer.sv, and
+# without it
+r15-gating-trial:
+	@for bypass in 1 0; do \
+	  gatesyn tools/gating_trial.tcl out=$(BUILD)/r15/gating_trial/bypass$$bypass bypass=$$bypass \
+	    > $(BUILD)/r15/gating_trial_$$bypass.log 2>&1 || { tail -20 $(BUILD)/r15/gating_trial_$$bypass.log; exit 1; }; \
+	  grep -h -e 'gating_trial.tcl: bypass' -e 'SEQ-011' $(BUILD)/r15/gating_trial_$$bypass.log; \
+	done

@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-INSTANCE = re.compile(r"^(\s*)(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+INSTANCE = re.compile(r"^(\s*)(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 
 
