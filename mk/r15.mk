@@ -6,7 +6,7 @@ R15_DIR := $(BUILD)/r15
 R15_BASE_COMMIT := 9e9410b
 R15_BASE_DIR := $(R15_DIR)/r14_rtl
 
-.PHONY: r15-base-rtl r15-bench r15-bench-run r15-runs-check signoff-function-r15
+.PHONY: r15-base-rtl r15-bench r15-bench-run r15-runs-check r15-root-loads signoff-function-r15
 
 r15-base-rtl: $(R15_BASE_DIR)/files.f
 
@@ -36,6 +36,10 @@ r15-runs-check:
 	@diff $(R15_DIR)/runs.design $(R15_DIR)/runs.make \
 	  || { echo "r15-runs-check: make r15-bench and design.json differ"; exit 1; }
 	@echo "r15-runs-check: make r15-bench runs the $(words $(R14_BENCH_RUNS)) runs of design.json"
+
+# Check that the root gate's output drives clock gates only in the synthesis of rtl/
+r15-root-loads: $(BUILD)/synth/wadmal_pse.v
+	$(PYTHON) scripts/root_loads.py $<
 
 # Function checks of the sign-off on rtl/ and tb/, without the mutants and coverage
 R15_SIGNOFF_CONFIG := signoff/wadmal_pse_r15.toml
