@@ -4,16 +4,16 @@ R15_EQ_THREADS ?= 4
 R15_MACROS := fakeram_256x128 fakeram7_256x256 fakeram7_256x32
 R15_UNGATED := $(BUILD)/r15/ungated/wadmal_pse.v
 
-.PHONY: r15-eqcheck r15-eqcheck-r14 r15-ungate-test
+.PHONY: r15-equiv r15-equiv-r14 r15-ungate-test
 
 # The netlist of make synth against rtl/
-r15-eqcheck: $(BUILD)/synth/wadmal_pse.v
+r15-equiv: $(BUILD)/synth/wadmal_pse.v
 	$(MAKE) --no-print-directory eqcheck EQ_NAME=r15 EQ_THREADS=$(R15_EQ_THREADS)
 
 # The same netlist against release 1.4's RTL. Release 1.4 clocks each SRAM from the root gate, so a
 # copy of the netlist takes each macro's clock from the input of its wrapper's gate; every register
 # and every other macro pin is compared as synthesized.
-r15-eqcheck-r14: $(BUILD)/synth/wadmal_pse.v $(R15_BASE_DIR)/files.f
+r15-equiv-r14: $(BUILD)/synth/wadmal_pse.v $(R15_BASE_DIR)/files.f
 	mkdir -p $(dir $(R15_UNGATED))
 	$(PYTHON) tools/eqcheck/ungate_macros.py $< $(R15_UNGATED) $(addprefix --cell ,$(R15_MACROS)) --count 9
 	$(MAKE) --no-print-directory eqcheck EQ_NAME=r15_r14 EQ_THREADS=$(R15_EQ_THREADS) \
