@@ -420,3 +420,13 @@ column.
      - 0
      - as run 9
      - release-1.4.rst
+   * - rtl-15
+     - cba6d8c (RTL), 72b117c (proofs)
+     - release 1.5's RTL: every load of the root gate a clock gate (21), synthesis of 51,581 cells and 1,574 clock gates, proved equal to release 1.4's RTL and to its own, twelve bench runs passed
+     - −343.9 (synthesis, ideal clocks)
+     -
+     -
+     -
+     -
+     - 51,581 cells, 12,234 registers
+     - rtl-15.rst
