@@ -103,8 +103,8 @@ message. The run was made at commit e189548.
 Fault entry
 -----------
 
-``signoff/wadmal_pse_r15_faults.toml`` holds the entry, for release 1.5's configuration to
-include beside the locked limits:
+The run above read the entry from a file of its own at e189548. Release 1.5's configuration,
+``signoff/wadmal_pse_r15.toml``, now holds it among its faults:
 
 .. code-block:: toml
 
