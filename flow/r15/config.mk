@@ -23,6 +23,13 @@ export CLOCK_CLUSTER_XY ?= 102 86
 export CLOCK_ROOT_GATE_CELL = ICGx8DC_ASAP7_75t_SL
 export CLOCK_CLUSTER_GATE_CELL = ICGx4_ASAP7_75t_SL
 
-# Hold repair behind the tree with the kit's delay cells
+# Hold repair behind the tree with the kit's delay cells, and each SRAM clock on the earliest of the
+# six taps that the distance guesses earliest
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/r15/cts_repair.tcl
+export SRAM_TAP_TRIES = 6
 
+# Repairs aim at 30 ps of setup slack at SS and the recovery keeps 26 ps: in the second and third
+# layouts the sign-off read the worst path 4.7 ps below the router's extraction (17.3 against
+# 22.1 ps), where release 1.2 saw 2.5 ps
+export SETUP_SLACK_MARGIN = 30
+export RECOVER_MIN_SETUP_PS = 26
