@@ -3,8 +3,10 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 BUILD ?= build
-# rtl/, tb/ and design.json hold release 1.4's sources. Each release is built from them in a copy
-# (mk/sources.mk): make r14-src writes release 1.4's to build/r14/src, make r13-src takes back
+# rtl/, tb/ and design.json hold release 1.5's sources, release 1.4's function with the clock gates of
+# a gated clock distribution, laid out anew (tools/r15_layout.mk, flow/r15/). Each earlier release is
+# built from them in a copy (mk/sources.mk): make r14-src takes back release 1.5's RTL patch
+# (eco/release-1.5/) in build/r14/src, make r13-src takes back
 # release 1.4's patches (eco/release-1.4/) in build/r13/src, make r12-src also takes back release
 # 1.3's (eco/release-1.3/) in build/r12/src, and make base-src applies release 1.0's patches
 # (eco/release-1.0/) to that in build/base/src. Release 1.1 is the ECO'd layout of release 1.0, and
@@ -14,13 +16,14 @@ BUILD ?= build
 # ECO of release 1.3's routed layout, and tools/r14.mk wires it into the spares left. make synth
 # is the synthesis of build/r12/src, the netlist of release 1.2 and the reference of release 1.1's
 # ECO.
-SIGNOFF_CONFIG := signoff/wadmal_pse_r14.toml
+SIGNOFF_CONFIG := signoff/wadmal_pse_r15.toml
 ECO_SIGNOFF_CONFIG := signoff/wadmal_pse_eco.toml
 BASE_SIGNOFF_CONFIG := signoff/wadmal_pse.toml
 SIGNOFF_JOBS ?= 8
 
 .PHONY: all ci signoff-function signoff-bench signoff-early signoff signoff-full signoff-steps signoff-eco-logic
-.PHONY: signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 clean help ci-steps-test
+.PHONY: signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 signoff-release-1.4 clean help
+.PHONY: ci-steps-test
 
 all: ci
 
@@ -42,6 +45,7 @@ all: ci
 -include mk/r15.mk
 -include mk/measure_r13.mk
 -include mk/measure_r14.mk
+-include mk/measure_r15.mk
 -include mk/measure_activity.mk
 -include mk/gate_shares.mk
 -include mk/drc_die.mk
@@ -50,10 +54,11 @@ all: ci
 -include $(wildcard tb/unit/*.mk)
 -include $(wildcard tools/*.mk)
 
-# Function checks of the sign-off (lock, design, bench, mutants, coverage) on release 1.4's copy
+# Function checks of the sign-off (lock, design, bench, mutants, coverage) on release 1.5's rtl/ and tb/
 SIGNOFF_FUNCTION_JOBS ?= 4
-signoff-function: r14-src
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_FUNCTION_JOBS)
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_FUNCTION_JOBS) \
+	  --out $(BUILD)/signoff/function
 
 # Release 1.2's function checks on its copy without the mutants, into a folder of its own
 signoff-bench: r12-src
@@ -69,15 +74,23 @@ signoff-eco-logic: eco-layout synth
 	signoff run $(ECO_SIGNOFF_CONFIG) --only frozen,equiv,crossings,structure --out $(BUILD)/signoff/eco_logic -j $(SIGNOFF_JOBS)
 
 # Every result from a clean checkout: release 1.0's netlist and layout, release 1.1's ECO and
-# release 1.2's layout, each checked equal to its release, release 1.3's copy, synthesis and ECO on
-# release 1.2's routed layout, checked equal to its release, then release 1.4's copy, its synthesis
-# and its ECO on release 1.3's routed layout, the hand-off views, the whole sign-off, the project's
-# own measurements, the run records, the read-back of the hand-off views and the proof of the routed
-# netlist. Figures of this run are recorded in runs/signoff.csv.
+# release 1.2's layout, each checked equal to its release, release 1.3's and 1.4's copies,
+# syntheses and ECOs, each checked equal to its release, then release 1.5's synthesis and its layout
+# in release 1.4's pin frame, the hand-off views, the whole sign-off, the project's own
+# measurements, the run records, the read-back of the hand-off views, the proof of the routed netlist
+# and the lockstep run against release 1.4. Figures of this run are recorded in runs/signoff.csv.
 signoff:
 	$(MAKE) --no-print-directory base-synth layout eco-base-check synth eco-layout eco-layout-check r12-layout \
 	  r12-layout-check r13-src r13-synth r13-layout r13-layout-check r13-report r14-src r14-synth r14-layout \
-	  r14-report
+	  r14-layout-check r14-report r15-synth r15-layout
+	$(MAKE) --no-print-directory signoff-r15-steps
+
+# Release 1.4's whole sign-off and measurements on its layout, as it was released, on the build of
+# make signoff
+signoff-release-1.4:
+	$(MAKE) --no-print-directory base-synth layout eco-base-check synth eco-layout eco-layout-check r12-layout \
+	  r12-layout-check r13-src r13-synth r13-layout r13-layout-check r13-report r14-src r14-synth r14-layout \
+	  r14-layout-check r14-report
 	$(MAKE) --no-print-directory signoff-r14-steps
 
 # Release 1.3's whole sign-off and measurements on its layout, as it was released, on the build of
@@ -116,26 +129,30 @@ help:
 	@echo "make ci          everything that CI runs"
 	@echo "make signoff     rebuild every result from a clean checkout and run the whole sign-off"
 
-# Continuous integration in three lanes of 8, 4 and 4 threads. The layout lane writes release 1.2's
-# copy, which the check lane waits for, then rebuilds releases 1.0 and 1.1 and places release 1.2.
-# The function lane runs the sign-off's function checks on release 1.4's copy. The check lane runs
-# the tests, then the checks that read the other lanes' results, each after the step that makes
-# them: the proofs of the placed netlists of releases 1.0 and 1.2, the ECO checks of release 1.1,
-# and the pin moves of releases 1.3 and 1.4 on release 1.2's placed layout with the proof of release
-# 1.4's. Release 1.2's mutants and release 1.3's own proof and function checks are left to make
-# signoff, because release 1.4's copy repeats them on the same RTL with its patches and more bench
-# runs.
+# Continuous integration in three lanes of 8, 4 and 4 threads. The layout lane rebuilds releases
+# 1.0 and 1.1, places release 1.2 and places release 1.5 in release 1.1's pin frame, whose signal
+# pins equal release 1.4's (tests/r12/def_pins.py compares them), since CI does not rebuild release
+# 1.4's layout. The function lane runs the sign-off's function checks on release 1.5's rtl/ and tb/.
+# The check lane runs the tests, then the checks that read the other lanes' results, each after the
+# step that makes them: the proofs of the placed netlists of releases 1.0, 1.2 and 1.5, the ECO
+# checks of release 1.1, the pin moves of releases 1.3 and 1.4 on release 1.2's placed layout with
+# the proof of release 1.4's, release 1.5's proofs against its RTL and release 1.4's, the root gate's
+# loads and the lockstep run. Release 1.2's and 1.4's mutants and their own function checks are
+# left to make signoff-release-1.2 and -1.4.
 CI_THREADS ?= 8
 CI_SIDE_THREADS ?= 4
-ci_pins = LAYOUT_CORES=$(1) R12_CORES=$(1) SYNTH_THREADS=$(1) EQ_THREADS=$(1) SIGNOFF_JOBS=$(1) \
-  SIGNOFF_FUNCTION_JOBS=$(1)
+CI_R15_PIN_FRAME = $(LAYOUT_WORK)/results/asap7/wadmal_pse/eco/6_final.def
+ci_pins = LAYOUT_CORES=$(1) R12_CORES=$(1) R15_CORES=$(1) SYNTH_THREADS=$(1) EQ_THREADS=$(1) R15_EQ_THREADS=$(1) \
+  SIGNOFF_JOBS=$(1) SIGNOFF_FUNCTION_JOBS=$(1) R15_PIN_FRAME=$(CI_R15_PIN_FRAME)
 CI_STEPS ?= r12-src base-synth place layout-checks floorplan-check layout eco-base-check synth eco-layout \
-  eco-layout-check r12-place-gp signoff-early-r12
-CI_FUNCTION_STEPS ?= r14-src r14-synth signoff-function-r14
+  eco-layout-check r12-place-gp r15-synth r15-place-gp signoff-early-r15
+CI_FUNCTION_STEPS ?= signoff-function
 CI_CHECK_STEPS ?= model-test cases-check drc-windows-test drc-cell-test measure-r12-test measure-r13-test r13-test \
-  clock-activity-test measure-hold-offset-test measure-sram-clock-test ci-steps-test after:r12-src signoff-bench \
+  clock-activity-test measure-hold-offset-test measure-sram-clock-test ci-steps-test r15-ungate-test \
+  r14-src r14-synth lockstep after:r12-src signoff-bench \
   after:place equiv-place after:eco-layout signoff-eco-logic after:r12-place-gp \
-  equiv-place-r12 r13-placed-edit r14-placed-edit after:r14-synth equiv-r14-placed prove-held-terms
+  equiv-place-r12 r13-placed-edit r14-placed-edit equiv-r14-placed prove-held-terms \
+  after:r15-synth r15-root-loads r15-equiv after:r15-place-gp equiv-place-r15
 
 ci:
 	scripts/ci_steps.sh --make "$(call ci_pins,$(CI_THREADS))" \
