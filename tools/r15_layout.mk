@@ -8,13 +8,15 @@ R15_PIN_FRAME ?= $(LAYOUT_WORK)/results/asap7/wadmal_pse/r14/6_final.def
 R15_RESULTS = $(LAYOUT_WORK)/results/asap7/wadmal_pse/$(R15_VARIANT)
 R15_LOGS = $(LAYOUT_WORK)/logs/asap7/wadmal_pse/$(R15_VARIANT)
 
+R15_SYNTH_SOURCES = $(shell grep -v -e '^[[:space:]]*$$' -e '^[[:space:]]*\#' -e '^[[:space:]]*//' rtl/files.f 2>/dev/null)
+
 .PHONY: r15-synth
 
 # Netlist of rtl/ at SS for the functional clock
 r15-synth: $(R15_SYNTH_DIR)/wadmal_pse.v
 
-$(R15_SYNTH_DIR)/wadmal_pse.v: $(SYNTH_INPUTS)
-	@test -n "$(SYNTH_SOURCES)" || { echo "r15-synth: rtl/files.f lists no sources"; exit 1; }
+$(R15_SYNTH_DIR)/wadmal_pse.v: tools/synth.tcl constraints/func.sdc rtl/files.f $(R15_SYNTH_SOURCES)
+	@test -n "$(R15_SYNTH_SOURCES)" || { echo "r15-synth: rtl/files.f lists no sources"; exit 1; }
 	rm -f $@
 	mkdir -p $(@D)
 	set -o pipefail; start=$$(date +%s); \
