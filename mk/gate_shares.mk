@@ -22,3 +22,17 @@ flow/r15/gate_shares.txt: rtl/files.f $(SYNTH_SOURCES) $(GATE_SHARES_BENCH) scri
 	    echo "gate-shares: the probe run failed (exit $$status)"; exit 1; \
 	  fi
 	$(PYTHON) scripts/gate_shares.py $(GATE_SHARES_DIR)/probe.log --out $@
+
+# Estimate of the gated clock distribution from a sign-off run of release 1.4 (its layout, power and
+# places) and the open shares above, such as
+#   make clock-plan CLOCK_PLAN_RUN=build/signoff/wadmal_pse-r14
+CLOCK_PLAN_RUN ?= $(BUILD)/signoff/wadmal_pse-r14
+CLOCK_PLAN_LIBERTY = $(wildcard $(CLOCK_ACTIVITY_KIT)/asap7sc7p5t_*_TT_nldm_2*.lib*) $(wildcard $(CLOCK_PLAN_RUN)/power/macro*.lib)
+
+.PHONY: clock-plan
+clock-plan: flow/r15/gate_shares.txt
+	@test -f $(CLOCK_PLAN_RUN)/power/instances.tsv || \
+	  { echo "clock-plan: no power check in $(CLOCK_PLAN_RUN) (CLOCK_PLAN_RUN names the run)"; exit 1; }
+	@mkdir -p $(GATE_SHARES_DIR)
+	$(PYTHON) scripts/clock_plan.py --run $(CLOCK_PLAN_RUN) --liberty $(CLOCK_PLAN_LIBERTY) \
+	  --gates runs/power-3-gates.csv --shares flow/r15/gate_shares.txt --csv $(GATE_SHARES_DIR)/clock_plan.csv
