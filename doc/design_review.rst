@@ -780,3 +780,97 @@ and on the plan that mends N6 in release 1.4, a metal-only ECO of release 1.3's 
 
        CI timed alone at commit 4b8e965: 33 of 33 steps passed in 18 minutes 49 seconds, with
        the check lane's own steps setting the pace (runs/ci-1.rst).
+
+Review of release 1.4, and the plan of release 1.5
+--------------------------------------------------
+
+These rows are the findings on release 1.4 as released (commit e73c5dc) and on the plan of
+release 1.5, a gated clock distribution on a new layout of release 1.4's function in its pin
+frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The bench's check that a dropped brick finds its error bit clear had never been seen to
+       fail on a bad input.
+     - minor
+     - The check reads the bench's own record of the error bits, so a design fault reaches it
+       only where a bit shows in ``STATUS`` too late to be cleared before the next drop of its
+       kind. ``STATUS.ORDER_ERROR`` that takes no order event does that: the check is the first
+       to fail, at the second drop of the errors run. The fault is in release 1.5's
+       configuration. Other checks fail on the same fault later, so it is not the check's
+       alone.
+     - fault ``status_order_not_taken``, which fails ``bench:run/test=errors,seed=5``
+       (runs/faults-u1.rst), and the faults check of the release's sign-off run
+   * - U2
+     - The worst setup path of sign-off run 9 starts at the synchronized core reset, whose
+       synchronizer stood by the west edge, far from the loads of its buffer tree.
+     - minor
+     - The layout moves the synchronizer's two flops and its output cell to the centre of the
+       1,636 registers and cells below its buffer and inverter tree before the placed repair
+       (flow/r15/resize.tcl). It stays one synchronizer with no register behind it.
+     - the slack check and the crossings check of the release's sign-off run
+   * - U3
+     - ``dropped_bricks`` offers 27 bricks, not about fifty, and runs/admit-class-1.rst shows no
+       window at offsets 3 and 4 or across the grid clear.
+     - minor
+     - None in release 1.5: the bench is locked for this job, so the run stays as it is and
+       the item stays listed.
+     - open item in the README
+   * - W1
+     - Putting the result port's registers behind a root-level gate with a cycle-ahead enable
+       would miss the edge at which ``m_axis_tready`` rises with two beats held, and would
+       move a port register about 150 ps ahead of the mean.
+     - major
+     - ``skid_data`` and ``m_axis_tdata`` stay on the free-running branch, each behind a local
+       gate (``u_skid_gate``, ``u_data_gate``) on its same-cycle load term, balanced with the
+       port group.
+     - the bench's back-pressure runs, the lockstep run, and the port-register offsets of
+       ``make measure-clocks-r12`` in the release's sign-off run
+   * - W2
+     - A reset term inside a registered enable lets a stray edge through right after
+       ``rst_n``, and letting ``presetn`` open ``clk`` gates breaks the specification.
+     - major
+     - No enable is registered: every enable of release 1.5 is computed in the cycle that it
+       opens, with the synchronized ``rst_n`` ORed in, and ``presetn`` opens no ``clk`` gate.
+       The least enable slack in synthesis was +157.8 ps by ideal clocks (``make
+       r15-gate-enables``), and the sign-off's slack check times every gate's enable.
+     - the lockstep run over all twelve bench runs, the resets runs among them
+       (runs/lockstep-1.rst), the fault ``config_gate_without_reset`` that the bench passes and
+       the lockstep run fails, and the slack check
+   * - W3
+     - The 312 register gates of the SRAM wrappers had no place in the new network; left
+       below the root gate they keep most of the 1.30 mW, and an access-only SRAM gate would
+       miss the request and read-data cycles.
+     - major
+     - One gate per wrapper in the cluster, open in the request, access and read-data cycles
+       and in reset, with the wrapper's register gates and its SRAM clock below it.
+     - ``make clock-plan`` before the layout, the fault ``labels_gate_without_read_data``, which
+       fails ``bench:run/test=workload``, and ``make measure-clock-activity`` on the release's
+       run
+   * - W4
+     - An SRAM gate in series in the cluster takes lead from the SRAM clock, and delaying the
+       input registers instead breaks the skew and insertion limits.
+     - major
+     - Each SRAM clock is taken from its wrapper's trunk near the macro. Both the clock and its
+       input registers pass the wrapper's gate, so the lead is what the register gate and leaf
+       take, about 20 ps at best at FF, and the 60 ps aim cannot be met in this structure. The
+       gap is paid in hold buffers at the SRAM inputs, budgeted at about 1,100 of the 2,900
+       before the release's layout (runs/layout-r15-1.rst). Two macros still clock up to
+       1.2 ps after their earliest input register, which stays listed.
+     - ``make measure-clocks-r12`` and ``make hold-buffers`` in the release's sign-off run
+   * - W5
+     - Copies of the synchronizer's last stage spread over the die can leave reset in
+       different cycles, and the sign-off's synchronizer rule lets every stage but the last
+       feed only the next flop.
+     - major
+     - One two-flop synchronizer, placed at the centre of its loads, with its fanout buffered
+       by the placed repair (U2).
+     - the crossings check and the locked reset runs in the release's sign-off run

@@ -484,6 +484,51 @@ is gated by the valid bit of the operation it carries. Operand registers of the
 multipliers and lanes hold still when unused, as described in Variable Word Width
 Computation for Low Power, section II.
 
+In release 1.5 the root gate drives clock gates only, and all of them stand with it in one
+cluster near the core's centre, so that no long wire or buffer below the root gate runs in a
+cycle in which its loads are idle. Each gate of the cluster drives a trunk of its own to its
+loads. The table gives the gates and their open share in the bench's workload, the share of
+``clk`` cycles in which each passes an edge (``make gate-shares``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate in the cluster
+     - Enable
+     - Loads
+     - Open at the workload
+   * - root gate
+     - the wake terms above
+     - the other gates of the cluster
+     - 98.4%
+   * - five phase gates
+     - the unit's phase
+     - the register gates and registers of the unit
+     - 1.8% (loader) to 54.5% (refinement)
+   * - one gate per SRAM wrapper (``u_gate``)
+     - request, access or read-data cycle, or ``rst_n`` asserted
+     - the wrapper's registers and register gates, and its macro's clock
+     - 20.0% (hash grid) to 63.2% (label copies)
+   * - seven gates of the engine control
+     - the sequencer's events, a brick's first beat, a brick's end, each counter half's step,
+       or ``rst_n`` asserted
+     - the sequencer, the working configuration, ``brick_cycles`` and the counters
+     - 0% to 98.3% (the cycle counter's low half)
+
+The result port's ``skid_data`` and ``m_axis_tdata`` stay on the free-running branch with
+the other port registers, each behind a gate of its own beside it, enabled in the same
+cycle by its load term, so ``m_axis_tready`` still acts at once. Every enable of these gates
+is computed in the cycle that it opens, and only the synchronized ``rst_n`` is ORed in.
+Each SRAM clock is taken from its wrapper's trunk near the macro, ahead of the wrapper's
+register gates. That gives the macro a lead of about 20 ps at most over its input registers
+at FF, because both reach the macro through the wrapper's gate in the cluster. The 60 ps
+lead that the floorplan once aimed at would need the SRAM clock ahead of its own gate, so
+the SRAM inputs meet hold through hold buffers instead. The place of the cluster that
+weights the trunks' lengths by their open shares least lies at about (149, 110) um, but
+there the farthest loads are 210 um away and the tree's insertion exceeds 250 ps, so the
+cluster stands at release 1.4's root gate place, (102, 86) um, for 7% more weighted length
+(runs/layout-r15-1.rst).
+
 Resets
 ------
 
@@ -587,11 +632,12 @@ and stitched by location after the first global placement. There are 16 chains o
 in ``func``. No chain ends on a synchronizer's first stage. ASAP7's scan flop has only an
 inverted output, so a chain inverts at every stage.
 
-The four registers of release 1.3 (``HOLD`` and ``HELD`` in ``pclk``, the copy of ``HOLD``
-and the ``HELD`` snapshot in ``clk``) are spare flops of release 1.2's layout. The two
-``pclk`` registers leave their ``clk`` chains, which are joined round them in metal, and
-join chain 16, because the two clocks are asynchronous in shift too. They are taken from
-two different ``clk`` chains of the longer length, so chains 0 to 15 stay within one flop.
+In releases 1.3 and 1.4 the four registers of release 1.3 (``HOLD`` and ``HELD`` in ``pclk``,
+the copy of ``HOLD`` and the ``HELD`` snapshot in ``clk``) are spare flops of release 1.2's
+layout. The two ``pclk`` registers leave their ``clk`` chains, which are joined round them in
+metal, and join chain 16, because the two clocks are asynchronous in shift too. They are taken
+from two different ``clk`` chains of the longer length, so chains 0 to 15 stay within one flop.
+Release 1.5 is a new layout, which places and stitches them as ordinary registers.
 
 Clock gates are the kit's ICG cells behind the ``clock_gate`` wrapper, with their test
 enable on ``scan_en``. Synthesis infers the gates of the pipeline registers from their

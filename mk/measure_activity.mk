@@ -8,6 +8,7 @@ CLOCK_ACTIVITY_KIT ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lib/NLDM
 CLOCK_ACTIVITY_LIBERTY = $(wildcard $(CLOCK_ACTIVITY_KIT)/asap7sc7p5t_*_TT_nldm_2*.lib*) \
   $(addprefix $(CLOCK_ACTIVITY_KIT)/,fakeram_256x128.lib fakeram7_256x256.lib fakeram7_256x32.lib)
 CLOCK_ACTIVITY_BENCH = $(addprefix $(BUILD)/r13/src/tb/,pse_apb_master.sv pse_port_monitor.sv wadmal_pse_tb.sv)
+CLOCK_ACTIVITY_FILES = $(BUILD)/r13/src/files.f
 
 # The workload run of the probe bench, with the simulator command of the measurements
 CLOCK_ACTIVITY_SIM = $(subst {plusargs},+test=workload +period_ns=0.938,$(subst {top},operand_activity_tb,\
@@ -20,7 +21,7 @@ measure-clock-activity clock-activity-test: export OPENBLAS_NUM_THREADS = 1
 measure-clock-activity clock-activity-test: export OMP_NUM_THREADS = 1
 
 # Gates and their registers, the probe bench's run, then the tables of gates, groups and operands
-measure-clock-activity: $(BUILD)/r13/src/files.f
+measure-clock-activity: $(CLOCK_ACTIVITY_FILES)
 	@test -n "$(MEASURE_SIM)" || { echo "measure-clock-activity: MEASURE_SIM $(MEASURE_TOOL_HELP)"; exit 1; }
 	@test -f $(CLOCK_ACTIVITY_RUN)/power/instances.tsv || \
 	  { echo "measure-clock-activity: no power check in $(CLOCK_ACTIVITY_RUN) (CLOCK_ACTIVITY_RUN names the run)"; \
@@ -32,7 +33,7 @@ measure-clock-activity: $(BUILD)/r13/src/files.f
 	  > $(CLOCK_ACTIVITY_DIR)/bounds.log 2>&1 || { tail -5 $(CLOCK_ACTIVITY_DIR)/bounds.log; exit 1; }
 	@tail -1 $(CLOCK_ACTIVITY_DIR)/bounds.log
 	@{ echo '+define+CLOCK_GROUP_PROBE'; \
-	   for list in tb/cells/files.f tb/macros/files.f $(BUILD)/r13/src/files.f; do echo "-f $$list"; done; \
+	   for list in tb/cells/files.f tb/macros/files.f $(CLOCK_ACTIVITY_FILES); do echo "-f $$list"; done; \
 	   for file in $(CLOCK_ACTIVITY_BENCH) scripts/operand_activity_tb.sv $(CLOCK_ACTIVITY_DIR)/clock_group_probe.sv; do \
 	     echo $$file; done; } > $(CLOCK_ACTIVITY_DIR)/files.f
 	@echo "measure-clock-activity: workload run of the probe bench, log $(CLOCK_ACTIVITY_DIR)/probe.log"

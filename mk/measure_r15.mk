@@ -47,3 +47,10 @@ signoff-r15-steps:
 r15-steps:
 	scripts/ci_steps.sh signoff-full measure measure-clocks-r12 hold-buffers power-breakdown xcheck records \
 	  handoff handoff-check equiv-route lockstep r15-root-loads
+
+# The clock activity of release 1.5's layout at the workload, from its sign-off run, as power run 3
+# measured release 1.3's
+measure-clock-activity-r15:
+	$(MAKE) --no-print-directory measure-clock-activity CLOCK_ACTIVITY_RUN=$(R15_SIGNOFF_RUN) \
+	  CLOCK_ACTIVITY_FILES=rtl/files.f CLOCK_ACTIVITY_BENCH='$(BENCH_NAMES)' \
+	  CLOCK_ACTIVITY_DIR=$(BUILD)/clock_activity_r15

@@ -194,6 +194,9 @@ def probe_text(groups, prefix):
         variables = sorted({rtl_base(register) for register in group["register_names"] if register.startswith("u_")})
         value = ", ".join("{>>{%s.%s}}" % (prefix, variable) for variable in variables)
         width = " + ".join("$bits(%s.%s)" % (prefix, variable) for variable in variables)
+        # A group of spare flops alone has no RTL variable, and its tied flops never change
+        if not variables:
+            value, width = "1'b0", "1"
         lines += ["  operand_probe #(.NAME(\"gate:%s\"), .WIDTH(%s)) u_group_%d (" % (group["key"], width, index),
                   "    .clk      (operand_activity_tb.bench.clk),",
                   "    .counting (operand_activity_tb.counting),",
