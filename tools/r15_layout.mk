@@ -37,3 +37,28 @@ R15_STAGE_VARS = R12_VARIANT=$(R15_VARIANT) R12_NETLIST=$(R15_NETLIST) R12_PIN_F
 .PHONY: r15-floorplan r15-place-gp r15-place r15-cts r15-grt r15-route r15-final r15-layout r15-timing
 r15-floorplan r15-place-gp r15-place r15-cts r15-grt r15-route r15-final r15-layout r15-timing: r15-%:
 	$(MAKE) --no-print-directory r12-$* $(R15_STAGE_VARS)
+
+# Pictures of the layout, drawn by openroad on exactly the die: the whole layout, and the clock
+# cluster with the trunks below it over the cells and macros
+R15_PICTURE = $(BUILD)/r15/layout_full.png
+R15_CLOCK_PICTURE = $(BUILD)/r15/layout_clock.png
+.PHONY: r15-pictures
+r15-pictures: $(R15_RESULTS)/6_final.def scripts/clock_picture.py
+	mkdir -p $(BUILD)/r15
+	for picture in full clock; do \
+	  if [ $$picture = full ]; then hidden=''; else hidden='-display_option {Nets/Signal false}'; fi; \
+	  printf '%s\n' \
+	    'foreach lef $$::env(LAYOUT_LEFS) { read_lef $$lef }' \
+	    'read_def $$::env(LAYOUT_DEF)' \
+	    'set die [[ord::get_db_block] getDieArea]' \
+	    'set area [lmap value [list [$$die xMin] [$$die yMin] [$$die xMax] [$$die yMax]] { ord::dbu_to_microns $$value }]' \
+	    "save_image -area \$$area -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+	      $$hidden \$$::env(LAYOUT_PNG)" > $(BUILD)/r15/picture_$$picture.tcl; \
+	  LAYOUT_LEFS="$$($(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/r15/config.mk) \
+	    print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')" \
+	  LAYOUT_DEF=$(abspath $<) LAYOUT_PNG=$(abspath $(BUILD))/r15/layout_$$picture.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit $(BUILD)/r15/picture_$$picture.tcl || exit 1; \
+	done
+	magick $(R15_PICTURE) -resize 800x -colors 32 doc/layout.png
+	$(PYTHON) scripts/clock_picture.py --def $< --image $(R15_CLOCK_PICTURE) --out $(BUILD)/r15/layout_cluster.png
+	magick $(BUILD)/r15/layout_cluster.png -resize 800x -colors 64 doc/layout-clock-r15.png
