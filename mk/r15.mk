@@ -1,6 +1,7 @@
 # Release 1.5: release 1.4's function with a gate for every clock load of the root gate
 
 R15_DIR := $(BUILD)/r15
+R15_VARIANT ?= r15
 R15_SYNTH_DIR := $(R15_DIR)/synth
 
 # Release 1.4's RTL, the reference of the proofs: rtl/ with eco/release-1.5/ taken back
