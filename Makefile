@@ -148,7 +148,7 @@ CI_STEPS ?= r12-src base-synth place layout-checks floorplan-check layout eco-ba
   eco-layout-check r12-place-gp r15-synth r15-place-gp signoff-early-r15
 CI_FUNCTION_STEPS ?= signoff-function
 CI_CHECK_STEPS ?= model-test cases-check drc-windows-test drc-cell-test measure-r12-test measure-r13-test r13-test \
-  clock-activity-test measure-hold-offset-test measure-sram-clock-test ci-steps-test r15-ungate-test \
+  clock-activity-test measure-hold-offset-test measure-sram-clock-test ci-steps-test r15-ungate-test split-counter-test \
   r14-src r14-synth lockstep after:r12-src signoff-bench \
   after:place equiv-place after:eco-layout signoff-eco-logic after:r12-place-gp \
   equiv-place-r12 r13-placed-edit r14-placed-edit equiv-r14-placed prove-held-terms \
