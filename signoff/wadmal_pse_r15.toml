@@ -181,9 +181,11 @@ patch = "tests/faults/labels_gate_without_read_data.patch"
 fails = "bench:run/test=workload"
 
 # A gate that misses the edges of the synchronized reset passes the locked bench, whose registers
-# all load before they are read; the lockstep run against release 1.4 catches it
+# all load before they are read; the lockstep run against release 1.4 catches it. Release 1.4's
+# copy stays as built, since the planted change would stop rtl/ taking back release 1.5's patch.
 [[fault]]
 name = "config_gate_without_reset"
 patch = "tests/faults/config_gate_without_reset.patch"
-command = "make lockstep-run RUN=config"
+command = "make -o build/r14/src/files.f lockstep-run RUN=config"
+needs = ["build/r14/src/files.f"]
 says = "LOCKSTEP MISMATCH"
