@@ -3,8 +3,8 @@ Releases
 
 Wadmal-PSE is delivered as the flat ASAP7 hard macro ``wadmal_pse``, and each release is
 named by its commit. Releases 1.1, 1.3 and 1.4 are ECOs of the previous release's routed
-layout, and release 1.2 is a new layout in release 1.1's pin frame, so every release keeps
-release 1.0's outline and pins.
+layout, and releases 1.2 and 1.5 are new layouts in the previous release's pin frame, so every
+release keeps release 1.0's outline and pins.
 
 .. list-table::
    :header-rows: 1
@@ -13,6 +13,11 @@ release 1.0's outline and pins.
      - Commit
      - What it is
      - Record
+   * - 1.5
+     - 19b0fa2
+     - a gated clock distribution for power, on a new layout of release 1.4's function in its pin
+       frame
+     - runs/signoff-10.rst, runs/release-1.5.rst, runs/layout-r15-1.rst, runs/power-4.rst
    * - 1.4
      - e73c5dc
      - the input port's admit term mended by a metal-only ECO of release 1.3
@@ -34,6 +39,42 @@ release 1.0's outline and pins.
      - the frozen RTL and its layout
      - runs/release-1.0.rst
 
+
+Release 1.5
+-----------
+
+Release 1.5 has release 1.4's function and ``ID`` (0x5053_0104) on a new layout in release
+1.4's pin frame, made to meet the power targets that releases 1.2 to 1.4 missed. Power run 3
+(runs/power-3.rst) put two thirds of the clock network's power in the tree above the register
+gates, and 1.30 mW of it below the root gate, which is open in 98% of the workload's cycles. In
+release 1.5 the root gate drives only clock gates, and they all stand with it in one cluster
+near the core's centre: the five phase gates, one gate for each SRAM wrapper (open in its
+request, access and read-data cycles) and seven gates for the engine control's sequencer,
+working configuration, ``brick_cycles`` and counter halves. The result port's ``skid_data`` and
+``m_axis_tdata`` take gates of their own beside the port. Each new enable is a re-expression of
+release 1.4's register enables with the synchronized ``rst_n`` ORed in (runs/rtl-15.rst).
+
+rtl/ holds release 1.5's RTL, and eco/release-1.5/rtl.patch is its change against release
+1.4's, which ``make r14-src`` takes back to build release 1.4's sources. tb/ is release 1.4's
+locked bench unchanged. The synthesis of rtl/ proves equal to rtl/ and to release 1.4's RTL
+(``make r15-equiv``, ``make r15-equiv-r14``), and ``make lockstep`` runs release 1.4 beside
+release 1.5 over the bench's twelve runs and compares every register of release 1.4 in every
+cycle (runs/lockstep-1.rst). ``make clock-plan`` estimated the network before the layout, and
+runs/layout-r15-1.rst records the six layouts that led to the release's flow (tools/r15_layout.mk,
+flow/r15/): the cluster held in place at release 1.4's root gate place, the core reset
+synchronizer at the centre of its loads, the kit's delay cells for hold repair, the earliest of
+six SRAM clock taps, and repairs aiming at 30 ps of setup slack.
+
+Release 1.5 is not signed off. From a clean checkout of commit 19b0fa2, ``make signoff``
+rebuilt releases 1.0 to 1.4 to their checksums and laid out release 1.5 (sign-off run 10,
+runs/signoff-10.rst). Every check passed but the faults check, where one fault's command failed
+on the copy before its simulation (mended in b8eb378, after which the faults check alone passed
+17 of 17), and the project's clock-tree step, where two SRAM clocks arrive up to 1.2 ps after
+their earliest input register at FF. The run gave 6.547 mW of standard-cell power (limit 7.0)
+and 2.946 mW of ``clock_power_mw`` (limit 3.2), setup +30.3 ps at SS, hold +12.2 ps at FF, 412
+tree cells, 223.5 ps of mean insertion and 27.9 ps of skew at SS, 2,668 hold buffers, and the
+routed netlist EQUIVALENT. runs/power-4.rst measures the clock network beside power run 3.
+A whole ``make signoff`` of one commit and the ``--release`` run remain to be made.
 
 Release 1.4
 -----------

@@ -430,3 +430,53 @@ column.
      -
      - 51,581 cells, 12,234 registers
      - rtl-15.rst
+   * - layout-r15 1 to 6
+     - b249f95 to 60a07ca, RTL of 78a2983
+     - release 1.5's layouts: cluster free or held, its place, delay cells for hold, SRAM taps, setup aim; all met both power targets where measured
+     - +17.3 to +25.6 (sign-off, layouts 1, 2, 4)
+     - 0
+     - +10.3 to +11.7 (sign-off)
+     - 0
+     -
+     - 59,500 to 59,600 placed
+     - layout-r15-1.rst
+   * - signoff-10
+     - 19b0fa2 (clean checkout), release 1.5
+     - ``make signoff``: releases 1.0 to 1.4 rebuilt to their checksums, release 1.5's layout, SIGNOFF FAIL (29 passed, faults 16 of 17: one fault's command broke on the copy); project steps 10 of 12 (the SRAM lead missed)
+     - +30.3 (sign-off)
+     - 0
+     - +12.2 (sign-off)
+     - 0
+     - 0
+     - 59,574 placed, 9,541 um²
+     - signoff-10.rst
+   * - power-4
+     - 19b0fa2 (run 10's layout), script of b8eb378
+     - clock activity of release 1.5: tree above the register gates 1.703 mW (2.528 in power run 3), standard cells 6.547 mW, clock 2.946 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     - power-4.rst
+   * - lockstep-1
+     - c5790df (release 1.5's RTL of cba6d8c against release 1.4's of 9e9410b)
+     - twelve bench runs with both releases, 535 registers compared in every cycle, all passed; two planted gate faults that the bench passes fail it
+     -
+     -
+     -
+     -
+     -
+     -
+     - lockstep-1.rst
+   * - faults-u1
+     - c2a0da9
+     - ``status_order_not_taken`` fails the bench's dropped-brick bit check first, in the errors run
+     -
+     -
+     -
+     -
+     -
+     -
+     - faults-u1.rst

@@ -8,50 +8,51 @@ equal label for the patch packer. It is a flat ASAP7 hard macro, `wadmal_pse`, c
 1,066 MHz with an APB configuration port on its own 100 MHz clock, with about 52,000
 standard cells and nine SRAM macros.
 
-![Routed layout of release 1.4](doc/layout.png)
+![Routed layout of release 1.5](doc/layout.png)
 
-The current release is 1.4 (commit e73c5dc, `ID` 0x5053_0104). It mends a fault of the input
-port that releases 1.0 to 1.3 share (design review N6): a brick offered right behind a
-one-beat brick was loaded but never processed. The fix is a metal-only ECO of release 1.3's
-routed layout on eight spare gates. From a clean checkout of that commit, `make signoff` gave
-SIGNOFF PASS with every project step passed (sign-off run 9, runs/signoff-9.rst), and the
-`--release` run on the same build gave SIGNOFF PASS as well (runs/release-1.4.rst). doc/releases.rst gives
-what changed in each release and the run behind every figure, and doc/integration.rst tells
-you how a chip avoids the fault with an earlier release.
+The released design is release 1.4 (commit e73c5dc, `ID` 0x5053_0104), signed off with and
+without `--release` (runs/signoff-9.rst, runs/release-1.4.rst). Release 1.5 is in closure: the
+same function and `ID` on a new layout in release 1.4's pin frame, with a gated clock
+distribution that meets the power targets missed since release 1.2. Its root clock gate drives
+only clock gates, which stand with it in one cluster near the core's centre: the five phase
+gates, one gate for each SRAM wrapper and seven for the engine control
+(doc/layout-clock-r15.png draws the cluster and the trunks below it). Its first whole sign-off,
+run 10 at commit 19b0fa2, passed every check but one planted fault, whose command broke on the
+copy and is mended since, and one project step, the SRAM clock lead (runs/signoff-10.rst), so
+release 1.5 is not signed off. doc/releases.rst gives what changed in each release and the run
+behind every figure.
 
 ## Targets
 
-Every release-1.4 figure below comes from sign-off run 9 on commit e73c5dc and from the
-project's steps in the same run (runs/signoff-9.rst), release 1.3's from run 6
-(runs/signoff-6.rst).
+Release 1.5's figures come from sign-off run 10 on commit 19b0fa2 and the project's steps in
+the same run (runs/signoff-10.rst), release 1.4's from run 9 (runs/signoff-9.rst).
 
-| Target | Limit | Release 1.4 | Release 1.3 |
+| Target | Limit | Release 1.5 (not signed off) | Release 1.4 |
 |---|---|---|---|
-| Setup at SS, 0.938 ns, 5% OCV | at least +19 ps | +24.9 ps (through the spares +107.5 ps) | +25.7 ps |
-| Hold at FF and TT, both modes | at least +10 ps | +12.2 ps at FF, +20.2 ps at TT | +11.7 ps, +20.2 ps |
-| Throughput | at least 15 Mpoints/s | 18.76 Mpoints/s (`brick_cycles` 58,199) | 18.76 |
+| Standard-cell power of the workload at TT | at most 7.0 mW | 6.547 mW | 7.681 mW (missed) |
+| Clock power (`clock_power_mw`) | at most 3.2 mW | 2.946 mW | 3.910 mW (missed) |
+| Setup at SS, 0.938 ns, 5% OCV | at least +19 ps | +30.3 ps | +24.9 ps |
+| Hold at FF and TT, both modes | at least +10 ps | +12.2 ps at FF, +20.1 ps at TT | +12.2 ps, +20.2 ps |
+| Throughput | at least 15 Mpoints/s | 18.76 Mpoints/s | 18.76 |
 | Normal latency | at most 64 cycles | 62 cycles | 62 |
-| Idle power ratio | at most 15% | 6.86% (routed, extracted, TT) | 6.86% |
-| SLVT share | at most 25% | 6.51% | 6.51% |
-| Static IR drop | at most 2% per rail | 1.07% (7.5 mV) | 1.07% |
-| Cells in the `clk` tree | at most 500 | 434 | 434 |
-| Mean `clk` insertion at SS, registers | at most 250 ps | 232.7 ps | 232.7 ps |
-| Register skew at SS, SRAM clock pins apart | at most 40 ps | 32.6 ps | 32.6 ps |
-| Port registers from the mean arrival, SS and FF | 30 ps | 16.5 ps, 13.1 ps | 16.5 ps, 13.1 ps |
-| Hold buffers | at most 2,900 | 2,603 (and 5 spare buffers of release 1.3's ECO) | 2,603 |
-| Standard-cell power of the workload at TT | at most 7.0 mW | 7.681 mW (missed since release 1.2) | 7.681 mW (missed) |
-| Clock power (`clock_power_mw`) | at most 3.2 mW | 3.910 mW (missed since release 1.2) | 3.910 mW (missed) |
-| SRAM clock lead over its input registers at FF, least | no SRAM late; aim 60 ps over the mean | 9.0 ps (aim missed since release 1.2) | 9.0 ps |
-| Standard cells, placed | about 50,000 | 57,991, none added, removed, resized or moved by the ECO | 57,991 |
-| Die area, aspect | 38,245 um², 1.24 to 1.26 | 38,244.9 um², 1.2494, unchanged | same |
-| Scan chains | 16 on clk within one flop, 1 on pclk | 760 x 11, 759 x 5, 155 x 1, unchanged | same |
-| Four-state control outputs after reset | none unknown | none | none |
+| Idle power ratio | at most 15% | 7.93% | 6.86% |
+| SLVT share | at most 25% | 8.62% | 6.51% |
+| Static IR drop | at most 2% per rail | 1.10% (7.7 mV) | 1.07% |
+| Cells in the `clk` tree | at most 500 | 412 | 434 |
+| Mean `clk` insertion at SS, registers | at most 250 ps | 223.5 ps | 232.7 ps |
+| Register skew at SS, SRAM clock pins apart | at most 40 ps | 27.9 ps | 32.6 ps |
+| Port registers from the mean arrival, SS and FF | 30 ps | 12.4 ps, 13.5 ps | 16.5 ps, 13.1 ps |
+| SRAM clock lead over its input registers at FF, least | no SRAM late; aim 60 ps | −1.2 ps (missed; see open items) | 9.0 ps (aim missed) |
+| Hold buffers | at most 2,900 | 2,668 | 2,603 |
+| Standard cells, placed | about 50,000 | 59,574 | 57,991 |
+| Die area, aspect | 38,245 um², 1.24 to 1.26 | 38,244.9 um², 1.2494, pins and grid of release 1.4 | same |
+| Scan chains | 16 on clk within one flop, 1 on pclk | 760 x 15, 759 x 1, 155 x 1 | 760 x 11, 759 x 5, 155 |
 | Hand-off read-back | 0 unconstrained endpoints | 0 in func, shift and model | 0 |
-| Routed netlist | proved equal to the RTL | EQUIVALENT (release 1.4's copy) | EQUIVALENT |
-| Coverage, lines and branches | at least 90% | 99.42%, 99.31% | 99.4%, 99.3% |
-| Mutants caught, all and control | 85%, 70% | 96.7%, 100% | 96.7%, 100% |
-| Faults planted | each fails its bench run or check | 14 of 14 (4 in the admit term, 5 in `HOLD`, 5 in `ORDER`) | 10 of 10 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | SIGNOFF PASS, also with `--release` |
+| Routed netlist | proved equal to the RTL | EQUIVALENT | EQUIVALENT |
+| Coverage, lines and branches | at least 90% | 99.38%, 98.64% | 99.42%, 99.31% |
+| Mutants caught, all and control | 85%, 70% | 93.3%, 100% | 96.7%, 100% |
+| Faults planted | each fails its bench run or check | 16 of 17 in run 10, 17 of 17 with the mended command (b8eb378) | 14 of 14 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (faults) in run 10 | SIGNOFF PASS, also with `--release` |
 
 ## Building and signing off
 
@@ -59,23 +60,23 @@ The test command, which CI runs, is
 
     make ci
 
-It runs three lanes side by side (doc/releases.rst, section "Continuous integration") and
-took 18 minutes 49 seconds alone on this machine at commit 4b8e965 (runs/ci-1.rst).
+It runs three lanes side by side (doc/releases.rst, section "Continuous integration"). It
+took 18 minutes 49 seconds alone at commit 4b8e965 (runs/ci-1.rst); runs/ci-1.rst gives the
+later timings.
 
 `make signoff` rebuilds every level from a clean checkout, with the layouts of releases 1.0 to
-1.3 each held to its release's checksums, makes release 1.4's ECO on release 1.3's routed
-layout and then runs the sign-off (signoff/wadmal_pse_r14.toml) and the project's own steps.
-`signoff run signoff/wadmal_pse_r14.toml --release --out build/signoff/release-1.4 -j 12` then
-judges the same build. `make signoff-release-1.3`, `make signoff-release-1.2`, `make
-signoff-release-1.1` and `make signoff-release-1.0` rebuild and judge the earlier releases.
-rtl/, tb/ and design.json hold release 1.4's sources, and `make r14-src`, `make r13-src`, `make
-r12-src` and `make base-src` build each release's sources in a copy under `build/` from them
-and the patches in eco/. `make r14-bench` runs release 1.4's bench, and `make
-dropped-bricks-releases` runs its dropped-brick runs on the RTL of every release. `make lockstep`
-runs release 1.4 beside release 1.5 over the bench's twelve runs and compares every register in
-every cycle (runs/lockstep-1.rst). `make handoff` writes the hand-off views, and `make
-handoff-check` reads them back. doc/releases.rst, section "Rebuilding the releases", lists the
-other targets.
+1.4 each held to its release's checksums, lays out release 1.5 in release 1.4's pin frame and
+then runs the sign-off (signoff/wadmal_pse_r15.toml) and the project's own steps.
+`signoff run signoff/wadmal_pse_r15.toml --release --out build/signoff/release-1.5 -j 12` then
+judges the same build. `make signoff-release-1.4` to `make signoff-release-1.0` rebuild and
+judge the earlier releases. rtl/, tb/ and design.json hold release 1.5's sources (tb/ is release
+1.4's locked bench), and `make r14-src`, `make r13-src`, `make r12-src` and `make base-src`
+build the earlier releases' sources in copies under `build/` from them and the patches in eco/.
+`make r15-bench` runs the bench on rtl/, and `make lockstep` runs release 1.4 beside release
+1.5 over the bench's twelve runs and compares every register in every cycle
+(runs/lockstep-1.rst). `make r15-layout` builds release 1.5's layout, `make handoff` writes the
+hand-off views, and `make handoff-check` reads them back. doc/releases.rst, section
+"Rebuilding the releases", lists the other targets.
 
 The build folder is `build/`, which can be a link to a larger disk.
 
@@ -93,38 +94,46 @@ tools/README.rst gives their versions and which tool runs each step.
 
 ## Open items
 
-- Releases 1.0 to 1.3 lose a brick offered 0 or 1 cycles after a one-beat brick's beat, and
-  the engine then sends no result until `rst_n` (design review N6). `make
-  dropped-bricks-releases` shows each of them failing `one_beat_brick` and `dropped_bricks`
-  (runs/dropped-bricks-1.rst), and doc/integration.rst says what a point source must avoid
-  with them. Release 1.4 mends the input's admit term.
-- `dropped_bricks` offers 27 bricks, not about fifty, to keep the twelve bench runs within
-  the sign-off's 40 s: offsets 3 and 4 of each shape and `HOLD` written across the clear's
-  last cycles are not run (runs/dropped-bricks-1.rst).
-- Standard-cell power is 7.681 mW (limit 7.0) and `clock_power_mw` 3.910 mW (limit 3.2) in
-  run 6, missed since release 1.2. Register enables would save at most 0.662 mW, because
-  most clock power goes to the tree above the register gates (runs/power-3.rst).
-- The SRAM clocks lead their input registers by as little as 9.5 ps at FF (`u_labels0`,
-  runs/sram-clock-1.rst), short of the 60 ps aim (finding P5).
-- Release 1.3's new routes use M6 and M7 (93 and 12 shapes in run 6), and release 1.4's
-  three M6 shapes on one new net, so those masks change too (runs/eco-r13-1.rst,
-  runs/eco-r14-1.rst).
-- The ECO repairs hold to 11 ps, since its timer counts the port budgets from a register
-  0.70 ps later at FF than the sign-off's (runs/hold-offset-1.rst).
-- No drawn mutant falls in the `HOLD` logic. The sign-off plants six faults there (run 8),
-  and `make prove-held-terms` proves the two `HELD` variants that the ports cannot tell
-  apart (runs/held-variants-1.rst).
-- Mutant survivor 7 (the reset of `fetch_age`) is proved equivalent by `make
-  prove-fetch-age`, but the sign-off's own proof stays undecided (29 of 30 caught in runs 6
-  and 8).
+- Release 1.5 is not signed off. Sign-off run 10 failed one planted fault
+  (`config_gate_without_reset`), whose command rebuilt release 1.4's copy from the patched
+  rtl/; commit b8eb378 mends the command, and the faults check alone then passed 17 of 17 on run 10's build. A
+  whole `make signoff` of one commit and the `--release` run are still to be made.
+- The SRAM clocks of `u_normals` and `u_point_store` arrive up to 1.2 ps after the earliest
+  register that drives their inputs at FF, against the target of no SRAM late, and no SRAM
+  reaches the 60 ps aim (least lead 17 ps at the best). In the cluster an SRAM clock and its
+  input registers pass the same wrapper gate, so about 20 ps is the most that this structure
+  gives; the inputs meet hold through 1,055 hold buffers within the 2,900 limit
+  (runs/layout-r15-1.rst, design review W4).
+- Register gates that share one enable (up to 30) were not merged into one gate with a buffer
+  tree below it, and the enables of power run 3's groups 1, 2, 7 and 11 to 20 were left out,
+  each for the reason in runs/rtl-15.rst (synthesis gates no register whose enable reads the
+  synchronized reset behind the test-mode bypass, and the narrowed enables change values). The
+  power targets are met without them.
+- Release 1.4's crossing fault `hold_held_every_cycle` moves a spare flop's pin in release
+  1.4's routed DEF, so it is not carried into release 1.5's configuration, which has the other
+  13 of release 1.4's faults, U1's fault and three faults in the new gates.
+- Mutant survivors: `fetch_age`'s reset (proved equivalent by `make prove-fetch-age`, the
+  sign-off's own proof undecided) and the split counter's carry into its high half, which the
+  locked bench cannot reach (`make split-counter-test` fails on it).
+- `dropped_bricks` offers 27 bricks, not about fifty, to keep the twelve bench runs within the
+  sign-off's 40 s: offsets 3 and 4 of each shape and `HOLD` written across the clear's last
+  cycles are not run (runs/dropped-bricks-1.rst, design review U3). The twelve runs now take
+  48 s in the sign-off, over the 40 s that it asks for gate simulation and mutants.
+- Releases 1.0 to 1.3 lose a brick offered 0 or 1 cycles after a one-beat brick's beat
+  (design review N6); doc/integration.rst says what a point source must avoid with them.
+- Release 1.3's and 1.4's ECO routes use M6 and M7, so those masks change too
+  (runs/eco-r13-1.rst, runs/eco-r14-1.rst).
+- No drawn mutant falls in the `HOLD` logic. The sign-off plants faults there, and `make
+  prove-held-terms` proves the two `HELD` variants that the ports cannot tell apart
+  (runs/held-variants-1.rst).
 - The order that the encoder's point source uses is not confirmed (finding S4), so chip
   integration must set `ORDER` to match.
-- The sign-off's DRC checks 80 of the die's 396 windows, in runs 6 and 9 only 1 of the 147
-  without a logic cell (finding Y4, a `tool:` row in tb/pending). `make drc-die` runs the same deck
-  over the whole die as the stand-in (runs/drc-r12.rst, runs/drc-r13.rst).
+- The sign-off's DRC checks 80 of the die's 396 windows, few of them without a logic cell
+  (finding Y4, a `tool:` row in tb/pending). `make drc-die` runs the same deck over the whole
+  die as the stand-in (runs/drc-r12.rst, runs/drc-r13.rst); it has not been run on release 1.5.
 - Two random bricks of 1,024 distinct cells took 7.71 and 5.70 million cycles in RTL
   simulation (runs/scatter-1.rst), so the integration guide's 7.9 million is an estimate.
 - The SRAM macros have typical timing views only, so figures that include them are
-  estimates.
+  estimates, the macros' power among them.
 - Neither the sign-off nor the Liberty models time a reset's assertion through the
   synchronizers' asynchronous clear. The integration guide gives its delay.
