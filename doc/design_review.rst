@@ -808,7 +808,8 @@ frame.
        configuration. Other checks fail on the same fault later, so it is not the check's
        alone.
      - fault ``status_order_not_taken``, which fails ``bench:run/test=errors,seed=5``
-       (runs/faults-u1.rst), and the faults check of the release's sign-off run
+       (runs/faults-u1.rst); caught in sign-off run 10's faults check and in the check alone
+       at b8eb378 (17 of 17, runs/signoff-10.rst)
    * - U2
      - The worst setup path of sign-off run 9 starts at the synchronized core reset, whose
        synchronizer stood by the west edge, far from the loads of its buffer tree.
@@ -816,7 +817,9 @@ frame.
      - The layout moves the synchronizer's two flops and its output cell to the centre of the
        1,636 registers and cells below its buffer and inverter tree before the placed repair
        (flow/r15/resize.tcl). It stays one synchronizer with no register behind it.
-     - the slack check and the crossings check of the release's sign-off run
+     - the slack check and the crossings check of sign-off run 10: setup +30.3 ps at SS, with
+       the worst path now inside the label scoring (``along`` to ``scores``), crossings 7 of 7
+       (runs/signoff-10.rst)
    * - U3
      - ``dropped_bricks`` offers 27 bricks, not about fifty, and runs/admit-class-1.rst shows no
        window at offsets 3 and 4 or across the grid clear.
@@ -833,7 +836,8 @@ frame.
        gate (``u_skid_gate``, ``u_data_gate``) on its same-cycle load term, balanced with the
        port group.
      - the bench's back-pressure runs, the lockstep run, and the port-register offsets of
-       ``make measure-clocks-r12`` in the release's sign-off run
+       ``make measure-clocks-r12`` in sign-off run 10: 12.4 ps at SS and 13.5 ps at FF from
+       the mean (limit 30 ps)
    * - W2
      - A reset term inside a registered enable lets a stray edge through right after
        ``rst_n``, and letting ``presetn`` open ``clk`` gates breaks the specification.
@@ -853,8 +857,9 @@ frame.
      - One gate per wrapper in the cluster, open in the request, access and read-data cycles
        and in reset, with the wrapper's register gates and its SRAM clock below it.
      - ``make clock-plan`` before the layout, the fault ``labels_gate_without_read_data``, which
-       fails ``bench:run/test=workload``, and ``make measure-clock-activity`` on the release's
-       run
+       fails ``bench:run/test=workload``, and ``make measure-clock-activity`` on sign-off run
+       10: 0.465 mW of tree below the nine wrapper gates, open 20.1% to 63.2%, and
+       ``clock_power_mw`` 2.946 mW (runs/power-4.rst)
    * - W4
      - An SRAM gate in series in the cluster takes lead from the SRAM clock, and delaying the
        input registers instead breaks the skew and insertion limits.
@@ -865,7 +870,9 @@ frame.
        gap is paid in hold buffers at the SRAM inputs, budgeted at about 1,100 of the 2,900
        before the release's layout (runs/layout-r15-1.rst). Two macros still clock up to
        1.2 ps after their earliest input register, which stays listed.
-     - ``make measure-clocks-r12`` and ``make hold-buffers`` in the release's sign-off run
+     - ``make measure-clocks-r12`` and ``make hold-buffers`` in sign-off run 10: least lead
+       −1.2 ps at FF (``u_point_store``, a listed miss), 2,668 hold buffers, 1,055 of them at
+       SRAM inputs
    * - W5
      - Copies of the synchronizer's last stage spread over the die can leave reset in
        different cycles, and the sign-off's synchronizer rule lets every stage but the last
@@ -873,4 +880,4 @@ frame.
      - major
      - One two-flop synchronizer, placed at the centre of its loads, with its fanout buffered
        by the placed repair (U2).
-     - the crossings check and the locked reset runs in the release's sign-off run
+     - the crossings check (7 of 7) and the locked reset runs in sign-off run 10
