@@ -826,24 +826,22 @@ the run ends with a line that counts the passed and failed steps of all lanes.
      - Steps
    * - layout
      - 8
-     - release 1.2's copy (``make r12-src``); release 1.0's synthesis from its copy (``make base-synth``), its placement, the checks of the placed layout and its constraints, the floorplan and scan targets, and its routed layout held to release 1.0's checksums; the synthesis of release 1.2's copy (``make synth``) and release 1.1's ECO held to release 1.1's checksums; release 1.2's placement in release 1.1's pin frame (``make r12-place-gp``) and the sign-off's early check on it
+     - release 1.2's copy (``make r12-src``); release 1.0's synthesis from its copy (``make base-synth``), its placement, the checks of the placed layout and its constraints, the floorplan and scan targets, and its routed layout held to release 1.0's checksums; the synthesis of release 1.2's copy (``make synth``) and release 1.1's ECO held to release 1.1's checksums; release 1.2's placement in release 1.1's pin frame (``make r12-place-gp``); release 1.5's synthesis of rtl/, its placement in release 1.1's pin frame, whose signal pins equal release 1.4's, and the sign-off's early check on it (``make signoff-early-r15``)
    * - function
      - 4
-     - release 1.4's copy (``make r14-src``), its synthesis (``make r14-synth``) and the sign-off's lock, design, bench, mutants and coverage checks on it (``make signoff-function-r14``)
+     - the sign-off's lock, design, bench, mutants and coverage checks on release 1.5's rtl/ and tb/ (``make signoff-function``)
    * - check
      - 4
-     - the tests of the reference model, the DRC, measurement, ECO timing, clock-activity, hold-offset, SRAM clock and CI scripts and the check of the test cases; the sign-off's lock, design, bench and coverage checks on release 1.2's copy (``make signoff-bench``), once the layout lane has written it; then, each once its inputs are built, release 1.0's placed netlist proved equal to its RTL, the sign-off's frozen, equivalence, crossing and structure checks on release 1.1's ECO, release 1.2's placed netlist proved equal to its copy's RTL (``make equiv-place-r12``), release 1.3's pin moves made on release 1.2's placed layout and proved equal to the copy's RTL (``make equiv-r13-placed``), and the proofs of the two ``HELD`` variants (``make prove-held-terms``)
+     - the tests of the reference model, the DRC, measurement, ECO timing, clock-activity, hold-offset, SRAM clock, CI and proof-copy scripts, the split counter's bench and the check of the test cases; release 1.4's copy and synthesis, and the lockstep run of releases 1.4 and 1.5; the sign-off's lock, design, bench and coverage checks on release 1.2's copy (``make signoff-bench``), once the layout lane has written it; then, each once its inputs are built, release 1.0's placed netlist proved equal to its RTL, the sign-off's frozen, equivalence, crossing and structure checks on release 1.1's ECO, release 1.2's placed netlist proved equal to its copy's RTL, release 1.3's and 1.4's pin moves on release 1.2's placed layout with the proof of release 1.4's (``make equiv-r14-placed``), the proofs of the two ``HELD`` variants, and release 1.5's root-gate loads, its synthesis proved equal to rtl/ (``make r15-equiv``) and its placed netlist proved equal to rtl/ (``make equiv-place-r15``)
 
 ``CI_THREADS`` sets the threads of the layout lane and ``CI_SIDE_THREADS`` those of each of the
 other two, so that the lanes take up to 16 threads together by default.
 
-The sign-off's mutants check runs in CI on release 1.4's copy only. Its bench holds every
-run of release 1.2's and the new ones, and the draw follows the text of each expression, so
-it draws nearly the same mutants as on release 1.2's copy.
-Release 1.2's own draw is left to ``make signoff`` (and ``make signoff-function``). Release
-1.3's pin moves in CI are made on release 1.2's globally placed layout, which has no clock
-tree, hold buffers or wires. They prove the patch's logic on release 1.2's netlist, but
-they are not the pin moves of the release (tools/README.rst).
+The sign-off's mutants check runs in CI on release 1.5's rtl/ only. Release 1.4's and 1.2's
+own draws are left to ``make signoff-release-1.4`` and ``make signoff-release-1.2``. Release
+1.3's and 1.4's pin moves in CI are made on release 1.2's globally placed layout, which has no
+clock tree, hold buffers or wires. They prove the patches' logic on release 1.2's netlist, but
+they are not the pin moves of the releases (tools/README.rst).
 
 CI rebuilds the routed layouts of releases 1.0 and 1.1, since release 1.2 is placed in
 release 1.1's pin frame, but it runs no release's whole sign-off. It leaves these to ``make
