@@ -117,3 +117,46 @@ What was not timed
 
 The clone was made from the working repository on the same disk, so no network fetch is in
 the time. CI's own host may differ in cores and load; its times are not recorded here.
+
+Fourth timing, release 1.5
+--------------------------
+
+CI ran alone from a fresh clone of commit d3fa3c1 with an empty HOME, on 2026-12-25 from 07:35:43
+to 07:55:41 UTC, with ``vmstat 30`` logging beside it and no other process of this project
+running. That commit moves CI to release 1.5: its synthesis, placement in release 1.1's pin
+frame and early check in the layout lane, its function checks in the function lane, and its
+proofs, root-load check, the split counter's bench and the lockstep run against release 1.4 in
+the check lane, which now also builds release 1.4's copy and synthesis.
+
+.. code-block:: none
+
+   == every lane ended after 1194 s
+   all steps: 42 passed, 0 failed
+   real    19m57.767s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Steps
+     - Time
+   * - Layout (8 threads)
+     - r12-src 1 s, base-synth 29 s, place 65 s, layout-checks 3 s, floorplan-check 6 s, layout
+       164 s, eco-base-check 1 s, synth 21 s, eco-layout 178 s, eco-layout-check 0 s,
+       r12-place-gp 51 s, r15-synth 22 s, r15-place-gp 64 s, signoff-early-r15 217 s
+     - 822 s
+   * - Function (4 threads)
+     - signoff-function 722 s
+     - 722 s
+   * - Check (4 threads)
+     - model-test 106 s, cases-check 56 s, drc-windows-test 72 s, the script tests 1 to 9 s each,
+       split-counter-test 1 s, r14-src 1 s, r14-synth 29 s, lockstep 180 s, signoff-bench 79 s,
+       equiv-place 44 s, signoff-eco-logic 215 s, equiv-place-r12 64 s, r13-placed-edit 52 s,
+       r14-placed-edit 61 s, equiv-r14-placed 58 s, prove-held-terms 40 s, r15-root-loads 2 s,
+       r15-equiv 40 s, equiv-place-r15 46 s
+     - ends with the other lanes
+
+The check lane set the pace, its steps waiting on the layout lane's outputs. The machine was 63%
+idle on average in the ``vmstat`` samples. An earlier run of the same CI on commit 19b0fa2,
+beside sign-off run 10 and at a lower priority, took 26 minutes 48 seconds and failed one step
+(``signoff-early-r15`` found no target, mended in 93b26cc).

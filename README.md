@@ -61,8 +61,8 @@ The test command, which CI runs, is
     make ci
 
 It runs three lanes side by side (doc/releases.rst, section "Continuous integration"). It
-took 18 minutes 49 seconds alone at commit 4b8e965 (runs/ci-1.rst); runs/ci-1.rst gives the
-later timings.
+took 19 minutes 58 seconds alone at commit d3fa3c1, all 42 steps passed (runs/ci-1.rst,
+fourth timing).
 
 `make signoff` rebuilds every level from a clean checkout, with the layouts of releases 1.0 to
 1.4 each held to its release's checksums, lays out release 1.5 in release 1.4's pin frame and
