@@ -8,7 +8,7 @@ equal label for the patch packer. It is a flat ASAP7 hard macro, `wadmal_pse`, c
 1,066 MHz with an APB configuration port on its own 100 MHz clock, with about 52,000
 standard cells and nine SRAM macros.
 
-![Routed layout of release 1.5](doc/layout.png)
+![Routed layout of release 1.5 in sign-off run 10](doc/layout.png)
 
 The released design is release 1.4 (commit e73c5dc, `ID` 0x5053_0104), signed off with and
 without `--release` (runs/signoff-9.rst, runs/release-1.4.rst). Release 1.5 is in closure: the
@@ -16,7 +16,8 @@ same function and `ID` on a new layout in release 1.4's pin frame, with a gated 
 distribution that meets the power targets missed since release 1.2. Its root clock gate drives
 only clock gates, which stand with it in one cluster near the core's centre: the five phase
 gates, one gate for each SRAM wrapper and seven for the engine control
-(doc/layout-clock-r15.png draws the cluster and the trunks below it). Its first whole sign-off,
+(doc/layout-clock-r15.png draws the cluster and the trunks below it; `make r15-pictures`
+draws both pictures from the routed layout, here that of sign-off run 10). Its first whole sign-off,
 run 10 at commit 19b0fa2, passed every check but one planted fault, whose command broke on the
 copy and is mended since, and one project step, the SRAM clock lead (runs/signoff-10.rst), so
 release 1.5 is not signed off. doc/releases.rst gives what changed in each release and the run
