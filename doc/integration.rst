@@ -353,12 +353,15 @@ other.
      - 40 ns with both clocks running
      - Clears the APB registers to their reset values and the ``clk`` halves of the two
        handshakes, and holds ``apb_pready`` low. A brick in progress completes normally
-       with the configuration that it latched, and its results are sent. ``HOLD`` returns
+       with the configuration that it latched, and its results are sent. From the fourth
+       ``clk`` edge after the assertion, no first beat is accepted until the reset values
+       have been copied. ``HOLD`` returns
        to 0, so a held engine admits bricks again once the reset values have been copied.
 
 The 40 ns cover two synchronizer edges, the clock gate's latch and one clearing edge in
 the slower clock (four ``pclk`` periods), and the same in ``clk`` for the second
-synchronizer of each handshake.
+synchronizer of each handshake. The second synchronizer stays asserted for two edges after
+the release, which covers the two flops behind it that bring its assertion onto an edge.
 
 No port accepts a transfer while the logic behind it is in reset. ``s_axis_tready`` and
 ``m_axis_tvalid`` fall when ``rst_n`` is asserted, and ``apb_pready`` when ``presetn`` is
@@ -620,7 +623,8 @@ within one flop. Take the chains from the hand-off that you build with.
 The shift clock is 100 MHz on both ``clk`` and ``pclk``, so your test clock must reach the
 engines' ``clk`` pins in place of the controller's clock while the chains shift.
 ``test_mode`` bypasses the reset synchronizers, so that scan controls every reset, and holds
-every SRAM enable low. Keep ``rst_n`` and ``presetn`` at 1 while the chains shift, because
+every SRAM enable low. The RTL's assertions check the function only while ``test_mode`` and
+``scan_en`` are 0, so they stay quiet in a simulation that shifts during a brick. Keep ``rst_n`` and ``presetn`` at 1 while the chains shift, because
 with the synchronizers bypassed they act on the flops at once. ``scan_en`` opens every
 clock gate and selects the scan input of every flop. ``scan_out`` is gated by ``scan_en``,
 so it is 0 in func. The kit's scan flop has only an inverted output, so every stage of a

@@ -279,7 +279,8 @@ idle with its hash grid clear finished, and no result beat waiting. Once ``HELD`
 the engine is empty, and it stays empty until ``HOLD`` is written 0.
 
 A write of ``CTRL`` or ``VIEW`` completes only once the ``clk`` domain has taken its copy,
-or at once while ``rst_n`` is asserted, so it never completes while ``clk`` is stopped and
+or at once while ``rst_n`` is asserted (from the fourth ``pclk`` edge after its assertion),
+so it never completes while ``clk`` is stopped and
 ``rst_n`` released. Every other access completes with ``clk`` stopped. Use the hold in this
 order:
 
@@ -315,8 +316,11 @@ resource.
      - Each write completes only after its copy has been taken, so the brick uses both
        new values.
    * - A write of ``CTRL`` or ``VIEW`` while ``rst_n`` is asserted
-     - The write completes at once, with ``clk`` running or stopped and with any value of
-       ``HOLD``. The values are copied to the ``clk`` domain when it leaves reset.
+     - From the fourth ``pclk`` edge after the assertion on, the write completes at once,
+       with ``clk`` running or stopped and with any value of ``HOLD``. A write whose setup
+       phase ends at one of the first three edges waits until then. Every field of the
+       write is written at one edge, and the values are copied to the ``clk`` domain when
+       it leaves reset.
    * - A write of ``CTRL`` or ``VIEW`` while ``clk`` is stopped and ``rst_n`` is released
      - The write waits (``apb_pready`` 0) until ``clk`` runs again and the copy has been
        taken, or until ``rst_n`` is asserted, which completes it at once. Reads and the
@@ -385,7 +389,10 @@ resource.
      - From the assertion on, ``apb_pready`` is 0, once the asynchronous clear has reached
        the port. The registers take their reset values.
        A brick in progress in the ``clk`` domain continues and completes normally, and
-       its results are sent.
+       its results are sent. ``s_axis_tready`` changes only at ``clk`` edges. A first
+       beat can still be accepted at the first three ``clk`` edges after the assertion,
+       and its brick is processed and sent in full. From the fourth edge on, no first
+       beat is accepted until the reset values have been copied after the release.
    * - ``presetn`` released
      - The first access phase after the release completes normally. The reset values
        of ``CTRL`` and ``VIEW`` are copied to the ``clk`` domain, so ``ORDER`` is back at

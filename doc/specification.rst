@@ -537,7 +537,10 @@ synchronizer in their own domain. Functional flops use the synchronized reset
 synchronously, because no ASAP7 scan flop has an asynchronous reset. Only the reset
 synchronizers are non-scan, and ``test_mode`` bypasses them. Every handshake between the
 domains is cleared on both sides by either reset, through a second synchronizer of the
-other domain's reset. ``s_axis_tready``, ``m_axis_tvalid`` and ``apb_pready`` are forced low
+other domain's reset. The assertion of that second synchronizer passes two flops of its
+clock that have no asynchronous clear before it clears a handshake, qualifies the point
+input or completes a configuration write, so the other domain's reset acts there only at
+edges of the reading clock. ``s_axis_tready``, ``m_axis_tvalid`` and ``apb_pready`` are forced low
 from the moment their domain's reset asserts, so no transfer completes on an edge at
 which its reset is asserted. While the synchronized ``rst_n`` is asserted it holds every
 clock gate of the ``clk`` domain open, so the synchronous reset reaches every flop.
@@ -547,21 +550,24 @@ rely on their gates to hold their values.
 Each reset must be held for at least 40 ns with both clocks running. That covers two
 synchronizer edges, the clock gate's latch and one clearing edge in the slower clock
 (four ``pclk`` periods), and the same in ``clk`` for the second synchronizer of each
-handshake.
+handshake. The second synchronizer stays asserted for two edges after the release, which
+covers the two flops behind it.
 
 ``rst_n`` alone clears the whole ``clk`` domain. A brick in progress is lost, no further
 result beat is sent and ``s_axis_tready`` and ``m_axis_tvalid`` go low at once. The ``pclk``
-halves of both handshakes are cleared, and ``CTRL``, ``VIEW`` and ``STATUS`` keep their
-values. When ``rst_n`` ends, the hash grid is cleared and the configuration and the status
+halves of both handshakes are cleared from the third or fourth ``pclk`` edge after the
+assertion, and ``CTRL``, ``VIEW`` and ``STATUS`` keep their values. When ``rst_n`` ends, the hash grid is cleared and the configuration and the status
 are copied again, so ``BRICKS`` and ``BRICK_CYCLES`` then read 0 and the next brick uses the
 values in ``CTRL`` and ``VIEW``.
 
 ``presetn`` alone clears the ``pclk`` registers to their reset values and holds
 ``apb_pready`` low. It also clears the ``clk`` halves of both handshakes, which run on the
-free-running branch, and nothing else in the ``clk`` domain. A brick in progress completes
-normally with the configuration it latched. When ``presetn`` ends, the configuration (now
-the reset values) and the status are copied again, and no brick's first beat is accepted
-until that configuration copy has arrived.
+free-running branch, from the third or fourth ``clk`` edge after the assertion, and
+nothing else in the ``clk`` domain. A brick in progress completes normally with the
+configuration it latched. A first beat can still be accepted at the first three ``clk``
+edges after ``presetn`` is asserted, and its brick completes normally. From the fourth edge
+on, no first beat is accepted until ``presetn`` has ended and the configuration (now the
+reset values) has been copied again. The status is copied again too.
 
 Configuration and status copies
 -------------------------------
@@ -570,7 +576,8 @@ The configuration (passes, weight, point order, hold and viewpoint) is written i
 ``pclk`` domain and copied to the ``clk`` domain by a request and acknowledge handshake on
 every write of ``CTRL`` or ``VIEW`` and once after either reset ends. While a copy is
 pending, ``s_axis_tready`` is low. A write of ``CTRL`` or ``VIEW`` completes on APB only
-after the ``clk`` side has taken the copy, or at once while ``rst_n`` is asserted, so a
+after the ``clk`` side has taken the copy, or at once while ``rst_n`` is asserted (from
+the fourth ``pclk`` edge after its assertion), so a
 brick whose first beat is accepted after the write has completed uses the new values. The
 engine latches its working copy of passes, weight, point order and viewpoint in the cycle
 in which a brick's first beat is accepted. ``HOLD`` is not latched and acts on the input

@@ -5,6 +5,7 @@ module matrix_square_loop #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               functional,
   input  logic               reserve_take,
   output logic               reserve_ready,
   output logic               reserve_slot,
@@ -405,7 +406,7 @@ module matrix_square_loop #(
 
   // Check the schedule
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && functional) begin
       slot_free_at_entry: assert (!(continue_issue && entry_issue));
       one_entry_per_cycle: assert (!(entry_now[0] && entry_now[1]));
       one_issue_per_cycle: assert (!(first_issue && (second_issue || third_issue)));

@@ -3,6 +3,7 @@
 module normal_pipeline (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         functional,
 
   input  logic         list_valid,
   output logic         list_ready,
@@ -111,6 +112,7 @@ module normal_pipeline (
   ) u_loop (
     .clk           (clk),
     .rst_n         (rst_n),
+    .functional    (functional),
     .reserve_take  (reserve_take),
     .reserve_ready (reserve_ready),
     .reserve_slot  (reserve_slot),
@@ -269,7 +271,7 @@ module normal_pipeline (
   assign latency = cycle_count - accept_stamp[stamp_read];
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && functional) begin
       latency_within_limit: assert (!write_valid || latency <= 10'(LatencyLimit));
       tag_queue_not_full: assert (!(reserve_take && tag_count == 3'd4));
       tag_queue_not_empty: assert (!(scaled_valid && tag_count == 3'd0));

@@ -45,6 +45,11 @@ module wadmal_pse #(
   logic core_apb_reset_n;
   logic apb_reset_n;
   logic apb_core_reset_n;
+  logic core_apb_stage_n;
+  logic core_apb_clear_n;
+  logic apb_core_stage_n;
+  logic apb_core_clear_n;
+  logic functional_mode;
   logic clk_root;
   logic clk_loader;
   logic clk_search;
@@ -272,6 +277,19 @@ module wadmal_pse #(
     .rst_n     (apb_core_reset_n)
   );
 
+  // Bring each foreign reset's assertion onto an edge of the clock that reads it. These pairs
+  // have no asynchronous clear, because the synchronizer before them asserts between edges and
+  // its spread of paths to the handshakes and the point input is not timed.
+  always_ff @(posedge clk) begin
+    core_apb_stage_n <= core_apb_reset_n;
+    core_apb_clear_n <= core_apb_stage_n;
+  end
+
+  always_ff @(posedge pclk) begin
+    apb_core_stage_n <= apb_core_reset_n;
+    apb_core_clear_n <= apb_core_stage_n;
+  end
+
   // Gate the root clock, then one branch per unit
   clock_gate u_root_gate (
     .clk     (clk),
@@ -319,7 +337,7 @@ module wadmal_pse #(
   apb_regs u_apb_regs (
     .pclk                (pclk),
     .rst_n               (apb_reset_n),
-    .core_active         (apb_core_reset_n),
+    .core_active         (apb_core_clear_n),
     .paddr               (apb_paddr),
     .psel                (apb_psel),
     .penable             (apb_penable),
@@ -348,7 +366,7 @@ module wadmal_pse #(
   config_sync u_config_sync (
     .pclk              (pclk),
     .pclk_rst_n        (apb_reset_n),
-    .pclk_remote_rst_n (apb_core_reset_n),
+    .pclk_remote_rst_n (apb_core_clear_n),
     .send              (config_send),
     .source_passes     (apb_passes),
     .source_weight     (apb_weight),
@@ -359,7 +377,7 @@ module wadmal_pse #(
     .taken             (config_taken),
     .clk               (clk),
     .clk_rst_n         (core_reset_n),
-    .clk_remote_rst_n  (core_apb_reset_n),
+    .clk_remote_rst_n  (core_apb_clear_n),
     .copy_passes       (copy_passes),
     .copy_weight       (copy_weight),
     .copy_point_order  (copy_point_order),
@@ -373,7 +391,7 @@ module wadmal_pse #(
   status_sync u_status_sync (
     .clk               (clk),
     .clk_rst_n         (core_reset_n),
-    .clk_remote_rst_n  (core_apb_reset_n),
+    .clk_remote_rst_n  (core_apb_clear_n),
     .busy              (busy),
     .bricks            (bricks),
     .brick_cycles      (brick_cycles),
@@ -384,7 +402,7 @@ module wadmal_pse #(
     .pending           (status_pending),
     .pclk              (pclk),
     .pclk_rst_n        (apb_reset_n),
-    .pclk_remote_rst_n (apb_core_reset_n),
+    .pclk_remote_rst_n (apb_core_clear_n),
     .take              (status_take),
     .copy_busy         (copy_busy),
     .copy_bricks       (copy_bricks),
@@ -553,9 +571,13 @@ module wadmal_pse #(
     .done             (search_done)
   );
 
+  // Check the function only in func mode
+  assign functional_mode = ~test_mode & ~scan_en;
+
   normal_pipeline u_normal_pipeline (
     .clk          (clk_normal),
     .rst_n        (core_reset_n),
+    .functional   (functional_mode),
     .list_valid   (list_valid),
     .list_ready   (list_ready),
     .list_last    (list_last),

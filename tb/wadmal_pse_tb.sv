@@ -2111,8 +2111,10 @@ module wadmal_pse_tb;
         fork
           begin
             register_access(1'b1, ADDR_CTRL, value, 99, 1'b0, data, aborted);
+            // The pclk copy of rst_n reaches the write through two pclk flops, so the write
+            // completes at the fifth pclk edge after the assertion at the latest
             if (kind == 0 && rst_n_asserted_at > setup_at
-                && u_apb.completed_at > rst_n_asserted_at + 2.5 * PCLK_NS) begin
+                && u_apb.completed_at > rst_n_asserted_at + 5.0 * PCLK_NS) begin
               fail($sformatf("%s: the CTRL write pending at rst_n completed %0.1f ns after it", where,
                              u_apb.completed_at - rst_n_asserted_at));
             end

@@ -1241,6 +1241,9 @@ endmodule
 module normal_pipeline (
   input  logic         clk,
   input  logic         rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         functional,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         list_valid,
   output logic         list_ready,
   input  logic         list_last,

@@ -59,6 +59,7 @@ module normal_pipeline_tb;
   normal_pipeline dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .functional   (1'b1),
     .list_valid   (list_valid),
     .list_ready   (list_ready),
     .list_last    (list_last),
