@@ -4,9 +4,10 @@ SHELL := /bin/bash
 PYTHON ?= python3
 BUILD ?= build
 # rtl/, tb/ and design.json hold release 1.5's sources, release 1.4's function with the clock gates of
-# a gated clock distribution, laid out anew (tools/r15_layout.mk, flow/r15/). Each earlier release is
-# built from them in a copy (mk/sources.mk): make r14-src takes back release 1.5's RTL patch
-# (eco/release-1.5/) in build/r14/src, make r13-src takes back
+# a gated clock distribution and fixes of the hash and the reset crossings, laid out anew
+# (tools/r15_layout.mk, flow/r15/). Each earlier release is built from them in a copy (mk/sources.mk):
+# make r14-src takes back release 1.5's patches (eco/release-1.5/) in build/r14/src, make r14f-src
+# takes back only its clock gates in build/r14f/src, make r13-src takes back
 # release 1.4's patches (eco/release-1.4/) in build/r13/src, make r12-src also takes back release
 # 1.3's (eco/release-1.3/) in build/r12/src, and make base-src applies release 1.0's patches
 # (eco/release-1.0/) to that in build/base/src. Release 1.1 is the ECO'd layout of release 1.0, and
@@ -82,7 +83,7 @@ signoff-eco-logic: eco-layout synth
 signoff:
 	$(MAKE) --no-print-directory base-synth layout eco-base-check synth eco-layout eco-layout-check r12-layout \
 	  r12-layout-check r13-src r13-synth r13-layout r13-layout-check r13-report r14-src r14-synth r14-layout \
-	  r14-layout-check r14-report r15-synth r15-layout
+	  r14-layout-check r14-report r14f-src r15-synth r15-layout
 	$(MAKE) --no-print-directory signoff-r15-steps
 
 # Release 1.4's whole sign-off and measurements on its layout, as it was released, on the build of

@@ -3,7 +3,7 @@
 PYTHON ?= python3
 BUILD ?= build
 LOCKSTEP_DIR := $(BUILD)/lockstep
-R14_RTL_DIR ?= $(BUILD)/r14/src/rtl
+R14_RTL_DIR ?= $(BUILD)/r14f/src/rtl
 R15_RTL_DIR ?= rtl
 LOCKSTEP_THREADS ?= 4
 LOCKSTEP_MODEL_LISTS := tb/cells/files.f tb/macros/files.f
@@ -14,8 +14,8 @@ LOCKSTEP_RUNS = $(shell $(PYTHON) scripts/lockstep.py runs --design-file design.
 .PHONY: lockstep lockstep-prepare lockstep-run lockstep-one lockstep-export
 
 # Shadow copy of release 1.4, its register list and the checker. Release 1.4's sources come from
-# make r14-src unless R14_RTL_DIR names another rtl/ folder.
-lockstep-prepare: $(if $(filter $(BUILD)/r14/src/rtl,$(R14_RTL_DIR)),r14-src)
+# make r14f-src (release 1.4 with release 1.5's fixes) unless R14_RTL_DIR names another rtl/ folder.
+lockstep-prepare: $(if $(filter $(BUILD)/r14f/src/rtl,$(R14_RTL_DIR)),r14f-src)
 	$(PYTHON) scripts/lockstep.py prepare --reference $(R14_RTL_DIR) --design $(R15_RTL_DIR) \
 	  --models $(LOCKSTEP_MODEL_LISTS) --out $(LOCKSTEP_DIR)
 
@@ -68,7 +68,7 @@ LOCKSTEP_FAULT_REGISTER ?= u_brick_loader.state
 
 .PHONY: lockstep-fault
 
-lockstep-fault: $(if $(filter $(BUILD)/r14/src/rtl,$(R14_RTL_DIR)),r14-src)
+lockstep-fault: $(if $(filter $(BUILD)/r14f/src/rtl,$(R14_RTL_DIR)),r14f-src)
 	rm -rf $(LOCKSTEP_FAULT_DIR)/src
 	mkdir -p $(LOCKSTEP_FAULT_DIR)/src
 	cp -r $(LOCKSTEP_FAULT_BASE) $(LOCKSTEP_FAULT_DIR)/src/rtl

@@ -4,12 +4,12 @@ R15_DIR := $(BUILD)/r15
 R15_VARIANT ?= r15
 R15_SYNTH_DIR := $(R15_DIR)/synth
 
-# Release 1.4's RTL, the reference of the proofs: rtl/ with eco/release-1.5/ taken back
-R15_BASE_DIR := $(BUILD)/r14/src
+# Release 1.4's RTL with release 1.5's fixes, the reference of the proofs: rtl/ with the clock gates taken back
+R15_BASE_DIR := $(BUILD)/r14f/src
 
 .PHONY: r15-base-rtl r15-bench r15-bench-run r15-runs-check r15-root-loads signoff-function-r15 signoff-early-r15 equiv-place-r15
 
-r15-base-rtl: r14-src
+r15-base-rtl: r14f-src
 
 # Bench of rtl/: release 1.4's twelve runs of design.json
 R15_BENCH_VARS = BENCH_DIR=$(R15_DIR)/bench BENCH_RUNS="$(R14_BENCH_RUNS)" \

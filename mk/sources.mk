@@ -3,9 +3,9 @@
 PYTHON ?= python3
 BUILD ?= build
 
-# rtl/, tb/ and design.json hold release 1.4's sources, unless a later release has changed them. A
-# later release keeps its change as patches in eco/release-1.5/, which release 1.4's copy takes
-# back; with no such patch the copy equals rtl/, tb/ and design.json. Each earlier release takes
+# rtl/, tb/ and design.json hold release 1.5's sources. Release 1.5 keeps its change as patches in
+# eco/release-1.5/, the clock gates and then the fixes, in the order of its series file, which
+# release 1.4's copy takes back. Each earlier release takes
 # back the patches of the release after it, last patch first: release 1.3 those of
 # eco/release-1.4/ and release 1.2, which is release 1.1's RTL, those of eco/release-1.3/. Release
 # 1.0 applies eco/release-1.0/ to release 1.2's sources. Each copy starts from rtl/, tb/ and
@@ -19,8 +19,10 @@ R13_SRC := $(R13_DIR)/src
 R14_DIR := $(BUILD)/r14
 R14_SRC := $(R14_DIR)/src
 
-# Patches of each release, in the order that applies them, and that order reversed
-release_patches = $(sort $(wildcard eco/release-$(1)/*.patch))
+# Patches of each release, in the order that applies them, and that order reversed. A series file
+# gives the order where names alone do not.
+release_patches = $(if $(wildcard eco/release-$(1)/series),$(addprefix eco/release-$(1)/,$(shell cat \
+  eco/release-$(1)/series)),$(sort $(wildcard eco/release-$(1)/*.patch)))
 reverse_words = $(if $(1),$(call reverse_words,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
 release_patches_back = $(strip $(call reverse_words,$(call release_patches,$(1))))
 
@@ -32,7 +34,7 @@ BASE_PATCHES_BACK := $(R12_PATCHES_BACK)
 BASE_PATCHES := $(call release_patches,1.0)
 SOURCE_INPUTS = $(shell find rtl tb -type f) design.json
 
-.PHONY: base-src r12-src r13-src r14-src
+.PHONY: base-src r12-src r13-src r14-src r14f-src
 
 # Copy rtl/, tb/ and design.json into $(1), take back the patches $(2) and apply the patches $(3),
 # then point the design file and the file list at the copy. Unchanged files keep their dates, so
@@ -65,6 +67,18 @@ $(R14_SRC)/files.f: $(SOURCE_INPUTS) $(R14_PATCHES_BACK)
 	$(call copy_sources,$(R14_SRC),$(R14_PATCHES_BACK),)
 	@echo "sources of release 1.4 in $(R14_SRC)"
 
+# Release 1.4 with release 1.5's fixes, the reference of the proofs and the lockstep run of the
+# gated clock distribution: rtl/ with only the clock gates (eco/release-1.5/rtl.patch) taken back
+R14F_DIR := $(BUILD)/r14f
+R14F_SRC := $(R14F_DIR)/src
+R14F_PATCHES_BACK := eco/release-1.5/rtl.patch
+
+r14f-src: $(R14F_SRC)/files.f
+
+$(R14F_SRC)/files.f: $(SOURCE_INPUTS) $(R14F_PATCHES_BACK)
+	$(call copy_sources,$(R14F_SRC),$(R14F_PATCHES_BACK),)
+	@echo "sources of release 1.4 with release 1.5's fixes in $(R14F_SRC)"
+
 # Release 1.3
 r13-src: $(R13_SRC)/files.f
 
@@ -94,4 +108,4 @@ $(1)/design.json: | $(1)/files.f ;
 $(1)/rtl/%: | $(1)/files.f ;
 $(1)/tb/%: | $(1)/files.f ;
 endef
-$(foreach copy,$(BASE_SRC) $(R12_SRC) $(R13_SRC) $(R14_SRC),$(eval $(call copy_file_rules,$(copy))))
+$(foreach copy,$(BASE_SRC) $(R12_SRC) $(R13_SRC) $(R14_SRC) $(R14F_SRC),$(eval $(call copy_file_rules,$(copy))))

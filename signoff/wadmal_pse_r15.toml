@@ -186,6 +186,6 @@ fails = "bench:run/test=workload"
 [[fault]]
 name = "config_gate_without_reset"
 patch = "tests/faults/config_gate_without_reset.patch"
-command = "make -o build/r14/src/files.f lockstep-run RUN=config"
-needs = ["build/r14/src/files.f"]
+command = "make -o build/r14f/src/files.f lockstep-run RUN=config"
+needs = ["build/r14f/src/files.f"]
 says = "LOCKSTEP MISMATCH"
