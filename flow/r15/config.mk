@@ -24,9 +24,14 @@ export CLOCK_ROOT_GATE_CELL = ICGx8DC_ASAP7_75t_SL
 export CLOCK_CLUSTER_GATE_CELL = ICGx4_ASAP7_75t_SL
 
 # Hold repair behind the tree with the kit's delay cells, and each SRAM clock on the earliest of the
-# six taps that the distance guesses earliest
+# six taps that the distance guesses earliest, through the earliest of two chain styles
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/r15/cts_repair.tcl
 export SRAM_TAP_TRIES = 6
+
+# SRAM clock chains: release 1.2's BUFx6f every 40 um, and BUFx12f every 60 um or BUFx16f every
+# 90 um behind a BUFx6f
+export SRAM_CHAIN_STYLES = {BUFx6f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL 40} {BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL 60} \
+  {BUFx6f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL 90}
 
 # Repairs aim at 30 ps of setup slack at SS and the recovery keeps 26 ps: in the second and third
 # layouts the sign-off read the worst path 4.7 ps below the router's extraction (17.3 against

@@ -90,16 +90,19 @@ proc remove_unloaded { net } {
   }
 }
 
-# Lay a chain of repeaters from a tree net's driver to a pin, one for each 40 um of the way
-proc chain_to { tap iterm name } {
+# Lay a chain of repeaters from a tree net's driver to a pin, one for each step of the way
+# A style names the first repeater, the one for the rest and the step in um. The first stays small
+# in every style, so that the tap's own load does not change.
+proc chain_to { tap iterm name style } {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+  lassign $style first_cell rest_cell step
   lassign [[$tap getFirstOutput] getAvgXY] found x0 y0
   lassign [$iterm getAvgXY] found x1 y1
-  set count [expr { max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / 40000.0))) }]
+  set count [expr { max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / ($step * 1000.0)))) }]
   set net $tap
   set cells {}
   for { set i 1 } { $i <= $count } { incr i } {
+    set master [[ord::get_db] findMaster [expr { $i == 1 ? $first_cell : $rest_cell }]]
     set cell [odb::dbInst_create $block $master "${name}_$i"]
     set out [odb::dbNet_create $block "${name}_net_$i"]
     $out setSigType CLOCK
@@ -147,6 +150,7 @@ foreach record $::sram_clock_pins {
     utl::error FLW 9030 "[$sram getName]: no register drives its inputs"
   }
   set target [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $lead }]
+  set earliest [lindex [lsort -real $arrivals] 0]
   if { ![dict exists $taps $net_name] } {
     dict set taps $net_name [tree_nets [$block findNet $net_name]]
   }
@@ -164,26 +168,33 @@ foreach record $::sram_clock_pins {
     set way [expr { (abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0 }]
     lappend guesses [list $net [expr { $arrival + 15 + 0.3 * $way }]]
   }
+  # Try each chain style on each tap as well
+  # With release 1.2's chain alone, the far macros clocked up to 1.2 ps after the earliest
+  # register that drives them in the routed layout at FF.
   set best_tap ""
+  set best_style ""
   set best_arrival 1e9
   foreach guess [lrange [lsort -real -index 1 $guesses] 0 [expr { $::env(SRAM_TAP_TRIES) - 1 }]] {
     set tap [lindex $guess 0]
-    set cells [chain_to $tap $iterm $name]
-    estimate_parasitics -placement
-    set arrival [get_property [get_pins [$sram getName]/clk] arrival_min_rise]
-    puts [format "SRAM clock: %s tried on %s through %d repeaters, %.1f ps against a target of %.1f ps (registers %.1f ps)" \
-      [$sram getName] [$tap getName] [llength $cells] $arrival $target [expr { $target + $lead }]]
-    unchain $cells $iterm
-    if { $arrival < $best_arrival } {
-      set best_tap $tap
-      set best_arrival $arrival
+    foreach style $::env(SRAM_CHAIN_STYLES) {
+      set cells [chain_to $tap $iterm $name $style]
+      estimate_parasitics -placement
+      set arrival [get_property [get_pins [$sram getName]/clk] arrival_min_rise]
+      puts [format "SRAM clock: %s tried on %s through %d repeaters (%s), %.1f ps against a target of %.1f ps (registers %.1f ps, earliest %.1f ps)" \
+        [$sram getName] [$tap getName] [llength $cells] $style $arrival $target [expr { $target + $lead }] $earliest]
+      unchain $cells $iterm
+      if { $arrival < $best_arrival } {
+        set best_tap $tap
+        set best_style $style
+        set best_arrival $arrival
+      }
     }
   }
-  set cells [chain_to $best_tap $iterm $name]
+  set cells [chain_to $best_tap $iterm $name $best_style]
   estimate_parasitics -placement
   set arrival [get_property [get_pins [$sram getName]/clk] arrival_min_rise]
-  puts [format "SRAM clock: %s on %s through %d repeaters, %.1f ps against a target of %.1f ps (registers %.1f ps)" \
-    [$sram getName] [$best_tap getName] [llength $cells] $arrival $target [expr { $target + $lead }]]
+  puts [format "SRAM clock: %s on %s through %d repeaters (%s), %.1f ps against a target of %.1f ps (registers %.1f ps, earliest %.1f ps)" \
+    [$sram getName] [$best_tap getName] [llength $cells] $best_style $arrival $target [expr { $target + $lead }] $earliest]
   if { $arrival > $target + 5 } {
     utl::warn FLW 9031 [format "%s: its lead is %.1f ps, short of %d ps; the earliest tree point allows no more" \
       [$sram getName] [expr { $target + $lead - $arrival }] $lead]
