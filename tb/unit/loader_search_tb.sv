@@ -110,6 +110,7 @@ module loader_search_tb;
     .in_ready            (in_ready),
     .in_data             (in_data),
     .in_last             (in_last),
+    .point_order         (1'b0),
     .clear_start         (clear_start),
     .clear_busy          (clear_busy),
     .expect_first        (expect_first),
