@@ -266,20 +266,49 @@ def lattice_brick():
     return sort_points([(2 * kx, 2 * ky, 2 * kz) for kx, ky, kz in lattice_keys()])
 
 
+def release_14_bucket(key):
+    """Home bucket of releases 1.0 to 1.4, whose benches read these cases too."""
+    kx, ky, kz = key
+    rotated_y = ((ky & 0x1F) << 3) | ((ky >> 5) & 0x7)
+    rotated_z = ((kz & 0x3) << 6) | ((kz >> 2) & 0x3F)
+    high = ((kx >> 8) & 1) << 7 | ((ky >> 8) & 1) << 6 | ((kz >> 8) & 1) << 5
+    return (kx & 0xFF) ^ rotated_y ^ rotated_z ^ high
+
+
 def displaced_lattice_brick():
     """Full table with short probe chains.
 
-    Three lattice cells are replaced by cells whose home buckets lie 1 to 3
-    buckets before the freed slot, so the table stays full and D is small.
+    Three lattice cells are replaced by cells whose home buckets lie 3, 2 and 1
+    buckets before the freed slot, so the table stays full and D is 3. Each moved
+    cell also lies 1 to 3 buckets before its freed slot by release 1.4's bucket
+    function, and no two moves share a bucket by either function, so the brick
+    keeps short probe chains on the benches of the earlier releases as well.
     """
     keys = set(lattice_keys())
-    by_bucket = {}
-    for key in sorted(keys):
-        by_bucket.setdefault(home_bucket(key), []).append(key)
     spares = [(32 + i, 72 + j, 128 + k) for i in range(16) for j in range(8) for k in range(8)]
-    for home, distance in ((10, 3), (100, 2), (200, 1)):
-        keys.discard(by_bucket[(home + distance) % 256][0])
-        keys.add(next(c for c in spares if home_bucket(c) == home and c not in keys))
+    by_homes = {}
+    for spare in spares:
+        by_homes.setdefault((home_bucket(spare), release_14_bucket(spare)), []).append(spare)
+    used = [set(), set()]
+    for distance in (3, 2, 1):
+        for cell in sorted(keys):
+            homes = (home_bucket(cell), release_14_bucket(cell))
+            found = None
+            for earlier in (1, 2, 3):
+                target = ((homes[0] - distance) % 256, (homes[1] - earlier) % 256)
+                chains = [{(target[0] + step) % 256 for step in range(distance + 1)},
+                          {(target[1] + step) % 256 for step in range(earlier + 1)}]
+                if by_homes.get(target) and not (chains[0] & used[0]) and not (chains[1] & used[1]):
+                    found = by_homes[target][0], chains
+                    break
+            if found:
+                break
+        spare, chains = found
+        keys.discard(cell)
+        keys.add(spare)
+        by_homes[(home_bucket(spare), release_14_bucket(spare))].remove(spare)
+        used[0] |= chains[0]
+        used[1] |= chains[1]
     rng = random.Random(106)
     return sort_points([(2 * kx + rng.randint(0, 1), 2 * ky + rng.randint(0, 1), 2 * kz + rng.randint(0, 1))
                         for kx, ky, kz in sorted(keys)])

@@ -11,17 +11,34 @@ def cell_key(point):
     return x >> 1, y >> 1, z >> 1
 
 
+# Key bits (axis, bit) XORed into each bucket bit, bucket bit 0 first. The low eight bits of
+# the axes form a digital (0, 8, 3)-net, so every aligned block of 2^a x 2^b x 2^c cells
+# with a + b + c = 10 puts exactly four cells in each bucket.
+BUCKET_TERMS = (
+    ((0, 0), (1, 3), (2, 4)),
+    ((0, 3), (0, 8), (1, 4), (2, 0), (2, 2)),
+    ((0, 6), (1, 0), (1, 2), (1, 8), (2, 1)),
+    ((0, 4), (1, 1), (2, 2), (2, 6), (2, 8)),
+    ((0, 4), (0, 5), (1, 0), (1, 6), (2, 3)),
+    ((0, 1), (0, 4), (0, 7), (1, 0), (2, 0)),
+    ((0, 0), (0, 1), (1, 2), (1, 7), (2, 5)),
+    ((0, 0), (0, 2), (1, 5), (2, 2), (2, 7)),
+)
+
+
 def home_bucket(key):
-    kx, ky, kz = key
-    rotated_y = ((ky & 0x1F) << 3) | ((ky >> 5) & 0x7)
-    rotated_z = ((kz & 0x3) << 6) | ((kz >> 2) & 0x3F)
-    high = ((kx >> 8) & 1) << 7 | ((ky >> 8) & 1) << 6 | ((kz >> 8) & 1) << 5
-    return (kx & 0xFF) ^ rotated_y ^ rotated_z ^ high
+    bucket = 0
+    for bit, terms in enumerate(BUCKET_TERMS):
+        parity = 0
+        for axis, index in terms:
+            parity ^= (key[axis] >> index) & 1
+        bucket |= parity << bit
+    return bucket
 
 
 def tag_of(key):
     kx, ky, kz = key
-    return ((kz ^ kx) & 0x1FF) << 9 | (ky & 0x1FF)
+    return (kz & 0x3F) << 12 | (ky & 0x3F) << 6 | (kx & 0x3F)
 
 
 def slot_word(tag, start, count):

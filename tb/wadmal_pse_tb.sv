@@ -993,7 +993,14 @@ module wadmal_pse_tb;
     kx = key[8:0];
     ky = key[17:9];
     kz = key[26:18];
-    return kx[7:0] ^ {ky[4:0], ky[7:5]} ^ {kz[1:0], kz[7:2]} ^ {kx[8], ky[8], kz[8], 5'b0};
+    return {kx[0] ^ kx[2] ^ ky[5] ^ kz[2] ^ kz[7],
+            kx[0] ^ kx[1] ^ ky[2] ^ ky[7] ^ kz[5],
+            kx[1] ^ kx[4] ^ kx[7] ^ ky[0] ^ kz[0],
+            kx[4] ^ kx[5] ^ ky[0] ^ ky[6] ^ kz[3],
+            kx[4] ^ ky[1] ^ kz[2] ^ kz[6] ^ kz[8],
+            kx[6] ^ ky[0] ^ ky[2] ^ ky[8] ^ kz[1],
+            kx[3] ^ kx[8] ^ ky[4] ^ kz[0] ^ kz[2],
+            kx[0] ^ ky[3] ^ kz[4]};
   endfunction
 
   function automatic void brick_open();
