@@ -13,7 +13,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model import gen_cases
 from model.engine import CTRL_ORDER, CTRL_RESET, VIEW_RESET, order_of, process_brick, run
-from model.hash_grid import build_grid, cell_key
+from model.hash_grid import BUCKETS, SLOTS, build_grid, cell_key, home_bucket, tag_of
 from model.loader import Loader
 from model.morton import X_LOWEST, Z_LOWEST, brick_beats, morton, pack_beat, sort_points, unpack_point
 from model.normal import (TABLE, initial_label, normal_for_list, normal_stages, rne,
@@ -235,6 +235,88 @@ def test_bounded_lookup_matches_brute_force(name):
     if grid.displacement > 0:
         with pytest.raises(AssertionError):
             lookup_agrees(points, grid.displacement - 1)
+
+
+def test_aligned_blocks_fill_every_bucket_four_times():
+    # every shape of 1,024 cells, at the origin and at an aligned place with high key bits set
+    shapes = [(a, b, 10 - a - b) for a in range(10) for b in range(11 - a) if 10 - a - b <= 9]
+    for a, b, c in shapes:
+        for origin in ((0, 0, 0), tuple((511 >> n) << n for n in (a, b, c))):
+            fill = [0] * BUCKETS
+            for i in range(1 << a):
+                for j in range(1 << b):
+                    for k in range(1 << c):
+                        fill[home_bucket((origin[0] + i, origin[1] + j, origin[2] + k))] += 1
+            assert set(fill) == {SLOTS}, f"block {a}, {b}, {c} at {origin}"
+
+
+def surface_brick(origin, height, axis):
+    """1,024 points of a surface whose height over (u, v) runs along `axis`."""
+    points = []
+    for u in range(32):
+        for v in range(32):
+            x, y, z = origin[0] + u, origin[1] + height(u, v), origin[2] + v
+            points.append({0: (y, x, z), 1: (x, y, z), 2: (x, z, y)}[axis])
+    return sort_points(points)
+
+
+def probe_work(points):
+    """D, bucket reads of the 27 probes of every occupied cell, and ranges of other cells."""
+    grid, runs = build_grid(points)
+    keys = [cell_key(p) for p in points]
+    reads = 0
+    foreign = 0
+    for key in set(keys):
+        for probe in probe_keys(key):
+            ranges, read = grid.lookup(probe)
+            reads += read
+            foreign += sum(1 for start, count in ranges if keys[start] != probe)
+    return grid.displacement, reads, foreign
+
+
+@pytest.mark.parametrize("axis", [0, 1, 2])
+def test_floor_brick_spreads_whichever_axis_it_faces(axis):
+    # y = 500 + floor((2u + v - 43) / 10), 316 cells; the old bucket function gave D = 16 and
+    # 45,584 bucket reads when it faced y
+    points = surface_brick((851, 500, 517), lambda u, v: (2 * u + v - 43) // 10, axis)
+    cells = len(set(cell_key(p) for p in points))
+    displacement, reads, foreign = probe_work(points)
+    print(f"axis {axis}: {cells} cells, D = {displacement}, {reads} bucket reads")
+    assert cells == 316
+    assert displacement <= 1 and reads <= 9000 and foreign == 0
+
+
+@pytest.mark.parametrize("axis", [0, 1, 2])
+def test_random_surfaces_keep_probe_chains_short(axis):
+    rng = random.Random(40 + axis)
+    tried = 0
+    while tried < 20:
+        slope = (rng.uniform(-0.25, 0.25), rng.uniform(-0.25, 0.25), rng.random())
+        origin = (rng.randrange(992), rng.randrange(16, 992), rng.randrange(992))
+        points = surface_brick(origin, lambda u, v: math.floor(slope[0] * u + slope[1] * v + slope[2]), axis)
+        if not 300 <= len(set(cell_key(p) for p in points)) <= 420:
+            continue
+        tried += 1
+        displacement, reads, foreign = probe_work(points)
+        assert displacement <= 3 and reads <= 12000 and foreign == 0, f"surface at {origin}, slope {slope}"
+
+
+def test_floor_lattice_keeps_d_at_zero():
+    # one point per cell at (2(ox + i), 2oy, 2(oz + k)), i and k from 0 to 31
+    for ox, oy, oz in ((0, 0, 0), (128, 250, 320), (448, 511, 448), (64, 17, 192)):
+        points = sort_points([(2 * (ox + i), 2 * oy, 2 * (oz + k)) for i in range(32) for k in range(32)])
+        grid, runs = build_grid(points)
+        assert grid.displacement == 0 and grid.used_slots == 1024
+
+
+def test_equal_tags_lie_64_cells_apart():
+    rng = random.Random(44)
+    for _ in range(2000):
+        key = tuple(rng.randrange(512) for _ in range(3))
+        other = tuple(rng.randrange(512) for _ in range(3))
+        moved = tuple((k + 64 * rng.randrange(8)) % 512 for k in key)
+        assert tag_of(key) == tag_of(moved)
+        assert (tag_of(key) == tag_of(other)) == all((a - b) % 64 == 0 for a, b in zip(key, other))
 
 
 def test_runs_hold_at_most_eight_points():
