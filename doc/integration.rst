@@ -702,8 +702,8 @@ that the specification bounds is a brick of 1,024 distinct cells, one point each
 neighbor search reads at most 27 x (D + 1) buckets for each occupied cell, where D is the
 longest displacement of any insert and is below 256. That gives at most about 7.1 million
 bucket reads for the brick. The search issues at most one bucket read a cycle, so a brick
-that reaches the bound takes at least 7.1 million cycles (6.6 ms). A lattice of one point
-per cell keeps D at 0 to 3.
+that reaches the bound takes at least 7.1 million cycles (6.6 ms). A brick of one point
+per cell on an aligned block of cells keeps D at 0.
 
 Scatter run 1 (runs/scatter-1.rst, ``make measure-scatter``) timed two bricks of 1,024
 points in 1,024 distinct cells, drawn uniformly over the frame, on the RTL. Every result

@@ -193,12 +193,27 @@ into runs of at most eight, and each run takes one slot. A cell of more than eig
 points can only arise from duplicate points, and no brick needs more than 1,024 slots,
 so an insert never fails.
 
-With kx, ky and kz the key's components, the bucket and the tag are
+With kx, ky and kz the key's components, each bucket bit is the XOR of three to five key
+bits, and the tag holds the low six bits of each axis.
 
 .. code-block:: none
 
-   bucket = kx[7:0] ^ {ky[4:0], ky[7:5]} ^ {kz[1:0], kz[7:2]} ^ {kx[8], ky[8], kz[8], 5'b0}
-   tag    = {kz ^ kx, ky}
+   bucket[0] = kx[0] ^ ky[3] ^ kz[4]
+   bucket[1] = kx[3] ^ kx[8] ^ ky[4] ^ kz[0] ^ kz[2]
+   bucket[2] = kx[6] ^ ky[0] ^ ky[2] ^ ky[8] ^ kz[1]
+   bucket[3] = kx[4] ^ ky[1] ^ kz[2] ^ kz[6] ^ kz[8]
+   bucket[4] = kx[4] ^ kx[5] ^ ky[0] ^ ky[6] ^ kz[3]
+   bucket[5] = kx[1] ^ kx[4] ^ kx[7] ^ ky[0] ^ kz[0]
+   bucket[6] = kx[0] ^ kx[1] ^ ky[2] ^ ky[7] ^ kz[5]
+   bucket[7] = kx[0] ^ kx[2] ^ ky[5] ^ kz[2] ^ kz[7]
+   tag       = {kz[5:0], ky[5:0], kx[5:0]}
+
+The low eight bits of the three axes form a digital (0, 8, 3)-net: for every a + b + c = 8
+the bits kx[a-1:0], ky[b-1:0] and kz[c-1:0] map onto the bucket one to one. Every aligned
+block of 2^a x 2^b x 2^c cells with a + b + c = 10 therefore puts exactly four cells in each
+bucket, and a smaller aligned block at most four, whichever axes the block spans. Two cells
+with equal tags differ by a multiple of 64 on every axis, so a brick whose cells span fewer
+than 63 cells on each axis has no tag collisions.
 
 An insert reads buckets from the home bucket upward (wrapping at 255) and writes the
 run into the lowest free slot of the first bucket that has one. The loader records the
@@ -216,11 +231,12 @@ otherwise idle.
 A lookup reads at most D + 1 buckets, and D is below 256, so a brick with c occupied
 cells spends at most 27 x (D + 1) x c bucket reads on probes, about 7.1 million for 1,024
 single-point cells in the worst case. That bound is reached only by scattered cells.
-Uniform random bricks of 1,024 single-point cells give D of 148 to 249 and 4 to 7
-million bucket reads in the reference model's counts, so such a brick takes
-milliseconds instead of the surface brick's 72 microseconds. A brick on a lattice of one
-point per cell keeps D at 0 to 3, because the bucket function spreads an aligned block
-of cells evenly.
+In the reference model's counts, 100 uniform random bricks of 1,024 single-point cells
+(seeds 100 to 199 of the scatter case's generator) give D of 122 to 254 and 3.4 to 7.0 million bucket reads, so such a brick takes
+milliseconds instead of the surface brick's 72 microseconds. A brick of one point per cell
+on an aligned block of cells has D = 0. In the same counts, surface bricks of 300 to 420
+cells with slopes up to 0.25, facing any axis at any place, give D of 0 to 3 and at most
+12,000 bucket reads.
 
 Neighbor search
 ---------------
