@@ -705,9 +705,8 @@ bucket reads for the brick. The search issues at most one bucket read a cycle, s
 that reaches the bound takes at least 7.1 million cycles (6.6 ms). A brick of one point
 per cell on an aligned block of cells keeps D at 0.
 
-Scatter run 1 (runs/scatter-1.rst, ``make measure-scatter``) timed two bricks of 1,024
-points in 1,024 distinct cells, drawn uniformly over the frame, on the RTL. Every result
-matched the reference model.
+Scatter run 2 (runs/scatter-2.rst) timed two bricks of 1,024 points in 1,024 distinct
+cells, drawn uniformly over the frame, on the RTL. Every result matched the reference model.
 
 .. list-table::
    :header-rows: 1
@@ -718,15 +717,15 @@ matched the reference model.
      - Cycles
      - Time at 1,066 MHz
    * - 0
-     - 249
-     - 6,878,250
-     - 7,707,130
-     - 7.23 ms
+     - 235
+     - 6,493,068
+     - 7,273,636
+     - 6.82 ms
    * - 1
-     - 183
-     - 5,069,568
-     - 5,700,943
-     - 5.35 ms
+     - 176
+     - 4,876,704
+     - 5,486,847
+     - 5.15 ms
 
 Both bricks took about 1.12 cycles for each bucket read. At that rate a brick at the bound
 (D = 255) would take about 7.9 million cycles (7.4 ms), an estimate that no run has

@@ -130,6 +130,16 @@ column.
      -
      - 7,707,130 and 5,700,943 cycles
      - scatter-1.rst
+   * - scatter-2
+     - d861f5d (RTL with the three-axis bucket function)
+     - RTL simulation of the two scattered bricks of scatter-1
+     -
+     -
+     -
+     -
+     -
+     - 7,273,636 and 5,486,847 cycles
+     - scatter-2.rst
    * - handoff-2
      - 8a1a8f5 (scripts), layout of release 1.0
      - hand-off views with plain SDC read back, 0 unconstrained endpoints in every mode
