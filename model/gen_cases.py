@@ -497,6 +497,62 @@ def order_case(order, ctrl):
     return lambda: (brick_beats(order_brick(order)), ctrl, VIEW_RESET)
 
 
+# floors: surface bricks whose height axis is y, as the ground of a scene gives them
+FLOOR_ORIGIN = (851, 500, 517)
+FLOOR_SEED = 120
+FLOOR_RANDOM = 8
+FLOOR_SLOPE_MAX = 0.25
+FLOOR_CELLS = (300, 420)
+LATTICE_ORIGINS = ((64, 100, 192), (128, 150, 320))
+
+
+def facing(across, height, axis):
+    """A point of a surface over two axes, with `height` on `axis`."""
+    a, b = across
+    return {"x": (height, a, b), "y": (a, height, b), "z": (a, b, height)}[axis]
+
+
+def sloped_floor(axis="y"):
+    """The floor sloping 0.2 and 0.1 voxel per voxel, 316 occupied cells, turned to face `axis`."""
+    x0, y0, z0 = FLOOR_ORIGIN
+    return sort_points([facing((x0 + u, z0 + v), y0 + (2 * u + v - 43) // 10, axis)
+                        for u in range(32) for v in range(32)])
+
+
+def random_floors():
+    """Floors at random places with slopes up to 0.25 on both axes, 300 to 420 cells each."""
+    rng = random.Random(FLOOR_SEED)
+    floors = []
+    while len(floors) < FLOOR_RANDOM:
+        x0, y0, z0 = rng.randrange(0, 992), rng.randrange(8, 1016), rng.randrange(0, 992)
+        a = rng.uniform(-FLOOR_SLOPE_MAX, FLOOR_SLOPE_MAX)
+        b = rng.uniform(-FLOOR_SLOPE_MAX, FLOOR_SLOPE_MAX)
+        offset = rng.random()
+        points = [(x0 + u, y0 + math.floor(a * u + b * v + offset), z0 + v) for u in range(32) for v in range(32)]
+        cells = len({cell_key(p) for p in points})
+        if all(0 <= p[1] <= 1023 for p in points) and FLOOR_CELLS[0] <= cells <= FLOOR_CELLS[1]:
+            floors.append(sort_points(points))
+    return floors
+
+
+def lattice_floor(origin):
+    """One point per cell on a floor, at (2(ox + i), 2oy, 2(oz + k)) with ox and oz multiples of 64."""
+    ox, oy, oz = origin
+    assert ox % 64 == 0 and oz % 64 == 0
+    return sort_points([(2 * (ox + i), 2 * oy, 2 * (oz + k)) for i in range(32) for k in range(32)])
+
+
+def case_floors():
+    bricks = [sloped_floor()] * 3 + [sloped_floor("x"), sloped_floor("z")] + random_floors()
+    for brick in bricks:
+        assert FLOOR_CELLS[0] <= len({cell_key(p) for p in brick}) <= FLOOR_CELLS[1]
+    return [beat for brick in bricks for beat in brick_beats(brick)], CTRL_RESET, VIEW_RESET
+
+
+def case_floor_lattices():
+    return [beat for origin in LATTICE_ORIGINS for beat in brick_beats(lattice_floor(origin))], CTRL_RESET, VIEW_RESET
+
+
 CASES = {
     "workload": case_workload,
     "full_table": case_full_table,
@@ -518,6 +574,8 @@ CASES = {
     "order_z": order_case(Z_LOWEST, ORDER_CTRL | CTRL_ORDER),
     "order_x_dropped": order_case(X_LOWEST, ORDER_CTRL | CTRL_ORDER),
     "order_z_dropped": order_case(Z_LOWEST, CTRL_RESET),
+    "floors": case_floors,
+    "floor_lattices": case_floor_lattices,
 }
 
 
