@@ -11,8 +11,14 @@ R15_BASE_DIR := $(BUILD)/r14/src
 
 r15-base-rtl: r14-src
 
-# Bench of rtl/: release 1.4's twelve runs of design.json
-R15_BENCH_VARS = BENCH_DIR=$(R15_DIR)/bench BENCH_RUNS="$(R14_BENCH_RUNS)" \
+# Bench of rtl/: the twelve runs of design.json. The surface and sweep runs carry release 1.5's
+# tests of shift mode during a search and of each reset alone between the other clock's edges.
+R15_BENCH_RUNS := workload table surface+shift_search config errors apb resets sweep+presetn_edge+rst_n_write \
+  order+order_resets hold+hold_resets one_beat_brick dropped_bricks
+BENCH_ARGS_surface+shift_search := +test=surface,shift_search +seed=3,17
+BENCH_ARGS_sweep+presetn_edge+rst_n_write := +test=sweep,presetn_edge,rst_n_write +seed=8,15,16 \
+  +verilator+rand+reset+2 +verilator+seed+8
+R15_BENCH_VARS = BENCH_DIR=$(R15_DIR)/bench BENCH_RUNS="$(R15_BENCH_RUNS)" \
   BENCH_LISTS="tb/cells/files.f tb/macros/files.f rtl/files.f" BENCH_FILES="$(BENCH_NAMES)"
 
 r15-bench:
@@ -22,15 +28,41 @@ r15-bench:
 r15-bench-run:
 	$(MAKE) --no-print-directory bench-run $(R15_BENCH_VARS) RUN=$(RUN)
 
+# Floor bricks back to back at ten passes against the interval of a surface brick, and lattices
+# of one point per cell on a floor, at each LANES. The bench sets no parameter, so each LANES runs
+# on a copy of rtl/ whose top takes it as its default. make floor-test FLOOR_LANES=2 runs one.
+FLOOR_LANES ?= 2 4 8
+FLOOR_DIR = $(R15_DIR)/floor
+BENCH_ARGS_floor := +test=floor +seed=18
+
+.PHONY: floor-test
+
+floor-test:
+	@failed=""; \
+	  for lanes in $(FLOOR_LANES); do \
+	    dir=$(FLOOR_DIR)/lanes$$lanes; \
+	    mkdir -p $$dir; \
+	    sed "s/parameter int LANES = [0-9]*$$/parameter int LANES = $$lanes/" rtl/wadmal_pse.sv > $$dir/top.new; \
+	    grep -q "parameter int LANES = $$lanes$$" $$dir/top.new || { echo "floor-test: LANES $$lanes not set"; exit 1; }; \
+	    sed "s|^rtl/wadmal_pse.sv$$|$$dir/wadmal_pse.sv|" rtl/files.f > $$dir/files.new; \
+	    cmp -s $$dir/top.new $$dir/wadmal_pse.sv && rm $$dir/top.new || mv $$dir/top.new $$dir/wadmal_pse.sv; \
+	    cmp -s $$dir/files.new $$dir/files.f && rm $$dir/files.new || mv $$dir/files.new $$dir/files.f; \
+	    echo "floor-test: LANES $$lanes"; \
+	    $(MAKE) --no-print-directory bench-run BENCH_DIR=$$dir BENCH_LISTS="tb/cells/files.f tb/macros/files.f $$dir/files.f" \
+	      BENCH_FILES="$(BENCH_NAMES)" RUN=floor || failed="$$failed $$lanes"; \
+	  done; \
+	  if [ -n "$$failed" ]; then echo "floor-test: failed at LANES$$failed"; exit 1; fi; \
+	  echo "floor-test: passed at LANES $(FLOOR_LANES)"
+
 # Compare the plusargs entries of design.json with those that make r15-bench runs
 r15-runs-check:
 	@mkdir -p $(R15_DIR)
 	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
 	  > $(R15_DIR)/runs.design
-	@$(MAKE) --no-print-directory bench-list BENCH_RUNS="$(R14_BENCH_RUNS)" > $(R15_DIR)/runs.make
+	@$(MAKE) --no-print-directory bench-list BENCH_RUNS="$(R15_BENCH_RUNS)" > $(R15_DIR)/runs.make
 	@diff $(R15_DIR)/runs.design $(R15_DIR)/runs.make \
 	  || { echo "r15-runs-check: make r15-bench and design.json differ"; exit 1; }
-	@echo "r15-runs-check: make r15-bench runs the $(words $(R14_BENCH_RUNS)) runs of design.json"
+	@echo "r15-runs-check: make r15-bench runs the $(words $(R15_BENCH_RUNS)) runs of design.json"
 
 # Check that the root gate's output drives clock gates only in release 1.5's synthesis
 r15-root-loads: $(R15_SYNTH_DIR)/wadmal_pse.v

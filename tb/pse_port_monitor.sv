@@ -14,6 +14,7 @@ module pse_port_monitor (
   input  logic        apb_pready,
   input  logic        apb_pslverr,
   input  logic [16:0] scan_out,
+  input  logic        shift,
   output int          errors
 );
 
@@ -62,43 +63,50 @@ module pse_port_monitor (
     end
   end
 
-  // Check the clk side
+  // Check the clk side; nothing is judged while the bench shifts the scan chains
   always @(posedge clk) begin
     clk_edges++;
-    if (clk_reset_seen && !rst_n) begin
-      if (s_axis_tready !== 1'b0) begin
-        fail("s_axis_tready is not 0 while rst_n is asserted");
+    if (shift) begin
+      result_waiting = 1'b0;
+      rst_n_asserted_since_edge = 1'b0;
+    end else begin
+      if (clk_reset_seen && !rst_n) begin
+        if (s_axis_tready !== 1'b0) begin
+          fail("s_axis_tready is not 0 while rst_n is asserted");
+        end
+        if (m_axis_tvalid !== 1'b0) begin
+          fail("m_axis_tvalid is not 0 while rst_n is asserted");
+        end
       end
-      if (m_axis_tvalid !== 1'b0) begin
-        fail("m_axis_tvalid is not 0 while rst_n is asserted");
-      end
-    end
 
-    // A waiting result beat stays valid and stable unless rst_n cut it
-    if (result_waiting && rst_n && !rst_n_asserted_since_edge) begin
-      if (m_axis_tvalid !== 1'b1) begin
-        fail("m_axis_tvalid fell before the beat was accepted");
-      end else if ({m_axis_tlast, m_axis_tdata} !== result_held) begin
-        fail($sformatf("m_axis beat changed while waiting: %09h became %09h",
-                       result_held, {m_axis_tlast, m_axis_tdata}));
+      // A waiting result beat stays valid and stable unless rst_n cut it
+      if (result_waiting && rst_n && !rst_n_asserted_since_edge) begin
+        if (m_axis_tvalid !== 1'b1) begin
+          fail("m_axis_tvalid fell before the beat was accepted");
+        end else if ({m_axis_tlast, m_axis_tdata} !== result_held) begin
+          fail($sformatf("m_axis beat changed while waiting: %09h became %09h",
+                         result_held, {m_axis_tlast, m_axis_tdata}));
+        end
       end
-    end
-    result_waiting = clk_released && rst_n && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b0;
-    result_held = {m_axis_tlast, m_axis_tdata};
-    rst_n_asserted_since_edge = 1'b0;
+      result_waiting = clk_released && rst_n && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b0;
+      result_held = {m_axis_tlast, m_axis_tdata};
+      rst_n_asserted_since_edge = 1'b0;
 
-    if (clk_released && apb_released) begin
-      check_known();
+      if (clk_released && apb_released) begin
+        check_known();
+      end
     end
   end
 
   // Check the pclk side
   always @(posedge pclk) begin
-    if (apb_reset_seen && !presetn && apb_pready !== 1'b0) begin
-      fail("apb_pready is not 0 while presetn is asserted");
-    end
-    if (clk_released && apb_released) begin
-      check_known();
+    if (!shift) begin
+      if (apb_reset_seen && !presetn && apb_pready !== 1'b0) begin
+        fail("apb_pready is not 0 while presetn is asserted");
+      end
+      if (clk_released && apb_released) begin
+        check_known();
+      end
     end
   end
 
