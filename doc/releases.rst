@@ -56,7 +56,10 @@ release 1.4's register enables with the synchronized ``rst_n`` ORed in (runs/rtl
 
 rtl/ holds release 1.5's RTL, and eco/release-1.5/rtl.patch is its change against release
 1.4's, which ``make r14-src`` takes back to build release 1.4's sources. tb/ is release 1.4's
-locked bench unchanged. The synthesis of rtl/ proves equal to rtl/ and to release 1.4's RTL
+bench with release 1.5's tests added: ``shift_search`` in the ``surface`` run, ``presetn_edge`` and
+``rst_n_write`` in the ``sweep`` run, and ``floor`` for ``make floor-test``.
+eco/release-1.5/bench.patch and design.patch hold them, and release 1.4's copy takes them back.
+The synthesis of rtl/ proves equal to rtl/ and to release 1.4's RTL
 (``make r15-equiv``, ``make r15-equiv-r14``), and ``make lockstep`` runs release 1.4 beside
 release 1.5 over the bench's twelve runs and compares every register of release 1.4 in every
 cycle (runs/lockstep-1.rst). ``make clock-plan`` estimated the network before the layout, and
@@ -751,9 +754,9 @@ copy under build/, and its synthesis, bench, proofs and sign-off read that copy.
      - build/base/src
      - release 1.2's, with the patches of eco/release-1.0/ applied
 
-A patch is taken back with ``patch -R``, the last patch of a folder first. No patch is in
-eco/release-1.5/ yet. A later release that changes rtl/, tb/ or design.json keeps its
-change there as patches, so that release 1.4's copy and the earlier ones stay as they are.
+A patch is taken back with ``patch -R``, the last patch of a folder first. eco/release-1.5/
+holds release 1.5's changes of rtl/ (rtl.patch), tb/ (bench.patch) and design.json
+(design.patch), so that release 1.4's copy and the earlier ones stay as they are.
 A copy keeps the date of every file whose content did not change, so the steps that read
 only such files do not rerun.
 
@@ -797,6 +800,18 @@ makes those draws if they are missing, runs the flow's DRC deck over the whole d
 release 1.2 in 48 tiles (about an hour on 8 cores) and maps every marker and the draws'
 windows with scripts/drc_windows.py. Neither is in CI or in ``make signoff``; their results
 are in runs/drc-r12.rst.
+
+``make floor-test`` runs the bench's ``floor`` test on rtl/ at ``LANES`` 2, 4 and 8 (``FLOOR_LANES``
+chooses others), each on a copy of rtl/ whose top takes that ``LANES`` as its default. It sends
+the floor bricks of tests/cases/floors back to back at ten passes, fails any interval between
+first beats or any brick time above 72,000 cycles, and holds each lattice brick of
+tests/cases/floor_lattices to the bench's cycle bound at D = 3. ``make reset-edges-test`` runs
+tb/unit/reset_edges_tb.sv in the simulator, which asserts each reset alone between edges of the
+other domain's clock, during ``CTRL`` and ``VIEW`` writes and with a first beat offered, and fails
+if a reset term of the crossings (``u_apb_regs.core_active``, the remote resets of
+``u_config_sync`` and ``u_status_sync`` and ``u_config_sync.usable``) changes off its clock's edge.
+It then runs two copies whose terms take the synchronizer outputs directly, which must fail.
+Neither is in CI.
 
 ``make prove-fetch-age`` proves survivor 7 of the mutant draw equivalent to the design
 (about 4 minutes, not in CI), and ``make prove-held-terms`` proves the two ``HELD`` variants that

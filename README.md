@@ -71,7 +71,7 @@ then runs the sign-off (signoff/wadmal_pse_r15.toml) and the project's own steps
 `signoff run signoff/wadmal_pse_r15.toml --release --out build/signoff/release-1.5 -j 12` then
 judges the same build. `make signoff-release-1.4` to `make signoff-release-1.0` rebuild and
 judge the earlier releases. rtl/, tb/ and design.json hold release 1.5's sources (tb/ is release
-1.4's locked bench), and `make r14-src`, `make r13-src`, `make r12-src` and `make base-src`
+1.4's bench with release 1.5's tests added), and `make r14-src`, `make r13-src`, `make r12-src` and `make base-src`
 build the earlier releases' sources in copies under `build/` from them and the patches in eco/.
 `make r15-bench` runs the bench on rtl/, and `make lockstep` runs release 1.4 beside release
 1.5 over the bench's twelve runs and compares every register in every cycle
