@@ -500,7 +500,7 @@ def order_case(order, ctrl):
 # floors: surface bricks whose height axis is y, as the ground of a scene gives them
 FLOOR_ORIGIN = (851, 500, 517)
 FLOOR_SEED = 120
-FLOOR_RANDOM = 8
+FLOOR_RANDOM = 16
 FLOOR_SLOPE_MAX = 0.25
 FLOOR_CELLS = (300, 420)
 LATTICE_ORIGINS = ((64, 100, 192), (128, 150, 320))
