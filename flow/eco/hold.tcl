@@ -2,6 +2,13 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 set margin $::env(HOLD_SLACK_MARGIN)
+
+# Paths from input ports may take a wider margin
+# In release 1.5's layouts the sign-off read a scan_in path 0.3 ps below this stage's 10 ps.
+set port_margin $margin
+if { [info exists ::env(ECO_PORT_HOLD_MARGIN)] && $::env(ECO_PORT_HOLD_MARGIN) ne "" } {
+  set port_margin $::env(ECO_PORT_HOLD_MARGIN)
+}
 set modes {func shift}
 set corners {fast typical}
 
@@ -42,12 +49,18 @@ foreach mode $modes {
   set_propagated_clock [all_clocks]
 }
 
-# Find the hold endpoints under the margin in the given scenes, each with its least slack
+# Find the hold endpoints under the margin in the given scenes, each with its least slack, and
+# those of paths from input ports under the port margin
 proc hold_endpoints { scenes margin } {
   set found {}
   foreach scene $scenes {
-    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000000 \
-                    -endpoint_path_count 1 -slack_max $margin] {
+    set paths [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000000 \
+                 -endpoint_path_count 1 -slack_max $margin]
+    if { $::port_margin > $margin } {
+      lappend paths {*}[find_timing_paths -path_delay min -scenes $scene -from [all_inputs -no_clocks] \
+                          -group_path_count 1000000 -endpoint_path_count 1 -slack_max $::port_margin]
+    }
+    foreach path $paths {
       set pin [get_property $path endpoint]
       set name [get_full_name $pin]
       set slack [get_property $path slack]
@@ -79,6 +92,9 @@ proc report_hold { label scenes margin } {
       [worst_slack_of $scene max]]
   }
   return [hold_endpoints $scenes $margin]
+}
+if { $port_margin > $margin } {
+  puts "Hold: paths from input ports keep $port_margin ps"
 }
 set before [report_hold before $scenes $margin]
 

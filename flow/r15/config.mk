@@ -23,6 +23,12 @@ export CLOCK_CLUSTER_XY ?= 102 86
 export CLOCK_ROOT_GATE_CELL = ICGx8DC_ASAP7_75t_SL
 export CLOCK_CLUSTER_GATE_CELL = ICGx4_ASAP7_75t_SL
 
+# Clock tree clusters of up to 36 um, where release 1.2 took 30 um. With the fixes' netlist the
+# tree builder put 443 leaf buffers under clusters of 30 um and the tree reached 528 cells, against
+# 305 and 369 before. The scan chains keep release 1.2's leaves of 30 um.
+export SCAN_LEAF_SPAN := 30
+export CTS_CLUSTER_DIAMETER = 36
+
 # Hold repair behind the tree with the kit's delay cells, and each SRAM clock on the earliest of the
 # six taps that the distance guesses earliest, through the earliest of two chain styles
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/r15/cts_repair.tcl
@@ -38,3 +44,7 @@ export SRAM_CHAIN_STYLES = {BUFx6f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL 40} {BUFx6f_
 # 22.1 ps), where release 1.2 saw 2.5 ps
 export SETUP_SLACK_MARGIN = 30
 export RECOVER_MIN_SETUP_PS = 26
+
+# The routed hold repair keeps 12 ps on paths from input ports: the sign-off read a scan_in path at
+# 9.7 ps where the repair's own extraction read 10.0 ps
+export ECO_PORT_HOLD_MARGIN = 12
