@@ -4,8 +4,8 @@ PYTHON ?= python3
 BUILD ?= build
 
 # rtl/, tb/ and design.json hold release 1.5's sources. Release 1.5 keeps its change as patches in
-# eco/release-1.5/, the clock gates and then the fixes, in the order of its series file, which
-# release 1.4's copy takes back. Each earlier release takes
+# eco/release-1.5/ (the clock gates, the bucket function, the reset crossings, the bench and the
+# design file), which release 1.4's copy takes back. Each earlier release takes
 # back the patches of the release after it, last patch first: release 1.3 those of
 # eco/release-1.4/ and release 1.2, which is release 1.1's RTL, those of eco/release-1.3/. Release
 # 1.0 applies eco/release-1.0/ to release 1.2's sources. Each copy starts from rtl/, tb/ and
@@ -19,10 +19,8 @@ R13_SRC := $(R13_DIR)/src
 R14_DIR := $(BUILD)/r14
 R14_SRC := $(R14_DIR)/src
 
-# Patches of each release, in the order that applies them, and that order reversed. A series file
-# gives the order where names alone do not.
-release_patches = $(if $(wildcard eco/release-$(1)/series),$(addprefix eco/release-$(1)/,$(shell cat \
-  eco/release-$(1)/series)),$(sort $(wildcard eco/release-$(1)/*.patch)))
+# Patches of each release, in the order that applies them, and that order reversed
+release_patches = $(sort $(wildcard eco/release-$(1)/*.patch))
 reverse_words = $(if $(1),$(call reverse_words,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
 release_patches_back = $(strip $(call reverse_words,$(call release_patches,$(1))))
 

@@ -1,4 +1,4 @@
-Release 1.5 testbench: each domain's outputs only at its clock's edges in the tests of one reset alone between the other clock's edges (presetn_edge, rst_n_write), shift mode during a search (shift_search), floor bricks against the surface interval (floor), and the unit bench of the crossings' reset terms
+Release 1.5 testbench: each domain's outputs only at its clock's edges in the tests of one reset alone between the other clock's edges (presetn_edge, rst_n_write), shift mode during a search (shift_search), floor bricks against the surface interval (floor), and the unit bench of the crossings' reset terms, and the unit bench of the loader and search with point_order tied low
 diff -ruN a/tb/pse_port_monitor.sv b/tb/pse_port_monitor.sv
 --- a/tb/pse_port_monitor.sv	2026-12-25 07:58:06.000000000 +0000
 +++ b/tb/pse_port_monitor.sv	2026-12-25 18:27:17.609592862 +0000
@@ -709,3 +709,15 @@ diff -ruN a/tb/wadmal_pse_tb.sv b/tb/wadmal_pse_tb.sv
        default: fail($sformatf("unknown test %s", name));
      endcase
    endtask
+diff --git a/tb/unit/loader_search_tb.sv b/tb/unit/loader_search_tb.sv
+index 10b9bff..b9e6d08 100644
+--- a/tb/unit/loader_search_tb.sv
++++ b/tb/unit/loader_search_tb.sv
+@@ -110,6 +110,7 @@ module loader_search_tb;
+     .in_ready            (in_ready),
+     .in_data             (in_data),
+     .in_last             (in_last),
++    .point_order         (1'b0),
+     .clear_start         (clear_start),
+     .clear_busy          (clear_busy),
+     .expect_first        (expect_first),
