@@ -150,6 +150,7 @@ CI_STEPS ?= r12-src base-synth place layout-checks floorplan-check layout eco-ba
 CI_FUNCTION_STEPS ?= signoff-function
 CI_CHECK_STEPS ?= model-test cases-check drc-windows-test drc-cell-test measure-r12-test measure-r13-test r13-test \
   clock-activity-test measure-hold-offset-test measure-sram-clock-test ci-steps-test r15-ungate-test split-counter-test \
+  reset-edges-test floor-test \
   r14-src r14-synth lockstep after:r12-src signoff-bench \
   after:place equiv-place after:eco-layout signoff-eco-logic after:r12-place-gp \
   equiv-place-r12 r13-placed-edit r14-placed-edit equiv-r14-placed prove-held-terms \

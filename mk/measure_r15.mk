@@ -39,14 +39,15 @@ r15-check-%:
 	$(MAKE) --no-print-directory $* $(R15_MEASURE_VARS)
 
 # The whole sign-off of release 1.5 with its record, then the project's own measurements, the
-# lockstep run against release 1.4 and the root gate's loads. The hand-off views are written from
-# release 1.5's layout before they are read back and proved.
+# lockstep run against release 1.4 with the fixes, the root gate's loads, the floor bricks at each
+# LANES and the bench of the crossings' reset terms. The hand-off views are written from release
+# 1.5's layout before they are read back and proved.
 signoff-r15-steps:
 	$(MAKE) --no-print-directory r15-steps $(R15_MEASURE_VARS)
 
 r15-steps:
 	scripts/ci_steps.sh signoff-full measure measure-clocks-r12 hold-buffers power-breakdown xcheck records \
-	  handoff handoff-check equiv-route lockstep r15-root-loads
+	  handoff handoff-check equiv-route lockstep r15-root-loads floor-test reset-edges-test
 
 # The clock activity of release 1.5's layout at the workload, from its sign-off run, as power run 3
 # measured release 1.3's
