@@ -754,7 +754,7 @@ Drain and restart an engine in this order:
 #. Restart ``clk``, or assert ``rst_n``, before you write ``CTRL`` or ``VIEW``.
 #. Write ``CTRL`` with ``HOLD`` at 0. The engine admits bricks from the arrival of the copy,
    which can come before the write completes on APB, and ``HELD`` falls with the next
-   status copy a few ``pclk`` cycles later.
+   status copy, at most ten ``pclk`` cycles later.
 
 Step 4 keeps your APB bus from hanging. A write of ``CTRL`` or ``VIEW`` completes only once
 the engine's ``clk`` domain has taken the copy, or at once while ``rst_n`` is asserted. With

@@ -203,7 +203,8 @@ Registers
 ---------
 
 The registers are on APB in the ``pclk`` domain. Every access phase ends with
-``apb_pready`` at 1 in the cycle it completes.
+``apb_pready`` at 1 in the cycle it completes. Every access other than a write of ``CTRL``
+or ``VIEW`` completes without a wait state.
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +243,8 @@ The registers are on APB in the ``pclk`` domain. Every access phase ends with
      - read
      - 0
      - ``clk`` cycles from the acceptance of the last completed brick's first beat to the
-       acceptance of its last result beat
+       acceptance of its last result beat (the number of ``clk`` edges after the first
+       beat's edge, up to and including the last result beat's)
    * - 0x014
      - ``VIEW``
      - read, write
@@ -255,7 +257,7 @@ at once with ``apb_pslverr`` at 1, and a read returns 0. ``apb_pslverr`` is 0 in
 other completed access.
 
 ``STATUS``, ``BRICKS`` and ``BRICK_CYCLES`` show the last status copied from the ``clk``
-domain. A copy follows every change of the engine's status within a few ``pclk`` cycles,
+domain. A copy follows every change of the engine's status within ten ``pclk`` cycles,
 so ``busy`` rises a few cycles after a brick's first beat is accepted and falls a few
 cycles after its last result beat, or after it is dropped. In the same way ``HELD`` rises a
 few cycles after a held engine has drained, and it falls a few cycles after a write of
@@ -312,8 +314,9 @@ resource.
        order check of every one of its beats uses its latched ``ORDER``. The next brick
        uses the new values.
    * - Writes of ``CTRL`` and then ``VIEW``, back to back, and a brick offered at once
-     - Each write completes only after its copy has been taken, so the brick uses both
-       new values.
+     - A brick whose first beat is accepted after the ``VIEW`` write has completed uses
+       both new values. One accepted earlier follows the rule of each write, so it can use
+       the old values, or the new ``CTRL`` values with the old ``VIEW``.
    * - A write of ``CTRL`` or ``VIEW`` while ``rst_n`` is asserted
      - The write completes at once, with ``clk`` running or stopped and with any value of
        ``HOLD``. The values are copied to the ``clk`` domain when it leaves reset.
@@ -343,7 +346,7 @@ resource.
    * - A write of ``HOLD`` at 0 and a brick offered at once
      - The first beat can be accepted from the cycle after the copy has been taken, which
        may come before the write completes on APB. ``HELD`` falls with the next status
-       copy, a few ``pclk`` cycles later, so ``STATUS`` can show ``HELD`` at 1 while the
+       copy, at most ten ``pclk`` cycles later, so ``STATUS`` can show ``HELD`` at 1 while the
        brick is loaded. ``HELD`` at 1 means an empty engine only while ``HOLD`` is 1.
    * - A write of 1 to a ``STATUS`` error bit and a new error event in the same ``pclk`` cycle
      - The bit stays set.
@@ -356,7 +359,7 @@ resource.
    * - Output backpressure
      - While ``m_axis_tready`` is 0 the walk stops and the beat is held. Once the walk's
        small buffer is full, the brick's processing stalls. The input stays closed to
-       the next brick until the walk has finished.
+       the next brick until the brick's last result beat has been accepted.
    * - A framing or order error
      - The brick is dropped, one error bit is set (order takes precedence on one beat),
        no result is sent and ``BRICKS`` does not change. If the failing beat had no
@@ -387,7 +390,9 @@ resource.
        A brick in progress in the ``clk`` domain continues and completes normally, and
        its results are sent.
    * - ``presetn`` released
-     - The first access phase after the release completes normally. The reset values
+     - The first access phase after the release completes normally. An access whose setup
+       phase ends at one of the first two ``pclk`` edges after the release waits until the
+       synchronizer releases the registers, so it takes up to two wait states. The reset values
        of ``CTRL`` and ``VIEW`` are copied to the ``clk`` domain, so ``ORDER`` is back at
        x lowest and ``HOLD`` at 0, and no first beat of a new brick is accepted until they
        have arrived. The status is copied again, so ``BRICKS`` and ``BRICK_CYCLES`` show the
