@@ -11,8 +11,8 @@ carries four engines.
 The block is one flat ASAP7 hard macro named ``wadmal_pse``. It runs at 1,066 MHz
 (period 0.938 ns) on ``clk``, which is shared with the LPDDR5X-8533 controller so that
 the loader needs no clock crossing, and it is configured over APB on its own 100 MHz
-clock ``pclk``. It holds about 47,000 standard cells at four distance lanes and nine
-single-port SRAM macros. The ports, register map and the outcome of every collision
+clock ``pclk``. Synthesized at two distance lanes, it holds about 52,000 standard cells and
+nine single-port SRAM macros. The ports, register map and the outcome of every collision
 of requests are given in the interface specification. This document gives the function,
 the arithmetic, the clocking and the floorplan.
 
@@ -43,8 +43,9 @@ component walk has finished, because the walk uses the point store as its queue.
 admits a brick's first beat only into an empty input buffer of an idle engine with no
 first-beat event pending, so the engine has taken the previous brick's start before the next
 first beat is accepted. The budget below is for a brick of surface samples (300 to 420
-occupied cells) at four lanes and ten passes. The sustained interval between the first beats
-of two bricks must stay at or below 72,000 cycles, which is 15.2 Mpoints/s per engine.
+occupied cells) at ten passes and any ``LANES`` from 2 to 8. The sustained interval between
+the first beats of two bricks must stay at or below 72,000 cycles, which is 15.2 Mpoints/s
+per engine.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +78,9 @@ of two bricks must stay at or below 72,000 cycles, which is 15.2 Mpoints/s per e
      - 14,100
 
 A brick with far more occupied cells than a surface is legal and slower. Its bound is
-given under `Hash grid`_.
+given under `Hash grid`_. A brick whose points crowd into few cells is also legal and
+slower, because each query checks every point of its 27 cells: 1,024 copies of one point
+take about 1,024 x 1,023 / ``LANES`` cycles of search.
 
 Points and Morton order
 -----------------------
@@ -121,9 +124,10 @@ occupied cell still arrives as one run, and the point index stays the order of a
 
 A brick is dropped when one of its points has a code below its predecessor's (an
 order error) or when ``s_axis_tlast`` is not on exactly its 512th beat (a framing
-error). One error event is reported for each dropped brick. If one beat breaks both
-rules, the order error is reported. A dropped brick gives no results and does not
-count as completed. If the failing beat carried ``s_axis_tlast``, the next beat starts
+error). One error event is reported for each dropped brick, at its failing beat, so the
+error bit can be set while the rest of the brick is still being discarded. If one beat
+breaks both rules, the order error is reported. A dropped brick gives no results and does
+not count as completed. If the failing beat carried ``s_axis_tlast``, the next beat starts
 a new brick. Otherwise the loader accepts and discards beats up to and including the
 next beat with ``s_axis_tlast``. After every dropped brick the hash grid is cleared
 before a new brick is accepted, so no later brick sees the dropped brick's cells.
@@ -235,9 +239,9 @@ d2 = ox² + oy² + oz² in five bits. The list keeps the 12 candidates with the 
 alone in its 27 cells has none.
 
 The probes are made once per occupied cell and reused by every query of that cell.
-``LANES`` distance lanes compare candidates in parallel (default 4, one 4-point word per
-cycle). Two lanes check half a word per cycle. Eight lanes check each word against two
-query points of the same cell and keep two sorted lists.
+``LANES`` distance lanes compare candidates in parallel (default 2, at which the block is
+built). Two lanes check half a word per cycle and four lanes one 4-point word. Eight lanes
+check each word against two query points of the same cell and keep two sorted lists.
 
 Normal estimation
 -----------------
@@ -350,6 +354,8 @@ each group of eight points and nine to drain the label pipeline after the last g
 point takes three cycles, one for each four of its up to 12 neighbors, and a group takes
 one more to write its label word. At weight 0 the score picks the initial label again, so
 no pass changes a label, and each further pass makes the brick exactly one pass longer.
+A brick's cycle count can differ by up to about ten cycles with the bricks before it,
+because the squaring loop keeps its ring phase between bricks. The passes are not affected.
 
 Component walk
 --------------

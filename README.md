@@ -6,7 +6,7 @@ every point from its 12 nearest neighbors, labels each point with one of six pro
 planes, smooths the labels over the neighbors and numbers the connected components of
 equal label for the patch packer. It is a flat ASAP7 hard macro, `wadmal_pse`, clocked at
 1,066 MHz with an APB configuration port on its own 100 MHz clock, with about 52,000
-standard cells and nine SRAM macros.
+standard cells after synthesis and nine SRAM macros.
 
 ![Routed layout of release 1.5 in sign-off run 10](doc/layout.png)
 
