@@ -824,8 +824,8 @@ frame.
      - ``dropped_bricks`` offers 27 bricks, not about fifty, and runs/admit-class-1.rst shows no
        window at offsets 3 and 4 or across the grid clear.
      - minor
-     - None in release 1.5: the bench is locked for this job, so the run stays as it is and
-       the item stays listed.
+     - None in release 1.5: the bench took only the tests of the fixes below, so the run
+       stays as it is and the item stays listed.
      - open item in the README
    * - W1
      - Putting the result port's registers behind a root-level gate with a cycle-ahead enable
@@ -881,3 +881,57 @@ frame.
      - One two-flop synchronizer, placed at the centre of its loads, with its fanout buffered
        by the placed repair (U2).
      - the crossings check (7 of 7) and the locked reset runs in sign-off run 10
+
+Review of release 1.5's RTL
+---------------------------
+
+These rows are the faults that testing release 1.5's rtl/ from its documents found at commit
+6dec677. Each fix is in rtl/ and its test in the project's bench, and the test failed on
+6dec677's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - A floor brick (a surface facing y, 316 cells) took 91,429 cycles at ten passes, over
+       the 72,000 of the surface budget, because the bucket function folded the low bits of x
+       and z onto the same bucket bits (D = 16). A lattice of one point per cell on a floor
+       gave D of 42 to 63.
+     - major
+     - A bucket function whose low eight bits of the three axes form a digital (0, 8, 3)-net,
+       at most five XOR inputs a bit, and a tag of the low six bits of each axis
+       (rtl/cell_hash.sv, the model and the specification's formula).
+     - ``make floor-test`` at ``LANES`` 2, 4 and 8 (21 floor bricks back to back and two
+       lattices), the model's tests, and the sign-off's bench
+   * - X2
+     - ``presetn`` alone between ``clk`` edges dropped ``s_axis_tready`` at once and reached
+       five registers of the point input through untimed paths, which could split a first
+       beat.
+     - major
+     - The ``clk`` copy of ``presetn`` passes two ``clk`` flops without asynchronous clear
+       before it qualifies the input or clears the handshakes' ``clk`` halves.
+     - ``presetn_edge`` in the ``sweep`` run, ``make reset-edges-test`` (``usable`` changes only
+       at ``clk`` edges), the crossings check and the lockstep run
+   * - X3
+     - ``rst_n`` alone during a ``CTRL`` write's setup phase could load some fields and not
+       others, because ``config_apply`` and ``ready`` read the ``pclk`` copy of ``rst_n``,
+       which asserts between edges.
+     - major
+     - The ``pclk`` copy of ``rst_n`` passes two ``pclk`` flops without asynchronous clear
+       before it reaches ``config_apply``, ``ready`` and the handshakes' ``pclk`` halves.
+     - ``make reset-edges-test`` (``core_active`` changes only at ``pclk`` edges) and
+       ``rst_n_write`` in the ``sweep`` run, which cannot fail in a zero-delay simulation and
+       stays as a guard
+   * - X4
+     - Shift mode entered during a brick stopped every RTL simulation at the normal pipeline's
+       ``offset_in_range`` assertion.
+     - minor
+     - Every assertion of the RTL reads ``test_mode`` and ``scan_en`` at 0 beside the
+       synchronized reset.
+     - ``shift_search`` in the ``surface`` run

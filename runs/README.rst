@@ -490,3 +490,23 @@ column.
      -
      -
      - faults-u1.rst
+   * - layout-r15-2, 1 to 3
+     - rtl/ of 9c12234 (reset and assertion fixes), flows of 6dec677 to 4180ec9
+     - release 1.5's layout with one to three SRAM clock chain styles: least SRAM lead −0.9, +0.9 and +6.7 ps at FF, 369 to 372 tree cells
+     - +29.4 to +29.8 (sign-off, layouts 1 and 3)
+     -
+     - +10.7 to +12.5 (sign-off)
+     -
+     -
+     - not recorded
+     - layout-r15-2.rst
+   * - layout-r15-2, 4 to 9
+     - rtl/ of 66c24dc (all fixes), flows of 4180ec9 to 11357a5
+     - the bucket function's netlist: 528 tree cells at 30 um clusters; 390 to 514 cells at 35 to 40 um; the release's flow (36 um, 12 ps on port paths) 390 cells, lead +8.6 ps, 2,567 hold buffers
+     - +29.2 and +31.9 (sign-off, layouts 4 and 8)
+     -
+     - +9.7 and +11.7 (sign-off)
+     -
+     -
+     - 52,275 synthesized
+     - layout-r15-2.rst

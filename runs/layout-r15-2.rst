@@ -1,0 +1,138 @@
+Layout run 15-2: release 1.5 with the fixes of the bucket function and the reset crossings
+==========================================================================================
+
+The fixes change the synthesized netlist in three places: the bucket function's XOR terms in the
+loader and the search (rtl/cell_hash.sv), a pair of flops behind each foreign reset synchronizer
+(rtl/wadmal_pse.sv), and nothing else that synthesis keeps, since the assertions' new input is
+read by assertions alone. The netlist of ``make r15-synth`` holds 52,275 cells (51,581 before).
+These layouts ran the committed flow of the named commit, eight threads, with release 1.4's
+routed DEF of the same build as the pin frame, and were judged as in layout run 15-1:
+
+.. code-block:: none
+
+   make r15-layout R15_VARIANT=NAME [CTS_CLUSTER_DIAMETER=UM]
+   make r15-check-measure-clocks-r12 R15_VARIANT=NAME
+   make r15-check-hold-buffers R15_VARIANT=NAME
+   signoff run signoff/wadmal_pse_r15.toml --only slack,power -D layout=<results>/NAME --out OUT -j 6
+
+Layouts 1 to 3 have the reset and assertion fixes alone (commit 9c12234's rtl/), layouts 4 to 9
+the bucket function as well (rtl/ of 66c24dc, which later commits keep).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Flow
+     - Tree cells
+     - Mean insertion, skew SS
+     - Least SRAM lead FF
+     - Hold buffers
+     - Setup SS, hold FF (sign-off)
+     - Standard cells, ``clock_power_mw``
+   * - 1
+     - release 1.5's flow of 6dec677
+     - 372
+     - 228.0, 24.4
+     - −0.9 (``u_hash_grid``)
+     - 2,760
+     - +29.8, +12.5
+     - not broken down
+   * - 2
+     - a second SRAM chain style, BUFx12f every 60 um
+     - 371
+     - 228.7, 25.1
+     - +0.9
+     - 2,678
+     - not run
+     - not run
+   * - 3
+     - a third style, BUFx16f every 90 um (4180ec9)
+     - 369
+     - 227.3, 25.1
+     - +6.7
+     - 2,568
+     - +29.4, +10.7
+     - 6.509, 3.006
+   * - 4
+     - layout 3's flow on the bucket function's netlist
+     - 528
+     - 237.8, 28.6
+     - +5.3
+     - 2,690
+     - +29.2, +9.7
+     - 6.590, 3.053
+   * - 5
+     - layout 4's placement, clusters of 40 um
+     - 391
+     - 231.4, 31.8
+     - −6.0 (``u_hash_grid``)
+     - 2,803
+     - not run
+     - not run
+   * - 6
+     - layout 4's placement, clusters of 35 um
+     - 500
+     - 232.7, 26.4
+     - +9.8
+     - 2,605
+     - not run
+     - not run
+   * - 7
+     - layout 5 with a fourth chain style led by a BUFx12f
+     - 390
+     - 231.9, 33.1
+     - +1.4
+     - 2,839
+     - not run
+     - not run
+   * - 8
+     - clusters of 36 um, 12 ps of routed hold on port paths (11357a5), the release's flow
+     - 390
+     - 240.7, 27.2
+     - +8.6
+     - 2,567
+     - +31.9, +11.7
+     - see the sign-off run
+   * - 9
+     - layout 8's flow with clusters of 38 um
+     - 514
+     - 230.6, 22.0
+     - +2.6
+     - 2,402
+     - not run
+     - not run
+
+What each run showed
+--------------------
+
+1. With the reset and assertion fixes alone, the flow of sign-off run 10 again left the far
+   macros clocking about 1 ps after their earliest driving register at FF (``u_hash_grid``
+   −0.9 ps, ``u_point_store`` +0.6 ps).
+2. and 3. The flow hangs each SRAM clock on the earliest of six tree points through a chain of
+   repeaters, one BUFx6f every 40 um. The flow now tries each tap with BUFx12f every 60 um and
+   BUFx16f every 90 um as well, each behind a first BUFx6f so that the tap's own load does not
+   change, and keeps the earliest. The stronger chains brought the clocks of ``u_hash_grid``,
+   ``u_point_store`` and ``u_normals`` 8 to 11 ps earlier, and every macro then led its drivers.
+4. The bucket function's netlist moved the placement enough that the tree builder put 443 leaf
+   buffers under its 30 um clusters (305 in layout 3), most of them BUFx2 and BUFx3 below the
+   walk and normal phase gates, and the tree reached 528 cells against the 500 allowed. The
+   sign-off also read a ``scan_in[2]`` path at 9.7 ps of hold at FF, where the routed hold stage's
+   own extraction read exactly 10.0 ps.
+5. to 7. Wider clusters took the tree back to about 390 cells, but the tree's count does not
+   fall steadily with the cluster size (500 cells at 35 um, 391 at 40 um), and the SRAM lead and
+   the skew moved by several ps with each tree.
+8. With clusters of 36 um, and the routed hold stage keeping 12 ps on paths from input ports,
+   every clock target and both slack targets were met with margin: 390 tree cells, 240.7 ps of
+   mean insertion, 27.2 ps of skew, a least lead of +8.6 ps (``u_hash_grid``), 2,567 hold buffers,
+   and the sign-off's +31.9 ps of setup and +11.7 ps of hold. The worst hold path is now a
+   register pair in the search, so the port margin did its work. This is the release's flow.
+9. At 38 um the tree builder again took the many small leaf buffers (514 cells), so the count
+   rests on which of two trees the builder settles on, not on a margin in the settings.
+
+What was not covered
+--------------------
+
+* The tree builder's choice between the two kinds of tree was not explained. The release's flow
+  is judged on its own layout, which the sign-off rebuilds exactly at eight threads.
+* Layouts 2, 5, 6, 7 and 9 had no sign-off slack or power check.
+* The SRAM views are typical only, so the SRAM lead and every SRAM figure are estimates.
