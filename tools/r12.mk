@@ -105,9 +105,22 @@ $(R12_RESULTS)/5_3_hold.odb: $(R12_RESULTS)/5_2_route.odb $(R12_RESULTS)/5_3_par
 	  ECO_SPEF=$(abspath $(R12_RESULTS)/5_3_parasitics.spef) ECO_OUT=$(abspath $@) \
 	  ECO_OUT_NETS=$(abspath $(@:.odb=.nets))
 
-$(R12_RESULTS)/5_4_route.odb: $(R12_RESULTS)/5_3_hold.odb flow/eco/route.tcl
+# Where R12_SLEW_ECO names a script, a slew repair at SS on the same extraction follows, and the
+# router takes both stages' nets
+R12_SLEW_ECO ?=
+R12_SLEW_MARGIN_PS ?= 20
+R12_ROUTE_START = $(R12_RESULTS)/$(if $(R12_SLEW_ECO),5_3_slew,5_3_hold)
+
+$(R12_RESULTS)/5_3_slew.odb: $(R12_RESULTS)/5_3_hold.odb $(R12_RESULTS)/5_3_parasitics.spef $(R12_SLEW_ECO) \
+  constraints/func.sdc
+	$(R12_STEP) RUN_SCRIPT=$(abspath $(R12_SLEW_ECO)) ECO_IN=$(abspath $<) \
+	  ECO_SPEF=$(abspath $(R12_RESULTS)/5_3_parasitics.spef) ECO_OUT=$(abspath $@) \
+	  ECO_IN_NETS=$(abspath $(R12_RESULTS)/5_3_hold.nets) ECO_OUT_NETS=$(abspath $(@:.odb=.nets)) \
+	  ECO_SLEW_MARGIN_PS=$(R12_SLEW_MARGIN_PS)
+
+$(R12_RESULTS)/5_4_route.odb: $(R12_ROUTE_START).odb flow/eco/route.tcl
 	$(R12_STEP) RUN_SCRIPT=$(abspath flow/eco/route.tcl) ECO_IN=$(abspath $<) ECO_OUT=$(abspath $@) \
-	  ECO_NETS="$(abspath $(R12_RESULTS)/5_3_hold.nets)"
+	  ECO_NETS="$(abspath $(R12_ROUTE_START).nets)"
 
 $(R12_RESULTS)/5_route.odb: $(R12_RESULTS)/5_4_route.odb flow/eco/fill.tcl
 	$(R12_STEP) RUN_SCRIPT=$(abspath flow/eco/fill.tcl) ECO_IN=$(abspath $<) ECO_OUT=$(abspath $@)

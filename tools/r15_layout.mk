@@ -32,7 +32,8 @@ $(R15_SYNTH_DIR)/wadmal_pse.v: tools/synth.tcl constraints/func.sdc rtl/files.f 
 R15_STAGE_VARS = R12_VARIANT=$(R15_VARIANT) R12_NETLIST=$(R15_NETLIST) R12_PIN_FRAME=$(R15_PIN_FRAME) \
   R12_CONFIG=flow/r15/config.mk R12_CORES=$(R15_CORES) R12_PLACE_SOURCES="flow/resize.tcl flow/r15/resize.tcl" \
   R12_CTS_SOURCES="flow/r15/clock_tree.tcl flow/r15/gate_shares.txt flow/r15/cts_repair.tcl flow/r12/cts_repair.tcl" \
-  R12_EXTRA_SOURCES=flow/r15/config.mk R13_BASE=$(LAYOUT_WORK)/results/asap7/wadmal_pse/r12
+  R12_EXTRA_SOURCES=flow/r15/config.mk R12_SLEW_ECO=flow/eco/slew.tcl \
+  R13_BASE=$(LAYOUT_WORK)/results/asap7/wadmal_pse/r12
 
 .PHONY: r15-floorplan r15-place-gp r15-place r15-cts r15-grt r15-route r15-final r15-layout r15-timing
 r15-floorplan r15-place-gp r15-place r15-cts r15-grt r15-route r15-final r15-layout r15-timing: r15-%:
