@@ -86,7 +86,7 @@ the bucket function as well (rtl/ of 66c24dc, which later commits keep).
      - not run
      - not run
    * - 8
-     - clusters of 36 um, 12 ps of routed hold on port paths (11357a5), the release's flow
+     - clusters of 36 um, 12 ps of routed hold on port paths (11357a5)
      - 390
      - 240.7, 27.2
      - +8.6
@@ -101,6 +101,14 @@ the bucket function as well (rtl/ of 66c24dc, which later commits keep).
      - 2,402
      - not run
      - not run
+   * - 10
+     - layout 8 with the slew repair after the routed hold repair (896462c), the release's flow
+     - 390
+     - 240.7, 27.2
+     - +8.6
+     - 2,567
+     - +31.9, +11.7
+     - see the sign-off run
 
 What each run showed
 --------------------
@@ -125,14 +133,27 @@ What each run showed
    every clock target and both slack targets were met with margin: 390 tree cells, 240.7 ps of
    mean insertion, 27.2 ps of skew, a least lead of +8.6 ps (``u_hash_grid``), 2,567 hold buffers,
    and the sign-off's +31.9 ps of setup and +11.7 ps of hold. The worst hold path is now a
-   register pair in the search, so the port margin did its work. This is the release's flow.
+   register pair in the search, so the port margin did its work.
 9. At 38 um the tree builder again took the many small leaf buffers (514 cells), so the count
    rests on which of two trees the builder settles on, not on a margin in the settings.
+10. A sign-off of layout 8's flow from a clean checkout of 6461ec8, whose layout equalled layout
+    8 byte for byte, failed the electrical check: a net into ``u_neighbors0`` and
+    ``u_neighbors1`` (``request_wdata[250]``) reached 340 ps of slew at SS against 320 ps, where
+    the router's own extraction had read it under the limit. The run was stopped there. A slew
+    margin of 10% in global routing's repair alone (layout 8's placement and tree) gave 369 ps on
+    another net instead, at the input of a buffer that a timing repair had added
+    (``rebuffer1898``). The flow now repairs slews on
+    the routed layout: ``flow/eco/slew.tcl`` reads the open extractor's wires with the SS
+    libraries alone and buffers each net over 300 ps at its driver. On layout 8 it buffered three
+    nets (2, 31 and 44 loads), and the electrical check then passed 13 of 13 with setup and hold
+    unchanged. The clock figures stay those of layout 8, since the stage runs after the tree
+    and its buffers carry no clock. This is the release's flow.
 
 What was not covered
 --------------------
 
 * The tree builder's choice between the two kinds of tree was not explained. The release's flow
   is judged on its own layout, which the sign-off rebuilds exactly at eight threads.
-* Layouts 2, 5, 6, 7 and 9 had no sign-off slack or power check.
+* Layouts 2, 5, 6, 7 and 9 had no sign-off slack or power check, and no layout but 8 and 10
+  had the electrical check.
 * The SRAM views are typical only, so the SRAM lead and every SRAM figure are estimates.
