@@ -143,8 +143,10 @@ help:
 CI_THREADS ?= 8
 CI_SIDE_THREADS ?= 4
 CI_R15_PIN_FRAME = $(LAYOUT_WORK)/results/asap7/wadmal_pse/eco/6_final.def
+# CI runs the floor bricks at the built LANES alone; make signoff runs 2, 4 and 8
+CI_FLOOR_LANES = 2
 ci_pins = LAYOUT_CORES=$(1) R12_CORES=$(1) R15_CORES=$(1) SYNTH_THREADS=$(1) EQ_THREADS=$(1) R15_EQ_THREADS=$(1) \
-  SIGNOFF_JOBS=$(1) SIGNOFF_FUNCTION_JOBS=$(1) R15_PIN_FRAME=$(CI_R15_PIN_FRAME)
+  SIGNOFF_JOBS=$(1) SIGNOFF_FUNCTION_JOBS=$(1) R15_PIN_FRAME=$(CI_R15_PIN_FRAME) FLOOR_LANES=$(CI_FLOOR_LANES)
 CI_STEPS ?= r12-src base-synth place layout-checks floorplan-check layout eco-base-check synth eco-layout \
   eco-layout-check r12-place-gp r15-synth r15-place-gp signoff-early-r15
 CI_FUNCTION_STEPS ?= signoff-function

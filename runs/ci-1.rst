@@ -160,3 +160,37 @@ The check lane set the pace, its steps waiting on the layout lane's outputs. The
 idle on average in the ``vmstat`` samples. An earlier run of the same CI on commit 19b0fa2,
 beside sign-off run 10 and at a lower priority, took 26 minutes 48 seconds and failed one step
 (``signoff-early-r15`` found no target, mended in 93b26cc).
+
+Fifth timing, release 1.5 with its fixes
+----------------------------------------
+
+``.ci/run`` ran on a clean clone of commit 6461ec8 with an empty ``HOME``, at a lower priority
+(``nice -n 10``) beside the first whole sign-off of that commit. All 44 steps passed in 27 minutes
+52 seconds (1,672 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Steps and times
+     - Lane time
+   * - Layout (8 threads)
+     - r12-src 1 s, base-synth 13 s, place 37 s, layout-checks 3 s, floorplan-check 3 s, layout
+       109 s, eco-base-check 0 s, synth 12 s, eco-layout 98 s, eco-layout-check 0 s,
+       r12-place-gp 42 s, r15-synth 12 s, r15-place-gp 40 s, signoff-early-r15 135 s
+     - about 505 s
+   * - Function (4 threads)
+     - signoff-function 603 s
+     - 603 s
+   * - Check (4 threads)
+     - model-test 84 s, cases-check 49 s, drc-windows-test 35 s, the script tests 0 to 9 s each,
+       reset-edges-test 1 s, floor-test 860 s, r14-src 1 s, r14-synth 12 s, lockstep 131 s,
+       signoff-bench 60 s, equiv-place 35 s, signoff-eco-logic 126 s, equiv-place-r12 34 s,
+       r13-placed-edit 31 s, r14-placed-edit 31 s, equiv-r14-placed 42 s, prove-held-terms 32 s,
+       r15-root-loads 1 s, r15-equiv 38 s, equiv-place-r15 37 s
+     - ends with the other lanes
+
+The check lane set the pace, and its floor bricks at ``LANES`` 2, 4 and 8 took 860 s of it, so
+CI now runs them at ``LANES`` 2 alone (``CI_FLOOR_LANES``); ``make signoff`` keeps all three.
+CI was not timed again after that change or after the slew repair of 4dbd1e2, whose stage CI
+does not reach (its layout lane stops at release 1.5's placement).
