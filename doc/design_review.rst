@@ -868,11 +868,13 @@ frame.
        input registers pass the wrapper's gate, so the lead is what the register gate and leaf
        take, about 20 ps at best at FF, and the 60 ps aim cannot be met in this structure. The
        gap is paid in hold buffers at the SRAM inputs, budgeted at about 1,100 of the 2,900
-       before the release's layout (runs/layout-r15-1.rst). Two macros still clock up to
-       1.2 ps after their earliest input register, which stays listed.
-     - ``make measure-clocks-r12`` and ``make hold-buffers`` in sign-off run 10: least lead
-       −1.2 ps at FF (``u_point_store``, a listed miss), 2,668 hold buffers, 1,055 of them at
-       SRAM inputs
+       before the release's layout (runs/layout-r15-1.rst). The flow tries three repeater
+       chains on each of six taps and keeps the earliest, so that no SRAM clocks after its
+       earliest input register.
+     - ``make measure-clocks-r12`` and ``make hold-buffers`` in sign-off run 11: least lead
+       +8.6 ps at FF (``u_hash_grid``), 2,567 hold buffers, 786 of them at SRAM inputs; run 10
+       had −1.2 ps, before the flow tried three chain styles for each SRAM clock
+       (runs/layout-r15-2.rst)
    * - W5
      - Copies of the synchronizer's last stage spread over the die can leave reset in
        different cycles, and the sign-off's synchronizer rule lets every stage but the last
@@ -908,7 +910,8 @@ These rows are the faults that testing release 1.5's rtl/ from its documents fou
        at most five XOR inputs a bit, and a tag of the low six bits of each axis
        (rtl/cell_hash.sv, the model and the specification's formula).
      - ``make floor-test`` at ``LANES`` 2, 4 and 8 (21 floor bricks back to back and two
-       lattices), the model's tests, and the sign-off's bench
+       lattices), the model's tests, and the sign-off's bench; in sign-off run 11 the worst
+       interval was 58,970 cycles at ``LANES`` 2 and the lattices took 72,154
    * - X2
      - ``presetn`` alone between ``clk`` edges dropped ``s_axis_tready`` at once and reached
        five registers of the point input through untimed paths, which could split a first
@@ -917,7 +920,7 @@ These rows are the faults that testing release 1.5's rtl/ from its documents fou
      - The ``clk`` copy of ``presetn`` passes two ``clk`` flops without asynchronous clear
        before it qualifies the input or clears the handshakes' ``clk`` halves.
      - ``presetn_edge`` in the ``sweep`` run, ``make reset-edges-test`` (``usable`` changes only
-       at ``clk`` edges), the crossings check and the lockstep run
+       at ``clk`` edges), the crossings check (7 of 7) and the lockstep run in sign-off run 11
    * - X3
      - ``rst_n`` alone during a ``CTRL`` write's setup phase could load some fields and not
        others, because ``config_apply`` and ``ready`` read the ``pclk`` copy of ``rst_n``,
@@ -934,4 +937,5 @@ These rows are the faults that testing release 1.5's rtl/ from its documents fou
      - minor
      - Every assertion of the RTL reads ``test_mode`` and ``scan_en`` at 0 beside the
        synchronized reset.
-     - ``shift_search`` in the ``surface`` run
+     - ``shift_search`` in the ``surface`` run, in the bench and gate simulations of sign-off
+       run 11

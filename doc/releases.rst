@@ -13,11 +13,11 @@ release keeps release 1.0's outline and pins.
      - Commit
      - What it is
      - Record
-   * - 1.5
-     - 19b0fa2
+   * - 1.5 (not released)
+     - 896462c
      - a gated clock distribution for power, on a new layout of release 1.4's function in its pin
-       frame
-     - runs/signoff-10.rst, runs/release-1.5.rst, runs/layout-r15-1.rst, runs/power-4.rst
+       frame, with fixes of the bucket function, the reset crossings and the assertions
+     - runs/signoff-11.rst, runs/layout-r15-1.rst, runs/layout-r15-2.rst, runs/power-4.rst
    * - 1.4
      - e73c5dc
      - the input port's admit term mended by a metal-only ECO of release 1.3
@@ -43,8 +43,9 @@ release keeps release 1.0's outline and pins.
 Release 1.5
 -----------
 
-Release 1.5 has release 1.4's function and ``ID`` (0x5053_0104) on a new layout in release
-1.4's pin frame, made to meet the power targets that releases 1.2 to 1.4 missed. Power run 3
+Release 1.5 has release 1.4's function and ``ID`` (0x5053_0104), with the four fixes below, on
+a new layout in release 1.4's pin frame, made to meet the power targets that releases 1.2 to
+1.4 missed. Power run 3
 (runs/power-3.rst) put two thirds of the clock network's power in the tree above the register
 gates, and 1.30 mW of it below the root gate, which is open in 98% of the workload's cycles. In
 release 1.5 the root gate drives only clock gates, and they all stand with it in one cluster
@@ -54,30 +55,42 @@ working configuration, ``brick_cycles`` and counter halves. The result port's ``
 ``m_axis_tdata`` take gates of their own beside the port. Each new enable is a re-expression of
 release 1.4's register enables with the synchronized ``rst_n`` ORed in (runs/rtl-15.rst).
 
-rtl/ holds release 1.5's RTL, and eco/release-1.5/rtl.patch is its change against release
-1.4's, which ``make r14-src`` takes back to build release 1.4's sources. tb/ is release 1.4's
-bench with release 1.5's tests added: ``shift_search`` in the ``surface`` run, ``presetn_edge`` and
-``rst_n_write`` in the ``sweep`` run, and ``floor`` for ``make floor-test``.
-eco/release-1.5/bench.patch and design.patch hold them, and release 1.4's copy takes them back.
-The synthesis of rtl/ proves equal to rtl/ and to release 1.4's RTL
-(``make r15-equiv``, ``make r15-equiv-r14``), and ``make lockstep`` runs release 1.4 beside
-release 1.5 over the bench's twelve runs and compares every register of release 1.4 in every
-cycle (runs/lockstep-1.rst). ``make clock-plan`` estimated the network before the layout, and
-runs/layout-r15-1.rst records the six layouts that led to the release's flow (tools/r15_layout.mk,
-flow/r15/): the cluster held in place at release 1.4's root gate place, the core reset
-synchronizer at the centre of its loads, the kit's delay cells for hold repair, the earliest of
-six SRAM clock taps, and repairs aiming at 30 ps of setup slack.
+Release 1.5 also fixes four faults that testing its RTL from the documents found (design
+review, rows X1 to X4). The bucket function spreads the cells of a surface over every bucket
+whichever axis it faces, so a floor brick that took 91,429 cycles takes about 58,000. Each
+foreign reset's assertion passes two flops of the reading clock before it reaches the point
+input, the configuration writes or the handshakes, so ``presetn`` and ``rst_n`` alone act there
+only at clock edges. The RTL's assertions hold in func mode only, so a simulation may shift
+during a brick.
 
-Release 1.5 is not signed off. From a clean checkout of commit 19b0fa2, ``make signoff``
-rebuilt releases 1.0 to 1.4 to their checksums and laid out release 1.5 (sign-off run 10,
-runs/signoff-10.rst). Every check passed but the faults check, where one fault's command failed
-on the copy before its simulation (mended in b8eb378, after which the faults check alone passed
-17 of 17), and the project's clock-tree step, where two SRAM clocks arrive up to 1.2 ps after
-their earliest input register at FF. The run gave 6.547 mW of standard-cell power (limit 7.0)
-and 2.946 mW of ``clock_power_mw`` (limit 3.2), setup +30.3 ps at SS, hold +12.2 ps at FF, 412
-tree cells, 223.5 ps of mean insertion and 27.9 ps of skew at SS, 2,668 hold buffers, and the
-routed netlist EQUIVALENT. runs/power-4.rst measures the clock network beside power run 3.
-A whole ``make signoff`` of one commit and the ``--release`` run remain to be made.
+rtl/ holds release 1.5's RTL and tb/ its bench, which is release 1.4's with the fixes' tests
+added: ``shift_search`` in the ``surface`` run, ``presetn_edge`` and ``rst_n_write`` in the
+``sweep`` run, ``floor`` for ``make floor-test`` and the unit bench of ``make
+reset-edges-test``. eco/release-1.5/ holds the change against release 1.4 in five patches (the
+clock gates in rtl.patch, then bucket.patch, resets.patch, bench.patch and design.patch), which
+``make r14-src`` takes back, and the copies of releases 1.0 to 1.4 equal, file for file, those
+that commit 6dec677 built. ``make r14f-src`` takes back only the clock gates, which gives
+release 1.4 with the fixes. The synthesis of rtl/ proves equal to rtl/ and to that copy (``make
+r15-equiv``, ``make r15-equiv-r14``), and ``make lockstep`` runs that copy beside release 1.5
+over the bench's twelve runs and compares every register of the copy in every cycle.
+``make clock-plan`` estimated the network before the layout. runs/layout-r15-1.rst records the
+six layouts that led to the flow of the gated network (tools/r15_layout.mk, flow/r15/): the
+cluster held in place at release 1.4's root gate place, the core reset synchronizer at the
+centre of its loads, the kit's delay cells for hold repair, the earliest of six SRAM clock taps,
+and repairs aiming at 30 ps of setup slack. runs/layout-r15-2.rst records the ten layouts of the
+fixed netlist, which added three chain styles for the SRAM clocks, clusters of up to 36 um for
+the tree's leaves, 12 ps of routed hold on paths from input ports, and a slew repair on the
+routed layout (flow/eco/slew.tcl).
+
+From a clean checkout of commit 896462c, ``make signoff`` rebuilt releases 1.0 to 1.4 to their
+checksums, laid out release 1.5 and gave SIGNOFF PASS with every project step passed (sign-off
+run 11, runs/signoff-11.rst). The run gave 6.401 mW of standard-cell power (limit 7.0) and
+2.879 mW of ``clock_power_mw`` (limit 3.2), setup +31.9 ps at SS, hold +11.7 ps at FF, 390
+tree cells, 240.7 ps of mean insertion and 27.2 ps of skew at SS, a least SRAM lead of +8.6 ps
+at FF, 2,567 hold buffers, 17 of 17 planted faults caught, and the routed netlist EQUIVALENT.
+The first whole sign-off of release 1.5 (run 10, runs/signoff-10.rst, commit 19b0fa2, before the
+fixes) failed one fault's command and the SRAM lead. runs/power-4.rst measures that run's clock
+network beside power run 3. The ``--release`` run of release 1.5 remains to be made.
 
 Release 1.4
 -----------
@@ -727,8 +740,8 @@ runs/release-1.0.rst, and release 1.1's table above gives them beside release 1.
 Rebuilding the releases
 -----------------------
 
-rtl/, tb/ and design.json hold release 1.4's sources. Each release's sources are built in a
-copy under build/, and its synthesis, bench, proofs and sign-off read that copy.
+rtl/, tb/ and design.json hold release 1.5's sources. Each earlier release's sources are built
+in a copy under build/, and its synthesis, bench, proofs and sign-off read that copy.
 
 .. list-table::
    :header-rows: 1
@@ -741,6 +754,10 @@ copy under build/, and its synthesis, bench, proofs and sign-off read that copy.
      - ``make r14-src``
      - build/r14/src
      - rtl/, tb/ and design.json, with the patches of eco/release-1.5/ taken back
+   * - 1.4 with release 1.5's fixes
+     - ``make r14f-src``
+     - build/r14f/src
+     - rtl/, tb/ and design.json, with eco/release-1.5/rtl.patch taken back
    * - 1.3
      - ``make r13-src``
      - build/r13/src
@@ -755,8 +772,10 @@ copy under build/, and its synthesis, bench, proofs and sign-off read that copy.
      - release 1.2's, with the patches of eco/release-1.0/ applied
 
 A patch is taken back with ``patch -R``, the last patch of a folder first. eco/release-1.5/
-holds release 1.5's changes of rtl/ (rtl.patch), tb/ (bench.patch) and design.json
-(design.patch), so that release 1.4's copy and the earlier ones stay as they are.
+holds release 1.5's changes of rtl/ (rtl.patch for the clock gates, bucket.patch and
+resets.patch for the fixes), tb/ (bench.patch) and design.json (design.patch), so that release
+1.4's copy and the earlier ones stay as they are. Its patches touch different lines, so their
+order does not matter.
 A copy keeps the date of every file whose content did not change, so the steps that read
 only such files do not rerun.
 

@@ -510,3 +510,13 @@ column.
      -
      - 52,275 synthesized
      - layout-r15-2.rst
+   * - signoff-11
+     - 896462c (clean checkout), release 1.5 with its fixes
+     - ``make signoff``: releases 1.0 to 1.4 rebuilt to their checksums, release 1.5's layout, SIGNOFF PASS (30 passed, faults 17 of 17); every project step passed
+     - +31.9 (sign-off)
+     - 0
+     - +11.7 (sign-off)
+     - 0
+     - 0
+     - 58,414 placed, 9,451 um²
+     - signoff-11.rst

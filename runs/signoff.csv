@@ -99,23 +99,23 @@ wadmal_pse-r14,setup_slack_ns,0.024913
 wadmal_pse-r14,synth_cells,51165
 wadmal_pse-r14,timed_endpoints,54394
 wadmal_pse-r14,wire_length_um,404066
-wadmal_pse-r15,bench_brick_cycles,58199
-wadmal_pse-r15,bench_idle_end_ns,221234
-wadmal_pse-r15,bench_idle_start_ns,218420
-wadmal_pse-r15,bench_load_end_ns,163249
-wadmal_pse-r15,bench_load_start_ns,108658
-wadmal_pse-r15,brick_mpoints_per_s,18.7578
-wadmal_pse-r15,cell_area_um2,9541.24
+wadmal_pse-r15,bench_brick_cycles,57722
+wadmal_pse-r15,bench_idle_end_ns,219955
+wadmal_pse-r15,bench_idle_start_ns,217141
+wadmal_pse-r15,bench_load_end_ns,161968
+wadmal_pse-r15,bench_load_start_ns,108774
+wadmal_pse-r15,brick_mpoints_per_s,18.9128
+wadmal_pse-r15,cell_area_um2,9450.86
 wadmal_pse-r15,core_area_um2,36563.4
 wadmal_pse-r15,die_area_um2,38244.9
 wadmal_pse-r15,die_aspect,1.24938
 wadmal_pse-r15,excepted_endpoints,488
 wadmal_pse-r15,exceptions,18
-wadmal_pse-r15,hold_slack_ns,0.012241
+wadmal_pse-r15,hold_slack_ns,0.011671
 wadmal_pse-r15,max_delays_ns,0.938
 wadmal_pse-r15,period_ns,0.938
-wadmal_pse-r15,power_mw,40.3314
-wadmal_pse-r15,setup_slack_ns,0.030254
-wadmal_pse-r15,synth_cells,51572
-wadmal_pse-r15,timed_endpoints,54418
-wadmal_pse-r15,wire_length_um,402204
+wadmal_pse-r15,power_mw,40.2371
+wadmal_pse-r15,setup_slack_ns,0.03185
+wadmal_pse-r15,synth_cells,52266
+wadmal_pse-r15,timed_endpoints,54452
+wadmal_pse-r15,wire_length_um,408543
