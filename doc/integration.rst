@@ -315,12 +315,13 @@ for hold (runs/eco-r13-1.rst).
 
 Release 1.5's tree is new again: its root gate and the gates below it stand in one cluster near
 the core's centre, and each of those gates drives a trunk of its own. The read-back of its views
-in sign-off run 10 (runs/signoff-10.rst) gives a mean ``clk`` arrival at the registers of
-223.5 ps at SS and 142.4 ps at FF, 9.2 ps and 4.9 ps earlier than release 1.4's, and 58.0 ps and
-35.4 ps for ``pclk``. The pins, outline and top grid are release 1.4's, so the block drops into
+in sign-off run 11 (runs/signoff-11.rst) gives a mean ``clk`` arrival at the registers of
+240.7 ps at SS and 151.6 ps at FF, 8.0 ps and 4.3 ps later than release 1.4's, and 57.4 ps and
+35.0 ps for ``pclk``. The pins, outline and top grid are release 1.4's, so the block drops into
 the same place, but balance the chip's tree again with release 1.5's timing models and take its
-new power views, since the block draws 6.55 mW of standard-cell power at the workload against
-7.68 mW. Release 1.5 is not signed off yet, so take its views as a preview.
+new power views, since the block draws 6.40 mW of standard-cell power at the workload against
+7.68 mW. Release 1.5 has passed ``make signoff`` but not yet its ``--release`` run, so take its
+views as a preview until then.
 
 Time the chip with propagated clocks. With ideal clocks the timer takes the block's tree
 out of the models' clock-to-output arcs (236 ps in place of 600 ps for ``m_axis_tvalid`` at
