@@ -68,7 +68,10 @@ The project's steps, in the order they ran:
    equiv-route: EQUIVALENT (exit 0)
    lockstep: all 12 runs passed
    r15-root-loads: PASS
-   FLOOR_AND_RESET_LINES
+   floor-test: passed at LANES 2 4 8 (worst interval 58,970, 54,475 and 54,478 cycles;
+               lattices 72,154 cycles)
+   reset-edges-test: PASS (the planted faults fail)
+   all steps: 14 passed, 0 failed
 
 Figures
 -------
@@ -100,6 +103,9 @@ Figures
    * - Throughput, latency, idle ratio, SLVT share
      - 18.91 Mpoints/s, 62 cycles, 6.31%, 6.78%
      - 18.76, 62, 7.93%, 8.62%
+   * - Floor bricks, worst interval at ``LANES`` 2, 4, 8
+     - 58,970, 54,475, 54,478 cycles
+     - not run (91,438 at ``LANES`` 2 on 6dec677's RTL)
    * - Static IR drop
      - 0.96% (6.7 mV)
      - 1.10% (7.7 mV)

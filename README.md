@@ -37,7 +37,7 @@ the same run (runs/signoff-11.rst), release 1.4's from run 9 (runs/signoff-9.rst
 | Setup at SS, 0.938 ns, 5% OCV | at least +19 ps | +31.9 ps | +24.9 ps |
 | Hold at FF and TT, both modes | at least +10 ps | +11.7 ps at FF, +20.0 ps at TT | +12.2 ps, +20.2 ps |
 | Throughput | at least 15 Mpoints/s | 18.91 Mpoints/s | 18.76 |
-| Surface brick interval at ten passes | at most 72,000 cycles | 58,970 at `LANES` 2, 54,478 at 8 (`make floor-test`) | 91,438 for a floor (missed) |
+| Surface brick interval at ten passes | at most 72,000 cycles | 58,970 at `LANES` 2, 54,478 at 8 (`make floor-test`) | not measured; 91,438 for a floor with its bucket function |
 | Normal latency | at most 64 cycles | 62 cycles | 62 |
 | Idle power ratio | at most 15% | 6.31% | 6.86% |
 | SLVT share | at most 25% | 6.78% | 6.51% |
