@@ -320,8 +320,7 @@ in sign-off run 11 (runs/signoff-11.rst) gives a mean ``clk`` arrival at the reg
 35.0 ps for ``pclk``. The pins, outline and top grid are release 1.4's, so the block drops into
 the same place, but balance the chip's tree again with release 1.5's timing models and take its
 new power views, since the block draws 6.40 mW of standard-cell power at the workload against
-7.68 mW. Release 1.5 has passed ``make signoff`` but not yet its ``--release`` run, so take its
-views as a preview until then.
+7.68 mW.
 
 Time the chip with propagated clocks. With ideal clocks the timer takes the block's tree
 out of the models' clock-to-output arcs (236 ps in place of 600 ps for ``m_axis_tvalid`` at

@@ -13,11 +13,12 @@ release keeps release 1.0's outline and pins.
      - Commit
      - What it is
      - Record
-   * - 1.5 (not released)
+   * - 1.5
      - 896462c
      - a gated clock distribution for power, on a new layout of release 1.4's function in its pin
        frame, with fixes of the bucket function, the reset crossings and the assertions
-     - runs/signoff-11.rst, runs/layout-r15-1.rst, runs/layout-r15-2.rst, runs/power-4.rst
+     - runs/signoff-11.rst, runs/release-1.5.rst, runs/layout-r15-1.rst, runs/layout-r15-2.rst,
+       runs/power-4.rst
    * - 1.4
      - e73c5dc
      - the input port's admit term mended by a metal-only ECO of release 1.3
@@ -90,7 +91,8 @@ tree cells, 240.7 ps of mean insertion and 27.2 ps of skew at SS, a least SRAM l
 at FF, 2,567 hold buffers, 17 of 17 planted faults caught, and the routed netlist EQUIVALENT.
 The first whole sign-off of release 1.5 (run 10, runs/signoff-10.rst, commit 19b0fa2, before the
 fixes) failed one fault's command and the SRAM lead. runs/power-4.rst measures that run's clock
-network beside power run 3. The ``--release`` run of release 1.5 remains to be made.
+network beside power run 3. ``signoff run signoff/wadmal_pse_r15.toml --release`` then gave
+SIGNOFF PASS with 31 checks on the same build (runs/release-1.5.rst).
 
 Release 1.4
 -----------

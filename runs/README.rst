@@ -520,3 +520,13 @@ column.
      - 0
      - 58,414 placed, 9,451 um²
      - signoff-11.rst
+   * - release-1.5
+     - 896462c (run 11's build)
+     - ``signoff run signoff/wadmal_pse_r15.toml --release``: SIGNOFF PASS, 31 passed
+     - +31.9 (sign-off)
+     - 0
+     - +11.7 (sign-off)
+     - 0
+     - 0
+     - 58,414 placed
+     - release-1.5.rst

@@ -10,20 +10,18 @@ standard cells after synthesis and nine SRAM macros.
 
 ![Routed layout of release 1.5 in sign-off run 11](doc/layout.png)
 
-The released design is release 1.4 (commit e73c5dc, `ID` 0x5053_0104), signed off with and
-without `--release` (runs/signoff-9.rst, runs/release-1.4.rst). Release 1.5 keeps release 1.4's
-function and `ID` on a new layout in release 1.4's pin frame, with a gated clock distribution
-that meets the power targets missed since release 1.2, and fixes four faults of its RTL: a
-bucket function that spreads surfaces facing any axis, the two reset crossings that reached
-registers between clock edges, and assertions that stopped shift-mode simulation (design
-review X1 to X4). Its root clock gate drives only clock gates, which stand with it in one
-cluster near the core's centre: the five phase gates, one gate for each SRAM wrapper and seven
-for the engine control (doc/layout-clock-r15.png draws the cluster and the trunks below it;
-`make r15-pictures` draws both pictures from the routed layout, here that of sign-off run 11).
-Sign-off run 11, a whole `make signoff` from a clean checkout of commit 896462c, gave SIGNOFF
-PASS and passed every project step (runs/signoff-11.rst). The `--release` run of release 1.5 is
-still to be made. doc/releases.rst gives what changed in each release and the run behind every
-figure.
+The released design is release 1.5 (commit 896462c, `ID` 0x5053_0104), signed off with and
+without `--release` (runs/signoff-11.rst, runs/release-1.5.rst). It keeps release 1.4's function
+and `ID` on a new layout in release 1.4's pin frame, with a gated clock distribution that meets
+the power targets missed since release 1.2, and fixes four faults of its RTL: a bucket function
+that spreads surfaces facing any axis, the two reset crossings that reached registers between
+clock edges, and assertions that stopped shift-mode simulation (design review X1 to X4). Its
+root clock gate drives only clock gates, which stand with it in one cluster near the core's
+centre: the five phase gates, one gate for each SRAM wrapper and seven for the engine control
+(doc/layout-clock-r15.png draws the cluster and the trunks below it; `make r15-pictures` draws
+both pictures from the routed layout, here that of sign-off run 11). Release 1.4 (commit
+e73c5dc) was signed off the same way (runs/signoff-9.rst, runs/release-1.4.rst).
+doc/releases.rst gives what changed in each release and the run behind every figure.
 
 ## Targets
 
@@ -56,7 +54,7 @@ the same run (runs/signoff-11.rst), release 1.4's from run 9 (runs/signoff-9.rst
 | Coverage, lines and branches | at least 90% | 99.26%, 98.83% | 99.42%, 99.31% |
 | Mutants caught, all and control | 85%, 70% | 93.3%, 100% | 96.7%, 100% |
 | Faults planted | each fails its bench run or check | 17 of 17 | 14 of 14 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`--release` not yet run) | SIGNOFF PASS, also with `--release` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | SIGNOFF PASS, also with `--release` |
 
 ## Building and signing off
 
@@ -101,8 +99,6 @@ tools/README.rst gives their versions and which tool runs each step.
 
 ## Open items
 
-- Release 1.5 is signed off by `make signoff` (run 11), but its `--release` run has not been
-  made, so release 1.4 stays the released design.
 - No SRAM reaches the 60 ps lead aim (least lead +8.6 ps at FF, `u_hash_grid`). In the cluster an
   SRAM clock and its input registers pass the same wrapper gate, so about 20 ps is the most that
   this structure gives; the inputs meet hold through 786 hold buffers within the 2,900 limit
