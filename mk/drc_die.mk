@@ -117,3 +117,27 @@ $(BUILD)/r13/drc_via/result.txt: $(DRC_DECK) scripts/drc_via.py scripts/drc_tile
 	set -o pipefail; $(PYTHON) scripts/drc_via.py $(R13_RESULTS)/6_final.gds $(DRC_VIA_ARGS) \
 	  --flagged $(DRC_ECO_TILE_DIR) --out $(@D) | tee $@.tmp
 	mv $@.tmp $@
+
+# Release 1.5's layout, after make signoff: the same whole-die run, the draws of DRC_R15_SEEDS
+# beside the sign-off's own, and the map of windows and markers. Release 1.5's results folder is
+# set by an include read after this one, so its GDS and DEF are named in the recipes alone.
+.PHONY: drc-die-r15 drc-seeds-r15
+DRC_R15_DIR ?= $(BUILD)/r15/drc_die
+DRC_R15_SEEDS ?= 1
+DRC_R15_DRAWS = $(BUILD)/signoff/wadmal_pse-r15 $(foreach seed,$(DRC_R15_SEEDS),$(BUILD)/signoff/drc_r15_seed$(seed))
+drc-seeds-r15: $(foreach seed,$(DRC_R15_SEEDS),$(BUILD)/signoff/drc_r15_seed$(seed)/drc/violations.txt)
+
+$(BUILD)/signoff/drc_r15_seed%/drc/violations.txt:
+	test -s $(R15_RESULTS)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) --only drc --seed $* --out $(BUILD)/signoff/drc_r15_seed$* \
+	  -j $(DRC_SEED_THREADS) > $(BUILD)/signoff/drc_r15_seed$*.log 2>&1 || { cat $(BUILD)/signoff/drc_r15_seed$*.log; exit 1; }
+	cat $(BUILD)/signoff/drc_r15_seed$*.log
+
+$(DRC_R15_DIR)/tiles.lyrdb: $(DRC_DECK) scripts/drc_tiles.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/drc_tiles.py $(R15_RESULTS)/6_final.gds $(DRC_DECK) $(@D)/tiles --tiles $(DRC_TILES) \
+	  --border 2 --jobs $(DRC_TILE_JOBS) --report $@.tmp
+	mv $@.tmp $@
+
+drc-die-r15: $(DRC_R15_DIR)/tiles.lyrdb drc-seeds-r15
+	$(PYTHON) scripts/drc_windows.py $(DRC_R15_DRAWS) --def $(R15_RESULTS)/6_final.def --die-report $<
