@@ -892,3 +892,5 @@ passed (runs/ci-1.rst). The copy's function checks took 561 s of it. Commit 9b39
 adds the tests of the clock-activity, hold-offset, SRAM clock and GDS comparison scripts and
 the proofs of the ``HELD`` variants to the check lane, took 18 minutes 27 seconds alone with
 all 32 steps passed, every step slower than in the first timing for a reason not found.
+Commit 2744bce, with 44 steps and the floor bricks at ``LANES`` 2 alone, took 14 minutes 50
+seconds alone with all steps passed (runs/ci-1.rst, sixth timing).

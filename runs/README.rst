@@ -302,7 +302,7 @@ column.
      - signoff-7.rst
    * - ci-1
      - a091c71
-     - CI (.ci/run) alone from a fresh clone with an empty HOME: 28 of 28 steps passed in 12 min 48 s; again at 9b3986f, 32 of 32 in 18 min 27 s
+     - CI (.ci/run) alone from a fresh clone with an empty HOME: 28 of 28 steps passed in 12 min 48 s; again at 9b3986f, 32 of 32 in 18 min 27 s; alone at 2744bce, 44 of 44 in 14 min 50 s
      -
      -
      -

@@ -194,3 +194,37 @@ The check lane set the pace, and its floor bricks at ``LANES`` 2, 4 and 8 took 8
 CI now runs them at ``LANES`` 2 alone (``CI_FLOOR_LANES``); ``make signoff`` keeps all three.
 CI was not timed again after that change or after the slew repair of 4dbd1e2, whose stage CI
 does not reach (its layout lane stops at release 1.5's placement).
+
+Sixth timing, alone, floor bricks at ``LANES`` 2
+------------------------------------------------
+
+``.ci/run`` ran alone on a clean clone of commit 2744bce with an empty ``HOME``, on 2026-12-26
+from 01:27:14 to 01:42:03 UTC, with nothing else running. All 44 steps passed in 14 minutes
+50 seconds (``real`` 889.6 s; the lanes ended after 888 s). The Python packages were already in
+the machine's cache.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Steps and times
+     - Lane time
+   * - Layout (8 threads)
+     - r12-src 1 s, base-synth 13 s, place 31 s, layout-checks 2 s, floorplan-check 3 s, layout
+       83 s, eco-base-check 0 s, synth 10 s, eco-layout 88 s, eco-layout-check 0 s,
+       r12-place-gp 30 s, r15-synth 10 s, r15-place-gp 34 s, signoff-early-r15 116 s
+     - about 421 s
+   * - Function (4 threads)
+     - signoff-function 509 s
+     - 509 s
+   * - Check (4 threads)
+     - model-test 69 s, cases-check 47 s, drc-windows-test 37 s, the script tests 0 to 9 s each,
+       reset-edges-test 1 s, floor-test 240 s, r14-src 1 s, r14-synth 11 s, lockstep 106 s,
+       signoff-bench 45 s, equiv-place 26 s, signoff-eco-logic 104 s, equiv-place-r12 23 s,
+       r13-placed-edit 20 s, r14-placed-edit 19 s, equiv-r14-placed 29 s, prove-held-terms 27 s,
+       r15-root-loads 1 s, r15-equiv 26 s, equiv-place-r15 27 s
+     - ends with the other lanes, 888 s
+
+With the floor bricks at ``LANES`` 2 alone (240 s against 860 s for three ``LANES`` in the fifth
+timing) the check lane still sets the pace. CI's layout lane stops at release 1.5's placement, so
+the slew repair stage is not in CI.

@@ -63,9 +63,8 @@ The test command, which CI runs, is
     make ci
 
 It runs three lanes side by side (doc/releases.rst, section "Continuous integration"). At
-commit 6461ec8 it passed all 44 steps in 27 minutes 52 seconds, run beside a sign-off at a lower
-priority (runs/ci-1.rst, fifth timing). Its floor bricks then ran at three `LANES` and took 14 of
-those minutes, so CI now runs them at `LANES` 2 alone.
+commit 2744bce, alone on the machine from a clean clone with an empty `HOME`, it passed all 44
+steps in 14 minutes 50 seconds (runs/ci-1.rst, sixth timing).
 
 `make signoff` rebuilds every level from a clean checkout, with the layouts of releases 1.0 to
 1.4 each held to its release's checksums, lays out release 1.5 in release 1.4's pin frame and
