@@ -819,8 +819,9 @@ After ``make signoff``, ``make drc-seeds`` repeats the sign-off's drc check with
 (about 45 minutes each at 2 threads; ``make -j3`` runs three side by side), and ``make drc-die``
 makes those draws if they are missing, runs the flow's DRC deck over the whole die of
 release 1.2 in 48 tiles (about an hour on 8 cores) and maps every marker and the draws'
-windows with scripts/drc_windows.py. Neither is in CI or in ``make signoff``; their results
-are in runs/drc-r12.rst.
+windows with scripts/drc_windows.py. ``make drc-die-r15`` does the same on release 1.5's
+layout, with the sign-off's draw and those of ``DRC_R15_SEEDS`` (default 1). None of these is in
+CI or in ``make signoff``; their results are in runs/drc-r12.rst and runs/drc-r15.rst.
 
 ``make floor-test`` runs the bench's ``floor`` test on rtl/ at ``LANES`` 2, 4 and 8 (``FLOOR_LANES``
 chooses others), each on a copy of rtl/ whose top takes that ``LANES`` as its default. It sends

@@ -530,3 +530,13 @@ column.
      - 0
      - 58,414 placed
      - release-1.5.rst
+   * - drc-r15
+     - 8c66d08 (scripts), release 1.5's layout of signoff-11
+     - ``make drc-die-r15``: a drc draw with ``--seed 1`` (pass) and the flow's DRC deck over the whole die in 48 tiles: 149,309 markers in 17 rules, every rule one that run 11's draw or the seed's reported as stock; the two draws checked 132 of 396 windows, 1 of the 144 without a logic cell
+     -
+     -
+     -
+     -
+     -
+     -
+     - drc-r15.rst

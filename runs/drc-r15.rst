@@ -1,0 +1,88 @@
+DRC of release 1.5's layout: the sign-off's draw, a second draw and the whole die
+==================================================================================
+
+Finding Y4 is open as a ``tool:`` row: the sign-off's drc check runs the flow's KLayout deck on a
+draw of the die's 10 um windows, 80 of 396, and the draw favours windows with logic. This run
+tried the row again on release 1.5's layout, the layout of sign-off run 11 (clean checkout of
+896462c), and ran the whole-die stand-in on it for the first time.
+
+.. code-block:: none
+
+   make drc-die-r15 -j2 DRC_TILE_JOBS=8 DRC_SEED_THREADS=4
+
+at commit 8c66d08 in run 11's checkout and build. It ran the drc check with ``--seed 1``
+(``signoff run signoff/wadmal_pse_r15.toml --only drc --seed 1 --out build/signoff/drc_r15_seed1
+-j 4``), the deck over the whole die in 48 tiles with 2 um borders (scripts/drc_tiles.py, eight
+processes, about 41 minutes), and scripts/drc_windows.py on run 11's draw, the seed's draw and
+the whole-die report. Nothing else ran on the machine.
+
+The draws
+---------
+
+Run 11's drc check passed (3 of 3 items) with 34,032 markers in 16 rules that it reads as those
+of stock blocks. Its draw checked 80 windows, 1 of the 144 windows without a logic cell. The
+release run on the same build drew the same 80 windows. The draw of seed 1 passed too
+(3 of 3 items, 776 s, 31,350 stock markers in 15 rules, none judged):
+
+.. code-block:: none
+
+   drc_windows: build/signoff/wadmal_pse-r15: 80 windows, 80 distinct
+   drc_windows: build/signoff/drc_r15_seed1: 80 windows, 79 distinct
+   drc_windows: 132 of 396 windows checked (33.3%)
+   drc_windows: windows checked, by the placed cells in them (no fill, taps or SRAMs)
+     0            cells:   1 of 144 windows checked
+     1 to 49      cells:   3 of  36 windows checked
+     50 to 149    cells:  17 of  59 windows checked
+     150 to 249   cells:  36 of  53 windows checked
+     250 or more  cells:  75 of 104 windows checked
+
+As on releases 1.1 to 1.4, a new draw adds windows with logic and none of the windows over the
+SRAMs and in the empty corners, so Y4 stays a ``tool:`` row.
+
+The whole die
+-------------
+
+The deck ran unchanged over the whole die. Each clip is flattened, so every marker counts at
+its own place (runs/drc-r12.rst, "Counts at every placement"). It kept 149,309 markers in 17
+rules (171,167 in the borders left out). Every rule is one that a draw reported and read as
+stock, so the stand-in passes:
+
+.. code-block:: none
+
+   drc_windows: whole die, build/r15/drc_die/tiles.lyrdb: markers by rule, in the windows the draws checked / not checked
+     V2.M3.AUX.2        18802 /   22982  in 286 windows
+     V4.M5.AUX.2          637 /   36011  in 126 windows
+     V5.M6.AUX.2        11198 /   15471  in 381 windows
+     M1.S.2              7415 /    4936  in 243 windows
+     LIG.S.4-5           7380 /    4938  in 243 windows
+     V7.M8.AUX.2         1990 /    6948  in 298 windows
+     V6.M7.AUX.2          933 /    3393  in 225 windows
+     M4.S.5              1916 /    1024  in 199 windows
+     V0.S.1              1006 /     777  in 224 windows
+     LIG.LISD.S.7         344 /     420  in 90 windows
+     M5.S.5               312 /     218  in 103 windows
+     M5.W.2                 2 /     136  in 44 windows
+     GATE.S.1              44 /       0  in 1 windows
+     M4.S.3                31 /       9  in 24 windows
+     V1.S.4                 4 /      12  in 2 windows
+     M4.S.4                 9 /       3  in 9 windows
+     LIG.SDT.S.8            2 /       6  in 2 windows
+   drc_windows: whole die: 149309 markers in 17 rules
+
+- V1.S.4 and LIG.SDT.S.8 (16 and 8 markers) are the markers inside the reset synchronizer flops
+  (``DFFASRHQNx1``) that runs/drc-cell-1.rst found to be the kit cell's own. Run 11's draw
+  reached one of their two windows and reported both rules as stock; on release 1.2 no draw
+  did, and the stand-in failed on them.
+- GATE.S.1 is new against release 1.2's whole-die run. Its 44 markers lie in one row at the east
+  edge (y 86.92 to 87.23 um, x 214.74 to 216.02 um), where the row holds output buffers
+  (``HB1xp67``) of the result port and fill cells, in window 21,8. Only the seed's draw reached
+  that window, and it read the rule as stock. Run 11's draw alone would have left the stand-in
+  failing on it. The cause inside the row was not analysed.
+- The other 14 rules are those of release 1.2's whole-die run. The counts at every placement
+  are close to release 1.2's (149,895 in 16 rules).
+
+What was not done
+-----------------
+
+- Seeds 2 to 6 were not drawn on this layout (``DRC_R15_SEEDS`` chooses them).
+- The GATE.S.1 markers' cause was not traced to the cells or the fill that meet in that row.

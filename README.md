@@ -135,9 +135,11 @@ tools/README.rst gives their versions and which tool runs each step.
 - The order that the encoder's point source uses is not confirmed (finding S4), so chip
   integration must set `ORDER` to match.
 - The sign-off's DRC checks 80 of the die's 396 windows, few of them without a logic cell
-  (finding Y4, a `tool:` row in tb/pending). `make drc-die` runs the same deck over the whole
-  die as the stand-in (runs/drc-r12.rst, runs/drc-r13.rst); it has not been run on release 1.5,
-  and the Y4 row was not tried again on sign-off run 11's draw.
+  (finding Y4, a `tool:` row in tb/pending). On release 1.5, run 11's draw and a second one
+  with `--seed 1` checked 132 windows, 1 of the 144 without a logic cell. `make drc-die-r15` runs
+  the same deck over the whole die as the stand-in: 17 rules, each reported as stock by one of
+  the two draws, GATE.S.1 (44 markers in one row at the east edge) by the second alone
+  (runs/drc-r15.rst).
 - Two random bricks of 1,024 distinct cells took 7.27 and 5.49 million cycles in RTL
   simulation with the new bucket function (runs/scatter-2.rst), so the integration guide's 7.9
   million is an estimate.
