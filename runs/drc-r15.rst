@@ -73,11 +73,15 @@ stock, so the stand-in passes:
   (``DFFASRHQNx1``) that runs/drc-cell-1.rst found to be the kit cell's own. Run 11's draw
   reached one of their two windows and reported both rules as stock; on release 1.2 no draw
   did, and the stand-in failed on them.
-- GATE.S.1 is new against release 1.2's whole-die run. Its 44 markers lie in one row at the east
-  edge (y 86.92 to 87.23 um, x 214.74 to 216.02 um), where the row holds output buffers
-  (``HB1xp67``) of the result port and fill cells, in window 21,8. Only the seed's draw reached
-  that window, and it read the rule as stock. Run 11's draw alone would have left the stand-in
-  failing on it. The cause inside the row was not analysed.
+- GATE.S.1 is new against release 1.2's whole-die run. Its 44 markers, 11 at each of four
+  places, lie in the row at y = 86.94 um at the east edge (x 214.74 to 216.02 um, window 21,8),
+  the last row below the halo of ``u_labels3``'s SRAM, whose rows hold no cells. Each place
+  is a half-site filler (``FILLERxp5``) between two output buffers of the result port
+  (``HB1xp67``). The same three cells stand together at 24 other places of the die, in rows
+  with cells above and below, without a marker, so the empty row above seems to be part of
+  the cause; the deck's rule was not read to confirm it. Only the seed's draw reached that
+  window, and it read the rule as stock. Run 11's draw alone would have left the stand-in
+  failing on it.
 - The other 14 rules are those of release 1.2's whole-die run. The counts at every placement
   are close to release 1.2's (149,895 in 16 rules).
 
@@ -85,4 +89,4 @@ What was not done
 -----------------
 
 - Seeds 2 to 6 were not drawn on this layout (``DRC_R15_SEEDS`` chooses them).
-- The GATE.S.1 markers' cause was not traced to the cells or the fill that meet in that row.
+- The GATE.S.1 rule was not read, and the cells' poly at that row edge was not measured.
