@@ -63,3 +63,13 @@ r15-pictures: $(R15_RESULTS)/6_final.def scripts/clock_picture.py
 	magick $(R15_PICTURE) -resize 800x -colors 32 doc/layout.png
 	$(PYTHON) scripts/clock_picture.py --def $< --image $(R15_CLOCK_PICTURE) --out $(BUILD)/r15/layout_cluster.png
 	magick $(BUILD)/r15/layout_cluster.png -resize 800x -colors 64 doc/layout-clock-r15.png
+
+# Register clock slews after the tree stage, by the clock gate above each leaf
+# (scripts/clock_leaf_slews.tcl, in laypnr, which reads its own databases)
+.PHONY: r15-leaf-slews
+r15-leaf-slews:
+	test -s $(R15_RESULTS)/4_1_cts.odb
+	mkdir -p $(BUILD)/r15
+	set -o pipefail; LEAF_ODB=$(R15_RESULTS)/4_1_cts.odb LEAF_SDC=$(R15_RESULTS)/4_cts.sdc \
+	  laypnr -threads 2 -exit -no_init scripts/clock_leaf_slews.tcl 2>&1 | tee $(BUILD)/r15/leaf_slews_$(R15_VARIANT).log \
+	  | grep -e '^clock_leaf_slews' -e '^  '
