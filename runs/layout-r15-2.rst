@@ -149,11 +149,41 @@ What each run showed
     unchanged. The clock figures stay those of layout 8, since the stage runs after the tree
     and its buffers carry no clock. This is the release's flow.
 
+The two kinds of tree, read afterwards
+--------------------------------------
+
+At commit 6cfd622 (scripts/clock_leaf_slews.tcl, run by ``make r15-leaf-slews
+R15_VARIANT=NAME``) the tree-stage databases (``4_1_cts.odb``) kept from these layouts were
+read again with the SS libraries and wires estimated from the placement. The script counts the register clock pins
+(SRAMs left out) whose slew is over 38 ps and climbs from each through the tree's buffers to the
+clock gate above it. The tree builder's log says that where the rows have room its leaves aim at
+37.5 ps at the registers.
+
+.. code-block:: none
+
+   layout (clusters)       tree buffers  leaf buffers  pins over 38 ps of 12,326   worst
+   4 (30 um)                        527           443           0
+   6 (35 um)                        500           416           0
+   8 and 10 (36 um)                 389           330         842, 467 under u_walk_gate,   44.9 ps
+                                                                181 under u_search_gate
+   9 (38 um)                        513           432           0
+   5 and 7 (40 um)                  389           330         585, 252 under u_walk_gate,   44.6 ps
+                                                                103 under u_search_gate
+   1 to 3 (30 um, old netlist)      368           305           0
+
+So the trees of 500 cells and more are those in which every leaf meets the builder's aim, and
+the trees of 389 buffers are those in which it left leaves over the aim, up to 19 registers of
+a leaf at up to 45 ps, most below the walk and search phase gates (1,193 and 649 loads). What makes the builder
+meet the aim at 30, 35 and 38 um and not at 36 and 40 um was not found. A leaf aim given to the
+builder outright (about 45 ps, which the released tree already has) might make the smaller tree
+the rule; it was not tried, since it needs a new layout and sign-off.
+
 What was not covered
 --------------------
 
-* The tree builder's choice between the two kinds of tree was not explained. The release's flow
-  is judged on its own layout, which the sign-off rebuilds exactly at eight threads.
+* Why the tree builder meets its leaf slew aim at some cluster sizes and not at others was not
+  explained. The release's flow is judged on its own layout, which the sign-off rebuilds exactly
+  at eight threads.
 * Layouts 2, 5, 6, 7 and 9 had no sign-off slack or power check, and no layout but 8 and 10
   had the electrical check.
 * The SRAM views are typical only, so the SRAM lead and every SRAM figure are estimates.
