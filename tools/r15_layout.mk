@@ -73,3 +73,37 @@ r15-leaf-slews:
 	set -o pipefail; LEAF_ODB=$(R15_RESULTS)/4_1_cts.odb LEAF_SDC=$(R15_RESULTS)/4_cts.sdc \
 	  laypnr -threads 2 -exit -no_init scripts/clock_leaf_slews.tcl 2>&1 | tee $(BUILD)/r15/leaf_slews_$(R15_VARIANT).log \
 	  | grep -e '^clock_leaf_slews' -e '^  '
+
+# Tree-stage trials on one placement. For each span of CTS_TRIAL_SPANS, the placed results of
+# R15_VARIANT are copied into the variant R15_VARIANT-tSPAN (-tSPAN-sSLEW with CTS_TRIAL_SLEW, in
+# ps, given to the tree builder as -max_slew) and the flow's tree stage runs there alone, every
+# copied file held as made (-o). The tree builder's own figures of each trial are printed last.
+CTS_TRIAL_SPANS ?= 30 33 35 36 38 40
+CTS_TRIAL_SLEW ?=
+CTS_TRIAL_BUFS = $(foreach size,2 3 4 6f 8 12 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
+CTS_TRIAL_NAME = $(R15_VARIANT)-t$$span$(if $(CTS_TRIAL_SLEW),-s$(CTS_TRIAL_SLEW))
+.PHONY: r15-cts-trials
+r15-cts-trials:
+	test -s $(R15_RESULTS)/3_place.odb
+	set -e; for span in $(CTS_TRIAL_SPANS); do \
+	  trial=$(CTS_TRIAL_NAME); held=""; \
+	  for kind in results logs objects reports; do \
+	    from=$(LAYOUT_WORK)/$$kind/asap7/wadmal_pse/$(R15_VARIANT); to=$(LAYOUT_WORK)/$$kind/asap7/wadmal_pse/$$trial; \
+	    rm -rf $$to; mkdir -p $$to; \
+	    if [ -d $$from ]; then for f in $$(ls $$from | grep -v -e '^[4-6]_' -e '^route.guide$$'); do \
+	      cp -a $$from/$$f $$to/; held="$$held -o $(abspath $(LAYOUT_WORK))/$$kind/asap7/wadmal_pse/$$trial/$$f"; done; fi; \
+	  done; \
+	  echo "r15-cts-trials: $$trial"; \
+	  CTS_ARGS="-sink_clustering_enable -repair_clock_nets -sink_clustering_size 32 -sink_clustering_max_diameter $$span \
+	    $(if $(CTS_TRIAL_SLEW),-max_slew $(CTS_TRIAL_SLEW)) -buf_list {$(CTS_TRIAL_BUFS)}" \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/r15/config.mk) \
+	    FLOW_VARIANT=$$trial WORK_HOME=$(abspath $(LAYOUT_WORK)) OPENROAD_EXE=$(shell command -v laypnr) \
+	    NUM_CORES=$(R15_CORES) SDC_FILE=$(abspath $(LAYOUT_SDC)) SYNTH_NETLIST_FILES=$(abspath $(R15_NETLIST)) \
+	    PIN_FRAME_DEF=$(abspath $(R15_PIN_FRAME)) CTS_CLUSTER_DIAMETER=$$span $$held cts > /dev/null; \
+	done; \
+	for span in $(CTS_TRIAL_SPANS); do \
+	  trial=$(CTS_TRIAL_NAME); log=$(LAYOUT_WORK)/logs/asap7/wadmal_pse/$$trial/4_1_cts.log; \
+	  grep -q 'Leaf buffers' $$log || { echo "r15-cts-trials: no tree in $$log"; exit 1; }; \
+	  echo "$$trial: $$(grep -m1 -o 'aim at a slew of [0-9.]* ps' $$log); $$(grep -m1 -o 'Created [0-9]* clock buffers' $$log);" \
+	    "$$(grep -m1 -o 'Leaf buffers [0-9]*' $$log); $$(grep -m1 -o 'skew [0-9.]* ps, largest slew at a register [0-9.]* ps' $$log)"; \
+	done
