@@ -154,9 +154,9 @@ The two kinds of tree, read afterwards
 
 At commit 6cfd622 (scripts/clock_leaf_slews.tcl, run by ``make r15-leaf-slews
 R15_VARIANT=NAME``) the tree-stage databases (``4_1_cts.odb``) kept from these layouts were
-read again with the SS libraries and wires estimated from the placement. The script counts the register clock pins
-(SRAMs left out) whose slew is over 38 ps and climbs from each through the tree's buffers to the
-clock gate above it. The tree builder's log says that where the rows have room its leaves aim at
+read again with the SS libraries and wires estimated from the placement. The script counts the
+register clock pins (SRAMs left out) whose slew is over 38 ps and climbs from each through the
+tree's buffers to the clock gate above it. The tree builder's log says that where the rows have room its leaves aim at
 37.5 ps at the registers.
 
 .. code-block:: none
@@ -171,18 +171,39 @@ clock gate above it. The tree builder's log says that where the rows have room i
                                                                 103 under u_search_gate
    1 to 3 (30 um, old netlist)      368           305           0
 
-So the trees of 500 cells and more are those in which every leaf meets the builder's aim, and
-the trees of 389 buffers are those in which it left leaves over the aim, up to 19 registers of
-a leaf at up to 45 ps, most below the walk and search phase gates (1,193 and 649 loads). What makes the builder
-meet the aim at 30, 35 and 38 um and not at 36 and 40 um was not found. A leaf aim given to the
-builder outright (about 45 ps, which the released tree already has) might make the smaller tree
-the rule; it was not tried, since it needs a new layout and sign-off.
+So at the builder's own aim the trees of 500 cells and more are those in which every leaf meets
+it, and the trees of 389 buffers are those in which it left leaves over it, up to 19 registers
+of a leaf at up to 45 ps, most below the walk and search phase gates (1,193 and 649 loads).
+
+At commit 0f9f8ee, ``make r15-cts-trials R15_VARIANT=r15`` in sign-off run 11's build repeated
+the tree stage alone on the release's own placement for six cluster spans, once at the builder's
+aim and once with ``CTS_TRIAL_SLEW=45`` (``-max_slew 45``), about half a minute a trial at eight
+threads. The builder's own figures, before the repair behind the tree:
+
+.. code-block:: none
+
+   span    own aim (37.5 ps)                          -max_slew 45
+   um      buffers  leaves  skew  largest slew        buffers  leaves  skew  largest slew
+   30          527     443  52.6          37.4            474     407  56.5          45.5
+   33          517     432  51.6          37.5            447     384  52.5          44.0
+   35          500     416  54.6          37.5            323     274  72.2          45.2
+   36          389     330  69.3          45.5            325     272  68.9          45.2
+   38          513     432  53.2          37.5            319     262  74.7          45.2
+   40          389     330  63.5          45.6            461     398  57.9          45.4
+
+The trials at 30, 35, 36, 38 and 40 um at the builder's aim give the same counts as layouts 4,
+6, 8, 9 and 5, which had their own runs of the flow: on one placement the tree stage alone picks
+the family. With an
+aim of 45 ps the count still falls into two families (about 320 and 450 to 475 buffers), at other
+spans, and every tree then reaches the aim, so the leaves' slew does not tell the families apart
+there. The cause of the jump was not found. An aim of 45 ps with spans of 35 to 38 um gave the
+smallest trees, but with skews of 69 to 75 ps before the repair; it was not laid out further.
 
 What was not covered
 --------------------
 
-* Why the tree builder meets its leaf slew aim at some cluster sizes and not at others was not
-  explained. The release's flow is judged on its own layout, which the sign-off rebuilds exactly
+* Why the tree builder's count jumps between two families of tree as the cluster span changes,
+  with its own leaf slew aim or with 45 ps, was not explained. The release's flow is judged on its own layout, which the sign-off rebuilds exactly
   at eight threads.
 * Layouts 2, 5, 6, 7 and 9 had no sign-off slack or power check, and no layout but 8 and 10
   had the electrical check.

@@ -102,12 +102,11 @@ tools/README.rst gives their versions and which tool runs each step.
   SRAM clock and its input registers pass the same wrapper gate, so about 20 ps is the most that
   this structure gives; the inputs meet hold through 786 hold buffers within the 2,900 limit
   (runs/layout-r15-1.rst, runs/layout-r15-2.rst, design review W4).
-- The clock tree's cell count rests on which of two trees the tree builder settles on: the
-  fixed netlist gave 390 cells with leaf clusters of 36 um but 514 at 38 um and 528 at 30 um
-  (runs/layout-r15-2.rst). The larger trees are those whose every leaf meets the builder's own
-  aim of 37.5 ps of clock slew at the registers; the released tree leaves 842 register clock
-  pins at up to 45 ps at SS, most below the walk and search phase gates. Why the builder meets
-  its aim at some cluster sizes and not at others was not found.
+- The clock tree's cell count rests on which of two families of tree the tree builder settles
+  on, about 320 to 390 buffers or 450 to 530, and the family changes with the leaf cluster span
+  without a trend: on the released placement 389 buffers at 36 um (the release), 513 at 38 um
+  and 527 at 30 um, and with a leaf slew aim of 45 ps given outright, 319 to 325 at 35 to 38 um
+  but 461 at 40 um (`make r15-cts-trials`, runs/layout-r15-2.rst). The cause was not found.
 - The lattice of one point per cell on a floor (1,024 cells) takes 72,154 cycles, just over the
   72,000 that bind a surface brick of 300 to 420 cells.
 - Register gates that share one enable (up to 30) were not merged into one gate with a buffer
