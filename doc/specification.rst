@@ -238,10 +238,11 @@ single-point cells in the worst case. That bound is reached only by scattered ce
 In the reference model's counts, 100 uniform random bricks of 1,024 single-point cells
 (seeds 100 to 199 of the scatter case's generator) give D of 122 to 254 and 3.4 to 7.0 million bucket reads, so such a brick takes
 milliseconds instead of the surface brick's 72 microseconds. A brick of one point per cell
-on an aligned block of cells has D = 0. In the same model's counts (scripts/surface_counts.py),
-plane surface bricks of 300 to 420 cells with slopes up to 0.25, facing any axis at any
-place, give D of 0 to 3 and at most about 13,000 bucket reads, and rough ones, with the
-height a voxel off the plane, D up to 4 and up to about 17,000.
+on an aligned block of cells has D = 0. In the same model's counts of 48,000 random bricks
+drawn for each kind (scripts/surface_counts.py), the plane surface bricks of 300 to 420
+cells with slopes up to 0.25, facing any axis at any place, gave D of 0 to 3 and at most
+about 13,000 bucket reads, and rough ones, with the height a voxel off the plane, D up to 4
+and up to about 17,000. These are not bounds, and rarer bricks of either kind go higher.
 
 Neighbor search
 ---------------
