@@ -121,9 +121,9 @@ $(BUILD)/r13/drc_via/result.txt: $(DRC_DECK) scripts/drc_via.py scripts/drc_tile
 # Release 1.5's layout, after make signoff: the same whole-die run, the draws of DRC_R15_SEEDS
 # beside the sign-off's own, and the map of windows and markers. Release 1.5's results folder is
 # set by an include read after this one, so its GDS and DEF are named in the recipes alone.
-.PHONY: drc-die-r15 drc-seeds-r15
+.PHONY: drc-die-r15 drc-seeds-r15 drc-gate-ends-r15
 DRC_R15_DIR ?= $(BUILD)/r15/drc_die
-DRC_R15_SEEDS ?= 1
+DRC_R15_SEEDS ?= 1 2 3 4 5 6
 DRC_R15_DRAWS = $(BUILD)/signoff/wadmal_pse-r15 $(foreach seed,$(DRC_R15_SEEDS),$(BUILD)/signoff/drc_r15_seed$(seed))
 drc-seeds-r15: $(foreach seed,$(DRC_R15_SEEDS),$(BUILD)/signoff/drc_r15_seed$(seed)/drc/violations.txt)
 
@@ -141,3 +141,8 @@ $(DRC_R15_DIR)/tiles.lyrdb: $(DRC_DECK) scripts/drc_tiles.py
 
 drc-die-r15: $(DRC_R15_DIR)/tiles.lyrdb drc-seeds-r15
 	$(PYTHON) scripts/drc_windows.py $(DRC_R15_DRAWS) --def $(R15_RESULTS)/6_final.def --die-report $<
+
+# The places where a gate line ends short of both neighbours at the pitch, against the whole-die
+# run's GATE.S.1 markers on release 1.5 (runs/drc-r15.rst)
+drc-gate-ends-r15: $(DRC_R15_DIR)/tiles.lyrdb
+	$(PYTHON) scripts/gate_ends.py $(R15_RESULTS)/6_final.gds $< --rule GATE.S.1
