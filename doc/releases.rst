@@ -820,8 +820,10 @@ After ``make signoff``, ``make drc-seeds`` repeats the sign-off's drc check with
 makes those draws if they are missing, runs the flow's DRC deck over the whole die of
 release 1.2 in 48 tiles (about an hour on 8 cores) and maps every marker and the draws'
 windows with scripts/drc_windows.py. ``make drc-die-r15`` does the same on release 1.5's
-layout, with the sign-off's draw and those of ``DRC_R15_SEEDS`` (default 1). None of these is in
-CI or in ``make signoff``; their results are in runs/drc-r12.rst and runs/drc-r15.rst.
+layout, with the sign-off's draw and those of ``DRC_R15_SEEDS`` (default 1 to 6), and
+``make drc-gate-ends-r15`` lists the gate lines that end short of both neighbours beside the
+whole-die run's GATE.S.1 markers. None of these is in CI or in ``make signoff``; their results
+are in runs/drc-r12.rst and runs/drc-r15.rst.
 
 ``make floor-test`` runs the bench's ``floor`` test on rtl/ at ``LANES`` 2, 4 and 8 (``FLOOR_LANES``
 chooses others), each on a copy of rtl/ whose top takes that ``LANES`` as its default. It sends

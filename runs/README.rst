@@ -531,8 +531,8 @@ column.
      - 58,414 placed
      - release-1.5.rst
    * - drc-r15
-     - 8c66d08 (scripts), release 1.5's layout of signoff-11
-     - ``make drc-die-r15``: a drc draw with ``--seed 1`` (pass) and the flow's DRC deck over the whole die in 48 tiles: 149,309 markers in 17 rules, every rule one that run 11's draw or the seed's reported as stock; the two draws checked 132 of 396 windows, 1 of the 144 without a logic cell
+     - 8c66d08 (seed 1, whole die), 8a975e5 (seeds 2 to 6), 383e046 (gate ends); release 1.5's layout of signoff-11
+     - ``make drc-die-r15``: drc draws with ``--seed`` 1 to 6 (each a pass) and the flow's DRC deck over the whole die in 48 tiles: 149,309 markers in 17 rules, every rule one that run 11's draw or a seed's reported as stock; the seven draws checked 201 of 396 windows, 2 of the 144 without a logic cell. ``make drc-gate-ends-r15``: GATE.S.1's 44 markers are the four places where a half-site filler's gate ends 0.5 nm short of its neighbours' at a row with no cells above
      -
      -
      -

@@ -39,6 +39,39 @@ release run on the same build drew the same 80 windows. The draw of seed 1 passe
 As on releases 1.1 to 1.4, a new draw adds windows with logic and none of the windows over the
 SRAMs and in the empty corners, so Y4 stays a ``tool:`` row.
 
+Seeds 2 to 6
+------------
+
+Y4 was tried again with five more draws on the same build, after its checkout was brought to
+commit 8a975e5 (documents only since 8c66d08; the layout was not rebuilt):
+
+.. code-block:: none
+
+   make drc-seeds-r15 -j2 DRC_R15_SEEDS="2 3" DRC_SEED_THREADS=2
+   make drc-seeds-r15 -j3 DRC_R15_SEEDS="4 5 6" DRC_SEED_THREADS=4
+   make drc-die-r15 DRC_R15_SEEDS="1 2 3 4 5 6"
+
+Seeds 2 and 3 ran beside a CI run of this repository (1,912 and 1,985 s), seeds 4 to 6 side by
+side with nothing else (1,305, 1,307 and 1,296 s). Each passed (3 of 3 items), with 32,795,
+33,396, 33,666, 33,447 and 33,447 markers in 14 to 17 rules that the check reads as those of
+stock blocks and does not judge. Each draw checked 80 distinct windows. Together with run 11's
+draw and seed 1's:
+
+.. code-block:: none
+
+   drc_windows: 201 of 396 windows checked (50.8%)
+   drc_windows: windows checked, by the placed cells in them (no fill, taps or SRAMs)
+     0            cells:   2 of 144 windows checked
+     1 to 49      cells:   7 of  36 windows checked
+     50 to 149    cells:  38 of  59 windows checked
+     150 to 249   cells:  51 of  53 windows checked
+     250 or more  cells: 103 of 104 windows checked
+
+Seven draws reach nearly every window with 150 or more cells and 2 of the 144 without one, as
+on release 1.1 (204 windows, 2 of 147), so Y4 stays a ``tool:`` row. The whole-die run's
+17 rules are each reported as stock by at least one of the seven draws; GATE.S.1 by the draws
+of seeds 1, 3 and 6. Since this run ``DRC_R15_SEEDS`` defaults to seeds 1 to 6.
+
 The whole die
 -------------
 
@@ -78,15 +111,50 @@ stock, so the stand-in passes:
   the last row below the halo of ``u_labels3``'s SRAM, whose rows hold no cells. Each place
   is a half-site filler (``FILLERxp5``) between two output buffers of the result port
   (``HB1xp67``). The same three cells stand together at 24 other places of the die, in rows
-  with cells above and below, without a marker, so the empty row above seems to be part of
-  the cause; the deck's rule was not read to confirm it. Only the seed's draw reached that
-  window, and it read the rule as stock. Run 11's draw alone would have left the stand-in
-  failing on it.
+  with cells above and below, without a marker. Run 11's draw did not reach that window, so
+  run 11's draw alone would have left the stand-in failing on it; the draws of seeds 1, 3
+  and 6 reached it and read the rule as stock. "The GATE.S.1 markers" below gives the cause.
 - The other 14 rules are those of release 1.2's whole-die run. The counts at every placement
   are close to release 1.2's (149,895 in 16 rules).
+
+The GATE.S.1 markers
+--------------------
+
+The flow's deck states GATE.S.1 as "Exact horizontal GATE pitch: 54nm". It takes the spaces of
+under 100 nm between gate lines, measured by projection, outside the fins, and reports those
+that are not exactly 34 nm wide (a 20 nm gate on the 54 nm pitch). The gate lines of abutting
+rows overlap and merge, so a line runs the height of a column of rows and ends only where a
+row has no cell.
+
+``make drc-gate-ends-r15`` (scripts/gate_ends.py, run at commit 383e046 in the same checkout and
+build, 20 s) merges the gate layer of the final GDS and lists every gate line that ends short of both of its neighbours at the pitch while they go on,
+beside the whole-die run's markers of the rule:
+
+.. code-block:: none
+
+   gate_ends: 3968 merged gate lines, 4 exposed ends between two longer neighbours
+     gate x 214.775 ends at y 87.2150, neighbours reach 87.2155; facing edges x 214.741 to 214.829; cells FILLERxp5_ASAP7_75t_R, HB1xp67_ASAP7_75t_R
+     gate x 215.045 ends at y 87.2150, neighbours reach 87.2155; facing edges x 215.011 to 215.099; cells FILLERxp5_ASAP7_75t_R, HB1xp67_ASAP7_75t_R
+     gate x 215.315 ends at y 87.2150, neighbours reach 87.2155; facing edges x 215.281 to 215.369; cells FILLERxp5_ASAP7_75t_R, HB1xp67_ASAP7_75t_R
+     gate x 215.963 ends at y 87.2150, neighbours reach 87.2155; facing edges x 215.929 to 216.017; cells FILLERxp5_ASAP7_75t_R, HB1xp67_ASAP7_75t_R
+   gate_ends: 44 GATE.S.1 markers at 4 places
+     x 214.741 to 214.829: 11 markers
+     x 215.011 to 215.099: 11 markers
+     x 215.281 to 215.369: 11 markers
+     x 215.929 to 216.017: 11 markers
+
+In the kit's layouts the half-site filler draws its gate to 275 nm above the cell's origin and
+``HB1xp67`` draws its four to 275.5 nm. In the row at y = 86.94 um the row above holds no cell
+(the halo of ``u_labels3``'s SRAM), so the lines end there, and at each filler the two buffer
+gates on either side go on 0.5 nm past the filler's: over that half nanometre they face each
+other 88 nm apart with no gate between. The deck reports the pair, cut by the fins into 11
+markers. The four such ends on the die are exactly the four places of the 44 markers. Where a
+row above holds cells, their gates continue the lines and no end is exposed. The markers
+therefore come from the two kit cells' own drawn gate lengths at a row that ends, not from a
+wire or a placement off the site grid.
 
 What was not done
 -----------------
 
-- Seeds 2 to 6 were not drawn on this layout (``DRC_R15_SEEDS`` chooses them).
-- The GATE.S.1 rule was not read, and the cells' poly at that row edge was not measured.
+- The DRC of the whole die stays the project's stand-in; no draw reaches the windows over the
+  SRAMs and in the empty corners.

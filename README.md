@@ -137,11 +137,12 @@ tools/README.rst gives their versions and which tool runs each step.
 - The order that the encoder's point source uses is not confirmed (finding S4), so chip
   integration must set `ORDER` to match.
 - The sign-off's DRC checks 80 of the die's 396 windows, few of them without a logic cell
-  (finding Y4, a `tool:` row in tb/pending). On release 1.5, run 11's draw and a second one
-  with `--seed 1` checked 132 windows, 1 of the 144 without a logic cell. `make drc-die-r15` runs
-  the same deck over the whole die as the stand-in: 17 rules, each reported as stock by one of
-  the two draws, GATE.S.1 (44 markers in one row at the east edge) by the second alone
-  (runs/drc-r15.rst).
+  (finding Y4, a `tool:` row in tb/pending). On release 1.5, run 11's draw and six more
+  with `--seed` 1 to 6 checked 201 windows, 2 of the 144 without a logic cell. `make drc-die-r15`
+  runs the same deck over the whole die as the stand-in: 17 rules, each reported as stock by at
+  least one of the seven draws (runs/drc-r15.rst). GATE.S.1's 44 markers, which run 11's draw
+  did not reach, are four places where a half-site filler's gate, drawn 0.5 nm shorter than its
+  neighbours', ends at a row with no cells above (`make drc-gate-ends-r15`).
 - Two random bricks of 1,024 distinct cells took 7.27 and 5.49 million cycles in RTL
   simulation with the new bucket function (runs/scatter-2.rst), so the integration guide's 7.9
   million is an estimate.
